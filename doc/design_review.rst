@@ -1,0 +1,217 @@
+.. ---------------------------------------------------------------------------
+.. design_review.rst : review findings on the plan
+.. ---------------------------------------------------------------------------
+
+==================================
+fpc design review
+==================================
+
+The plan was reviewed before design work, and each finding below was adopted or
+not as its row states. Findings R1 to R14 come from the first review and S1 to S5
+from a second one. Every adopted fix is part of the specification
+(doc/spec.rst) and the interface (doc/interface.rst). A bench run is named by its
+``test`` argument.
+
+1 First review
+==============
+
+The findings of the first review are listed in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 28 8 34 25
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - R1
+     - A 512-pair dot product with tag 5 retires early, and tag 5 is reused for an
+       FMA that finishes first in another lane. Each reference meets the other
+       record's result, giving two false mismatches, or a lost verdict when both
+       references come first.
+     - high
+     - A tag is busy from its first beat until its verdict leaves, and a first
+       beat with a busy tag waits at the issue port.
+     - test=pairing (this sequence gives two passes), test=random (tags reused as
+       soon as they retire, lanes unbalanced)
+   * - R2
+     - The retirement and the reference of tag 12 find the table entry empty in
+       the same cycle. One overwrites the other and no verdict leaves.
+     - high
+     - Tag state is updated in one place each cycle, and a reference and
+       retirement of one tag in the same or adjacent cycles are paired directly.
+     - test=pairing (retirement swept from 3 cycles before to 3 after the
+       reference, one verdict at each offset)
+   * - R3
+     - The FMA 1.0 x 1.0 + 2^20 with the window at the product's exponent loses
+       the addend above the window and gives 0x3F800000 instead of 0x49800008.
+     - high
+     - The window is placed at the largest term exponent, addend and convert
+       operand included. FMAs and converts are never truncated.
+     - test=fma_far (addend exponent less product exponent from -200 to +200,
+       bit-exact with flags against exact rational arithmetic)
+   * - R4
+     - The truncation error was bounded by one floor unit, but n truncated terms
+       lose up to n units. Three worked 512-pair dot products give references 12
+       to 32 ULP off that count as verified.
+     - high
+     - Each lane counts truncated terms, and a dot product whose rounding could
+       change within that bound, or whose sum cancels into the floor, is
+       unverified.
+     - test=dot_wide (the three vectors give unverified or the exact reference,
+       and a sweep of wide cancelling dot products gives no wrong reference)
+   * - R5
+     - At three lanes, which are accepted, FMAs reach 600 per 1,000 cycles against
+       a fixed goal of 760.
+     - medium
+     - The FMA goal is 190 per lane per 1,000 cycles, and the dot-product goal is
+       3,800 pairs at any lane count.
+     - test=workload, with both goals judged in sign-off
+   * - R6
+     - A core reset alone during an open register read clears the acknowledge and
+       read data after the acknowledge has crossed. The requester takes 0, the
+       read is repeated, and each later read returns the data of the one before.
+     - high
+     - The core side of the handshake is reset only from ``cfg_rst_n`` through a
+       synchronizer on ``clk``, and the core starts an access only while
+       ``rst_n`` is high.
+     - test=resets (core resets of 1, 8 and 40 cycles at several phases inside an
+       open read and write, then an access in the first ``cfg_clk`` cycle after,
+       one acknowledge with its own data each)
+   * - R7
+     - On the first cycle of a core reset ``issue_tready`` is still high. Beat 61
+       of a 128-beat record is taken and lost, and beats 62 to 128 form a 67-beat
+       record, whose orphan retirement shifts every later pairing of its tag.
+     - high
+     - The ready flops clear on the edge at which ``rst_n`` is first low, and the
+       rest of the core resets a cycle later. The streams restart with the core
+       reset (refined by S1).
+     - test=resets (a core reset at each beat of a record and between
+       retirements, each record issued after it checked against its own result)
+   * - R8
+     - A lane clock gate opens only while the lane holds a record, so its gated
+       flops see no reset edge and start from X or from scan data.
+     - medium
+     - The lane gates are enabled during core reset, and stage valid bits are not
+       gated.
+     - four-state reset simulation (no flop or control output unknown after
+       reset), scan shift simulation of random data followed by reset and one
+       record on each lane
+   * - R9
+     - With ``scan_en`` held at 1 in shift, no clock edge passes the lane gates in
+       the flow's timing, so about 4,800 gated flops get no shift hold repair
+       that sign-off then checks.
+     - medium
+     - The flow's constraints leave ``scan_en`` free, and sign-off sets it by case
+       analysis in each mode.
+     - sign-off hold in ``shift`` at FF
+   * - R10
+     - The lane count was to be set from the synthesized cell count, but SRAM input
+       hold buffers (about five an input) and placement growth add cells, so an
+       outline sized from synthesis lands at 58 to 67% utilization.
+     - medium
+     - ``LANES`` is set from the placed estimate, and the outline is derived again
+       at RTL freeze from the routed cell area of the first full pass.
+     - CI placed cell count and utilization over the L less macros and halos, with
+       the count at each stage kept in runs/
+   * - R11
+     - The west leg reached 70 um past the corner, less than an upright queue with
+       its halo (86 um), and the tables and log stood on pin edges.
+     - low
+     - The legs reach 95 um past the corner square, the queues stand flush with
+       the north and east edges, the tables inside the corner square and the log
+       beside queues 2 and 3.
+     - CI floorplan check of macro edges and orientation, corner density at global
+       placement
+   * - R12
+     - The port budgets gave 750 ps and 625 ps inside the block, ignoring the 40 ps
+       uncertainty.
+     - low
+     - Corrected to 710 ps and 585 ps.
+     - sign-off port budgets on the routed timing
+   * - R13
+     - The limit of 100,000 cells lets a synthesized netlist of up to 150,000 cells
+       pass the size check.
+     - medium
+     - Not adopted. The limit is a ceiling against synthesis settings, which alone
+       move the count by half, and the size is held near 50,000 by the lane-count
+       rule and the placed count in CI.
+     - CI placed cell count
+   * - R14
+     - The nine-cycle verdict bound had no check.
+     - medium
+     - An assertion in the RTL checks it on every uncontended record. It is not a
+       sign-off goal, because the bench cannot see the last accumulate.
+     - test=isolated (isolated records of each opcode with the assertion active)
+
+
+2 Second review
+===============
+
+The cases of the second review are listed in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 28 8 34 25
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - S1
+     - After a core reset the streams restart, and the first record, an FMA with
+       tag 5 and ``issue_tlast`` set, is dropped by the rule that discarded beats
+       up to the next ``issue_tlast``. Its retirement waits and pairs with the next
+       record of tag 5, so every later verdict of that tag is one record off. The
+       same happens after power-up.
+     - high
+     - The discard rule is removed. The streams restart at a record boundary, the
+       first beat after reset starts a record, and no retirement of a record from
+       before the reset is sent after it.
+     - test=resets (the first record after each reset and after power-up gets its
+       own verdict)
+   * - S2
+     - The reference of tag A waits in the table. The retirement of B arrives in
+       cycle 10, and in cycle 11 the reference of B pairs with it directly while
+       the retirement of A reads its reference. Two pairs are due in one cycle,
+       one verdict is lost, and the next record of its tag blocks the issue port.
+     - high
+     - The compare slot is arbitrated. A reference that completes a pair has
+       priority, and a retirement that would complete a second pair in that cycle
+       is held.
+     - test=pairing (this sequence, one verdict for each tag)
+   * - S3
+     - The FMA (-2^60 x 2^60) + 2^-100 rounded toward zero. The addend lies 220
+       bits below the product and falls out of the window, so the reference is
+       -2^120 instead of -(2^120 - 2^96). The former 140-bit product limit also
+       let a 48-bit product lose bits.
+     - high
+     - The floor-unit rule applies to both terms. A product is replaced when
+       ``etop`` less its T exceeds 132, and an addend when it exceeds 156.
+     - test=fma_far (this case and far addends and products in all four
+       directions)
+   * - S4
+     - The convert of 1000.0 to E4M3 can saturate to 448 or give NaN, and the FMA
+       (-2^-75 x 2^-76) + 2^-126 raises underflow or not depending on when
+       tininess is detected. Neither choice was specified, yet both must match bit
+       for bit.
+     - medium
+     - CTRL.E4M3_SAT (reset 1) and CTRL.TININESS_BEFORE (reset 0) select the
+       convention, and the results for each direction are specified.
+     - test=specials (converts with E4M3_SAT at 1 and 0, tininess before and
+       after rounding)
+   * - S5
+     - A mismatch log read waits for the log when ``rst_n`` falls. The core reset
+       clears the pending read while the handshake waits for it, so
+       ``cfg_ack`` never rises. An acknowledge already crossing could instead rise
+       during the reset with its data cleared.
+     - high
+     - The pending access and its read data are kept in flops reset only from the
+       synchronized ``cfg_rst_n``. An open access is performed after ``rst_n``
+       rises, and an access already performed is acknowledged with its data, even
+       during the core reset.
+     - test=resets (core reset while a log read waits and just after one
+       completes), test=regs

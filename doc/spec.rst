@@ -1,0 +1,682 @@
+.. ---------------------------------------------------------------------------
+.. spec.rst : fpc block specification
+.. ---------------------------------------------------------------------------
+
+==============================================
+fpc floating-point result checker
+==============================================
+
+1 Design
+========
+
+The fpc block checks the floating-point results of one emulated accelerator, and
+the trace chip carries eight instances. The accelerator's operations arrive in
+issue order on a 128-bit issue stream and its observed results arrive in any order
+on a 48-bit retirement stream. The block recomputes each result, compares
+it with the observed one and sends a verdict on a 32-bit stream. Ports, words and
+registers are specified in the interface document (doc/interface.rst).
+
+Three kinds of operation are checked, as the following table shows.
+
+=============================  ====================  ==================  ========================================
+Opcode                         Operands              Result              Passes when
+=============================  ====================  ==================  ========================================
+DOT_BF16                       1 to 512 BF16 pairs   FP32 sum of pairs   within DOT_THRESHOLD ULP, flags ignored
+FMA_FP32                       a, b, c in FP32       FP32 a x b + c      bit for bit, with flags
+CVT_BF16, CVT_E4M3, CVT_E5M2   a in FP32             BF16, E4M3, E5M2    bit for bit, with flags
+=============================  ====================  ==================  ========================================
+
+Each reference result is formed by adding the record's terms exactly into a
+192-bit fixed-point window and rounding once. This is the exact accumulation with
+one final rounding and a conservative width check described in the research report
+"Kann eine späte Rundung die FP32-Akkumulation ersetzen?" (sections "Zwei
+unterschiedliche Rechenverträge" and "Der numerische Vorfilter bestimmt die nötige
+Breite"). The report's prototypes read the operands twice, once to find the
+exponent range and once to accumulate (section "Was die vollständigen RTL-Kerne
+enthalten"). Here ingest finds the window position while the operands stream in,
+so they are read once. A dot product rounded once differs in general from one
+rounded after each step, and the accelerator hides its order of accumulation, so
+dot products pass within a threshold while FMAs and converts must match bit for
+bit.
+
+The block is one flat macro in ASAP7 with a core clock of 800 MHz at the SS corner
+(0.63 V, 100 C). It holds about 50,000 placed cells and seven SRAMs at four lanes.
+The level, its top module and its sign-off configuration are all named ``fpc``.
+
+The lane count is the parameter ``LANES``, planned at 4, with 3 to 5 accepted. It
+is fixed once after the first synthesis, to the value whose estimated placed cell
+count lies nearest 50,000. The estimate is
+
+   N_placed = N_synth (1 + g) + 5 (138 (LANES + 1) + 288)
+
+where g is the growth seen at the first placement and the last term allows five
+hold buffers for each SRAM input. A 256x128 macro has 138 inputs besides its clock
+and a 128x64 macro has 144, so at four lanes the term is about 4,900 cells.
+
+
+2 Data flow and pipeline
+========================
+
+2.1 Units
+---------
+
+Each unit below is one module in its own file. SRAMs, clock gates and
+synchronizers stand behind wrappers.
+
+=========================  ==================================================================
+Unit                       Function
+=========================  ==================================================================
+``fpc_ingest``             issue port register and skid buffer, record checks, largest term
+                           exponent, lane choice, queue writes, issue table, busy tags
+``fpc_lane``               record launch, metadata prefetch, queue reads, two 8x8 multipliers,
+                           two aligners, 192-bit accumulator with truncation count
+``fpc_round``              choice among finished lanes, magnitude and leading-zero count,
+                           normalization, rounding, special values and flags
+``fpc_retire``             retirement port register, retirement table writes, tag state
+``fpc_compare``            pairing, ULP distance, verdict, mismatch log writes
+``fpc_regs``               registers and counters in the core domain, mismatch log reads
+``fpc_cfg_port``           register port flops and handshake on ``cfg_clk``
+``fpc_sram_sp_256x128``    single-port SRAM wrapper (lane queues, mismatch log)
+``fpc_sram_1r1w_128x64``   1R1W SRAM wrapper (issue and retirement tables)
+``fpc_clock_gate``         integrated clock gate wrapper
+``fpc_sync``               two-flop synchronizer wrapper
+=========================  ==================================================================
+
+2.2 Record flow
+---------------
+
+Ingest chooses a lane at a record's first beat and writes the beats into that
+lane's queue. The lane chosen is the least occupied one whose tag list has room.
+At the last beat the exponent range is known, and ingest writes the record's
+metadata (opcode, mode, beat count, last tkeep, window top ``etop``, malformed bit)
+into the issue table at the record's tag and pushes the tag onto the lane's tag
+list. The lane launches the record as soon as its last beat is written, without
+waiting for the retirement, so queue space is freed by the lanes alone.
+
+Each lane keeps its records in issue order in a 16-entry tag list in flops. While
+one record accumulates, the lane reads the next record's metadata from the issue
+table, so records run back to back without a bubble. A dot product feeds two pairs
+a cycle. An FMA feeds its product as nine 8x8 partial products and its addend as a
+tenth term, two terms a cycle, so it holds the lane five cycles. A convert takes
+one term and one cycle.
+
+The lane pipeline has one stage for each step, as listed below.
+
+=====  ==========================================================================
+Stage  Work
+=====  ==========================================================================
+1      queue read (address and enable registered into the macro)
+2      registered queue output, two-beat prefetch buffer
+3      two 8x8 multiplies and the shift distance of each term
+4      alignment of both terms into the 192-bit window
+5      accumulate
+=====  ==========================================================================
+
+The accumulate adds two aligned terms into the registered 192-bit two's-complement
+sum with full carry propagation in one cycle, so that a record's beats accumulate
+back to back and the result check reads a settled sum. Bits shifted out below the
+window are counted as described in section 3.3. This path sets the clock frequency
+in each lane.
+
+The rounder takes one finished lane at a time, turns its sum into a reference
+result and hands it to the compare unit with a fixed latency and no back-pressure.
+The compare unit pairs the reference with the observed result, in whichever order
+the two arrive, and sends the verdict (section 4).
+
+
+3 Arithmetic
+============
+
+3.1 Operands and terms
+----------------------
+
+Operands are FP32 or BF16. Subnormal operands read as zeros of their sign when the
+record's mode selects flush-to-zero, and no flag is raised for them. For a finite
+nonzero operand x the exponent e(x) is the biased exponent less 127 for a normal
+and -126 for a subnormal. The integer significand m(x) has 24 bits for FP32 and 8
+bits for BF16, with the hidden bit set for normals, so that x = (-1)^s m 2^(e-23)
+for FP32 and x = (-1)^s m 2^(e-7) for BF16.
+
+Each record is a set of terms, and each term's magnitude lies below 2^T for the
+top exponent T given in the following table.
+
+========  ======================================  ========================  =============
+Opcode    Term                                    Value                     T
+========  ======================================  ========================  =============
+DOT_BF16  each valid pair, both finite nonzero    m_a m_b 2^(e_a+e_b-14)    e_a + e_b + 2
+FMA_FP32  product a x b                           m_a m_b 2^(e_a+e_b-46)    e_a + e_b + 2
+FMA_FP32  addend c                                m_c 2^(e_c-23)            e_c + 1
+CVT_*     operand a                               m_a 2^(e_a-23)            e_a + 1
+========  ======================================  ========================  =============
+
+Zero, infinite and NaN operands give no term. The window top ``etop`` is the
+largest T over the record's terms, and 0 when the record has none. T ranges from
+-250 (two subnormal operands) to 256 (two operands of the largest exponent), so
+``etop`` fits a signed 10-bit field.
+
+3.2 Window
+----------
+
+The sum S is a 192-bit two's-complement number whose bit k weighs 2^(etop - 180 + k),
+and the floor unit is w = 2^(etop - 180). Bit 191 is the sign, bits 190 to 180 are
+eleven guard bits, and a term's leading bit lies at or below bit 179.
+
+The guard bits follow from the longest dot product. Each BF16 significand product
+lies below 4, so 512 products lie below 2^11 times the unit of the largest product
+exponent. Because T already includes the factor 4, the sum of 512 terms lies below
+2^(etop + 9), which reaches bit 188 and leaves bits 189 and 190 as margin. An FMA
+sum lies below 2^(etop + 1).
+
+The 180 bits below the top hold a dot product exactly while its terms' exponents
+spread over no more than 164 bits (180 less the 16 bits of a BF16 product). The
+report cited in section 1 found 109 to 117 bits necessary for its widely spread
+data under a comparable width check (section "Der numerische Vorfilter bestimmt die
+nötige Breite"), so the floor is reached only by sums with very wide spread or deep
+cancellation. The same 180 bits hold an FMA product (48 bits) and an addend (24
+bits) without loss over the ranges given in section 3.4.
+
+3.3 Placement and truncation
+----------------------------
+
+A term t = (-1)^s m 2^q is shifted by s_t = q - (etop - 180). A term with s_t >= 0
+adds exactly. A dot-product term with s_t < 0 is truncated toward minus infinity,
+that is floor(t / w) units are added, so a negative term that lies wholly below the
+floor adds -1. When the discarded bits are nonzero the lane increments its
+truncated-term count n (10 bits, at most 512). Each truncation loses less than one
+floor unit, so the exact value lies in [S, S + n w], and with n = 0 it equals S.
+The bound n w is at most 2^(etop - 171).
+
+Converts are never truncated, because the operand's lowest bit lies 24 bits below
+``etop``.
+
+3.4 FMA terms far below the window top
+--------------------------------------
+
+An FMA product has 48 significant bits, so it is exact in the window while its
+lowest bit 2^(T_p - 48) lies at or above the floor, that is while etop - T_p <= 132.
+The addend has 24 significant bits and is exact while etop - T_c <= 156. A product
+with etop - T_p > 132, or an addend with etop - T_c > 156, is replaced as a whole
+(all nine partials for the product) by one floor unit of the term's sign, +1 or -1,
+and n is not incremented.
+
+The replacement is exact in its effect. When one term is replaced the other term
+sets ``etop``, and its lowest bit weighs 2^(etop-48) for a product or 2^(etop-24)
+for an addend. A replaced product lies below 2^(etop-132) and a replaced addend
+below 2^(etop-156), at least 108 bits below that lowest bit and far below the
+rounding bit of any result format. Only the small term's sign and its being
+nonzero then affect the rounding, the inexact flag and tininess, and one signed
+floor unit carries both. FMAs and converts therefore get an exact verdict.
+
+3.5 Rounding
+------------
+
+The four result formats are given in the following table.
+
+======  ==  =====  ====  ====================  =============  ===============================
+Format  P   emin   emax  Largest finite        Infinity       NaN
+======  ==  =====  ====  ====================  =============  ===============================
+FP32    24  -126   127   (2 - 2^-23) 2^127     yes            IEEE
+BF16    8   -126   127   (2 - 2^-7) 2^127      yes            IEEE
+E5M2    3   -14    15    57,344                S.11111.00     S.11111.xx with xx not 00
+E4M3    4   -6     8     448 (S.1111.110)      none           S.1111.111
+======  ==  =====  ====  ====================  =============  ===============================
+
+The value rounded is V = S when n = 0. When n > 0 it is any value strictly between
+S and S + w, and all such values round alike once the unverified rule of section
+3.8 has passed. In hardware the magnitude M is S for S >= 0, -S for a negative S
+with n = 0, and the ones' complement of S (-S - 1) with the sticky bit set for a
+negative S with n > 0.
+
+V is rounded once to the result format in the record's direction, with the four
+directions of IEEE 754-2019 (IEEE Standard for Floating-Point Arithmetic), section
+4.3. With IEEE subnormals selected, tiny results are rounded to subnormals.
+
+Tininess is detected after rounding when CTRL.TININESS_BEFORE is 0 (its reset
+value). The result is then tiny when V rounded to P bits with unbounded exponent
+has a magnitude below 2^emin. When the bit is 1, tininess is detected before
+rounding, and the result is tiny when V is nonzero and its magnitude lies below
+2^emin.
+
+With flush-to-zero selected, a nonzero result that is tiny under the selected rule
+becomes a zero with the sign of V and raises UF and NX.
+
+A result whose magnitude, rounded with unbounded exponent, exceeds the largest
+finite number overflows. It raises OF and NX and takes the IEEE result of its
+direction (infinity or the largest finite number). For E4M3, which has no infinity,
+CTRL.E4M3_SAT selects the result. With E4M3_SAT = 1 (reset) it is always +-448.
+With E4M3_SAT = 0 it is NaN S.1111.111 with the sign of V where IEEE gives an
+infinity, and +-448 where IEEE gives the largest finite number.
+
+3.6 Zeros, infinities and NaN
+-----------------------------
+
+An exact zero sum (n = 0 and S = 0) from a record that had a finite nonzero term is
++0, except that it is -0 when rounding down. A record with no finite nonzero term
+gives -0 when every zero term is negative and +0 otherwise, except that rounding
+down gives -0 when any zero term is negative. A dot-product pair whose product is
+zero counts as a zero term with the sign s_a xor s_b, an FMA counts its product and
+its addend, and a convert its operand.
+
+The result is a NaN when any operand is a NaN or the record is invalid. A record
+is invalid when a product is inf x 0, or when infinite terms of opposite signs meet
+(across dot-product pairs, or an FMA's infinite product and opposite infinite
+addend). NV is raised for a signaling NaN operand (quiet bit clear, which is
+fraction bit 22 in FP32 and bit 6 in BF16) and for an invalid record. A NaN result
+raises no other flag.
+
+The NaN returned depends on the mode's NaN bit, as the following table shows. With
+propagation selected, the first NaN operand is taken (a0, b0, a1, b1 and so on for
+a dot product, a, b, c for an FMA, a for a convert) and quieted. An invalid record
+without a NaN operand always returns the canonical NaN.
+
+======  ==============  ===============================================
+Format  Canonical NaN   Propagated from operand x
+======  ==============  ===============================================
+FP32    0x7FC00000      ``x | 0x00400000`` from FP32, ``(x << 16) | 0x00400000`` from BF16
+BF16    0x7FC0          ``(x >> 16) | 0x0040``
+E5M2    0x7E            {sign, 11111, 1, x[21]}
+E4M3    0x7F            {sign, 1111111}
+======  ==============  ===============================================
+
+Without a NaN, a record with an infinite term returns the infinity of that term's
+sign. A convert of an infinity returns the infinity of BF16 or E5M2 with no flag.
+For E4M3 it returns +-448 with OF and NX when E4M3_SAT is 1, and NaN S.1111.111
+with NV when it is 0.
+
+3.7 Flags
+---------
+
+The reference flags are {NV, DZ, OF, UF, NX} in bits 4 to 0. NX is raised when the
+rounded result differs from V. UF is raised, with IEEE subnormals, for a tiny and
+inexact result. DZ is never raised, because no checked operation divides.
+
+3.8 Unverified dot products
+---------------------------
+
+A dot product whose truncation could change the rounded result is marked
+unverified and gets verdict code 3 whatever the observed result. Let h be the index
+of M's leading one, and p the window index of the rounding bit, just below the
+rounded result's last place:
+
+   p = max(h, emin - etop + 180) - P
+
+and p = emin - etop + 180 - P when M = 0. With L = M mod 2^p, the bits below the
+rounding bit, the reference is unverified when n > 0 and any of the following
+holds:
+
+* p < 11, because the sum cancelled into the floor, where the truncation error n w
+  (below 2^10 w) is comparable with the rounding bit,
+* L + n >= 2^p, because S + n w may lie across a rounding boundary above S,
+* L < n, because the same may happen below M for a negative sum.
+
+FMAs and converts are never unverified.
+
+3.9 ULP distance and verdict
+----------------------------
+
+The ULP distance is taken in the result format of width W (32, 16 or 8). Each
+result x is mapped to ord(x), which is x[W-2:0] with the sign clear and -x[W-2:0]
+with it set, and d is the magnitude of ord(ref) - ord(obs), saturated at 65,535.
+When exactly one of the two is a NaN, or the observed word has a nonzero bit above
+W, d is 65,535. When both are NaN, d is 0. The verdict word carries d for each
+computed record and 0 for a malformed one.
+
+The verdict code is decided as follows.
+
+* A malformed record gets code 4.
+* A dot product gets code 3 when unverified. Otherwise, with a NaN reference it
+  passes when the observed result is a NaN. With an infinite reference or observed
+  result it passes when the bits are equal. Otherwise it passes when d is at most
+  DOT_THRESHOLD. A dot product that does not pass gets code 1, and its flags are
+  not compared.
+* An FMA or convert gets code 1 when the 32 observed result bits differ from the
+  reference, code 2 when they are equal and the flags differ, and code 0 otherwise.
+
+
+4 Pairing and ordering
+======================
+
+A tag is busy from its record's first beat until its verdict leaves, and a first
+beat whose tag is busy waits at the issue port. At most one record of a tag is
+therefore in the block, and one table entry a tag pairs results without ambiguity.
+Ingest holds the busy bits, and the compare unit clears a bit with the verdict.
+
+The retirement table holds one entry a tag, with each tag's state in flops. A
+reference that is ready before its retirement is written there and compared when
+the retirement arrives, and an observed result that arrives first waits there for
+its reference. The tag state is updated in one place each cycle. A reference and a
+retirement of one tag that meet in the same or adjacent cycles are paired directly
+by tag compare, and neither is written to the table.
+
+The compare unit sends at most one verdict a cycle. A reference from the rounder
+always takes the compare slot, because the rounder has no back-pressure. A
+retirement that would complete a second pair in the same cycle is held for that
+cycle.
+
+The issue stream stalls on queue space, on a full tag list, or on a busy tag. The
+retirement stream stalls on a tag whose previous observed result still waits for
+its reference, on a table port conflict, or on the compare slot. A busy tag waits
+for a retirement that the accelerator sent before it reused the tag, and a waiting
+observed result waits for an issue that the accelerator sent before the next
+retirement of that tag. Neither wait can close a cycle between the two streams, so
+streams in the accelerator's own order cannot deadlock. The outcome of each case in
+which requests meet is listed in the interface document.
+
+
+5 Performance
+=============
+
+5.1 Throughput
+--------------
+
+The issue port takes one beat a cycle, which is four dot-product pairs, or 4,000
+pairs per 1,000 cycles. A lane takes two pairs a cycle, so four lanes take eight,
+twice the port's rate, and three lanes still take six. One FMA holds a lane five
+cycles, so a lane checks 200 FMAs per 1,000 cycles and four lanes check 800, below
+the port's rate of one FMA a cycle. The goals are 95% of these figures, measured
+by the bench's sustained workload with an accelerator model that reuses each tag
+as soon as it retires.
+
+========================================  =========  ==========
+Figure                                    Capacity   Goal
+========================================  =========  ==========
+Dot-product pairs per 1,000 cycles        4,000      3,800
+FMAs per lane per 1,000 cycles            200        190
+========================================  =========  ==========
+
+The FMA goal is set for each lane so that it holds at any accepted lane count.
+
+5.2 Queue and tag list depth
+----------------------------
+
+A lane queue holds 256 beats, which is two 128-beat dot products. A lane launches
+a record only once its last beat is written, because ``etop`` is known only then.
+The port writes a 128-beat record in 128 cycles while the lane takes 256 cycles
+over the one before it, so a queue that holds the unread part of one record and
+the whole of the next lets the lane start each record in the cycle after the last
+one ends.
+
+The tag list holds 16 records. Sixteen FMAs are 80 cycles of lane work, far more
+than the few cycles from a record's last beat to its launch, so the list does not
+limit short-record throughput. At five lanes at most 80 tags sit in tag lists,
+which leaves tags of the 128 for records that wait for retirements.
+
+5.3 Verdict latency
+-------------------
+
+A verdict leaves at most nine cycles after the record's last accumulate when
+nothing contends, that is when the observed result already waits and the rounder
+is free. The stages are listed below, counting the clock edge that loads the last
+accumulate as edge 0. An assertion in the RTL checks the bound on each uncontended
+record.
+
+====  ==================================================  =====================
+Edge  Register loaded                                     Placed at
+====  ==================================================  =====================
+1     lane result register                                lane
+2     rounder input register, across the corner           rounder
+3     magnitude and leading-zero count                    rounder
+4     normalization                                       rounder
+5     rounding                                            rounder
+6     special values and flags                            rounder
+7     compare (ULP distance and code)                     compare unit
+8     verdict register                                    compare unit
+9     output register (``vrd_valid``, ``vrd_data``)       south edge
+====  ==================================================  =====================
+
+The stage from lane to rounder holds no logic because the lane sums cross up to
+about 120 um of the corner (section 9). When two lanes finish together the rounder
+takes one and the other waits.
+
+
+6 Clocks, modes and resets
+==========================
+
+6.1 Clocks and modes
+--------------------
+
+The block has two clocks, ``clk`` for the core and ``cfg_clk`` for the register
+port, and two modes, ``func`` and ``shift``, as the following table shows.
+
+=====  ========  ===================================  =========
+Mode   clk       cfg_clk                              scan_en
+=====  ========  ===================================  =========
+func   1.25 ns   10 ns, asynchronous to clk           0
+shift  10 ns     10 ns                                1
+=====  ========  ===================================  =========
+
+Both clock pins of the 1R1W macros are driven by ``clk``.
+
+6.2 Crossing
+------------
+
+The only crossing is the register port handshake. Request and acknowledge pass
+through two-flop synchronizers, and the address, write data and read data are held
+stable by the protocol while they cross. Each path between the two clocks is bound
+by a maximum delay of 1.25 ns, one core period. The held bits then settle before
+the synchronized request or acknowledge is used, which takes at least one further
+cycle of the receiving clock.
+
+6.3 Resets
+----------
+
+All flops reset synchronously. ``rst_n`` is synchronous to ``clk`` at the port and
+``cfg_rst_n`` to ``cfg_clk``. A reset of either domain alone is specified, and no
+port accepts a transfer while the logic behind it is in reset.
+
+The ready flops of the issue and retirement ports reset on the raw ``rst_n``, so
+both streams stop on the edge at which ``rst_n`` is first low. The rest of the core
+resets one cycle later from a registered copy, and discards all records, table
+entries and busy tags. The trace streams restart with the core reset at a record
+boundary, and the first issue beat after reset starts a record.
+
+The core side of the register handshake, including a pending access and its read
+data, is kept in flops that are reset only from ``cfg_rst_n`` through a reset
+synchronizer on ``clk``. A core reset alone therefore cannot drop or repeat an
+acknowledge. An access that is open during a core reset is held and performed once
+``rst_n`` is high again, and an access that completed before the reset is
+acknowledged with its data. CTRL, DOT_THRESHOLD and LOG_INDEX are also reset from
+``cfg_rst_n``, so a core reset leaves the settings in place.
+
+The port-visible outcome of each reset is specified in the interface document.
+
+
+7 Test and clock gating
+=======================
+
+Each lane's datapath registers sit behind one clock gate. The gate is enabled
+while the lane holds a record and while the core is in reset, so the gated flops
+see reset edges. Stage valid bits are not gated. The gate's test enable is
+``scan_en``.
+
+Scan replaces all flops and forms 16 chains, balanced within 10 flops and
+stitched in placement order. The ``cfg_clk`` flops form one segment at the head of
+one chain, joined to the core flops behind it through a lockup latch. The chain
+ports ``scan_in`` and ``scan_out`` are 16 bits each.
+
+The flow's constraints leave ``scan_en`` free, so that shift paths through the
+gated lane clocks are timed and repaired for hold. Sign-off holds it at 0 in
+``func`` and at 1 in ``shift`` by case analysis.
+
+
+8 Memories
+==========
+
+The seven SRAMs at four lanes are kit macros, listed in the following table. Their
+timing views are typical-only, so each figure that rests on them is an estimate.
+
+==================  ===================  =====================  ====================  ===============
+Instance            Organization         Macro (um)             Written by            Read by
+==================  ===================  =====================  ====================  ===============
+Lane queue 0 to 3   256x128 single port  fakeram_256x128        ingest                its lane
+                                         16.72 x 84.0
+Mismatch log        256x128 single port  fakeram_256x128        compare unit          register port
+Issue table         128x64 1R1W          fakeregfile_128x64     ingest                lanes
+                                         8.36 x 33.6
+Retirement table    128x64 1R1W          fakeregfile_128x64     retirement, compare   compare unit
+==================  ===================  =====================  ====================  ===============
+
+A read is registered at the macro. The address and enable are sampled at a clock
+edge and the data is taken into a flop at the next edge, with no logic between.
+The typical access time of the 256x128 macro is 218 ps, or about 240 ps with a 10%
+derate, which leaves about 900 ps of the cycle for the route to that flop.
+
+A queue write has priority over its lane's read, and the lane keeps a two-beat
+prefetch buffer. A log write has priority over a log read, and the read waits. The kit's model of the 1R1W macro does not match its LEF, so the
+simulator uses the project's own model with the LEF's pins. Both macro types have
+their signal pins along one long side and their supply pins on M4.
+
+
+9 Floorplan
+===========
+
+9.1 Outline
+-----------
+
+The outline is an L. The notch in the north-east corner holds the neighbouring
+trace compressor's memories and carries no pins. The first estimate of the outline
+is given below.
+
+====================================  =========================
+Dimension                             First estimate
+====================================  =========================
+Bounding box                          150 um wide, 190 um tall
+South leg height                      95 um
+West leg width                        80 um
+West leg reach above corner square    95 um
+Corner square                         80 um x 95 um
+Notch                                 70 um x 95 um
+Area of the L                         21,850 um2
+====================================  =========================
+
+The legs reach 95 um past the corner square so that an upright queue (84 um) with
+its planned halo (1 um each side, 86 um in all) stands wholly beyond the corner.
+
+The utilization target is 54% of the L less the macros and their halos. With a
+halo h, each macro of width a and height b takes (a + 2h)(b + 2h), and the five
+256x128 and two 128x64 macros take 8,787 um2 at h = 1 um. The L then leaves
+13,063 um2 for cells, which at 54% is about 7,050 um2 of cell area, or a mean of
+about 0.14 um2 for each of 50,000 cells. These figures rest on the first estimate.
+
+The outline is derived again at RTL freeze from the routed cell area A_cell of the
+first full pass. The area of the L must be
+
+   A_L = A_cell / 0.54 + sum over macros of (a + 2h)(b + 2h)
+
+The south leg height and the west leg's reach stay at 95 um, which the upright
+queues need, and the width W follows with the west leg kept at 80/150 of it:
+
+   W = A_L / (95 + 95 x 80/150) = A_L / 145.7 um
+
+Edges are then rounded up to whole rows and placement sites.
+
+9.2 Placement
+-------------
+
+The placement follows the data flow from the west edge to the south edge. Ingest
+lies along the west edge beside its pins. Queues 0 and 1 stand upright at the north
+end of the west leg, flush with the north edge, and lanes 0 and 1 lie between them
+and the corner square. Queues 2 and 3 and the mismatch log stand upright at the
+east end of the south leg, flush with the east edge, with lanes 2 and 3 between
+them and the corner. Each queue's pin edge faces its lane. The issue and retirement
+tables stand inside the corner square between ingest and the rounder. The rounder
+and the compare unit lie where the legs meet, so that the four lane sums cross the
+corner over similar distances of up to about 120 um. The register port and the
+verdict register lie along the south edge, and the log's write data is registered
+once on its way east.
+
+No macro stands flush with a pin edge or walls off the corner. Each gap beside a
+macro is either closed or wide enough for tap cells.
+
+9.3 Pins
+--------
+
+Pins are placed by edge, as listed below. The notch edges carry none.
+
+==========  ===========================================================
+Edge        Ports
+==========  ===========================================================
+west        ``clk``, ``rst_n``, issue stream, retirement stream
+south       verdict stream, register port, scan ports
+==========  ===========================================================
+
+9.4 Layers and power grid
+-------------------------
+
+Signals and clocks route on M1 to M7. The power grid uses the M1 and M2 rails and
+straps on M8 and M9, with the block's power pins on M9. The macros' M4 supply pins
+reach the M8 straps through via stacks.
+
+
+10 Budgets
+==========
+
+10.1 Timing
+-----------
+
+Setup is checked at SS with a 5% OCV derate and hold at SS and FF. The clock
+uncertainty is 40 ps for setup on ``clk`` (250 ps on ``cfg_clk``) and 10 ps for
+hold. A register-to-register path in the core has 1,250 ps less 40 ps, and 1,210
+ps reduced by the 5% derate is about 1,150 ps of cell and wire delay.
+
+Each interface is registered at the boundary, with no logic between a port and its
+first or last flop. The port budgets follow from the external delays in the
+following table.
+
+==========================================  ==========  ================================
+Path                                        Outside     Inside, at SS
+==========================================  ==========  ================================
+issue and retirement inputs, ``rst_n``      500 ps      710 ps to the port flop
+``issue_tready``, ``ret_tready``            500 ps      710 ps from the port flop
+``vrd_valid``, ``vrd_data``                 625 ps      585 ps from the port flop
+register port, each way (10 ns)             4 ns        5.75 ns to or from the port flop
+scan ports in ``shift`` (10 ns)             2.5 ns      7.46 ns to or from the chain end
+==========================================  ==========  ================================
+
+The inside figure is the period less the outside delay and the setup uncertainty,
+before the 5% derate.
+The minimum external delay is 0 on all ports, so the hold margin at a port flop is
+the input route less the clock insertion delay, which the flow repairs at both
+corners.
+
+The internal budgets are given below.
+
+=============================================  =========================================
+Path                                           Budget at SS
+=============================================  =========================================
+accumulate, two terms into the 192-bit sum     one cycle, no timing exception
+queue read                                     about 240 ps access (estimate), registered
+                                               at the macro
+lane sum to rounder, up to about 120 um        one cycle, no logic
+clk to cfg_clk crossing, either direction      1.25 ns maximum delay
+=============================================  =========================================
+
+The budgets are derived again from the first placed timing.
+
+10.2 Area and threshold voltage
+-------------------------------
+
+The block holds about 50,000 placed cells with scan, clock tree and repair buffers.
+The specification's ceiling of 100,000 cells bounds the synthesized netlist against
+synthesis settings, and the size itself is held by the lane-count rule of section
+1 and the placed cell count in CI. At most 25% of the cells are SLVT. LVT cells are
+not restricted.
+
+10.3 Static IR drop
+-------------------
+
+The specification limits static IR drop to 3% of the supply on each rail, which
+is 18.9 mV at 0.63 V. The macros are taken at 4 mW for each 256x128 and 2 mW for each 128x64,
+24 mW in all at four lanes, or about 38 mA. The cells' share comes from the
+activity of the bench's sustained workload, and the analysis is planned once that
+run exists. The macro figures are estimates, because their views are typical-only.
+
+
+11 Status
+=========
+
+The RTL is not yet frozen. The SRAM, clock-gate and synchronizer wrappers and the
+shared types exist, and the units of section 2 are not yet complete. No synthesis,
+layout or bench run has happened yet, so each figure in this document is derived
+from the period, the port delays and the macro views, or is planned. The outline
+of section 9 is the first estimate and ``LANES`` is 4 until trial synthesis.
