@@ -221,11 +221,12 @@ E5M2    3   -14    15    57,344                S.11111.00     S.11111.xx with xx
 E4M3    4   -6     8     448 (S.1111.110)      none           S.1111.111
 ======  ==  =====  ====  ====================  =============  ===============================
 
-The value rounded is V = S when n = 0. When n > 0 it is any value strictly between
-S and S + w, and all such values round alike once the unverified rule of section
-3.8 has passed. In hardware the magnitude M is S for S >= 0, -S for a negative S
-with n = 0, and the ones' complement of S (-S - 1) with the sticky bit set for a
-negative S with n > 0.
+The value rounded is V = S when n = 0. When n > 0 it is taken just above the
+magnitude M, so the rounding bit and the bits below it come from M and n only sets
+the sticky bit. Once the unverified rule of section 3.8 has passed, every value in
+[S, S + n w] rounds alike. In hardware the magnitude M is S for S >= 0, -S for a
+negative S with n = 0, and the ones' complement of S (-S - 1) with the sticky bit
+set for a negative S with n > 0.
 
 V is rounded once to the result format in the record's direction, with the four
 directions of IEEE 754-2019 (IEEE Standard for Floating-Point Arithmetic), section
@@ -281,7 +282,8 @@ E4M3    0x7F            {sign, 1111111}
 Without a NaN, a record with an infinite term returns the infinity of that term's
 sign. A convert of an infinity returns the infinity of BF16 or E5M2 with no flag.
 For E4M3 it returns +-448 with OF and NX when E4M3_SAT is 1, and NaN S.1111.111
-with NV when it is 0.
+with NV when it is 0. An E4M3 overflow of a finite value that gives NaN raises OF
+and NX, not NV.
 
 3.7 Flags
 ---------
@@ -300,7 +302,9 @@ rounded result's last place:
 
    p = max(h, emin - etop + 180) - P
 
-and p = emin - etop + 180 - P when M = 0. With L = M mod 2^p, the bits below the
+and p = emin - etop + 180 - P when M = 0. When M's leading one lies exactly one
+place below the smallest normal number (h = emin - etop + 179), p = h - P instead,
+because tininess after rounding rounds one place finer than the result there. With L = M mod 2^p, the bits below the
 rounding bit, the reference is unverified when n > 0 and any of the following
 holds:
 
@@ -309,7 +313,8 @@ holds:
 * L + n >= 2^p, because S + n w may lie across a rounding boundary above S,
 * L < n, because the same may happen below M for a negative sum.
 
-FMAs and converts are never unverified.
+FMAs and converts are never unverified, and neither is a dot product whose result
+is a NaN or an infinity.
 
 3.9 ULP distance and verdict
 ----------------------------
@@ -317,8 +322,8 @@ FMAs and converts are never unverified.
 The ULP distance is taken in the result format of width W (32, 16 or 8). Each
 result x is mapped to ord(x), which is x[W-2:0] with the sign clear and -x[W-2:0]
 with it set, and d is the magnitude of ord(ref) - ord(obs), saturated at 65,535.
-When exactly one of the two is a NaN, or the observed word has a nonzero bit above
-W, d is 65,535. When both are NaN, d is 0. The verdict word carries d for each
+When the observed word has a nonzero bit above W, or exactly one of the two is a
+NaN, d is 65,535. Otherwise, when both are NaN, d is 0. The verdict word carries d for each
 computed record and 0 for a malformed one.
 
 The verdict code is decided as follows.
