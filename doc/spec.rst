@@ -330,8 +330,9 @@ The verdict code is decided as follows.
 
 * A malformed record gets code 4.
 * A dot product gets code 3 when unverified. Otherwise, with a NaN reference it
-  passes when the observed result is a NaN. With an infinite reference or observed
-  result it passes when the bits are equal. Otherwise it passes when d is at most
+  passes when the observed result is a NaN, and a NaN observed against any other
+  reference fails. With an infinite reference or observed result it passes when
+  the bits are equal. Otherwise it passes when d is at most
   DOT_THRESHOLD. A dot product that does not pass gets code 1, and its flags are
   not compared.
 * An FMA or convert gets code 1 when the 32 observed result bits differ from the

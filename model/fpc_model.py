@@ -565,6 +565,8 @@ def verdict(opcode, reference, observed_result, observed_flags, dot_threshold=4)
             code = UNVERIFIED
         elif is_nan(reference.result, fmt):
             code = PASS if is_nan(observed_result, fmt) else RESULT_MISMATCH
+        elif is_nan(observed_result, fmt):
+            code = RESULT_MISMATCH
         elif is_infinite(reference.result, fmt) or is_infinite(observed_result, fmt):
             code = PASS if observed_result == reference.result else RESULT_MISMATCH
         else:
