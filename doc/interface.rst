@@ -114,9 +114,11 @@ taken in beat order, then in order of i. Every beat but the last has
 2.3 Flow control
 ----------------
 
-``issue_tready`` is low while the beat cannot be taken. A first beat waits while
-its tag is busy (section 6) or while no lane has room in its tag list. The lane is
-chosen at the first beat, and any beat waits while that lane's queue is full. A
+``issue_tready`` is a registered output in front of a skid buffer of four beats.
+A first beat waits while its tag is busy (section 6) or while no lane has room in
+its tag list. The lane is chosen at the first beat, and any beat waits while that
+lane's queue is full. A waiting beat may already have been taken into the skid
+buffer, where it is held, and ``issue_tready`` falls once the buffer is full. A
 beat that is not the first never waits for a busy tag. ``issue_tready`` is also low
 in reset (section 8). When nothing stalls, the port takes one beat a cycle.
 
@@ -139,11 +141,12 @@ Bits        Field      Content
 A BF16 result lies in result bits [15:0] and an FP8 result in bits [7:0]. The
 upper result bits should be zero, and they are compared.
 
-``ret_tready`` is low while a retirement cannot be taken. This happens when an
-earlier observed result of the same tag still waits for its reference, when a
-reference completes a pair in the same cycle (section 6), for a cycle on an
-internal table port conflict, and in reset (section 8). When nothing stalls, the port takes
-one retirement a cycle.
+``ret_tready`` is a registered output in front of a skid buffer of four words. A
+retirement waits in that buffer when an earlier observed result of the same tag
+still waits for its reference, when a reference completes a pair in the same cycle
+(section 6), and for a cycle on an internal table port conflict. ``ret_tready``
+falls once the buffer is full, and it is low in reset (section 8). When nothing
+stalls, the port takes one retirement a cycle.
 
 
 4 Verdict stream
@@ -306,9 +309,11 @@ the testbench must accept either outcome.
    * - Case
      - Outcome
    * - First beat whose tag is busy (tag reuse)
-     - The beat waits with ``issue_tready`` low, and the issue stream with it,
-       until the earlier record's verdict has left. The number of cycles between that verdict and the acceptance is
-       not specified.
+     - The beat waits, and the issue stream with it, until the earlier record's
+       verdict has left. It may be taken into the port's skid buffer and held
+       there, so the handshake can complete before that verdict. The record is
+       never processed before it, and the number of cycles between that verdict
+       and the record's processing is not specified.
    * - Retirement before its record's issue
      - It is taken and waits in the retirement table. The tag is not busy until the
        record's first beat. The pair completes when the reference is ready.
@@ -316,14 +321,15 @@ the testbench must accept either outcome.
      - It is taken and paired with the reference when both are present, in either
        order.
    * - Second retirement of a tag while the first still waits for its reference
-     - The second waits with ``ret_tready`` low, and the whole retirement stream
-       with it, until the first is paired. It is then taken as the observed result
-       of the tag's next record.
+     - The second waits, and the whole retirement stream with it, until the first
+       is paired. It may be taken into the port's skid buffer of four words and
+       held there, with ``ret_tready`` falling once the buffer is full. It then
+       becomes the observed result of the tag's next record.
    * - Retirement and reference of one tag in the same cycle or in adjacent cycles
      - They are paired directly, and one verdict leaves.
    * - Two pairs completing in one cycle
      - The pair completed by a reference goes first. The retirement that would
-       complete the other pair is held for that cycle with ``ret_tready`` low.
+       complete the other pair is held in the port's skid buffer for that cycle.
        At most one verdict leaves a cycle.
    * - Two lanes finishing in one cycle
      - The rounder takes one and the other waits. Which goes first is free.

@@ -140,6 +140,10 @@ module fpc_round
   logic               mag_sticky;
   logic               mag_zero;
   logic signed [10:0] mag_subnormal_round;
+  logic signed [10:0] mag_subnormal_low;
+  logic signed [10:0] mag_one_below_zeros;
+  logic               one_below;
+  logic signed [10:0] round_limit;
   logic signed [10:0] mag_min_offset;
   logic signed [10:0] mag_kept_offset;
   logic signed [10:0] mag_biased_top;
@@ -294,6 +298,8 @@ module fpc_round
       mag_sticky          <= 1'b0;
       mag_zero            <= 1'b0;
       mag_subnormal_round <= '0;
+      mag_subnormal_low   <= '0;
+      mag_one_below_zeros <= '0;
       mag_min_offset      <= '0;
       mag_kept_offset     <= '0;
       mag_biased_top      <= '0;
@@ -319,6 +325,8 @@ module fpc_round
       mag_sticky              <= sum_sticky;
       mag_zero                <= (magnitude == 191'd0);
       mag_subnormal_round     <= 11'sd30 - 11'(signed'(in_res.etop));
+      mag_subnormal_low       <= 11'sd29 - 11'(signed'(in_res.etop));
+      mag_one_below_zeros     <= 11'sd137 + 11'(signed'(in_res.etop));
       mag_min_offset          <= min_exponent(in_format) - 11'(signed'(in_res.etop)) - 11'sd10;
       mag_kept_offset         <= min_exponent(in_format) - 11'(signed'(in_res.etop)) + 11'sd16
                                  - 11'(precision(in_format));
@@ -390,9 +398,14 @@ module fpc_round
   // and L = M mod 2^p. The dot product is unverified when some value in
   // [S, S + n w] could round differently: p below 11, L + n reaching 2^p, or
   // L below n. The mask of bits below p is the union of the two bounds.
+  // A leading one just below 2^-126 moves p down one place, because tininess
+  // after rounding rounds one place finer than the subnormal result there.
+  assign one_below   = !mag_zero && (11'(mag_zeros) == mag_one_below_zeros);
+  assign round_limit = one_below ? mag_subnormal_low : mag_subnormal_round;
+
   always_comb begin
     for (int k = 10; k < 191; k++) begin
-      below_round[k] = (mag_subnormal_round > 11'(k));
+      below_round[k] = (round_limit > 11'(k));
     end
     for (int k = 10; k < 166; k++) begin
       below_round[k] = below_round[k] || (mag_zeros < 8'(166 - k));
@@ -400,11 +413,11 @@ module fpc_round
   end
 
   assign upper_zero = ((mag_magnitude[190:10] & below_round) == 181'd0);
-  assign upper_ones = (&(mag_magnitude[190:10] | ~below_round)) && (mag_subnormal_round <= 11'sd191);
+  assign upper_ones = (&(mag_magnitude[190:10] | ~below_round)) && (round_limit <= 11'sd191);
   assign low_under  = upper_zero && (mag_magnitude[9:0] < mag_record.truncated);
   assign low_wraps  = upper_ones && ((11'(mag_magnitude[9:0]) + 11'(mag_record.truncated)) >= 11'd1024);
   assign unverified = (mag_record.opcode == OP_DOT_BF16) && (mag_record.truncated != 10'd0)
-                      && (((mag_zeros > 8'd155) && (mag_subnormal_round < 11'sd11)) || low_under || low_wraps);
+                      && (((mag_zeros > 8'd155) && (one_below || (mag_subnormal_round < 11'sd11))) || low_under || low_wraps);
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -598,7 +611,7 @@ module fpc_round
       ref_data.opcode     <= rnd_record.opcode;
       ref_data.mode       <= rnd_record.mode;
       ref_data.malformed  <= rnd_record.malformed;
-      ref_data.unverified <= rnd_unverified;
+      ref_data.unverified <= rnd_unverified && !rnd_nan && !rnd_inf;
       ref_data.result     <= result;
       ref_data.flags      <= flags;
     end
