@@ -1,0 +1,174 @@
+# ------------------------------------------------------------------------------
+# Makefile : fpc block from RTL to placed, routed and handed-off layout
+# ------------------------------------------------------------------------------
+
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+
+include tools/tools.mk
+include flow/config.mk
+
+export BUILD_DIR ?= build/fpc
+STAMPS := $(BUILD_DIR)/stamps
+LOGS   := $(BUILD_DIR)/logs
+
+RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+
+.PHONY: all synth floorplan global_place place cts route final \
+        check-floorplan check-floorplan-bad early equivalence bench ci-flow ci clean FORCE
+.DELETE_ON_ERROR:
+
+all: place
+
+# ==============================================================================
+# content stamps
+# ==============================================================================
+# A stamp holds the sha256 of every input of a stage and the values of its
+# settings. It is rewritten only when these change, so a stage runs again
+# when the content of an input changes, never for a date alone.
+define stamp
+	@mkdir -p $(@D)
+	@{ sha256sum $(filter-out FORCE,$^); printf '%s\n' $(foreach v,$(1),'$(v)=$($(v))'); } > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; echo "$(@F): inputs changed"; fi
+endef
+
+# Runs one layout stage, whose inputs the second argument sets, and then
+# reports its saved database in a session of its own.
+define layout_stage
+	@mkdir -p $(LOGS)
+	$(2) $(LAYOUT) flow/$(1).tcl 2>&1 | tee $(LOGS)/$(1).log > /dev/null
+	@grep -E '^\[ERROR' $(LOGS)/$(1).log || true
+	$(if $(3),@STAGE=$(1) ODB_IN=$(BUILD_DIR)/$(1).odb $(3) $(LAYOUT) flow/report_stage.tcl 2>&1 \
+	  | tee $(LOGS)/$(1)_report.log | grep -E '^$(1):')
+endef
+
+# ==============================================================================
+# synthesis
+# ==============================================================================
+SYNTH_NETLIST  := $(BUILD_DIR)/synth/$(DESIGN_NAME).v
+SYNTH_SETTINGS := SYNTH_TOP LIB_FILES DONT_USE_CELLS
+
+$(STAMPS)/synth: $(RTL_FILES) $(SYNTH_SCRIPT) $(SDC_FILE) tools/tools.mk FORCE
+	$(call stamp,$(SYNTH_SETTINGS))
+
+$(SYNTH_NETLIST): $(STAMPS)/synth
+	@mkdir -p $(LOGS)
+	SYNTH_FILES="$(RTL_FILES)" SYNTH_LIBS="$(SLOW_LIB_FILES)" SYNTH_MACRO_LIBS="$(MACRO_LIB_FILES)" \
+	SYNTH_SDC=$(SDC_FILE) SYNTH_DONT_USE="$(DONT_USE_CELLS)" SYNTH_OUT=$(BUILD_DIR)/synth \
+	SYNTH_THREADS=$(THREADS) $(SYNTHESIZE) 2>&1 | tee $(LOGS)/synth.log > /dev/null
+	@grep -E 'FLOW-04[0-2]|Error' $(LOGS)/synth.log || true
+
+synth: $(SYNTH_NETLIST)
+
+# ==============================================================================
+# floorplan: outline, macros, pins, scan flops, taps and power grid
+# ==============================================================================
+FLOORPLAN_SCRIPTS  := flow/setup.tcl flow/floorplan.tcl flow/scan.tcl flow/pdn.tcl tools/tools.mk
+FLOORPLAN_SETTINGS := TECH_LEF SC_LEF MACRO_LEF LIB_FILES DONT_USE_CELLS \
+                      DIE_WIDTH DIE_HEIGHT SOUTH_LEG_HEIGHT WEST_LEG_WIDTH \
+                      MACRO_HALO MACRO_CHANNEL MIN_ROW_WIDTH TAP_CELL_NAME TAP_DISTANCE \
+                      IO_PLACER_H IO_PLACER_V PDN_STRAP_PITCH PDN_M9_WIDTH PDN_M9_OFFSET \
+                      MIN_ROUTING_LAYER MAX_ROUTING_LAYER
+
+$(STAMPS)/floorplan: $(SYNTH_NETLIST) $(FLOORPLAN_SCRIPTS) $(SDC_FILE) FORCE
+	$(call stamp,$(FLOORPLAN_SETTINGS))
+
+$(BUILD_DIR)/floorplan.odb: $(STAMPS)/floorplan
+	$(call layout_stage,floorplan,NETLIST=$(SYNTH_NETLIST))
+
+floorplan: $(BUILD_DIR)/floorplan.odb
+
+# ==============================================================================
+# placement
+# ==============================================================================
+GLOBAL_PLACE_SETTINGS := PLACE_DENSITY SCAN_CHAINS SCAN_LOCKUP_CELL SCAN_END_INVERTER
+
+$(STAMPS)/global_place: $(BUILD_DIR)/floorplan.odb flow/setup.tcl tools/tools.mk flow/scan.tcl flow/global_place.tcl $(SDC_FILE) FORCE
+	$(call stamp,$(GLOBAL_PLACE_SETTINGS))
+
+$(BUILD_DIR)/global_place.odb: $(STAMPS)/global_place
+	$(call layout_stage,global_place,ODB_IN=$(BUILD_DIR)/floorplan.odb)
+
+global_place: $(BUILD_DIR)/global_place.odb
+
+$(STAMPS)/place: $(BUILD_DIR)/global_place.odb flow/setup.tcl tools/tools.mk flow/place.tcl flow/report.tcl flow/report_stage.tcl $(SDC_FILE) FORCE
+	$(call stamp,ACCUMULATOR_REGISTER)
+
+$(BUILD_DIR)/place.odb: $(STAMPS)/place
+	$(call layout_stage,place,ODB_IN=$(BUILD_DIR)/global_place.odb,REPORT=1)
+
+place: $(BUILD_DIR)/place.odb
+
+# ==============================================================================
+# clock tree, routing and final database
+# ==============================================================================
+CTS_SETTINGS   := CTS_BUFFERS CTS_ROOT_BUFFER CTS_MAX_SKEW HOLD_SLACK_MARGIN
+ROUTE_SETTINGS := MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLK_ROUTING_LAYER ROUTE_ADJUSTMENT HOLD_SLACK_MARGIN
+
+$(STAMPS)/cts: $(BUILD_DIR)/place.odb flow/setup.tcl tools/tools.mk flow/cts.tcl flow/report.tcl flow/report_stage.tcl $(SDC_FILE) FORCE
+	$(call stamp,$(CTS_SETTINGS))
+
+$(BUILD_DIR)/cts.odb: $(STAMPS)/cts
+	$(call layout_stage,cts,ODB_IN=$(BUILD_DIR)/place.odb,CLOCK_TREE_BUILT=1)
+
+cts: $(BUILD_DIR)/cts.odb
+
+$(STAMPS)/route: $(BUILD_DIR)/cts.odb flow/setup.tcl tools/tools.mk flow/route.tcl flow/report.tcl flow/report_stage.tcl $(SDC_FILE) FORCE
+	$(call stamp,$(ROUTE_SETTINGS))
+
+$(BUILD_DIR)/route.odb: $(STAMPS)/route
+	$(call layout_stage,route,CLOCK_TREE_BUILT=1 ODB_IN=$(BUILD_DIR)/cts.odb,CLOCK_TREE_BUILT=1 SPEF_IN=$(BUILD_DIR)/route.spef)
+
+route: $(BUILD_DIR)/route.odb
+
+$(STAMPS)/final: $(BUILD_DIR)/route.odb flow/setup.tcl tools/tools.mk flow/final.tcl flow/report.tcl flow/report_stage.tcl FORCE
+	$(call stamp,FILL_CELLS)
+
+$(BUILD_DIR)/final.odb: $(STAMPS)/final
+	$(call layout_stage,final,CLOCK_TREE_BUILT=1 ODB_IN=$(BUILD_DIR)/route.odb,CLOCK_TREE_BUILT=1 SPEF_IN=$(BUILD_DIR)/final.spef)
+
+final: $(BUILD_DIR)/final.odb
+
+# ==============================================================================
+# checks
+# ==============================================================================
+# The floorplan check reads the placed database and the flow's settings, and
+# the bad case in tests/cases must fail it.
+CHECK_FLOORPLAN = $(LAYOUT) scripts/check_floorplan.tcl
+
+check-floorplan: $(BUILD_DIR)/place.odb
+	CHECK_DB=$< $(CHECK_FLOORPLAN) | tee $(LOGS)/check_floorplan.log | grep -E '^(ok|FAIL|check)'
+
+# Each planted fault of the bad case must show as a failure of its own.
+BAD_DB := $(BUILD_DIR)/floorplan_bad.odb
+
+check-floorplan-bad: $(BUILD_DIR)/place.odb
+	CHECK_GOOD_DB=$< CHECK_CHAINS=$(BUILD_DIR)/scan_chains.txt CHECK_DB=$(BAD_DB) \
+	  $(LAYOUT) tests/cases/floorplan_bad.tcl > $(LOGS)/floorplan_bad.log 2>&1
+	! CHECK_DB=$(BAD_DB) $(CHECK_FLOORPLAN) > $(LOGS)/check_floorplan_bad.log 2>&1
+	@grep -E '^FAIL' $(LOGS)/check_floorplan_bad.log
+	@grep -q 'queue.*pin edge faces away' $(LOGS)/check_floorplan_bad.log
+	@grep -q 'pin vrd_valid .* wanted south' $(LOGS)/check_floorplan_bad.log
+	@grep -q 'row pieces shorter' $(LOGS)/check_floorplan_bad.log
+	@grep -q 'spread 12, over' $(LOGS)/check_floorplan_bad.log
+
+early: $(BUILD_DIR)/place.odb
+	signoff run signoff/$(DESIGN_NAME).toml --early $(BUILD_DIR)/place.def \
+	  --out build/signoff/$(DESIGN_NAME).early
+
+EQUIV_DIR := $(BUILD_DIR)/equivalence
+
+equivalence: $(BUILD_DIR)/place.odb
+	EQUIV_DIR=$(EQUIV_DIR) EQUIV_DB=$< EQUIV_STAGES=$(BUILD_DIR)/synth/stages \
+	  RTL_FILES="$(RTL_FILES)" THREADS=$(THREADS) \
+	  $(EQUIV_RUN) 2>&1 | tee $(LOGS)/equivalence.log | tail -3
+
+ci-flow: place check-floorplan check-floorplan-bad early equivalence
+
+bench:
+	signoff run signoff/$(DESIGN_NAME).toml --only lock,design,bench --out build/signoff/$(DESIGN_NAME).bench
+
+ci: bench ci-flow
+
+clean:
+	rm -rf $(BUILD_DIR)

@@ -1,0 +1,109 @@
+# ------------------------------------------------------------------------------
+# config.mk : flow settings of the fpc block, by stage
+# ------------------------------------------------------------------------------
+
+# ==============================================================================
+# design and kit
+# ==============================================================================
+export DESIGN_NAME  := fpc
+export PLATFORM     := asap7
+export PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+LIB_DIR             := $(PLATFORM_DIR)/lib/NLDM
+LEF_DIR             := $(PLATFORM_DIR)/lef
+
+export TECH_LEF   := $(LEF_DIR)/asap7_tech_1x_201209.lef
+export SC_LEF     := $(LEF_DIR)/asap7sc7p5t_28_R_1x_220121a.lef \
+                     $(LEF_DIR)/asap7sc7p5t_28_L_1x_220121a.lef
+export MACRO_LEF  := $(LEF_DIR)/fakeram_256x128.lef \
+                     $(LEF_DIR)/fakeregfile_128x64.lef
+
+# Slow corner (SS, 0.63 V, 100 C) in RVT and LVT. The macro views are
+# typical only and come last, because the first library sets the units.
+VT_TAGS        := RVT LVT
+SLOW_LIB_FILES := $(foreach vt,$(VT_TAGS), \
+                    $(LIB_DIR)/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz \
+                    $(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz \
+                    $(LIB_DIR)/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz \
+                    $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz \
+                    $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib)
+MACRO_LIB_FILES := $(LIB_DIR)/fakeram_256x128.lib \
+                   $(LIB_DIR)/fakeregfile_128x64.lib
+export LIB_FILES := $(SLOW_LIB_FILES) $(MACRO_LIB_FILES)
+
+# Flops without a scan twin, latches and the weakest cells stay out of
+# synthesis and repair. Scan flops, clock gates and the lockup latch come
+# only from the RTL and the scan script.
+export DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFASR* DFFL* DHL* DLL*
+
+# Signals and clocks stay on M1 to M7; M8 and M9 carry the supplies.
+export MIN_ROUTING_LAYER     := M2
+export MAX_ROUTING_LAYER     := M7
+export MIN_CLK_ROUTING_LAYER := M4
+
+# ==============================================================================
+# synthesis
+# ==============================================================================
+export SYNTH_TOP := $(DESIGN_NAME)
+export SDC_FILE  := constraints/fpc_flow.sdc
+
+# ==============================================================================
+# floorplan
+# ==============================================================================
+# L outline: the bounding box, the south leg's height and the west leg's
+# width, in um. The notch above the south leg and east of the west leg
+# belongs to the neighbouring block.
+export DIE_WIDTH        := 135
+export DIE_HEIGHT       := 190.08
+export SOUTH_LEG_HEIGHT := 101.52
+export WEST_LEG_WIDTH   := 80
+
+export MACRO_HALO    := 2.0
+export MACRO_CHANNEL := 4.5
+export MIN_ROW_WIDTH := 14
+export TAP_CELL_NAME := TAPCELL_ASAP7_75t_R
+export TAP_DISTANCE  := 25
+export IO_PLACER_H   := M4
+export IO_PLACER_V   := M5
+
+# ==============================================================================
+# power grid
+# ==============================================================================
+export PDN_STRAP_PITCH := 10.8
+export PDN_M9_WIDTH    := 1.0
+export PDN_M9_OFFSET   := 2.7
+
+# ==============================================================================
+# scan
+# ==============================================================================
+export SCAN_CHAINS       := 16
+export SCAN_BALANCE      := 10
+export SCAN_LOCKUP_CELL  := DLLx1_ASAP7_75t_R
+export SCAN_END_INVERTER := INVx2_ASAP7_75t_R
+
+# ==============================================================================
+# placement
+# ==============================================================================
+export PLACE_DENSITY := 0.62
+
+# ==============================================================================
+# clock tree
+# ==============================================================================
+export CTS_ROOT_BUFFER   := BUFx12f_ASAP7_75t_R
+export CTS_BUFFERS       := BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R
+export CTS_MAX_SKEW      := 40
+export HOLD_SLACK_MARGIN := 10
+
+# ==============================================================================
+# routing and fill
+# ==============================================================================
+export ROUTE_ADJUSTMENT := 0.25
+FILL_MASTERS            := FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10
+export FILL_CELLS       := $(foreach vt,R L,$(addsuffix _ASAP7_75t_$(vt),$(FILL_MASTERS)))
+
+# ==============================================================================
+# reports and checks
+# ==============================================================================
+export ACCUMULATOR_REGISTER  := sum
+export UTILIZATION_TARGET    := 54
+export UTILIZATION_TOLERANCE := 4
+export SLVT_SHARE_MAX        := 25

@@ -1,0 +1,167 @@
+# ------------------------------------------------------------------------------
+# floorplan.tcl : L outline, macros, taps, grid, pins and scan flops
+# ------------------------------------------------------------------------------
+source flow/setup.tcl
+source flow/scan.tcl
+
+proc snap {value grid} {
+  expr {round($value / $grid) * $grid}
+}
+
+# ==============================================================================
+# outline
+# ==============================================================================
+# Widths snap to the placement site. Heights snap to 2.16 um, a whole number
+# of rows and of M4 tracks, so that macros flush with the north edge and the
+# notch keep their pins on track.
+set site_width 0.054
+set height_grid 2.16
+
+set width      [snap $::env(DIE_WIDTH) $site_width]
+set height     [snap $::env(DIE_HEIGHT) $height_grid]
+set south_leg  [snap $::env(SOUTH_LEG_HEIGHT) $height_grid]
+set west_leg   [snap $::env(WEST_LEG_WIDTH) $site_width]
+
+# The core stops one row below the notch, because the supply rail on the
+# notch edge would lie half outside the die and be trimmed away.
+set row_height 0.27
+set core_leg [expr {$south_leg - $row_height}]
+set outline [list 0 0  $width 0  $width $south_leg  $west_leg $south_leg  $west_leg $height  0 $height]
+set core    [list 0 0  $width 0  $width $core_leg  $west_leg $core_leg  $west_leg $height  0 $height]
+initialize_floorplan -die_area $outline -core_area $core -site asap7sc7p5t
+source $::env(PLATFORM_DIR)/openRoad/make_tracks.tcl
+set_layers
+
+# ==============================================================================
+# macros
+# ==============================================================================
+proc macros_of {master_name} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] eq $master_name} {
+      lappend found $inst
+    }
+  }
+  return $found
+}
+
+proc lane_index {inst} {
+  if {![regexp {lane[^0-9]*([0-9]+)} [$inst getName] -> index]} {
+    error "no lane index in [$inst getName]"
+  }
+  return $index
+}
+
+proc place_fixed {inst x y orient} {
+  place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient -exact
+  $inst setPlacementStatus FIRM
+}
+
+set queues {}
+foreach inst [macros_of fakeram_256x128] {
+  if {[string match *lane* [$inst getName]]} {
+    dict set queues [lane_index $inst] $inst
+  } elseif {[string match *log* [$inst getName]]} {
+    set log $inst
+  }
+}
+foreach inst [macros_of fakeregfile_128x64] {
+  if {[string match *issue* [$inst getName]]} {
+    set issue_table $inst
+  } elseif {[string match *retire* [$inst getName]]} {
+    set retire_table $inst
+  }
+}
+set lanes [dict size $queues]
+if {$lanes < 3 || ![info exists log] || ![info exists issue_table] || ![info exists retire_table]} {
+  error "expected three or more lane queues, the log and two tables"
+}
+
+set ram_width  16.72
+set ram_height 84.0
+set rf_width   8.36
+set rf_height  33.6
+set channel    $::env(MACRO_CHANNEL)
+
+# Queues 0 and 1 stand back to back at the north end of the west leg, flush
+# with the north edge. Their pins face lanes 0 and 1 on either side.
+set west_mid [snap [expr {$west_leg / 2.0}] $site_width]
+set north_y  [expr {$height - $ram_height}]
+place_fixed [dict get $queues 0] [expr {$west_mid - $ram_width}] $north_y R0
+place_fixed [dict get $queues 1] $west_mid $north_y MY
+
+# The log and the other queues, the highest lane first, stand in a row from
+# the east edge, flush with the notch. Their pins all face west towards the
+# corner, so the gaps between them are routing channels without rows.
+set south_y [expr {$south_leg - $ram_height}]
+set south_x [expr {$width - $ram_width}]
+place_fixed $log $south_x $south_y R0
+for {set lane [expr {$lanes - 1}]} {$lane >= 2} {incr lane -1} {
+  set south_x [expr {$south_x - $channel - $ram_width}]
+  place_fixed [dict get $queues $lane] $south_x $south_y R0
+}
+
+# The two tables stand on top of each other in the corner square. The issue
+# table faces ingest and the lanes' metadata buffers on its west side, and the
+# retirement table faces the compare unit to the east.
+set table_x [snap [expr {0.3 * $west_leg}] $site_width]
+set table_y [snap [expr {$south_leg / 2.0}] $height_grid]
+place_fixed $issue_table $table_x $table_y R0
+place_fixed $retire_table $table_x [expr {$table_y - $rf_height}] MY
+
+# ==============================================================================
+# rows, taps and end caps
+# ==============================================================================
+# Row pieces narrower than MIN_ROW_WIDTH get no tap, so they are removed.
+set halo $::env(MACRO_HALO)
+tapcell -tapcell_master $::env(TAP_CELL_NAME) -endcap_master $::env(TAP_CELL_NAME) \
+  -distance $::env(TAP_DISTANCE) -halo_width_x $halo -halo_width_y $halo \
+  -row_min_width $::env(MIN_ROW_WIDTH)
+
+# ==============================================================================
+# power grid
+# ==============================================================================
+source flow/pdn.tcl
+
+# ==============================================================================
+# pins
+# ==============================================================================
+# Issue and retirement enter on the west edge below the west leg's queues;
+# verdict, register port and scan leave on the south edge. The notch edges
+# get no pins.
+proc port_names {patterns} {
+  set names {}
+  foreach pattern $patterns {
+    foreach bterm [[ord::get_db_block] getBTerms] {
+      if {[string match $pattern [$bterm getName]]} {
+        lappend names [$bterm getName]
+      }
+    }
+  }
+  return $names
+}
+
+proc edge_span {from to} {
+  format "%.3f-%.3f" $from $to
+}
+
+set retire_top [expr {0.35 * $south_leg}]
+set issue_top  [expr {$height - $ram_height - 2 * $halo}]
+set_io_pin_constraint -pin_names [port_names {ret_*}] \
+  -region left:[edge_span 2 $retire_top]
+set_io_pin_constraint -pin_names [port_names {clk rst_n issue_*}] \
+  -region left:[edge_span $retire_top $issue_top]
+set_io_pin_constraint -pin_names [port_names {cfg_* scan_*}] \
+  -region bottom:[edge_span 2 [expr {$west_leg - 10}]]
+set_io_pin_constraint -pin_names [port_names {vrd_*}] \
+  -region bottom:[edge_span [expr {$west_leg - 10}] [expr {$south_x - $halo}]]
+# Pins go in after the grid, so that they keep clear of its via stacks.
+place_pins -hor_layers $::env(IO_PLACER_H) -ver_layers $::env(IO_PLACER_V) -corner_avoidance 2
+
+# ==============================================================================
+# scan flops
+# ==============================================================================
+swap_scan_flops
+
+report_design_area
+save_stage floorplan

@@ -1,0 +1,6 @@
+run,date,commit,stage,wns_ps,tns_ps,hold_wns_ps,overflow,drc,cell_area_um2,cells
+01_outline,2026-12-21,rtl 4 lanes (uncommitted),place,11.1,0,10.6,,,8624,58958
+02_four_lanes,2026-12-21,rtl 38ebe7bbc362 (uncommitted),place,-4.5,-4.5,20.9,,,8621,58717
+02_four_lanes,2026-12-21,rtl 38ebe7bbc362 (uncommitted),final,52.2,0,17.4,0,0,8764,59470
+03_three_lanes,2026-12-21,adfbf78,place,51.9,0,10.7,,,7122,48282
+03_three_lanes,2026-12-21,adfbf78,final,50.3,0,20.7,0,0,7271,49101
