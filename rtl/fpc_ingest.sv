@@ -239,20 +239,36 @@ module fpc_ingest
   logic                 cut;
   logic                 record_end;
   logic                 malformed;
+  logic                 choice_room;
+  logic                 record_room;
+
+  // Lane lookups by loop, so an index past the last lane reads 0, never x.
+  always_comb begin
+    choice_room = 1'b0;
+    record_room = 1'b0;
+    for (int l = 0; l < LANES; l++) begin
+      if (choice == LANE_BITS'(l)) begin
+        choice_room = room_queue[l] && room_list[l];
+      end
+      if (record_lane == LANE_BITS'(l)) begin
+        record_room = room_queue[l];
+      end
+    end
+  end
 
   always_comb begin
     head       = skid[0];
     head_valid = skid_count != 3'd0;
     first      = !in_record && !discard;
     head_busy  = busy[head.tag];
-    choice_ready = choice_valid && room_queue[choice] && room_list[choice];
+    choice_ready = choice_valid && choice_room;
 
     if (discard) begin
       accept = head_valid;
     end else if (first) begin
       accept = head_valid && !head_busy && choice_ready;
     end else begin
-      accept = head_valid && room_queue[record_lane];
+      accept = head_valid && record_room;
     end
     write = accept && !discard;
     lane  = first ? choice : record_lane;
@@ -340,10 +356,10 @@ module fpc_ingest
         q_wr_en[l] <= write && (lane == LANE_BITS'(l));
         if (write && (lane == LANE_BITS'(l))) begin
           write_count[l] <= write_count[l] + 9'd1;
+          q_wr_addr      <= write_count[l][7:0];
         end
       end
       if (write) begin
-        q_wr_addr             <= write_count[lane][7:0];
         q_wr_data             <= head.data;
         beat_data             <= head.data;
         beat_record.lane      <= lane;
@@ -563,15 +579,20 @@ module fpc_ingest
       if (candidate >= (LANE_BITS + 1)'(LANES)) begin
         candidate = candidate - (LANE_BITS + 1)'(LANES);
       end
-      if (md_req[candidate[LANE_BITS-1:0]]) begin
-        grant_any   = 1'b1;
-        grant_index = candidate[LANE_BITS-1:0];
+      for (int l = 0; l < LANES; l++) begin
+        if ((candidate == (LANE_BITS + 1)'(l)) && md_req[l]) begin
+          grant_any   = 1'b1;
+          grant_index = LANE_BITS'(l);
+        end
       end
     end
-    if (grant_any) begin
-      md_gnt[grant_index] = 1'b1;
+    read_tag = '0;
+    for (int l = 0; l < LANES; l++) begin
+      if (grant_any && (grant_index == LANE_BITS'(l))) begin
+        md_gnt[l] = 1'b1;
+        read_tag  = md_tag[l];
+      end
     end
-    read_tag = md_tag[grant_index];
   end
 
   always_ff @(posedge clk) begin
