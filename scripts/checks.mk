@@ -1,0 +1,125 @@
+# ------------------------------------------------------------------------------
+# checks.mk : the project's own sign-off checks and their bad inputs
+# ------------------------------------------------------------------------------
+include tools/checks.mk
+
+CHECKS     := scan-shift xcheck slvt-share utilization accumulate-paths verdict-latency
+CHECKS_DIR  = $(BUILD_DIR)/checks
+BAD_DIR     = $(CHECKS_DIR)/bad
+BAD_CASES  := tests/cases/checks_bad
+
+.PHONY: checks checks-bad $(addprefix check-,$(CHECKS)) $(addprefix check-bad-,$(CHECKS))
+
+# ==============================================================================
+# inputs
+# ==============================================================================
+# The scan check takes the placed netlist until a final one exists.
+FINAL_DIR       = $(BUILD_DIR)/final
+FINAL_NETLIST   = $(FINAL_DIR)/$(DESIGN_NAME).v
+FINAL_DEF       = $(FINAL_DIR)/$(DESIGN_NAME).def
+FINAL_SPEF      = $(FINAL_DIR)/$(DESIGN_NAME)_ss.spef
+FINAL_DB        = $(BUILD_DIR)/final.odb
+SCAN_NETLIST    = $(firstword $(wildcard $(FINAL_NETLIST)) $(BUILD_DIR)/place.v)
+SCAN_CHAIN_LIST = $(BUILD_DIR)/scan_chains.txt
+FUNC_SDC        = constraints/fpc_func.sdc
+
+SIM_MODELS      = sim/fakeram_256x128.v sim/fakeregfile_128x64.v sim/ICGx1_ASAP7_75t_R.v
+MACRO_MODELS    = sim/fakeram_256x128.v sim/fakeregfile_128x64.v
+BENCH_FILES     = $(wildcard tb/fpc_tb_pkg.sv) tb/fpc_tb.sv
+XCHECK_BENCH    = tb/xcheck/fpc_xcheck_tb.sv
+CELL_MODEL_DIR  = $(FLOW_HOME)/platforms/asap7/verilog/stdcell
+
+UTILIZATION_MIN := 50
+UTILIZATION_MAX := 60
+SIM_TIMEOUT     := 300
+
+# ==============================================================================
+# checks
+# ==============================================================================
+checks:
+	@failed=""; \
+	for check in $(CHECKS); do \
+	  $(MAKE) --no-print-directory check-$$check || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "checks: failed:$$failed"; exit 1; fi; \
+	echo "checks: all $(words $(CHECKS)) passed"
+
+check-scan-shift:
+	@CHECK_NETLIST=$(SCAN_NETLIST) CHECK_CHAINS=$(SCAN_CHAIN_LIST) CHECK_OUT=$(CHECKS_DIR)/scan_shift \
+	  CHECK_VERILATOR="verilator -j 4" CELL_MODEL_DIR=$(CELL_MODEL_DIR) MACRO_MODELS="$(MACRO_MODELS)" \
+	  CHECK_TIMEOUT=$(SIM_TIMEOUT) tclsh scripts/checks/scan_shift.tcl
+
+check-xcheck:
+	@CHECK_SIMULATE="$(CHECK_SIMULATE)" CHECK_FILES="$(RTL_FILES) $(SIM_MODELS) $(XCHECK_BENCH)" \
+	  CHECK_LOG=$(CHECKS_DIR)/xcheck.log CHECK_TIMEOUT=$(SIM_TIMEOUT) tclsh scripts/checks/xcheck.tcl
+
+check-slvt-share:
+	@CHECK_NETLIST=$(FINAL_NETLIST) tclsh scripts/checks/slvt_share.tcl
+
+check-utilization:
+	@CHECK_DB=$(FINAL_DEF) CHECK_FLOORPLAN="$(CHECK_LAYOUT) scripts/check_floorplan.tcl" \
+	  CHECK_LOG=$(CHECKS_DIR)/utilization.log UTILIZATION_MIN=$(UTILIZATION_MIN) UTILIZATION_MAX=$(UTILIZATION_MAX) \
+	  tclsh scripts/checks/utilization.tcl
+
+check-accumulate-paths:
+	@mkdir -p $(CHECKS_DIR)
+	@ODB_IN=$(FINAL_DB) SPEF_IN=$(FINAL_SPEF) SDC_FILE=$(FUNC_SDC) CHECK_OUT=$(CHECKS_DIR)/accumulate_paths \
+	  $(CHECK_LAYOUT) scripts/checks/accumulate_paths.tcl > $(CHECKS_DIR)/accumulate_paths.log 2>&1; \
+	  status=$$?; grep -E '^(PASS|FAIL|  lane)' $(CHECKS_DIR)/accumulate_paths.log \
+	  || { echo "FAIL accumulate_paths: not run, see $(CHECKS_DIR)/accumulate_paths.log"; exit 1; }; exit $$status
+
+check-verdict-latency:
+	@CHECK_SIMULATE="$(CHECK_SIMULATE)" CHECK_FILES="$(RTL_FILES) $(SIM_MODELS) $(BENCH_FILES)" \
+	  CHECK_LOG=$(CHECKS_DIR)/verdict_latency.log CHECK_TIMEOUT=$(SIM_TIMEOUT) tclsh scripts/checks/verdict_latency.tcl
+
+# ==============================================================================
+# bad inputs
+# ==============================================================================
+# Each check runs on its bad input and must fail for the reason given, not
+# because it could not run.
+define expect_failure
+	@mkdir -p $(BAD_DIR)
+	@if $(MAKE) --no-print-directory $(1) > $(BAD_DIR)/$(2).log 2>&1; then \
+	  echo "FAIL checks-bad: $(2) passed on its bad input"; exit 1; \
+	elif grep -q '$(3)' $(BAD_DIR)/$(2).log; then \
+	  echo "ok   $(2) fails on its bad input: $$(grep -m1 '^FAIL' $(BAD_DIR)/$(2).log | cut -c1-160)"; \
+	else \
+	  echo "FAIL checks-bad: $(2) failed without '$(3)', see $(BAD_DIR)/$(2).log"; exit 1; \
+	fi
+endef
+
+checks-bad:
+	@failed=""; \
+	for check in $(CHECKS); do \
+	  $(MAKE) --no-print-directory check-bad-$$check || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "checks-bad: not failed as planned:$$failed"; exit 1; fi; \
+	echo "checks-bad: all $(words $(CHECKS)) checks fail on their bad inputs"
+
+check-bad-scan-shift:
+	@mkdir -p $(BAD_DIR)
+	@NETLIST_IN=$(SCAN_NETLIST) CHAIN_LIST=$(SCAN_CHAIN_LIST) NETLIST_OUT=$(BAD_DIR)/broken_chain.v \
+	  tclsh $(BAD_CASES)/break_chain.tcl
+	$(call expect_failure,check-scan-shift SCAN_NETLIST=$(BAD_DIR)/broken_chain.v CHECKS_DIR=$(BAD_DIR)/run,scan_shift,chains fail)
+
+check-bad-xcheck:
+	@rm -rf $(BAD_DIR)/xcheck && mkdir -p $(BAD_DIR)/xcheck && cp -r rtl $(BAD_DIR)/xcheck/
+	@patch -s -d $(BAD_DIR)/xcheck -p1 < $(BAD_CASES)/lane_gate_reset.patch
+	$(call expect_failure,check-xcheck RTL_FILES="$(addprefix $(BAD_DIR)/xcheck/,$(RTL_FILES))" CHECKS_DIR=$(BAD_DIR)/run,xcheck,clock gate is not enabled in reset)
+
+check-bad-slvt-share:
+	$(call expect_failure,check-slvt-share FINAL_NETLIST=$(BAD_CASES)/slvt_heavy.v,slvt_share,are SLVT)
+
+check-bad-utilization:
+	@mkdir -p $(BAD_DIR)
+	@CHECK_GOOD_DB=$(FINAL_DB) CHECK_BAD_DEF=$(BAD_DIR)/sparse.def \
+	  $(CHECK_LAYOUT) $(BAD_CASES)/sparse_layout.tcl > $(BAD_DIR)/sparse_layout.log 2>&1
+	$(call expect_failure,check-utilization FINAL_DEF=$(BAD_DIR)/sparse.def CHECKS_DIR=$(BAD_DIR)/run,utilization,accepted)
+
+check-bad-accumulate-paths:
+	$(call expect_failure,check-accumulate-paths CHECK_EXTRA_SDC=$(BAD_CASES)/accumulate_multicycle.sdc CHECKS_DIR=$(BAD_DIR)/run,accumulate_paths,more than one cycle)
+
+check-bad-verdict-latency:
+	@rm -rf $(BAD_DIR)/verdict && mkdir -p $(BAD_DIR)/verdict && cp -r rtl $(BAD_DIR)/verdict/
+	@patch -s -d $(BAD_DIR)/verdict -p1 < $(BAD_CASES)/verdict_delay.patch
+	$(call expect_failure,check-verdict-latency RTL_FILES="$(addprefix $(BAD_DIR)/verdict/,$(RTL_FILES))" CHECKS_DIR=$(BAD_DIR)/run,verdict_latency,assertion fired)
