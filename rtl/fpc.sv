@@ -280,8 +280,9 @@ module fpc
 
   // ---------------------------------------------------------------- verdict latency
   // A record whose observed result already waits at its last accumulate, and
-  // whose lane result the rounder takes when first offered, gets its verdict
-  // within nine cycles. Checked ten cycles on, over the nine cycles between.
+  // whose lane the rounder never refuses from that cycle on, gets its verdict
+  // within nine cycles. A refusal of the lane's previous result counts too,
+  // because the record's own result then waits behind it. Checked ten cycles on.
   logic [LANES-1:0] latency_start;
   logic [LANES-1:0] lane_refused;
 
@@ -293,7 +294,7 @@ module fpc
   end
 
   let verdict_seen(l, k) = $past(vrd_valid, k) && ($past(vrd_data[6:0], k) == $past(acc_tag[l], 10));
-  let result_refused(l, k) = $past(lane_refused[l], k) && ($past(lane_res[l].tag, k) == $past(acc_tag[l], 10));
+  let result_refused(l, k) = $past(lane_refused[l], k);
   let reset_seen(k) = $past(rst, k);
 
   for (genvar l = 0; l < LANES; l++) begin : g_latency
@@ -306,7 +307,8 @@ module fpc
            || verdict_seen(l, 7) || verdict_seen(l, 8) || verdict_seen(l, 9)
            || result_refused(l, 1) || result_refused(l, 2) || result_refused(l, 3)
            || result_refused(l, 4) || result_refused(l, 5) || result_refused(l, 6)
-           || result_refused(l, 7) || result_refused(l, 8) || result_refused(l, 9)));
+           || result_refused(l, 7) || result_refused(l, 8) || result_refused(l, 9)
+           || result_refused(l, 10)));
   end
 
 endmodule
