@@ -449,6 +449,126 @@ def wide_dot(rng, length):
     return pairs[:length]
 
 
+# ---------------------------------------------------------------- window sweeps
+SWEEP_LEADING = range(189)
+SWEEP_POSITIONS = range(11, 116)
+LARGEST_PRODUCT = 255 * 255 << 164
+
+
+def exact_pair(value):
+    """Two BF16 operands whose product is exactly value (8 significant bits at most)."""
+    value = to_fraction(value)
+    middle = max(-133, min(127, fm.floor_log2(abs(value)) // 2))
+    for right in sorted(range(-133, 128), key=lambda exponent: abs(exponent - middle)):
+        try:
+            return bf16(value / fm.power(right)), bf16(fm.power(right))
+        except ValueError:
+            continue
+    raise ValueError("no BF16 pair for %s" % value)
+
+
+def largest_pair(etop, negative=False):
+    left = (etop - 2) // 2
+    a = bf16(Fraction(255, 128) * fm.power(left))
+    b = bf16(Fraction(255, 128) * fm.power(etop - 2 - left))
+    return (negate16(a) if negative else a), b
+
+
+def window_pairs(units, etop):
+    """Exact products adding up to units floor units, none of them above etop."""
+    pairs = []
+    while units:
+        size = abs(units)
+        if size >= LARGEST_PRODUCT:
+            pairs.append(largest_pair(etop, units < 0))
+            chunk = LARGEST_PRODUCT
+        else:
+            shift = max(0, min(size.bit_length(), 179) - 8)
+            chunk = min(size >> shift, 255) << shift
+            pairs.append(exact_pair((chunk if units > 0 else -chunk) * fm.power(etop - fm.WINDOW_FLOOR)))
+        units -= chunk if units > 0 else -chunk
+    return pairs
+
+
+def cancelling_pairs(etop):
+    top = bf16_product(fm.power(etop - 2))
+    return [top, (negate16(top[0]), top[1])]
+
+
+def leading_one_sweep(rng):
+    """Exact sums whose magnitude leads at every reachable window bit, in both signs."""
+    records = []
+    for leading in SWEEP_LEADING:
+        etop = fm.WINDOW_FLOOR - leading + leading % 9 - 4
+        for negative in (False, True):
+            sign = -1 if negative else 1
+
+            # A sum above 2^182 floor units needs more than eight products.
+            if leading > 182:
+                count = -(-(1 << leading) // LARGEST_PRODUCT)
+                pairs = [largest_pair(etop, negative)] * count
+            else:
+                style = (leading + negative) % 3
+                if style == 0:
+                    parts = [1 << leading]
+                elif style == 1:
+                    parts = [-1, 1 << (leading + 1)]
+                else:
+                    parts = [1 << bit for bit in sorted({leading, leading // 2, 0})]
+                pairs = cancelling_pairs(etop) if parts[-1] < 1 << 178 else []
+                for part in parts:
+                    pairs += window_pairs(sign * part, etop)
+            records.append((pairs, rng.randrange(4)))
+    return records
+
+
+def mask_record(rng, position, below, one_below, negative):
+    """A truncated subnormal sum whose rounding bit lies at window bit position."""
+    etop = 29 - position if one_below else 30 - position
+    truncated = rng.randint(1, 3)
+    below = [truncated if part == "n" else -truncated if part == "-n" else part for part in below]
+    if one_below:
+        kept = (128 | rng.getrandbits(7)) << 17
+    else:
+        kept = rng.getrandbits(8) << rng.randint(0, 14)
+    parts = [kept << position] + below
+    if negative:
+        parts = [-part for part in parts] + [-1]
+
+    # Small parts are merged to keep the record within eight pairs.
+    small = sum(part for part in parts if abs(part) < 256)
+    parts = [part for part in parts if abs(part) >= 256] + [small]
+
+    pairs = cancelling_pairs(etop)
+    for part in parts:
+        pairs += window_pairs(part, etop)
+    tiny = fm.power(max(etop - fm.WINDOW_FLOOR - 2, -266))
+    pairs += [exact_pair(tiny)] * truncated
+    rng.shuffle(pairs)
+    return pairs, rng.randrange(4)
+
+
+def rounding_mask_sweep(rng):
+    """Truncated subnormal sums at every rounding position the subnormal bound reaches."""
+    records = []
+    for index, position in enumerate(SWEEP_POSITIONS):
+        top_below = 1 << (position - 1)
+
+        # single mask bit decides
+        if index % 2:
+            below = [top_below, "-n"]
+        else:
+            below = [top_below]
+        records.append(mask_record(rng, position, below, False, rng.getrandbits(1)))
+
+        # L against n
+        full = 1 << position
+        below = ([-1, "n"], ["n"], [full, "-n"], [full, "-n", -1])[index % 4]
+        one_below = (index // 4) % 2 == 1 and position < SWEEP_POSITIONS[-1]
+        records.append(mask_record(rng, position, below, one_below, rng.getrandbits(1)))
+    return records
+
+
 def build_dot_wide(seed):
     rng = random.Random(seed)
     vectors = VectorFile("dot_wide")
@@ -458,6 +578,8 @@ def build_dot_wide(seed):
     for _ in range(300):
         length = rng.choice([8, 32, 64, 128, 256, 512, rng.randint(2, 512)])
         vectors.dot(wide_dot(rng, length), rng.randrange(16))
+    for pairs, mode in leading_one_sweep(rng) + rounding_mask_sweep(rng):
+        vectors.dot(pairs, mode)
     return [vectors]
 
 

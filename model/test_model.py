@@ -432,6 +432,55 @@ class VerdictTest(unittest.TestCase):
         self.assertEqual(fm.verdict(5, fm.Reference(0, 0, False, True), 0x1234, 3), (fm.MALFORMED, 0))
 
 
+# ---------------------------------------------------------------- window sweeps
+def hardware_unverified(magnitude, truncated, etop, cleared=None):
+    """Unverified bit formed as the rounder forms it, with one subnormal mask bit optionally cleared."""
+    zeros = fm.WINDOW_BITS - 1 - magnitude.bit_length() if magnitude else 191
+    one_below = magnitude != 0 and zeros == 137 + etop
+    limit = 29 - etop if one_below else 30 - etop
+    mask = 0
+    for bit in range(10, 191):
+        below = limit > bit and bit != cleared
+        if bit < 166:
+            below = below or zeros < 166 - bit
+        mask |= int(below) << bit
+    upper_bits = ((1 << 191) - 1) ^ 1023
+    upper = magnitude & upper_bits
+    low = magnitude & 1023
+    upper_zero = upper & mask == 0
+    upper_ones = upper | (upper_bits & ~mask) == upper_bits and limit <= 191
+    return truncated != 0 and ((zeros > 155 and (one_below or 30 - etop < 11))
+                               or (upper_zero and low < truncated) or (upper_ones and low + truncated >= 1024))
+
+
+class SweepTest(ModelCase):
+
+    def setUp(self):
+        vectors = gc.build_dot_wide(gc.SEEDS["dot_wide"])[0]
+        self.records = fm.split_records(vectors.beats)
+
+    def test_leading_one_in_both_signs(self):
+        covered = set()
+        for record in self.records:
+            state = fm.window_state(DOT_BF16, record.mode, record.operands)
+            if state.truncated == 0 and state.magnitude:
+                self.assert_dot_sound(record.operands, record.mode)
+                covered.add((state.magnitude.bit_length() - 1, state.total < 0))
+        missing = {(leading, negative) for leading in gc.SWEEP_LEADING for negative in (False, True)} - covered
+        self.assertEqual(missing, set())
+
+    def test_every_subnormal_mask_bit_decides(self):
+        deciding = set()
+        for record in (record for record in self.records if len(record.operands) <= 8):
+            state = fm.window_state(DOT_BF16, record.mode, record.operands)
+            unverified = fm.window_reference(DOT_BF16, record.mode, record.operands).unverified
+            self.assertEqual(hardware_unverified(state.magnitude, state.truncated, state.etop), unverified)
+            for bit in range(10, 191):
+                if hardware_unverified(state.magnitude, state.truncated, state.etop, bit) != unverified:
+                    deciding.add(bit)
+        self.assertEqual(deciding, set(range(10, 115)))
+
+
 # ---------------------------------------------------------------- vector files
 class VectorFileTest(unittest.TestCase):
 
