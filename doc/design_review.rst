@@ -1,16 +1,17 @@
 .. ---------------------------------------------------------------------------
-.. design_review.rst : review findings on the plan
+.. design_review.rst : review findings on the architecture
 .. ---------------------------------------------------------------------------
 
 ==================================
 fpc design review
 ==================================
 
-The plan was reviewed before design work, and each finding below was adopted or
-not as its row states. Findings R1 to R14 come from the first review and S1 to S5
-from a second one. Every adopted fix is part of the specification
-(doc/spec.rst) and the interface (doc/interface.rst). A bench run is named by its
-``test`` argument.
+The architecture was reviewed before design work, and each finding below was
+adopted or not as its row states. Findings R1 to R14 come from the first review of
+the architecture and S1 to S5 from a second one. Every adopted fix is part of the
+specification (doc/spec.rst) and the interface (doc/interface.rst). A testbench run
+is named by its ``test`` argument, and a check of the project's own by its name
+under scripts/checks.
 
 1 First review
 ==============
@@ -77,9 +78,9 @@ The findings of the first review are listed in the following table.
      - The core side of the handshake is reset only from ``cfg_rst_n`` through a
        synchronizer on ``clk``, and the core starts an access only while
        ``rst_n`` is high.
-     - test=resets (core resets of 1, 8 and 40 cycles at several phases inside an
-       open read and write, then an access in the first ``cfg_clk`` cycle after,
-       one acknowledge with its own data each)
+     - test=core_reset (core resets of 1, 8 and 40 cycles at several phases inside
+       an open read and write, then an access in the first ``cfg_clk`` cycle after,
+       one acknowledge with its own data each), test=cfg_reset
    * - R7
      - On the first cycle of a core reset ``issue_tready`` is still high. Beat 61
        of a 128-beat record is taken and lost, and beats 62 to 128 form a 67-beat
@@ -88,7 +89,7 @@ The findings of the first review are listed in the following table.
      - The ready flops clear on the edge at which ``rst_n`` is first low, and the
        rest of the core resets a cycle later. The streams restart with the core
        reset (refined by S1).
-     - test=resets (a core reset at each beat of a record and between
+     - test=core_reset (a core reset at each beat of a record and between
        retirements, each record issued after it checked against its own result)
    * - R8
      - A lane clock gate opens only while the lane holds a record, so its gated
@@ -96,9 +97,9 @@ The findings of the first review are listed in the following table.
      - medium
      - The lane gates are enabled during core reset, and stage valid bits are not
        gated.
-     - four-state reset simulation (no flop or control output unknown after
-       reset), scan shift simulation of random data followed by reset and one
-       record on each lane
+     - xcheck (four-state run from an unknown start, no control output unknown
+       after reset, every lane gate enabled during reset, then one record on each
+       lane), scan_shift (shift through every chain of the stitched netlist)
    * - R9
      - With ``scan_en`` held at 1 in shift, no clock edge passes the lane gates in
        the flow's timing, so about 4,800 gated flops get no shift hold repair
@@ -112,19 +113,24 @@ The findings of the first review are listed in the following table.
        hold buffers (about five an input) and placement growth add cells, so an
        outline sized from synthesis lands at 58 to 67% utilization.
      - medium
-     - ``LANES`` is set from the placed estimate, and the outline is derived again
-       at RTL freeze from the routed cell area of the first full pass.
-     - CI placed cell count and utilization over the L less macros and halos, with
-       the count at each stage kept in runs/
+     - ``LANES`` is set to 3 from the placed estimate (runs/lane_count.rst), and
+       the outline is fixed at RTL freeze from the routed cell area of the first
+       full pass.
+     - CI floorplan check (placed cell count, utilization over the L less macros,
+       halos and channels), utilization (final layout), the count at each
+       stage in runs/runs.csv
    * - R11
      - The west leg reached 70 um past the corner, less than an upright queue with
        its halo (86 um), and the tables and log stood on pin edges.
      - low
-     - The legs reach 95 um past the corner square, the queues stand flush with
-       the north and east edges, the tables inside the corner square and the log
-       beside queues 2 and 3.
-     - CI floorplan check of macro edges and orientation, corner density at global
-       placement
+     - The west leg reaches 88.56 um above the corner square and the south leg is
+       101.52 um high. Queues 0 and 1 stand back to back at the north end of the
+       west leg, flush with the north edge. Queue 2 and the log stand at the east
+       end of the south leg with their pins facing west and a routing channel
+       between them. The tables stand in the corner square, the issue table facing
+       west and the retirement table east. No macro stands on a pin edge.
+     - CI floorplan check (outline, halos, macro edges and orientation, pins by
+       edge, row pieces)
    * - R12
      - The port budgets gave 750 ps and 625 ps inside the block, ignoring the 40 ps
        uncertainty.
@@ -138,13 +144,16 @@ The findings of the first review are listed in the following table.
      - Not adopted. The limit is a ceiling against synthesis settings, which alone
        move the count by half, and the size is held near 50,000 by the lane-count
        rule and the placed count in CI.
-     - CI placed cell count
+     - CI floorplan check (placed cell count with the utilization)
    * - R14
      - The nine-cycle verdict bound had no check.
      - medium
-     - An assertion in the RTL checks it on every uncontended record. It is not a
-       sign-off goal, because the bench cannot see the last accumulate.
-     - test=isolated (isolated records of each opcode with the assertion active)
+     - An assertion in the RTL checks it on every uncontended record, and counts
+       a refusal of the lane's previous result at the last accumulate as
+       contention. It is not a sign-off goal, because the testbench cannot see the
+       last accumulate.
+     - test=isolated (isolated records of each opcode with the assertion active),
+       verdict_latency
 
 
 2 Second review
@@ -171,8 +180,8 @@ The cases of the second review are listed in the following table.
      - The discard rule is removed. The streams restart at a record boundary, the
        first beat after reset starts a record, and no retirement of a record from
        before the reset is sent after it.
-     - test=resets (the first record after each reset and after power-up gets its
-       own verdict)
+     - test=core_reset (the first record after each reset and after power-up gets
+       its own verdict)
    * - S2
      - The reference of tag A waits in the table. The retirement of B arrives in
        cycle 10, and in cycle 11 the reference of B pairs with it directly while
@@ -213,5 +222,5 @@ The cases of the second review are listed in the following table.
        synchronized ``cfg_rst_n``. An open access is performed after ``rst_n``
        rises, and an access already performed is acknowledged with its data, even
        during the core reset.
-     - test=resets (core reset while a log read waits and just after one
-       completes), test=regs
+     - test=core_reset (core reset while a log read waits and just after one
+       completes), test=registers

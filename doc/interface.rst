@@ -212,7 +212,7 @@ that returns each register to its reset value.
 Name            Addr   Access  Value       Reset       Fields
 ==============  =====  ======  ==========  ==========  ==========================================
 ID              0x000  RO      0x46504331              identification
-PARAM           0x004  RO      LANES                   [3:0] lane count
+PARAM           0x004  RO      3                       [3:0] lane count (``LANES``)
 CTRL            0x008  RW      0x00000005  cfg_rst_n   control, below
 DOT_THRESHOLD   0x00C  RW      4           cfg_rst_n   [15:0] ULP threshold for dot products
 CNT_VERDICTS    0x010  RO      0           rst_n       verdicts sent
@@ -369,7 +369,8 @@ are listed in the following table.
    * - Case
      - Outcome
    * - Unknown opcode (5 to 7)
-     - The record runs to its ``issue_tlast`` and is malformed.
+     - The record runs to its ``issue_tlast``, with no limit of 128 beats, and is
+       malformed.
    * - Tag, opcode or mode of a later beat differing from the first beat
      - The record runs to its ``issue_tlast`` under the first beat's tag and is
        malformed. The later beat is not held for a busy tag.

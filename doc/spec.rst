@@ -40,18 +40,32 @@ dot products pass within a threshold while FMAs and converts must match bit for
 bit.
 
 The block is one flat macro in ASAP7 with a core clock of 800 MHz at the SS corner
-(0.63 V, 100 C). It holds about 50,000 placed cells and seven SRAMs at four lanes.
-The level, its top module and its sign-off configuration are all named ``fpc``.
+(0.63 V, 100 C). It holds about 50,000 placed cells and six SRAMs: three lane
+queues, the mismatch log, and the issue and retirement tables. The level, its top
+module and its sign-off configuration are all named ``fpc``.
 
-The lane count is the parameter ``LANES``, planned at 4, with 3 to 5 accepted. It
-is fixed once after the first synthesis, to the value whose estimated placed cell
+The lane count is the parameter ``LANES``, and it is 3. Values from 3 to 5 are
+accepted, and the first synthesis selected the one whose estimated placed cell
 count lies nearest 50,000. The estimate is
 
    N_placed = N_synth (1 + g) + 5 (138 (LANES + 1) + 288)
 
 where g is the growth seen at the first placement and the last term allows five
 hold buffers for each SRAM input. A 256x128 macro has 138 inputs besides its clock
-and a 128x64 macro has 144, so at four lanes the term is about 4,900 cells.
+and a 128x64 macro has 144, so at three lanes the term is 4,200 cells. The counts
+are recorded in the run record "Lane count from the first synthesis"
+(runs/lane_count.rst), and the estimates are given in the following table.
+
+=====  ===========  ===========  ============  ===========
+LANES  Synthesis    Placed       Hold buffers  Estimate
+=====  ===========  ===========  ============  ===========
+3      43,530       48,490       4,200         52,700
+4      52,030       57,940       4,890         62,830
+5      60,530       67,430       5,580         73,010
+=====  ===========  ===========  ============  ===========
+
+The growth g was 11.4% at four lanes, and each lane adds one queue and about 8,500
+synthesized cells.
 
 
 2 Data flow and pipeline
@@ -72,7 +86,8 @@ Unit                       Function
                            two aligners, 192-bit accumulator with truncation count
 ``fpc_round``              choice among finished lanes, magnitude and leading-zero count,
                            normalization, rounding, special values and flags
-``fpc_retire``             retirement port register, retirement table writes, tag state
+``fpc_retire``             retirement port register and skid buffer, retirement table
+                           writes, tag state
 ``fpc_compare``            pairing, ULP distance, verdict, mismatch log writes
 ``fpc_regs``               registers and counters in the core domain, mismatch log reads
 ``fpc_cfg_port``           register port flops and handshake on ``cfg_clk``
@@ -85,12 +100,16 @@ Unit                       Function
 2.2 Record flow
 ---------------
 
+Both stream ports have a registered ready in front of a skid buffer of four
+entries. A beat that must wait may already have been taken into the buffer, where
+it is held until it can take effect, and ready falls once the buffer is full.
+
 Ingest chooses a lane at a record's first beat and writes the beats into that
 lane's queue. The lane chosen is the least occupied one whose tag list has room.
-At the last beat the exponent range is known, and ingest writes the record's
-metadata (opcode, mode, beat count, last tkeep, window top ``etop``, malformed bit)
-into the issue table at the record's tag and pushes the tag onto the lane's tag
-list. The lane launches the record as soon as its last beat is written, without
+The window top ``etop`` is known a few cycles after the last beat. Ingest then
+writes the record's metadata (opcode, mode, beat count, last tkeep, ``etop``,
+malformed bit) into the issue table at the record's tag and pushes the tag onto the
+lane's tag list. The lane launches the record as soon as the tag is pushed, without
 waiting for the retirement, so queue space is freed by the lanes alone.
 
 Each lane keeps its records in issue order in a 16-entry tag list in flops. While
@@ -262,8 +281,8 @@ The result is a NaN when any operand is a NaN or the record is invalid. A record
 is invalid when a product is inf x 0, or when infinite terms of opposite signs meet
 (across dot-product pairs, or an FMA's infinite product and opposite infinite
 addend). NV is raised for a signaling NaN operand (quiet bit clear, which is
-fraction bit 22 in FP32 and bit 6 in BF16) and for an invalid record. A NaN result
-raises no other flag.
+fraction bit 22 in FP32 and bit 6 in BF16) and for an invalid record, even when a
+quiet NaN operand is also present. A NaN result raises no other flag.
 
 The NaN returned depends on the mode's NaN bit, as the following table shows. With
 propagation selected, the first NaN operand is taken (a0, b0, a1, b1 and so on for
@@ -361,7 +380,9 @@ cycle.
 
 The issue stream stalls on queue space, on a full tag list, or on a busy tag. The
 retirement stream stalls on a tag whose previous observed result still waits for
-its reference, on a table port conflict, or on the compare slot. A busy tag waits
+its reference, on a table port conflict, or on the compare slot. A stalled beat or
+retirement may already sit in its port's skid buffer (section 2.2), and it takes
+effect only once the stall has cleared. A busy tag waits
 for a retirement that the accelerator sent before it reused the tag, and a waiting
 observed result waits for an issue that the accelerator sent before the next
 retirement of that tag. Neither wait can close a cycle between the two streams, so
@@ -376,18 +397,19 @@ which requests meet is listed in the interface document.
 --------------
 
 The issue port takes one beat a cycle, which is four dot-product pairs, or 4,000
-pairs per 1,000 cycles. A lane takes two pairs a cycle, so four lanes take eight,
-twice the port's rate, and three lanes still take six. One FMA holds a lane five
-cycles, so a lane checks 200 FMAs per 1,000 cycles and four lanes check 800, below
-the port's rate of one FMA a cycle. The goals are 95% of these figures, measured
-by the bench's sustained workload with an accelerator model that reuses each tag
-as soon as it retires.
+pairs per 1,000 cycles. A lane takes two pairs a cycle, so the three lanes take six
+pairs a cycle, half as much again as the port delivers. One FMA holds a lane five
+cycles, so a lane checks 200 FMAs per 1,000 cycles and the three lanes check 600,
+below the port's rate of one FMA a cycle. The goals are 95% of these figures,
+measured by the bench's sustained workload with an accelerator model that reuses
+each tag as soon as it retires. They are given in the following table.
 
 ========================================  =========  ==========
 Figure                                    Capacity   Goal
 ========================================  =========  ==========
 Dot-product pairs per 1,000 cycles        4,000      3,800
 FMAs per lane per 1,000 cycles            200        190
+FMAs per 1,000 cycles, three lanes        600        570
 ========================================  =========  ==========
 
 The FMA goal is set for each lane so that it holds at any accepted lane count.
@@ -396,7 +418,8 @@ The FMA goal is set for each lane so that it holds at any accepted lane count.
 ----------------------------
 
 A lane queue holds 256 beats, which is two 128-beat dot products. A lane launches
-a record only once its last beat is written, because ``etop`` is known only then.
+a record only once its tag is pushed a few cycles after the last beat, because
+``etop`` is known only then.
 The port writes a 128-beat record in 128 cycles while the lane takes 256 cycles
 over the one before it, so a queue that holds the unread part of one record and
 the whole of the next lets the lane start each record in the cycle after the last
@@ -404,8 +427,9 @@ one ends.
 
 The tag list holds 16 records. Sixteen FMAs are 80 cycles of lane work, far more
 than the few cycles from a record's last beat to its launch, so the list does not
-limit short-record throughput. At five lanes at most 80 tags sit in tag lists,
-which leaves tags of the 128 for records that wait for retirements.
+limit short-record throughput. At three lanes at most 48 of the 128 tags sit in
+tag lists, and even at five lanes 80, which leaves tags for records that wait for
+retirements.
 
 5.3 Verdict latency
 -------------------
@@ -414,7 +438,10 @@ A verdict leaves at most nine cycles after the record's last accumulate when
 nothing contends, that is when the observed result already waits and the rounder
 is free. The stages are listed below, counting the clock edge that loads the last
 accumulate as edge 0. An assertion in the RTL checks the bound on each uncontended
-record.
+record. A record counts as contended when the rounder refuses its lane's result in
+any cycle from its last accumulate on. A refusal of the lane's previous result at
+the last accumulate counts as well, because the record's own result then waits
+behind it.
 
 ====  ==================================================  =====================
 Edge  Register loaded                                     Placed at
@@ -472,8 +499,8 @@ port accepts a transfer while the logic behind it is in reset.
 
 The ready flops of the issue and retirement ports reset on the raw ``rst_n``, so
 both streams stop on the edge at which ``rst_n`` is first low. The rest of the core
-resets one cycle later from a registered copy, and discards all records, table
-entries and busy tags. The trace streams restart with the core reset at a record
+resets one cycle later from a registered copy, and discards all records, skid
+buffer contents, table entries and busy tags. The trace streams restart with the core reset at a record
 boundary, and the first issue beat after reset starts a record.
 
 The core side of the register handshake, including a pending access and its read
@@ -508,13 +535,13 @@ gated lane clocks are timed and repaired for hold. Sign-off holds it at 0 in
 8 Memories
 ==========
 
-The seven SRAMs at four lanes are kit macros, listed in the following table. Their
-timing views are typical-only, so each figure that rests on them is an estimate.
+The six SRAMs are kit macros, listed in the following table. Their timing views
+are typical-only, so each figure that rests on them is an estimate.
 
 ==================  ===================  =====================  ====================  ===============
 Instance            Organization         Macro (um)             Written by            Read by
 ==================  ===================  =====================  ====================  ===============
-Lane queue 0 to 3   256x128 single port  fakeram_256x128        ingest                its lane
+Lane queue 0 to 2   256x128 single port  fakeram_256x128        ingest                its lane
                                          16.72 x 84.0
 Mismatch log        256x128 single port  fakeram_256x128        compare unit          register port
 Issue table         128x64 1R1W          fakeregfile_128x64     ingest                lanes
@@ -528,9 +555,10 @@ The typical access time of the 256x128 macro is 218 ps, or about 240 ps with a 1
 derate, which leaves about 900 ps of the cycle for the route to that flop.
 
 A queue write has priority over its lane's read, and the lane keeps a two-beat
-prefetch buffer. A log write has priority over a log read, and the read waits. The kit's model of the 1R1W macro does not match its LEF, so the
-simulator uses the project's own model with the LEF's pins. Both macro types have
-their signal pins along one long side and their supply pins on M4.
+prefetch buffer. A log write has priority over a log read, and the read waits.
+The kit's model of the 1R1W macro does not match its LEF, so the simulator uses
+the project's own model with the LEF's pins. Both macro types have their signal
+pins along one long side and their supply pins on M4.
 
 
 9 Floorplan
@@ -539,79 +567,158 @@ their signal pins along one long side and their supply pins on M4.
 9.1 Outline
 -----------
 
-The outline is an L. The notch in the north-east corner holds the neighbouring
-trace compressor's memories and carries no pins. The first estimate of the outline
-is given below.
+The outline is an L, and the die outline is a polygon of six corners. The notch in
+the north-east corner holds the neighbouring trace compressor's memories and
+carries no pins. The outline as built is given in the following table.
 
 ====================================  =========================
-Dimension                             First estimate
+Dimension                             Value
 ====================================  =========================
-Bounding box                          150 um wide, 190 um tall
-South leg height                      95 um
+Bounding box                          135 um x 190.08 um
+South leg height                      101.52 um
 West leg width                        80 um
-West leg reach above corner square    95 um
-Corner square                         80 um x 95 um
-Notch                                 70 um x 95 um
-Area of the L                         21,850 um2
+West leg reach above corner square    88.56 um
+Corner square                         80 um x 101.52 um
+Notch                                 55 um x 88.56 um
+Area of the L                         about 20,790 um2
 ====================================  =========================
 
-The legs reach 95 um past the corner square so that an upright queue (84 um) with
-its planned halo (1 um each side, 86 um in all) stands wholly beyond the corner.
+Heights are whole multiples of 2.16 um, which is eight rows and a whole number of
+M4 tracks, so that a macro flush with the north edge or one height step below the
+notch keeps its pins on track. Widths snap to the 0.054 um placement site, which
+makes the west leg 79.974 um wide. The rows of the south leg stop one row height
+(0.27 um) short of the notch, because a supply rail on the notch edge would lie
+half outside the die and be trimmed.
 
-The utilization target is 54% of the L less the macros and their halos. With a
-halo h, each macro of width a and height b takes (a + 2h)(b + 2h), and the five
-256x128 and two 128x64 macros take 8,787 um2 at h = 1 um. The L then leaves
-13,063 um2 for cells, which at 54% is about 7,050 um2 of cell area, or a mean of
-about 0.14 um2 for each of 50,000 cells. These figures rest on the first estimate.
+The west leg reaches 88.56 um above the corner square, so that an upright queue
+(84 um) with its 2 um halo on each side (88 um) stands wholly beyond the corner.
+The south leg holds an upright queue one height step below the notch with 15.36
+um below it for the verdict and register port logic.
 
-The outline is derived again at RTL freeze from the routed cell area A_cell of the
-first full pass. The area of the L must be
+9.2 Outline derivation
+----------------------
 
-   A_L = A_cell / 0.54 + sum over macros of (a + 2h)(b + 2h)
+The utilization target is 54% of the rows, which cover the L less the macros,
+their halos and the routing channels. The area of the L must be
 
-The south leg height and the west leg's reach stay at 95 um, which the upright
-queues need, and the width W follows with the west leg kept at 80/150 of it:
+   A_L = A_cell / 0.54 + A_macro
 
-   W = A_L / (95 + 95 x 80/150) = A_L / 145.7 um
+where A_cell is the placed cell area and A_macro is the area taken from the rows.
+With a halo h, a macro of width a and height b takes (a + 2h)(b + 2h), and the six
+macros apart would take 8,223 um2 at h = 2 um. The built floorplan takes about
+7,600 um2, because queues 0 and 1 abut, the tables stand closer than two halos and
+the halos at the north and east edges lie outside the die. The south leg height,
+the west leg width and its reach stay as given above, because the upright macros
+need them, and the width W follows:
 
-Edges are then rounded up to whole rows and placement sites.
+   W = (A_L - 80 x 88.56) / 101.52 um
 
-9.2 Placement
--------------
+The outline was derived from the three-lane netlist of run 03
+(runs/03_three_lanes.rst), with the figures in the following table.
 
-The placement follows the data flow from the west edge to the south edge. Ingest
-lies along the west edge beside its pins. Queues 0 and 1 stand upright at the north
-end of the west leg, flush with the north edge, and lanes 0 and 1 lie between them
-and the corner square. Queues 2 and 3 and the mismatch log stand upright at the
-east end of the south leg, flush with the east edge, with lanes 2 and 3 between
-them and the corner. Each queue's pin edge faces its lane. The issue and retirement
-tables stand inside the corner square between ingest and the rounder. The rounder
-and the compare unit lie where the legs meet, so that the four lane sums cross the
-corner over similar distances of up to about 120 um. The register port and the
-verdict register lie along the south edge, and the log's write data is registered
-once on its way east.
+========================================  ============
+Figure                                    Run 03
+========================================  ============
+Standard cell area after synthesis        6,004 um2
+Growth to placement, scan included        1.18
+Expected placed cell area                 7,090 um2
+Rows needed at 54%                        13,130 um2
+Bounding box width W, rounded up          135 um
+Placed cell area                          7,122 um2
+Utilization of the rows at placement      53.8%
+========================================  ============
 
-No macro stands flush with a pin edge or walls off the corner. Each gap beside a
-macro is either closed or wide enough for tap cells.
+The growth factor is the one seen from synthesis to placement at four lanes. The
+outline is fixed at RTL freeze from the routed cell area A_cell of the first full
+pass, with the same formula, and edges rounded up to whole rows and placement
+sites.
 
-9.3 Pins
+9.3 Macro placement
+-------------------
+
+The placement follows the data flow from the west edge to the south edge. Every
+macro stands upright with its signal pins along one long side, which faces west
+in orientation R0. The positions are given in the following table.
+
+==================  ===================  ===============  ======  ==============================
+Instance            Macro                Lower left (um)  Orient  Pins face
+==================  ===================  ===============  ======  ==============================
+Lane queue 0        fakeram_256x128      23.294, 106.08   R0      west, lane 0
+Lane queue 1        fakeram_256x128      40.014, 106.08   MY      east, lane 1
+Lane queue 2        fakeram_256x128      97.06, 15.36     R0      west, lane 2
+Mismatch log        fakeram_256x128      118.28, 15.36    R0      west, compare unit
+Issue table         fakeregfile_128x64   23.976, 54.0     R0      west, ingest and lanes
+Retirement table    fakeregfile_128x64   23.976, 18.24    MY      east, compare unit
+==================  ===================  ===============  ======  ==============================
+
+Queues 0 and 1 stand back to back at the north end of the west leg, flush with the
+north edge, with lane 0 to the west and lane 1 to the east. Queue 2 and the log
+stand at the east end of the south leg, the log flush with the east edge, with
+their pins facing west toward the corner. A routing channel of 4.5 um without rows
+lies between them. Both stand one height step below the notch, because the M9
+straps end 0.5 um short of the notch edge and their top supply bars must lie under
+the straps.
+
+The two tables stand in the corner square, the issue table one height step above
+the retirement table. The issue table faces west toward ingest and the lanes'
+metadata buffers, and the retirement table faces east toward the compare unit.
+The step keeps apart the via stacks to the supply bars at their facing edges.
+
+Ingest lies along the west edge beside its pins. The rounder and the compare unit
+lie where the legs meet, so that the three lane sums cross the corner over
+distances of up to about 120 um. The register port and the verdict register lie
+along the south edge, and the log's write data is registered once on its way east.
+
+Each macro keeps a 2 um halo free of rows. Taps stand every 25 um, and row pieces
+narrower than 14 um are removed, because they would get no tap. No macro stands on
+an edge that carries pins, and each gap beside a macro is either closed or a
+routing channel.
+
+9.4 Pins
 --------
 
-Pins are placed by edge, as listed below. The notch edges carry none.
+Pins are placed by edge on M4 and M5, as listed below. Spans are measured from the
+south-west corner. The north and east edges and the notch edges carry none.
 
-==========  ===========================================================
-Edge        Ports
-==========  ===========================================================
-west        ``clk``, ``rst_n``, issue stream, retirement stream
-south       verdict stream, register port, scan ports
-==========  ===========================================================
+======  ===============  =================================================
+Edge    Span (um)        Ports
+======  ===============  =================================================
+west    2 to 35.5        ``ret_*``
+west    35.5 to 102.1    ``clk``, ``rst_n``, ``issue_*``
+south   2 to 70          ``cfg_*``, ``scan_*``
+south   70 to 95.1       ``vrd_*``
+======  ===============  =================================================
 
-9.4 Layers and power grid
+The issue pins end below the halo of queue 0, and the verdict pins end at the halo
+of queue 2.
+
+9.5 Layers and power grid
 -------------------------
 
-Signals and clocks route on M1 to M7. The power grid uses the M1 and M2 rails and
-straps on M8 and M9, with the block's power pins on M9. The macros' M4 supply pins
-reach the M8 straps through via stacks.
+Signals and clocks route on M1 to M7, and M8 and M9 carry only the supplies. The
+grid is given in the following table. VSS comes first in each pair, and every M9
+strap is a power pin of the block.
+
+==========  ==========  =====  =============  ==========================================
+Layer       Direction   Width  Pitch per net  Place
+                        (um)   (um)
+==========  ==========  =====  =============  ==========================================
+M1, M2      rails       0.018  0.54           on the supply pins of the cell rows
+M8, core    horizontal  0.128  10.8           between two rails, VDD 19 rows above VSS
+M8, macro   horizontal  0.128  10.752         on the macro's M4 supply bars of its net
+M9          vertical    1.0    10.8           from x = 2.7 um, VDD 5.4 um east of VSS
+==========  ==========  =====  =============  ==========================================
+
+The rails reach the M9 straps through via stacks with minimum-width landings on
+M3 to M7. The M8 straps lie midway between two rails and are narrow enough that
+the stacks of both neighbouring rails pass beside them. A strap laid over a rail of
+its own net would cut that rail off, because no via is made between parallel
+shapes. Each M8 strap joins the M9 straps of its net where they cross.
+
+The macros' supply pins are M4 bars across their width. Every bar is joined by via
+stacks to each M8 strap on it and each M9 strap of its net that crosses it. The
+macro grids take no halo, because the two tables stand closer than two halos and
+each grid would otherwise be cut back from the other table's nearest bars.
 
 
 10 Budgets
@@ -657,8 +764,6 @@ lane sum to rounder, up to about 120 um        one cycle, no logic
 clk to cfg_clk crossing, either direction      1.25 ns maximum delay
 =============================================  =========================================
 
-The budgets are derived again from the first placed timing.
-
 10.2 Area and threshold voltage
 -------------------------------
 
@@ -672,17 +777,22 @@ not restricted.
 -------------------
 
 The specification limits static IR drop to 3% of the supply on each rail, which
-is 18.9 mV at 0.63 V. The macros are taken at 4 mW for each 256x128 and 2 mW for each 128x64,
-24 mW in all at four lanes, or about 38 mA. The cells' share comes from the
-activity of the bench's sustained workload, and the analysis is planned once that
-run exists. The macro figures are estimates, because their views are typical-only.
+is 18.9 mV at 0.63 V. The macros are taken at 4 mW for each 256x128 and 2 mW for
+each 128x64, which is 4 x 4 mW + 2 x 2 mW = 20 mW in all, or about 32 mA. The
+cells' share comes from the activity of the bench's sustained workload. The macro
+figures are estimates, because their views are typical-only.
 
 
 11 Status
 =========
 
-The RTL is not yet frozen. The SRAM, clock-gate and synchronizer wrappers and the
-shared types exist, and the units of section 2 are not yet complete. No synthesis,
-layout or bench run has happened yet, so each figure in this document is derived
-from the period, the port delays and the macro views, or is planned. The outline
-of section 9 is the first estimate and ``LANES`` is 4 until trial synthesis.
+The RTL is complete at ``LANES`` = 3 and passes its testbench. RTL freeze is not
+yet declared. The layout flow reaches routing, and sign-off is in progress. The
+three-lane netlist met setup with +51.9 ps at placement and +50.3 ps after routing,
+and the accumulate paths of its three lanes had +121.8 to +137.9 ps after routing
+(runs/03_three_lanes.rst).
+
+Every figure that rests on the typical-only SRAM views is an estimate. These are
+the access times of section 8, the queue read budget of section 10.1, the slack of
+every path that starts or ends at a macro, and the macro power of section 10.3 with
+the IR drop that follows from it.
