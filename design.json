@@ -17,24 +17,75 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 1.25, "target_ns": 1.25},
-    {"port": "cfg_clk", "period_ns": 10.0, "target_ns": 10.0}
+    {
+      "port": "clk",
+      "period_ns": 1.25,
+      "target_ns": 1.25
+    },
+    {
+      "port": "cfg_clk",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": true},
-  "more_resets": [{"port": "cfg_rst_n", "active": "low", "sync": true}],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
+  "more_resets": [
+    {
+      "port": "cfg_rst_n",
+      "active": "low",
+      "sync": true
+    }
+  ],
   "bench": {
     "top": "fpc_tb",
-    "files": ["tb/fpc_tb.sv"],
+    "files": [
+      "tb/fpc_tb_pkg.sv",
+      "tb/fpc_tb.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=specials",
+      "+test=fma_far",
+      "+test=dot_wide",
+      "+test=random",
+      "+test=pairing",
+      "+test=malformed",
+      "+test=core_reset",
+      "+test=cfg_reset",
+      "+test=registers",
+      "+test=isolated",
+      "+test=workload"
+    ]
   },
   "spec": "doc/spec.rst",
   "model": "model/fpc_model.py",
-  "macros": ["fakeram_256x128", "fakeregfile_128x64"],
+  "macros": [
+    "fakeram_256x128",
+    "fakeregfile_128x64"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/config.mk", "sdc": ["constraints/fpc_func.sdc"]},
-  "goal": {"figure": null, "claimed": null},
-  "lineage": {"kind": "own", "documents": ["Kann eine späte Rundung die FP32-Akkumulation ersetzen? (Hardware research report)"]}
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "constraints/fpc_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": null,
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": [
+      "Kann eine sp\u00e4te Rundung die FP32-Akkumulation ersetzen? (Hardware research report)"
+    ]
+  }
 }

@@ -1,0 +1,2116 @@
+// -----------------------------------------------------------------------------
+// fpc_tb.sv : self-checking top-level testbench of fpc
+// -----------------------------------------------------------------------------
+module fpc_tb;
+
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  import fpc_tb_pkg::*;
+
+  localparam int MEM_WORDS   = 1 << 17;
+  localparam int MAX_CASES   = 1 << 15;
+  localparam int MAX_RECORDS = 1 << 15;
+  localparam int NO_RECORD   = -1;
+
+  // ---------------------------------------------------------------------------
+  // Design under test
+  // ---------------------------------------------------------------------------
+  logic         clk          = 1'b0;
+  logic         rst_n        = 1'b0;
+  logic         issue_tvalid = 1'b0;
+  wire          issue_tready;
+  logic [127:0] issue_tdata  = '0;
+  logic         issue_tlast  = 1'b0;
+  logic [3:0]   issue_tkeep  = '0;
+  logic [6:0]   issue_tag    = '0;
+  logic [2:0]   issue_opcode = '0;
+  logic [3:0]   issue_mode   = '0;
+  logic         ret_tvalid   = 1'b0;
+  wire          ret_tready;
+  logic [47:0]  ret_tdata    = '0;
+  wire          vrd_valid;
+  wire  [31:0]  vrd_data;
+  logic         cfg_clk      = 1'b0;
+  logic         cfg_rst_n    = 1'b0;
+  logic         cfg_req      = 1'b0;
+  logic         cfg_we       = 1'b0;
+  logic [11:0]  cfg_addr     = '0;
+  logic [31:0]  cfg_wdata    = '0;
+  wire          cfg_ack;
+  wire  [31:0]  cfg_rdata;
+  logic         scan_en      = 1'b0;
+  logic [15:0]  scan_in      = '0;
+  wire  [15:0]  scan_out;
+
+  fpc dut (
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .issue_tvalid (issue_tvalid),
+    .issue_tready (issue_tready),
+    .issue_tdata  (issue_tdata),
+    .issue_tlast  (issue_tlast),
+    .issue_tkeep  (issue_tkeep),
+    .issue_tag    (issue_tag),
+    .issue_opcode (issue_opcode),
+    .issue_mode   (issue_mode),
+    .ret_tvalid   (ret_tvalid),
+    .ret_tready   (ret_tready),
+    .ret_tdata    (ret_tdata),
+    .vrd_valid    (vrd_valid),
+    .vrd_data     (vrd_data),
+    .cfg_clk      (cfg_clk),
+    .cfg_rst_n    (cfg_rst_n),
+    .cfg_req      (cfg_req),
+    .cfg_we       (cfg_we),
+    .cfg_addr     (cfg_addr),
+    .cfg_wdata    (cfg_wdata),
+    .cfg_ack      (cfg_ack),
+    .cfg_rdata    (cfg_rdata),
+    .scan_en      (scan_en),
+    .scan_in      (scan_in),
+    .scan_out     (scan_out)
+  );
+
+  // ---------------------------------------------------------------------------
+  // Run options
+  // ---------------------------------------------------------------------------
+  string test_name     = "specials";
+  string cases_dir     = "tests/cases";
+  int    seed          = 1;
+  int    record_limit  = 0;
+  real   clk_period_ns = 1.25;
+  real   cfg_period_ns = 10.0;
+
+  // The register clock starts 3.7 ns late so that its edges never meet clk edges.
+  real   cfg_phase_ns  = 3.7;
+
+  // ---------------------------------------------------------------------------
+  // Random numbers
+  // ---------------------------------------------------------------------------
+  logic [31:0] rng = 32'h2545_F491;
+
+  function automatic logic [31:0] random32();
+    rng = rng ^ (rng << 13);
+    rng = rng ^ (rng >> 17);
+    rng = rng ^ (rng << 5);
+    return rng;
+  endfunction
+
+  function automatic int random_range(int low, int high);
+    return low + int'(random32() % 32'(high - low + 1));
+  endfunction
+
+  function automatic bit chance(int percent);
+    return int'(random32() % 100) < percent;
+  endfunction
+
+  // ---------------------------------------------------------------------------
+  // Reporting
+  // ---------------------------------------------------------------------------
+  int errors = 0;
+  int cycle  = 0;
+
+  function automatic void fail(string message);
+    errors++;
+    if (errors <= 40) $display("ERROR %0.3f ns cycle %0d: %s", $realtime, cycle, message);
+    if (errors == 41) $display("ERROR further errors not printed");
+  endfunction
+
+  // ---------------------------------------------------------------------------
+  // Cases: beats and reference of one record, from a file or generated
+  // ---------------------------------------------------------------------------
+  logic [255:0] beat_mem [MEM_WORDS];
+  int           mem_top    = 0;
+  int           case_first [MAX_CASES];
+  int           case_beats [MAX_CASES];
+  logic [255:0] case_ref   [MAX_CASES];
+  bit           case_any_ctrl [MAX_CASES];
+  int           case_count = 0;
+
+  function automatic int add_case(int first_word, int beats, logic [255:0] reference, bit any_ctrl);
+    if (case_count >= MAX_CASES) begin
+      fail("case store full");
+      return 0;
+    end
+    case_first[case_count]    = first_word;
+    case_beats[case_count]    = beats;
+    case_ref[case_count]      = reference;
+    case_any_ctrl[case_count] = any_ctrl;
+    case_count++;
+    return case_count - 1;
+  endfunction
+
+  function automatic logic [2:0] case_opcode(int c);
+    return beat_mem[case_first[c]][142:140];
+  endfunction
+
+  function automatic logic [3:0] case_mode(int c);
+    return beat_mem[case_first[c]][147:144];
+  endfunction
+
+  function automatic logic [6:0] case_tag(int c);
+    return beat_mem[case_first[c]][139:133];
+  endfunction
+
+  function automatic bit case_malformed(int c);
+    return case_ref[c][38];
+  endfunction
+
+  function automatic logic [31:0] case_ctrl(int c);
+    return {29'h0, 1'b1, case_ref[c][54], case_ref[c][53]};
+  endfunction
+
+  task automatic load_cases(string name, output int first, output int last);
+    string path;
+    int    fd;
+    int    beats;
+    bit    ended;
+    path  = {cases_dir, "/", name};
+    first = case_count;
+    last  = case_count - 1;
+    fd    = $fopen(path, "r");
+    if (fd == 0) begin
+      fail($sformatf("case file %s cannot be read", path));
+      return;
+    end
+    $fclose(fd);
+    beat_mem[mem_top] = '0;
+    $readmemh(path, beat_mem, mem_top);
+    beats = 0;
+    ended = 1'b0;
+    for (int i = mem_top; i < MEM_WORDS && !ended; i++) begin
+      case (beat_mem[i][255:248])
+        WORD_BEAT: beats++;
+        WORD_REFERENCE: begin
+          if (beats == 0) fail($sformatf("%s word %0d: reference without beats", name, i - mem_top));
+          else void'(add_case(i - beats, beats, beat_mem[i], 1'b0));
+          beats = 0;
+        end
+        WORD_END: begin
+          mem_top = i + 1;
+          ended   = 1'b1;
+        end
+        default: begin
+          fail($sformatf("%s word %0d: unknown word type %h", name, i - mem_top, beat_mem[i][255:248]));
+          mem_top = i;
+          ended   = 1'b1;
+        end
+      endcase
+    end
+    if (!ended) fail($sformatf("%s has no end word", name));
+    last = case_count - 1;
+    $display("cases %s: %0d records", name, last - first + 1);
+  endtask
+
+  function automatic void put_beat(logic [255:0] word);
+    if (mem_top >= MEM_WORDS) begin
+      fail("beat memory full");
+      return;
+    end
+    beat_mem[mem_top] = word;
+    mem_top++;
+  endfunction
+
+  // ---------------------------------------------------------------------------
+  // Generated cases with exact results
+  // ---------------------------------------------------------------------------
+  function automatic logic [3:0] random_mode();
+    return 4'(random32());
+  endfunction
+
+  // Pair lanes beyond tkeep carry NaN and large values, which must be ignored.
+  function automatic int dot_case_values(int pairs, int low, int high, logic [3:0] mode, int tag_change_beat,
+                                         int opcode_change_beat, int mode_change_beat, logic [3:0] bad_keep,
+                                         int bad_keep_beat, bit malformed);
+    int          first;
+    int          beats;
+    int          sum;
+    int          a;
+    int          b;
+    logic [127:0] data;
+    logic [3:0]  keep;
+    logic [6:0]  tag;
+    logic [2:0]  opcode;
+    logic [3:0]  beat_mode;
+    first = mem_top;
+    beats = (pairs + 3) / 4;
+    sum   = 0;
+    for (int beat = 0; beat < beats; beat++) begin
+      data = {4{32'h7FC1_7F81}};
+      keep = 4'b0000;
+      for (int lane = 0; lane < 4; lane++) begin
+        if (beat * 4 + lane < pairs) begin
+          a = random_range(low, high);
+          b = random_range(1, 3);
+          if (beat * 4 + lane == pairs - 1 && sum + a * b == 0) a = a + 1;
+          sum = sum + a * b;
+          data[32*lane +: 32] = {bf16_of_int(b), bf16_of_int(a)};
+          keep[lane] = 1'b1;
+        end
+      end
+      if (beat != beats - 1) keep = 4'b1111;
+      if (beat == bad_keep_beat) keep = bad_keep;
+      tag       = beat == tag_change_beat ? 7'h55 : 7'h00;
+      opcode    = beat == opcode_change_beat ? OP_FMA : OP_DOT;
+      beat_mode = beat == mode_change_beat ? ~mode : mode;
+      put_beat(beat_word(data, keep, beat == beats - 1, tag, opcode, beat_mode));
+    end
+    return add_case(first, beats,
+                    reference_word(malformed ? 32'h0 : fp32_of_int(sum), 5'h0, 1'b0, malformed, 7'h0, OP_DOT, mode),
+                    1'b1);
+  endfunction
+
+  function automatic int dot_case(int pairs);
+    return dot_case_values(pairs, -6, 7, random_mode(), -1, -1, -1, 4'h0, -1, 1'b0);
+  endfunction
+
+  function automatic int dot_positive_case(int pairs);
+    return dot_case_values(pairs, 1, 1, random_mode(), -1, -1, -1, 4'h0, -1, 1'b0);
+  endfunction
+
+  function automatic int fma_case(int a, int b, int c, logic [3:0] mode);
+    int first;
+    first = mem_top;
+    put_beat(beat_word({random32(), fp32_of_int(c), fp32_of_int(b), fp32_of_int(a)}, 4'(random32()), 1'b1,
+                       7'h0, OP_FMA, mode));
+    return add_case(first, 1, reference_word(fp32_of_int(a * b + c), 5'h0, 1'b0, 1'b0, 7'h0, OP_FMA, mode), 1'b1);
+  endfunction
+
+  function automatic int random_fma_case();
+    int a;
+    int b;
+    int c;
+    a = random_range(-300, 300);
+    b = random_range(-300, 300);
+    c = random_range(-5000, 5000);
+    if (a * b + c == 0) c = c + 1;
+    return fma_case(a, b, c, random_mode());
+  endfunction
+
+  // exactly representable converts: {fp32, bf16, e4m3, e5m2}
+  localparam int CVT_VALUES = 8;
+  localparam logic [63:0] CVT_TABLE [CVT_VALUES] = '{
+    {32'h3F80_0000, 16'h3F80, 8'h38, 8'h3C},
+    {32'hBF80_0000, 16'hBF80, 8'hB8, 8'hBC},
+    {32'h3FC0_0000, 16'h3FC0, 8'h3C, 8'h3E},
+    {32'h4000_0000, 16'h4000, 8'h40, 8'h40},
+    {32'hC0E0_0000, 16'hC0E0, 8'hCE, 8'hC7},
+    {32'h3E80_0000, 16'h3E80, 8'h28, 8'h34},
+    {32'h4300_0000, 16'h4300, 8'h70, 8'h58},
+    {32'hC1A0_0000, 16'hC1A0, 8'hDA, 8'hCD}
+  };
+
+  function automatic int cvt_case(logic [2:0] opcode, int index, logic [3:0] mode);
+    int          first;
+    logic [63:0] entry;
+    logic [31:0] result;
+    first  = mem_top;
+    entry  = CVT_TABLE[index % CVT_VALUES];
+    result = opcode == OP_BF16 ? {16'h0, entry[31:16]} : opcode == OP_E4M3 ? {24'h0, entry[15:8]} : {24'h0, entry[7:0]};
+    put_beat(beat_word({random32(), random32(), random32(), entry[63:32]}, 4'(random32()), 1'b1, 7'h0, opcode, mode));
+    return add_case(first, 1, reference_word(result, 5'h0, 1'b0, 1'b0, 7'h0, opcode, mode), 1'b1);
+  endfunction
+
+  function automatic int random_cvt_case();
+    logic [2:0] opcode;
+    opcode = 3'(random_range(2, 4));
+    return cvt_case(opcode, random_range(0, CVT_VALUES - 1), random_mode());
+  endfunction
+
+  function automatic int random_short_case();
+    case (random_range(0, 3))
+      0:       return dot_case(random_range(1, 24));
+      1:       return random_fma_case();
+      2:       return random_cvt_case();
+      default: return random_range(0, 1) == 0 ? random_fma_case() : dot_case(random_range(1, 8));
+    endcase
+  endfunction
+
+  // a single-beat record of an opcode that does not exist
+  function automatic int unknown_opcode_case(logic [2:0] opcode);
+    int first;
+    first = mem_top;
+    put_beat(beat_word({4{random32()}}, 4'hF, 1'b1, 7'h0, opcode, random_mode()));
+    return add_case(first, 1, reference_word(32'h0, 5'h0, 1'b0, 1'b1, 7'h0, opcode, 4'h0), 1'b1);
+  endfunction
+
+  // an FMA or convert whose first beat lacks tlast, followed by discarded beats
+  function automatic int open_single_case(logic [2:0] opcode, int extra_beats);
+    int first;
+    first = mem_top;
+    put_beat(beat_word({4{random32()}}, 4'hF, 1'b0, 7'h0, opcode, 4'h0));
+    for (int beat = 1; beat <= extra_beats; beat++) begin
+      put_beat(beat_word({4{random32()}}, 4'hF, beat == extra_beats, 7'(beat), 3'(random_range(0, 7)), 4'h0));
+    end
+    return add_case(first, extra_beats + 1, reference_word(32'h0, 5'h0, 1'b0, 1'b1, 7'h0, opcode, 4'h0), 1'b1);
+  endfunction
+
+  // ---------------------------------------------------------------------------
+  // Records: one sending of a case, with its tag and observed result
+  // ---------------------------------------------------------------------------
+  int          rec_case          [MAX_RECORDS];
+  logic [6:0]  rec_tag           [MAX_RECORDS];
+  bit          rec_remap         [MAX_RECORDS];
+  bit          rec_pooled        [MAX_RECORDS];
+  bit          rec_release_early [MAX_RECORDS];
+  bit          rec_released      [MAX_RECORDS];
+  logic [31:0] rec_obs           [MAX_RECORDS];
+  logic [4:0]  rec_obs_flags     [MAX_RECORDS];
+  int          rec_ret_delay     [MAX_RECORDS];
+  int          rec_not_before    [MAX_RECORDS];
+  int          rec_first_cycle   [MAX_RECORDS];
+  int          rec_last_cycle    [MAX_RECORDS];
+  int          rec_ret_cycle     [MAX_RECORDS];
+  int          rec_verdict_cycle [MAX_RECORDS];
+  int          rec_epoch         [MAX_RECORDS];
+  logic [31:0] rec_verdict       [MAX_RECORDS];
+  bit          rec_done          [MAX_RECORDS];
+  bit          rec_dropped       [MAX_RECORDS];
+  bit          rec_sent          [MAX_RECORDS];
+  int          record_count = 0;
+  int          outstanding  = 0;
+
+  function automatic int new_record(int c, logic [6:0] tag);
+    int id;
+    if (record_count >= MAX_RECORDS) begin
+      fail("record store full");
+      return 0;
+    end
+    id = record_count;
+    record_count++;
+    rec_case[id]          = c;
+    rec_tag[id]           = tag;
+    rec_remap[id]         = 1'b1;
+    rec_pooled[id]        = 1'b0;
+    rec_release_early[id] = 1'b0;
+    rec_released[id]      = 1'b0;
+    rec_obs[id]           = case_ref[c][31:0];
+    rec_obs_flags[id]     = case_ref[c][36:32];
+    rec_ret_delay[id]     = 2;
+    rec_not_before[id]    = 0;
+    rec_first_cycle[id]   = -1;
+    rec_last_cycle[id]    = -1;
+    rec_ret_cycle[id]     = -1;
+    rec_verdict_cycle[id] = -1;
+    rec_epoch[id]         = 0;
+    rec_verdict[id]       = '0;
+    rec_done[id]          = 1'b0;
+    rec_dropped[id]       = 1'b0;
+    rec_sent[id]          = 1'b0;
+    if (case_malformed(c)) begin
+      rec_obs[id]       = random32();
+      rec_obs_flags[id] = 5'(random32());
+    end
+    return id;
+  endfunction
+
+  function automatic logic [6:0] beat_tag(int id, int beat);
+    logic [255:0] word;
+    word = beat_mem[case_first[rec_case[id]] + beat];
+    if (!rec_remap[id]) return word[139:133];
+    return rec_tag[id] ^ case_tag(rec_case[id]) ^ word[139:133];
+  endfunction
+
+  // ---------------------------------------------------------------------------
+  // Accelerator model: observed results, some of them altered
+  // ---------------------------------------------------------------------------
+  logic [15:0] dot_threshold = THRESHOLD_RESET[15:0];
+
+  function automatic void alter_observation(int id);
+    int          c;
+    logic [2:0]  opcode;
+    logic [31:0] reference;
+    longint      step;
+    logic [31:0] value;
+    bit          ok;
+    c         = rec_case[id];
+    opcode    = case_opcode(c);
+    reference = case_ref[c][31:0];
+    if (case_malformed(c) || opcode > OP_E5M2) return;
+    case (random_range(0, 9))
+      0, 1, 2, 3: begin
+        if (opcode == OP_DOT) step = longint'(dot_threshold) + longint'(random_range(-2, 2));
+        else step = longint'(random_range(1, 3));
+        if (step == 0) step = 1;
+        if (chance(50)) step = -step;
+        value = from_ordinal(opcode, ordinal(opcode, reference) + step, ok);
+        if (ok && !is_nan(opcode, reference)) rec_obs[id] = value;
+      end
+      4, 5: rec_obs_flags[id] = rec_obs_flags[id] ^ 5'(1 << random_range(0, 4));
+      6: rec_obs[id] = reference ^ (32'h1 << random_range(0, result_width(opcode) - 1));
+      7: begin
+        if (opcode == OP_DOT || opcode == OP_FMA) rec_obs[id] = 32'h7FC0_0000;
+        else if (opcode == OP_BF16) rec_obs[id] = 32'h0000_7FC0;
+        else rec_obs[id] = {24'h0, opcode == OP_E4M3 ? 8'h7F : 8'h7E};
+      end
+      8: begin
+        if (result_width(opcode) < 32 && !is_nan(opcode, reference)) begin
+          rec_obs[id] = reference | (32'h1 << random_range(result_width(opcode), 31));
+        end else begin
+          rec_obs_flags[id] = ~rec_obs_flags[id];
+        end
+      end
+      default: rec_obs[id] = random32() & (result_width(opcode) == 32 ? 32'hFFFF_FFFF :
+                                            ((32'h1 << result_width(opcode)) - 1));
+    endcase
+  endfunction
+
+  // ---------------------------------------------------------------------------
+  // Threshold history: a verdict may use any value in force while its record was inside
+  // ---------------------------------------------------------------------------
+  logic [15:0] threshold_history [$];
+  bit          threshold_changing = 1'b0;
+
+  function automatic void threshold_change_begin(logic [15:0] value);
+    threshold_history.push_back(value);
+    threshold_changing = 1'b1;
+    dot_threshold      = value;
+  endfunction
+
+  function automatic void threshold_change_end();
+    threshold_changing = 1'b0;
+  endfunction
+
+  function automatic int current_epoch();
+    return threshold_history.size() - 1;
+  endfunction
+
+  // ---------------------------------------------------------------------------
+  // Tallies and the mismatch log as the bench expects them
+  // ---------------------------------------------------------------------------
+  int           count_total = 0;
+  int           count_code [5];
+  logic [127:0] log_model [$];
+  bit           log_model_overflow = 1'b0;
+  bit           log_model_known    = 1'b1;
+  bit           log_enabled        = 1'b1;
+  int           verdict_cycles [$];
+
+  function automatic void clear_tallies();
+    count_total = 0;
+    for (int i = 0; i < 5; i++) count_code[i] = 0;
+  endfunction
+
+  function automatic void clear_log_model();
+    log_model.delete();
+    log_model_overflow = 1'b0;
+  endfunction
+
+  // ---------------------------------------------------------------------------
+  // Tag state
+  // ---------------------------------------------------------------------------
+  int tag_owner   [128];
+  int tag_waiting [128][$];
+  int tag_dropped [128];
+
+  // The issue port is registered, so a first beat whose tag is busy can be
+  // taken into the port buffer, where it waits for the verdict. Such beats are
+  // counted, and their records are checked like any other.
+  int early_first_beats = 0;
+  int tag_pool    [$];
+  bit pool_lifo = 1'b1;
+
+  function automatic void release_tag(int id);
+    if (!rec_pooled[id] || rec_released[id]) return;
+    rec_released[id] = 1'b1;
+    if (pool_lifo) tag_pool.push_front(int'(rec_tag[id]));
+    else tag_pool.push_back(int'(rec_tag[id]));
+  endfunction
+
+  function automatic void fill_pool(int first_tag, int tags);
+    tag_pool.delete();
+    for (int i = 0; i < tags; i++) tag_pool.push_back((first_tag + i) % 128);
+  endfunction
+
+  // ---------------------------------------------------------------------------
+  // Stream drivers and monitors (clk domain)
+  // ---------------------------------------------------------------------------
+  int issue_q [$];
+  int issue_rec         = NO_RECORD;
+  int issue_beat        = 0;
+  bit issue_presented   = 1'b0;
+  int issue_gap         = 0;
+  int issue_gap_percent = 0;
+  int issue_gap_max     = 1;
+  int beats_accepted    = 0;
+
+  int ret_due_rec [$];
+  int ret_due     [$];
+  int ret_rec         = NO_RECORD;
+  int ret_gap         = 0;
+  int ret_gap_percent = 0;
+  int ret_gap_max     = 1;
+  int ret_accepted    = 0;
+  int ret_wait_cycles = 0;
+
+  bit rst_sampled        = 1'b1;
+  bit in_reset           = 1'b0;
+  bit core_checks_on     = 1'b0;
+  int reset_edge_cycle   = -100;
+  int reset_release_cycle = -100;
+  bit issue_ready_seen   = 1'b0;
+  bit ret_ready_seen     = 1'b0;
+  int resets_seen        = 0;
+
+  function automatic void schedule_retirement(int id, int due);
+    ret_due_rec.push_back(id);
+    ret_due.push_back(due);
+  endfunction
+
+  function automatic logic [2:0] code_for(int id, logic [15:0] threshold);
+    int           c;
+    logic [255:0] reference;
+    c         = rec_case[id];
+    reference = case_ref[c];
+    return expected_code(case_opcode(c), reference[38], reference[37], reference[31:0], reference[36:32],
+                         rec_obs[id], rec_obs_flags[id], threshold);
+  endfunction
+
+  function automatic logic [15:0] ulp_for(int id);
+    int c;
+    c = rec_case[id];
+    if (case_malformed(c)) return 16'h0;
+    return ulp_distance(case_opcode(c), case_ref[c][31:0], rec_obs[id]);
+  endfunction
+
+  function automatic string describe(int id);
+    int c;
+    c = rec_case[id];
+    return $sformatf("record %0d (case %0d, tag %0d, opcode %0d, mode %h, %0d beats)", id, c, rec_tag[id],
+                     case_opcode(c), case_mode(c), case_beats[c]);
+  endfunction
+
+  function automatic void check_verdict(int id, logic [31:0] word);
+    int          c;
+    logic [2:0]  opcode;
+    logic [2:0]  code;
+    logic [15:0] ulp;
+    bit          code_ok;
+    c      = rec_case[id];
+    opcode = case_opcode(c);
+    code   = word[12:10];
+    ulp    = word[31:16];
+    if (word[15:13] != 3'b000) fail($sformatf("verdict %h: bits 15:13 not zero", word));
+    if (rec_first_cycle[id] < 0) fail($sformatf("verdict %h before the first beat of %s", word, describe(id)));
+    if (!case_malformed(c) && rec_last_cycle[id] < 0) fail($sformatf("verdict %h before the last beat of %s", word, describe(id)));
+    if (rec_ret_cycle[id] < 0) fail($sformatf("verdict %h before the retirement of %s", word, describe(id)));
+    if (word[9:7] != opcode) fail($sformatf("verdict %h: opcode %0d, expected %0d for %s", word, word[9:7], opcode, describe(id)));
+    code_ok = 1'b0;
+    for (int e = rec_epoch[id]; e <= current_epoch(); e++) begin
+      if (code == code_for(id, threshold_history[e])) code_ok = 1'b1;
+    end
+    if (!code_ok) begin
+      fail($sformatf("verdict %h: code %0d, expected %0d for %s (reference %h flags %b, observed %h flags %b)",
+                     word, code, code_for(id, dot_threshold), describe(id), case_ref[c][31:0], case_ref[c][36:32],
+                     rec_obs[id], rec_obs_flags[id]));
+    end
+    if (ulp != ulp_for(id)) fail($sformatf("verdict %h: ULP %0d, expected %0d for %s (reference %h, observed %h)",
+                                           word, ulp, ulp_for(id), describe(id), case_ref[c][31:0], rec_obs[id]));
+  endfunction
+
+  function automatic void take_verdict(logic [31:0] word);
+    int           tag;
+    int           id;
+    int           c;
+    logic [127:0] entry;
+    tag = int'(word[6:0]);
+    id  = tag_owner[tag];
+    if (id == NO_RECORD && tag_dropped[tag] != NO_RECORD && cycle <= reset_edge_cycle + 1) begin
+      check_verdict(tag_dropped[tag], word);
+      tag_dropped[tag] = NO_RECORD;
+      return;
+    end
+    if (id == NO_RECORD) begin
+      fail($sformatf("verdict %h for tag %0d, which has no record in the design", word, tag));
+      return;
+    end
+    check_verdict(id, word);
+    c = rec_case[id];
+    rec_done[id]          = 1'b1;
+    rec_verdict_cycle[id] = cycle;
+    rec_verdict[id]       = word;
+    outstanding--;
+    verdict_cycles.push_back(cycle);
+    count_total++;
+    if (word[12:10] <= CODE_MALFORMED) count_code[word[12:10]]++;
+    if (word[12:10] != CODE_PASS && log_enabled) begin
+      if (log_model.size() < LOG_DEPTH) begin
+        entry = '0;
+        entry[6:0]     = word[6:0];
+        entry[9:7]     = word[9:7];
+        entry[12:10]   = word[12:10];
+        entry[16:13]   = case_mode(c);
+        entry[63:32]   = case_ref[c][31:0];
+        entry[95:64]   = rec_obs[id];
+        entry[100:96]  = case_ref[c][36:32];
+        entry[105:101] = rec_obs_flags[id];
+        entry[127:112] = word[31:16];
+        log_model.push_back(entry);
+      end else begin
+        log_model_overflow = 1'b1;
+      end
+    end
+    release_tag(id);
+    tag_owner[tag] = NO_RECORD;
+    if (tag_waiting[tag].size() > 0) tag_owner[tag] = tag_waiting[tag].pop_front();
+    if (tag_owner[tag] != NO_RECORD && cycle - rec_first_cycle[tag_owner[tag]] > 1) early_first_beats++;
+  endfunction
+
+  function automatic void take_issue_beat();
+    int id;
+    int tag;
+    id              = issue_rec;
+    issue_presented = 1'b0;
+    if (!rst_n) return;
+    if (issue_beat == 0) begin
+      tag                 = int'(beat_tag(id, 0));
+      rec_first_cycle[id] = cycle;
+      rec_epoch[id]       = current_epoch() - (threshold_changing ? 1 : 0);
+      if (tag_owner[tag] == NO_RECORD) tag_owner[tag] = id;
+      else tag_waiting[tag].push_back(id);
+      if (rec_ret_delay[id] >= 0) schedule_retirement(id, cycle + (rec_ret_delay[id] < 1 ? 1 : rec_ret_delay[id]));
+    end
+    beats_accepted++;
+    issue_beat++;
+    if (issue_beat == case_beats[rec_case[id]]) begin
+      rec_last_cycle[id] = cycle;
+      issue_rec          = NO_RECORD;
+    end
+  endfunction
+
+  function automatic void take_retirement();
+    int id;
+    id      = ret_rec;
+    ret_rec = NO_RECORD;
+    if (!rst_n) return;
+    rec_ret_cycle[id] = cycle;
+    ret_accepted++;
+    if (rec_release_early[id]) release_tag(id);
+  endfunction
+
+  // Everything inside the design is lost at the resetting edge, so the bench
+  // drops its copies and the streams restart with new records.
+  function automatic void flush_core();
+    for (int t = 0; t < 128; t++) begin
+      tag_dropped[t] = tag_owner[t];
+      tag_owner[t]   = NO_RECORD;
+      tag_waiting[t].delete();
+    end
+    for (int id = 0; id < record_count; id++) begin
+      if (rec_sent[id] && !rec_done[id] && !rec_dropped[id]) begin
+        rec_dropped[id] = 1'b1;
+        outstanding--;
+        release_tag(id);
+      end
+    end
+    issue_q.delete();
+    issue_rec       = NO_RECORD;
+    issue_presented = 1'b0;
+    ret_due_rec.delete();
+    ret_due.delete();
+    ret_rec = NO_RECORD;
+    clear_tallies();
+    clear_log_model();
+  endfunction
+
+  task automatic drive_issue();
+    int           id;
+    logic [255:0] word;
+    if (issue_rec == NO_RECORD && issue_q.size() > 0) begin
+      if (rec_not_before[issue_q[0]] <= cycle + 1) begin
+        issue_rec  = issue_q.pop_front();
+        issue_beat = 0;
+      end
+    end
+    if (issue_presented) return;
+    if (issue_rec == NO_RECORD || issue_gap > 0) begin
+      if (issue_gap > 0) issue_gap--;
+      issue_tvalid <= 1'b0;
+      return;
+    end
+    id   = issue_rec;
+    word = beat_mem[case_first[rec_case[id]] + issue_beat];
+    issue_tvalid    <= 1'b1;
+    issue_tdata     <= word[127:0];
+    issue_tkeep     <= word[131:128];
+    issue_tlast     <= word[132];
+    issue_tag       <= beat_tag(id, issue_beat);
+    issue_opcode    <= word[142:140];
+    issue_mode      <= word[147:144];
+    issue_presented = 1'b1;
+    if (issue_gap_percent > 0 && chance(issue_gap_percent)) issue_gap = random_range(1, issue_gap_max);
+  endtask
+
+  // The accelerator retires the records of one tag in issue order, whatever
+  // the design's stalls, so a retirement never overtakes an older one of its tag.
+  function automatic bit retirement_behind(int i);
+    for (int j = 0; j < ret_due.size(); j++) begin
+      if (ret_due_rec[j] < ret_due_rec[i] && rec_tag[ret_due_rec[j]] == rec_tag[ret_due_rec[i]]) return 1'b1;
+    end
+    return 1'b0;
+  endfunction
+
+  task automatic drive_retirement();
+    int pick;
+    int id;
+    if (ret_rec != NO_RECORD) begin
+      ret_wait_cycles++;
+      return;
+    end
+    if (ret_gap > 0) begin
+      ret_gap--;
+      ret_tvalid <= 1'b0;
+      return;
+    end
+    pick = -1;
+    for (int i = 0; i < ret_due.size(); i++) begin
+      if (ret_due[i] <= cycle + 1 && (pick < 0 || ret_due[i] < ret_due[pick]) && !retirement_behind(i)) pick = i;
+    end
+    if (pick < 0) begin
+      ret_tvalid <= 1'b0;
+      return;
+    end
+    id      = ret_due_rec[pick];
+    ret_rec = id;
+    ret_due_rec.delete(pick);
+    ret_due.delete(pick);
+    ret_tvalid <= 1'b1;
+    ret_tdata  <= {4'(random32()), rec_obs_flags[id], rec_obs[id], rec_tag[id]};
+    if (ret_gap_percent > 0 && chance(ret_gap_percent)) ret_gap = random_range(1, ret_gap_max);
+  endtask
+
+  function automatic void check_core_outputs();
+    if (!rst_n && rst_sampled) begin
+      in_reset         = 1'b1;
+      reset_edge_cycle = cycle;
+      resets_seen++;
+    end
+    if (rst_n && !rst_sampled) begin
+      in_reset            = 1'b0;
+      reset_release_cycle = cycle;
+      issue_ready_seen    = 1'b0;
+      ret_ready_seen      = 1'b0;
+    end
+    if (in_reset && cycle == reset_edge_cycle + 2) core_checks_on = 1'b1;
+    if (!core_checks_on) return;
+    if ($isunknown({issue_tready, ret_tready, vrd_valid})) fail("unknown value on issue_tready, ret_tready or vrd_valid");
+    if (vrd_valid === 1'b1 && $isunknown(vrd_data)) fail("unknown value on vrd_data");
+    if (in_reset && cycle > reset_edge_cycle) begin
+      if (issue_tready !== 1'b0) fail("issue_tready high in reset");
+      if (ret_tready !== 1'b0) fail("ret_tready high in reset");
+      if (cycle > reset_edge_cycle + 1 && vrd_valid !== 1'b0) fail("vrd_valid high in reset");
+    end
+    if (!in_reset && cycle > reset_release_cycle && cycle <= reset_release_cycle + 5) begin
+      if (issue_tready === 1'b1) issue_ready_seen = 1'b1;
+      if (ret_tready === 1'b1) ret_ready_seen = 1'b1;
+      if (cycle == reset_release_cycle + 5 && !(issue_ready_seen && ret_ready_seen)) begin
+        fail("issue_tready or ret_tready not high within 4 cycles after reset");
+      end
+    end
+  endfunction
+
+  always @(posedge clk) begin
+    cycle++;
+    check_core_outputs();
+    if (core_checks_on && vrd_valid === 1'b1) take_verdict(vrd_data);
+    if (issue_tvalid && issue_tready === 1'b1) take_issue_beat();
+    if (ret_tvalid && ret_tready === 1'b1) take_retirement();
+    if (!rst_n && rst_sampled) flush_core();
+    rst_sampled = rst_n;
+    drive_issue();
+    drive_retirement();
+  end
+
+  // ---------------------------------------------------------------------------
+  // Register port (cfg_clk domain)
+  // ---------------------------------------------------------------------------
+  bit cfg_busy         = 1'b0;
+  bit cfg_checks_on    = 1'b0;
+  bit cfg_req_sampled  = 1'b0;
+  bit cfg_ack_sampled  = 1'b0;
+  bit cfg_rst_sampled  = 1'b0;
+  int cfg_reset_cycles = 0;
+  int cfg_acks         = 0;
+  int cfg_accesses     = 0;
+
+  always @(posedge cfg_clk) begin
+    if (!cfg_rst_n) cfg_reset_cycles++;
+    else cfg_reset_cycles = 0;
+    if (cfg_reset_cycles == 2) cfg_checks_on = 1'b1;
+    if (cfg_checks_on) begin
+      if ($isunknown(cfg_ack)) fail("unknown value on cfg_ack");
+      if (cfg_ack === 1'b1 && $isunknown(cfg_rdata)) fail("unknown value on cfg_rdata");
+      if (cfg_reset_cycles >= 3 && cfg_ack === 1'b1) fail("cfg_ack high in register port reset");
+      if (cfg_rst_sampled) begin
+        if (cfg_ack === 1'b1 && !cfg_ack_sampled && !cfg_req_sampled) fail("cfg_ack rose without a request");
+        if (cfg_ack === 1'b0 && cfg_ack_sampled && cfg_req_sampled) fail("cfg_ack fell while cfg_req was high");
+      end
+      if (cfg_req && !cfg_req_sampled) cfg_acks = 0;
+      if (cfg_ack === 1'b1 && !cfg_ack_sampled) begin
+        cfg_acks++;
+        if (cfg_acks > 1) fail("second cfg_ack for one request");
+      end
+    end
+    cfg_req_sampled = cfg_req;
+    cfg_ack_sampled = cfg_ack === 1'b1;
+    cfg_rst_sampled = cfg_rst_n;
+  end
+
+  // Port inputs change on the falling cfg_clk edge and cfg_ack is sampled on
+  // the rising one. ok = 0 when a port reset abandons the access.
+  task automatic cfg_access(input bit write, input logic [11:0] address, input logic [31:0] wdata,
+                            output logic [31:0] rdata, output bit ok);
+    int waited;
+    ok    = 1'b0;
+    rdata = '0;
+    while (cfg_busy) @(negedge cfg_clk);
+    cfg_busy = 1'b1;
+    @(negedge cfg_clk);
+    if (!cfg_rst_n) begin
+      cfg_busy = 1'b0;
+      return;
+    end
+    cfg_we    = write;
+    cfg_addr  = address;
+    cfg_wdata = wdata;
+    cfg_req   = 1'b1;
+    cfg_accesses++;
+    waited = 0;
+    do begin
+      @(posedge cfg_clk);
+      waited++;
+    end while (cfg_ack !== 1'b1 && cfg_rst_n && waited < 400);
+    if (!cfg_rst_n || cfg_ack !== 1'b1) begin
+      if (cfg_rst_n) fail($sformatf("no cfg_ack for the %s of %h", write ? "write" : "read", address));
+      cfg_req  = 1'b0;
+      cfg_busy = 1'b0;
+      return;
+    end
+    rdata = cfg_rdata;
+    @(negedge cfg_clk);
+    cfg_req = 1'b0;
+    waited  = 0;
+    do begin
+      @(posedge cfg_clk);
+      waited++;
+    end while (cfg_ack !== 1'b0 && cfg_rst_n && waited < 400);
+    if (cfg_ack !== 1'b0 && cfg_rst_n) fail($sformatf("cfg_ack stays high after the access to %h", address));
+    ok       = cfg_rst_n;
+    cfg_busy = 1'b0;
+  endtask
+
+  task automatic cfg_write(logic [11:0] address, logic [31:0] wdata);
+    logic [31:0] rdata;
+    bit          ok;
+    cfg_access(1'b1, address, wdata, rdata, ok);
+    if (ok && rdata != 32'h0) fail($sformatf("write of %h returned %h, expected 0", address, rdata));
+  endtask
+
+  task automatic cfg_read(logic [11:0] address, output logic [31:0] rdata);
+    bit ok;
+    cfg_access(1'b0, address, 32'h0, rdata, ok);
+  endtask
+
+  task automatic cfg_expect(logic [11:0] address, logic [31:0] mask, logic [31:0] value, string what);
+    logic [31:0] rdata;
+    bit          ok;
+    cfg_access(1'b0, address, 32'h0, rdata, ok);
+    if (ok && (rdata & mask) != (value & mask)) fail($sformatf("%s: read %h from %h, expected %h", what, rdata & mask, address, value & mask));
+  endtask
+
+  task automatic write_threshold(logic [15:0] value);
+    threshold_change_begin(value);
+    cfg_write(REG_DOT_THRESHOLD, {16'h0, value});
+    threshold_change_end();
+  endtask
+
+  logic [31:0] ctrl_value = CTRL_RESET;
+
+  task automatic write_ctrl(logic [31:0] value);
+    cfg_write(REG_CTRL, value);
+    ctrl_value  = value & 32'h7;
+    log_enabled = value[CTRL_LOG_ENABLE];
+    if (value[CTRL_LOG_CLEAR]) clear_log_model();
+    if (value[CTRL_COUNT_CLEAR]) clear_tallies();
+  endtask
+
+  task automatic cfg_reset(int cycles);
+    @(negedge cfg_clk);
+    cfg_rst_n = 1'b0;
+    cfg_req   = 1'b0;
+    threshold_change_begin(THRESHOLD_RESET[15:0]);
+    repeat (cycles) @(negedge cfg_clk);
+    cfg_rst_n = 1'b1;
+    ctrl_value  = CTRL_RESET;
+    log_enabled = CTRL_RESET[CTRL_LOG_ENABLE];
+    fork
+      begin
+        repeat (2) @(posedge cfg_clk);
+        threshold_change_end();
+      end
+    join_none
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Test helpers (clk negative edge)
+  // ---------------------------------------------------------------------------
+  task automatic wait_cycles(int cycles);
+    repeat (cycles) @(negedge clk);
+  endtask
+
+  task automatic core_reset(int cycles);
+    @(negedge clk);
+    rst_n = 1'b0;
+    repeat (cycles) @(negedge clk);
+    rst_n = 1'b1;
+  endtask
+
+  function automatic void enqueue(int id);
+    issue_q.push_back(id);
+    rec_sent[id] = 1'b1;
+    outstanding++;
+  endfunction
+
+  function automatic bit core_idle();
+    return outstanding == 0 && issue_q.size() == 0 && issue_rec == NO_RECORD && ret_rec == NO_RECORD && ret_due.size() == 0;
+  endfunction
+
+  task automatic drain(int limit);
+    int waited;
+    int shown;
+    waited = 0;
+    shown  = 0;
+    while (!core_idle() && waited < limit) begin
+      @(negedge clk);
+      waited++;
+    end
+    if (!core_idle()) begin
+      fail($sformatf("no progress: %0d records outstanding after %0d cycles", outstanding, limit));
+      for (int id = 0; id < record_count; id++) begin
+        if (!rec_done[id] && !rec_dropped[id] && shown < 8) begin
+          $display("  waiting: %s first %0d last %0d retired %0d", describe(id), rec_first_cycle[id],
+                   rec_last_cycle[id], rec_ret_cycle[id]);
+          shown++;
+        end
+      end
+      rst_n = 1'b0;
+      wait_cycles(4);
+      rst_n = 1'b1;
+      wait_cycles(8);
+    end
+    wait_cycles(12);
+  endtask
+
+  // how the accelerator sends one record
+  int alter_percent       = 0;
+  int release_early_percent = 0;
+  int ret_delay_low       = 1;
+  int ret_delay_high      = 6;
+  int long_delay_percent  = 0;
+  int issue_ahead         = 2;
+
+  task automatic send_case(int c);
+    int id;
+    int tag;
+    while (issue_q.size() >= issue_ahead) @(negedge clk);
+    while (tag_pool.size() == 0) @(negedge clk);
+    tag = tag_pool.pop_front();
+    id  = new_record(c, 7'(tag));
+    rec_pooled[id]        = 1'b1;
+    rec_release_early[id] = chance(release_early_percent);
+    rec_ret_delay[id]     = chance(long_delay_percent) ? random_range(40, 240) : random_range(ret_delay_low, ret_delay_high);
+    if (chance(alter_percent)) alter_observation(id);
+    enqueue(id);
+  endtask
+
+  function automatic int send_fixed(int c, logic [6:0] tag, int ret_delay);
+    int id;
+    id = new_record(c, tag);
+    rec_ret_delay[id] = ret_delay;
+    enqueue(id);
+    return id;
+  endfunction
+
+  task automatic apply_ctrl(int c);
+    if (case_any_ctrl[c] || case_ctrl(c) == (ctrl_value | 32'h4)) return;
+    drain(20000);
+    write_ctrl(case_ctrl(c));
+  endtask
+
+  task automatic send_file(string name, int limit);
+    int first;
+    int last;
+    load_cases(name, first, last);
+    if (limit > 0 && last >= first + limit) last = first + limit - 1;
+    for (int c = first; c <= last; c++) begin
+      apply_ctrl(c);
+      send_case(c);
+    end
+  endtask
+
+  task automatic check_counters(string what);
+    cfg_expect(REG_CNT_VERDICTS, '1, count_total, {what, " CNT_VERDICTS"});
+    cfg_expect(REG_CNT_PASS, '1, count_code[CODE_PASS], {what, " CNT_PASS"});
+    cfg_expect(REG_CNT_RESULT, '1, count_code[CODE_RESULT], {what, " CNT_RESULT"});
+    cfg_expect(REG_CNT_FLAGS, '1, count_code[CODE_FLAGS], {what, " CNT_FLAGS"});
+    cfg_expect(REG_CNT_UNVERIFIED, '1, count_code[CODE_UNVERIFIED], {what, " CNT_UNVERIFIED"});
+    cfg_expect(REG_CNT_MALFORMED, '1, count_code[CODE_MALFORMED], {what, " CNT_MALFORMED"});
+  endtask
+
+  // Compares LOG_STATUS and the first entries with the expected log.
+  task automatic check_log(string what, int entries_to_read);
+    logic [31:0]  status;
+    logic [31:0]  word;
+    logic [127:0] entry;
+    logic [127:0] mask;
+    if (!log_model_known) return;
+    cfg_read(REG_LOG_STATUS, status);
+    if (status[8:0] != 9'(log_model.size()) || status[16] != log_model_overflow) begin
+      fail($sformatf("%s LOG_STATUS %h, expected %0d entries, overflow %0d", what, status, log_model.size(), log_model_overflow));
+    end
+    for (int i = 0; i < entries_to_read && i < log_model.size(); i++) begin
+      entry = log_model[i];
+      mask  = '1;
+      if (entry[12:10] == CODE_MALFORMED) begin
+        mask[63:32]  = '0;
+        mask[100:96] = '0;
+      end
+      cfg_write(REG_LOG_INDEX, 32'(i));
+      for (int w = 0; w < 4; w++) begin
+        cfg_read(REG_LOG_DATA0 + 12'(4 * w), word);
+        if ((word & mask[32*w +: 32]) != (entry[32*w +: 32] & mask[32*w +: 32])) begin
+          fail($sformatf("%s log entry %0d word %0d: read %h, expected %h", what, i, w, word, entry[32*w +: 32]));
+        end
+      end
+    end
+  endtask
+
+  task automatic clear_counts_and_log();
+    write_ctrl(ctrl_value | (32'h1 << CTRL_LOG_CLEAR) | (32'h1 << CTRL_COUNT_CLEAR));
+  endtask
+
+  task automatic quiet_streams();
+    issue_gap_percent = 0;
+    ret_gap_percent   = 0;
+    alter_percent     = 0;
+    release_early_percent = 0;
+    long_delay_percent = 0;
+    ret_delay_low     = 1;
+    ret_delay_high    = 6;
+    issue_ahead       = 2;
+  endtask
+
+  // wait until a record's verdict has come or it was dropped
+  task automatic wait_record(int id, int limit);
+    int waited;
+    waited = 0;
+    while (!rec_done[id] && !rec_dropped[id] && waited < limit) begin
+      @(negedge clk);
+      waited++;
+    end
+    if (!rec_done[id] && !rec_dropped[id]) fail($sformatf("no verdict for %s", describe(id)));
+  endtask
+
+  task automatic expect_code(int id, logic [2:0] code, string what);
+    if (!rec_done[id]) fail($sformatf("%s: %s has no verdict", what, describe(id)));
+    else if (rec_verdict[id][12:10] != code) fail($sformatf("%s: %s has code %0d, expected %0d", what, describe(id), rec_verdict[id][12:10], code));
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Common start
+  // ---------------------------------------------------------------------------
+  int lanes = 0;
+
+  // Both domains start in reset. With scan_first the chains are loaded with
+  // random data before the reset, which must clear every flop behind them.
+  task automatic start_up(bit scan_first);
+    logic [31:0] param;
+    if (scan_first) begin
+      rst_n   = 1'b1;
+      scan_en = 1'b1;
+      repeat (64) begin
+        @(negedge clk);
+        scan_in = 16'(random32());
+      end
+      @(negedge clk);
+      scan_en = 1'b0;
+      scan_in = '0;
+      rst_n   = 1'b0;
+    end
+    wait_cycles(12);
+    @(negedge cfg_clk);
+    cfg_rst_n = 1'b1;
+    wait_cycles(4);
+    rst_n = 1'b1;
+    wait_cycles(8);
+    cfg_read(REG_PARAM, param);
+    lanes = int'(param[3:0]);
+    if (lanes < 3 || lanes > 5 || param[31:4] != 0) fail($sformatf("PARAM reads %h", param));
+  endtask
+
+  task automatic stream_knobs(int gap_percent, int gap_max, int delay_low, int delay_high, int long_percent,
+                              int alter, int early);
+    issue_gap_percent     = gap_percent;
+    issue_gap_max         = gap_max;
+    ret_gap_percent       = gap_percent;
+    ret_gap_max           = gap_max;
+    ret_delay_low         = delay_low;
+    ret_delay_high        = delay_high;
+    long_delay_percent    = long_percent;
+    alter_percent         = alter;
+    release_early_percent = early;
+  endtask
+
+  task automatic run_vectors(string name, int limit);
+    stream_knobs(10, 3, 1, 30, 0, 25, 0);
+    clear_counts_and_log();
+    send_file(name, limit);
+    drain(100000);
+    check_counters(name);
+    check_log(name, 4);
+    quiet_streams();
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Vector runs
+  // ---------------------------------------------------------------------------
+  task automatic test_specials();
+    start_up(1'b0);
+    run_vectors("specials.vec", record_limit);
+    run_vectors("cvt.vec", record_limit);
+    run_vectors("cvt_sat.vec", record_limit);
+    run_vectors("cvt_nosat.vec", record_limit);
+    run_vectors("tiny_before.vec", record_limit);
+    run_vectors("tiny_after.vec", record_limit);
+  endtask
+
+  task automatic test_fma_far();
+    start_up(1'b0);
+    run_vectors("fma_far.vec", record_limit);
+  endtask
+
+  task automatic test_dot_wide();
+    start_up(1'b0);
+    run_vectors("dot_wide.vec", record_limit);
+    write_threshold(16'd0);
+    run_vectors("dot_wide.vec", record_limit);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Random traffic against the accelerator model
+  // ---------------------------------------------------------------------------
+  // A 512-pair dot product retires early and its tag is reused at once for an
+  // FMA, which the design must hold until the dot product's verdict has left.
+  task automatic reuse_pair(int dot, int fma, int dot_delay, int fma_delay, bit wait_retirement, string what);
+    int first;
+    int second;
+    first  = send_fixed(dot, 7'd5, dot_delay);
+    second = new_record(fma, 7'd5);
+    rec_ret_delay[second] = fma_delay;
+    if (wait_retirement) while (rec_ret_cycle[first] < 0) @(negedge clk);
+    enqueue(second);
+    drain(4000);
+    expect_code(first, CODE_PASS, what);
+    expect_code(second, CODE_PASS, what);
+    if (rec_done[first] && rec_done[second] && rec_verdict_cycle[first] >= rec_verdict_cycle[second]) begin
+      fail($sformatf("%s: the FMA's verdict came before the dot product's", what));
+    end
+  endtask
+
+  // A 512-pair dot product retires early and its tag is reused at once for an
+  // FMA, which the design must hold until the dot product's verdict has left.
+  task automatic reuse_sequence();
+    int dot;
+    int fma;
+    dot = dot_positive_case(512);
+    fma = fma_case(3, 5, 7, 4'h0);
+    reuse_pair(dot, fma, 2, 1, 1'b0, "tag 5 reused after an early retirement");
+    reuse_pair(dot, fma, 2, 300, 1'b0, "tag 5 reused, both references first");
+    reuse_pair(dot, fma, 400, 1, 1'b1, "tag 5 reused right after a late retirement");
+  endtask
+
+  bit writer_stop = 1'b0;
+  bit writer_done = 1'b0;
+
+  task automatic threshold_writer(int interval);
+    logic [15:0] values [6];
+    int          k;
+    values = '{16'd0, 16'd1, 16'd9, 16'd4, 16'd64, 16'd2};
+    k = 0;
+    writer_done = 1'b0;
+    while (!writer_stop) begin
+      for (int i = 0; i < interval && !writer_stop; i++) @(negedge clk);
+      if (!writer_stop) write_threshold(values[k % 6]);
+      k++;
+    end
+    writer_done = 1'b1;
+  endtask
+
+  task automatic test_random();
+    int first;
+    int last;
+    start_up(1'b0);
+    reuse_sequence();
+    clear_counts_and_log();
+    pool_lifo = 1'b1;
+    fill_pool(64, 40);
+    issue_ahead = 3;
+    stream_knobs(15, 6, 1, 12, 10, 30, 25);
+    writer_stop = 1'b0;
+    fork
+      threshold_writer(1500);
+    join_none
+    load_cases("random_mix.vec", first, last);
+    if (record_limit > 0 && last >= first + record_limit) last = first + record_limit - 1;
+    for (int c = first; c <= last; c++) begin
+      apply_ctrl(c);
+      send_case(c);
+      if ((c - first) % 300 == 150) send_case(dot_positive_case(512));
+    end
+    writer_stop = 1'b1;
+    while (!writer_done) @(negedge clk);
+    drain(100000);
+    check_counters("random");
+    check_log("random", 8);
+    quiet_streams();
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Pairing of a reference and a retirement that meet
+  // ---------------------------------------------------------------------------
+  task automatic latency_observed_first(int c, logic [6:0] tag, output int latency);
+    int id;
+    id = new_record(c, tag);
+    rec_ret_delay[id] = -1;
+    schedule_retirement(id, cycle + 2);
+    wait_cycles(12);
+    enqueue(id);
+    wait_record(id, 4000);
+    wait_cycles(4);
+    latency = rec_verdict_cycle[id] - rec_last_cycle[id];
+  endtask
+
+  task automatic latency_reference_first(int c, logic [6:0] tag, output int latency);
+    int id;
+    id = new_record(c, tag);
+    rec_ret_delay[id] = -1;
+    enqueue(id);
+    while (rec_last_cycle[id] < 0) @(negedge clk);
+    wait_cycles(80 + 2 * case_beats[c]);
+    if (rec_done[id]) fail($sformatf("verdict without retirement for %s", describe(id)));
+    schedule_retirement(id, cycle + 2);
+    wait_record(id, 4000);
+    wait_cycles(4);
+    latency = rec_verdict_cycle[id] - rec_ret_cycle[id];
+  endtask
+
+  // Retirement accepted at the last beat plus the returned offset meets the reference.
+  task automatic meeting_offset(int c, logic [6:0] tag, output int offset);
+    int from_beat;
+    int from_retirement;
+    latency_observed_first(c, tag, from_beat);
+    latency_reference_first(c, tag, from_retirement);
+    offset = from_beat - from_retirement;
+    $display("opcode %0d: verdict %0d cycles after the last beat, %0d after the retirement, meeting offset %0d",
+             case_opcode(c), from_beat, from_retirement, offset);
+  endtask
+
+  task automatic sweep_same_tag(int c, string what);
+    int meet;
+    int id;
+    int base;
+    int achieved;
+    bit covered [7];
+    meeting_offset(c, 7'd12, meet);
+    for (int i = 0; i < 7; i++) covered[i] = 1'b0;
+    for (int offset = -6; offset <= 6; offset++) begin
+      id = new_record(c, 7'd12);
+      rec_ret_delay[id] = -1;
+      base = cycle + 6;
+      rec_not_before[id] = base;
+      enqueue(id);
+      schedule_retirement(id, base + meet + offset);
+      wait_record(id, 2000);
+      wait_cycles(6);
+      expect_code(id, CODE_PASS, what);
+      achieved = rec_ret_cycle[id] - rec_last_cycle[id] - meet;
+      if (achieved >= -3 && achieved <= 3) covered[achieved + 3] = 1'b1;
+    end
+    for (int i = 0; i < 7; i++) begin
+      if (!covered[i]) fail($sformatf("%s: retirement offset %0d never reached", what, i - 3));
+    end
+    $display("%s: offsets -3 to 3 reached, one verdict each", what);
+  endtask
+
+  // A's reference waits, B's observed result waits; then B's reference and
+  // A's retirement complete two pairs in the same cycle.
+  task automatic sweep_two_pairs();
+    int case_a;
+    int case_b;
+    int meet;
+    int a;
+    int b;
+    int base;
+    bit adjacent;
+    case_a = fma_case(2, 3, 1, 4'h0);
+    case_b = fma_case(5, 5, -3, 4'h0);
+    meeting_offset(case_b, 7'd21, meet);
+    adjacent = 1'b0;
+    for (int offset = -6; offset <= 6; offset++) begin
+      a = new_record(case_a, 7'd20);
+      rec_ret_delay[a] = -1;
+      enqueue(a);
+      while (rec_last_cycle[a] < 0) @(negedge clk);
+      wait_cycles(60);
+      b = new_record(case_b, 7'd21);
+      rec_ret_delay[b] = -1;
+      schedule_retirement(b, cycle + 2);
+      wait_cycles(8);
+      base = cycle + 6;
+      rec_not_before[b] = base;
+      enqueue(b);
+      schedule_retirement(a, base + meet + offset);
+      wait_record(a, 2000);
+      wait_record(b, 2000);
+      wait_cycles(6);
+      expect_code(a, CODE_PASS, "two pairs in one cycle");
+      expect_code(b, CODE_PASS, "two pairs in one cycle");
+      if (rec_done[a] && rec_done[b] && (rec_verdict_cycle[a] - rec_verdict_cycle[b] == 1 ||
+                                         rec_verdict_cycle[b] - rec_verdict_cycle[a] == 1)) adjacent = 1'b1;
+    end
+    if (!adjacent) fail("two pairs in one cycle: no offset gave verdicts in adjacent cycles");
+  endtask
+
+  task automatic retirement_before_issue();
+    int x;
+    int y;
+    x = new_record(fma_case(7, 9, 2, 4'h0), 7'd30);
+    rec_ret_delay[x] = -1;
+    schedule_retirement(x, cycle + 2);
+    wait_cycles(30);
+    enqueue(x);
+    wait_record(x, 2000);
+    expect_code(x, CODE_PASS, "retirement before issue");
+
+    // a second retirement of the tag waits until the first observed result is paired
+    x = new_record(fma_case(4, 4, 1, 4'h0), 7'd31);
+    y = new_record(fma_case(6, 2, 5, 4'h0), 7'd31);
+    rec_ret_delay[x] = -1;
+    rec_ret_delay[y] = -1;
+    schedule_retirement(x, cycle + 2);
+    schedule_retirement(y, cycle + 3);
+    wait_cycles(40);
+    if (rec_ret_cycle[y] >= 0) $display("second retirement of tag 31 taken at cycle %0d, before its record", rec_ret_cycle[y]);
+    enqueue(x);
+    enqueue(y);
+    drain(2000);
+    expect_code(x, CODE_PASS, "held retirement");
+    expect_code(y, CODE_PASS, "held retirement");
+  endtask
+
+  task automatic test_pairing();
+    start_up(1'b0);
+    sweep_same_tag(fma_case(3, 7, 11, 4'h0), "FMA meeting sweep");
+    sweep_same_tag(cvt_case(OP_E5M2, 4, 4'h1), "convert meeting sweep");
+    sweep_same_tag(dot_case(4), "dot product meeting sweep");
+    sweep_two_pairs();
+    retirement_before_issue();
+    check_counters("pairing");
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Malformed records
+  // ---------------------------------------------------------------------------
+  task automatic send_with_follower(int c);
+    send_case(c);
+    send_case(random_short_case());
+  endtask
+
+  task automatic test_malformed();
+    int first;
+    int last;
+    int id;
+    logic [3:0] bad_last [8];
+    start_up(1'b0);
+    stream_knobs(0, 1, 1, 20, 0, 0, 0);
+    clear_counts_and_log();
+    load_cases("malformed.vec", first, last);
+    for (int c = first; c <= last; c++) begin
+      apply_ctrl(c);
+      while (issue_q.size() >= issue_ahead) @(negedge clk);
+      id = new_record(c, case_tag(c));
+      rec_remap[id]     = 1'b0;
+      rec_ret_delay[id] = random_range(1, 20);
+      enqueue(id);
+    end
+    drain(100000);
+    check_counters("malformed.vec");
+
+    fill_pool(0, 128);
+    for (int op = 5; op <= 7; op++) send_with_follower(unknown_opcode_case(3'(op)));
+    send_with_follower(dot_case_values(12, -6, 7, 4'h0, 1, -1, -1, 4'h0, -1, 1'b1));
+    send_with_follower(dot_case_values(12, -6, 7, 4'h0, -1, 2, -1, 4'h0, -1, 1'b1));
+    send_with_follower(dot_case_values(12, -6, 7, 4'h0, -1, -1, 1, 4'h0, -1, 1'b1));
+    send_with_follower(dot_case_values(516, 1, 1, 4'h0, -1, -1, -1, 4'h0, -1, 1'b1));
+    send_with_follower(dot_case_values(520, 1, 1, 4'h0, -1, -1, -1, 4'h0, -1, 1'b1));
+    send_with_follower(dot_case_values(640, 1, 1, 4'h0, -1, -1, -1, 4'h0, -1, 1'b1));
+    send_with_follower(dot_positive_case(512));
+    send_with_follower(open_single_case(OP_FMA, 2));
+    send_with_follower(open_single_case(OP_BF16, 1));
+    send_with_follower(open_single_case(OP_E4M3, 140));
+    bad_last = '{4'b0000, 4'b0010, 4'b0101, 4'b1000, 4'b1110, 4'b1011, 4'b1101, 4'b0100};
+    for (int i = 0; i < 8; i++) begin
+      send_with_follower(dot_case_values(8, -6, 7, 4'h0, -1, -1, -1, bad_last[i], 1, 1'b1));
+    end
+    send_with_follower(dot_case_values(12, -6, 7, 4'h0, -1, -1, -1, 4'b0111, 0, 1'b1));
+    send_with_follower(dot_case_values(12, -6, 7, 4'h0, -1, -1, -1, 4'b1110, 1, 1'b1));
+    for (int pairs = 9; pairs <= 12; pairs++) send_with_follower(dot_case(pairs));
+    drain(20000);
+    check_counters("malformed");
+    check_log("malformed", 6);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Core reset alone
+  // ---------------------------------------------------------------------------
+  // drive rst_n low at this negative edge, so the next edge is the resetting one
+  task automatic reset_now(int cycles, int follower, bit retire_first);
+    rst_n = 1'b0;
+    @(negedge clk);
+    enqueue(follower);
+    if (retire_first) schedule_retirement(follower, cycle + 1);
+    repeat (cycles - 1) @(negedge clk);
+    rst_n = 1'b1;
+  endtask
+
+  task automatic reset_at_each_beat();
+    int dot;
+    int follow_case;
+    int pre;
+    int post;
+    dot = dot_positive_case(512);
+    for (int k = 0; k < 128; k++) begin
+      pre = send_fixed(dot, 7'd40, 3);
+      while (!(issue_rec == pre && issue_beat == k && issue_presented)) @(negedge clk);
+      follow_case = k % 2 == 0 ? random_fma_case() : random_cvt_case();
+      post = new_record(follow_case, 7'd40);
+      if (k % 2 == 0) rec_ret_delay[post] = -1;
+      reset_now(1 + k % 3, post, k % 2 == 0);
+      wait_record(post, 2000);
+      expect_code(post, CODE_PASS, $sformatf("first record after a reset at beat %0d", k));
+      wait_cycles(4);
+    end
+  endtask
+
+  task automatic reset_between_retirements();
+    int ids  [6];
+    int post [6];
+    for (int j = 0; j < 6; j++) begin
+      for (int i = 0; i < 6; i++) ids[i] = send_fixed(random_fma_case(), 7'(50 + i), -1);
+      while (rec_last_cycle[ids[5]] < 0) @(negedge clk);
+      wait_cycles(60);
+      for (int i = 0; i < 6; i++) schedule_retirement(ids[i], cycle + 2 + i);
+      while (!(ret_rec == ids[j])) @(negedge clk);
+      for (int i = 0; i < 6; i++) begin
+        post[i] = new_record(random_fma_case(), 7'(50 + i));
+        if (i % 2 == 0) rec_ret_delay[post[i]] = -1;
+      end
+      rst_n = 1'b0;
+      @(negedge clk);
+      for (int i = 0; i < 6; i++) begin
+        enqueue(post[i]);
+        if (i % 2 == 0) schedule_retirement(post[i], cycle + 1 + i);
+      end
+      wait_cycles(j);
+      rst_n = 1'b1;
+      drain(4000);
+      for (int i = 0; i < 6; i++) expect_code(post[i], CODE_PASS, $sformatf("reset at retirement %0d", j));
+    end
+  endtask
+
+  task automatic reset_during_compute();
+    int ids  [6];
+    int post [6];
+    for (int t = 0; t <= 24; t += 4) begin
+      for (int i = 0; i < 6; i++) begin
+        ids[i] = new_record(random_fma_case(), 7'(60 + i));
+        rec_ret_delay[ids[i]] = -1;
+        schedule_retirement(ids[i], cycle + 2 + i);
+      end
+      wait_cycles(12);
+      for (int i = 0; i < 6; i++) enqueue(ids[i]);
+      while (rec_first_cycle[ids[5]] < 0) @(negedge clk);
+      wait_cycles(t);
+      for (int i = 0; i < 6; i++) post[i] = new_record(random_fma_case(), 7'(60 + i));
+      rst_n = 1'b0;
+      @(negedge clk);
+      for (int i = 0; i < 6; i++) enqueue(post[i]);
+      rst_n = 1'b1;
+      drain(4000);
+      for (int i = 0; i < 6; i++) expect_code(post[i], CODE_PASS, $sformatf("reset %0d cycles into compute", t));
+    end
+  endtask
+
+  bit feeder_stop  = 1'b0;
+  bit feeder_pause = 1'b0;
+  bit feeder_done  = 1'b0;
+  bit feeder_held  = 1'b0;
+
+  task automatic random_feeder();
+    feeder_done = 1'b0;
+    while (!feeder_stop) begin
+      feeder_held = feeder_pause;
+      if (feeder_pause) @(negedge clk);
+      else send_case(random_short_case());
+    end
+    feeder_done = 1'b1;
+  endtask
+
+  task automatic pause_feeder();
+    feeder_pause = 1'b1;
+    while (!feeder_held) @(negedge clk);
+  endtask
+
+  task automatic reset_in_traffic();
+    int lengths [5];
+    int first;
+    lengths = '{1, 2, 5, 17, 40};
+    fill_pool(0, 96);
+    stream_knobs(15, 4, 1, 20, 5, 30, 20);
+    feeder_stop  = 1'b0;
+    feeder_pause = 1'b0;
+    fork
+      random_feeder();
+    join_none
+    for (int r = 0; r < 5; r++) begin
+      wait_cycles(random_range(150, 400));
+      pause_feeder();
+      first = new_record(random_short_case(), 7'(100 + r));
+      rst_n = 1'b0;
+      @(negedge clk);
+      enqueue(first);
+      wait_cycles(lengths[r] - 1);
+      rst_n = 1'b1;
+      wait_record(first, 4000);
+      expect_code(first, CODE_PASS, $sformatf("first record after reset %0d in traffic", r));
+      feeder_pause = 1'b0;
+    end
+    feeder_stop = 1'b1;
+    while (!feeder_done) @(negedge clk);
+    drain(20000);
+    check_counters("after resets in traffic");
+    quiet_streams();
+  endtask
+
+  // The log's single port serves the verdict writes first, so a LOG_DATA read
+  // waits while mismatches stream out; the core is reset during that wait.
+  task automatic reset_during_log_read();
+    int          offsets [6];
+    logic [31:0] data;
+    offsets = '{0, 3, 6, 10, 16, 24};
+    fill_pool(0, 128);
+    issue_ahead = 4;
+    for (int r = 0; r < 6; r++) begin
+      clear_counts_and_log();
+      fork
+        send_mismatches(150, 1'b0);
+        begin
+          while (count_total < 8) @(negedge clk);
+          fork
+            cfg_read(REG_LOG_DATA0, data);
+            begin
+              while (cfg_req !== 1'b1) @(negedge clk);
+              wait_cycles(offsets[r]);
+              core_reset(3);
+            end
+          join
+          cfg_expect(REG_ID, '1, ID_VALUE, "ID after a reset during a log read");
+          cfg_expect(REG_DOT_THRESHOLD, 32'hFFFF, 32'd7, "DOT_THRESHOLD after a reset during a log read");
+        end
+      join
+      drain(4000);
+      check_counters("after a reset during a log read");
+      check_log("after a reset during a log read", 4);
+    end
+    issue_ahead = 2;
+  endtask
+
+  task automatic test_core_reset();
+    start_up(1'b0);
+    write_threshold(16'd7);
+    reset_at_each_beat();
+    reset_between_retirements();
+    reset_during_compute();
+    reset_in_traffic();
+    reset_during_log_read();
+    cfg_expect(REG_DOT_THRESHOLD, 32'hFFFF, 32'd7, "DOT_THRESHOLD kept through core resets");
+    cfg_expect(REG_CTRL, 32'h7, CTRL_RESET, "CTRL kept through core resets");
+    $display("core resets: %0d", resets_seen);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Register port resets
+  // ---------------------------------------------------------------------------
+  // A core reset of 1, 8 or 40 cycles lands at a chosen clk cycle inside an
+  // open read or write; every access must be acknowledged once with its own data.
+  task automatic core_reset_in_access();
+    int          phases  [12];
+    int          lengths [3];
+    logic [15:0] value;
+    logic [15:0] next_value;
+    logic [31:0] data;
+    bit          ok;
+    phases  = '{0, 1, 2, 3, 5, 8, 12, 17, 23, 30, 38, 47};
+    lengths = '{1, 8, 40};
+    value   = 16'h0ABC;
+    write_threshold(value);
+    for (int write = 0; write < 2; write++) begin
+      for (int l = 0; l < 3; l++) begin
+        for (int p = 0; p < 12; p++) begin
+          next_value = value + 16'd1;
+          fork
+            begin
+              if (write == 1) begin
+                threshold_change_begin(next_value);
+                cfg_access(1'b1, REG_DOT_THRESHOLD, {16'h0, next_value}, data, ok);
+                threshold_change_end();
+                if (ok && data != 0) fail("write returned data");
+                value = next_value;
+              end else begin
+                cfg_access(1'b0, REG_DOT_THRESHOLD, 32'h0, data, ok);
+                if (ok && data[15:0] != value) fail($sformatf("read in a core reset: %h, expected %h", data, value));
+              end
+              if (!ok) fail("access abandoned by a core reset");
+            end
+            begin
+              while (cfg_req !== 1'b1) @(negedge clk);
+              wait_cycles(phases[p]);
+              core_reset(lengths[l]);
+            end
+          join
+          cfg_expect(REG_ID, '1, ID_VALUE, $sformatf("ID right after a %0d-cycle core reset", lengths[l]));
+          cfg_expect(REG_DOT_THRESHOLD, 32'hFFFF, {16'h0, value}, "DOT_THRESHOLD after a core reset");
+          cfg_expect(REG_PARAM, 32'hF, 32'(lanes), "PARAM after a core reset");
+        end
+      end
+    end
+  endtask
+
+  // A port reset while traffic runs: the core keeps going, the registers of
+  // the port domain return to their reset values.
+  task automatic cfg_reset_in_traffic();
+    logic [31:0] data;
+    bit          ok;
+    fill_pool(0, 128);
+    stream_knobs(10, 3, 1, 20, 5, 30, 10);
+    feeder_stop  = 1'b0;
+    feeder_pause = 1'b0;
+    log_model_known = 1'b0;
+    fork
+      random_feeder();
+    join_none
+    for (int phase = 0; phase < 5; phase++) begin
+      write_threshold(16'd100);
+      cfg_write(REG_LOG_INDEX, 32'd7);
+      write_ctrl(32'h1);
+      wait_cycles(random_range(50, 200));
+      fork
+        begin
+          if (phase > 0) cfg_access(1'b0, REG_ID, 32'h0, data, ok);
+        end
+        begin
+          case (phase)
+            1: while (cfg_req !== 1'b1) @(negedge clk);
+            2: begin
+              while (cfg_req !== 1'b1) @(negedge clk);
+              wait_cycles(6);
+            end
+            3: while (cfg_ack !== 1'b1) @(negedge clk);
+            4: begin
+              while (cfg_ack !== 1'b1) @(negedge clk);
+              while (cfg_req !== 1'b0) @(negedge clk);
+            end
+            default: ;
+          endcase
+          cfg_reset(2 + phase);
+        end
+      join
+      cfg_expect(REG_DOT_THRESHOLD, 32'hFFFF, THRESHOLD_RESET, "DOT_THRESHOLD right after a port reset");
+      cfg_expect(REG_CTRL, 32'h307, CTRL_RESET, "CTRL after a port reset");
+      cfg_expect(REG_LOG_INDEX, 32'hFF, 32'h0, "LOG_INDEX after a port reset");
+      cfg_expect(REG_ID, '1, ID_VALUE, "ID after a port reset");
+    end
+    feeder_stop = 1'b1;
+    while (!feeder_done) @(negedge clk);
+    drain(20000);
+    check_counters("after port resets");
+    quiet_streams();
+  endtask
+
+  task automatic test_cfg_reset();
+    start_up(1'b0);
+    core_reset_in_access();
+    cfg_reset_in_traffic();
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Register map
+  // ---------------------------------------------------------------------------
+  task automatic send_mismatches(int count, bit flags_only);
+    int id;
+    for (int i = 0; i < count; i++) begin
+      send_case(random_cvt_case());
+      id = record_count - 1;
+      if (flags_only) rec_obs_flags[id] = rec_obs_flags[id] ^ 5'h4;
+      else rec_obs[id] = rec_obs[id] ^ 32'h2;
+    end
+  endtask
+
+  task automatic test_registers();
+    logic [31:0] data;
+    logic [11:0] unknown [8];
+    logic [31:0] partial;
+    logic [31:0] counted;
+    int          verdicts_before;
+    start_up(1'b0);
+
+    // reset values and identification
+    cfg_expect(REG_ID, '1, ID_VALUE, "ID");
+    cfg_expect(REG_CTRL, 32'h307, CTRL_RESET, "CTRL reset value");
+    cfg_expect(REG_DOT_THRESHOLD, 32'hFFFF, THRESHOLD_RESET, "DOT_THRESHOLD reset value");
+    for (int r = 0; r < 6; r++) cfg_expect(REG_CNT_VERDICTS + 12'(4 * r), '1, 32'h0, "counter reset value");
+    cfg_expect(REG_LOG_STATUS, 32'h1_01FF, 32'h0, "LOG_STATUS reset value");
+    cfg_expect(REG_LOG_INDEX, 32'hFF, 32'h0, "LOG_INDEX reset value");
+    cfg_expect(REG_ID | 12'h3, '1, ID_VALUE, "ID at byte address 3");
+    cfg_expect(REG_CTRL | 12'h1, 32'h7, CTRL_RESET, "CTRL at byte address 9");
+
+    // read-write fields, read-only registers
+    write_ctrl(32'h0000_0003);
+    cfg_expect(REG_CTRL, 32'h307, 32'h3, "CTRL written");
+    write_ctrl(32'h0000_0005);
+    write_threshold(16'h1234);
+    cfg_expect(REG_DOT_THRESHOLD, 32'hFFFF, 32'h1234, "DOT_THRESHOLD written");
+    write_threshold(16'hFFFF);
+    cfg_expect(REG_DOT_THRESHOLD, 32'hFFFF, 32'hFFFF, "DOT_THRESHOLD all ones");
+    write_threshold(16'd4);
+    cfg_write(REG_LOG_INDEX, 32'h0000_01A5);
+    cfg_expect(REG_LOG_INDEX, 32'hFF, 32'hA5, "LOG_INDEX written");
+    cfg_write(REG_LOG_INDEX, 32'h0);
+    cfg_write(REG_ID, 32'h0);
+    cfg_write(REG_PARAM, 32'hF);
+    cfg_write(REG_CNT_PASS, 32'h55);
+    cfg_write(REG_LOG_STATUS, 32'h1_00FF);
+    cfg_expect(REG_ID, '1, ID_VALUE, "ID after a write");
+    cfg_expect(REG_PARAM, '1, 32'(lanes), "PARAM after a write");
+    cfg_expect(REG_CNT_PASS, '1, 32'h0, "CNT_PASS after a write");
+    cfg_expect(REG_LOG_STATUS, '1, 32'h0, "LOG_STATUS after a write");
+
+    // unknown addresses read 0 and ignore writes, with no aliasing
+    unknown = '{12'h040, 12'h044, 12'h07C, 12'h100, 12'h408, 12'h80C, 12'hFFC, 12'h808};
+    for (int i = 0; i < 8; i++) begin
+      cfg_write(unknown[i], 32'hFFFF_FFFF);
+      cfg_expect(unknown[i], '1, 32'h0, $sformatf("unknown address %h", unknown[i]));
+    end
+    cfg_expect(REG_CTRL, 32'h307, CTRL_RESET, "CTRL after writes to unknown addresses");
+    cfg_expect(REG_DOT_THRESHOLD, 32'hFFFF, 32'd4, "DOT_THRESHOLD after writes to unknown addresses");
+    cfg_expect(REG_LOG_INDEX, 32'hFF, 32'h0, "LOG_INDEX after writes to unknown addresses");
+
+    // counters by code
+    fill_pool(0, 128);
+    for (int i = 0; i < 20; i++) send_case(random_short_case());
+    send_mismatches(7, 1'b0);
+    send_mismatches(5, 1'b1);
+    for (int i = 0; i < 3; i++) send_case(unknown_opcode_case(3'd6));
+    drain(4000);
+    check_counters("counters");
+    check_log("log", 15);
+    write_ctrl(CTRL_RESET | (32'h1 << CTRL_COUNT_CLEAR));
+    cfg_expect(REG_CTRL, 32'h307, CTRL_RESET, "CTRL after COUNT_CLEAR");
+    check_counters("after COUNT_CLEAR");
+    check_log("log after COUNT_CLEAR", 2);
+
+    // full log and overflow, then LOG_ENABLE and LOG_CLEAR
+    issue_ahead = 4;
+    send_mismatches(200, 1'b0);
+    send_mismatches(60, 1'b1);
+    drain(8000);
+    check_counters("full log");
+    check_log("full log", LOG_DEPTH);
+    write_ctrl(CTRL_RESET & ~(32'h1 << CTRL_LOG_ENABLE));
+    send_mismatches(10, 1'b0);
+    drain(4000);
+    check_log("log disabled", 0);
+    write_ctrl(CTRL_RESET | (32'h1 << CTRL_LOG_CLEAR));
+    cfg_expect(REG_CTRL, 32'h307, CTRL_RESET, "CTRL after LOG_CLEAR");
+    check_log("log cleared", 0);
+    send_mismatches(5, 1'b0);
+    drain(4000);
+    check_log("log after clear", 5);
+
+    // writes and reads while traffic runs
+    stream_knobs(10, 3, 1, 20, 5, 40, 10);
+    feeder_stop  = 1'b0;
+    feeder_pause = 1'b0;
+    fork
+      random_feeder();
+    join_none
+    for (int i = 0; i < 6; i++) begin
+      wait_cycles(random_range(40, 160));
+      write_threshold(16'(random_range(0, 12)));
+      cfg_expect(REG_ID, '1, ID_VALUE, "ID during traffic");
+      cfg_expect(REG_PARAM, '1, 32'(lanes), "PARAM during traffic");
+      cfg_read(REG_CNT_VERDICTS, data);
+    end
+    verdicts_before = count_total;
+    log_model_known = 1'b0;
+    cfg_write(REG_CTRL, CTRL_RESET | (32'h1 << CTRL_COUNT_CLEAR) | (32'h1 << CTRL_LOG_CLEAR));
+    partial = count_total - verdicts_before;
+    wait_cycles(random_range(100, 300));
+    feeder_stop = 1'b1;
+    while (!feeder_done) @(negedge clk);
+    drain(20000);
+    cfg_read(REG_CNT_VERDICTS, counted);
+    if (counted > count_total - verdicts_before || counted < count_total - verdicts_before - partial) begin
+      fail($sformatf("CNT_VERDICTS %0d after a clear in traffic, expected %0d to %0d", counted,
+                     count_total - verdicts_before - partial, count_total - verdicts_before));
+    end
+    data = 0;
+    for (int r = 1; r < 6; r++) begin
+      cfg_read(REG_CNT_VERDICTS + 12'(4 * r), partial);
+      data = data + partial;
+    end
+    if (data != counted) fail($sformatf("code counters sum to %0d, CNT_VERDICTS is %0d", data, counted));
+    quiet_streams();
+    clear_counts_and_log();
+    log_model_known = 1'b1;
+    check_counters("final clear");
+    check_log("final clear", 0);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Isolated records and port-to-port latency
+  // ---------------------------------------------------------------------------
+  // The lane takes two pairs, one FMA term pair or one convert a cycle once
+  // the record's last beat is in, so the latency less these cycles is fixed.
+  function automatic int accumulate_cycles(int c);
+    int pairs;
+    if (case_opcode(c) == OP_FMA) return 5;
+    if (case_opcode(c) != OP_DOT) return 1;
+    pairs = 4 * (case_beats[c] - 1);
+    for (int lane = 0; lane < 4; lane++) pairs += int'(beat_mem[case_first[c] + case_beats[c] - 1][128 + lane]);
+    return (pairs + 1) / 2;
+  endfunction
+
+  task automatic check_latency(int c, int from_beat, int from_retirement, ref int base, ref int ret_latency);
+    string what;
+    what = $sformatf("opcode %0d, %0d beats, %0d accumulate cycles", case_opcode(c), case_beats[c], accumulate_cycles(c));
+    if (base < 0) base = from_beat - accumulate_cycles(c);
+    if (from_beat - accumulate_cycles(c) != base) begin
+      fail($sformatf("%s: %0d cycles from the last beat to the verdict, expected %0d", what, from_beat,
+                     base + accumulate_cycles(c)));
+    end
+    if (from_retirement < 0) return;
+    if (ret_latency < 0) ret_latency = from_retirement;
+    if (from_retirement != ret_latency) begin
+      fail($sformatf("%s: %0d cycles from the retirement to the verdict, expected %0d", what, from_retirement, ret_latency));
+    end
+  endtask
+
+  task automatic test_isolated();
+    int cases [$];
+    int from_beat;
+    int from_retirement;
+    int base;
+    int ret_latency;
+    int first;
+    int last;
+    int id;
+    start_up(1'b1);
+
+    // one long record on every lane at once
+    fill_pool(0, 128);
+    for (int i = 0; i <= lanes; i++) send_case(dot_case(512));
+    drain(4000);
+
+    for (int pairs = 1; pairs <= 9; pairs++) cases.push_back(dot_case(pairs));
+    cases.push_back(dot_case(31));
+    cases.push_back(dot_case(32));
+    cases.push_back(dot_case(511));
+    cases.push_back(dot_case(512));
+    for (int k = 0; k < 4; k++) begin
+      cases.push_back(random_fma_case());
+      cases.push_back(cvt_case(OP_BF16, k, random_mode()));
+      cases.push_back(cvt_case(OP_E4M3, k + 3, random_mode()));
+      cases.push_back(cvt_case(OP_E5M2, k + 5, random_mode()));
+    end
+    base        = -1;
+    ret_latency = -1;
+    foreach (cases[i]) begin
+      latency_observed_first(cases[i], 7'(10 + i % 8), from_beat);
+      latency_reference_first(cases[i], 7'(20 + i % 8), from_retirement);
+      check_latency(cases[i], from_beat, from_retirement, base, ret_latency);
+    end
+    $display("latency: %0d cycles from the last beat plus the accumulate cycles, %0d cycles from the retirement",
+             base, ret_latency);
+
+    // special values take the same path
+    load_cases("specials.vec", first, last);
+    for (int c = first; c <= last && c < first + 96; c++) begin
+      if (case_malformed(c)) continue;
+      apply_ctrl(c);
+      id = new_record(c, 7'd33);
+      rec_ret_delay[id] = -1;
+      schedule_retirement(id, cycle + 2);
+      wait_cycles(12);
+      enqueue(id);
+      wait_record(id, 2000);
+      wait_cycles(4);
+      check_latency(c, rec_verdict_cycle[id] - rec_last_cycle[id], -1, base, ret_latency);
+    end
+    check_counters("isolated");
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Sustained workload
+  // ---------------------------------------------------------------------------
+  task automatic measure_rate(int per_verdict, output int rate);
+    int from;
+    int to;
+    int span;
+    from = verdict_cycles.size() / 10;
+    to   = verdict_cycles.size() - 1 - verdict_cycles.size() / 10;
+    if (to <= from) begin
+      fail("too few verdicts to measure");
+      rate = 0;
+      return;
+    end
+    span = verdict_cycles[to] - verdict_cycles[from];
+    rate = (to - from) * per_verdict * 1000 / span;
+  endtask
+
+  task automatic test_workload();
+    int first;
+    int last;
+    int dot_rate;
+    int fma_rate;
+    start_up(1'b0);
+    fill_pool(0, 128);
+    pool_lifo   = 1'b0;
+    issue_ahead = 8;
+    stream_knobs(0, 1, 1, 3, 0, 0, 0);
+
+    load_cases("workload_dot.vec", first, last);
+    verdict_cycles.delete();
+    for (int c = first; c <= last; c++) begin
+      apply_ctrl(c);
+      if (case_beats[c] != 128) fail($sformatf("workload dot product %0d has %0d beats", c - first, case_beats[c]));
+      send_case(c);
+    end
+    drain(20000);
+    measure_rate(512, dot_rate);
+
+    load_cases("workload_fma.vec", first, last);
+    verdict_cycles.delete();
+    for (int c = first; c <= last; c++) begin
+      apply_ctrl(c);
+      send_case(c);
+    end
+    drain(20000);
+    measure_rate(1, fma_rate);
+    check_counters("workload");
+
+    $display("FIGURE dot_pairs_per_kcycle %0d", dot_rate);
+    $display("FIGURE fma_per_kcycle %0d", fma_rate);
+    $display("FIGURE lanes %0d", lanes);
+    if (dot_rate < 3800) fail($sformatf("dot products: %0d pairs per 1000 cycles, goal 3800", dot_rate));
+    if (lanes > 0 && fma_rate < 190 * lanes) fail($sformatf("FMAs: %0d per 1000 cycles on %0d lanes, goal %0d", fma_rate, lanes, 190 * lanes));
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Run selection
+  // ---------------------------------------------------------------------------
+  function automatic real watchdog_ns();
+    case (test_name)
+      "workload":  return 100_000.0;
+      "random":    return 200_000.0;
+      "registers": return 400_000.0;
+      default:     return 300_000.0;
+    endcase
+  endfunction
+
+  task automatic run_test();
+    case (test_name)
+      "specials":   test_specials();
+      "fma_far":    test_fma_far();
+      "dot_wide":   test_dot_wide();
+      "random":     test_random();
+      "pairing":    test_pairing();
+      "malformed":  test_malformed();
+      "core_reset": test_core_reset();
+      "cfg_reset":  test_cfg_reset();
+      "registers":  test_registers();
+      "isolated":   test_isolated();
+      "workload":   test_workload();
+      default:      fail($sformatf("unknown test %s", test_name));
+    endcase
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Start
+  // ---------------------------------------------------------------------------
+  initial begin
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("cases=%s", cases_dir));
+    void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("records=%d", record_limit));
+    void'($value$plusargs("period_ns=%f", clk_period_ns));
+    void'($value$plusargs("cfg_period_ns=%f", cfg_period_ns));
+    rng = 32'h2545_F491 ^ (32'(seed) * 32'h9E37_79B9);
+    if (rng == 0) rng = 32'h1;
+    for (int t = 0; t < 128; t++) begin
+      tag_owner[t]   = NO_RECORD;
+      tag_dropped[t] = NO_RECORD;
+    end
+    threshold_history.push_back(THRESHOLD_RESET[15:0]);
+    clear_tallies();
+    fill_pool(0, 128);
+    $display("test %s seed %0d clk %0.3f ns cfg_clk %0.3f ns", test_name, seed, clk_period_ns, cfg_period_ns);
+    // verilator lint_off ZERODLY
+    fork
+      forever #(clk_period_ns / 2.0) clk = ~clk;
+      begin
+        #(cfg_phase_ns);
+        forever #(cfg_period_ns / 2.0) cfg_clk = ~cfg_clk;
+      end
+      begin
+        #(watchdog_ns());
+        fail($sformatf("watchdog expired at %0.0f ns", $realtime));
+        finish_run();
+      end
+    join_none
+    // verilator lint_on ZERODLY
+    run_test();
+    finish_run();
+  end
+
+  task automatic finish_run();
+    if (early_first_beats > 0) $display("first beats taken while their tag was busy: %0d", early_first_beats);
+    if (errors == 0 && cycle > 0) begin
+      $display("test %s: %0d cycles, %0d records, %0d verdicts checked", test_name, cycle, record_count, verdicts_checked());
+      $display("BENCH PASS");
+    end else begin
+      $display("test %s: %0d errors", test_name, errors);
+      $display("BENCH FAIL");
+    end
+    $finish;
+  endtask
+
+  function automatic int verdicts_checked();
+    int done;
+    done = 0;
+    for (int id = 0; id < record_count; id++) if (rec_done[id]) done++;
+    return done;
+  endfunction
+
+endmodule
