@@ -56,14 +56,16 @@
       "+test=fma_far",
       "+test=dot_wide",
       "+test=random",
+      "+test=random +seed=2 +tags=12 +gaps=35",
       "+test=pairing",
       "+test=malformed",
-      "+test=core_reset",
+      "+test=core_reset +cfg_period_ns=10.07",
       "+test=cfg_reset",
       "+test=registers",
       "+test=isolated",
       "+test=workload"
-    ]
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/spec.rst",
   "model": "model/fpc_model.py",

@@ -79,6 +79,8 @@ module fpc_tb;
   string cases_dir     = "tests/cases";
   int    seed          = 1;
   int    record_limit  = 0;
+  int    random_tags   = 40;
+  int    random_gaps   = 15;
   real   clk_period_ns = 1.25;
   real   cfg_period_ns = 10.0;
 
@@ -347,6 +349,57 @@ module fpc_tb;
   endfunction
 
   // ---------------------------------------------------------------------------
+  // Case factory
+  // ---------------------------------------------------------------------------
+  // Tests ask one process for their generated cases, which keeps the builders'
+  // wide-word code out of every test.
+  typedef enum int {
+    MAKE_DOT, MAKE_POSITIVE_DOT, MAKE_FMA, MAKE_RANDOM_FMA, MAKE_CVT, MAKE_RANDOM_CVT, MAKE_RANDOM,
+    MAKE_MALFORMED, MAKE_UNKNOWN
+  } make_t;
+
+  int   make_q [$];
+  int   make_result [1024];
+  int   makes_posted = 0;
+  int   makes_done   = 0;
+  event make_start;
+
+  always @(make_start) begin
+    int args [5];
+    int result;
+    while (make_q.size() >= 5) begin
+      for (int i = 0; i < 5; i++) args[i] = make_q.pop_front();
+      case (make_t'(args[0]))
+        MAKE_DOT:          result = dot_case(args[1]);
+        MAKE_POSITIVE_DOT: result = dot_positive_case(args[1]);
+        MAKE_FMA:          result = fma_case(args[1], args[2], args[3], 4'(args[4]));
+        MAKE_RANDOM_FMA:   result = random_fma_case();
+        MAKE_CVT:          result = cvt_case(3'(args[1]), args[2], args[3] < 0 ? random_mode() : 4'(args[3]));
+        MAKE_RANDOM_CVT:   result = random_cvt_case();
+        MAKE_MALFORMED:    result = malformed_case(args[1]);
+        MAKE_UNKNOWN:      result = unknown_opcode_case(3'(args[1]));
+        default:           result = random_short_case();
+      endcase
+      make_result[makes_done % 1024] = result;
+      makes_done++;
+    end
+  end
+
+  task automatic make(make_t kind, int a, int b, int c, int d, output int result);
+    int ticket;
+    ticket = makes_posted;
+    makes_posted++;
+    make_q.push_back(int'(kind));
+    make_q.push_back(a);
+    make_q.push_back(b);
+    make_q.push_back(c);
+    make_q.push_back(d);
+    -> make_start;
+    wait (makes_done > ticket);
+    result = make_result[ticket % 1024];
+  endtask
+
+  // ---------------------------------------------------------------------------
   // Records: one sending of a case, with its tag and observed result
   // ---------------------------------------------------------------------------
   int          rec_case          [MAX_RECORDS];
@@ -481,6 +534,7 @@ module fpc_tb;
   // ---------------------------------------------------------------------------
   int           count_total = 0;
   int           count_code [5];
+  int           run_code   [5] = '{0, 0, 0, 0, 0};
   logic [127:0] log_model [$];
   bit           log_model_overflow = 1'b0;
   bit           log_model_known    = 1'b1;
@@ -526,14 +580,23 @@ module fpc_tb;
   // ---------------------------------------------------------------------------
   // Stream drivers and monitors (clk domain)
   // ---------------------------------------------------------------------------
-  int issue_q [$];
+  // how the accelerator sends its records
+  int alter_percent         = 0;
+  int release_early_percent = 0;
+  int ret_delay_low         = 1;
+  int ret_delay_high        = 6;
+  int long_delay_percent    = 0;
+  int issue_ahead           = 2;
+
+  int issue_q    [$];
+  int case_q     [$];
+  int case_alter [$];
   int issue_rec         = NO_RECORD;
   int issue_beat        = 0;
   bit issue_presented   = 1'b0;
   int issue_gap         = 0;
   int issue_gap_percent = 0;
   int issue_gap_max     = 1;
-  int beats_accepted    = 0;
 
   int ret_due_rec [$];
   int ret_due     [$];
@@ -541,17 +604,15 @@ module fpc_tb;
   int ret_gap         = 0;
   int ret_gap_percent = 0;
   int ret_gap_max     = 1;
-  int ret_accepted    = 0;
-  int ret_wait_cycles = 0;
 
-  bit rst_sampled        = 1'b1;
-  bit in_reset           = 1'b0;
-  bit core_checks_on     = 1'b0;
-  int reset_edge_cycle   = -100;
+  bit rst_sampled         = 1'b1;
+  bit in_reset            = 1'b0;
+  bit core_checks_on      = 1'b0;
+  int reset_edge_cycle    = -100;
   int reset_release_cycle = -100;
-  bit issue_ready_seen   = 1'b0;
-  bit ret_ready_seen     = 1'b0;
-  int resets_seen        = 0;
+  bit issue_ready_seen    = 1'b0;
+  bit ret_ready_seen      = 1'b0;
+  int resets_seen         = 0;
 
   function automatic void schedule_retirement(int id, int due);
     ret_due_rec.push_back(id);
@@ -633,7 +694,10 @@ module fpc_tb;
     outstanding--;
     verdict_cycles.push_back(cycle);
     count_total++;
-    if (word[12:10] <= CODE_MALFORMED) count_code[word[12:10]]++;
+    if (word[12:10] <= CODE_MALFORMED) begin
+      count_code[word[12:10]]++;
+      run_code[word[12:10]]++;
+    end
     if (word[12:10] != CODE_PASS && log_enabled) begin
       if (log_model.size() < LOG_DEPTH) begin
         entry = '0;
@@ -654,7 +718,13 @@ module fpc_tb;
     release_tag(id);
     tag_owner[tag] = NO_RECORD;
     if (tag_waiting[tag].size() > 0) tag_owner[tag] = tag_waiting[tag].pop_front();
-    if (tag_owner[tag] != NO_RECORD && cycle - rec_first_cycle[tag_owner[tag]] > 1) early_first_beats++;
+    if (tag_owner[tag] != NO_RECORD && cycle - rec_first_cycle[tag_owner[tag]] > 1) begin
+      early_first_beats++;
+      if (early_first_beats == 1) begin
+        $display("note: first beat of %s taken at cycle %0d, the verdict of the previous record of its tag left at cycle %0d",
+                 describe(tag_owner[tag]), rec_first_cycle[tag_owner[tag]], cycle);
+      end
+    end
   endfunction
 
   function automatic void take_issue_beat();
@@ -671,7 +741,6 @@ module fpc_tb;
       else tag_waiting[tag].push_back(id);
       if (rec_ret_delay[id] >= 0) schedule_retirement(id, cycle + (rec_ret_delay[id] < 1 ? 1 : rec_ret_delay[id]));
     end
-    beats_accepted++;
     issue_beat++;
     if (issue_beat == case_beats[rec_case[id]]) begin
       rec_last_cycle[id] = cycle;
@@ -685,7 +754,6 @@ module fpc_tb;
     ret_rec = NO_RECORD;
     if (!rst_n) return;
     rec_ret_cycle[id] = cycle;
-    ret_accepted++;
     if (rec_release_early[id]) release_tag(id);
   endfunction
 
@@ -705,6 +773,8 @@ module fpc_tb;
       end
     end
     issue_q.delete();
+    case_q.delete();
+    case_alter.delete();
     issue_rec       = NO_RECORD;
     issue_presented = 1'b0;
     ret_due_rec.delete();
@@ -714,9 +784,26 @@ module fpc_tb;
     clear_log_model();
   endfunction
 
+  // A pooled record takes its tag when it reaches the head of the stream, so a
+  // tag freed by a verdict is reused by the very next record.
+  function automatic void start_pooled_record();
+    int id;
+    int alter;
+    alter = case_alter.pop_front();
+    id    = new_record(case_q.pop_front(), 7'(tag_pool.pop_front()));
+    rec_pooled[id]        = 1'b1;
+    rec_release_early[id] = chance(release_early_percent);
+    rec_ret_delay[id]     = chance(long_delay_percent) ? random_range(40, 240) : random_range(ret_delay_low, ret_delay_high);
+    if (alter == 1) rec_obs[id] = rec_obs[id] ^ 32'h2;
+    else if (alter == 2) rec_obs_flags[id] = rec_obs_flags[id] ^ 5'h4;
+    else if (chance(alter_percent)) alter_observation(id);
+    enqueue(id);
+  endfunction
+
   task automatic drive_issue();
     int           id;
     logic [255:0] word;
+    if (issue_rec == NO_RECORD && issue_q.size() == 0 && case_q.size() > 0 && tag_pool.size() > 0) start_pooled_record();
     if (issue_rec == NO_RECORD && issue_q.size() > 0) begin
       if (rec_not_before[issue_q[0]] <= cycle + 1) begin
         issue_rec  = issue_q.pop_front();
@@ -754,10 +841,7 @@ module fpc_tb;
   task automatic drive_retirement();
     int pick;
     int id;
-    if (ret_rec != NO_RECORD) begin
-      ret_wait_cycles++;
-      return;
-    end
+    if (ret_rec != NO_RECORD) return;
     if (ret_gap > 0) begin
       ret_gap--;
       ret_tvalid <= 1'b0;
@@ -794,7 +878,7 @@ module fpc_tb;
     end
     if (in_reset && cycle == reset_edge_cycle + 2) core_checks_on = 1'b1;
     if (!core_checks_on) return;
-    if ($isunknown({issue_tready, ret_tready, vrd_valid})) fail("unknown value on issue_tready, ret_tready or vrd_valid");
+    if ($isunknown({issue_tready, ret_tready, vrd_valid, scan_out})) fail("unknown value on a ready, vrd_valid or scan_out");
     if (vrd_valid === 1'b1 && $isunknown(vrd_data)) fail("unknown value on vrd_data");
     if (in_reset && cycle > reset_edge_cycle) begin
       if (issue_tready !== 1'b0) fail("issue_tready high in reset");
@@ -825,19 +909,17 @@ module fpc_tb;
   // ---------------------------------------------------------------------------
   // Register port (cfg_clk domain)
   // ---------------------------------------------------------------------------
-  bit cfg_busy         = 1'b0;
   bit cfg_checks_on    = 1'b0;
   bit cfg_req_sampled  = 1'b0;
   bit cfg_ack_sampled  = 1'b0;
   bit cfg_rst_sampled  = 1'b0;
   int cfg_reset_cycles = 0;
   int cfg_acks         = 0;
-  int cfg_accesses     = 0;
 
   always @(posedge cfg_clk) begin
     if (!cfg_rst_n) cfg_reset_cycles++;
     else cfg_reset_cycles = 0;
-    if (cfg_reset_cycles == 2) cfg_checks_on = 1'b1;
+    if (cfg_reset_cycles == 3) cfg_checks_on = 1'b1;
     if (cfg_checks_on) begin
       if ($isunknown(cfg_ack)) fail("unknown value on cfg_ack");
       if (cfg_ack === 1'b1 && $isunknown(cfg_rdata)) fail("unknown value on cfg_rdata");
@@ -857,34 +939,47 @@ module fpc_tb;
     cfg_rst_sampled = cfg_rst_n;
   end
 
-  // Port inputs change on the falling cfg_clk edge and cfg_ack is sampled on
-  // the rising one. ok = 0 when a port reset abandons the access.
-  task automatic cfg_access(input bit write, input logic [11:0] address, input logic [31:0] wdata,
-                            output logic [31:0] rdata, output bit ok);
+  // Register accesses are served one at a time by the port process below, in
+  // the order they are posted. Port inputs change on the falling cfg_clk edge
+  // and cfg_ack is sampled on the rising one.
+  localparam int JOBS = 1024;
+
+  typedef struct packed {
+    logic        write;
+    logic [11:0] address;
+    logic [31:0] wdata;
+    logic [31:0] mask;
+    logic [31:0] value;
+  } job_t;
+
+  job_t        jobs        [$];
+  string       job_what    [$];
+  logic [31:0] job_rdata   [JOBS];
+  bit          job_ok      [JOBS];
+  int          job_wait    [JOBS];
+  int          last_wait;
+  int          jobs_posted = 0;
+  int          jobs_served = 0;
+
+  // ok = 0 when a port reset abandons the access
+  task automatic serve_access(output logic [31:0] rdata, output bit ok);
     int waited;
     ok    = 1'b0;
     rdata = '0;
-    while (cfg_busy) @(negedge cfg_clk);
-    cfg_busy = 1'b1;
-    @(negedge cfg_clk);
-    if (!cfg_rst_n) begin
-      cfg_busy = 1'b0;
-      return;
-    end
-    cfg_we    = write;
-    cfg_addr  = address;
-    cfg_wdata = wdata;
+    if (!cfg_rst_n) return;
+    cfg_we    = jobs[0].write;
+    cfg_addr  = jobs[0].address;
+    cfg_wdata = jobs[0].wdata;
     cfg_req   = 1'b1;
-    cfg_accesses++;
     waited = 0;
     do begin
       @(posedge cfg_clk);
       waited++;
     end while (cfg_ack !== 1'b1 && cfg_rst_n && waited < 400);
+    last_wait = waited;
     if (!cfg_rst_n || cfg_ack !== 1'b1) begin
-      if (cfg_rst_n) fail($sformatf("no cfg_ack for the %s of %h", write ? "write" : "read", address));
-      cfg_req  = 1'b0;
-      cfg_busy = 1'b0;
+      if (cfg_rst_n) fail($sformatf("no cfg_ack for the access to %h", jobs[0].address));
+      cfg_req = 1'b0;
       return;
     end
     rdata = cfg_rdata;
@@ -895,28 +990,60 @@ module fpc_tb;
       @(posedge cfg_clk);
       waited++;
     end while (cfg_ack !== 1'b0 && cfg_rst_n && waited < 400);
-    if (cfg_ack !== 1'b0 && cfg_rst_n) fail($sformatf("cfg_ack stays high after the access to %h", address));
-    ok       = cfg_rst_n;
-    cfg_busy = 1'b0;
+    if (cfg_ack !== 1'b0 && cfg_rst_n) fail($sformatf("cfg_ack stays high after the access to %h", jobs[0].address));
+    ok = cfg_rst_n;
+  endtask
+
+  initial begin
+    logic [31:0] rdata;
+    bit          ok;
+    forever begin
+      @(negedge cfg_clk);
+      if (jobs.size() > 0) begin
+        serve_access(rdata, ok);
+        if (ok && jobs[0].write && rdata != 32'h0) fail($sformatf("write of %h returned %h, expected 0", jobs[0].address, rdata));
+        if (ok && (rdata & jobs[0].mask) != (jobs[0].value & jobs[0].mask)) begin
+          fail($sformatf("%s: read %h from %h, expected %h", job_what[0], rdata & jobs[0].mask, jobs[0].address,
+                         jobs[0].value & jobs[0].mask));
+        end
+        job_rdata[jobs_served % JOBS] = rdata;
+        job_ok[jobs_served % JOBS]    = ok;
+        job_wait[jobs_served % JOBS]  = last_wait;
+        void'(jobs.pop_front());
+        void'(job_what.pop_front());
+        jobs_served++;
+      end
+    end
+  end
+
+  task automatic cfg_access(input bit write, input logic [11:0] address, input logic [31:0] wdata,
+                            input logic [31:0] mask, input logic [31:0] value, input string what,
+                            output logic [31:0] rdata, output bit ok);
+    int ticket;
+    ticket = jobs_posted;
+    jobs_posted++;
+    jobs.push_back('{write, address, wdata, mask, value});
+    job_what.push_back(what);
+    while (jobs_served <= ticket) @(posedge cfg_clk);
+    rdata = job_rdata[ticket % JOBS];
+    ok    = job_ok[ticket % JOBS];
   endtask
 
   task automatic cfg_write(logic [11:0] address, logic [31:0] wdata);
     logic [31:0] rdata;
     bit          ok;
-    cfg_access(1'b1, address, wdata, rdata, ok);
-    if (ok && rdata != 32'h0) fail($sformatf("write of %h returned %h, expected 0", address, rdata));
+    cfg_access(1'b1, address, wdata, 32'h0, 32'h0, "", rdata, ok);
   endtask
 
   task automatic cfg_read(logic [11:0] address, output logic [31:0] rdata);
     bit ok;
-    cfg_access(1'b0, address, 32'h0, rdata, ok);
+    cfg_access(1'b0, address, 32'h0, 32'h0, 32'h0, "", rdata, ok);
   endtask
 
   task automatic cfg_expect(logic [11:0] address, logic [31:0] mask, logic [31:0] value, string what);
     logic [31:0] rdata;
     bit          ok;
-    cfg_access(1'b0, address, 32'h0, rdata, ok);
-    if (ok && (rdata & mask) != (value & mask)) fail($sformatf("%s: read %h from %h, expected %h", what, rdata & mask, address, value & mask));
+    cfg_access(1'b0, address, 32'h0, mask, value, what, rdata, ok);
   endtask
 
   task automatic write_threshold(logic [15:0] value);
@@ -973,7 +1100,8 @@ module fpc_tb;
   endfunction
 
   function automatic bit core_idle();
-    return outstanding == 0 && issue_q.size() == 0 && issue_rec == NO_RECORD && ret_rec == NO_RECORD && ret_due.size() == 0;
+    return outstanding == 0 && issue_q.size() == 0 && case_q.size() == 0 && issue_rec == NO_RECORD &&
+           ret_rec == NO_RECORD && ret_due.size() == 0;
   endfunction
 
   task automatic drain(int limit);
@@ -994,6 +1122,8 @@ module fpc_tb;
           shown++;
         end
       end
+
+      // reset the core so that the run can go on
       rst_n = 1'b0;
       wait_cycles(4);
       rst_n = 1'b1;
@@ -1002,26 +1132,15 @@ module fpc_tb;
     wait_cycles(12);
   endtask
 
-  // how the accelerator sends one record
-  int alter_percent       = 0;
-  int release_early_percent = 0;
-  int ret_delay_low       = 1;
-  int ret_delay_high      = 6;
-  int long_delay_percent  = 0;
-  int issue_ahead         = 2;
+  // alter: 0 as the knobs say, 1 flip a result bit, 2 flip a flag
+  task automatic post_case(int c, int alter);
+    while (case_q.size() + issue_q.size() >= issue_ahead) @(negedge clk);
+    case_q.push_back(c);
+    case_alter.push_back(alter);
+  endtask
 
   task automatic send_case(int c);
-    int id;
-    int tag;
-    while (issue_q.size() >= issue_ahead) @(negedge clk);
-    while (tag_pool.size() == 0) @(negedge clk);
-    tag = tag_pool.pop_front();
-    id  = new_record(c, 7'(tag));
-    rec_pooled[id]        = 1'b1;
-    rec_release_early[id] = chance(release_early_percent);
-    rec_ret_delay[id]     = chance(long_delay_percent) ? random_range(40, 240) : random_range(ret_delay_low, ret_delay_high);
-    if (chance(alter_percent)) alter_observation(id);
-    enqueue(id);
+    post_case(c, 0);
   endtask
 
   function automatic int send_fixed(int c, logic [6:0] tag, int ret_delay);
@@ -1050,37 +1169,37 @@ module fpc_tb;
   endtask
 
   task automatic check_counters(string what);
-    cfg_expect(REG_CNT_VERDICTS, '1, count_total, {what, " CNT_VERDICTS"});
-    cfg_expect(REG_CNT_PASS, '1, count_code[CODE_PASS], {what, " CNT_PASS"});
-    cfg_expect(REG_CNT_RESULT, '1, count_code[CODE_RESULT], {what, " CNT_RESULT"});
-    cfg_expect(REG_CNT_FLAGS, '1, count_code[CODE_FLAGS], {what, " CNT_FLAGS"});
-    cfg_expect(REG_CNT_UNVERIFIED, '1, count_code[CODE_UNVERIFIED], {what, " CNT_UNVERIFIED"});
-    cfg_expect(REG_CNT_MALFORMED, '1, count_code[CODE_MALFORMED], {what, " CNT_MALFORMED"});
+    int expected [6];
+    expected = '{count_total, count_code[CODE_PASS], count_code[CODE_RESULT], count_code[CODE_FLAGS],
+                 count_code[CODE_UNVERIFIED], count_code[CODE_MALFORMED]};
+    for (int r = 0; r < 6; r++) begin
+      cfg_expect(REG_CNT_VERDICTS + 12'(4 * r), '1, 32'(expected[r]), $sformatf("%s counter %0d", what, r));
+    end
   endtask
 
-  // Compares LOG_STATUS and the first entries with the expected log.
+  // Compares LOG_STATUS, the first entries and the last entries with the
+  // expected log.
   task automatic check_log(string what, int entries_to_read);
-    logic [31:0]  status;
     logic [31:0]  word;
     logic [127:0] entry;
     logic [127:0] mask;
+    int           index;
     if (!log_model_known) return;
-    cfg_read(REG_LOG_STATUS, status);
-    if (status[8:0] != 9'(log_model.size()) || status[16] != log_model_overflow) begin
-      fail($sformatf("%s LOG_STATUS %h, expected %0d entries, overflow %0d", what, status, log_model.size(), log_model_overflow));
-    end
-    for (int i = 0; i < entries_to_read && i < log_model.size(); i++) begin
-      entry = log_model[i];
+    cfg_expect(REG_LOG_STATUS, 32'h1_01FF, {15'h0, log_model_overflow, 7'h0, 9'(log_model.size())}, {what, " LOG_STATUS"});
+    for (int i = 0; i < 2 * entries_to_read && i < log_model.size(); i++) begin
+      index = i < entries_to_read ? i : log_model.size() - 2 * entries_to_read + i;
+      if (index < entries_to_read && i >= entries_to_read) continue;
+      entry = log_model[index];
       mask  = '1;
       if (entry[12:10] == CODE_MALFORMED) begin
         mask[63:32]  = '0;
         mask[100:96] = '0;
       end
-      cfg_write(REG_LOG_INDEX, 32'(i));
+      cfg_write(REG_LOG_INDEX, 32'(index));
       for (int w = 0; w < 4; w++) begin
         cfg_read(REG_LOG_DATA0 + 12'(4 * w), word);
         if ((word & mask[32*w +: 32]) != (entry[32*w +: 32] & mask[32*w +: 32])) begin
-          fail($sformatf("%s log entry %0d word %0d: read %h, expected %h", what, i, w, word, entry[32*w +: 32]));
+          fail($sformatf("%s log entry %0d word %0d: read %h, expected %h", what, index, w, word, entry[32*w +: 32]));
         end
       end
     end
@@ -1124,8 +1243,12 @@ module fpc_tb;
 
   // Both domains start in reset. With scan_first the chains are loaded with
   // random data before the reset, which must clear every flop behind them.
-  task automatic start_up(bit scan_first);
+  int power_up_record = NO_RECORD;
+
+  // With offer_first a record is offered from the first cycle after the reset.
+  task automatic start_up(bit scan_first, bit offer_first = 1'b0);
     logic [31:0] param;
+    int          c;
     if (scan_first) begin
       rst_n   = 1'b1;
       scan_en = 1'b1;
@@ -1139,9 +1262,13 @@ module fpc_tb;
       rst_n   = 1'b0;
     end
     wait_cycles(12);
-    @(negedge cfg_clk);
+    repeat (4) @(negedge cfg_clk);
     cfg_rst_n = 1'b1;
     wait_cycles(4);
+    if (offer_first) begin
+      make(MAKE_FMA, 11, 13, -17, 0, c);
+      power_up_record = send_fixed(c, 7'd5, 1);
+    end
     rst_n = 1'b1;
     wait_cycles(8);
     cfg_read(REG_PARAM, param);
@@ -1200,8 +1327,6 @@ module fpc_tb;
   // ---------------------------------------------------------------------------
   // Random traffic against the accelerator model
   // ---------------------------------------------------------------------------
-  // A 512-pair dot product retires early and its tag is reused at once for an
-  // FMA, which the design must hold until the dot product's verdict has left.
   task automatic reuse_pair(int dot, int fma, int dot_delay, int fma_delay, bit wait_retirement, string what);
     int first;
     int second;
@@ -1223,8 +1348,8 @@ module fpc_tb;
   task automatic reuse_sequence();
     int dot;
     int fma;
-    dot = dot_positive_case(512);
-    fma = fma_case(3, 5, 7, 4'h0);
+    make(MAKE_POSITIVE_DOT, 512, 0, 0, 0, dot);
+    make(MAKE_FMA, 3, 5, 7, 0, fma);
     reuse_pair(dot, fma, 2, 1, 1'b0, "tag 5 reused after an early retirement");
     reuse_pair(dot, fma, 2, 300, 1'b0, "tag 5 reused, both references first");
     reuse_pair(dot, fma, 400, 1, 1'b1, "tag 5 reused right after a late retirement");
@@ -1250,13 +1375,13 @@ module fpc_tb;
   task automatic test_random();
     int first;
     int last;
+    int extra;
     start_up(1'b0);
-    reuse_sequence();
     clear_counts_and_log();
     pool_lifo = 1'b1;
-    fill_pool(64, 40);
+    fill_pool(64, random_tags);
     issue_ahead = 3;
-    stream_knobs(15, 6, 1, 12, 10, 30, 25);
+    stream_knobs(random_gaps, 6, 1, 12, 10, 30, 25);
     writer_stop = 1'b0;
     fork
       threshold_writer(1500);
@@ -1266,7 +1391,10 @@ module fpc_tb;
     for (int c = first; c <= last; c++) begin
       apply_ctrl(c);
       send_case(c);
-      if ((c - first) % 300 == 150) send_case(dot_positive_case(512));
+      if ((c - first) % 300 == 150) begin
+        make(MAKE_POSITIVE_DOT, 512, 0, 0, 0, extra);
+        send_case(extra);
+      end
     end
     writer_stop = 1'b1;
     while (!writer_done) @(negedge clk);
@@ -1305,7 +1433,7 @@ module fpc_tb;
     latency = rec_verdict_cycle[id] - rec_ret_cycle[id];
   endtask
 
-  // Retirement accepted at the last beat plus the returned offset meets the reference.
+  // A retirement taken at the last beat plus this offset meets the reference.
   task automatic meeting_offset(int c, logic [6:0] tag, output int offset);
     int from_beat;
     int from_retirement;
@@ -1343,8 +1471,8 @@ module fpc_tb;
     $display("%s: offsets -3 to 3 reached, one verdict each", what);
   endtask
 
-  // A's reference waits, B's observed result waits; then B's reference and
-  // A's retirement complete two pairs in the same cycle.
+  // The reference of A and the observed result of B wait in the table. Then the
+  // reference of B and the retirement of A complete two pairs in one cycle.
   task automatic sweep_two_pairs();
     int case_a;
     int case_b;
@@ -1353,8 +1481,8 @@ module fpc_tb;
     int b;
     int base;
     bit adjacent;
-    case_a = fma_case(2, 3, 1, 4'h0);
-    case_b = fma_case(5, 5, -3, 4'h0);
+    make(MAKE_FMA, 2, 3, 1, 0, case_a);
+    make(MAKE_FMA, 5, 5, -3, 0, case_b);
     meeting_offset(case_b, 7'd21, meet);
     adjacent = 1'b0;
     for (int offset = -6; offset <= 6; offset++) begin
@@ -1385,7 +1513,9 @@ module fpc_tb;
   task automatic retirement_before_issue();
     int x;
     int y;
-    x = new_record(fma_case(7, 9, 2, 4'h0), 7'd30);
+    int c;
+    make(MAKE_FMA, 7, 9, 2, 0, c);
+    x = new_record(c, 7'd30);
     rec_ret_delay[x] = -1;
     schedule_retirement(x, cycle + 2);
     wait_cycles(30);
@@ -1394,8 +1524,10 @@ module fpc_tb;
     expect_code(x, CODE_PASS, "retirement before issue");
 
     // a second retirement of the tag waits until the first observed result is paired
-    x = new_record(fma_case(4, 4, 1, 4'h0), 7'd31);
-    y = new_record(fma_case(6, 2, 5, 4'h0), 7'd31);
+    make(MAKE_FMA, 4, 4, 1, 0, c);
+    x = new_record(c, 7'd31);
+    make(MAKE_FMA, 6, 2, 5, 0, c);
+    y = new_record(c, 7'd31);
     rec_ret_delay[x] = -1;
     rec_ret_delay[y] = -1;
     schedule_retirement(x, cycle + 2);
@@ -1410,28 +1542,67 @@ module fpc_tb;
   endtask
 
   task automatic test_pairing();
+    int    sweep_cases [3];
+    string sweep_names [3];
+    sweep_names = '{"FMA meeting sweep", "convert meeting sweep", "dot product meeting sweep"};
     start_up(1'b0);
-    sweep_same_tag(fma_case(3, 7, 11, 4'h0), "FMA meeting sweep");
-    sweep_same_tag(cvt_case(OP_E5M2, 4, 4'h1), "convert meeting sweep");
-    sweep_same_tag(dot_case(4), "dot product meeting sweep");
+    make(MAKE_FMA, 3, 7, 11, 0, sweep_cases[0]);
+    make(MAKE_CVT, int'(OP_E5M2), 4, 1, 0, sweep_cases[1]);
+    make(MAKE_DOT, 4, 0, 0, 0, sweep_cases[2]);
+    for (int i = 0; i < 3; i++) sweep_same_tag(sweep_cases[i], sweep_names[i]);
     sweep_two_pairs();
     retirement_before_issue();
+    reuse_sequence();
     check_counters("pairing");
   endtask
 
   // ---------------------------------------------------------------------------
   // Malformed records
   // ---------------------------------------------------------------------------
-  task automatic send_with_follower(int c);
-    send_case(c);
-    send_case(random_short_case());
-  endtask
+  // Generated malformed records, each followed by a well-formed one. Rows:
+  // pairs, low, high, tag change beat, opcode change beat, mode change beat,
+  // tkeep, tkeep beat, malformed.
+  localparam int DOT_KINDS = 22;
+  localparam int DOT_TABLE [DOT_KINDS][9] = '{
+    '{12, -6, 7, 1, -1, -1, 'b0000, -1, 1},
+    '{12, -6, 7, -1, 2, -1, 'b0000, -1, 1},
+    '{12, -6, 7, -1, -1, 1, 'b0000, -1, 1},
+    '{516, 1, 1, -1, -1, -1, 'b0000, -1, 1},
+    '{520, 1, 1, -1, -1, -1, 'b0000, -1, 1},
+    '{640, 1, 1, -1, -1, -1, 'b0000, -1, 1},
+    '{512, 1, 1, -1, -1, -1, 'b0000, -1, 0},
+    '{8, -6, 7, -1, -1, -1, 'b0000, 1, 1},
+    '{8, -6, 7, -1, -1, -1, 'b0010, 1, 1},
+    '{8, -6, 7, -1, -1, -1, 'b0101, 1, 1},
+    '{8, -6, 7, -1, -1, -1, 'b1000, 1, 1},
+    '{8, -6, 7, -1, -1, -1, 'b1110, 1, 1},
+    '{8, -6, 7, -1, -1, -1, 'b1011, 1, 1},
+    '{8, -6, 7, -1, -1, -1, 'b1101, 1, 1},
+    '{8, -6, 7, -1, -1, -1, 'b0100, 1, 1},
+    '{12, -6, 7, -1, -1, -1, 'b0111, 0, 1},
+    '{12, -6, 7, -1, -1, -1, 'b1110, 1, 1},
+    '{9, -6, 7, -1, -1, -1, 'b0000, -1, 0},
+    '{10, -6, 7, -1, -1, -1, 'b0000, -1, 0},
+    '{11, -6, 7, -1, -1, -1, 'b0000, -1, 0},
+    '{12, -6, 7, -1, -1, -1, 'b0000, -1, 0},
+    '{1, -6, 7, -1, -1, -1, 'b0000, -1, 0}
+  };
+
+  function automatic int malformed_case(int kind);
+    int row [9];
+    if (kind < 3) return unknown_opcode_case(3'(5 + kind));
+    if (kind == 3) return open_single_case(OP_FMA, 2);
+    if (kind == 4) return open_single_case(OP_BF16, 1);
+    if (kind == 5) return open_single_case(OP_E4M3, 140);
+    row = DOT_TABLE[kind - 6];
+    return dot_case_values(row[0], row[1], row[2], 4'(random32()), row[3], row[4], row[5], 4'(row[6]), row[7], row[8] != 0);
+  endfunction
 
   task automatic test_malformed();
     int first;
     int last;
     int id;
-    logic [3:0] bad_last [8];
+    int c;
     start_up(1'b0);
     stream_knobs(0, 1, 1, 20, 0, 0, 0);
     clear_counts_and_log();
@@ -1448,24 +1619,12 @@ module fpc_tb;
     check_counters("malformed.vec");
 
     fill_pool(0, 128);
-    for (int op = 5; op <= 7; op++) send_with_follower(unknown_opcode_case(3'(op)));
-    send_with_follower(dot_case_values(12, -6, 7, 4'h0, 1, -1, -1, 4'h0, -1, 1'b1));
-    send_with_follower(dot_case_values(12, -6, 7, 4'h0, -1, 2, -1, 4'h0, -1, 1'b1));
-    send_with_follower(dot_case_values(12, -6, 7, 4'h0, -1, -1, 1, 4'h0, -1, 1'b1));
-    send_with_follower(dot_case_values(516, 1, 1, 4'h0, -1, -1, -1, 4'h0, -1, 1'b1));
-    send_with_follower(dot_case_values(520, 1, 1, 4'h0, -1, -1, -1, 4'h0, -1, 1'b1));
-    send_with_follower(dot_case_values(640, 1, 1, 4'h0, -1, -1, -1, 4'h0, -1, 1'b1));
-    send_with_follower(dot_positive_case(512));
-    send_with_follower(open_single_case(OP_FMA, 2));
-    send_with_follower(open_single_case(OP_BF16, 1));
-    send_with_follower(open_single_case(OP_E4M3, 140));
-    bad_last = '{4'b0000, 4'b0010, 4'b0101, 4'b1000, 4'b1110, 4'b1011, 4'b1101, 4'b0100};
-    for (int i = 0; i < 8; i++) begin
-      send_with_follower(dot_case_values(8, -6, 7, 4'h0, -1, -1, -1, bad_last[i], 1, 1'b1));
+    for (int kind = 0; kind < 6 + DOT_KINDS; kind++) begin
+      make(MAKE_MALFORMED, kind, 0, 0, 0, c);
+      send_case(c);
+      make(MAKE_RANDOM, 0, 0, 0, 0, c);
+      send_case(c);
     end
-    send_with_follower(dot_case_values(12, -6, 7, 4'h0, -1, -1, -1, 4'b0111, 0, 1'b1));
-    send_with_follower(dot_case_values(12, -6, 7, 4'h0, -1, -1, -1, 4'b1110, 1, 1'b1));
-    for (int pairs = 9; pairs <= 12; pairs++) send_with_follower(dot_case(pairs));
     drain(20000);
     check_counters("malformed");
     check_log("malformed", 6);
@@ -1489,11 +1648,11 @@ module fpc_tb;
     int follow_case;
     int pre;
     int post;
-    dot = dot_positive_case(512);
+    make(MAKE_POSITIVE_DOT, 512, 0, 0, 0, dot);
     for (int k = 0; k < 128; k++) begin
       pre = send_fixed(dot, 7'd40, 3);
       while (!(issue_rec == pre && issue_beat == k && issue_presented)) @(negedge clk);
-      follow_case = k % 2 == 0 ? random_fma_case() : random_cvt_case();
+      make(k % 2 == 0 ? MAKE_RANDOM_FMA : MAKE_RANDOM_CVT, 0, 0, 0, 0, follow_case);
       post = new_record(follow_case, 7'd40);
       if (k % 2 == 0) rec_ret_delay[post] = -1;
       reset_now(1 + k % 3, post, k % 2 == 0);
@@ -1506,14 +1665,19 @@ module fpc_tb;
   task automatic reset_between_retirements();
     int ids  [6];
     int post [6];
+    int c;
     for (int j = 0; j < 6; j++) begin
-      for (int i = 0; i < 6; i++) ids[i] = send_fixed(random_fma_case(), 7'(50 + i), -1);
+      for (int i = 0; i < 6; i++) begin
+        make(MAKE_RANDOM_FMA, 0, 0, 0, 0, c);
+        ids[i] = send_fixed(c, 7'(50 + i), -1);
+      end
       while (rec_last_cycle[ids[5]] < 0) @(negedge clk);
       wait_cycles(60);
       for (int i = 0; i < 6; i++) schedule_retirement(ids[i], cycle + 2 + i);
       while (!(ret_rec == ids[j])) @(negedge clk);
       for (int i = 0; i < 6; i++) begin
-        post[i] = new_record(random_fma_case(), 7'(50 + i));
+        make(MAKE_RANDOM_FMA, 0, 0, 0, 0, c);
+        post[i] = new_record(c, 7'(50 + i));
         if (i % 2 == 0) rec_ret_delay[post[i]] = -1;
       end
       rst_n = 1'b0;
@@ -1532,9 +1696,11 @@ module fpc_tb;
   task automatic reset_during_compute();
     int ids  [6];
     int post [6];
+    int c;
     for (int t = 0; t <= 24; t += 4) begin
       for (int i = 0; i < 6; i++) begin
-        ids[i] = new_record(random_fma_case(), 7'(60 + i));
+        make(MAKE_RANDOM_FMA, 0, 0, 0, 0, c);
+        ids[i] = new_record(c, 7'(60 + i));
         rec_ret_delay[ids[i]] = -1;
         schedule_retirement(ids[i], cycle + 2 + i);
       end
@@ -1542,7 +1708,10 @@ module fpc_tb;
       for (int i = 0; i < 6; i++) enqueue(ids[i]);
       while (rec_first_cycle[ids[5]] < 0) @(negedge clk);
       wait_cycles(t);
-      for (int i = 0; i < 6; i++) post[i] = new_record(random_fma_case(), 7'(60 + i));
+      for (int i = 0; i < 6; i++) begin
+        make(MAKE_RANDOM_FMA, 0, 0, 0, 0, c);
+        post[i] = new_record(c, 7'(60 + i));
+      end
       rst_n = 1'b0;
       @(negedge clk);
       for (int i = 0; i < 6; i++) enqueue(post[i]);
@@ -1558,11 +1727,15 @@ module fpc_tb;
   bit feeder_held  = 1'b0;
 
   task automatic random_feeder();
+    int c;
     feeder_done = 1'b0;
     while (!feeder_stop) begin
       feeder_held = feeder_pause;
       if (feeder_pause) @(negedge clk);
-      else send_case(random_short_case());
+      else begin
+        make(MAKE_RANDOM, 0, 0, 0, 0, c);
+        send_case(c);
+      end
     end
     feeder_done = 1'b1;
   endtask
@@ -1575,6 +1748,7 @@ module fpc_tb;
   task automatic reset_in_traffic();
     int lengths [5];
     int first;
+    int c;
     lengths = '{1, 2, 5, 17, 40};
     fill_pool(0, 96);
     stream_knobs(15, 4, 1, 20, 5, 30, 20);
@@ -1586,7 +1760,8 @@ module fpc_tb;
     for (int r = 0; r < 5; r++) begin
       wait_cycles(random_range(150, 400));
       pause_feeder();
-      first = new_record(random_short_case(), 7'(100 + r));
+      make(MAKE_RANDOM, 0, 0, 0, 0, c);
+      first = new_record(c, 7'(100 + r));
       rst_n = 1'b0;
       @(negedge clk);
       enqueue(first);
@@ -1604,31 +1779,44 @@ module fpc_tb;
   endtask
 
   // The log's single port serves the verdict writes first, so a LOG_DATA read
-  // waits while mismatches stream out; the core is reset during that wait.
+  // waits while mismatches stream out. The core is reset during that wait and
+  // just after the acknowledge.
   task automatic reset_during_log_read();
-    int          offsets [6];
+    int          offsets [8];
     logic [31:0] data;
-    offsets = '{0, 3, 6, 10, 16, 24};
+    int          idle_wait;
+    int          read_wait;
+    offsets = '{-2, 0, 3, 6, 10, 16, 24, -1};
     fill_pool(0, 128);
     issue_ahead = 4;
-    for (int r = 0; r < 6; r++) begin
+    cfg_read(REG_LOG_DATA0, data);
+    idle_wait = last_wait;
+    for (int r = 0; r < 8; r++) begin
       clear_counts_and_log();
       fork
         send_mismatches(150, 1'b0);
         begin
           while (count_total < 8) @(negedge clk);
           fork
-            cfg_read(REG_LOG_DATA0, data);
+            begin
+              cfg_read(REG_LOG_DATA0, data);
+              read_wait = last_wait;
+            end
             begin
               while (cfg_req !== 1'b1) @(negedge clk);
-              wait_cycles(offsets[r]);
-              core_reset(3);
+              if (offsets[r] == -1) while (cfg_ack !== 1'b1) @(negedge clk);
+              else if (offsets[r] >= 0) wait_cycles(offsets[r]);
+              if (offsets[r] != -2) core_reset(3);
             end
           join
           cfg_expect(REG_ID, '1, ID_VALUE, "ID after a reset during a log read");
           cfg_expect(REG_DOT_THRESHOLD, 32'hFFFF, 32'd7, "DOT_THRESHOLD after a reset during a log read");
         end
       join
+      if (offsets[r] == -2) begin
+        $display("log read: acknowledged after %0d cfg_clk cycles in traffic, %0d when idle", read_wait, idle_wait);
+        if (read_wait < idle_wait + 4) fail("log read did not wait for the log writes");
+      end
       drain(4000);
       check_counters("after a reset during a log read");
       check_log("after a reset during a log read", 4);
@@ -1637,7 +1825,9 @@ module fpc_tb;
   endtask
 
   task automatic test_core_reset();
-    start_up(1'b0);
+    start_up(1'b0, 1'b1);
+    wait_record(power_up_record, 200);
+    expect_code(power_up_record, CODE_PASS, "first record after power-up");
     write_threshold(16'd7);
     reset_at_each_beat();
     reset_between_retirements();
@@ -1646,14 +1836,15 @@ module fpc_tb;
     reset_during_log_read();
     cfg_expect(REG_DOT_THRESHOLD, 32'hFFFF, 32'd7, "DOT_THRESHOLD kept through core resets");
     cfg_expect(REG_CTRL, 32'h7, CTRL_RESET, "CTRL kept through core resets");
+    core_reset_in_access();
     $display("core resets: %0d", resets_seen);
   endtask
 
   // ---------------------------------------------------------------------------
-  // Register port resets
+  // Resets during register accesses
   // ---------------------------------------------------------------------------
   // A core reset of 1, 8 or 40 cycles lands at a chosen clk cycle inside an
-  // open read or write; every access must be acknowledged once with its own data.
+  // open read or write. Every access must be acknowledged once, with its own data.
   task automatic core_reset_in_access();
     int          phases  [12];
     int          lengths [3];
@@ -1673,12 +1864,12 @@ module fpc_tb;
             begin
               if (write == 1) begin
                 threshold_change_begin(next_value);
-                cfg_access(1'b1, REG_DOT_THRESHOLD, {16'h0, next_value}, data, ok);
+                cfg_access(1'b1, REG_DOT_THRESHOLD, {16'h0, next_value}, 32'h0, 32'h0, "", data, ok);
                 threshold_change_end();
                 if (ok && data != 0) fail("write returned data");
                 value = next_value;
               end else begin
-                cfg_access(1'b0, REG_DOT_THRESHOLD, 32'h0, data, ok);
+                cfg_access(1'b0, REG_DOT_THRESHOLD, 32'h0, 32'h0, 32'h0, "", data, ok);
                 if (ok && data[15:0] != value) fail($sformatf("read in a core reset: %h, expected %h", data, value));
               end
               if (!ok) fail("access abandoned by a core reset");
@@ -1717,7 +1908,7 @@ module fpc_tb;
       wait_cycles(random_range(50, 200));
       fork
         begin
-          if (phase > 0) cfg_access(1'b0, REG_ID, 32'h0, data, ok);
+          if (phase > 0) cfg_access(1'b0, REG_ID, 32'h0, 32'h0, 32'h0, "", data, ok);
         end
         begin
           case (phase)
@@ -1750,7 +1941,6 @@ module fpc_tb;
 
   task automatic test_cfg_reset();
     start_up(1'b0);
-    core_reset_in_access();
     cfg_reset_in_traffic();
   endtask
 
@@ -1758,16 +1948,15 @@ module fpc_tb;
   // Register map
   // ---------------------------------------------------------------------------
   task automatic send_mismatches(int count, bit flags_only);
-    int id;
+    int c;
     for (int i = 0; i < count; i++) begin
-      send_case(random_cvt_case());
-      id = record_count - 1;
-      if (flags_only) rec_obs_flags[id] = rec_obs_flags[id] ^ 5'h4;
-      else rec_obs[id] = rec_obs[id] ^ 32'h2;
+      make(MAKE_RANDOM_CVT, 0, 0, 0, 0, c);
+      post_case(c, flags_only ? 2 : 1);
     end
   endtask
 
   task automatic test_registers();
+    int          c;
     logic [31:0] data;
     logic [11:0] unknown [8];
     logic [31:0] partial;
@@ -1818,10 +2007,16 @@ module fpc_tb;
 
     // counters by code
     fill_pool(0, 128);
-    for (int i = 0; i < 20; i++) send_case(random_short_case());
+    for (int i = 0; i < 20; i++) begin
+      make(MAKE_RANDOM, 0, 0, 0, 0, c);
+      send_case(c);
+    end
     send_mismatches(7, 1'b0);
     send_mismatches(5, 1'b1);
-    for (int i = 0; i < 3; i++) send_case(unknown_opcode_case(3'd6));
+    for (int i = 0; i < 3; i++) begin
+      make(MAKE_UNKNOWN, 6, 0, 0, 0, c);
+      send_case(c);
+    end
     drain(4000);
     check_counters("counters");
     check_log("log", 15);
@@ -1836,7 +2031,7 @@ module fpc_tb;
     send_mismatches(60, 1'b1);
     drain(8000);
     check_counters("full log");
-    check_log("full log", LOG_DEPTH);
+    check_log("full log", 12);
     write_ctrl(CTRL_RESET & ~(32'h1 << CTRL_LOG_ENABLE));
     send_mismatches(10, 1'b0);
     drain(4000);
@@ -1917,7 +2112,10 @@ module fpc_tb;
     end
   endtask
 
+  localparam int DOT_SIZES [4] = '{31, 32, 511, 512};
+
   task automatic test_isolated();
+    int c;
     int cases [$];
     int from_beat;
     int from_retirement;
@@ -1930,19 +2128,20 @@ module fpc_tb;
 
     // one long record on every lane at once
     fill_pool(0, 128);
-    for (int i = 0; i <= lanes; i++) send_case(dot_case(512));
+    for (int i = 0; i <= lanes; i++) begin
+      make(MAKE_DOT, 512, 0, 0, 0, c);
+      send_case(c);
+    end
     drain(4000);
 
-    for (int pairs = 1; pairs <= 9; pairs++) cases.push_back(dot_case(pairs));
-    cases.push_back(dot_case(31));
-    cases.push_back(dot_case(32));
-    cases.push_back(dot_case(511));
-    cases.push_back(dot_case(512));
-    for (int k = 0; k < 4; k++) begin
-      cases.push_back(random_fma_case());
-      cases.push_back(cvt_case(OP_BF16, k, random_mode()));
-      cases.push_back(cvt_case(OP_E4M3, k + 3, random_mode()));
-      cases.push_back(cvt_case(OP_E5M2, k + 5, random_mode()));
+    for (int i = 0; i < 13; i++) begin
+      make(MAKE_DOT, i < 9 ? i + 1 : DOT_SIZES[i - 9], 0, 0, 0, c);
+      cases.push_back(c);
+    end
+    for (int k = 0; k < 12; k++) begin
+      if (k < 4) make(MAKE_RANDOM_FMA, 0, 0, 0, 0, c);
+      else make(MAKE_CVT, 2 + (k - 4) % 3, k, -1, 0, c);
+      cases.push_back(c);
     end
     base        = -1;
     ret_latency = -1;
@@ -2039,22 +2238,101 @@ module fpc_tb;
     endcase
   endfunction
 
-  task automatic run_test();
-    case (test_name)
-      "specials":   test_specials();
-      "fma_far":    test_fma_far();
-      "dot_wide":   test_dot_wide();
-      "random":     test_random();
-      "pairing":    test_pairing();
-      "malformed":  test_malformed();
-      "core_reset": test_core_reset();
-      "cfg_reset":  test_cfg_reset();
-      "registers":  test_registers();
-      "isolated":   test_isolated();
-      "workload":   test_workload();
-      default:      fail($sformatf("unknown test %s", test_name));
-    endcase
-  endtask
+  // Each run has its own process, which keeps the simulator's code for one
+  // run apart from the others.
+  bit setup_done = 1'b0;
+
+  initial begin
+    wait (setup_done);
+    if (test_name == "specials") begin
+      test_specials();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (setup_done);
+    if (test_name == "fma_far") begin
+      test_fma_far();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (setup_done);
+    if (test_name == "dot_wide") begin
+      test_dot_wide();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (setup_done);
+    if (test_name == "random") begin
+      test_random();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (setup_done);
+    if (test_name == "pairing") begin
+      test_pairing();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (setup_done);
+    if (test_name == "malformed") begin
+      test_malformed();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (setup_done);
+    if (test_name == "core_reset") begin
+      test_core_reset();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (setup_done);
+    if (test_name == "cfg_reset") begin
+      test_cfg_reset();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (setup_done);
+    if (test_name == "registers") begin
+      test_registers();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (setup_done);
+    if (test_name == "isolated") begin
+      test_isolated();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (setup_done);
+    if (test_name == "workload") begin
+      test_workload();
+      finish_run();
+    end
+  end
+
+  localparam int TESTS = 11;
+  localparam string TEST_NAMES [TESTS] = '{"specials", "fma_far", "dot_wide", "random", "pairing", "malformed",
+                                           "core_reset", "cfg_reset", "registers", "isolated", "workload"};
 
   // ---------------------------------------------------------------------------
   // Start
@@ -2064,6 +2342,8 @@ module fpc_tb;
     void'($value$plusargs("cases=%s", cases_dir));
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("records=%d", record_limit));
+    void'($value$plusargs("tags=%d", random_tags));
+    void'($value$plusargs("gaps=%d", random_gaps));
     void'($value$plusargs("period_ns=%f", clk_period_ns));
     void'($value$plusargs("cfg_period_ns=%f", cfg_period_ns));
     rng = 32'h2545_F491 ^ (32'(seed) * 32'h9E37_79B9);
@@ -2090,14 +2370,19 @@ module fpc_tb;
       end
     join_none
     // verilator lint_on ZERODLY
-    run_test();
-    finish_run();
+    setup_done = 1'b1;
+    if (!(test_name inside {TEST_NAMES})) begin
+      fail($sformatf("unknown test %s", test_name));
+      finish_run();
+    end
   end
 
   task automatic finish_run();
     if (early_first_beats > 0) $display("first beats taken while their tag was busy: %0d", early_first_beats);
     if (errors == 0 && cycle > 0) begin
       $display("test %s: %0d cycles, %0d records, %0d verdicts checked", test_name, cycle, record_count, verdicts_checked());
+      $display("verdicts: %0d pass, %0d result mismatch, %0d flag mismatch, %0d unverified, %0d malformed",
+               run_code[0], run_code[1], run_code[2], run_code[3], run_code[4]);
       $display("BENCH PASS");
     end else begin
       $display("test %s: %0d errors", test_name, errors);
