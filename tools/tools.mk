@@ -13,6 +13,10 @@ SYNTHESIZE     = $(SYNTH_TOOL) $(SYNTH_SCRIPT)
 LAYOUT_TOOL := laypnr
 LAYOUT       = $(LAYOUT_TOOL) -threads $(THREADS) -no_splash -exit
 
+# ---------------------------------------------------------------- GDS and picture
+STREAM      = klayout -zz -r flow/stream_gds.py
+PICTURE     = openroad -no_splash -exit
+
 # ---------------------------------------------------------------- equivalence
 EQUIV_RUN   = tools/eqcheck.sh
 
