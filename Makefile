@@ -14,8 +14,9 @@ LOGS   := $(BUILD_DIR)/logs
 
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 
-.PHONY: all synth floorplan global_place place cts route final \
-        check-floorplan check-floorplan-bad early equivalence bench ci-flow ci clean FORCE
+.PHONY: all synth floorplan global_place place cts route eco final gds views handoff picture \
+        check-floorplan check-floorplan-bad early equivalence bench ci-flow ci signoff signoff-run \
+        quick-signoff clean FORCE
 .DELETE_ON_ERROR:
 
 all: place
@@ -64,10 +65,11 @@ synth: $(SYNTH_NETLIST)
 # floorplan: outline, macros, pins, scan flops, taps and power grid
 # ==============================================================================
 FLOORPLAN_SCRIPTS  := flow/setup.tcl flow/floorplan.tcl flow/scan.tcl flow/pdn.tcl tools/tools.mk
-FLOORPLAN_SETTINGS := TECH_LEF SC_LEF MACRO_LEF LIB_FILES DONT_USE_CELLS \
+FLOORPLAN_SETTINGS := TECH_LEF SC_LEF MACRO_LEF LIB_FILES CORNERS SS_CORNER_LIBS FF_CORNER_LIBS DONT_USE_CELLS \
                       DIE_WIDTH DIE_HEIGHT SOUTH_LEG_HEIGHT WEST_LEG_WIDTH \
                       MACRO_HALO MACRO_CHANNEL MIN_ROW_WIDTH TAP_CELL_NAME TAP_DISTANCE \
                       IO_PLACER_H IO_PLACER_V PDN_STRAP_PITCH PDN_M9_WIDTH PDN_M9_OFFSET \
+                      PDN_M8_PITCH PDN_M8_WIDTH PDN_M8_OFFSET PDN_M8_ROWS \
                       MIN_ROUTING_LAYER MAX_ROUTING_LAYER
 
 $(STAMPS)/floorplan: $(SYNTH_NETLIST) $(FLOORPLAN_SCRIPTS) $(SDC_FILE) FORCE
@@ -102,7 +104,7 @@ place: $(BUILD_DIR)/place.odb
 # ==============================================================================
 # clock tree, routing and final database
 # ==============================================================================
-CTS_SETTINGS   := CTS_BUFFERS CTS_ROOT_BUFFER CTS_MAX_SKEW HOLD_SLACK_MARGIN
+CTS_SETTINGS   := CTS_BUFFERS CTS_ROOT_BUFFER CTS_MAX_SKEW CTS_MAX_SINK_SLEW CLOCK_WIRE_LAYER HOLD_SLACK_MARGIN
 ROUTE_SETTINGS := MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLK_ROUTING_LAYER ROUTE_ADJUSTMENT HOLD_SLACK_MARGIN
 
 $(STAMPS)/cts: $(BUILD_DIR)/place.odb flow/setup.tcl tools/tools.mk flow/cts.tcl flow/report.tcl flow/report_stage.tcl $(SDC_FILE) FORCE
@@ -117,17 +119,65 @@ $(STAMPS)/route: $(BUILD_DIR)/cts.odb flow/setup.tcl tools/tools.mk flow/route.t
 	$(call stamp,$(ROUTE_SETTINGS))
 
 $(BUILD_DIR)/route.odb: $(STAMPS)/route
-	$(call layout_stage,route,CLOCK_TREE_BUILT=1 ODB_IN=$(BUILD_DIR)/cts.odb,CLOCK_TREE_BUILT=1 SPEF_IN=$(BUILD_DIR)/route.spef)
+	$(call layout_stage,route,CLOCK_TREE_BUILT=1 ODB_IN=$(BUILD_DIR)/cts.odb,CLOCK_TREE_BUILT=1 SPEF_IN=$(BUILD_DIR)/route_%s.spef)
 
 route: $(BUILD_DIR)/route.odb
 
-$(STAMPS)/final: $(BUILD_DIR)/route.odb flow/setup.tcl tools/tools.mk flow/final.tcl flow/report.tcl flow/report_stage.tcl FORCE
-	$(call stamp,FILL_CELLS)
+# The ECO stage repairs the routed database for misses that sign-off found.
+# It runs only when asked for (make ECO=1), and the final stage then starts
+# from its database.
+ECO ?= 0
+ROUTED := $(if $(filter 1,$(ECO)),eco,route)
+
+$(STAMPS)/eco: $(BUILD_DIR)/route.odb flow/setup.tcl tools/tools.mk flow/eco.tcl flow/report.tcl flow/report_stage.tcl $(SDC_FILE) FORCE
+	$(call stamp,$(ROUTE_SETTINGS))
+
+$(BUILD_DIR)/eco.odb: $(STAMPS)/eco
+	$(call layout_stage,eco,CLOCK_TREE_BUILT=1 ODB_IN=$(BUILD_DIR)/route.odb SPEF_IN=$(BUILD_DIR)/route_%s.spef,CLOCK_TREE_BUILT=1 SPEF_IN=$(BUILD_DIR)/eco_%s.spef)
+
+eco: $(BUILD_DIR)/eco.odb
+
+$(STAMPS)/final: $(BUILD_DIR)/$(ROUTED).odb flow/setup.tcl tools/tools.mk flow/final.tcl flow/report.tcl flow/report_stage.tcl FORCE
+	$(call stamp,FILL_CELLS ROUTED)
 
 $(BUILD_DIR)/final.odb: $(STAMPS)/final
-	$(call layout_stage,final,CLOCK_TREE_BUILT=1 ODB_IN=$(BUILD_DIR)/route.odb,CLOCK_TREE_BUILT=1 SPEF_IN=$(BUILD_DIR)/final.spef)
+	$(call layout_stage,final,CLOCK_TREE_BUILT=1 ODB_IN=$(BUILD_DIR)/$(ROUTED).odb,CLOCK_TREE_BUILT=1 SPEF_IN=$(FINAL_DIR)/$(DESIGN_NAME)_%s.spef)
 
 final: $(BUILD_DIR)/final.odb
+
+# ==============================================================================
+# hand-off views
+# ==============================================================================
+# GDS, abstract, a timing view for each corner, netlist, SPEF and constraints
+# all lie in the final folder, where signoff/fpc.toml finds them.
+FINAL_DIR := $(BUILD_DIR)/final
+GDS_FILE  := $(FINAL_DIR)/$(DESIGN_NAME).gds
+VIEWS     := $(FINAL_DIR)/$(DESIGN_NAME).lef $(FINAL_DIR)/$(DESIGN_NAME).sdc \
+             $(foreach corner,$(CORNERS),$(FINAL_DIR)/$(DESIGN_NAME)_$(corner).lib)
+
+$(GDS_FILE): $(BUILD_DIR)/final.odb flow/stream_gds.py
+	$(STREAM) -rd def_file=$(FINAL_DIR)/$(DESIGN_NAME).def -rd gds_out=$@ -rd tech_file=$(KLAYOUT_TECH) \
+	  -rd lef_files="$(TECH_LEF) $(SC_LEF) $(MACRO_LEF)" -rd gds_files="$(CELL_GDS)" \
+	  -rd allow_empty='$(GDS_ALLOW_EMPTY)' 2>&1 | tee $(LOGS)/gds.log | tail -1
+
+gds: $(GDS_FILE)
+
+# Each timing view is written in a session with its corner alone, because
+# with both loaded the fast view would take the slow clock-to-output times.
+$(VIEWS) &: $(BUILD_DIR)/final.odb flow/setup.tcl flow/views.tcl $(VIEW_SDC_FILES)
+	$(foreach corner,$(CORNERS),CORNERS=$(corner) SDC_FILE=$(VIEW_SDC) CLOCK_TREE_BUILT=1 ODB_IN=$< \
+	  $(if $(filter $(firstword $(CORNERS)),$(corner)),WRITE_ABSTRACT=1) \
+	  $(LAYOUT) flow/views.tcl > $(LOGS)/views_$(corner).log 2>&1 &&) true
+	@grep -hE '^\[ERROR|^Error' $(LOGS)/views_*.log || true
+
+views: $(VIEWS)
+
+handoff: $(GDS_FILE) $(VIEWS)
+
+# The picture is drawn by OpenROAD from the final DEF.
+picture: $(BUILD_DIR)/final.odb flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen DEF_IN=$(FINAL_DIR)/$(DESIGN_NAME).def IMAGE=$(PICTURE_FILE) \
+	  $(PICTURE) flow/picture.tcl > $(LOGS)/picture.log 2>&1
 
 # ==============================================================================
 # checks
@@ -169,6 +219,27 @@ bench:
 	signoff run signoff/$(DESIGN_NAME).toml --only lock,design,bench --out build/signoff/$(DESIGN_NAME).bench
 
 ci: bench ci-flow
+
+# ==============================================================================
+# sign-off
+# ==============================================================================
+# The whole sign-off rebuilds from an empty build folder. The own checks run
+# after it where their make include is present.
+SIGNOFF_JOBS  := 8
+SIGNOFF_FLAGS ?=
+
+-include scripts/checks.mk
+
+signoff-run:
+	rm -rf $(BUILD_DIR)
+	$(MAKE) handoff
+	signoff run signoff/$(DESIGN_NAME).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
+
+signoff: signoff-run $(if $(wildcard scripts/checks.mk),checks)
+
+quick-signoff: $(BUILD_DIR)/final.odb
+	signoff run signoff/$(DESIGN_NAME).toml --only slack,electrical,clocks -j $(SIGNOFF_JOBS) \
+	  --out build/signoff/quick
 
 clean:
 	rm -rf $(BUILD_DIR)

@@ -45,7 +45,11 @@ set_timing_derate -late  1.10 -cell_delay $sram_cells
 # ==============================================================================
 # port electrical
 # ==============================================================================
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+# Timing views of the block leave the drivers to the parent's netlist, because
+# a driving cell here would be counted into every arc of the view.
+if {![info exists ::timing_view]} {
+  set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+}
 set_load 10 [all_outputs]
 
 # ==============================================================================

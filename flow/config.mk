@@ -30,6 +30,18 @@ MACRO_LIB_FILES := $(LIB_DIR)/fakeram_256x128.lib \
                    $(LIB_DIR)/fakeregfile_128x64.lib
 export LIB_FILES := $(SLOW_LIB_FILES) $(MACRO_LIB_FILES)
 
+# Fast corner (FF, 0.77 V, 0 C) for hold. The macros have the same typical
+# views at both corners.
+FAST_LIB_FILES := $(foreach vt,$(VT_TAGS), \
+                    $(LIB_DIR)/asap7sc7p5t_AO_$(vt)_FF_nldm_211120.lib.gz \
+                    $(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_FF_nldm_220122.lib.gz \
+                    $(LIB_DIR)/asap7sc7p5t_OA_$(vt)_FF_nldm_211120.lib.gz \
+                    $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_FF_nldm_211120.lib.gz \
+                    $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_FF_nldm_220123.lib)
+export SS_CORNER_LIBS := $(SLOW_LIB_FILES) $(MACRO_LIB_FILES)
+export FF_CORNER_LIBS := $(FAST_LIB_FILES) $(MACRO_LIB_FILES)
+export CORNERS        := ss ff
+
 # Flops without a scan twin, latches and the weakest cells stay out of
 # synthesis and repair. Scan flops, clock gates and the lockup latch come
 # only from the RTL and the scan script.
@@ -72,6 +84,12 @@ export PDN_STRAP_PITCH := 10.8
 export PDN_M9_WIDTH    := 1.0
 export PDN_M9_OFFSET   := 2.7
 
+# M8 straps stand half a row off the rails, VDD 19 rows above VSS.
+export PDN_M8_PITCH    := 10.8
+export PDN_M8_WIDTH    := 0.128
+export PDN_M8_OFFSET   := 2.295
+export PDN_M8_ROWS     := 19
+
 # ==============================================================================
 # scan
 # ==============================================================================
@@ -91,7 +109,9 @@ export PLACE_DENSITY := 0.62
 export CTS_ROOT_BUFFER   := BUFx12f_ASAP7_75t_R
 export CTS_BUFFERS       := BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R
 export CTS_MAX_SKEW      := 40
-export HOLD_SLACK_MARGIN := 10
+export CTS_MAX_SINK_SLEW := 60
+export CLOCK_WIRE_LAYER  := M4
+export HOLD_SLACK_MARGIN := 15
 
 # ==============================================================================
 # routing and fill
@@ -99,6 +119,17 @@ export HOLD_SLACK_MARGIN := 10
 export ROUTE_ADJUSTMENT := 0.25
 FILL_MASTERS            := FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10
 export FILL_CELLS       := $(foreach vt,R L,$(addsuffix _ASAP7_75t_$(vt),$(FILL_MASTERS)))
+
+# ==============================================================================
+# hand-off views
+# ==============================================================================
+# Timing views and the hand-off constraints are those of the functional mode.
+export VIEW_SDC       := constraints/fpc_func.sdc
+VIEW_SDC_FILES        := $(VIEW_SDC) $(SDC_FILE)
+KLAYOUT_TECH          := $(PLATFORM_DIR)/KLayout/asap7.lyt
+CELL_GDS              := $(foreach vt,$(VT_TAGS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(subst VT,,$(vt))_220121a.gds)
+GDS_ALLOW_EMPTY       := fake.*
+PICTURE_FILE          := doc/fpc_layout.png
 
 # ==============================================================================
 # reports and checks

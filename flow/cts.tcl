@@ -3,22 +3,121 @@
 # ------------------------------------------------------------------------------
 source flow/setup.tcl
 
-# ---------------------------------------------------------------- clock tree
-# Clock wires are estimated as M5, where the tree is routed, rather than
-# with the platform's average, which is nearly three times as resistive.
-set_wire_rc -clock -layer M5
+# ==============================================================================
+# memory clock pins
+# ==============================================================================
+# The tree builder puts the memories on a tree of their own, which reaches
+# them well before the registers and costs hold buffers on every macro input.
+# Their clock pins are taken off the clock nets for the build. Each macro then
+# gets a buffer of its own beside the nearest ungated leaf buffer of the
+# register tree, driven from the same net, so that it is clocked with the
+# registers and the leaf's own slew stays as built.
+set block [ord::get_db_block]
+set memory_clock_pins {}
+foreach clock [all_clocks] {
+  foreach port [get_property $clock sources] {
+    set net [[$block findBTerm [get_full_name $port]] getNet]
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[[$inst getMaster] isBlock]} {
+        dict lappend memory_clock_pins [$inst getName] [list $iterm [$net getName]]
+        $iterm disconnect
+      }
+    }
+  }
+}
+
+# The clock port behind a leaf, or nothing where a gate or an inverter lies
+# between them.
+proc leaf_root {net} {
+  while {[llength [$net getBTerms]] == 0} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return {}
+    }
+    set inst [$driver getInst]
+    if {![string match BUF* [[$inst getMaster] getName]]} {
+      return {}
+    }
+    set net [[$inst findITerm A] getNet]
+  }
+  return [$net getName]
+}
+
+proc nearest_leaf {iterm leaves} {
+  lassign [$iterm getAvgXY] found x y
+  set best {}
+  set best_distance 1e12
+  foreach net $leaves {
+    lassign [[[$net getFirstOutput] getInst] getLocation] driver_x driver_y
+    set distance [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
+    if {$distance < $best_distance} {
+      set best $net
+      set best_distance $distance
+    }
+  }
+  return $best
+}
+
+# ==============================================================================
+# clock tree
+# ==============================================================================
+# Clock wires are estimated as M4. The routed tree lies mostly on M3 and M4,
+# and M4 is the nearest single layer to that mix in resistance.
+set_wire_rc -clock -layer $::env(CLOCK_WIRE_LAYER)
 estimate_parasitics -placement
 clock_tree_synthesis -root_buf $::env(CTS_ROOT_BUFFER) -buf_list $::env(CTS_BUFFERS) \
-  -sink_clustering_enable -max_skew $::env(CTS_MAX_SKEW)
+  -max_skew $::env(CTS_MAX_SKEW) -max_sink_slew $::env(CTS_MAX_SINK_SLEW)
 
-# ---------------------------------------------------------------- port budgets
+# ---------------------------------------------------------------- memory clock buffers
+foreach inst [$block getInsts] {
+  set clock_pin [$inst findITerm CLK]
+  if {$clock_pin eq "NULL" || [$clock_pin getNet] eq "NULL"} {
+    continue
+  }
+  set net [$clock_pin getNet]
+  if {![info exists root([$net getName])]} {
+    set root([$net getName]) [leaf_root $net]
+    dict lappend leaves $root([$net getName]) $net
+  }
+}
+
+# The macros' clock pins load their buffer heavily, so it is the strongest
+# of the tree's cells.
+set memory_buffer [[ord::get_db] findMaster $::env(CTS_ROOT_BUFFER)]
+set index 0
+dict for {name pins} $memory_clock_pins {
+  lassign [lindex $pins 0] first_pin source
+  set leaf [nearest_leaf $first_pin [dict get $leaves $source]]
+  set leaf_buffer [[$leaf getFirstOutput] getInst]
+  set buffer [odb::dbInst_create $block $memory_buffer clkbuf_memory_$index]
+  set memory_net [odb::dbNet_create $block clknet_memory_$index]
+  incr index
+  $memory_net setSigType CLOCK
+  [$buffer findITerm A] connect [[$leaf_buffer findITerm A] getNet]
+  [$buffer findITerm Y] connect $memory_net
+  lassign [$first_pin getAvgXY] found x y
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  foreach entry $pins {
+    [lindex $entry 0] connect $memory_net
+  }
+  puts "memory clock $name beside [$leaf_buffer getName]"
+}
+detailed_placement
+
+# ==============================================================================
+# port budgets
+# ==============================================================================
 # Port delays count from the mean arrival at the registers, which exists only
 # now, so the constraints are read again.
 set ::clock_tree_built 1
-read_sdc $::env(SDC_FILE)
+read_constraints
 set_propagated_clock [all_clocks]
 
-# ---------------------------------------------------------------- repair
+# ==============================================================================
+# repair
+# ==============================================================================
 estimate_parasitics -placement
 repair_clock_nets
 repair_timing -setup

@@ -1,5 +1,5 @@
 # ------------------------------------------------------------------------------
-# final.tcl : fill, checks and the final database
+# final.tcl : fill, final database and hand-off netlist
 # ------------------------------------------------------------------------------
 source flow/setup.tcl
 set_propagated_clock [all_clocks]
@@ -8,11 +8,17 @@ set_propagated_clock [all_clocks]
 filler_placement $::env(FILL_CELLS)
 check_placement -verbose
 
+# ---------------------------------------------------------------- database
+# The database and the DEF are written ahead of extraction, which drops the
+# router's patches.
 save_stage final
-file mkdir $::env(BUILD_DIR)/final
-write_def $::env(BUILD_DIR)/final/$::env(DESIGN_NAME).def
+set final_dir $::env(BUILD_DIR)/final
+file mkdir $final_dir
+write_def $final_dir/$::env(DESIGN_NAME).def
+write_verilog $final_dir/$::env(DESIGN_NAME).v
 
 # ---------------------------------------------------------------- parasitics
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-write_spef $::env(BUILD_DIR)/final.spef
-write_verilog $::env(BUILD_DIR)/final.v
+foreach corner $corners {
+  write_spef $final_dir/$::env(DESIGN_NAME)_$corner.spef
+}

@@ -91,9 +91,11 @@ place_fixed [dict get $queues 0] [expr {$west_mid - $ram_width}] $north_y R0
 place_fixed [dict get $queues 1] $west_mid $north_y MY
 
 # The log and the other queues, the highest lane first, stand in a row from
-# the east edge, flush with the notch. Their pins all face west towards the
-# corner, so the gaps between them are routing channels without rows.
-set south_y [expr {$south_leg - $ram_height}]
+# the east edge, one height step below the notch. Their pins all face west
+# towards the corner, so the gaps between them are routing channels without
+# rows. The M9 straps end 0.5 um short of the notch edge, and the step keeps
+# the macros' top supply bars under them.
+set south_y [expr {$south_leg - $ram_height - $height_grid}]
 set south_x [expr {$width - $ram_width}]
 place_fixed $log $south_x $south_y R0
 for {set lane [expr {$lanes - 1}]} {$lane >= 2} {incr lane -1} {
@@ -103,10 +105,11 @@ for {set lane [expr {$lanes - 1}]} {$lane >= 2} {incr lane -1} {
 
 # The two tables stand on top of each other in the corner square. The issue
 # table faces ingest and the lanes' metadata buffers on its west side, and the
-# retirement table faces the compare unit to the east.
+# retirement table faces the compare unit to the east. They stand one height
+# step apart, because the via stacks to the bars at abutting edges collide.
 set table_x [snap [expr {0.3 * $west_leg}] $site_width]
 set table_y [snap [expr {$south_leg / 2.0}] $height_grid]
-place_fixed $issue_table $table_x $table_y R0
+place_fixed $issue_table $table_x [expr {$table_y + $height_grid}] R0
 place_fixed $retire_table $table_x [expr {$table_y - $rf_height}] MY
 
 # ==============================================================================

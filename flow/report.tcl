@@ -60,6 +60,12 @@ proc report_stage {stage} {
   dict set figures setup_wns $setup_wns
   dict set figures setup_tns $setup_tns
   dict set figures hold_wns $hold_wns
+  set hold_by_corner {}
+  foreach corner [sta::corners] {
+    set name [$corner name]
+    dict set figures hold_wns_$name [worst_slack -min -corner $name]
+    lappend hold_by_corner "$name [format %.1f [worst_slack -min -corner $name]]"
+  }
 
   set out [open $dir/$stage.figures w]
   dict for {key value} $figures {
@@ -68,7 +74,11 @@ proc report_stage {stage} {
   close $out
 
   report_checks -path_delay max -group_path_count 20 -fields {slew cap fanout} -digits 1 > $dir/${stage}_setup.rpt
-  report_checks -path_delay min -group_path_count 20 -digits 1 > $dir/${stage}_hold.rpt
+  set out [open $dir/${stage}_hold.rpt w]
+  close $out
+  foreach corner [sta::corners] {
+    report_checks -path_delay min -corner [$corner name] -group_path_count 20 -digits 1 >> $dir/${stage}_hold.rpt
+  }
   report_check_types -max_slew -max_capacitance -max_fanout -violators > $dir/${stage}_electrical.rpt
 
   set out [open $dir/${stage}_lanes.rpt w]
@@ -84,5 +94,5 @@ proc report_stage {stage} {
   }
 
   puts "$stage: [dict get $figures cells] cells, utilization [format %.1f [dict get $figures utilization]]%,\
-    WNS $setup_wns, TNS $setup_tns, hold WNS $hold_wns"
+    WNS $setup_wns, TNS $setup_tns, hold WNS [join $hold_by_corner {, }]"
 }

@@ -8,7 +8,9 @@ if {[info exists ::env(CLOCK_TREE_BUILT)]} {
   set_propagated_clock [all_clocks]
 }
 if {[info exists ::env(SPEF_IN)]} {
-  read_spef $::env(SPEF_IN)
+  foreach corner $corners {
+    read_spef -corner $corner [format $::env(SPEF_IN) $corner]
+  }
 } else {
   estimate_parasitics -placement
 }

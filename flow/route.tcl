@@ -22,5 +22,8 @@ detailed_route -output_drc $::env(BUILD_DIR)/reports/route_drc.rpt -bottom_routi
 save_stage route
 
 # ---------------------------------------------------------------- parasitics
+# The kit has one set of extraction rules, so every corner gets the same file.
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-write_spef $::env(BUILD_DIR)/route.spef
+foreach corner $corners {
+  write_spef $::env(BUILD_DIR)/route_$corner.spef
+}

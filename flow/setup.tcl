@@ -7,8 +7,15 @@ read_lef $::env(TECH_LEF)
 foreach lef [concat $::env(SC_LEF) $::env(MACRO_LEF)] {
   read_lef $lef
 }
-foreach lib $::env(LIB_FILES) {
-  read_liberty $lib
+
+# Setup is repaired at the slow corner and hold at both. A session for one
+# corner's timing view names that corner alone in CORNERS.
+set corners $::env(CORNERS)
+define_corners {*}$corners
+foreach corner $corners {
+  foreach lib $::env([string toupper $corner]_CORNER_LIBS) {
+    read_liberty -corner $corner $lib
+  }
 }
 
 # ---------------------------------------------------------------- design
@@ -20,15 +27,26 @@ if {[info exists ::env(ODB_IN)]} {
 }
 
 # A constraint that names no object stops the flow.
+proc read_constraints {} {
+  utl::teeStringBegin
+  read_sdc $::env(SDC_FILE)
+  set messages [utl::teeStringEnd]
+  if {[regexp {\[WARNING STA-[0-9]+\][^\n]* not found} $messages]} {
+    error "$::env(SDC_FILE) names objects that do not exist"
+  }
+
+  # The tester drives both clocks in phase during shift, so the crossings
+  # are repaired for hold here, although the functional constraints leave
+  # them without a hold check.
+  if {![info exists ::timing_view]} {
+    unset_path_exceptions -hold -from [get_clocks cfg_clk] -to [get_clocks clk]
+  }
+}
+
 if {[info exists ::env(CLOCK_TREE_BUILT)]} {
   set ::clock_tree_built 1
 }
-utl::teeStringBegin
-read_sdc $::env(SDC_FILE)
-set sdc_messages [utl::teeStringEnd]
-if {[regexp {\[WARNING STA-[0-9]+\][^\n]* not found} $sdc_messages]} {
-  error "$::env(SDC_FILE) names objects that do not exist"
-}
+read_constraints
 
 # ---------------------------------------------------------------- parasitics and repair
 source $::env(PLATFORM_DIR)/setRC.tcl

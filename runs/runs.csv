@@ -4,3 +4,7 @@ run,date,commit,stage,wns_ps,tns_ps,hold_wns_ps,overflow,drc,cell_area_um2,cells
 02_four_lanes,2026-12-21,rtl 38ebe7bbc362 (uncommitted),final,52.2,0,17.4,0,0,8764,59470
 03_three_lanes,2026-12-21,adfbf78,place,51.9,0,10.7,,,7122,48282
 03_three_lanes,2026-12-21,adfbf78,final,50.3,0,20.7,0,0,7271,49101
+04_grid_corners,2026-12-21,7dda881 (uncommitted),place,64.6,0,-7.9,,,7111,48240
+04_grid_corners,2026-12-21,7dda881 (uncommitted),cts,30.3,0,15.0,,,7393,50757
+04_grid_corners,2026-12-21,7dda881 (uncommitted),final,68.9,0,9.4,0,0,7497,51841
+04_grid_corners,2026-12-21,7dda881 (uncommitted),signoff,76.4,0,9.0,0,0,7407,48751

@@ -1,0 +1,204 @@
+.. ---------------------------------------------------------------------------
+.. layout.rst : fpc floorplan, power grid, clock tree and routing
+.. ---------------------------------------------------------------------------
+
+==================================
+fpc layout
+==================================
+
+1 Design
+========
+
+The fpc block is laid out flat in ASAP7 as one L-shaped macro, with the
+notch in the north-east corner left to the neighbouring trace compressor.
+The layout is built by ``make handoff`` from the synthesized netlist through
+floorplan, placement, clock tree, routing and fill, at the SS corner
+(0.63 V, 100 C) for setup and at SS and FF (0.77 V, 0 C) for hold. The
+figures below are those of the run recorded in
+``runs/04_grid_corners.rst``. Every figure that includes a path through an
+SRAM rests on the typical-only views of the SRAMs and is an estimate.
+
+.. image:: fpc_layout.png
+   :width: 50%
+
+2 Floorplan
+===========
+
+The outline is given in the following table. Heights are whole multiples of
+2.16 um, which is eight rows and 45 M4 tracks.
+
+=========================  ==============
+Figure                     Value
+=========================  ==============
+Bounding box               135.0 x 190.08 um
+South leg height           101.52 um
+West leg width             79.974 um
+Die area                   20,788 um2
+Row area                   13,116 um2
+Rows end below the notch   0.27 um
+=========================  ==============
+
+The six SRAMs stand upright with their pins facing the logic, as the
+following table shows. The log and queue 2 stand one height step (2.16 um)
+below the notch, and the issue table one step above the retirement table,
+so that every supply bar of every macro lies under an M9 strap of its net
+(section 3).
+
+========================  ==================  ===================  ======
+Instance                  Macro               Lower left (um)      Orient
+========================  ==================  ===================  ======
+queue 0                   fakeram_256x128     23.294, 106.08       R0
+queue 1                   fakeram_256x128     40.014, 106.08       MY
+queue 2                   fakeram_256x128     97.06, 15.36         R0
+mismatch log              fakeram_256x128     118.28, 15.36        R0
+issue table               fakeregfile_128x64  23.976, 54.0         R0
+retirement table          fakeregfile_128x64  23.976, 18.24        MY
+========================  ==================  ===================  ======
+
+Each macro keeps a 2 um halo free of rows, and the 4.5 um channel between
+queue 2 and the log carries no rows. Taps stand every 25 um, and row pieces
+under 14 um are removed. Issue and retirement pins lie on the west edge and
+the verdict, register and scan pins on the south edge, on M4 and M5. The
+notch edges carry no pins.
+
+3 Power grid
+============
+
+The grid is given in the following table. VSS straps come first in each
+pair, and every M9 strap is a supply pin of the block.
+
+==========  ==========  =========  ============  ====================================
+Layer       Direction   Width      Pitch per     Place
+                        (um)       net (um)
+==========  ==========  =========  ============  ====================================
+M1, M2      horizontal  0.018      0.54          rails on the cell rows' supply pins
+M8 (core)   horizontal  0.128      10.8          between rows, VDD 5.13 um above VSS
+M8 (macro)  horizontal  0.128      10.752        on the macro's own M4 supply bars
+M9          vertical    1.0        10.8          VDD 5.4 um east of VSS, from x = 2.7
+==========  ==========  =========  ============  ====================================
+
+The rails join the M9 straps through via stacks with two columns of cuts at
+a pitch of 0.114 um and minimum-width landings on M3 to M7, which carry the
+signals. The M8 straps lie between two rails and are narrow enough that the
+stacks of both neighbouring rails pass beside them at the M8 spacing. An M8
+strap drawn over a rail of its own net leaves that rail without a stack,
+because the grid generator makes no via between parallel shapes. The M8
+straps join M9 where they cross a strap of their net.
+
+The macros' supply pins are M4 bars across their width, 0.768 um apart for
+each net. Each bar is joined by via stacks to every M9 strap of its net
+that crosses it, and the macro M8 straps lie on bars of their own net. All
+bars of the six macros are reached, and both nets pass the grid's
+connection check.
+
+The static drop at the specification's macro powers (4 mW for each
+fakeram_256x128 and 2 mW for each fakeregfile_128x64), fed at the M9 pins,
+is given in section 6.
+
+4 Clock tree
+============
+
+The trees are built at SS with clock wires estimated as M4, which is the
+nearest single layer to the routed tree (most of its wire lies on M3 and
+M4), and with a sink slew aim of 60 ps. The SRAM clock pins are taken off
+``clk`` while the tree is built. Each SRAM then gets a BUFx12f of its own,
+driven from the same net as the nearest leaf buffer that has only buffers
+above it, so the SRAMs are clocked with the registers and no register leaf
+carries an SRAM clock pin. The trees are given in the following table.
+
+==========  =======  =========  ==========  ===========  ============
+Clock       Sinks    Buffers    Latency     Skew (ps)    Slew at a
+                                (ps, SS)                 sink (ps, SS)
+==========  =======  =========  ==========  ===========  ============
+clk         9,077    511 + 6    316 to 324  7.5          37.6
+cfg_clk     68       9          88          0.6          20.9
+==========  =======  =========  ==========  ===========  ============
+
+The figures are those of the tree builder before the SRAM buffers are added.
+At the typical corner sign-off reads 26 ps at the slowest register clock
+pin of the routed block.
+
+Scan enable is buffered by the electrical repair into a tree of its own
+(``scan_en`` drives one port buffer, and 331 nets reach the scan enable
+pins).
+
+Hold is repaired at both corners with a margin of 15 ps. On the routed
+block the flow's FF hold slack was within 1 ps of sign-off's, and detailed
+routing took up to 8 ps of it after the repair at global route, so a 15 ps
+margin leaves about 7 ps at sign-off. The tester clocks ``clk`` and
+``cfg_clk`` in phase during shift, so the flow repairs the crossing from
+``cfg_clk`` to ``clk`` for hold although the functional constraints give it
+no hold check. The final netlist holds 3,187 hold buffers.
+
+5 Routing
+=========
+
+Signals and clocks are routed on M2 to M7, with M1 for pin access, and the
+supplies use M1, M2, M8 and M9. The routed design is filled with filler and
+decap cells of both thresholds. The routing is summarized in the following
+table.
+
+=============================  ===============
+Figure                         Value
+=============================  ===============
+Wire length                    324,385 um
+Vias                           497,886
+Global route overflow          none (no tile over capacity)
+Router violations              0
+=============================  ===============
+
+6 Results
+=========
+
+The sign-off figures of the final layout are given in the following table.
+Setup is at SS and hold at SS and FF, with extracted parasitics and 5 %
+derates (10 % on the SRAMs). The drop is at the typical corner with the
+workload's power, fed at the M9 pins, and is worst at the issue table. The
+slacks rest on the SRAMs' typical-only views and are estimates. The
+gate-level test of a register port reset in mid-traffic fails on the final
+netlist, and the testbench catches 80 % of the mutants, so the block is not
+signed off.
+
+=============================  ===============
+Figure                         Value
+=============================  ===============
+Setup WNS, SS                  +76.4 ps
+Hold WNS, SS                   +28.3 ps
+Hold WNS, FF                   +9.0 ps
+Clock slew at a sink, TT       26.0 ps
+Port register skew             7.5 ps
+Static IR drop, VDD            1.51 % (10.6 mV)
+Static IR drop, VSS            1.83 % (12.8 mV)
+Cells (flow count, no fill)    51,841
+Cell area                      7,407 um2
+Use of rows                    57.2 %
+DRC and router violations      0
+=============================  ===============
+
+7 Hand-off views
+================
+
+``make handoff`` writes the views in the following table into
+``build/fpc/final``.
+
+==========================  ==============================================
+File                        Content
+==========================  ==============================================
+``fpc.gds``                 layout, with the kit's cell layouts merged
+``fpc.def``                 final placed and routed design
+``fpc.v``                   final netlist
+``fpc_ss.spef``             parasitics for the SS corner
+``fpc_ff.spef``             parasitics for the FF corner
+``fpc_ss.lib``              timing view at SS
+``fpc_ff.lib``              timing view at FF
+``fpc.lef``                 abstract, blocking only the L
+``fpc.sdc``                 functional-mode constraints, clocks propagated
+==========================  ==============================================
+
+The kit has one set of extraction rules, so both SPEF files hold the same
+parasitics. Each timing view is written in a session with its corner alone,
+from the functional-mode constraints without the port driving cells, which
+the parent's netlist supplies. The SRAM layouts are not in the kit, so their
+cells in the GDS are empty and only their LEF pins are checked. The abstract
+keeps the notch free for the neighbour: every layer is blocked over the two
+legs of the L, and the supply pins are the M9 straps.
