@@ -1541,6 +1541,46 @@ module fpc_tb;
     expect_code(y, CODE_PASS, "held retirement");
   endtask
 
+  // Each tag is paired once with its retirement waiting in the table and once
+  // with its reference waiting there, in ascending and then descending tag order.
+  task automatic pair_one_tag(logic [6:0] tag, bit reference_first);
+    int c;
+    int id;
+    make(MAKE_FMA, int'(tag) + 2, 3, -int'(tag), int'(tag) % 16, c);
+    id = new_record(c, tag);
+    rec_ret_delay[id] = -1;
+    if (tag % 3 == 1) rec_obs[id] = rec_obs[id] ^ 32'h2;
+    else if (tag % 3 == 2) rec_obs_flags[id] = rec_obs_flags[id] ^ 5'h1;
+    if (reference_first) begin
+      enqueue(id);
+      while (rec_last_cycle[id] < 0) @(negedge clk);
+      wait_cycles(60);
+      if (rec_done[id]) fail($sformatf("verdict without retirement for %s", describe(id)));
+      schedule_retirement(id, cycle + 2);
+    end else begin
+      schedule_retirement(id, cycle + 2);
+      wait_cycles(12);
+      enqueue(id);
+    end
+    wait_record(id, 400);
+  endtask
+
+  task automatic pair_every_tag();
+    int          verdicts;
+    logic [6:0]  tag;
+    verdicts = count_total;
+    for (int pass = 0; pass < 2; pass++) begin
+      for (int i = 0; i < 128; i++) begin
+        tag = pass == 0 ? 7'(i) : 7'(127 - i);
+        pair_one_tag(tag, pass == 1);
+        pair_one_tag(tag, pass == 0);
+      end
+    end
+    wait_cycles(20);
+    if (count_total - verdicts != 512) fail($sformatf("every tag in both orders: %0d verdicts, expected 512", count_total - verdicts));
+    $display("every tag paired in both orders, one verdict each");
+  endtask
+
   task automatic test_pairing();
     int    sweep_cases [3];
     string sweep_names [3];
@@ -1553,6 +1593,7 @@ module fpc_tb;
     sweep_two_pairs();
     retirement_before_issue();
     reuse_sequence();
+    pair_every_tag();
     check_counters("pairing");
   endtask
 
@@ -1824,6 +1865,89 @@ module fpc_tb;
     issue_ahead = 2;
   endtask
 
+  // A core reset lands while every lane holds records, and a burst of FMAs
+  // follows from the first cycle after it. The burst must reach the full FMA
+  // rate, and a long record on every lane must then get its verdict.
+  bit load_stop = 1'b0;
+  bit load_done = 1'b0;
+  bit burst_done = 1'b0;
+
+  task automatic load_lanes(int dot_every);
+    int c;
+    load_done = 1'b0;
+    for (int i = 0; !load_stop; i++) begin
+      if (dot_every > 0 && i % dot_every == 0) make(MAKE_POSITIVE_DOT, 512, 0, 0, 0, c);
+      else make(MAKE_RANDOM_FMA, 0, 0, 0, 0, c);
+      while (case_q.size() + issue_q.size() >= issue_ahead && !load_stop) @(negedge clk);
+      if (load_stop) break;
+      case_q.push_back(c);
+      case_alter.push_back(0);
+    end
+    load_done = 1'b1;
+  endtask
+
+  // Every fifth FMA cancels exactly, which must give +0 when not rounding down.
+  task automatic fma_burst(int count);
+    int c;
+    burst_done = 1'b0;
+    for (int i = 0; i < count; i++) begin
+      if (i % 5 == 0) make(MAKE_FMA, 7 + i % 50, -3, 3 * (7 + i % 50), (i / 5) % 2, c);
+      else make(MAKE_RANDOM_FMA, 0, 0, 0, 0, c);
+      send_case(c);
+    end
+    burst_done = 1'b1;
+  endtask
+
+  task automatic reset_under_load();
+    int triggers  [4];
+    int dot_every [4];
+    int first;
+    int c;
+    int rate;
+    triggers  = '{60, 12, 3, 4};
+    dot_every = '{0, 8, 1, 1};
+    issue_ahead = 8;
+    stream_knobs(0, 1, 1, 3, 0, 0, 0);
+    pool_lifo = 1'b0;
+    for (int r = 0; r < 4; r++) begin
+      fill_pool(0, 128);
+      first     = record_count;
+      load_stop = 1'b0;
+      fork
+        load_lanes(dot_every[r]);
+      join_none
+      while (record_count - first < triggers[r]) @(negedge clk);
+      load_stop = 1'b1;
+      while (!load_done) @(negedge clk);
+
+      // the burst is posted while rst_n is low
+      rst_n = 1'b0;
+      @(negedge clk);
+      fill_pool(0, 128);
+      verdict_cycles.delete();
+      fork
+        fma_burst(240);
+      join_none
+      @(negedge clk);
+      rst_n = 1'b1;
+      while (!burst_done) @(negedge clk);
+      drain(4000);
+      measure_rate(1, rate);
+      $display("reset under load %0d: %0d FMAs per 1000 cycles after the reset", r, rate);
+      if (rate < 190 * lanes) fail($sformatf("reset under load %0d: %0d FMAs per 1000 cycles, goal %0d", r, rate, 190 * lanes));
+
+      // a long record on every lane
+      for (int i = 0; i <= lanes; i++) begin
+        make(MAKE_POSITIVE_DOT, 512, 0, 0, 0, c);
+        send_case(c);
+      end
+      drain(4000);
+    end
+    check_counters("after resets under load");
+    pool_lifo = 1'b1;
+    quiet_streams();
+  endtask
+
   task automatic test_core_reset();
     start_up(1'b0, 1'b1);
     wait_record(power_up_record, 200);
@@ -1834,6 +1958,7 @@ module fpc_tb;
     reset_during_compute();
     reset_in_traffic();
     reset_during_log_read();
+    reset_under_load();
     cfg_expect(REG_DOT_THRESHOLD, 32'hFFFF, 32'd7, "DOT_THRESHOLD kept through core resets");
     cfg_expect(REG_CTRL, 32'h7, CTRL_RESET, "CTRL kept through core resets");
     core_reset_in_access();
@@ -2020,6 +2145,11 @@ module fpc_tb;
     drain(4000);
     check_counters("counters");
     check_log("log", 15);
+
+    // the log data registers are read-only
+    for (int w = 0; w < 4; w++) cfg_write(REG_LOG_DATA0 + 12'(4 * w), 32'hFFFF_FFFF);
+    check_log("log after writes to LOG_DATA", 15);
+
     write_ctrl(CTRL_RESET | (32'h1 << CTRL_COUNT_CLEAR));
     cfg_expect(REG_CTRL, 32'h307, CTRL_RESET, "CTRL after COUNT_CLEAR");
     check_counters("after COUNT_CLEAR");
@@ -2027,7 +2157,13 @@ module fpc_tb;
 
     // full log and overflow, then LOG_ENABLE and LOG_CLEAR
     issue_ahead = 4;
-    send_mismatches(200, 1'b0);
+    fork
+      send_mismatches(200, 1'b0);
+      for (int i = 0; i < 8; i++) begin
+        wait_cycles(30);
+        cfg_write(REG_LOG_DATA0 + 12'(4 * (i % 4)), 32'h5A5A_5A5A);
+      end
+    join
     send_mismatches(60, 1'b1);
     drain(8000);
     check_counters("full log");
@@ -2056,6 +2192,7 @@ module fpc_tb;
       cfg_expect(REG_ID, '1, ID_VALUE, "ID during traffic");
       cfg_expect(REG_PARAM, '1, 32'(lanes), "PARAM during traffic");
       cfg_read(REG_CNT_VERDICTS, data);
+      cfg_write(REG_LOG_DATA0 + 12'(4 * (i % 4)), 32'h0);
     end
     verdicts_before = count_total;
     log_model_known = 1'b0;
