@@ -915,12 +915,17 @@ module fpc_tb;
   bit cfg_rst_sampled  = 1'b0;
   int cfg_reset_cycles = 0;
   int cfg_acks         = 0;
+  int cfg_since_shift  = 3;
 
+  // While scan_en is high the port flops shift chain data onto cfg_ack, so
+  // the port is judged again only once a reset has cleared them after it.
   always @(posedge cfg_clk) begin
     if (!cfg_rst_n) cfg_reset_cycles++;
     else cfg_reset_cycles = 0;
+    if (scan_en) cfg_since_shift = 0;
+    else if (cfg_since_shift < 3 && !cfg_rst_n) cfg_since_shift++;
     if (cfg_reset_cycles == 3) cfg_checks_on = 1'b1;
-    if (cfg_checks_on) begin
+    if (cfg_checks_on && cfg_since_shift >= 3) begin
       if ($isunknown(cfg_ack)) fail("unknown value on cfg_ack");
       if (cfg_ack === 1'b1 && $isunknown(cfg_rdata)) fail("unknown value on cfg_rdata");
       if (cfg_reset_cycles >= 3 && cfg_ack === 1'b1) fail("cfg_ack high in register port reset");
