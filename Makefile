@@ -14,7 +14,7 @@ LOGS   := $(BUILD_DIR)/logs
 
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 
-.PHONY: all synth floorplan global_place place cts route eco final gds views handoff picture \
+.PHONY: all synth floorplan global_place place cts route eco final gds views handoff picture model-test \
         check-floorplan check-floorplan-bad early equivalence bench ci-flow ci signoff signoff-run \
         quick-signoff clean FORCE
 .DELETE_ON_ERROR:
@@ -215,10 +215,14 @@ equivalence: $(BUILD_DIR)/place.odb
 
 ci-flow: place check-floorplan check-floorplan-bad early equivalence
 
-bench:
-	signoff run signoff/$(DESIGN_NAME).toml --only lock,design,bench --out build/signoff/$(DESIGN_NAME).bench
+model-test:
+	python3 model/test_model.py
 
-ci: bench ci-flow
+bench:
+	signoff run signoff/$(DESIGN_NAME).toml --only lock,design,bench,coverage,mutants -j 6 \
+	  --out build/signoff/$(DESIGN_NAME).bench
+
+ci: model-test bench ci-flow
 
 # ==============================================================================
 # sign-off

@@ -64,7 +64,7 @@ export SDC_FILE  := constraints/fpc_flow.sdc
 # L outline: the bounding box, the south leg's height and the west leg's
 # width, in um. The notch above the south leg and east of the west leg
 # belongs to the neighbouring block.
-export DIE_WIDTH        := 135
+export DIE_WIDTH        := 141.048
 export DIE_HEIGHT       := 190.08
 export SOUTH_LEG_HEIGHT := 101.52
 export WEST_LEG_WIDTH   := 80
