@@ -349,13 +349,156 @@ module fpc_tb;
   endfunction
 
   // ---------------------------------------------------------------------------
+  // Exact zero sums and zero-only records
+  // ---------------------------------------------------------------------------
+  // Rows: cancelling pairs, zero pairs, zero signs (0 positive, 1 negative,
+  // 2 mixed), zeros ahead of the cancelling pairs.
+  localparam int ZERO_SHAPES = 11;
+  localparam int ZERO_SHAPE_TABLE [ZERO_SHAPES][4] = '{
+    '{2, 0, 0, 0},
+    '{2, 2, 1, 0},
+    '{6, 4, 1, 0},
+    '{4, 5, 1, 0},
+    '{8, 6, 2, 0},
+    '{4, 3, 1, 1},
+    '{4, 2, 0, 0},
+    '{0, 5, 1, 0},
+    '{0, 8, 2, 0},
+    '{0, 3, 0, 0},
+    '{0, 1, 1, 0}
+  };
+
+  function automatic logic [31:0] signed_zero(bit negative);
+    return {negative, 31'h0};
+  endfunction
+
+  // A cancelling record gives +0, or -0 when rounding down. A zero-only record
+  // gives -0 when all its zero terms are negative, or when rounding down meets
+  // any negative one.
+  function automatic logic [31:0] zero_reference(bit cancelling, int signs, logic [3:0] mode);
+    bit down;
+    down = mode[1:0] == 2'd2;
+    if (cancelling) return signed_zero(down);
+    return signed_zero(signs == 1 || (down && signs == 2));
+  endfunction
+
+  function automatic bit zero_sign(int signs, int index);
+    return signs == 1 || (signs == 2 && index % 2 == 1);
+  endfunction
+
+  // With flush-to-zero a subnormal operand stands in for a zero.
+  function automatic logic [31:0] zero_pair(bit negative, bit flush);
+    logic [15:0] zero;
+    logic [15:0] other;
+    zero      = flush && chance(50) ? 16'(random_range(1, 127)) : 16'h0;
+    other     = random_range(0, 2) == 0 ? zero : bf16_of_int(random_range(1, 200));
+    other[15] = chance(50);
+    zero[15]  = negative ^ other[15];
+    return chance(50) ? {other, zero} : {zero, other};
+  endfunction
+
+  function automatic logic [15:0] bf16_scaled(int value, int scale);
+    logic [15:0] word;
+    word       = bf16_of_int(value);
+    word[14:7] = word[14:7] + 8'(scale);
+    return word;
+  endfunction
+
+  function automatic int zero_dot_case(int shape, logic [3:0] mode);
+    int           cancel;
+    int           zeros;
+    int           signs;
+    int           first;
+    int           pairs;
+    int           swap_with;
+    logic [31:0]  pair [$];
+    logic [31:0]  held;
+    logic [31:0]  product;
+    logic [15:0]  a;
+    logic [15:0]  b;
+    logic [127:0] data;
+    logic [3:0]   keep;
+    cancel = ZERO_SHAPE_TABLE[shape][0];
+    zeros  = ZERO_SHAPE_TABLE[shape][1];
+    signs  = ZERO_SHAPE_TABLE[shape][2];
+
+    // a x b against -a x b or a x -b, in shuffled order
+    for (int i = 0; i < cancel / 2; i++) begin
+      a = bf16_scaled(random_range(1, 255), random_range(-20, 20));
+      b = bf16_scaled(random_range(1, 255), random_range(-20, 20));
+      a[15] = chance(50);
+      b[15] = chance(50);
+      pair.push_back({b, a});
+      product = {b, a} ^ (chance(50) ? 32'h0000_8000 : 32'h8000_0000);
+      pair.push_back(product);
+    end
+    for (int i = pair.size() - 1; i > 0; i--) begin
+      swap_with       = random_range(0, i);
+      held            = pair[i];
+      pair[i]         = pair[swap_with];
+      pair[swap_with] = held;
+    end
+
+    for (int i = 0; i < zeros; i++) begin
+      if (ZERO_SHAPE_TABLE[shape][3] != 0) pair.push_front(zero_pair(zero_sign(signs, i), mode[2]));
+      else pair.push_back(zero_pair(zero_sign(signs, i), mode[2]));
+    end
+
+    first = mem_top;
+    pairs = pair.size();
+    for (int beat = 0; beat < (pairs + 3) / 4; beat++) begin
+      data = {4{32'h7FC1_7F81}};
+      keep = 4'b0000;
+      for (int lane = 0; lane < 4 && beat * 4 + lane < pairs; lane++) begin
+        data[32*lane +: 32] = pair[beat * 4 + lane];
+        keep[lane]          = 1'b1;
+      end
+      put_beat(beat_word(data, keep, beat == (pairs + 3) / 4 - 1, 7'h0, OP_DOT, mode));
+    end
+    return add_case(first, (pairs + 3) / 4,
+                    reference_word(zero_reference(cancel > 0, signs, mode), 5'h0, 1'b0, 1'b0, 7'h0, OP_DOT, mode),
+                    1'b1);
+  endfunction
+
+  // kind 0: a x b + c with c = -(a x b), kind 1: negative zero terms only,
+  // kind 2: zero terms of both signs
+  function automatic int zero_fma_case(int kind, logic [3:0] mode);
+    int          first;
+    int          a;
+    int          b;
+    logic [31:0] a_word;
+    logic [31:0] b_word;
+    logic [31:0] c_word;
+    bit          product_negative;
+    bit          addend_negative;
+    first = mem_top;
+    if (kind == 0) begin
+      a      = random_range(1, 3000) * (chance(50) ? 1 : -1);
+      b      = random_range(1, 3000) * (chance(50) ? 1 : -1);
+      a_word = fp32_of_int(a);
+      b_word = fp32_of_int(b);
+      c_word = fp32_of_int(-(a * b));
+    end else begin
+      product_negative = kind == 1 || chance(50);
+      addend_negative  = kind == 1 || !product_negative;
+      a_word           = chance(50) ? signed_zero(chance(50)) : fp32_of_int(random_range(1, 3000));
+      b_word           = a_word[30:0] == 0 && chance(50) ? fp32_of_int(random_range(1, 3000)) : signed_zero(1'b0);
+      b_word[31]       = a_word[31] ^ product_negative;
+      c_word           = signed_zero(addend_negative);
+    end
+    put_beat(beat_word({random32(), c_word, b_word, a_word}, 4'(random32()), 1'b1, 7'h0, OP_FMA, mode));
+    return add_case(first, 1, reference_word(zero_reference(kind == 0, kind, mode), 5'h0, 1'b0, 1'b0, 7'h0, OP_FMA, mode),
+                    1'b1);
+  endfunction
+
+  // ---------------------------------------------------------------------------
   // Case factory
   // ---------------------------------------------------------------------------
   // Tests ask one process for their generated cases, which keeps the builders'
   // wide-word code out of every test.
   typedef enum int {
     MAKE_DOT, MAKE_POSITIVE_DOT, MAKE_FMA, MAKE_RANDOM_FMA, MAKE_CVT, MAKE_RANDOM_CVT, MAKE_RANDOM,
-    MAKE_MALFORMED, MAKE_UNKNOWN
+    MAKE_MALFORMED, MAKE_UNKNOWN, MAKE_ZERO_DOT, MAKE_ZERO_FMA
   } make_t;
 
   int   make_q [$];
@@ -378,6 +521,8 @@ module fpc_tb;
         MAKE_RANDOM_CVT:   result = random_cvt_case();
         MAKE_MALFORMED:    result = malformed_case(args[1]);
         MAKE_UNKNOWN:      result = unknown_opcode_case(3'(args[1]));
+        MAKE_ZERO_DOT:     result = zero_dot_case(args[1], 4'(args[2]));
+        MAKE_ZERO_FMA:     result = zero_fma_case(args[1], 4'(args[2]));
         default:           result = random_short_case();
       endcase
       make_result[makes_done % 1024] = result;
@@ -784,6 +929,15 @@ module fpc_tb;
     clear_log_model();
   endfunction
 
+  // A dot product is sent 1.0 of its reference's sign, which no threshold
+  // passes. Other opcodes get their reference with the sign inverted.
+  function automatic logic [31:0] far_observation(int id);
+    logic [31:0] reference;
+    reference = case_ref[rec_case[id]][31:0];
+    if (case_opcode(rec_case[id]) == OP_DOT) return {reference[31], 31'h3F80_0000};
+    return reference ^ 32'h8000_0000;
+  endfunction
+
   // A pooled record takes its tag when it reaches the head of the stream, so a
   // tag freed by a verdict is reused by the very next record.
   function automatic void start_pooled_record();
@@ -796,6 +950,7 @@ module fpc_tb;
     rec_ret_delay[id]     = chance(long_delay_percent) ? random_range(40, 240) : random_range(ret_delay_low, ret_delay_high);
     if (alter == 1) rec_obs[id] = rec_obs[id] ^ 32'h2;
     else if (alter == 2) rec_obs_flags[id] = rec_obs_flags[id] ^ 5'h4;
+    else if (alter == 3) rec_obs[id] = far_observation(id);
     else if (chance(alter_percent)) alter_observation(id);
     enqueue(id);
   endfunction
@@ -1137,7 +1292,7 @@ module fpc_tb;
     wait_cycles(12);
   endtask
 
-  // alter: 0 as the knobs say, 1 flip a result bit, 2 flip a flag
+  // alter: 0 as the knobs say, 1 flip a result bit, 2 flip a flag, 3 far off
   task automatic post_case(int c, int alter);
     while (case_q.size() + issue_q.size() >= issue_ahead) @(negedge clk);
     case_q.push_back(c);
@@ -2085,6 +2240,39 @@ module fpc_tb;
     end
   endtask
 
+  // The verdict cannot tell +0 from -0, so every record gets a far observed
+  // result and the sign is read back from the reference word of its log entry.
+  task automatic zero_sign_batches();
+    int         c;
+    int         order [4 * (ZERO_SHAPES + 3)];
+    int         pick;
+    int         held;
+    logic [3:0] mode;
+    clear_counts_and_log();
+    issue_ahead = 4;
+    for (int batch = 0; batch < 2; batch++) begin
+      foreach (order[i]) order[i] = i;
+      for (int i = $size(order) - 1; i > 0; i--) begin
+        pick        = random_range(0, i);
+        held        = order[i];
+        order[i]    = order[pick];
+        order[pick] = held;
+      end
+
+      foreach (order[i]) begin
+        mode = {2'(random32()), 2'(order[i] % 4)};
+        if (order[i] / 4 < ZERO_SHAPES) make(MAKE_ZERO_DOT, order[i] / 4, int'(mode), 0, 0, c);
+        else make(MAKE_ZERO_FMA, order[i] / 4 - ZERO_SHAPES, int'(mode), 0, 0, c);
+        post_case(c, 3);
+        if (chance(20)) wait_cycles(random_range(1, 12));
+      end
+      drain(8000);
+    end
+    check_counters("zero signs");
+    check_log("zero signs", LOG_DEPTH);
+    quiet_streams();
+  endtask
+
   task automatic test_registers();
     int          c;
     logic [31:0] data;
@@ -2183,6 +2371,9 @@ module fpc_tb;
     send_mismatches(5, 1'b0);
     drain(4000);
     check_log("log after clear", 5);
+
+    // signs of exact zeros
+    zero_sign_batches();
 
     // writes and reads while traffic runs
     stream_knobs(10, 3, 1, 20, 5, 40, 10);
