@@ -574,13 +574,13 @@ carries no pins. The outline as built is given in the following table.
 ====================================  =========================
 Dimension                             Value
 ====================================  =========================
-Bounding box                          135 um x 190.08 um
+Bounding box                          141.048 um x 190.08 um
 South leg height                      101.52 um
 West leg width                        80 um
 West leg reach above corner square    88.56 um
 Corner square                         80 um x 101.52 um
-Notch                                 55 um x 88.56 um
-Area of the L                         about 20,790 um2
+Notch                                 61.074 um x 88.56 um
+Area of the L                         about 21,400 um2
 ====================================  =========================
 
 Heights are whole multiples of 2.16 um, which is eight rows and a whole number of
@@ -628,10 +628,30 @@ Placed cell area                          7,122 um2
 Utilization of the rows at placement      53.8%
 ========================================  ============
 
-The growth factor is the one seen from synthesis to placement at four lanes. The
-outline is fixed at RTL freeze from the routed cell area A_cell of the first full
-pass, with the same formula, and edges rounded up to whole rows and placement
-sites.
+The growth factor is the one seen from synthesis to placement at four lanes.
+
+The outline was fixed at RTL freeze from the routed cell area of the first full
+pass (run 04, runs/04_grid_corners.rst), which includes the clock tree and 3,187
+hold buffers. Because the upright macros fix the legs, the rows grow only with
+the width of the south leg, about 99 um2 of rows for each micrometre. The
+figures are given in the following table.
+
+========================================  ============
+Figure                                    RTL freeze
+========================================  ============
+Routed cell area A_cell (run 04)          7,407 um2
+Rows of the 135 um outline                13,116 um2
+Utilization of those rows when routed     56.5%
+Rows needed at 54%                        13,716 um2
+Added width, (13,716 - 13,116) / 99       6.06 um
+Bounding box width W, on the site grid    141.048 um
+Die bounding box                          141.048 x 190.08 um
+South leg and west leg                    101.52 um high, 80 um wide
+Rows of the fixed outline                 13,728 um2
+========================================  ============
+
+The macros keep their places relative to the east and north edges, so queue 2
+and the log move east with the edge.
 
 9.3 Macro placement
 -------------------
