@@ -7,9 +7,9 @@ foreach lef [concat $::env(SC_LEF) $::env(MACRO_LEF)] {
 }
 read_def $::env(DEF_IN)
 
-# Signal routing hides the floorplan at this size, so the picture shows the
-# cells, the macros, the M8 and M9 straps and the pins.
-set hidden {Nets/Signal Nets/Clock Layers/M1 Layers/M2 Layers/M3 Layers/M4 Layers/M5 Layers/M6 Layers/M7}
+# The straps hide the floorplan at this size, so the picture shows the signal
+# and clock routing, the macros and the pins.
+set hidden {Nets/Power Nets/Ground Layers/M8 Layers/M9}
 set options {}
 foreach control $hidden {
   lappend options -display_option [list $control false]

@@ -8,3 +8,6 @@ run,date,commit,stage,wns_ps,tns_ps,hold_wns_ps,overflow,drc,cell_area_um2,cells
 04_grid_corners,2026-12-21,7dda881 (uncommitted),cts,30.3,0,15.0,,,7393,50757
 04_grid_corners,2026-12-21,7dda881 (uncommitted),final,68.9,0,9.4,0,0,7497,51841
 04_grid_corners,2026-12-21,7dda881 (uncommitted),signoff,76.4,0,9.0,0,0,7407,48751
+05_rtl_freeze,2026-12-21,2267ee3,place,61.4,0,-8.2,,,,48244
+05_rtl_freeze,2026-12-21,2267ee3,final,39.6,0,7.3,0,0,,51739
+05_rtl_freeze,2026-12-21,2267ee3,signoff,44.9,0,6.8,0,0,7379,48620
