@@ -15,7 +15,11 @@ The layout is built by ``make handoff`` from the synthesized netlist through
 floorplan, placement, clock tree, routing and fill, at the SS corner
 (0.63 V, 100 C) for setup and at SS and FF (0.77 V, 0 C) for hold. The
 figures below are those of the run recorded in
-``runs/04_grid_corners.rst``. Every figure that includes a path through an
+``runs/04_grid_corners.rst``, in the 135 um outline. At RTL freeze the bounding
+box was widened to 141.048 um (``runs/05_rtl_freeze.rst``), which adds rows to
+the south leg and moves queue 2 and the log east with the edge; the grid,
+clock tree and routing settings are unchanged, and run 05 gives the signed-off
+figures. Every figure that includes a path through an
 SRAM rests on the typical-only views of the SRAMs and is an estimate.
 
 .. image:: fpc_layout.png
@@ -30,7 +34,7 @@ The outline is given in the following table. Heights are whole multiples of
 =========================  ==============
 Figure                     Value
 =========================  ==============
-Bounding box               135.0 x 190.08 um
+Bounding box               135.0 x 190.08 um (141.048 at freeze)
 South leg height           101.52 um
 West leg width             79.974 um
 Die area                   20,788 um2

@@ -806,11 +806,15 @@ figures are estimates, because their views are typical-only.
 11 Status
 =========
 
-The RTL is complete at ``LANES`` = 3 and passes its testbench. RTL freeze is not
-yet declared. The layout flow reaches routing, and sign-off is in progress. The
-three-lane netlist met setup with +51.9 ps at placement and +50.3 ps after routing,
-and the accumulate paths of its three lanes had +121.8 to +137.9 ps after routing
-(runs/03_three_lanes.rst).
+RTL freeze is declared at ``LANES`` = 3. Later RTL changes need a reason from a
+report, a review or a failing test. The outline was fixed at freeze from the
+routed cell area of the first full pass, as section 9.2 derives.
+
+The frozen design, laid out in that outline, passes the whole sign-off (run 05,
+runs/05_rtl_freeze.rst) with setup slack +44.9 ps at SS, hold slack +6.8 ps at
+FF, 53.8% of the rows used by routed cells and a static drop of 1.83% on the
+worse rail. The worst accumulate paths of lanes 0, 1 and 2 have +125.5, +87.2
+and +106.7 ps at SS, with no timing exception on them.
 
 Every figure that rests on the typical-only SRAM views is an estimate. These are
 the access times of section 8, the queue read budget of section 10.1, the slack of
