@@ -7,7 +7,7 @@ Run 03: three lanes on the designed L
 
 The RTL was set to three lanes (commit adfbf78), so the
 outline was derived again from its netlist and the block was placed on the
-floorplan of the plan: queues 0 and 1 back to back at the north end of the
+floorplan of the specification: queues 0 and 1 back to back at the north end of the
 west leg, queue 2 and the log at the east end of the south leg, and the two
 tables in the corner square. The run went on to the routed and filled
 database at the SS corner, with scan, clock gates, 5 % derates and the

@@ -6,7 +6,7 @@ Run 04: full grid, two corners and the first sign-off
 ========
 
 The three-lane RTL of run 03 (commit 7dda881) was taken to GDS and the
-hand-off views with the power grid of the plan, hold at SS and FF, and the
+hand-off views with the power grid of the specification, hold at SS and FF, and the
 SRAM clock pins on the register tree. It was judged twice by the whole
 sign-off, each time after ``make signoff`` had rebuilt it from an empty build
 folder. The first of these is called run 04a below and the second run 04b.
