@@ -100,3 +100,10 @@ min = 3800
 figure = "fma_per_lane_kcycle"          # sustained FMAs; one in five cycles gives 200 a lane
 value = "bench_fma_per_kcycle / bench_lanes"
 min = 190
+
+# Outline fixed at RTL freeze: 54% utilization of the L's rows less macros and
+# halos. The figure is the bounding box, 141.048 x 190.08 um.
+[[goal]]
+figure = "die_area_um2"
+min = 26805
+max = 26815
