@@ -104,8 +104,9 @@ place: $(BUILD_DIR)/place.odb
 # ==============================================================================
 # clock tree, routing and final database
 # ==============================================================================
-CTS_SETTINGS   := CTS_BUFFERS CTS_ROOT_BUFFER CTS_MAX_SKEW CTS_MAX_SINK_SLEW CLOCK_WIRE_LAYER HOLD_SLACK_MARGIN
-ROUTE_SETTINGS := MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLK_ROUTING_LAYER ROUTE_ADJUSTMENT HOLD_SLACK_MARGIN
+CTS_SETTINGS   := CTS_BUFFERS CTS_ROOT_BUFFER CTS_MAX_SKEW CTS_MAX_SINK_SLEW CLOCK_WIRE_LAYER HOLD_SLACK_MARGIN \
+                  SETUP_SLACK_MARGIN MEMORY_CLOCK_LEVEL
+ROUTE_SETTINGS := MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLK_ROUTING_LAYER ROUTE_ADJUSTMENT HOLD_SLACK_MARGIN SETUP_SLACK_MARGIN
 
 $(STAMPS)/cts: $(BUILD_DIR)/place.odb flow/setup.tcl tools/tools.mk flow/cts.tcl flow/report.tcl flow/report_stage.tcl $(SDC_FILE) FORCE
 	$(call stamp,$(CTS_SETTINGS))

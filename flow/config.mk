@@ -113,6 +113,14 @@ export CTS_MAX_SINK_SLEW := 60
 export CLOCK_WIRE_LAYER  := M4
 export HOLD_SLACK_MARGIN := 15
 
+# Repair aims 80 ps past zero. Aiming at zero, it stopped with the longest
+# lane, rounder and table paths at 40 to 55 ps after routing.
+export SETUP_SLACK_MARGIN := 80
+
+# The memories' clock buffers hang one level above the nearest leaf, about
+# 50 ps ahead of the registers (doc/layout.rst, section 5).
+export MEMORY_CLOCK_LEVEL := 1
+
 # ==============================================================================
 # routing and fill
 # ==============================================================================

@@ -83,18 +83,29 @@ foreach inst [$block getInsts] {
 }
 
 # The macros' clock pins load their buffer heavily, so it is the strongest
-# of the tree's cells.
+# of the tree's cells. Its input is taken MEMORY_CLOCK_LEVEL buffers above
+# the leaf, so that the macros are clocked ahead of their registers: the read
+# paths out of the tables are the longest in the block, and the write paths
+# into them have several hundred ps to spare.
 set memory_buffer [[ord::get_db] findMaster $::env(CTS_ROOT_BUFFER)]
 set index 0
 dict for {name pins} $memory_clock_pins {
   lassign [lindex $pins 0] first_pin source
   set leaf [nearest_leaf $first_pin [dict get $leaves $source]]
   set leaf_buffer [[$leaf getFirstOutput] getInst]
+  set tap_net [[$leaf_buffer findITerm A] getNet]
+  for {set level 0} {$level < $::env(MEMORY_CLOCK_LEVEL)} {incr level} {
+    set driver [$tap_net getFirstOutput]
+    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+      break
+    }
+    set tap_net [[[$driver getInst] findITerm A] getNet]
+  }
   set buffer [odb::dbInst_create $block $memory_buffer clkbuf_memory_$index]
   set memory_net [odb::dbNet_create $block clknet_memory_$index]
   incr index
   $memory_net setSigType CLOCK
-  [$buffer findITerm A] connect [[$leaf_buffer findITerm A] getNet]
+  [$buffer findITerm A] connect $tap_net
   [$buffer findITerm Y] connect $memory_net
   lassign [$first_pin getAvgXY] found x y
   $buffer setLocation $x $y
@@ -102,7 +113,7 @@ dict for {name pins} $memory_clock_pins {
   foreach entry $pins {
     [lindex $entry 0] connect $memory_net
   }
-  puts "memory clock $name beside [$leaf_buffer getName]"
+  puts "memory clock $name from [$tap_net getName], [expr {$level}] above [$leaf_buffer getName]"
 }
 detailed_placement
 
@@ -120,7 +131,7 @@ set_propagated_clock [all_clocks]
 # ==============================================================================
 estimate_parasitics -placement
 repair_clock_nets
-repair_timing -setup
+repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
 detailed_placement
 check_placement -verbose
