@@ -19,17 +19,19 @@ if {[llength $corners] != 1} {
   error "a timing view needs exactly one corner, not $corners"
 }
 set corner [lindex $corners 0]
+
+# A session for a mode's constraints alone writes them and stops.
+if {[info exists ::env(WRITE_SDC)]} {
+  write_sdc -no_timestamp $::env(WRITE_SDC)
+  exit
+}
+
 read_spef $view_dir/${design}_$corner.spef
 write_timing_model -corner $corner -library_name ${design}_$corner $view_dir/${design}_$corner.lib
 
 if {![info exists ::env(WRITE_ABSTRACT)]} {
   exit
 }
-
-# ==============================================================================
-# constraints
-# ==============================================================================
-write_sdc $view_dir/$design.sdc
 
 # ==============================================================================
 # abstract

@@ -81,3 +81,26 @@ scheme = "qualified"
 from   = ["u_regs.read_data"]
 to     = ["u_cfg_port.cfg_rdata"]
 reason = "held stable while the acknowledge is high, and taken once the synchronized acknowledge is seen"
+
+# ------------------------------------------------------------------------------
+# hand-off views
+# ------------------------------------------------------------------------------
+[[rebuilt]]
+committed = "handoff/fpc.lef"
+built     = "build/fpc/final/fpc.lef"
+
+[[rebuilt]]
+committed = "handoff/fpc_ss.lib"
+built     = "build/fpc/final/fpc_ss.lib"
+
+[[rebuilt]]
+committed = "handoff/fpc_ff.lib"
+built     = "build/fpc/final/fpc_ff.lib"
+
+[[rebuilt]]
+committed = "handoff/fpc_func.sdc"
+built     = "build/fpc/final/fpc_func.sdc"
+
+[[rebuilt]]
+committed = "handoff/fpc_shift.sdc"
+built     = "build/fpc/final/fpc_shift.sdc"
