@@ -29,6 +29,18 @@ set core_leg [expr {$south_leg - $row_height}]
 set outline [list 0 0  $width 0  $width $south_leg  $west_leg $south_leg  $west_leg $height  0 $height]
 set core    [list 0 0  $width 0  $width $core_leg  $west_leg $core_leg  $west_leg $height  0 $height]
 initialize_floorplan -die_area $outline -core_area $core -site asap7sc7p5t
+
+# The same holds for the south and north edges, where the outer rails and
+# the via stacks on them would reach up to 0.04 um past the die. The rows
+# along those edges are removed, and the macros flush with the north edge
+# keep their place.
+set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+foreach row [[ord::get_db_block] getRows] {
+  set box [$row getBBox]
+  if {[$box yMin] == 0 || [$box yMax] == round($height * $dbu)} {
+    odb::dbRow_destroy $row
+  }
+}
 source $::env(PLATFORM_DIR)/openRoad/make_tracks.tcl
 set_layers
 

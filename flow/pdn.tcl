@@ -61,3 +61,43 @@ add_pdn_connect -grid sram -layers {M4 M8} -max_columns 2 -cut_pitch {0.114 0.11
 add_pdn_connect -grid sram -layers {M8 M9} -cut_pitch {0.114 0.114}
 
 pdngen
+
+# ---------------------------------------------------------------- trim to the die
+# The straps run half a rail past the core's south and north edges, which
+# are the die's. Each shape and pin that leaves the die's bounding box is cut
+# back to it, so that no supply metal lies outside the abstract.
+set block [ord::get_db_block]
+set die [$block getDieArea]
+set trimmed 0
+foreach net_name {VDD VSS} {
+  set net [$block findNet $net_name]
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box isVia] || ([$box yMin] >= [$die yMin] && [$box yMax] <= [$die yMax])} {
+        continue
+      }
+      set shape [list [$box xMin] [expr {max([$box yMin], [$die yMin])}] [$box xMax] [expr {min([$box yMax], [$die yMax])}]]
+      set layer [$box getTechLayer]
+      set type [$box getWireShapeType]
+      set direction [$box getDirection]
+      odb::dbSBox_destroy $box
+      odb::dbSBox_create $swire $layer {*}$shape $type $direction
+      incr trimmed
+    }
+  }
+  foreach bterm [$net getBTerms] {
+    foreach bpin [$bterm getBPins] {
+      foreach box [$bpin getBoxes] {
+        if {[$box yMin] >= [$die yMin] && [$box yMax] <= [$die yMax]} {
+          continue
+        }
+        set shape [list [$box xMin] [expr {max([$box yMin], [$die yMin])}] [$box xMax] [expr {min([$box yMax], [$die yMax])}]]
+        set layer [$box getTechLayer]
+        odb::dbBox_destroy $box
+        odb::dbBox_create $bpin $layer {*}$shape
+        incr trimmed
+      }
+    }
+  }
+}
+puts "supply shapes trimmed to the die: $trimmed"
