@@ -14,7 +14,7 @@ LOGS   := $(BUILD_DIR)/logs
 
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 
-.PHONY: all synth floorplan global_place place cts route eco final gds views handoff handoff-update picture model-test \
+.PHONY: all synth floorplan global_place place cts route eco final gds views handoff handoff-update model-test \
         check-floorplan check-floorplan-bad early equivalence bench ci-flow ci signoff signoff-run \
         quick-signoff clean FORCE
 .DELETE_ON_ERROR:
@@ -203,14 +203,6 @@ handoff-update: $(VIEWS)
 	cp $(VIEWS) handoff/
 
 # ==============================================================================
-# picture
-# ==============================================================================
-# The picture is drawn by OpenROAD from the final DEF.
-picture: $(BUILD_DIR)/final.odb flow/picture.tcl
-	QT_QPA_PLATFORM=offscreen DEF_IN=$(FINAL_DIR)/$(DESIGN_NAME).def IMAGE=$(PICTURE_FILE) \
-	  $(PICTURE) flow/picture.tcl > $(LOGS)/picture.log 2>&1
-
-# ==============================================================================
 # checks
 # ==============================================================================
 # The floorplan check reads the placed database and the flow's settings, and
@@ -253,7 +245,7 @@ bench:
 	signoff run signoff/$(DESIGN_NAME).toml --only lock,design,bench,coverage,mutants -j 6 \
 	  --out build/signoff/$(DESIGN_NAME).bench
 
-ci: model-test bench ci-flow
+ci: model-test docs-check docs-check-bad pin-table-bad bench ci-flow
 
 # ==============================================================================
 # sign-off
@@ -266,6 +258,8 @@ SIGNOFF_FLAGS ?=
 CHECKS_MK     ?= scripts/checks.mk
 
 include $(CHECKS_MK)
+include scripts/docs.mk
+include scripts/handoff.mk
 
 signoff-run:
 	rm -rf $(BUILD_DIR)

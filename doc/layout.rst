@@ -22,8 +22,8 @@ clock tree and routing settings are unchanged, and run 05 gives the signed-off
 figures. Every figure that includes a path through an
 SRAM rests on the typical-only views of the SRAMs and is an estimate.
 
-.. image:: fpc_layout.png
-   :width: 50%
+.. image:: fpc_routed.png
+   :width: 100%
 
 2 Floorplan
 ===========

@@ -137,7 +137,6 @@ VIEW_SDC_FILES        := $(VIEW_SDC) $(SDC_FILE)
 KLAYOUT_TECH          := $(PLATFORM_DIR)/KLayout/asap7.lyt
 CELL_GDS              := $(foreach vt,$(VT_TAGS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(subst VT,,$(vt))_220121a.gds)
 GDS_ALLOW_EMPTY       := fake.*
-PICTURE_FILE          := doc/fpc_layout.png
 
 # ==============================================================================
 # reports and checks

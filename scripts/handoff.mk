@@ -1,0 +1,82 @@
+# ------------------------------------------------------------------------------
+# handoff.mk : pin table and parent checks of the hand-off views
+# ------------------------------------------------------------------------------
+include tools/checks.mk
+
+BUILD_DIR   ?= build/fpc
+FINAL_DIR    = $(BUILD_DIR)/final
+HANDOFF_OUT ?= $(BUILD_DIR)/handoff
+
+.PHONY: pin-table pin-table-bad parent-check parent-check-bad
+
+# ==============================================================================
+# pin table
+# ==============================================================================
+DEF       ?= $(FINAL_DIR)/$(DESIGN_NAME).def
+PIN_TABLE ?= doc/pin_table.rst
+
+pin-table:
+	python3 scripts/pin_table.py $(DEF) $(PIN_TABLE) --lef $(FINAL_DIR)/$(DESIGN_NAME).lef
+
+# A DEF without a PINS section must stop the script before it writes a table.
+pin-table-bad:
+	@mkdir -p $(HANDOFF_OUT)/bad
+	@rm -f $(HANDOFF_OUT)/bad/pin_table.rst
+	@if python3 scripts/pin_table.py tests/cases/pin_table_bad.def $(HANDOFF_OUT)/bad/pin_table.rst \
+	    > $(HANDOFF_OUT)/bad/pin_table.log 2>&1; then \
+	  echo "FAIL pin-table-bad: the table was written from a DEF without pins"; exit 1; \
+	elif [ -e $(HANDOFF_OUT)/bad/pin_table.rst ]; then \
+	  echo "FAIL pin-table-bad: the script failed but left a table"; exit 1; \
+	elif grep -q 'no PINS section' $(HANDOFF_OUT)/bad/pin_table.log; then \
+	  echo "ok   pin-table fails on its bad input: $$(cat $(HANDOFF_OUT)/bad/pin_table.log)"; \
+	else \
+	  echo "FAIL pin-table-bad: failed without 'no PINS section', see $(HANDOFF_OUT)/bad/pin_table.log"; exit 1; \
+	fi
+
+# ==============================================================================
+# parent checks
+# ==============================================================================
+# The timing view of each corner is read in a session of its own, and the
+# abstract is compared with the routed DEF in a third. The functional
+# constraints carry the mode in their name where the views are written per
+# mode.
+BLOCK_SDC    = $(firstword $(wildcard $(FINAL_DIR)/$(DESIGN_NAME)_func.sdc) $(FINAL_DIR)/$(DESIGN_NAME).sdc)
+PARENT_VIEWS = DESIGN_NAME=$(DESIGN_NAME) PARENT_OUT=$(HANDOFF_OUT) \
+               BLOCK_LEF=$(FINAL_DIR)/$(DESIGN_NAME).lef BLOCK_DEF=$(FINAL_DIR)/$(DESIGN_NAME).def \
+               BLOCK_SDC=$(BLOCK_SDC)
+
+define parent_session
+	$(1) $(CHECK_LAYOUT) scripts/parent_check.tcl > $(2) 2>&1; \
+	  status=$$?; grep -E '^(PASS|FAIL|NOTE|clock|ports|  )' $(2) \
+	  || echo "FAIL parent_check: not run, see $(2)"; exit $$status
+endef
+
+parent-check:
+	@mkdir -p $(HANDOFF_OUT)
+	@failed=""; \
+	for corner in $(CORNERS); do \
+	  ( $(call parent_session,PARENT_PART=ports CORNER=$$corner BLOCK_LIB=$(FINAL_DIR)/$(DESIGN_NAME)_$$corner.lib \
+	      $(PARENT_VIEWS),$(HANDOFF_OUT)/parent_check_$$corner.log) ) || failed="$$failed $$corner"; \
+	done; \
+	( $(call parent_session,PARENT_PART=abstract $(PARENT_VIEWS),$(HANDOFF_OUT)/parent_check_abstract.log) ) \
+	  || failed="$$failed abstract"; \
+	if [ -n "$$failed" ]; then echo "parent-check: failed:$$failed"; exit 1; fi; \
+	echo "parent-check: $(words $(CORNERS)) corners and the abstract passed"
+
+# A copy of the abstract with one pin moved along its edge must fail the
+# comparison with that pin named.
+BAD_PIN := vrd_valid
+
+parent-check-bad:
+	@mkdir -p $(HANDOFF_OUT)/bad
+	@LEF_IN=$(FINAL_DIR)/$(DESIGN_NAME).lef LEF_OUT=$(HANDOFF_OUT)/bad/$(DESIGN_NAME).lef \
+	  MOVE_PIN=$(BAD_PIN) MOVE_BY=0.192 tclsh tests/cases/move_lef_pin.tcl
+	@if PARENT_PART=abstract $(PARENT_VIEWS) BLOCK_LEF=$(HANDOFF_OUT)/bad/$(DESIGN_NAME).lef \
+	    PARENT_OUT=$(HANDOFF_OUT)/bad $(CHECK_LAYOUT) scripts/parent_check.tcl \
+	    > $(HANDOFF_OUT)/bad/parent_check.log 2>&1; then \
+	  echo "FAIL parent-check-bad: the moved pin passed"; exit 1; \
+	elif grep -q '^FAIL pin $(BAD_PIN): LEF only' $(HANDOFF_OUT)/bad/parent_check.log; then \
+	  echo "ok   parent-check fails on its bad input: $$(grep -m1 '^FAIL pin $(BAD_PIN)' $(HANDOFF_OUT)/bad/parent_check.log)"; \
+	else \
+	  echo "FAIL parent-check-bad: failed without naming $(BAD_PIN), see $(HANDOFF_OUT)/bad/parent_check.log"; exit 1; \
+	fi
