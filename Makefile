@@ -196,11 +196,12 @@ views: $(VIEWS)
 
 handoff: $(GDS_FILE) $(VIEWS)
 
-# The committed text views are refreshed from the last build, and sign-off
-# compares them with the views that each run builds.
+# The committed text views and the scan chain list are refreshed from the
+# last build, and sign-off compares them with those that each run builds.
 handoff-update: $(VIEWS)
 	mkdir -p handoff
 	cp $(VIEWS) handoff/
+	cp $(BUILD_DIR)/scan_chains.txt handoff/$(DESIGN_NAME)_scan_chains.txt
 
 # ==============================================================================
 # checks

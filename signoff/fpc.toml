@@ -104,3 +104,7 @@ built     = "build/fpc/final/fpc_func.sdc"
 [[rebuilt]]
 committed = "handoff/fpc_shift.sdc"
 built     = "build/fpc/final/fpc_shift.sdc"
+
+[[rebuilt]]
+committed = "handoff/fpc_scan_chains.txt"
+built     = "build/fpc/scan_chains.txt"
