@@ -261,6 +261,7 @@ CHECKS_MK     ?= scripts/checks.mk
 include $(CHECKS_MK)
 include scripts/docs.mk
 include scripts/handoff.mk
+include scripts/reports.mk
 
 signoff-run:
 	rm -rf $(BUILD_DIR)

@@ -1,0 +1,102 @@
+# ------------------------------------------------------------------------------
+# reports.mk : path classes, routing congestion and accumulate paths
+# ------------------------------------------------------------------------------
+ifeq ($(origin CHECK_LAYOUT),undefined)
+include tools/checks.mk
+endif
+
+BUILD_DIR ?= build/fpc
+
+.PHONY: path-report congestion-report accumulate-report accumulate-report-bad
+
+# ==============================================================================
+# inputs
+# ==============================================================================
+REPORT_DIR  = $(BUILD_DIR)/reports
+REPORT_DB   = $(BUILD_DIR)/final.odb
+REPORT_SPEF = $(BUILD_DIR)/final/$(DESIGN_NAME)_$(CORNER).spef
+
+# ==============================================================================
+# path classes
+# ==============================================================================
+# One corner a session, because with both loaded the fast view takes the slow
+# clock-to-output times.
+CORNER    ?= ss
+MODE      ?= func
+PATHS_DIR ?= $(REPORT_DIR)/paths
+PATHS_OUT  = $(PATHS_DIR)/$(MODE)_$(CORNER)
+
+path-report:
+	@test "$(CORNER)" = ss -o "$(CORNER)" = ff || { echo "FAIL report_paths: CORNER is ss or ff, not $(CORNER)"; exit 1; }
+	@mkdir -p $(PATHS_OUT)
+	@ODB_IN=$(REPORT_DB) SPEF_IN=$(REPORT_SPEF) SDC_FILE=constraints/$(DESIGN_NAME)_$(MODE).sdc \
+	  CORNER=$(CORNER) MODE=$(MODE) CORNER_LIBS="$(if $(filter ff,$(CORNER)),$(FF_CORNER_LIBS),$(SS_CORNER_LIBS))" \
+	  REPORT_OUT=$(PATHS_OUT) $(CHECK_LAYOUT) scripts/report_paths.tcl > $(PATHS_OUT)/report_paths.log 2>&1; \
+	  status=$$?; grep -E '^(PASS|FAIL) |^  .* setup ' $(PATHS_OUT)/report_paths.log \
+	  || { echo "FAIL report_paths: not run, see $(PATHS_OUT)/report_paths.log"; exit 1; }; exit $$status
+
+# ==============================================================================
+# routing congestion
+# ==============================================================================
+# The routed database keeps its guides but not the router's gcell usage, so
+# a copy of the clock tree database is global routed again for the usage and
+# the heat map. The picture session reads the DEF of the same stage.
+CONGESTION_DIR ?= $(REPORT_DIR)/congestion
+CORNER_WINDOW  ?= 10
+
+congestion-report:
+	@mkdir -p $(CONGESTION_DIR)
+	@cp -f $(BUILD_DIR)/cts.odb $(CONGESTION_DIR)/cts.odb && chmod u+w $(CONGESTION_DIR)/cts.odb
+	@ODB_IN=$(BUILD_DIR)/route.odb CONGESTION_OUT=$(CONGESTION_DIR) CONGESTION_TAG=route \
+	  CORNER_WINDOW=$(CORNER_WINDOW) $(CHECK_LAYOUT) scripts/report_congestion.tcl \
+	  > $(CONGESTION_DIR)/route.log 2>&1; status=$$?; grep -E '^(PASS|FAIL|corner|  M)' $(CONGESTION_DIR)/route.log; \
+	  test $$status = 0
+	@ODB_IN=$(CONGESTION_DIR)/cts.odb GLOBAL_ROUTE=1 CLOCK_TREE_BUILT=1 CONGESTION_OUT=$(CONGESTION_DIR) \
+	  CONGESTION_TAG=global_route CORNER_WINDOW=$(CORNER_WINDOW) $(CHECK_LAYOUT) scripts/report_congestion.tcl \
+	  > $(CONGESTION_DIR)/global_route.log 2>&1; status=$$?; \
+	  grep -E '^(PASS|FAIL|corner|  M)|GRT-' $(CONGESTION_DIR)/global_route.log; test $$status = 0
+	@QT_QPA_PLATFORM=offscreen DEF_IN=$(BUILD_DIR)/cts.def GCELLS=$(CONGESTION_DIR)/global_route_gcells.tsv \
+	  HEATMAP=$(CONGESTION_DIR)/heatmap.csv IMAGE=$(CONGESTION_DIR)/congestion.png \
+	  WINDOW="$$(cat $(CONGESTION_DIR)/global_route_view.txt)" CORNER_IMAGE=$(CONGESTION_DIR)/congestion_corner.png \
+	  $(PICTURE) -gui scripts/congestion_picture.tcl > $(CONGESTION_DIR)/picture.log 2>&1 \
+	  && test -s $(CONGESTION_DIR)/congestion.png && test -s $(CONGESTION_DIR)/congestion_corner.png \
+	  || { echo "FAIL congestion picture: see $(CONGESTION_DIR)/picture.log"; exit 1; }
+	@echo "congestion pictures in $(CONGESTION_DIR)"
+
+# ==============================================================================
+# accumulate path document
+# ==============================================================================
+# RUN and COMMIT name the sign-off run whose database and SS parasitics the
+# document is read from.
+RUN            ?= $(notdir $(BUILD_DIR))
+COMMIT         ?= $(shell git rev-parse --short HEAD)
+ACCUMULATE_DOC  = doc/accumulate_paths.rst
+ACCUMULATE_DIR ?= $(REPORT_DIR)/accumulate
+BAD_ACCUMULATE  = tests/cases/checks_bad/accumulate_multicycle.sdc
+
+define accumulate_report
+	@mkdir -p $(2)
+	@ODB_IN=$(REPORT_DB) SPEF_IN=$(BUILD_DIR)/final/$(DESIGN_NAME)_ss.spef SDC_FILE=constraints/$(DESIGN_NAME)_func.sdc \
+	  CORNER_LIBS="$(SS_CORNER_LIBS)" REPORT_FILE=$(1) REPORT_WORK=$(2) RUN="$(RUN)" COMMIT="$(COMMIT)" $(3) \
+	  $(CHECK_LAYOUT) scripts/report_accumulate.tcl > $(2)/report_accumulate.log 2>&1
+endef
+
+accumulate-report:
+	$(call accumulate_report,$(ACCUMULATE_DOC),$(ACCUMULATE_DIR)); status=$$?; \
+	  grep -E '^(PASS|FAIL) ' $(ACCUMULATE_DIR)/report_accumulate.log \
+	  || { echo "FAIL report_accumulate: not run, see $(ACCUMULATE_DIR)/report_accumulate.log"; exit 1; }; \
+	  test $$status = 0
+	@python3 -m docutils --halt=warning --report=warning $(ACCUMULATE_DOC) /dev/null \
+	  || { echo "FAIL report_accumulate: $(ACCUMULATE_DOC) does not build cleanly"; exit 1; }
+
+# The document must refuse a two-cycle exception on lane 1's sum register.
+accumulate-report-bad:
+	@rm -f $(ACCUMULATE_DIR)/bad/accumulate_paths.rst
+	$(call accumulate_report,$(ACCUMULATE_DIR)/bad/accumulate_paths.rst,$(ACCUMULATE_DIR)/bad,EXTRA_SDC=$(BAD_ACCUMULATE)) \
+	  && { echo "FAIL accumulate-report-bad: the report passed its bad input"; exit 1; }; \
+	  if grep -q "touches lane 1's accumulate path" $(ACCUMULATE_DIR)/bad/report_accumulate.log \
+	    && test ! -e $(ACCUMULATE_DIR)/bad/accumulate_paths.rst; then \
+	    echo "ok   accumulate report fails on its bad input: $$(grep -m1 '^FAIL' $(ACCUMULATE_DIR)/bad/report_accumulate.log | cut -c1-160)"; \
+	  else \
+	    echo "FAIL accumulate-report-bad: failed for another reason, see $(ACCUMULATE_DIR)/bad/report_accumulate.log"; exit 1; \
+	  fi
