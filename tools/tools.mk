@@ -13,7 +13,7 @@ SYNTHESIZE     = $(SYNTH_TOOL) $(SYNTH_SCRIPT)
 LAYOUT_TOOL := laypnr
 LAYOUT       = $(LAYOUT_TOOL) -threads $(THREADS) -no_splash -exit
 
-# ---------------------------------------------------------------- GDS and picture
+# ---------------------------------------------------------------- GDS and heat map
 STREAM      = klayout -zz -r flow/stream_gds.py
 PICTURE     = openroad -no_splash -exit
 
