@@ -105,7 +105,8 @@ entries. A beat that must wait may already have been taken into the buffer, wher
 it is held until it can take effect, and ready falls once the buffer is full.
 
 Ingest chooses a lane at a record's first beat and writes the beats into that
-lane's queue. The lane chosen is the least occupied one whose tag list has room.
+lane's queue. The lane chosen is the least occupied one whose tag list has room
+and whose queue is not full.
 The window top ``etop`` is known a few cycles after the last beat. Ingest then
 writes the record's metadata (opcode, mode, beat count, last tkeep, ``etop``,
 malformed bit) into the issue table at the record's tag and pushes the tag onto the
@@ -425,6 +426,25 @@ over the one before it, so a queue that holds the unread part of one record and
 the whole of the next lets the lane start each record in the cycle after the last
 one ends.
 
+Ingest counts a queue as full from 255 beats, because its room flag is one cycle
+old and two more beats can be taken before it changes. Dot products of 128 beats
+sent back to back never fill a queue. Each lane then holds at most 131 beats, the
+unread part of one record and the first beats of the next, and the issue port
+does not wait. A queue fills only when short records have filled the tag lists of
+all other lanes, so that the next long record must go to the lane that still reads
+an earlier one. A queue write has priority over the lane's read, so that lane reads
+nothing while the new record streams in, and the issue port waits until it has
+read enough. This slows the stream but loses no beat and cannot deadlock, because
+every record in a queue except the one being written has been launched. The
+testbench's queue peak sequence reaches this case. Its rounds of one 512-pair dot
+product followed by 24 to 56 FMAs fill the queues of two lanes to 256 beats, and
+the long record then takes 253 to 269 cycles instead of 128.
+
+The queue-room term of the lane choice changes only the cycles in which the issue
+port waits, never a verdict. When every lane whose tag list has room also has a
+full queue, the first beat of a record waits for room in either case. The ports
+do not show a lane's unread beats, so no port check can see that term.
+
 The tag list holds 16 records. Sixteen FMAs are 80 cycles of lane work, far more
 than the few cycles from a record's last beat to its launch, so the list does not
 limit short-record throughput. At three lanes at most 48 of the 128 tags sit in
@@ -522,6 +542,18 @@ while the lane holds a record and while the core is in reset, so the gated flops
 see reset edges. Stage valid bits are not gated. The gate's test enable is
 ``scan_en``.
 
+The gate's reset term matters only at power-up. Every gated register of a lane
+except its 192-bit sum is rewritten before use, and is read only under valid bits,
+counts or pointers that are not gated. The sum is cleared as each result leaves,
+so an idle lane holds a zero sum and the next record adds to zero. A lane that
+holds a record when a core reset begins keeps its gate enabled on the first
+resetting edge through its own busy state. After power-up, however, a lane can
+start idle with any sum, and only the reset term lets its gate clock the reset.
+No port shows a missing term after the first reset, so the project's four-state
+reset check requires the gate enabled on every reset edge, and the testbench's core
+reset run lands resets throughout a lane's work and checks the first records
+after each.
+
 Scan replaces all flops and forms 16 chains, balanced within 10 flops and
 stitched in placement order. The ``cfg_clk`` flops form one segment at the head of
 one chain, joined to the core flops behind it through a lockup latch. The chain
@@ -586,9 +618,11 @@ Area of the L                         about 21,400 um2
 Heights are whole multiples of 2.16 um, which is eight rows and a whole number of
 M4 tracks, so that a macro flush with the north edge or one height step below the
 notch keeps its pins on track. Widths snap to the 0.054 um placement site, which
-makes the west leg 79.974 um wide. The rows of the south leg stop one row height
-(0.27 um) short of the notch, because a supply rail on the notch edge would lie
-half outside the die and be trimmed.
+makes the west leg 79.974 um wide. The rows stop one row height (0.27 um) short
+of the notch and of the south and north edges, because a supply rail on one of
+these edges, and the via stacks on it, would reach past the die. Supply straps
+and pins are cut back to the die, so that no metal of the block lies outside its
+outline.
 
 The west leg reaches 88.56 um above the corner square, so that an upright queue
 (84 um) with its 2 um halo on each side (88 um) stands wholly beyond the corner.
@@ -648,10 +682,13 @@ Bounding box width W, on the site grid    141.048 um
 Die bounding box                          141.048 x 190.08 um
 South leg and west leg                    101.52 um high, 80 um wide
 Rows of the fixed outline                 13,728 um2
+Rows without the south and north edge     13,678 um2
 ========================================  ============
 
 The macros keep their places relative to the east and north edges, so queue 2
-and the log move east with the edge.
+and the log move east with the edge. The edge rows were removed after the
+freeze (section 9.1), which takes 50 um2 of rows and raises the utilization of
+the rows by about 0.2%.
 
 9.3 Macro placement
 -------------------
@@ -665,8 +702,8 @@ Instance            Macro                Lower left (um)  Orient  Pins face
 ==================  ===================  ===============  ======  ==============================
 Lane queue 0        fakeram_256x128      23.294, 106.08   R0      west, lane 0
 Lane queue 1        fakeram_256x128      40.014, 106.08   MY      east, lane 1
-Lane queue 2        fakeram_256x128      97.06, 15.36     R0      west, lane 2
-Mismatch log        fakeram_256x128      118.28, 15.36    R0      west, compare unit
+Lane queue 2        fakeram_256x128      103.108, 15.36   R0      west, lane 2
+Mismatch log        fakeram_256x128      124.328, 15.36   R0      west, compare unit
 Issue table         fakeregfile_128x64   23.976, 54.0     R0      west, ingest and lanes
 Retirement table    fakeregfile_128x64   23.976, 18.24    MY      east, compare unit
 ==================  ===================  ===============  ======  ==============================
@@ -706,8 +743,11 @@ Edge    Span (um)        Ports
 west    2 to 35.5        ``ret_*``
 west    35.5 to 102.1    ``clk``, ``rst_n``, ``issue_*``
 south   2 to 70          ``cfg_*``, ``scan_*``
-south   70 to 95.1       ``vrd_*``
+south   70 to 97.2       ``vrd_*``
 ======  ===============  =================================================
+
+The integration notes give every pin with its layer and position, from the
+routed layout.
 
 The issue pins end below the halo of queue 0, and the verdict pins end at the halo
 of queue 2.

@@ -1755,6 +1755,7 @@ module fpc_tb;
     reuse_sequence();
     pair_every_tag();
     check_counters("pairing");
+    queue_peak_sequence();
   endtask
 
   // ---------------------------------------------------------------------------
@@ -2108,6 +2109,55 @@ module fpc_tb;
     quiet_streams();
   endtask
 
+  // A core reset lands at every fifth cycle of a 512-pair dot product's lane
+  // work, from its last beat to its verdict. The two 64-pair dot products
+  // offered from the first cycle after the reset hold their queues while the
+  // next record is chosen, so the records after the reset reach three lanes.
+  localparam int LANE_RESET_STEP = 5;
+  localparam int LANE_RESET_LAST = 300;
+
+  task automatic reset_in_lane_work();
+    int dot;
+    int pre;
+    int c;
+    int post [5];
+    int resets;
+    make(MAKE_DOT, 512, 0, 0, 0, dot);
+    resets = 0;
+    for (int k = 0; k <= LANE_RESET_LAST; k += LANE_RESET_STEP) begin
+      pre = send_fixed(dot, 7'd70, k % 2 == 0 ? -1 : 2);
+      while (rec_last_cycle[pre] < 0) @(negedge clk);
+      wait_cycles(k);
+
+      make(MAKE_DOT, 64, 0, 0, 0, c);
+      post[0] = new_record(c, 7'd71);
+      make(MAKE_DOT, 64, 0, 0, 0, c);
+      post[1] = new_record(c, 7'd72);
+      make(MAKE_RANDOM_FMA, 0, 0, 0, 0, c);
+      post[2] = new_record(c, 7'd73);
+      make(MAKE_RANDOM_CVT, 0, 0, 0, 0, c);
+      post[3] = new_record(c, 7'd74);
+      make(MAKE_DOT, 1 + k % 7, 0, 0, 0, c);
+      post[4] = new_record(c, 7'd75);
+      if (k % 3 == 0) rec_ret_delay[post[0]] = -1;
+
+      reset_now(1 + k % 3, post[0], k % 3 == 0);
+      for (int i = 1; i < 5; i++) enqueue(post[i]);
+      drain(4000);
+      for (int i = 0; i < 5; i++) begin
+        expect_code(post[i], CODE_PASS, $sformatf("record %0d after a reset %0d cycles past a long record's last beat", i, k));
+      end
+      resets++;
+    end
+    $display("resets in lane work: %0d, from the last beat to %0d cycles after it", resets, LANE_RESET_LAST);
+  endtask
+
+  task automatic test_lane_reset();
+    start_up(1'b0);
+    reset_in_lane_work();
+    check_counters("after resets in lane work");
+  endtask
+
   task automatic test_core_reset();
     start_up(1'b0, 1'b1);
     wait_record(power_up_record, 200);
@@ -2119,6 +2169,7 @@ module fpc_tb;
     reset_in_traffic();
     reset_during_log_read();
     reset_under_load();
+    reset_in_lane_work();
     cfg_expect(REG_DOT_THRESHOLD, 32'hFFFF, 32'd7, "DOT_THRESHOLD kept through core resets");
     cfg_expect(REG_CTRL, 32'h7, CTRL_RESET, "CTRL kept through core resets");
     core_reset_in_access();
@@ -2560,6 +2611,91 @@ module fpc_tb;
   endtask
 
   // ---------------------------------------------------------------------------
+  // Queue peak
+  // ---------------------------------------------------------------------------
+  int issue_waits = 0;
+
+  always @(posedge clk) begin
+    if (rst_n && issue_tvalid && issue_tready === 1'b0) issue_waits++;
+  end
+
+  // FMAs after each long record. The smallest count leaves the next long
+  // record a lane of its own, and the larger ones fill the other lanes' tag
+  // lists before it.
+  localparam int QUEUE_SHORT [5] = '{24, 36, 40, 48, 56};
+
+  task automatic report_records(string what, int first, int last, int waits);
+    int beats;
+    beats = 0;
+    for (int id = first; id <= last; id++) beats += case_beats[rec_case[id]];
+    $display("queue_peak %s: %0d records, %0d beats taken in %0d cycles, %0d cycles with a beat waiting", what,
+             last - first + 1, beats, rec_last_cycle[last] - rec_first_cycle[first] + 1, waits);
+  endtask
+
+  task automatic long_and_short(int short_records);
+    int c;
+    int first;
+    int waits;
+    string lengths;
+    first = record_count;
+    waits = issue_waits;
+    for (int r = 0; r < 4; r++) begin
+      make(MAKE_DOT, 512, 0, 0, 0, c);
+      send_case(c);
+      for (int i = 0; i < short_records; i++) begin
+        make(MAKE_RANDOM_FMA, 0, 0, 0, 0, c);
+        send_case(c);
+      end
+    end
+    drain(20000);
+    report_records($sformatf("%0d FMAs after each long record", short_records), first, record_count - 1,
+                   issue_waits - waits);
+    lengths = "";
+    for (int id = first; id < record_count; id++) begin
+      if (case_beats[rec_case[id]] == 128) lengths = {lengths, $sformatf(" %0d", rec_last_cycle[id] - rec_first_cycle[id] + 1)};
+    end
+    $display("queue_peak cycles to take each long record:%s", lengths);
+  endtask
+
+  // Long records run back to back first, which no queue may stall. Then each
+  // long record is followed by one-beat FMAs. Once these fill the tag lists of
+  // the lanes that are not busy with the long record, the next long record can
+  // only go to the busy lane, which is the worst case for a queue. The FMAs
+  // retire 6 to 40 cycles after their first beat, so that many retirements
+  // meet references at the compare slot.
+  task automatic queue_peak_sequence();
+    int c;
+    int first;
+    int waits;
+    fill_pool(0, 128);
+    pool_lifo   = 1'b0;
+    issue_ahead = 8;
+    stream_knobs(0, 1, 1, 3, 0, 0, 0);
+    clear_counts_and_log();
+
+    first = record_count;
+    waits = issue_waits;
+    for (int i = 0; i < 3 * lanes; i++) begin
+      make(MAKE_DOT, 512, 0, 0, 0, c);
+      send_case(c);
+    end
+    drain(20000);
+    report_records("back to back", first, record_count - 1, issue_waits - waits);
+    if (issue_waits != waits) fail($sformatf("long records back to back: a beat waited in %0d cycles", issue_waits - waits));
+
+    stream_knobs(0, 1, 6, 40, 0, 0, 0);
+    foreach (QUEUE_SHORT[i]) long_and_short(QUEUE_SHORT[i]);
+    check_counters("queue peak");
+    quiet_streams();
+    pool_lifo = 1'b1;
+  endtask
+
+  task automatic test_queue_peak();
+    start_up(1'b0);
+    queue_peak_sequence();
+  endtask
+
+  // ---------------------------------------------------------------------------
   // Run selection
   // ---------------------------------------------------------------------------
   function automatic real watchdog_ns();
@@ -2663,9 +2799,26 @@ module fpc_tb;
     end
   end
 
-  localparam int TESTS = 11;
+  initial begin
+    wait (setup_done);
+    if (test_name == "lane_reset") begin
+      test_lane_reset();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (setup_done);
+    if (test_name == "queue_peak") begin
+      test_queue_peak();
+      finish_run();
+    end
+  end
+
+  localparam int TESTS = 13;
   localparam string TEST_NAMES [TESTS] = '{"specials", "fma_far", "dot_wide", "random", "pairing", "malformed",
-                                           "core_reset", "cfg_reset", "registers", "isolated", "workload"};
+                                           "core_reset", "cfg_reset", "registers", "isolated", "workload",
+                                           "lane_reset", "queue_peak"};
 
   // ---------------------------------------------------------------------------
   // Start
