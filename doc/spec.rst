@@ -437,8 +437,9 @@ nothing while the new record streams in, and the issue port waits until it has
 read enough. This slows the stream but loses no beat and cannot deadlock, because
 every record in a queue except the one being written has been launched. The
 testbench's queue peak sequence reaches this case. Its rounds of one 512-pair dot
-product followed by 24 to 56 FMAs fill the queues of two lanes to 256 beats, and
-the long record then takes 253 to 269 cycles instead of 128.
+product followed by 24 to 56 FMAs fill the queues of two lanes to 256 beats, as
+``make queue-peak`` shows with a probe of the occupancy bound into ingest, and the
+long record then takes 253 to 269 cycles instead of 128.
 
 The queue-room term of the lane choice changes only the cycles in which the issue
 port waits, never a verdict. When every lane whose tag list has room also has a

@@ -7,7 +7,7 @@ endif
 
 BUILD_DIR ?= build/fpc
 
-.PHONY: path-report congestion-report accumulate-report accumulate-report-bad
+.PHONY: path-report congestion-report accumulate-report accumulate-report-bad queue-peak
 
 # ==============================================================================
 # inputs
@@ -100,3 +100,17 @@ accumulate-report-bad:
 	  else \
 	    echo "FAIL accumulate-report-bad: failed for another reason, see $(ACCUMULATE_DIR)/bad/report_accumulate.log"; exit 1; \
 	  fi
+
+# ==============================================================================
+# queue peak
+# ==============================================================================
+# The queue peak sequence of the testbench, run on the RTL with a probe bound
+# into ingest that prints each lane queue's peak occupancy.
+QUEUE_PROBE := tb/probe/fpc_queue_probe.sv
+
+queue-peak:
+	@mkdir -p $(REPORT_DIR)
+	@$(CHECK_SIMULATE) fpc_tb $(RTL_FILES) sim/fakeram_256x128.v sim/fakeregfile_128x64.v sim/ICGx1_ASAP7_75t_R.v \
+	  $(QUEUE_PROBE) tb/fpc_tb_pkg.sv tb/fpc_tb.sv +test=queue_peak > $(REPORT_DIR)/queue_peak.log 2>&1; \
+	  status=$$?; grep -E '^probe (queue peak|at)|BENCH (PASS|FAIL)' $(REPORT_DIR)/queue_peak.log \
+	  || { echo "FAIL queue-peak: no figure, see $(REPORT_DIR)/queue_peak.log"; exit 1; }; exit $$status
