@@ -52,5 +52,9 @@ if missing:
     print("no layout for cells: " + " ".join(sorted(missing)))
     sys.exit(1)
 
-layout.write(gds_out)
+# Without dates in its header the stream repeats byte for byte, so that its
+# checksum names the layout.
+save_options = pya.SaveLayoutOptions()
+save_options.gds2_write_timestamps = False
+layout.write(gds_out, save_options)
 print("wrote %s with %d cells" % (gds_out, layout.cells()))
