@@ -7,7 +7,7 @@ endif
 
 BUILD_DIR ?= build/fpc
 
-.PHONY: path-report congestion-report accumulate-report accumulate-report-bad queue-peak
+.PHONY: path-report congestion-report accumulate-report accumulate-report-bad queue-peak view-sums
 
 # ==============================================================================
 # inputs
@@ -114,3 +114,11 @@ queue-peak:
 	  $(QUEUE_PROBE) tb/fpc_tb_pkg.sv tb/fpc_tb.sv +test=queue_peak > $(REPORT_DIR)/queue_peak.log 2>&1; \
 	  status=$$?; grep -E '^probe (queue peak|at)|BENCH (PASS|FAIL)' $(REPORT_DIR)/queue_peak.log \
 	  || { echo "FAIL queue-peak: no figure, see $(REPORT_DIR)/queue_peak.log"; exit 1; }; exit $$status
+
+# ==============================================================================
+# release checksums
+# ==============================================================================
+# The table of the release note, from the views of the current build. It
+# stops when a committed view differs from the one built.
+view-sums:
+	python3 scripts/view_sums.py $(BUILD_DIR)/final handoff "$(RUN)" doc/release_views.rst
