@@ -13,14 +13,17 @@ The fpc block is laid out flat in ASAP7 as one L-shaped macro, with the
 notch in the north-east corner left to the neighbouring trace compressor.
 The layout is built by ``make handoff`` from the synthesized netlist through
 floorplan, placement, clock tree, routing and fill, at the SS corner
-(0.63 V, 100 C) for setup and at SS and FF (0.77 V, 0 C) for hold. The
-figures below are those of the run recorded in
-``runs/04_grid_corners.rst``, in the 135 um outline. At RTL freeze the bounding
-box was widened to 141.048 um (``runs/05_rtl_freeze.rst``), which adds rows to
-the south leg and moves queue 2 and the log east with the edge; the grid,
-clock tree and routing settings are unchanged, and run 05 gives the signed-off
-figures. Every figure that includes a path through an
-SRAM rests on the typical-only views of the SRAMs and is an estimate.
+(0.63 V, 100 C) for setup and at SS and FF (0.77 V, 0 C) for hold. Every
+layout stage runs with 8 threads, and two builds from an empty folder give
+the same DEF and views byte for byte. The figures below are those of the
+outline fixed at RTL freeze, from run 06 (``runs/06_closure.rst``) and the
+release run, which built the same layout. Every figure that includes a path
+through an SRAM rests on the typical-only views of the SRAMs and is an
+estimate.
+
+The routed picture below shows the signal wiring by layer, and the placement
+picture of the README colours the cells by unit. Both are drawn by
+``make pictures`` from the final DEF.
 
 .. image:: fpc_routed.png
    :width: 100%
@@ -31,16 +34,18 @@ SRAM rests on the typical-only views of the SRAMs and is an estimate.
 The outline is given in the following table. Heights are whole multiples of
 2.16 um, which is eight rows and 45 M4 tracks.
 
-=========================  ==============
-Figure                     Value
-=========================  ==============
-Bounding box               135.0 x 190.08 um (141.048 at freeze)
-South leg height           101.52 um
-West leg width             79.974 um
-Die area                   20,788 um2
-Row area                   13,116 um2
-Rows end below the notch   0.27 um
-=========================  ==============
+=============================  ==================
+Figure                         Value
+=============================  ==================
+Bounding box                   141.048 x 190.08 um
+South leg height               101.52 um
+West leg width                 79.974 um
+Area of the L                  21,402 um2
+Row area                       13,678 um2
+Rows end short of the notch    0.27 um
+and of the south and north
+edges
+=============================  ==================
 
 The six SRAMs stand upright with their pins facing the logic, as the
 following table shows. The log and queue 2 stand one height step (2.16 um)
@@ -53,8 +58,8 @@ Instance                  Macro               Lower left (um)      Orient
 ========================  ==================  ===================  ======
 queue 0                   fakeram_256x128     23.294, 106.08       R0
 queue 1                   fakeram_256x128     40.014, 106.08       MY
-queue 2                   fakeram_256x128     97.06, 15.36         R0
-mismatch log              fakeram_256x128     118.28, 15.36        R0
+queue 2                   fakeram_256x128     103.108, 15.36       R0
+mismatch log              fakeram_256x128     124.328, 15.36       R0
 issue table               fakeregfile_128x64  23.976, 54.0         R0
 retirement table          fakeregfile_128x64  23.976, 18.24        MY
 ========================  ==================  ===================  ======
@@ -63,7 +68,11 @@ Each macro keeps a 2 um halo free of rows, and the 4.5 um channel between
 queue 2 and the log carries no rows. Taps stand every 25 um, and row pieces
 under 14 um are removed. Issue and retirement pins lie on the west edge and
 the verdict, register and scan pins on the south edge, on M4 and M5. The
-notch edges carry no pins.
+notch edges carry no pins. A rail on a die edge, and the via stacks on it,
+would reach up to 0.04 um past the die, so the rows stop one row short of
+the south, north and notch edges, and the grid's strap and pin shapes are
+cut back to the die after it is built. No metal of the block lies outside
+its outline.
 
 3 Power grid
 ============
@@ -106,33 +115,37 @@ The trees are built at SS with clock wires estimated as M4, which is the
 nearest single layer to the routed tree (most of its wire lies on M3 and
 M4), and with a sink slew aim of 60 ps. The SRAM clock pins are taken off
 ``clk`` while the tree is built. Each SRAM then gets a BUFx12f of its own,
-driven from the same net as the nearest leaf buffer that has only buffers
-above it, so the SRAMs are clocked with the registers and no register leaf
-carries an SRAM clock pin. The trees are given in the following table.
+driven from the input of the buffer that drives the nearest leaf buffer, one
+level above the leaf (``MEMORY_CLOCK_LEVEL``). The SRAMs are so clocked
+about 40 ps earlier than beside the leaf, because the read paths out of the retirement
+table into the compare unit are among the longest in the block and the
+write paths into the tables have over 200 ps to spare. Beside the leaf, the
+retirement table was clocked 67 ps after the compare flops, which cost run 05
+its setup margin (``runs/06_closure.rst``). The trees are given in the
+following table.
 
 ==========  =======  =========  ==========  ===========  ============
 Clock       Sinks    Buffers    Latency     Skew (ps)    Slew at a
                                 (ps, SS)                 sink (ps, SS)
 ==========  =======  =========  ==========  ===========  ============
-clk         9,077    511 + 6    316 to 324  7.5          37.6
-cfg_clk     68       9          88          0.6          20.9
+clk         9,077    396 + 6    275 to 290  14.5         37.6
+cfg_clk     68       7          77 to 82    5.4          17.8
 ==========  =======  =========  ==========  ===========  ============
 
 The figures are those of the tree builder before the SRAM buffers are added.
-At the typical corner sign-off reads 26 ps at the slowest register clock
-pin of the routed block.
+Sign-off reads a mean insertion of 260 ps at SS and 139 ps at FF for
+``clk``, and 28.4 ps at the slowest register clock pin at the typical
+corner.
 
-Scan enable is buffered by the electrical repair into a tree of its own
-(``scan_en`` drives one port buffer, and 331 nets reach the scan enable
-pins).
+Scan enable is buffered by the electrical repair into a tree of its own.
 
-Hold is repaired at both corners with a margin of 15 ps. On the routed
-block the flow's FF hold slack was within 1 ps of sign-off's, and detailed
-routing took up to 8 ps of it after the repair at global route, so a 15 ps
-margin leaves about 7 ps at sign-off. The tester clocks ``clk`` and
+Setup is repaired after the tree and at global route with a target of 80 ps
+past zero. At a target of zero, the repair stopped with the longest lane,
+rounder and table paths at 40 to 55 ps after routing. Hold is repaired at
+both corners with a margin of 15 ps. The tester clocks ``clk`` and
 ``cfg_clk`` in phase during shift, so the flow repairs the crossing from
 ``cfg_clk`` to ``clk`` for hold although the functional constraints give it
-no hold check. The final netlist holds 3,187 hold buffers.
+no hold check. The final netlist holds 2,779 hold buffers.
 
 5 Routing
 =========
@@ -145,11 +158,15 @@ table.
 =============================  ===============
 Figure                         Value
 =============================  ===============
-Wire length                    324,385 um
-Vias                           497,886
-Global route overflow          none (no tile over capacity)
+Wire length                    318,829 um
+Vias                           495,925
+Global route overflow          none (no gcell over capacity)
 Router violations              0
 =============================  ===============
+
+The use of each layer around the inner corner, where the lane sums cross to
+the rounder, is given in ``runs/06_closure.rst``, section 5. It is 1.2 to 1.3
+times the average of the logic on M3, M5 and M7.
 
 6 Results
 =========
@@ -157,25 +174,22 @@ Router violations              0
 The sign-off figures of the final layout are given in the following table.
 Setup is at SS and hold at SS and FF, with extracted parasitics and 5 %
 derates (10 % on the SRAMs). The drop is at the typical corner with the
-workload's power, fed at the M9 pins, and is worst at the issue table. The
-slacks rest on the SRAMs' typical-only views and are estimates. The
-gate-level test of a register port reset in mid-traffic fails on the final
-netlist, and the testbench catches 80 % of the mutants, so the block is not
-signed off.
+workload's power, fed at the M9 pins. The slacks rest on the SRAMs'
+typical-only views and are estimates.
 
 =============================  ===============
 Figure                         Value
 =============================  ===============
-Setup WNS, SS                  +76.4 ps
-Hold WNS, SS                   +28.3 ps
-Hold WNS, FF                   +9.0 ps
-Clock slew at a sink, TT       26.0 ps
-Port register skew             7.5 ps
-Static IR drop, VDD            1.51 % (10.6 mV)
-Static IR drop, VSS            1.83 % (12.8 mV)
-Cells (flow count, no fill)    51,841
-Cell area                      7,407 um2
-Use of rows                    57.2 %
+Setup WNS, SS                  +119.0 ps
+Hold WNS, SS                   +32.5 ps
+Hold WNS, FF                   +12.2 ps
+Clock slew at a sink, TT       28.4 ps
+Port register skew             14.8 ps
+Static IR drop, worst rail     1.83 % (12.8 mV)
+Cells (sign-off count)         48,499
+Cells (flow count, no fill)    51,610
+Cell area                      7,385 um2
+Use of rows, with taps         54.6 %
 DRC and router violations      0
 =============================  ===============
 
@@ -183,7 +197,9 @@ DRC and router violations      0
 ================
 
 ``make handoff`` writes the views in the following table into
-``build/fpc/final``.
+``build/fpc/final``. The text views and the scan chain list are committed
+under ``handoff/`` by ``make handoff-update``, and each sign-off run compares
+them with the ones it has built.
 
 ==========================  ==============================================
 File                        Content
@@ -196,7 +212,8 @@ File                        Content
 ``fpc_ss.lib``              timing view at SS
 ``fpc_ff.lib``              timing view at FF
 ``fpc.lef``                 abstract, blocking only the L
-``fpc.sdc``                 functional-mode constraints, clocks propagated
+``fpc_func.sdc``            functional-mode constraints, written out in full
+``fpc_shift.sdc``           shift-mode constraints, written out in full
 ==========================  ==============================================
 
 The kit has one set of extraction rules, so both SPEF files hold the same
@@ -205,4 +222,5 @@ from the functional-mode constraints without the port driving cells, which
 the parent's netlist supplies. The SRAM layouts are not in the kit, so their
 cells in the GDS are empty and only their LEF pins are checked. The abstract
 keeps the notch free for the neighbour: every layer is blocked over the two
-legs of the L, and the supply pins are the M9 straps.
+legs of the L, and the supply pins are the M9 straps. The GDS is written
+without dates, so that its checksum names the layout.

@@ -117,8 +117,8 @@ export HOLD_SLACK_MARGIN := 15
 # lane, rounder and table paths at 40 to 55 ps after routing.
 export SETUP_SLACK_MARGIN := 80
 
-# The memories' clock buffers hang one level above the nearest leaf, about
-# 50 ps ahead of the registers (doc/layout.rst, section 5).
+# The memories' clock buffers hang one level above the nearest leaf, which
+# clocks them about 40 ps earlier than beside it (doc/layout.rst, section 4).
 export MEMORY_CLOCK_LEVEL := 1
 
 # ==============================================================================

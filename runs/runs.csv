@@ -11,3 +11,8 @@ run,date,commit,stage,wns_ps,tns_ps,hold_wns_ps,overflow,drc,cell_area_um2,cells
 05_rtl_freeze,2026-12-21,2267ee3,place,61.4,0,-8.2,,,,48244
 05_rtl_freeze,2026-12-21,2267ee3,final,39.6,0,7.3,0,0,,51739
 05_rtl_freeze,2026-12-21,2267ee3,signoff,44.9,0,6.8,0,0,7379,48620
+06_closure,2026-12-21,2a34eb6 (memory buffer one level up; repair to 0),final,54.7,0,12.0,,0,7411,51063
+06_closure,2026-12-21,2a34eb6 (memory buffer one level up; repair to 50 ps),final,71.6,0,12.1,,0,7419,51155
+06_closure,2026-12-21,2a34eb6,final,113.1,0,12.0,,0,7446,51425
+06_closure,2026-12-21,1ff4677,final,110.7,0,12.6,0,0,7475,51610
+06_closure,2026-12-21,8ab21b8,signoff,119.0,0,12.2,0,0,7385,48499

@@ -1,0 +1,358 @@
+.. ---------------------------------------------------------------------------
+.. integration.rst : placing the fpc macro on the trace chip
+.. ---------------------------------------------------------------------------
+
+==================================
+fpc integration
+==================================
+
+1 Design
+========
+
+The fpc block is a hard macro in ASAP7, placed eight times on the trace chip. It
+is an L-shaped block whose notch is left to the neighbouring trace compressor's
+memories. Its core clock runs at 800 MHz at the SS corner (0.63 V, 100 C), and
+its register port has a clock of its own. Every port is registered at the
+boundary. The figures below are those of the layout of release 1.0
+(commit 0614789, the same layout as run 06) unless a section names another
+source, and every figure that rests on the SRAMs' typical-only views is
+marked as an estimate.
+
+
+2 Outline
+=========
+
+The die outline is a polygon of six corners, listed counter-clockwise from the
+origin in the following table. Coordinates are those of orientation R0.
+
+======  ============  ============  ==========================================
+Corner  x (um)        y (um)        Place
+======  ============  ============  ==========================================
+1       0             0             south-west corner
+2       141.048       0             south-east corner
+3       141.048       101.52        north-east corner of the south leg
+4       79.974        101.52        inner corner of the notch
+5       79.974        190.08        north-east corner of the west leg
+6       0             190.08        north-west corner
+======  ============  ============  ==========================================
+
+The bounding box is 141.048 um by 190.08 um. The south leg is 101.52 um high
+and the west leg 79.974 um wide, so the L covers 21,402 um2. The notch of
+61.074 um by 88.56 um in the north-east corner belongs to the neighbouring
+memories. The abstract blocks nothing in it, and no pin lies on its two edges.
+
+No metal of the block lies outside the outline. The rows stop one row short
+of the south, north and notch edges, and the supply straps and pins are cut
+back to the die, which the parent check of section 7 confirms when it
+compares the abstract with the routed DEF.
+
+
+3 Layers
+========
+
+Signals and clocks route on M2 to M7 inside the block, with M1 for pin access,
+and the supplies use M1, M2, M8 and M9. The abstract blocks every layer over the
+whole L, so the parent routes nothing across the block and reaches it only
+through its pins. The layers are given in the following table.
+
+=====  ============================================  ================================
+Layer  Use inside the block                          Abstract
+=====  ============================================  ================================
+M1     cell pins, supply rails                       blocked over the L
+M2     signals, supply rails                         blocked over the L
+M3     signals, via stack landings                   blocked over the L
+M4     signals, signal pins (west edge), SRAM bars   blocked over the L, pins
+M5     signals, signal pins (south edge)             blocked over the L, pins
+M6     signals, via stack landings                   blocked over the L
+M7     signals, via stack landings                   blocked over the L
+M8     supply straps                                 blocked over the L
+M9     supply straps                                 blocked over the L, supply pins
+Pad    unused                                        blocked over the L
+=====  ============================================  ================================
+
+The kit's technology LEF has no OVERLAP layer, so the L is described only by the
+obstructions and the SIZE statement gives the bounding box. A placer that checks
+overlap against SIZE alone sees the notch as taken, and the neighbouring
+memories must then be placed with that check relaxed for the notch.
+
+
+4 Pins
+======
+
+The signal pins lie on the west edge on M4 and on the south edge on M5. Each is
+0.024 um wide and reaches 0.084 um into the block. The issue, retirement,
+``clk`` and ``rst_n`` pins face west, and the verdict, register port,
+``cfg_clk`` and scan pins face south. The pin table below is generated from the
+routed DEF by the committed script ``scripts/pin_table.py`` and is not edited by
+hand.
+
+.. include:: pin_table.rst
+
+The M1, M2 and M8 supply shapes in the last table are the ends of the rails and
+M8 straps at the west and east edges, which the routed DEF marks as pin shapes.
+They lie under the abstract's obstructions, and the parent connects only to the
+M9 straps.
+
+Three groups of inputs are not read and have no timing arc in the views:
+``cfg_addr[1:0]`` (byte offset), ``cfg_wdata[31:16]`` (above the widest
+register) and ``ret_tdata[47:44]`` (reserved). ``scan_en`` has no arc either,
+because each mode holds it by case analysis. All of them must still be driven
+to a defined level.
+
+
+5 Supply
+========
+
+5.1 Pins
+--------
+
+The supply pins are the M9 straps of the block's grid, which run north to south
+across the die. VSS comes first in each pair, and the straps are given in the
+following table.
+
+===================================  ==================================
+Figure                               Value
+===================================  ==================================
+Straps                               13 for VDD, 13 for VSS
+Width                                1.0 um
+Pitch per net                        10.8 um
+First VSS strap, centre              x = 2.7 um
+VDD strap, centre                    5.4 um east of its VSS strap
+Straps west of x = 79.974 um         y = 0 to 190.08 um
+Straps east of x = 79.974 um         y = 0 to 101.02 um
+===================================  ==================================
+
+The straps east of the west leg end 0.5 um short of the notch edge. Eight VSS and seven VDD straps run the full height, and the other
+eleven end below the notch. The sign-off's drop analysis fed each net at all
+13 of its straps with an ideal supply, so the parent must connect every strap.
+
+5.2 Power and static IR drop
+----------------------------
+
+The power and the drop at the workload are given in the following table. They
+come from the sign-off of the release layout, at the typical corner and
+0.7 V, with the activity of the bench's sustained workload. Both are estimates,
+because the power of the six SRAMs comes from their typical-only views and
+from the specification's assumed macro power.
+
+===================================  ====================================
+Figure                               Value
+===================================  ====================================
+Power at the workload (estimate)     55.6 mW
+Static drop on VDD (estimate)        10.6 mV, 1.51 % of 0.7 V
+Static drop on VSS (estimate)        12.8 mV, 1.83 % of 0.7 V
+Worst place                          issue table, near (28.2, 70.9) um
+Specification's limit                3 % of the supply on each rail
+===================================  ====================================
+
+The drop is the block's own share, from its M9 pins to the worst cell. The
+parent's grid and package take the rest of the chip's budget.
+
+
+6 Clocks
+========
+
+The block has two clocks, as the following table shows. The insertion delay is
+the mean arrival of the clock at the block's registers, measured from its pin,
+and the port register skew is the largest distance of a port register's clock
+from that mean.
+
+===========  =======  ======================  =========  =========  =========  ==========
+Port         Period   Pin                     Insertion  Insertion  Insertion  Port skew
+                                              SS (ps)    TT (ps)    FF (ps)    SS (ps)
+===========  =======  ======================  =========  =========  =========  ==========
+``clk``      1.25 ns  west edge, y = 64.428   260.1      182.1      138.8      14.8
+``cfg_clk``  10 ns    south edge, x = 67.404  74.9       52.5       39.8       0.7
+===========  =======  ======================  =========  =========  =========  ==========
+
+The port budgets of section 7 are counted from the clock at the block's
+registers. The parent must therefore deliver ``clk`` to the block's pin earlier
+than to the registers that exchange data with it, by the insertion delay of the
+corner at hand. The timing views carry the insertion as clock tree path arcs,
+which the parent's clock tree tools can use. With a BUFx2 driving the pin they
+span 212.0 to 287.3 ps at SS and 116.8 to 159.8 ps at FF for ``clk``, and 67.4
+to 80.5 ps at SS and 35.7 to 43.0 ps at FF for ``cfg_clk``. The SRAMs are
+clocked from one level above the register leaves and account for the
+earliest arrivals.
+
+``cfg_clk`` is asynchronous to ``clk`` in functional mode and need not be
+balanced against it. Every path between the two clocks inside the block ends in
+a two-flop synchronizer or is held stable by the register port's handshake, and
+each is bounded by 1.25 ns. The parent balances ``cfg_clk`` only against its own
+register port logic. In shift mode both clocks come from the tester in phase
+(section 9).
+
+The views assume a clock uncertainty of 40 ps for setup and 10 ps for hold on
+``clk``, and 250 ps and 10 ps on ``cfg_clk``.
+
+
+7 Port budgets
+==============
+
+7.1 Functional mode
+-------------------
+
+The block's constraints split each port path between the parent and the block
+as given in the following table. The external delays count from the clock at the
+block's registers, so they are the parent's share when its registers are
+balanced with the block's as section 6 describes. Every minimum external delay
+is 0, and the block is repaired for hold against it at SS and FF.
+
+=============  ===========================  ===========  =======  ============================
+Interface      Ports                        Clock        Outside  Parent must meet
+=============  ===========================  ===========  =======  ============================
+issue          ``issue_*`` inputs           ``clk``      500 ps   launch to pin within 500 ps
+issue          ``issue_tready``             ``clk``      500 ps   pin to capture within 500 ps
+retirement     ``ret_*`` inputs             ``clk``      500 ps   launch to pin within 500 ps
+retirement     ``ret_tready``               ``clk``      500 ps   pin to capture within 500 ps
+verdict        ``vrd_valid``, ``vrd_data``  ``clk``      625 ps   pin to capture within 625 ps
+core reset     ``rst_n``                    ``clk``      500 ps   launch to pin within 500 ps
+register port  ``cfg_*`` inputs             ``cfg_clk``  4 ns     launch to pin within 4 ns
+register port  ``cfg_ack``, ``cfg_rdata``   ``cfg_clk``  4 ns     pin to capture within 4 ns
+scan           ``scan_in[15:1]``            ``clk``      500 ps   launch to pin within 500 ps
+scan           ``scan_in[0]``               ``cfg_clk``  500 ps   launch to pin within 500 ps
+scan           ``scan_out``                 ``clk``      625 ps   pin to capture within 625 ps
+=============  ===========================  ===========  =======  ============================
+
+The constraints drive every input with a BUFx2_ASAP7_75t_R and load every
+output with 10 fF. The timing views leave the driver to the parent's netlist.
+
+The margins left when the parent uses its whole share are given in the following
+table. They come from the parent check (``make parent-check``), which reads the
+abstract and each corner's timing view into a one-instance parent with the
+block's constraints, puts the parent's registers at the midpoint of the views'
+insertion delay with the 5 % derates of the constraints, and drives each input
+with a BUFx2. No port path passes an SRAM, so these figures are not estimates.
+
+=====================  ==========  ==========  ==========  ==========
+Interface              Setup, SS   Hold, SS    Setup, FF   Hold, FF
+=====================  ==========  ==========  ==========  ==========
+issue inputs           +436.4 ps   +67.1 ps    +574.0 ps   +28.6 ps
+``issue_tready``       +490.2 ps   +146.0 ps   +614.0 ps   +57.7 ps
+retirement inputs      +470.8 ps   +94.5 ps    +591.7 ps   +35.4 ps
+``ret_tready``         +464.7 ps   +171.0 ps   +598.7 ps   +71.3 ps
+verdict                +287.5 ps   +135.7 ps   +449.2 ps   +52.9 ps
+``rst_n``              +440.3 ps   +102.6 ps   +575.5 ps   +40.9 ps
+register port inputs   +5611.0 ps  +50.2 ps    +5681.5 ps  +18.3 ps
+register port outputs  +5515.1 ps  +162.1 ps   +5641.7 ps  +70.3 ps
+scan inputs            +456.7 ps   +41.1 ps    +585.1 ps   +22.7 ps
+scan outputs           +200.9 ps   +159.9 ps   +409.0 ps   +62.0 ps
+=====================  ==========  ==========  ==========  ==========
+
+The smallest margins are those for hold at FF on the register port and scan
+inputs, 18 to 23 ps. If the parent's clock reaches the block's pin late against
+the parent's own registers, these margins are the first to go.
+
+7.2 Shift mode
+--------------
+
+In shift mode both clocks run at 10 ns in phase and ``scan_en`` is held at 1.
+Every input and output has 2.5 ns outside, counted from ``clk`` for the core
+ports and ``scan_in[15:1]`` and from ``cfg_clk`` for the register port and
+``scan_in[0]``, with minimum external delays of 0. The timing views cover the
+functional mode only. The shift-mode constraints are delivered written out in
+full (``fpc_shift.sdc``, section 10).
+
+
+8 Resets
+========
+
+Both resets are active low and synchronous, ``rst_n`` to ``clk`` and
+``cfg_rst_n`` to ``cfg_clk``. Each may be applied alone, and their effects are
+given in the following table, after the interface document (fpc interface,
+section 8).
+
+=============  ================================================  ===============================================
+Reset          While it is low                                   First transfer after release
+=============  ================================================  ===============================================
+``rst_n``      ``issue_tready`` and ``ret_tready`` are low       ``issue_tready`` and ``ret_tready`` rise within
+               from the first clock edge at which it is low.     4 cycles of ``clk``. A beat offered in the first
+               ``vrd_valid`` is low from the second such edge.   cycle after release is taken at the first edge
+               Records, tables and counters are cleared, and     with ready high, and it starts a record.
+               CTRL, DOT_THRESHOLD, LOG_INDEX and the log
+               entries are kept. The register port keeps
+               working, and an access open at the reset is
+               performed once ``rst_n`` is high.
+``cfg_rst_n``  ``cfg_ack`` is low and an open access is          A request raised in the first ``cfg_clk``
+               abandoned, and whether an abandoned write took    cycle after release is performed and
+               effect is not specified. Core traffic             acknowledged once.
+               continues. CTRL, DOT_THRESHOLD and LOG_INDEX
+               return to their reset values within 4 cycles
+               of ``clk`` after the reset has passed a
+               two-flop synchronizer on ``clk``.
+=============  ================================================  ===============================================
+
+The two resets may be released in either order. Once both are high, every
+register holds its reset value and the ports behave as after a core reset
+alone. ``clk`` must run while ``cfg_rst_n`` is low, because the configuration
+registers reset through a synchronizer on ``clk``. The trace streams must
+restart with the core reset at a record boundary, and no retirement of a record
+issued before the reset may follow it.
+
+
+9 Scan
+======
+
+Every flop is a scan flop, and the flops form 16 chains, as the following table
+shows. The chains are stitched in placement order, and every flop inverts, so a
+chain with an odd number of flops ends in an inverter and each ``scan_out`` bit
+repeats its ``scan_in`` bit.
+
+===================================  ==========================================
+Figure                               Value
+===================================  ==========================================
+Chains                               16, ``scan_in[15:0]`` to ``scan_out[15:0]``
+Flops in a chain                     571 or 572
+Shift enable                         ``scan_en``, 1 in shift, 0 in functional mode
+Shift clock                          ``clk`` and ``cfg_clk`` in phase, 10 ns
+Head of chain 0                      67 ``cfg_clk`` flops, then a lockup latch
+Lockup latch                         DLLx1_ASAP7_75t_R, transparent while
+                                     ``cfg_clk`` is low
+===================================  ==========================================
+
+Chain 0 starts with the register port's flops on ``cfg_clk``, so
+``scan_in[0]`` is timed on ``cfg_clk`` and the other scan inputs on ``clk``.
+The chain hands over to the core flops through the lockup latch, which passes
+the last ``cfg_clk`` flop's new value only when ``cfg_clk`` falls, half a shift
+cycle after the edge that launched it. ``scan_en`` has no timing arc and must be
+stable from before the first shift edge until after the last. The order of the
+flops in each chain, the clock of each and the polarity in which each holds
+its chain's bit are listed in ``fpc_scan_chains.txt`` (section 10).
+
+
+10 Views
+========
+
+The hand-off views are built by ``make handoff`` into the final folder of the
+build and are listed in the following table. The text views and the scan chain
+list are committed under ``handoff/``, and the release note gives the
+checksum of every view.
+
+========================  ================================================================  ==================
+File                      Content                                                           Corner
+========================  ================================================================  ==================
+``fpc.gds``               layout, with the kit's cell layouts merged, SRAM cells empty      all
+``fpc.lef``               abstract, every layer blocked over the L, signal pins on M4 and   all
+                          M5, supply pins on the M9 straps only
+``fpc_ss.lib``            timing view from the functional constraints, no port drivers      SS, 0.63 V, 100 C
+``fpc_ff.lib``            timing view from the functional constraints, no port drivers      FF, 0.77 V, 0 C
+``fpc.v``                 final netlist with scan, clock tree and repair buffers            all
+``fpc_ss.spef``           parasitics of the routed block                                    SS
+``fpc_ff.spef``           parasitics of the routed block, the same as at SS                 FF
+``fpc.def``               routed design                                                     all
+``fpc_func.sdc``          functional constraints with propagated clocks, written out in     all
+                          full
+``fpc_shift.sdc``         shift-mode constraints, written out in full                       all
+``fpc_scan_chains.txt``   scan chains: chain, position, flop, clock, stored polarity        all
+========================  ================================================================  ==================
+
+The kit has one set of extraction rules, so both SPEF files hold the same
+parasitics. Each timing view was written in a session with its corner alone.
+The SRAM layouts are not in the kit, so the GDS holds their pins only.
+
+The SRAMs have typical views only, and the block's constraints give them a 10 %
+derate. Every figure of a path that starts or ends at an SRAM is therefore an
+estimate. This covers the slack of the paths at the SRAMs (the worst, +124.9 ps
+at SS, from the retirement table), the minimum period in the timing views and
+the power and drop of section 5. The block's worst setup path (+119.0 ps at SS)
+lies between registers. The port figures of section 7 rest on no SRAM path.
