@@ -117,12 +117,12 @@ M4), and with a sink slew aim of 60 ps. The SRAM clock pins are taken off
 ``clk`` while the tree is built. Each SRAM then gets a BUFx12f of its own,
 driven from the input of the buffer that drives the nearest leaf buffer, one
 level above the leaf (``MEMORY_CLOCK_LEVEL``). The SRAMs are so clocked
-about 40 ps earlier than beside the leaf, because the read paths out of the retirement
-table into the compare unit are among the longest in the block and the
-write paths into the tables have over 200 ps to spare. Beside the leaf, the
-retirement table was clocked 67 ps after the compare flops, which cost run 05
-its setup margin (``runs/06_closure.rst``). The trees are given in the
-following table.
+about 40 ps earlier than beside the leaf, because the read paths out of the
+retirement table into the compare unit are among the longest in the block
+and the write paths into the tables have over 200 ps to spare. Beside the
+leaf, the retirement table was clocked 67 ps after the compare flops, which
+cost run 05 its setup margin (``runs/06_closure.rst``). The trees are given
+in the following table.
 
 ==========  =======  =========  ==========  ===========  ============
 Clock       Sinks    Buffers    Latency     Skew (ps)    Slew at a

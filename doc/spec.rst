@@ -851,11 +851,14 @@ RTL freeze is declared at ``LANES`` = 3. Later RTL changes need a reason from a
 report, a review or a failing test. The outline was fixed at freeze from the
 routed cell area of the first full pass, as section 9.2 derives.
 
-The frozen design, laid out in that outline, passes the whole sign-off (run 05,
-runs/05_rtl_freeze.rst) with setup slack +44.9 ps at SS, hold slack +6.8 ps at
-FF, 53.8% of the rows used by routed cells and a static drop of 1.83% on the
-worse rail. The worst accumulate paths of lanes 0, 1 and 2 have +125.5, +87.2
-and +106.7 ps at SS, with no timing exception on them.
+The frozen design, laid out in that outline, passes the whole sign-off of
+release 1.0 (runs/07_release.rst) with setup slack +119.0 ps at SS, hold slack
++12.2 ps at FF, 54.6% of the rows used by routed cells with taps and a static
+drop of 1.83% on the worse rail. The worst accumulate paths of lanes 0, 1 and 2
+have +121.7, +155.3 and +144.1 ps at SS, with no timing exception on them
+(doc/accumulate_paths.rst). The margin lost when the outline was widened at
+freeze was recovered in the clock tree and the repair targets, with no RTL
+change (runs/06_closure.rst).
 
 Every figure that rests on the typical-only SRAM views is an estimate. These are
 the access times of section 8, the queue read budget of section 10.1, the slack of

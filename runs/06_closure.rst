@@ -282,6 +282,6 @@ margin alone.
 
 * The SRAM views are typical-only, so every slack at a macro, the SRAM power
   and the IR drop are estimates.
-* The rtl check rests 43 of 28,348 compare points on 20,000 random cycles.
+* The rtl check rests 41 of 28,348 compare points on 20,000 random cycles.
 * DRC ran on sign-off's draw of 60 of the die's 300 windows, LVS traced metal
   to pins without device extraction, and the kit has no antenna rules.
