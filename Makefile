@@ -172,8 +172,9 @@ gds: $(GDS_FILE)
 # Each timing view is written in a session with its corner alone, because
 # with both loaded the fast view would take the slow clock-to-output times.
 # The constraints of each mode are written out in full, so that the parent
-# needs none of the project's helpers. The tool's banner line gives way to
-# the project's, so that a view depends on the design alone.
+# needs none of the procedures that the source constraints load. The tool's
+# banner line gives way to the project's, so that a view depends on the
+# design alone.
 $(STAMPS)/views: $(BUILD_DIR)/final.odb flow/setup.tcl flow/views.tcl $(VIEW_SDC_FILES) \
                  $(foreach mode,$(VIEW_MODES),constraints/$(DESIGN_NAME)_$(mode).sdc) FORCE
 	$(call stamp,CORNERS VIEW_MODES)
