@@ -53,6 +53,11 @@ follows in 27 minutes. The record check compared 17 figures with
    PASS  record       19 of 19 items passed, 0 s
    SIGNOFF PASS fpc: 30 passed; not applicable: frozen, antenna, levels, faults
 
+``.ci/run`` passed on a fresh clone of commit 9c64cbf in 633 s, with an
+empty ``HOME`` and no inherited environment. The bad inputs of the own
+checks, the parent check, the document check and the pin table each failed
+as planned on the release build.
+
 The figures of the release are those of run 06, since the layout is the
 same, and are given in the README. The hand-off views were read back by
 ``make parent-check`` as a parent would read them: each corner's timing view

@@ -16,3 +16,4 @@ run,date,commit,stage,wns_ps,tns_ps,hold_wns_ps,overflow,drc,cell_area_um2,cells
 06_closure,2026-12-21,2a34eb6,final,113.1,0,12.0,,0,7446,51425
 06_closure,2026-12-21,1ff4677,final,110.7,0,12.6,0,0,7475,51610
 06_closure,2026-12-21,8ab21b8,signoff,119.0,0,12.2,0,0,7385,48499
+07_release,2026-12-21,0614789,signoff,119.0,0,12.2,0,0,7385,48499
