@@ -8,6 +8,14 @@ SHELL := /bin/bash
 include tools/tools.mk
 include flow/config.mk
 
+# A speed grade (make GRADE=1ghz) keeps the release's settings except those
+# that its own file sets, and builds in a folder of its own.
+GRADE ?=
+ifneq ($(GRADE),)
+include flow/grade_$(GRADE).mk
+endif
+SIGNOFF_NAME = $(basename $(notdir $(SIGNOFF_CONFIG)))
+
 export BUILD_DIR ?= build/fpc
 STAMPS := $(BUILD_DIR)/stamps
 LOGS   := $(BUILD_DIR)/logs
@@ -16,7 +24,7 @@ RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("des
 
 .PHONY: all synth floorplan global_place place cts route eco final gds views handoff handoff-update model-test \
         check-floorplan check-floorplan-bad early equivalence bench ci-flow ci signoff signoff-run \
-        quick-signoff clean FORCE
+        signoff-1ghz quick-signoff clean FORCE
 .DELETE_ON_ERROR:
 
 all: place
@@ -49,7 +57,7 @@ endef
 SYNTH_NETLIST  := $(BUILD_DIR)/synth/$(DESIGN_NAME).v
 SYNTH_SETTINGS := SYNTH_TOP LIB_FILES DONT_USE_CELLS
 
-$(STAMPS)/synth: $(RTL_FILES) $(SYNTH_SCRIPT) $(SDC_FILE) tools/tools.mk FORCE
+$(STAMPS)/synth: $(RTL_FILES) $(SYNTH_SCRIPT) $(SDC_FILES) tools/tools.mk FORCE
 	$(call stamp,$(SYNTH_SETTINGS))
 
 $(SYNTH_NETLIST): $(STAMPS)/synth
@@ -70,9 +78,9 @@ FLOORPLAN_SETTINGS := TECH_LEF SC_LEF MACRO_LEF LIB_FILES CORNERS SS_CORNER_LIBS
                       MACRO_HALO MACRO_CHANNEL MIN_ROW_WIDTH TAP_CELL_NAME TAP_DISTANCE \
                       IO_PLACER_H IO_PLACER_V PDN_STRAP_PITCH PDN_M9_WIDTH PDN_M9_OFFSET \
                       PDN_M8_PITCH PDN_M8_WIDTH PDN_M8_OFFSET PDN_M8_ROWS \
-                      MIN_ROUTING_LAYER MAX_ROUTING_LAYER
+                      MIN_ROUTING_LAYER MAX_ROUTING_LAYER PIN_PLACEMENT_LEF
 
-$(STAMPS)/floorplan: $(SYNTH_NETLIST) $(FLOORPLAN_SCRIPTS) $(SDC_FILE) FORCE
+$(STAMPS)/floorplan: $(SYNTH_NETLIST) $(FLOORPLAN_SCRIPTS) $(SDC_FILES) $(PIN_PLACEMENT_LEF) FORCE
 	$(call stamp,$(FLOORPLAN_SETTINGS))
 
 $(BUILD_DIR)/floorplan.odb: $(STAMPS)/floorplan
@@ -85,7 +93,7 @@ floorplan: $(BUILD_DIR)/floorplan.odb
 # ==============================================================================
 GLOBAL_PLACE_SETTINGS := PLACE_DENSITY SCAN_CHAINS SCAN_LOCKUP_CELL SCAN_END_INVERTER
 
-$(STAMPS)/global_place: $(BUILD_DIR)/floorplan.odb flow/setup.tcl tools/tools.mk flow/scan.tcl flow/global_place.tcl $(SDC_FILE) FORCE
+$(STAMPS)/global_place: $(BUILD_DIR)/floorplan.odb flow/setup.tcl tools/tools.mk flow/scan.tcl flow/global_place.tcl $(SDC_FILES) FORCE
 	$(call stamp,$(GLOBAL_PLACE_SETTINGS))
 
 $(BUILD_DIR)/global_place.odb: $(STAMPS)/global_place
@@ -93,7 +101,7 @@ $(BUILD_DIR)/global_place.odb: $(STAMPS)/global_place
 
 global_place: $(BUILD_DIR)/global_place.odb
 
-$(STAMPS)/place: $(BUILD_DIR)/global_place.odb flow/setup.tcl tools/tools.mk flow/place.tcl flow/report.tcl flow/report_stage.tcl $(SDC_FILE) FORCE
+$(STAMPS)/place: $(BUILD_DIR)/global_place.odb flow/setup.tcl tools/tools.mk flow/place.tcl flow/report.tcl flow/report_stage.tcl $(SDC_FILES) FORCE
 	$(call stamp,ACCUMULATOR_REGISTER)
 
 $(BUILD_DIR)/place.odb: $(STAMPS)/place
@@ -105,10 +113,11 @@ place: $(BUILD_DIR)/place.odb
 # clock tree, routing and final database
 # ==============================================================================
 CTS_SETTINGS   := CTS_BUFFERS CTS_ROOT_BUFFER CTS_MAX_SKEW CTS_MAX_SINK_SLEW CLOCK_WIRE_LAYER HOLD_SLACK_MARGIN \
-                  SETUP_SLACK_MARGIN MEMORY_CLOCK_LEVEL
-ROUTE_SETTINGS := MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLK_ROUTING_LAYER ROUTE_ADJUSTMENT HOLD_SLACK_MARGIN SETUP_SLACK_MARGIN
+                  SETUP_SLACK_MARGIN MEMORY_CLOCK_LEVEL SLVT_CELLS SLVT_STAGES SLVT_SLACK_MARGIN SLVT_REPAIR_ARGS
+ROUTE_SETTINGS := MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLK_ROUTING_LAYER ROUTE_ADJUSTMENT HOLD_SLACK_MARGIN SETUP_SLACK_MARGIN \
+                  SLVT_CELLS SLVT_STAGES SLVT_SLACK_MARGIN SLVT_REPAIR_ARGS
 
-$(STAMPS)/cts: $(BUILD_DIR)/place.odb flow/setup.tcl tools/tools.mk flow/cts.tcl flow/report.tcl flow/report_stage.tcl $(SDC_FILE) FORCE
+$(STAMPS)/cts: $(BUILD_DIR)/place.odb flow/setup.tcl tools/tools.mk flow/cts.tcl flow/report.tcl flow/report_stage.tcl $(SDC_FILES) FORCE
 	$(call stamp,$(CTS_SETTINGS))
 
 $(BUILD_DIR)/cts.odb: $(STAMPS)/cts
@@ -116,7 +125,7 @@ $(BUILD_DIR)/cts.odb: $(STAMPS)/cts
 
 cts: $(BUILD_DIR)/cts.odb
 
-$(STAMPS)/route: $(BUILD_DIR)/cts.odb flow/setup.tcl tools/tools.mk flow/route.tcl flow/report.tcl flow/report_stage.tcl $(SDC_FILE) FORCE
+$(STAMPS)/route: $(BUILD_DIR)/cts.odb flow/setup.tcl tools/tools.mk flow/route.tcl flow/report.tcl flow/report_stage.tcl $(SDC_FILES) FORCE
 	$(call stamp,$(ROUTE_SETTINGS))
 
 $(BUILD_DIR)/route.odb: $(STAMPS)/route
@@ -130,7 +139,7 @@ route: $(BUILD_DIR)/route.odb
 ECO ?= 0
 ROUTED := $(if $(filter 1,$(ECO)),eco,route)
 
-$(STAMPS)/eco: $(BUILD_DIR)/route.odb flow/setup.tcl tools/tools.mk flow/eco.tcl flow/report.tcl flow/report_stage.tcl $(SDC_FILE) FORCE
+$(STAMPS)/eco: $(BUILD_DIR)/route.odb flow/setup.tcl tools/tools.mk flow/eco.tcl flow/report.tcl flow/report_stage.tcl $(SDC_FILES) FORCE
 	$(call stamp,$(ROUTE_SETTINGS))
 
 $(BUILD_DIR)/eco.odb: $(STAMPS)/eco
@@ -151,7 +160,8 @@ final: $(BUILD_DIR)/final.odb
 # ==============================================================================
 # GDS, abstract, a timing view for each corner, netlist, SPEF and the
 # constraints of each mode all lie in the final folder, where
-# signoff/fpc.toml finds them. The text views are committed under handoff/.
+# the sign-off configuration finds them. The text views are committed under
+# handoff/ (a speed grade's under a folder of its own there).
 FINAL_DIR  := $(BUILD_DIR)/final
 GDS_FILE   := $(FINAL_DIR)/$(DESIGN_NAME).gds
 VIEW_MODES := func shift
@@ -176,14 +186,14 @@ gds: $(GDS_FILE)
 # banner line gives way to the project's, so that a view depends on the
 # design alone.
 $(STAMPS)/views: $(BUILD_DIR)/final.odb flow/setup.tcl flow/views.tcl $(VIEW_SDC_FILES) \
-                 $(foreach mode,$(VIEW_MODES),constraints/$(DESIGN_NAME)_$(mode).sdc) FORCE
+                 $(foreach mode,$(VIEW_MODES),$(call mode_sdc,$(mode))) FORCE
 	$(call stamp,CORNERS VIEW_MODES)
 
 $(VIEWS) &: $(STAMPS)/views
 	$(foreach corner,$(CORNERS),CORNERS=$(corner) SDC_FILE=$(VIEW_SDC) CLOCK_TREE_BUILT=1 ODB_IN=$(BUILD_DIR)/final.odb \
 	  $(if $(filter $(firstword $(CORNERS)),$(corner)),WRITE_ABSTRACT=1) \
 	  $(LAYOUT) flow/views.tcl > $(LOGS)/views_$(corner).log 2>&1 &&) true
-	$(foreach mode,$(VIEW_MODES),CORNERS=$(firstword $(CORNERS)) SDC_FILE=constraints/$(DESIGN_NAME)_$(mode).sdc \
+	$(foreach mode,$(VIEW_MODES),CORNERS=$(firstword $(CORNERS)) SDC_FILE=$(call mode_sdc,$(mode)) \
 	  CLOCK_TREE_BUILT=1 ODB_IN=$(BUILD_DIR)/final.odb WRITE_SDC=$(FINAL_DIR)/$(DESIGN_NAME)_$(mode).sdc \
 	  $(LAYOUT) flow/views.tcl > $(LOGS)/views_$(mode).log 2>&1 &&) true
 	@grep -hE '^\[ERROR|^Error' $(LOGS)/views_*.log || true
@@ -200,9 +210,9 @@ handoff: $(GDS_FILE) $(VIEWS)
 # The committed text views and the scan chain list are refreshed from the
 # last build, and sign-off compares them with those that each run builds.
 handoff-update: $(VIEWS)
-	mkdir -p handoff
-	cp $(VIEWS) handoff/
-	cp $(BUILD_DIR)/scan_chains.txt handoff/$(DESIGN_NAME)_scan_chains.txt
+	mkdir -p $(HANDOFF_DIR)
+	cp $(VIEWS) $(HANDOFF_DIR)/
+	cp $(BUILD_DIR)/scan_chains.txt $(HANDOFF_DIR)/$(DESIGN_NAME)_scan_chains.txt
 
 # ==============================================================================
 # checks
@@ -228,8 +238,8 @@ check-floorplan-bad: $(BUILD_DIR)/place.odb
 	@grep -q 'spread 12, over' $(LOGS)/check_floorplan_bad.log
 
 early: $(BUILD_DIR)/place.odb
-	signoff run signoff/$(DESIGN_NAME).toml --early $(BUILD_DIR)/place.def \
-	  --out build/signoff/$(DESIGN_NAME).early
+	signoff run $(SIGNOFF_CONFIG) --early $(BUILD_DIR)/place.def \
+	  --out build/signoff/$(SIGNOFF_NAME).early
 
 EQUIV_DIR := $(BUILD_DIR)/equivalence
 
@@ -244,10 +254,10 @@ model-test:
 	python3 model/test_model.py
 
 bench:
-	signoff run signoff/$(DESIGN_NAME).toml --only lock,design,bench,coverage,mutants -j 6 \
-	  --out build/signoff/$(DESIGN_NAME).bench
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j 6 \
+	  --out build/signoff/$(SIGNOFF_NAME).bench
 
-ci: model-test docs-check docs-check-bad pin-table-bad bench ci-flow
+ci: model-test docs-check docs-check-bad pin-table-bad lef-compare-bad bench ci-flow
 
 # ==============================================================================
 # sign-off
@@ -267,13 +277,17 @@ include scripts/reports.mk
 signoff-run:
 	rm -rf $(BUILD_DIR)
 	$(MAKE) handoff
-	signoff run signoff/$(DESIGN_NAME).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 
 signoff: signoff-run checks
 
+# The 1 GHz grade's whole sign-off, in its own build folder
+signoff-1ghz:
+	$(MAKE) GRADE=1ghz signoff
+
 quick-signoff: $(BUILD_DIR)/final.odb
-	signoff run signoff/$(DESIGN_NAME).toml --only slack,electrical,clocks -j $(SIGNOFF_JOBS) \
-	  --out build/signoff/quick
+	signoff run $(SIGNOFF_CONFIG) --only slack,electrical,clocks -j $(SIGNOFF_JOBS) \
+	  --out build/signoff/$(SIGNOFF_NAME).quick
 
 clean:
 	rm -rf $(BUILD_DIR)

@@ -5,9 +5,14 @@
 source /opt/signoff/sdc.tcl
 
 # ==============================================================================
-# clk (800 MHz core clock)
+# clk (core clock)
 # ==============================================================================
-create_clock -name clk -period 1250 [get_ports clk]
+# The release runs clk at 800 MHz. A speed grade's constraints set
+# ::clk_period (ps) before they read this file.
+if {![info exists ::clk_period]} {
+  set ::clk_period 1250
+}
+create_clock -name clk -period $::clk_period [get_ports clk]
 set_clock_uncertainty -setup 40 [get_clocks clk]
 set_clock_uncertainty -hold  10 [get_clocks clk]
 
@@ -23,10 +28,10 @@ set_clock_uncertainty -hold  10  [get_clocks cfg_clk]
 # ==============================================================================
 # The two clocks are asynchronous. Every path between them enters a two-flop
 # synchronizer or is held stable by the four-phase handshake, so each direction
-# is bounded by a maximum delay and has no hold check.
-set_max_delay 1250 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks cfg_clk]
+# is bounded by a maximum delay of one core period and has no hold check.
+set_max_delay $::clk_period -ignore_clock_latency -from [get_clocks clk] -to [get_clocks cfg_clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks cfg_clk]
-set_max_delay 1250 -ignore_clock_latency -from [get_clocks cfg_clk] -to [get_clocks clk]
+set_max_delay $::clk_period -ignore_clock_latency -from [get_clocks cfg_clk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks cfg_clk] -to [get_clocks clk]
 
 # ==============================================================================

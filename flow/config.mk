@@ -17,27 +17,26 @@ export SC_LEF     := $(LEF_DIR)/asap7sc7p5t_28_R_1x_220121a.lef \
 export MACRO_LEF  := $(LEF_DIR)/fakeram_256x128.lef \
                      $(LEF_DIR)/fakeregfile_128x64.lef
 
+# The cell libraries of the threshold voltages in the first argument at the
+# corner in the second (SS or FF).
+corner_libs = $(foreach vt,$(1), \
+                $(LIB_DIR)/asap7sc7p5t_AO_$(vt)_$(2)_nldm_211120.lib.gz \
+                $(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_$(2)_nldm_220122.lib.gz \
+                $(LIB_DIR)/asap7sc7p5t_OA_$(vt)_$(2)_nldm_211120.lib.gz \
+                $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_$(2)_nldm_211120.lib.gz \
+                $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_$(2)_nldm_220123.lib)
+
 # Slow corner (SS, 0.63 V, 100 C) in RVT and LVT. The macro views are
 # typical only and come last, because the first library sets the units.
 VT_TAGS        := RVT LVT
-SLOW_LIB_FILES := $(foreach vt,$(VT_TAGS), \
-                    $(LIB_DIR)/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz \
-                    $(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz \
-                    $(LIB_DIR)/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz \
-                    $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz \
-                    $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib)
+SLOW_LIB_FILES := $(call corner_libs,$(VT_TAGS),SS)
 MACRO_LIB_FILES := $(LIB_DIR)/fakeram_256x128.lib \
                    $(LIB_DIR)/fakeregfile_128x64.lib
 export LIB_FILES := $(SLOW_LIB_FILES) $(MACRO_LIB_FILES)
 
 # Fast corner (FF, 0.77 V, 0 C) for hold. The macros have the same typical
 # views at both corners.
-FAST_LIB_FILES := $(foreach vt,$(VT_TAGS), \
-                    $(LIB_DIR)/asap7sc7p5t_AO_$(vt)_FF_nldm_211120.lib.gz \
-                    $(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_FF_nldm_220122.lib.gz \
-                    $(LIB_DIR)/asap7sc7p5t_OA_$(vt)_FF_nldm_211120.lib.gz \
-                    $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_FF_nldm_211120.lib.gz \
-                    $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_FF_nldm_220123.lib)
+FAST_LIB_FILES := $(call corner_libs,$(VT_TAGS),FF)
 export SS_CORNER_LIBS := $(SLOW_LIB_FILES) $(MACRO_LIB_FILES)
 export FF_CORNER_LIBS := $(FAST_LIB_FILES) $(MACRO_LIB_FILES)
 export CORNERS        := ss ff
@@ -57,6 +56,17 @@ export MIN_CLK_ROUTING_LAYER := M4
 # ==============================================================================
 export SYNTH_TOP := $(DESIGN_NAME)
 export SDC_FILE  := constraints/fpc_flow.sdc
+
+# Every constraint file that the layout constraints read.
+SDC_FILES = $(sort $(SDC_FILE) constraints/fpc_flow.sdc)
+
+# Sign-off configuration, constraints of each mode and committed views.
+SIGNOFF_CONFIG := signoff/fpc.toml
+FUNC_SDC       := constraints/fpc_func.sdc
+SHIFT_SDC      := constraints/fpc_shift.sdc
+HANDOFF_DIR    := handoff
+VIEW_SUMS_DOC  := doc/release_views.rst
+mode_sdc        = $(if $(filter shift,$(1)),$(SHIFT_SDC),$(FUNC_SDC))
 
 # ==============================================================================
 # floorplan
@@ -132,8 +142,8 @@ export FILL_CELLS       := $(foreach vt,R L,$(addsuffix _ASAP7_75t_$(vt),$(FILL_
 # hand-off views
 # ==============================================================================
 # Timing views and the hand-off constraints are those of the functional mode.
-export VIEW_SDC       := constraints/fpc_func.sdc
-VIEW_SDC_FILES        := $(VIEW_SDC) $(SDC_FILE)
+export VIEW_SDC       = $(FUNC_SDC)
+VIEW_SDC_FILES         = $(sort $(VIEW_SDC) $(SDC_FILES) $(FUNC_SDC) $(SHIFT_SDC))
 KLAYOUT_TECH          := $(PLATFORM_DIR)/KLayout/asap7.lyt
 CELL_GDS              := $(foreach vt,$(VT_TAGS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(subst VT,,$(vt))_220121a.gds)
 GDS_ALLOW_EMPTY       := fake.*

@@ -131,7 +131,7 @@ set_propagated_clock [all_clocks]
 # ==============================================================================
 estimate_parasitics -placement
 repair_clock_nets
-repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
+repair_setup cts
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
 detailed_placement
 check_placement -verbose

@@ -170,8 +170,35 @@ set_io_pin_constraint -pin_names [port_names {cfg_* scan_*}] \
   -region bottom:[edge_span 2 [expr {$west_leg - 10}]]
 set_io_pin_constraint -pin_names [port_names {vrd_*}] \
   -region bottom:[edge_span [expr {$west_leg - 10}] [expr {$south_x - $halo}]]
-# Pins go in after the grid, so that they keep clear of its via stacks.
-place_pins -hor_layers $::env(IO_PLACER_H) -ver_layers $::env(IO_PLACER_V) -corner_avoidance 2
+# Pins go in after the grid, so that they keep clear of its via stacks. A
+# speed grade takes every signal pin of the release's abstract instead, so
+# that the parent can place either grade without a change. The pin placer
+# picks its positions from the netlist, which differs between the grades.
+if {![info exists ::env(PIN_PLACEMENT_LEF)]} {
+  place_pins -hor_layers $::env(IO_PLACER_H) -ver_layers $::env(IO_PLACER_V) -corner_avoidance 2
+} else {
+  set channel [open $::env(PIN_PLACEMENT_LEF)]
+  set pin {}
+  set taken 0
+  while {[gets $channel line] >= 0} {
+    if {[regexp {^  PIN (\S+)$} $line -> name]} {
+      set pin [expr {$name in {VDD VSS} ? {} : $name}]
+      set layer {}
+    } elseif {$pin ne "" && [regexp {^\s+LAYER (\S+) ;} $line -> layer]} {
+    } elseif {$pin ne "" && [regexp {^\s+RECT\s+(\S+) (\S+) (\S+) (\S+) ;} $line -> x0 y0 x1 y1]} {
+      place_pin -pin_name $pin -layer $layer -location [list [expr {($x0 + $x1) / 2.0}] [expr {($y0 + $y1) / 2.0}]] \
+        -pin_size [list [expr {$x1 - $x0}] [expr {$y1 - $y0}]]
+      incr taken
+      set pin {}
+    }
+  }
+  close $channel
+  set ports [llength [lsearch -all -inline -not -regexp [port_names *] {^(VDD|VSS)$}]]
+  if {$taken != $ports} {
+    error "$::env(PIN_PLACEMENT_LEF) places $taken pins of $ports"
+  }
+  puts "pins: $taken taken from $::env(PIN_PLACEMENT_LEF)"
+}
 
 # ==============================================================================
 # scan flops

@@ -52,6 +52,30 @@ read_constraints
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_dont_use $::env(DONT_USE_CELLS)
 
+# A speed grade reads the SLVT cells too. Only the last round of setup repair
+# may take them (repair_setup), so that they go to the cones that miss with
+# RVT and LVT cells alone.
+if {[info exists ::env(SLVT_CELLS)]} {
+  set_dont_use [get_lib_cells $::env(SLVT_CELLS)]
+}
+
+# Setup repair aims SETUP_SLACK_MARGIN past zero with RVT and LVT cells. Where
+# SLVT cells are read, a second round in the stages of SLVT_STAGES may then
+# use them, aiming SLVT_SLACK_MARGIN past zero, with the moves that
+# SLVT_REPAIR_ARGS allows. Scan enable is held low for that round, as in the
+# functional mode, because the scan enable and scan input paths only need to
+# meet the shift clock.
+proc repair_setup {stage} {
+  repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
+  if {[info exists ::env(SLVT_CELLS)] && $stage in $::env(SLVT_STAGES)} {
+    unset_dont_use [get_lib_cells $::env(SLVT_CELLS)]
+    set_case_analysis 0 [get_ports scan_en]
+    repair_timing -setup -setup_margin $::env(SLVT_SLACK_MARGIN) {*}$::env(SLVT_REPAIR_ARGS)
+    unset_case_analysis [get_ports scan_en]
+    set_dont_use [get_lib_cells $::env(SLVT_CELLS)]
+  }
+}
+
 proc set_layers {} {
   set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
   set_routing_layers -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)

@@ -21,7 +21,6 @@ FINAL_SPEF      = $(FINAL_DIR)/$(DESIGN_NAME)_ss.spef
 FINAL_DB        = $(BUILD_DIR)/final.odb
 SCAN_NETLIST    = $(firstword $(wildcard $(FINAL_NETLIST)) $(BUILD_DIR)/place.v)
 SCAN_CHAIN_LIST = $(BUILD_DIR)/scan_chains.txt
-FUNC_SDC        = constraints/fpc_func.sdc
 
 SIM_MODELS      = sim/fakeram_256x128.v sim/fakeregfile_128x64.v sim/ICGx1_ASAP7_75t_R.v
 MACRO_MODELS    = sim/fakeram_256x128.v sim/fakeregfile_128x64.v
