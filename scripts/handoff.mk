@@ -1,5 +1,5 @@
 # ------------------------------------------------------------------------------
-# handoff.mk : pin table and parent checks of the hand-off views
+# handoff.mk : pin table, parent and abstract checks of the views
 # ------------------------------------------------------------------------------
 include tools/checks.mk
 
@@ -7,7 +7,7 @@ BUILD_DIR   ?= build/fpc
 FINAL_DIR    = $(BUILD_DIR)/final
 HANDOFF_OUT ?= $(BUILD_DIR)/handoff
 
-.PHONY: pin-table pin-table-bad parent-check parent-check-bad
+.PHONY: pin-table pin-table-bad parent-check parent-check-bad lef-compare lef-compare-bad
 
 # ==============================================================================
 # pin table
@@ -80,3 +80,39 @@ parent-check-bad:
 	else \
 	  echo "FAIL parent-check-bad: failed without naming $(BAD_PIN), see $(HANDOFF_OUT)/bad/parent_check.log"; exit 1; \
 	fi
+
+# ==============================================================================
+# abstract comparison
+# ==============================================================================
+# A speed grade must fit the release's place in the parent, so its abstract is
+# compared with the release's committed one, never with its own handoff/1ghz.
+LEF_REFERENCE ?= handoff/$(DESIGN_NAME).lef
+LEF_BAD_DIR    = $(HANDOFF_OUT)/bad
+
+lef-compare:
+	@mkdir -p $(HANDOFF_OUT)
+	@python3 scripts/compare_lef.py $(LEF_REFERENCE) $(FINAL_DIR)/$(DESIGN_NAME).lef | tee $(HANDOFF_OUT)/lef_compare.log
+
+# Each bad copy of the reference must fail with the fault named: one pin
+# moved, the outline widened by one site and the file cut off inside a pin.
+define lef_compare_case
+	@if python3 scripts/compare_lef.py $(LEF_REFERENCE) $(LEF_BAD_DIR)/$(DESIGN_NAME)_$(1).lef \
+	    > $(LEF_BAD_DIR)/lef_compare_$(1).log 2>&1; then \
+	  echo "FAIL lef-compare-bad: the $(1) copy passed"; exit 1; \
+	elif grep -q '$(2)' $(LEF_BAD_DIR)/lef_compare_$(1).log; then \
+	  echo "ok   lef-compare fails on its bad input: $$(grep -m1 '$(2)' $(LEF_BAD_DIR)/lef_compare_$(1).log)"; \
+	else \
+	  echo "FAIL lef-compare-bad: the $(1) copy failed without '$(2)', see $(LEF_BAD_DIR)/lef_compare_$(1).log"; exit 1; \
+	fi
+endef
+
+lef-compare-bad:
+	@mkdir -p $(LEF_BAD_DIR)
+	@LEF_IN=$(LEF_REFERENCE) LEF_OUT=$(LEF_BAD_DIR)/$(DESIGN_NAME)_moved.lef \
+	  MOVE_PIN=$(BAD_PIN) MOVE_BY=0.192 tclsh tests/cases/move_lef_pin.tcl > /dev/null
+	@LEF_IN=$(LEF_REFERENCE) LEF_OUT=$(LEF_BAD_DIR)/$(DESIGN_NAME)_resized.lef \
+	  GROW_BY=0.054 tclsh tests/cases/resize_lef.tcl > /dev/null
+	@sed '/^  END $(BAD_PIN)$$/,$$d' $(LEF_REFERENCE) > $(LEF_BAD_DIR)/$(DESIGN_NAME)_truncated.lef
+	$(call lef_compare_case,moved,^FAIL pin $(BAD_PIN): .* only in candidate)
+	$(call lef_compare_case,resized,^FAIL size: )
+	$(call lef_compare_case,truncated,cut short)

@@ -137,6 +137,12 @@ if {$mode eq "func"} {
   foreach lane [lsort -integer [dict keys $sums]] {
     add_class "lane $lane accumulate" to [dict get $sums $lane]
   }
+
+  # A direct result takes the accumulator's next value, so its register ends
+  # the same carry chain as the sum.
+  foreach lane [lsort -integer [dict keys $sums]] {
+    add_class "lane $lane result" to [register_pins [format {^g_lane\[%d\]\.u_lane\.res\[} $lane]]
+  }
   add_class "queue read" from [matching [concat {*}[dict values $srams]] {^g_lane\[[0-9]+\]\.u_lane\.u_queue\.}]
   foreach master [lsort [dict keys $srams]] {
     add_class "$master outputs" from [dict get $srams $master]

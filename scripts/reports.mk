@@ -1,5 +1,5 @@
 # ------------------------------------------------------------------------------
-# reports.mk : path classes, routing congestion and accumulate paths
+# reports.mk : path classes, threshold voltages, congestion, accumulate paths
 # ------------------------------------------------------------------------------
 ifeq ($(origin CHECK_LAYOUT),undefined)
 include tools/checks.mk
@@ -7,7 +7,7 @@ endif
 
 BUILD_DIR ?= build/fpc
 
-.PHONY: path-report congestion-report accumulate-report accumulate-report-bad queue-peak view-sums
+.PHONY: path-report vt-report congestion-report accumulate-report accumulate-report-bad queue-peak view-sums
 
 # ==============================================================================
 # inputs
@@ -29,11 +29,25 @@ PATHS_OUT  = $(PATHS_DIR)/$(MODE)_$(CORNER)
 path-report:
 	@test "$(CORNER)" = ss -o "$(CORNER)" = ff || { echo "FAIL report_paths: CORNER is ss or ff, not $(CORNER)"; exit 1; }
 	@mkdir -p $(PATHS_OUT)
-	@ODB_IN=$(REPORT_DB) SPEF_IN=$(REPORT_SPEF) SDC_FILE=constraints/$(DESIGN_NAME)_$(MODE).sdc \
+	@ODB_IN=$(REPORT_DB) SPEF_IN=$(REPORT_SPEF) SDC_FILE=$(call mode_sdc,$(MODE)) \
 	  CORNER=$(CORNER) MODE=$(MODE) CORNER_LIBS="$(if $(filter ff,$(CORNER)),$(FF_CORNER_LIBS),$(SS_CORNER_LIBS))" \
 	  REPORT_OUT=$(PATHS_OUT) $(CHECK_LAYOUT) scripts/report_paths.tcl > $(PATHS_OUT)/report_paths.log 2>&1; \
 	  status=$$?; grep -E '^(PASS|FAIL) |^  .* setup ' $(PATHS_OUT)/report_paths.log \
 	  || { echo "FAIL report_paths: not run, see $(PATHS_OUT)/report_paths.log"; exit 1; }; exit $$status
+
+# ==============================================================================
+# threshold voltages
+# ==============================================================================
+# Each SLVT cell is counted against the cone of its worst late path at SS.
+VT_OUT ?= $(REPORT_DIR)/vt
+
+vt-report:
+	@mkdir -p $(VT_OUT)
+	@ODB_IN=$(REPORT_DB) SPEF_IN=$(BUILD_DIR)/final/$(DESIGN_NAME)_ss.spef SDC_FILE=$(FUNC_SDC) \
+	  CORNER_LIBS="$(SS_CORNER_LIBS)" REPORT_OUT=$(VT_OUT) $(CHECK_LAYOUT) scripts/report_vt.tcl \
+	  > $(VT_OUT)/report_vt.log 2>&1; \
+	  status=$$?; grep -E '^(PASS|FAIL) |^  ' $(VT_OUT)/report_vt.log \
+	  || { echo "FAIL report_vt: not run, see $(VT_OUT)/report_vt.log"; exit 1; }; exit $$status
 
 # ==============================================================================
 # routing congestion
@@ -70,13 +84,13 @@ congestion-report:
 # document is read from.
 RUN            ?= $(notdir $(BUILD_DIR))
 COMMIT         ?= $(shell git rev-parse --short HEAD)
-ACCUMULATE_DOC  = doc/accumulate_paths.rst
+ACCUMULATE_DOC ?= doc/accumulate_paths.rst
 ACCUMULATE_DIR ?= $(REPORT_DIR)/accumulate
 BAD_ACCUMULATE  = tests/cases/checks_bad/accumulate_multicycle.sdc
 
 define accumulate_report
 	@mkdir -p $(2)
-	@ODB_IN=$(REPORT_DB) SPEF_IN=$(BUILD_DIR)/final/$(DESIGN_NAME)_ss.spef SDC_FILE=constraints/$(DESIGN_NAME)_func.sdc \
+	@ODB_IN=$(REPORT_DB) SPEF_IN=$(BUILD_DIR)/final/$(DESIGN_NAME)_ss.spef SDC_FILE=$(FUNC_SDC) \
 	  CORNER_LIBS="$(SS_CORNER_LIBS)" REPORT_FILE=$(1) REPORT_WORK=$(2) RUN="$(RUN)" COMMIT="$(COMMIT)" $(3) \
 	  $(CHECK_LAYOUT) scripts/report_accumulate.tcl > $(2)/report_accumulate.log 2>&1
 endef
@@ -121,4 +135,4 @@ queue-peak:
 # The table of the release note, from the views of the current build. It
 # stops when a committed view differs from the one built.
 view-sums:
-	python3 scripts/view_sums.py $(BUILD_DIR)/final handoff "$(RUN)" doc/release_views.rst
+	python3 scripts/view_sums.py $(BUILD_DIR)/final $(HANDOFF_DIR) "$(RUN)" $(VIEW_SUMS_DOC)
