@@ -844,7 +844,79 @@ cells' share comes from the activity of the bench's sustained workload. The macr
 figures are estimates, because their views are typical-only.
 
 
-11 Status
+11 Speed grade at 1 GHz
+=======================
+
+The first faster grade is the release's RTL in the release's outline with the
+release's pins, laid out again with ``clk`` at 1.0 ns (1 GHz) in mode ``func`` at
+the SS corner (0.63 V, 100 C). The two grades are interchangeable in the parent.
+The grade's abstract equals the release's in all that the parent sees, which is the
+outline, every pin with its edge, layer and position, and the obstructions.
+
+11.1 Changes
+------------
+
+The grade differs from the release in the figures of the following table.
+
+========================================  ===========  ============================
+Figure                                    Release      1 GHz grade
+========================================  ===========  ============================
+``clk`` period in mode ``func``           1.25 ns      1.0 ns
+clk to cfg_clk crossing, maximum delay    1.25 ns      1.0 ns, one core period
+SLVT cells in the layout                  none         allowed
+========================================  ===========  ============================
+
+A register-to-register path in the core has 1,000 ps less the 40 ps setup
+uncertainty, and 960 ps reduced by the 5% derate is about 910 ps of cell and wire
+delay. SLVT cells count against the limit of 25% of the cells (section 10.2).
+
+11.2 Targets kept from the release
+----------------------------------
+
+Every other target keeps the release's value, as listed below.
+
+========================================  ==================================================
+Target                                    Value
+========================================  ==================================================
+setup                                     SS, 5% OCV derate, 40 ps uncertainty on ``clk``
+hold                                      SS and FF, 10 ps uncertainty
+SRAM timing views                         typical-only, with a 10% derate
+``issue_*`` and ``ret_*``, outside        500 ps input and output delay
+``vrd_*``, outside                        625 ps output delay
+register port ``cfg_*``, outside          4 ns each way, ``cfg_clk`` at 10 ns
+scan shift in mode ``shift``              10 ns on ``clk`` and ``cfg_clk``
+accumulate in each lane                   one cycle, no timing exception, worst path
+                                          reported for each lane at SS
+verdict latency, uncontended              at most nine cycles after the last accumulate
+throughput per 1,000 cycles               the goals of section 5.1
+SLVT cells                                at most 25% of the cells
+static IR drop at the grade's power       3% of the supply on each rail
+scan chains                               16, balanced within 10 flops
+outline and pins                          the release's (section 9), bounding box
+                                          141.048 x 190.08 um, die area 26,805 to
+                                          26,815 um2
+utilization                               reported against 54% of the L's rows
+cell area added for timing                reported with its reason
+========================================  ==================================================
+
+The port delays keep their absolute values, so the whole 250 ps taken from the
+period is lost inside the block on each port path timed on ``clk``. The verdict
+outputs keep 375 ps of the period, or 335 ps less the setup uncertainty.
+Throughput per second scales with the clock, and at 1 GHz the goals per 1,000
+cycles give 1.25 times the release's figures per second.
+
+11.3 Build and sign-off
+-----------------------
+
+The grade is built with ``make GRADE=1ghz`` and the usual targets, into
+build/fpc_1ghz, and its views are handed off under handoff/1ghz/. Its sign-off
+configuration is signoff/fpc_1ghz.toml with its own limits file
+signoff/fpc_1ghz.limits.toml. The functional constraints
+constraints/fpc_1ghz_func.sdc set the core period and read the release's
+constraints, and mode ``shift`` uses the release's constraints unchanged.
+
+
+12 Status
 =========
 
 RTL freeze is declared at ``LANES`` = 3. Later RTL changes need a reason from a
