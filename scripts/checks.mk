@@ -46,6 +46,7 @@ checks:
 check-scan-shift:
 	@CHECK_NETLIST=$(SCAN_NETLIST) CHECK_CHAINS=$(SCAN_CHAIN_LIST) CHECK_OUT=$(CHECKS_DIR)/scan_shift \
 	  CHECK_VERILATOR="verilator -j 4" CELL_MODEL_DIR=$(CELL_MODEL_DIR) MACRO_MODELS="$(MACRO_MODELS)" \
+	  LIB_FILES="$(SS_CORNER_LIBS)" \
 	  CHECK_TIMEOUT=$(SIM_TIMEOUT) tclsh scripts/checks/scan_shift.tcl
 
 check-xcheck:
@@ -63,6 +64,7 @@ check-utilization:
 check-accumulate-paths:
 	@mkdir -p $(CHECKS_DIR)
 	@ODB_IN=$(FINAL_DB) SPEF_IN=$(FINAL_SPEF) SDC_FILE=$(FUNC_SDC) CHECK_OUT=$(CHECKS_DIR)/accumulate_paths \
+	  LIB_FILES="$(SS_CORNER_LIBS)" \
 	  $(CHECK_LAYOUT) scripts/checks/accumulate_paths.tcl > $(CHECKS_DIR)/accumulate_paths.log 2>&1; \
 	  status=$$?; grep -E '^(PASS|FAIL|  lane)' $(CHECKS_DIR)/accumulate_paths.log \
 	  || { echo "FAIL accumulate_paths: not run, see $(CHECKS_DIR)/accumulate_paths.log"; exit 1; }; exit $$status
