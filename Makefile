@@ -23,7 +23,7 @@ LOGS   := $(BUILD_DIR)/logs
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 
 .PHONY: all synth floorplan global_place place cts route eco final gds views handoff handoff-update model-test \
-        check-floorplan check-floorplan-bad early equivalence bench ci-flow ci signoff signoff-run \
+        check-floorplan check-floorplan-bad early equivalence bench ci-flow ci-flow-1ghz ci signoff signoff-run \
         signoff-1ghz quick-signoff clean FORCE
 .DELETE_ON_ERROR:
 
@@ -244,11 +244,15 @@ early: $(BUILD_DIR)/place.odb
 EQUIV_DIR := $(BUILD_DIR)/equivalence
 
 equivalence: $(BUILD_DIR)/place.odb
-	EQUIV_DIR=$(EQUIV_DIR) EQUIV_DB=$< EQUIV_STAGES=$(BUILD_DIR)/synth/stages \
+	EQUIV_DIR=$(EQUIV_DIR) EQUIV_DB=$< EQUIV_STAGES=$(BUILD_DIR)/synth/stages LIB_FILES="$(SS_CORNER_LIBS)" \
 	  RTL_FILES="$(RTL_FILES)" THREADS=$(THREADS) \
 	  $(EQUIV_RUN) 2>&1 | tee $(LOGS)/equivalence.log | tail -3
 
 ci-flow: place check-floorplan check-floorplan-bad early equivalence
+
+# The 1 GHz grade through placement, its early sign-off and equivalence
+ci-flow-1ghz:
+	$(MAKE) GRADE=1ghz place check-floorplan early equivalence
 
 model-test:
 	python3 model/test_model.py
@@ -257,7 +261,7 @@ bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j 6 \
 	  --out build/signoff/$(SIGNOFF_NAME).bench
 
-ci: model-test docs-check docs-check-bad pin-table-bad lef-compare-bad bench ci-flow
+ci: model-test docs-check docs-check-bad pin-table-bad lef-compare-bad bench ci-flow ci-flow-1ghz
 
 # ==============================================================================
 # sign-off
