@@ -14,6 +14,7 @@ FUNC_SDC         := constraints/fpc_1ghz_func.sdc
 HANDOFF_DIR      := handoff/1ghz
 VIEW_SUMS_DOC    := doc/release_views_1ghz.rst
 ACCUMULATE_DOC   := doc/accumulate_paths_1ghz.rst
+PICTURE_NAME     := fpc_1ghz
 
 # Pins are those of the release's committed abstract.
 export PIN_PLACEMENT_LEF := handoff/fpc.lef

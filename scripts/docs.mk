@@ -32,8 +32,9 @@ docs-check-bad:
 # generator.
 DEF              ?= $(BUILD_DIR)/final/$(DESIGN_NAME).def
 PICTURE_DIR      ?= doc
-PLACEMENT_IMAGE   = $(PICTURE_DIR)/fpc_placement.png
-ROUTED_IMAGE      = $(PICTURE_DIR)/fpc_routed.png
+PICTURE_NAME     ?= $(DESIGN_NAME)
+PLACEMENT_IMAGE   = $(PICTURE_DIR)/$(PICTURE_NAME)_placement.png
+ROUTED_IMAGE      = $(PICTURE_DIR)/$(PICTURE_NAME)_routed.png
 
 pictures:
 	@test -f "$(DEF)" || { echo "pictures: no DEF at '$(DEF)', give DEF=<routed DEF>"; exit 1; }
