@@ -13,10 +13,11 @@ The fpc block is a hard macro in ASAP7, placed eight times on the trace chip. It
 is an L-shaped block whose notch is left to the neighbouring trace compressor's
 memories. Its core clock runs at 800 MHz at the SS corner (0.63 V, 100 C), and
 its register port has a clock of its own. Every port is registered at the
-boundary. The figures below are those of the layout of release 1.0
-(commit 0614789, the same layout as run 06) unless a section names another
-source, and every figure that rests on the SRAMs' typical-only views is
-marked as an estimate.
+boundary. A speed grade at 1 GHz with the same outline and pins can take the
+block's place (section 11). The figures below are those of the layout of
+release 1.0 (commit 0614789, the same layout as run 06) unless a section
+names another source, and every figure that rests on the SRAMs' typical-only
+views is marked as an estimate.
 
 
 2 Outline
@@ -178,7 +179,8 @@ earliest arrivals.
 ``cfg_clk`` is asynchronous to ``clk`` in functional mode and need not be
 balanced against it. Every path between the two clocks inside the block ends in
 a two-flop synchronizer or is held stable by the register port's handshake, and
-each is bounded by 1.25 ns. The parent balances ``cfg_clk`` only against its own
+each is bounded by one period of ``clk``, which is 1.25 ns here and 1.0 ns in
+the 1 GHz grade. The parent balances ``cfg_clk`` only against its own
 register port logic. In shift mode both clocks come from the tester in phase
 (section 9).
 
@@ -346,6 +348,10 @@ File                      Content                                               
 ``fpc_scan_chains.txt``   scan chains: chain, position, flop, clock, stored polarity        all
 ========================  ================================================================  ==================
 
+The views of the 1 GHz grade have the same names, are built by
+``make GRADE=1ghz handoff`` into the final folder of ``build/fpc_1ghz``, and
+are committed under ``handoff/1ghz/`` as the release's are under ``handoff/``.
+
 The kit has one set of extraction rules, so both SPEF files hold the same
 parasitics. Each timing view was written in a session with its corner alone.
 The SRAM layouts are not in the kit, so the GDS holds their pins only.
@@ -356,3 +362,126 @@ estimate. This covers the slack of the paths at the SRAMs (the worst, +124.9 ps
 at SS, from the retirement table), the minimum period in the timing views and
 the power and drop of section 5. The block's worst setup path (+119.0 ps at SS)
 lies between registers. The port figures of section 7 rest on no SRAM path.
+
+
+11 Speed grade at 1 GHz
+=======================
+
+The 1 GHz grade is the release's RTL laid out again in the release's outline
+with the release's pins, with ``clk`` at 1.0 ns in the functional mode at the
+SS corner. ``cfg_clk`` stays at 10 ns, and the shift mode keeps 10 ns on both
+clocks. SLVT cells are used on the paths that were short of setup margin at
+1.0 ns. The grade is built with ``make GRADE=1ghz`` and signed off with the
+configuration ``signoff/fpc_1ghz.toml``. Its figures come from the sign-off of
+run 08 (commit 10f5c7e, ``runs/08_speed_grade.rst``) and from the parent
+check of its views. The release's figures repeated here are those of the
+earlier sections.
+
+11.1 Pins and abstract
+----------------------
+
+The two grades are interchangeable at the pins. The grade's abstract
+(``handoff/1ghz/fpc.lef``) is byte-identical to the release's, and
+``make lef-compare``, which holds the grade's abstract to the release's, finds
+the outline, all 350 pins and the 40 obstruction shapes equal. The supply
+pins are the same M9 straps (section 5.1), and the layers of section 3 apply
+unchanged. A parent can therefore take either grade in the same place with
+the same floorplan and routing.
+
+11.2 Clocks
+-----------
+
+The insertion delays of both grades are given in the following table. The
+ranges are the spans of the clock tree path arcs in the timing views with a
+BUFx2 driving the pin, as read by the parent check, and the means are the
+mean arrival at the block's registers at sign-off.
+
+===========  =======  =======  ================  ================  =======  =======  =======
+Port         Grade    Period   Arcs SS (ps)      Arcs FF (ps)      Mean SS  Mean TT  Mean FF
+                                                                   (ps)     (ps)     (ps)
+===========  =======  =======  ================  ================  =======  =======  =======
+``clk``      800 MHz  1.25 ns  212.0 to 287.3    116.8 to 159.8    260.1    182.1    138.8
+``clk``      1 GHz    1.0 ns   229.3 to 287.1    126.0 to 155.5    267.1    187.4    142.8
+``cfg_clk``  800 MHz  10 ns    67.4 to 80.5      35.7 to 43.0      74.9     52.5     39.8
+``cfg_clk``  1 GHz    10 ns    62.1 to 75.3      32.7 to 39.7      70.2     49.1     37.2
+===========  =======  =======  ================  ================  =======  =======  =======
+
+The parent delivers ``clk`` early by the grade's insertion delay, as section 6
+describes. The port register skew of ``clk`` at SS is 11.4 ps,
+against 14.8 ps in the release. The clock uncertainties are those of
+section 6. Every path between ``clk`` and ``cfg_clk`` is bounded by 1.0 ns,
+one period of the grade's ``clk``.
+
+11.3 Port budgets
+-----------------
+
+The grade keeps the port budgets of section 7 in absolute time: 500 ps outside
+on the issue, retirement, reset and scan inputs and on the ready outputs,
+625 ps on the verdict and scan outputs, and 4 ns each way on the register
+port. The parent's side of every port is therefore the same for both grades.
+The block's side of each port path on ``clk`` is shorter by the 250 ps taken
+from the period.
+
+The smallest margin of each port group, over its inputs and outputs, is given
+in the following table for both grades. The figures come from the parent
+check of each grade's views, run as section 7.1 describes. No port path
+passes an SRAM, so these figures are not estimates.
+
+=============  =========  =========  =======  =======  =========  =========  =======  =======
+Port group     Setup SS   Setup SS   Hold SS  Hold SS  Setup FF   Setup FF   Hold FF  Hold FF
+               800 MHz    1 GHz      800 MHz  1 GHz    800 MHz    1 GHz      800 MHz  1 GHz
+               (ps)       (ps)       (ps)     (ps)     (ps)       (ps)       (ps)     (ps)
+=============  =========  =========  =======  =======  =========  =========  =======  =======
+issue          +436.4     +192.4     +67.1    +72.2    +574.0     +329.1     +28.6    +29.1
+retirement     +464.7     +220.8     +94.5    +92.3    +591.7     +344.2     +35.4    +33.1
+verdict        +287.5     +159.3     +135.7   +78.5    +449.2     +246.1     +52.9    +38.1
+core reset     +440.3     +236.7     +102.6   +77.1    +575.5     +348.3     +40.9    +32.5
+register port  +5515.1    +5523.4    +50.2    +49.7    +5641.7    +5645.8    +18.3    +17.1
+scan           +200.9     +113.9     +41.1    +48.3    +409.0     +212.0     +22.7    +22.2
+=============  =========  =========  =======  =======  =========  =========  =======  =======
+
+The smallest setup margin of the grade is +113.9 ps at SS on the scan outputs.
+As in the release, the smallest hold margins are those at FF on the register
+port inputs (+17.1 ps) and the scan inputs (+22.2 ps).
+
+11.4 Changes for the parent
+---------------------------
+
+The figures that differ for the parent are given in the following table. The
+power and drop are sign-off's at the typical corner and 0.7 V, with the
+bench's sustained workload run at each grade's own clock. They are estimates,
+because the SRAM power comes from the typical-only views and the
+specification's assumed macro power.
+
+======================================  ================================  ================================
+Item                                    800 MHz                           1 GHz
+======================================  ================================  ================================
+``clk`` period, functional mode         1.25 ns                           1.0 ns
+Bound between ``clk`` and ``cfg_clk``   1.25 ns                           1.0 ns
+Timing views                            ``handoff/fpc_ss.lib``,           ``handoff/1ghz/fpc_ss.lib``,
+                                        ``handoff/fpc_ff.lib``            ``handoff/1ghz/fpc_ff.lib``
+Constraints                             ``handoff/fpc_func.sdc``,         ``handoff/1ghz/fpc_func.sdc``,
+                                        ``handoff/fpc_shift.sdc``         ``handoff/1ghz/fpc_shift.sdc``
+Scan chain list                         ``handoff/fpc_scan_chains.txt``   ``handoff/1ghz/fpc_scan_chains.txt``
+Power at the workload (estimate)        55.6 mW                           64.7 mW
+SRAM share of the power (estimate)      38.2 mW                           42.5 mW
+Static IR drop, worse rail (estimate)   1.83 % (12.8 mV)                  2.14 % (15.0 mV)
+SLVT cells                              none                              2,731 (5.5 % of 49,605)
+Leakage at TT                           0.78 mW                           0.81 mW
+======================================  ================================  ================================
+
+The grade's timing views and constraints belong to its own netlist and must
+not be mixed with the release's. Its functional constraints differ in the
+period of ``clk`` and the bound between the clocks, and its shift-mode
+constraints are the release's, written out for the grade's netlist. Like the
+release's, the timing views cover the functional mode only.
+
+The grade's scan chain list has the same 16 chains with 571 or 572 flops
+each, and chain 0 again starts with the 67 ``cfg_clk`` flops and the lockup
+latch. The flops are assigned to the chains and ordered along them
+differently, so the test patterns must be built from the list of the grade
+that is placed.
+
+The drop stays within the specification's limit of 3 % on each rail. Leakage
+is reported only at TT, the corner at which sign-off reads power. SLVT cells
+leak far more at SS and 100 C, and the grade's leakage there is not reported.

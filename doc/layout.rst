@@ -224,3 +224,21 @@ cells in the GDS are empty and only their LEF pins are checked. The abstract
 keeps the notch free for the neighbour: every layer is blocked over the two
 legs of the L, and the supply pins are the M9 straps. The GDS is written
 without dates, so that its checksum names the layout.
+
+
+8 Speed grade at 1 GHz
+======================
+
+The 1 GHz grade (``make GRADE=1ghz``, settings in ``flow/grade_1ghz.mk``) is
+laid out by the same stages in the same outline, grid and macro placement,
+with three differences. The floorplan takes every signal pin from the
+release's committed abstract (``handoff/fpc.lef``) instead of placing pins
+from the netlist, so that the abstracts of the two grades are equal. The
+layout reads the SLVT cells as well, and only a last setup round after the
+RVT and LVT repair at global route may use them. That round swaps threshold
+voltages and makes no other change, aims 60 ps past zero, and holds scan
+enable low, so that SLVT cells go to functional paths alone. Fill includes
+the SLVT filler and decap cells, because the filler step stops without fill
+of the same implant beside SLVT cells. The run
+that chose these settings is ``runs/08_speed_grade.rst``, and the grade's
+pictures are ``doc/fpc_1ghz_placement.png`` and ``doc/fpc_1ghz_routed.png``.

@@ -932,6 +932,12 @@ have +121.7, +155.3 and +144.1 ps at SS, with no timing exception on them
 freeze was recovered in the clock tree and the repair targets, with no RTL
 change (runs/06_closure.rst).
 
+The 1 GHz grade of section 11 passes its whole sign-off with the same RTL, with
+setup slack +111.0 ps at SS, hold slack +12.5 ps at FF, 2,731 SLVT cells (5.5%),
+55.6% of the rows used and a static drop of 2.14%, and its lanes' accumulate
+paths have +150.2, +151.0 and +155.8 ps at SS (runs/08_speed_grade.rst,
+doc/accumulate_paths_1ghz.rst).
+
 Every figure that rests on the typical-only SRAM views is an estimate. These are
 the access times of section 8, the queue read budget of section 10.1, the slack of
 every path that starts or ends at a macro, and the macro power of section 10.3 with

@@ -17,3 +17,9 @@ run,date,commit,stage,wns_ps,tns_ps,hold_wns_ps,overflow,drc,cell_area_um2,cells
 06_closure,2026-12-21,1ff4677,final,110.7,0,12.6,0,0,7475,51610
 06_closure,2026-12-21,8ab21b8,signoff,119.0,0,12.2,0,0,7385,48499
 07_release,2026-12-21,0614789,signoff,119.0,0,12.2,0,0,7385,48499
+08_speed_grade A,2026-12-21,24ee1d4 less SLVT round (uncommitted),route,37.7,0,14.2,,,7603,52713
+08_speed_grade B,2026-12-21,24ee1d4 with SLVT at tree and route (uncommitted),route,47.2,0,14.4,,,7505,53353
+08_speed_grade C,2026-12-21,24ee1d4 with SLVT swaps at tree and route (uncommitted),route,38.8,0,13.5,,,7571,52398
+08_speed_grade D,2026-12-21,24ee1d4 with scan enable free (uncommitted),route,61.6,0,14.1,,,7603,52722
+08_speed_grade E,2026-12-21,24ee1d4,final,47.4,0,13.1,,0,7603,52716
+08_speed_grade E,2026-12-21,10f5c7e,signoff,111.0,0,12.5,0,0,7512,49605

@@ -11,7 +11,8 @@ if len(sys.argv) != 5:
 final_dir, handoff_dir, run, out_path = sys.argv[1:]
 
 built = ["fpc.gds", "fpc.def", "fpc.v", "fpc_ss.spef", "fpc_ff.spef"]
-committed = sorted(name for name in os.listdir(handoff_dir) if not name.endswith(".rst"))
+committed = sorted(name for name in os.listdir(handoff_dir)
+                   if not name.endswith(".rst") and os.path.isfile(os.path.join(handoff_dir, name)))
 if not committed:
     sys.exit("view_sums: no view in %s" % handoff_dir)
 
@@ -32,8 +33,8 @@ for name in committed:
     own, size = digest(os.path.join(handoff_dir, name))
     rebuilt, _ = digest(os.path.join(final_dir, name if name != "fpc_scan_chains.txt" else "../scan_chains.txt"))
     if own != rebuilt:
-        sys.exit("view_sums: handoff/%s differs from the build's" % name)
-    rows.append(("``handoff/%s``" % name, "%d" % size, "``%s``" % own))
+        sys.exit("view_sums: %s/%s differs from the build's" % (handoff_dir, name))
+    rows.append(("``%s/%s``" % (handoff_dir, name), "%d" % size, "``%s``" % own))
 for name in built:
     own, size = digest(os.path.join(final_dir, name))
     rows.append(("``%s``" % name, "%d" % size, "``%s``" % own))
