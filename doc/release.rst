@@ -1,42 +1,83 @@
 .. ---------------------------------------------------------------------------
-.. release.rst : fpc release 1.0
+.. release.rst : fpc release 1.1
 .. ---------------------------------------------------------------------------
 
 ==================================
-fpc release 1.0
+fpc release 1.1
 ==================================
 
 1 Release
 =========
 
-Release 1.0 of the fpc block is the frozen RTL (``LANES`` = 3) laid out in the
-L outline fixed at RTL freeze, built from commit 0614789. From a clean
+Release 1.1 of the fpc block delivers the frozen RTL (``LANES`` = 3) in two
+speed grades, both laid out in the L outline fixed at RTL freeze with the same
+pins. The 800 MHz block is that of release 1.0, unchanged, and the 1 GHz grade
+is new. Either grade fits the same place in the parent
+(``doc/integration.rst``, section 11). The grades are listed in the following
+table.
+
+=======  ===========  ==================  ==========  ============================
+Grade    ``clk``      Views               Commit      Record
+=======  ===========  ==================  ==========  ============================
+800 MHz  1.25 ns      ``handoff/``        0614789     ``runs/07_release.rst``
+1 GHz    1.0 ns       ``handoff/1ghz/``   10f5c7e     ``runs/08_speed_grade.rst``
+=======  ===========  ==================  ==========  ============================
+
+2 The 800 MHz block
+===================
+
+The 800 MHz block is release 1.0's, built from commit 0614789. From a clean
 checkout with an empty build folder, ``make signoff`` rebuilt the block to
 GDS, ran the whole sign-off and the project's own checks, and recorded the
 main figures in ``runs/signoff.csv``. The sign-off's release bars were then
-run on the same build (``runs/07_release.rst``). The figures of this release
-are those of the README and of ``runs/07_release.rst``.
+run on the same build (``runs/07_release.rst``). The block's figures are
+those of release 1.0, given in the README and in ``runs/07_release.rst``.
+For release 1.1 the block was rebuilt and signed off again from a clean
+checkout of commit 10f5c7e. The whole sign-off ended SIGNOFF PASS with 30
+checks passed, the record within 2 % of ``runs/signoff.csv``, all six own
+checks passed, and the GDS, DEF and views were equal byte for byte to release
+1.0's (``runs/09_release.rst``).
 
-2 Views
-=======
-
-The views are listed with their sizes and SHA-256 checksums in the following
-table. The text views and the scan chain list are committed under
-``handoff/``, and each sign-off run compares them with the ones it builds.
-The GDS, DEF, netlist and SPEF are not committed. ``make handoff`` rebuilds
-them from a clean checkout byte for byte, in about four minutes on 8 threads,
-and ``make view-sums`` writes this table again and stops if a committed view
-differs from the one built.
+The views are byte-equal to those of release 1.0. The files under
+``handoff/`` are unchanged, and the sizes and SHA-256 checksums in the
+following table still apply. The text views and the scan chain list are
+committed under ``handoff/``, and each sign-off run compares them with the
+ones it builds. The GDS, DEF, netlist and SPEF are not committed.
+``make handoff`` rebuilds them from a clean checkout byte for byte, in about
+four minutes on 8 threads, and ``make view-sums`` writes this table again and
+stops if a committed view differs from the one built.
 
 .. include:: release_views.rst
 
 Both SPEF files hold the same parasitics, because the kit has one set of
 extraction rules.
 
-3 Tools
+3 The 1 GHz grade
+=================
+
+The 1 GHz grade is the same RTL with ``clk`` at 1.0 ns in the functional mode
+and SLVT cells on the paths that were short of setup margin. It is built with
+``make GRADE=1ghz`` and signed off with ``signoff/fpc_1ghz.toml``. From a clean
+checkout of commit 10f5c7e with an empty build folder, ``make signoff-1ghz``
+rebuilt the grade and ended SIGNOFF PASS (29 passed, and frozen, antenna,
+levels, faults and record not applicable). The project's
+own checks passed on the same build with the scan shift and accumulate checks
+of commit ae93742, which read the layout's libraries with the SLVT cells. The
+grade's figures are those of run 08 (``runs/08_speed_grade.rst``).
+
+The grade's views are listed with their sizes and SHA-256 checksums in the
+following table. Its text views and scan chain list are committed under
+``handoff/1ghz/``. The abstract is byte-identical to the 800 MHz block's. The other views are
+built by ``make GRADE=1ghz handoff`` and are not committed.
+
+.. include:: release_views_1ghz.rst
+
+As in the 800 MHz block, both SPEF files hold the same parasitics.
+
+4 Tools
 =======
 
-The release was built and signed off with the tools in the following table.
+Both grades were built and signed off with the tools in the following table.
 The synthesis, layout, simulation and equivalence tools and their versions
 are listed in ``tools/README.rst``.
 
@@ -51,15 +92,15 @@ Python (model, scripts)             3.11.7, and 3.13 with docutils for CI
 ASAP7 platform                      ``$FLOW_HOME/platforms/asap7``
 ==================================  ==========================================
 
-4 Known limits
+5 Known limits
 ==============
 
 * The SRAM views of the kit are typical-only. Every slack at an SRAM, the
-  SRAM power and the static IR drop are estimates.
+  SRAM power and the static IR drop are estimates, in both grades.
 * The kit has no LVS deck with device extraction and no antenna rules.
-  Sign-off traced the metal to the cells' pins, and its DRC ran on 60 of the
-  die's 300 windows.
-* The rtl check rests 41 of 28,348 compare points (multiplier bits) on
+  Sign-off traced the metal to the cells' pins, and its DRC ran on a draw of
+  the die's windows, 60 of 300 for the 800 MHz block.
+* The rtl check of the 800 MHz block rests 41 of 28,348 compare points (multiplier bits) on
   20,000 random cycles rather than on a proof.
 * Four drawn mutants survive. Two sit in the queue-room term of the lane
   choice, which changes only the cycles in which the issue port waits
@@ -71,5 +112,8 @@ ASAP7 platform                      ``$FLOW_HOME/platforms/asap7``
   only 2^27 counted verdicts, far more than any run, could show.
 * The kit's technology LEF has no OVERLAP layer, so the abstract's SIZE gives
   the bounding box and the L is described by its obstructions alone.
-* The timing views cover the functional mode only. The shift-mode
-  constraints are delivered as SDC.
+* The timing views of both grades cover the functional mode only. The
+  shift-mode constraints are delivered as SDC.
+* The 1 GHz grade's leakage, 0.81 mW, is reported only at TT, the corner at
+  which sign-off reads power. Its 2,731 SLVT cells leak far more at SS and
+  100 C, and that leakage is not reported.
