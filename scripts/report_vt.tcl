@@ -37,7 +37,8 @@ set counts {R 0 L 0 SL 0}
 set slvt_cells {}
 foreach inst [[ord::get_db_block] getInsts] {
   set master [$inst getMaster]
-  if {[$master isBlock] || [$master isFiller]} {
+  # Macros, fill, decap and tap cells are not counted, as in the SLVT check.
+  if {[$master isBlock] || [$master isFiller] || [regexp {^(TAPCELL|DECAP|FILLER)} [$master getName]]} {
     continue
   }
   if {![regexp {_ASAP7_75t_([A-Z]+)$} [$master getName] -> flavour] || ![dict exists $counts $flavour]} {
@@ -73,7 +74,10 @@ proc unit_of {cone} {
   if {[regexp {^u_([a-z_]+)\.} $cone -> unit]} {
     return $unit
   }
-  return "ports"
+  if {[llength [get_ports -quiet $cone*]] > 0} {
+    return "ports"
+  }
+  return "top"
 }
 
 set cones {}
