@@ -225,7 +225,7 @@ hold at FF no worse than the release's (+12.2 ps).
 6 SLVT cells
 ============
 
-The 2,731 SLVT cells (5.2 % of 52,716, limit 25 %) went to the cones in the
+The 2,731 SLVT cells (5.5 % of 49,605 cells, limit 25 %) went to the cones in the
 following table, from ``make vt-report`` on the signed-off database. Every
 one lies on a functional path that was under 60 ps before the swap.
 
