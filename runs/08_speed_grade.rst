@@ -227,7 +227,8 @@ hold at FF no worse than the release's (+12.2 ps).
 
 The 2,731 SLVT cells (5.5 % of 49,605 cells, limit 25 %) went to the cones in the
 following table, from ``make vt-report`` on the signed-off database. Every
-one lies on a functional path that was under 60 ps before the swap.
+one was placed by the last setup round, which works only on the functional
+paths below its 60 ps target.
 
 ======================  ==========  ==========  ======================================
 Unit                    SLVT cells  Share       Largest cones (cells)
@@ -322,8 +323,30 @@ SS after the threshold-voltage assignment. The memory clock taps were kept as
 in the release, since the SRAM paths have +171.8 ps and more at SS. The
 floorplan is the release's.
 
-10 Not run or unchecked
-=======================
+10 Views
+========
+
+The grade's text views and scan chain list are committed under
+``handoff/1ghz/`` (``make GRADE=1ghz handoff-update``) and compared by its
+sign-off. ``make GRADE=1ghz parent-check`` read each corner's timing view
+into a one-instance parent and compared the abstract with the routed DEF,
+and ``make GRADE=1ghz lef-compare`` compared it with the release's:
+
+.. code-block:: text
+
+   clock clk      period  1000.0 ps, insertion 229.3 to 287.1 ps (SS)
+   clock clk      period  1000.0 ps, insertion 126.0 to 155.5 ps (FF)
+   PASS parent_check ports                     (SS and FF, every port group)
+   PASS outline: LEF SIZE 141.048 x 190.080 um at origin 0 0 is the box of the DEF die
+   PASS pins: all 350 pins have the same direction, use, layers and rectangles in the LEF and the DEF
+   PASS supply wiring: every shape past the outline lies under a LEF pin (0 shapes)
+   PASS lef-compare: outline, 350 pins and 40 obstruction shapes equal
+
+The grade's abstract is byte-identical to the release's. The port margins
+of both grades are compared in ``doc/integration.rst``, section 11.
+
+11 Not run or unchecked
+========================
 
 * Attempts B, C and D were judged by the flow's figures after routing and
   were not signed off. Attempt A was signed off for slack and electrical

@@ -23,3 +23,5 @@ run,date,commit,stage,wns_ps,tns_ps,hold_wns_ps,overflow,drc,cell_area_um2,cells
 08_speed_grade D,2026-12-21,24ee1d4 with scan enable free (uncommitted),route,61.6,0,14.1,,,7603,52722
 08_speed_grade E,2026-12-21,24ee1d4,final,47.4,0,13.1,,0,7603,52716
 08_speed_grade E,2026-12-21,10f5c7e,signoff,111.0,0,12.5,0,0,7512,49605
+09_release 800 MHz,2026-12-21,10f5c7e,signoff,119.0,0,12.2,0,0,7385,48499
+09_release 1 GHz,2026-12-21,a2e027b,signoff,111.0,0,12.5,0,0,7512,49605
