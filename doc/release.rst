@@ -64,6 +64,10 @@ levels, faults and record not applicable). The project's
 own checks passed on the same build with the scan shift and accumulate checks
 of commit ae93742, which read the layout's libraries with the SLVT cells. The
 grade's figures are those of run 08 (``runs/08_speed_grade.rst``).
+``make signoff-1ghz`` from a clean checkout of commit a2e027b then gave the
+same layout byte for byte, SIGNOFF PASS with the record 19 of 19, and all six
+own checks passed, and the release bars passed on the build of commit
+10f5c7e with its record committed (``runs/09_release.rst``).
 
 The grade's views are listed with their sizes and SHA-256 checksums in the
 following table. Its text views and scan chain list are committed under
