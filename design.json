@@ -1,6 +1,7 @@
 {
   "top": "fpc",
   "files": [
+    "rtl/fpc_size.sv",
     "rtl/fpc_pkg.sv",
     "rtl/fpc_sync.sv",
     "rtl/fpc_clock_gate.sv",

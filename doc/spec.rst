@@ -44,9 +44,11 @@ The block is one flat macro in ASAP7 with a core clock of 800 MHz at the SS corn
 queues, the mismatch log, and the issue and retirement tables. The level, its top
 module and its sign-off configuration are all named ``fpc``.
 
-The lane count is the parameter ``LANES``, and it is 3. Values from 3 to 5 are
-accepted, and the first synthesis selected the one whose estimated placed cell
-count lies nearest 50,000. The estimate is
+The lane count is the parameter ``LANES`` of the top, which takes its value from
+the size package ``fpc_size`` that the design file selects. It is 3 in the
+released block and 4 in the four-lane derivative of section 13. Values from 3 to
+5 are accepted, and the first synthesis selected the one whose estimated placed
+cell count lies nearest 50,000. The estimate is
 
    N_placed = N_synth (1 + g) + 5 (138 (LANES + 1) + 288)
 
@@ -920,7 +922,13 @@ constraints, and mode ``shift`` uses the release's constraints unchanged.
 =========
 
 RTL freeze is declared at ``LANES`` = 3. Later RTL changes need a reason from a
-report, a review or a failing test. The outline was fixed at freeze from the
+report, a review or a failing test. One change has been made since: after release
+1.1 the lane count moved from the default of the top's parameter into the size
+package ``fpc_size`` (rtl/fpc_size.sv, three lanes), so that the same RTL builds
+the four-lane derivative of section 13 with rtl/fpc_size_4lane.sv in its design
+file. The top's parameter now defaults to ``fpc_size::LANES`` on the same line, and
+no other line changed. The release's synthesized netlist is byte-equal to
+release 1.1's (runs/10_four_lanes.rst, section 2). The outline was fixed at freeze from the
 routed cell area of the first full pass, as section 9.2 derives.
 
 The frozen design, laid out in that outline, passes the whole sign-off of

@@ -4,7 +4,7 @@
 module fpc
   import fpc_pkg::*;
 #(
-  parameter int LANES = 3
+  parameter int LANES = fpc_size::LANES
 ) (
   input  logic         clk,
   input  logic         rst_n,
