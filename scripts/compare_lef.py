@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
 # ------------------------------------------------------------------------------
-# compare_lef.py : pin and outline equality of two abstracts
+# compare_lef.py : full or signal pin equality of two abstracts
 # ------------------------------------------------------------------------------
 import os
 import sys
@@ -243,19 +243,49 @@ def unmatched_shapes(reference, candidate):
     return only_reference, left
 
 
-def compare(reference, candidate):
-    failures = []
+def compare_name(reference, candidate):
+    if reference["name"] == candidate["name"]:
+        return []
+    return ["macro: %s in reference, %s in candidate" % (reference["name"], candidate["name"])]
 
-    # outline
-    if reference["name"] != candidate["name"]:
-        failures.append("macro: %s in reference, %s in candidate" % (reference["name"], candidate["name"]))
-    for keyword in OUTLINE:
+
+def compare_outline(reference, candidate, keywords):
+    failures = []
+    for keyword in keywords:
         first = reference["outline"].get(keyword, [])
         second = candidate["outline"].get(keyword, [])
         if len(first) == len(second) and all(same_words(one, other) for one, other in zip(first, second)):
             continue
         shown = [", ".join(" ".join(words) for words in given) or "none" for given in (first, second)]
         failures.append("%s: %s in reference, %s in candidate" % (keyword.lower(), shown[0], shown[1]))
+    return failures
+
+
+def compare_kind(name, first, second):
+    failures = []
+    for keyword in ("DIRECTION", "USE", "SHAPE"):
+        if first[keyword] != second[keyword]:
+            failures.append("pin %s: %s %s in reference, %s in candidate"
+                            % (name, keyword.lower(), first[keyword] or "none", second[keyword] or "none"))
+    return failures
+
+
+def compare_pin(name, first, second):
+    failures = compare_kind(name, first, second)
+    if first["ports"] != second["ports"]:
+        failures.append("pin %s: %d ports in reference, %d in candidate" % (name, first["ports"], second["ports"]))
+    only_reference, only_candidate = unmatched_shapes(first["shapes"], second["shapes"])
+    for shape in only_reference:
+        failures.append("pin %s: %s only in reference" % (name, label(shape)))
+    for shape in only_candidate:
+        failures.append("pin %s: %s only in candidate" % (name, label(shape)))
+    return failures
+
+
+def compare(reference, candidate):
+    # outline
+    failures = compare_name(reference, candidate)
+    failures += compare_outline(reference, candidate, OUTLINE)
 
     # pins
     for name in sorted(set(reference["pins"]) | set(candidate["pins"])):
@@ -267,17 +297,7 @@ def compare(reference, candidate):
         if first is None:
             failures.append("pin %s: only in candidate" % name)
             continue
-        for keyword in ("DIRECTION", "USE", "SHAPE"):
-            if first[keyword] != second[keyword]:
-                failures.append("pin %s: %s %s in reference, %s in candidate"
-                                % (name, keyword.lower(), first[keyword] or "none", second[keyword] or "none"))
-        if first["ports"] != second["ports"]:
-            failures.append("pin %s: %d ports in reference, %d in candidate" % (name, first["ports"], second["ports"]))
-        only_reference, only_candidate = unmatched_shapes(first["shapes"], second["shapes"])
-        for shape in only_reference:
-            failures.append("pin %s: %s only in reference" % (name, label(shape)))
-        for shape in only_candidate:
-            failures.append("pin %s: %s only in candidate" % (name, label(shape)))
+        failures += compare_pin(name, first, second)
 
     # obstructions
     only_reference, only_candidate = unmatched_shapes(reference["obstructions"], candidate["obstructions"])
@@ -289,31 +309,137 @@ def compare(reference, candidate):
 
 
 # ==============================================================================
+# signal pin comparison
+# ==============================================================================
+SUPPLY = ("POWER", "GROUND")
+
+
+def is_supply(pin):
+    return (pin["USE"] or "").upper() in SUPPLY
+
+
+def size_words(macro):
+    """Width and height of the one SIZE statement as written, or None."""
+    given = macro["outline"].get("SIZE", [])
+    if len(given) != 1 or len(given[0]) != 3 or given[0][1] != "BY":
+        return None
+    try:
+        float(given[0][0])
+        float(given[0][2])
+    except ValueError:
+        return None
+    return given[0][0], given[0][2]
+
+
+class Tally:
+    def __init__(self):
+        self.reference = 0
+        self.candidate = 0
+        self.unmatched = 0
+
+    def add(self, first, second):
+        only_reference, only_candidate = unmatched_shapes(first, second)
+        self.reference += len(first)
+        self.candidate += len(second)
+        self.unmatched += len(only_reference) + len(only_candidate)
+
+    def summary(self, title):
+        if not self.unmatched:
+            return None
+        return "%s %d shapes against %d (%d unmatched)" % (title, self.candidate, self.reference, self.unmatched)
+
+
+def compare_signal_pins(reference, candidate):
+    """Failures, the differences a wider derivative may show, signal pin count."""
+    expected = []
+
+    # outline except the width
+    failures = compare_name(reference, candidate)
+    failures += compare_outline(reference, candidate, [keyword for keyword in OUTLINE if keyword != "SIZE"])
+    first_size = size_words(reference)
+    second_size = size_words(candidate)
+    if first_size is None or second_size is None:
+        failures += compare_outline(reference, candidate, ["SIZE"])
+    else:
+        if abs(float(first_size[1]) - float(second_size[1])) > LIMIT:
+            failures.append("height: %s in reference, %s in candidate" % (first_size[1], second_size[1]))
+        if abs(float(first_size[0]) - float(second_size[0])) > LIMIT:
+            expected.append("width %s against %s" % (second_size[0], first_size[0]))
+
+    # pins
+    # A pin is a signal when either file gives it a USE other than POWER or
+    # GROUND, so a signal turned into a supply still fails.
+    signals = 0
+    supply = Tally()
+    ports = [0, 0]
+    for name in sorted(set(reference["pins"]) | set(candidate["pins"])):
+        first = reference["pins"].get(name)
+        second = candidate["pins"].get(name)
+        if second is None:
+            failures.append("pin %s: only in reference" % name)
+        elif first is None:
+            failures.append("pin %s: only in candidate" % name)
+        elif is_supply(first) and is_supply(second):
+            failures += compare_kind(name, first, second)
+            supply.add(first["shapes"], second["shapes"])
+            ports[0] += first["ports"]
+            ports[1] += second["ports"]
+        else:
+            signals += 1
+            failures += compare_pin(name, first, second)
+
+    # supply straps and obstructions
+    if ports[0] != ports[1]:
+        expected.append("supply pins %d ports against %d" % (ports[1], ports[0]))
+    obstructions = Tally()
+    obstructions.add(reference["obstructions"], candidate["obstructions"])
+    expected += [summary for summary in (supply.summary("supply pins"), obstructions.summary("obstructions"))
+                 if summary]
+    return failures, expected, signals
+
+
+# ==============================================================================
 # main
 # ==============================================================================
 def main():
-    if len(sys.argv) != 3:
-        print("FAIL lef-compare: usage: compare_lef.py REFERENCE.lef CANDIDATE.lef")
+    arguments = sys.argv[1:]
+    signal_pins = arguments[:1] == ["--signal-pins"]
+    if signal_pins:
+        arguments = arguments[1:]
+    tag = "lef-compare-pins" if signal_pins else "lef-compare"
+    if len(arguments) != 2:
+        print("FAIL %s: usage: compare_lef.py [--signal-pins] REFERENCE.lef CANDIDATE.lef" % tag)
         return 2
 
     abstracts = []
-    for path in sys.argv[1:]:
+    for path in arguments:
         try:
             abstracts.append(read_lef(path))
         except (LefError, OSError, UnicodeDecodeError) as error:
-            print("FAIL lef-compare: %s: %s" % (path, error))
+            print("FAIL %s: %s: %s" % (tag, path, error))
             return 2
 
-    failures = compare(*abstracts)
+    if signal_pins:
+        failures, expected, signals = compare_signal_pins(*abstracts)
+    else:
+        failures = compare(*abstracts)
     for failure in failures:
         print("FAIL " + failure)
+    if signal_pins:
+        if expected:
+            print("NOTE %s: differs as expected: %s" % (tag, "; ".join(expected)))
+        else:
+            print("NOTE %s: width, supply pins and obstructions equal too" % tag)
     if failures:
-        print("lef-compare: %d difference%s" % (len(failures), "" if len(failures) == 1 else "s"))
+        print("%s: %d difference%s" % (tag, len(failures), "" if len(failures) == 1 else "s"))
         return 1
 
     reference = abstracts[0]
-    print("PASS lef-compare: outline, %d pins and %d obstruction shapes equal"
-          % (len(reference["pins"]), len(reference["obstructions"])))
+    if signal_pins:
+        print("PASS %s: macro, outline except the width, and %d signal pins equal" % (tag, signals))
+    else:
+        print("PASS lef-compare: outline, %d pins and %d obstruction shapes equal"
+              % (len(reference["pins"]), len(reference["obstructions"])))
     return 0
 
 

@@ -116,3 +116,54 @@ lef-compare-bad:
 	$(call lef_compare_case,moved,^FAIL pin $(BAD_PIN): .* only in candidate)
 	$(call lef_compare_case,resized,^FAIL size: )
 	$(call lef_compare_case,truncated,cut short)
+
+# ==============================================================================
+# signal pin comparison
+# ==============================================================================
+# A derivative of another width keeps the reference's height and signal pins,
+# while its width, supply straps and obstructions may differ and are noted.
+.PHONY: lef-compare-pins lef-compare-pins-bad
+
+lef-compare-pins:
+	@mkdir -p $(HANDOFF_OUT)
+	@python3 scripts/compare_lef.py --signal-pins $(LEF_REFERENCE) $(FINAL_DIR)/$(DESIGN_NAME).lef \
+	  | tee $(HANDOFF_OUT)/lef_compare_pins.log
+
+define lef_compare_pins_case
+	@if python3 scripts/compare_lef.py --signal-pins $(LEF_REFERENCE) $(LEF_BAD_DIR)/$(DESIGN_NAME)_pins_$(1).lef \
+	    > $(LEF_BAD_DIR)/lef_compare_pins_$(1).log 2>&1; then \
+	  echo "FAIL lef-compare-pins-bad: the $(1) copy passed"; exit 1; \
+	elif grep -q '$(2)' $(LEF_BAD_DIR)/lef_compare_pins_$(1).log; then \
+	  echo "ok   lef-compare-pins fails on its bad input: $$(grep -m1 '$(2)' $(LEF_BAD_DIR)/lef_compare_pins_$(1).log)"; \
+	else \
+	  echo "FAIL lef-compare-pins-bad: the $(1) copy failed without '$(2)', see $(LEF_BAD_DIR)/lef_compare_pins_$(1).log"; exit 1; \
+	fi
+endef
+
+define lef_compare_pins_pass
+	@if ! python3 scripts/compare_lef.py --signal-pins $(LEF_REFERENCE) $(LEF_BAD_DIR)/$(DESIGN_NAME)_pins_$(1).lef \
+	    > $(LEF_BAD_DIR)/lef_compare_pins_$(1).log 2>&1; then \
+	  echo "FAIL lef-compare-pins-bad: the $(1) copy failed, see $(LEF_BAD_DIR)/lef_compare_pins_$(1).log"; exit 1; \
+	elif grep -q '$(2)' $(LEF_BAD_DIR)/lef_compare_pins_$(1).log; then \
+	  echo "ok   lef-compare-pins passes its $(1) copy: $$(grep -m1 '$(2)' $(LEF_BAD_DIR)/lef_compare_pins_$(1).log)"; \
+	else \
+	  echo "FAIL lef-compare-pins-bad: the $(1) copy passed without '$(2)', see $(LEF_BAD_DIR)/lef_compare_pins_$(1).log"; exit 1; \
+	fi
+endef
+
+# The copy widened by one site must pass with the width noted. One pin moved,
+# the outline raised by one row (0.27 um) and the file cut off inside a pin
+# must fail with the fault named.
+lef-compare-pins-bad:
+	@mkdir -p $(LEF_BAD_DIR)
+	@LEF_IN=$(LEF_REFERENCE) LEF_OUT=$(LEF_BAD_DIR)/$(DESIGN_NAME)_pins_moved.lef \
+	  MOVE_PIN=$(BAD_PIN) MOVE_BY=0.192 tclsh tests/cases/move_lef_pin.tcl > /dev/null
+	@LEF_IN=$(LEF_REFERENCE) LEF_OUT=$(LEF_BAD_DIR)/$(DESIGN_NAME)_pins_resized.lef \
+	  GROW_BY=0.054 tclsh tests/cases/resize_lef.tcl > /dev/null
+	@awk '$$1 == "SIZE" { $$4 += 0.27; $$0 = "  " $$0 } { print }' $(LEF_REFERENCE) \
+	  > $(LEF_BAD_DIR)/$(DESIGN_NAME)_pins_taller.lef
+	@sed '/^  END $(BAD_PIN)$$/,$$d' $(LEF_REFERENCE) > $(LEF_BAD_DIR)/$(DESIGN_NAME)_pins_truncated.lef
+	$(call lef_compare_pins_pass,resized,^NOTE lef-compare-pins: differs as expected: width )
+	$(call lef_compare_pins_case,moved,^FAIL pin $(BAD_PIN): .* only in candidate)
+	$(call lef_compare_pins_case,taller,^FAIL height: )
+	$(call lef_compare_pins_case,truncated,cut short)
