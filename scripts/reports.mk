@@ -7,7 +7,8 @@ endif
 
 BUILD_DIR ?= build/fpc
 
-.PHONY: path-report vt-report congestion-report accumulate-report accumulate-report-bad queue-peak view-sums
+.PHONY: path-report vt-report congestion-report accumulate-report accumulate-report-bad queue-peak view-sums \
+        leakage-report
 
 # ==============================================================================
 # inputs
@@ -48,6 +49,30 @@ vt-report:
 	  > $(VT_OUT)/report_vt.log 2>&1; \
 	  status=$$?; grep -E '^(PASS|FAIL) |^  ' $(VT_OUT)/report_vt.log \
 	  || { echo "FAIL report_vt: not run, see $(VT_OUT)/report_vt.log"; exit 1; }; exit $$status
+
+# ==============================================================================
+# leakage
+# ==============================================================================
+# Sign-off reads power at TT only. The typical libraries are read here alone,
+# for the cells that the layout may use.
+LEAKAGE_DIR     ?= $(REPORT_DIR)/leakage
+LEAKAGE_VT_TAGS  = $(or $(LAYOUT_VT_TAGS),$(VT_TAGS))
+TT_CORNER_LIBS   = $(call corner_libs,$(LEAKAGE_VT_TAGS),TT) $(MACRO_LIB_FILES)
+
+define leakage_report
+	@rm -f $(LEAKAGE_DIR)/leakage_$(1).txt
+	@ODB_IN=$(REPORT_DB) CORNER=$(1) CORNER_LIBS="$(2)" REPORT_FILE=$(LEAKAGE_DIR)/leakage_$(1).txt \
+	  $(CHECK_LAYOUT) scripts/report_leakage.tcl > $(LEAKAGE_DIR)/leakage_$(1).log 2>&1; \
+	  status=$$?; grep -E '^(PASS|FAIL) ' $(LEAKAGE_DIR)/leakage_$(1).log; \
+	  grep -q '^total ' $(LEAKAGE_DIR)/leakage_$(1).txt 2>/dev/null \
+	  || { echo "FAIL report_leakage: not run at $(1), see $(LEAKAGE_DIR)/leakage_$(1).log"; exit 1; }; exit $$status
+endef
+
+leakage-report:
+	@mkdir -p $(LEAKAGE_DIR)
+	$(call leakage_report,ss,$(SS_CORNER_LIBS))
+	$(call leakage_report,ff,$(FF_CORNER_LIBS))
+	$(call leakage_report,tt,$(TT_CORNER_LIBS))
 
 # ==============================================================================
 # routing congestion
