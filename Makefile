@@ -14,17 +14,24 @@ GRADE ?=
 ifneq ($(GRADE),)
 include flow/grade_$(GRADE).mk
 endif
+
+# A derivative (make DERIVATIVE=4lane) is the same RTL built at another size,
+# with the settings of its own file, in a folder of its own.
+DERIVATIVE ?=
+ifneq ($(DERIVATIVE),)
+include flow/derivative_$(DERIVATIVE).mk
+endif
 SIGNOFF_NAME = $(basename $(notdir $(SIGNOFF_CONFIG)))
 
 export BUILD_DIR ?= build/fpc
 STAMPS := $(BUILD_DIR)/stamps
 LOGS   := $(BUILD_DIR)/logs
 
-RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_FILE)"))["files"]))')
 
 .PHONY: all synth floorplan global_place place cts route eco final gds views handoff handoff-update model-test \
-        check-floorplan check-floorplan-bad early equivalence bench ci-flow ci-flow-1ghz ci signoff signoff-run \
-        signoff-1ghz quick-signoff clean FORCE
+        check-floorplan check-floorplan-bad early equivalence bench ci-flow ci-flow-1ghz ci-flow-4lane ci ci-release signoff \
+        signoff-run signoff-1ghz signoff-4lane quick-signoff clean FORCE
 .DELETE_ON_ERROR:
 
 all: place
@@ -78,7 +85,7 @@ FLOORPLAN_SETTINGS := TECH_LEF SC_LEF MACRO_LEF LIB_FILES CORNERS SS_CORNER_LIBS
                       MACRO_HALO MACRO_CHANNEL MIN_ROW_WIDTH TAP_CELL_NAME TAP_DISTANCE \
                       IO_PLACER_H IO_PLACER_V PDN_STRAP_PITCH PDN_M9_WIDTH PDN_M9_OFFSET \
                       PDN_M8_PITCH PDN_M8_WIDTH PDN_M8_OFFSET PDN_M8_ROWS \
-                      MIN_ROUTING_LAYER MAX_ROUTING_LAYER PIN_PLACEMENT_LEF
+                      MIN_ROUTING_LAYER MAX_ROUTING_LAYER PIN_PLACEMENT_LEF NORTH_QUEUES
 
 $(STAMPS)/floorplan: $(SYNTH_NETLIST) $(FLOORPLAN_SCRIPTS) $(SDC_FILES) $(PIN_PLACEMENT_LEF) FORCE
 	$(call stamp,$(FLOORPLAN_SETTINGS))
@@ -254,14 +261,31 @@ ci-flow: place check-floorplan check-floorplan-bad early equivalence
 ci-flow-1ghz:
 	$(MAKE) GRADE=1ghz place check-floorplan early equivalence
 
+# The four-lane derivative through placement, its early sign-off and equivalence
+ci-flow-4lane:
+	$(MAKE) DERIVATIVE=4lane BENCH_CHECKS=lock,design,bench bench
+	$(MAKE) DERIVATIVE=4lane place check-floorplan early equivalence
+
 model-test:
 	python3 model/test_model.py
 
+BENCH_CHECKS ?= lock,design,bench,coverage,mutants
+
 bench:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j 6 \
+	signoff run $(SIGNOFF_CONFIG) --only $(BENCH_CHECKS) -j 6 \
 	  --out build/signoff/$(SIGNOFF_NAME).bench
 
-ci: model-test docs-check docs-check-bad pin-table-bad lef-compare-bad bench ci-flow ci-flow-1ghz
+# The release, the 1 GHz grade and the four-lane derivative run side by side,
+# each layout on a third of the cores. The release also runs coverage and
+# mutants, and the derivative the bench at four lanes.
+CI_THREADS := 5
+
+ci: model-test docs-check docs-check-bad pin-table-bad lef-compare-bad lef-compare-pins-bad
+	$(MAKE) -j 3 --output-sync=recurse THREADS=$(CI_THREADS) ci-release ci-flow-1ghz ci-flow-4lane
+
+ci-release:
+	$(MAKE) bench
+	$(MAKE) ci-flow
 
 # ==============================================================================
 # sign-off
@@ -288,6 +312,10 @@ signoff: signoff-run checks
 # The 1 GHz grade's whole sign-off, in its own build folder
 signoff-1ghz:
 	$(MAKE) GRADE=1ghz signoff
+
+# The four-lane derivative's whole sign-off, in its own build folder
+signoff-4lane:
+	$(MAKE) DERIVATIVE=4lane signoff
 
 quick-signoff: $(BUILD_DIR)/final.odb
 	signoff run $(SIGNOFF_CONFIG) --only slack,electrical,clocks -j $(SIGNOFF_JOBS) \

@@ -60,7 +60,9 @@ export SDC_FILE  := constraints/fpc_flow.sdc
 # Every constraint file that the layout constraints read.
 SDC_FILES = $(sort $(SDC_FILE) constraints/fpc_flow.sdc)
 
-# Sign-off configuration, constraints of each mode and committed views.
+# Design file, sign-off configuration, constraints of each mode and
+# committed views.
+DESIGN_FILE    := design.json
 SIGNOFF_CONFIG := signoff/fpc.toml
 FUNC_SDC       := constraints/fpc_func.sdc
 SHIFT_SDC      := constraints/fpc_shift.sdc

@@ -95,12 +95,29 @@ set rf_width   8.36
 set rf_height  33.6
 set channel    $::env(MACRO_CHANNEL)
 
-# Queues 0 and 1 stand back to back at the north end of the west leg, flush
-# with the north edge. Their pins face lanes 0 and 1 on either side.
-set west_mid [snap [expr {$west_leg / 2.0}] $site_width]
-set north_y  [expr {$height - $ram_height}]
-place_fixed [dict get $queues 0] [expr {$west_mid - $ram_width}] $north_y R0
-place_fixed [dict get $queues 1] $west_mid $north_y MY
+# The queues of NORTH_QUEUES stand at the north end of the west leg, flush
+# with the north edge. The first two stand back to back, their pins facing
+# the first lane to the west and the second to the east. A third stands
+# flush with the notch edge, its pins facing its lane to the west, which
+# shares the strip east of the pair with the second lane. The pair then
+# leaves the first lane a third of the free width.
+set north_queues [expr {[info exists ::env(NORTH_QUEUES)] ? $::env(NORTH_QUEUES) : {0 1}}]
+set north_y [expr {$height - $ram_height}]
+switch [llength $north_queues] {
+  2 {
+    set pair_x [snap [expr {$west_leg / 2.0}] $site_width]
+  }
+  3 {
+    set free [expr {$west_leg - 3 * $ram_width}]
+    set pair_x [expr {[snap [expr {$free / 3.0}] $site_width] + $ram_width}]
+    place_fixed [dict get $queues [lindex $north_queues 2]] [expr {$west_leg - $ram_width}] $north_y R0
+  }
+  default {
+    error "NORTH_QUEUES holds two or three lanes, not '$north_queues'"
+  }
+}
+place_fixed [dict get $queues [lindex $north_queues 0]] [expr {$pair_x - $ram_width}] $north_y R0
+place_fixed [dict get $queues [lindex $north_queues 1]] $pair_x $north_y MY
 
 # The log and the other queues, the highest lane first, stand in a row from
 # the east edge, one height step below the notch. Their pins all face west
@@ -110,7 +127,10 @@ place_fixed [dict get $queues 1] $west_mid $north_y MY
 set south_y [expr {$south_leg - $ram_height - $height_grid}]
 set south_x [expr {$width - $ram_width}]
 place_fixed $log $south_x $south_y R0
-for {set lane [expr {$lanes - 1}]} {$lane >= 2} {incr lane -1} {
+for {set lane [expr {$lanes - 1}]} {$lane >= 0} {incr lane -1} {
+  if {$lane in $north_queues} {
+    continue
+  }
   set south_x [expr {$south_x - $channel - $ram_width}]
   place_fixed [dict get $queues $lane] $south_x $south_y R0
 }
@@ -119,7 +139,29 @@ for {set lane [expr {$lanes - 1}]} {$lane >= 2} {incr lane -1} {
 # table faces ingest and the lanes' metadata buffers on its west side, and the
 # retirement table faces the compare unit to the east. They stand one height
 # step apart, because the via stacks to the bars at abutting edges collide.
+# Each table's M4 supply bars must pass under an M9 strap of either net, so
+# the tables move to the nearest site where a strap centre of each net lies
+# over them.
+proc crosses_both_nets {x width} {
+  set pitch  $::env(PDN_STRAP_PITCH)
+  set offset $::env(PDN_M9_OFFSET)
+  foreach first [list $offset [expr {$offset + $pitch / 2.0}]] {
+    set next [expr {$first + $pitch * ceil(($x - $first) / $pitch)}]
+    if {$next > $x + $width} {
+      return 0
+    }
+  }
+  return 1
+}
 set table_x [snap [expr {0.3 * $west_leg}] $site_width]
+for {set step 0} {![crosses_both_nets $table_x $rf_width]} {incr step} {
+  foreach candidate [list [expr {$table_x + $step * $site_width}] [expr {$table_x - $step * $site_width}]] {
+    if {[crosses_both_nets $candidate $rf_width]} {
+      set table_x $candidate
+      break
+    }
+  }
+}
 set table_y [snap [expr {$south_leg / 2.0}] $height_grid]
 place_fixed $issue_table $table_x [expr {$table_y + $height_grid}] R0
 place_fixed $retire_table $table_x [expr {$table_y - $rf_height}] MY

@@ -15,6 +15,7 @@ UNITS = [
     ("lane 0",     0x59A14F, r"g_lane\[0\]\.u_lane\."),
     ("lane 1",     0xEDC948, r"g_lane\[1\]\.u_lane\."),
     ("lane 2",     0xB07AA1, r"g_lane\[2\]\.u_lane\."),
+    ("lane 3",     0xFF9DA7, r"g_lane\[3\]\.u_lane\."),
     ("rounder",    0xF28E2B, r"u_round\."),
     ("compare",    0xE15759, r"u_compare\."),
     ("retirement", 0x76B7B2, r"u_retire\."),
@@ -394,7 +395,10 @@ def draw_placement(design, masters, path):
     for side, pins in sides.items():
         draw_pin_side(picture, side, pins, marks, labels)
 
-    entries = [(label, cells[label], "fill") for label, _, _ in reversed(order)]
+    # A unit that the design does not hold, such as a lane above its lane
+    # count, stays out of the legend.
+    entries = [(label, cells[label], "fill") for label, _, _ in reversed(order)
+               if counts[label] or (label, _) not in [(u[0], u[1]) for u in UNITS]]
     entries += [("macro", macros, "fill"), ("pin", marks, "pin")]
     draw_legend(picture, legend_corner(picture, die), "fpc placement", entries)
 

@@ -1,0 +1,127 @@
+# ------------------------------------------------------------------------------
+# fpc_4lane.toml : sign-off configuration of the four-lane derivative of fpc
+# ------------------------------------------------------------------------------
+# The release's configuration (signoff/fpc.toml) with the derivative's limits,
+# design file, build folder and views. The design is fpc, as in the release.
+include = "signoff/fpc_4lane.limits.toml"
+design  = "design_4lane.json"
+
+[vars]
+build = "build/fpc_4lane"
+
+[files]
+synth = "$build/synth/fpc.v"
+def   = "$build/final/fpc.def"
+gds   = "$build/final/fpc.gds"
+
+# ------------------------------------------------------------------------------
+# modes
+# ------------------------------------------------------------------------------
+[[mode]]
+name = "func"
+sdc  = ["constraints/fpc_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/fpc_shift.sdc"]
+
+# ------------------------------------------------------------------------------
+# memories
+# ------------------------------------------------------------------------------
+[[macro]]
+name = "fakeram_256x128"
+
+[[macro]]
+name  = "fakeregfile_128x64"
+model = ["sim/fakeregfile_128x64.v"]
+
+# ------------------------------------------------------------------------------
+# scan, added by the flow
+# ------------------------------------------------------------------------------
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops, chains and the lockup latch are added after synthesis"
+
+# ------------------------------------------------------------------------------
+# structure
+# ------------------------------------------------------------------------------
+[[allow]]
+what   = "latch"
+names  = ["scan_lockup_latch"]
+reason = "lockup latch between the cfg_clk segment and the core flops of scan chain 0"
+
+[[allow]]
+what   = "unread_input"
+names  = ["cfg_addr[0]", "cfg_addr[1]",
+          "cfg_wdata[16]", "cfg_wdata[17]", "cfg_wdata[18]", "cfg_wdata[19]",
+          "cfg_wdata[20]", "cfg_wdata[21]", "cfg_wdata[22]", "cfg_wdata[23]",
+          "cfg_wdata[24]", "cfg_wdata[25]", "cfg_wdata[26]", "cfg_wdata[27]",
+          "cfg_wdata[28]", "cfg_wdata[29]", "cfg_wdata[30]", "cfg_wdata[31]",
+          "ret_tdata[44]", "ret_tdata[45]", "ret_tdata[46]", "ret_tdata[47]"]
+reason = "byte offset of a word address, data bits above the widest register, reserved retirement bits (fpc interface, sections 3 and 5.1)"
+
+# ------------------------------------------------------------------------------
+# clock-domain crossings (register port handshake)
+# ------------------------------------------------------------------------------
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_cfg_port.request", "u_regs.acknowledge"]
+reason = "four-phase request and acknowledge, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from   = ["u_cfg_port.reset_n"]
+reason = "cfg_rst_n reaches the core side through a reset synchronizer on clk"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_cfg_port.write_enable", "u_cfg_port.write_data", "u_cfg_port.address"]
+to     = ["u_regs.access_write", "u_regs.access_data", "u_regs.access_address"]
+reason = "held stable by the handshake while the request is high, and taken once the synchronized request is seen"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_regs.read_data"]
+to     = ["u_cfg_port.cfg_rdata"]
+reason = "held stable while the acknowledge is high, and taken once the synchronized acknowledge is seen"
+
+# ------------------------------------------------------------------------------
+# hand-off views
+# ------------------------------------------------------------------------------
+[[rebuilt]]
+committed = "handoff/4lane/fpc.lef"
+built     = "$build/final/fpc.lef"
+
+[[rebuilt]]
+committed = "handoff/4lane/fpc_ss.lib"
+built     = "$build/final/fpc_ss.lib"
+
+[[rebuilt]]
+committed = "handoff/4lane/fpc_ff.lib"
+built     = "$build/final/fpc_ff.lib"
+
+[[rebuilt]]
+committed = "handoff/4lane/fpc_func.sdc"
+built     = "$build/final/fpc_func.sdc"
+
+[[rebuilt]]
+committed = "handoff/4lane/fpc_shift.sdc"
+built     = "$build/final/fpc_shift.sdc"
+
+[[rebuilt]]
+committed = "handoff/4lane/fpc_scan_chains.txt"
+built     = "$build/scan_chains.txt"
+
+# ------------------------------------------------------------------------------
+# outline
+# ------------------------------------------------------------------------------
+# Fixed at the first full pass of four lanes (specification, section 13): the
+# release's notch, height and south leg with a west leg of 104.004 um give a
+# bounding box of 165.078 x 190.08 um. The goal holds it within 5 um2; the
+# utilization of the L's rows is held by the project's own check.
+[[goal]]
+figure = "die_area_um2"
+min    = 31373.0
+max    = 31383.0
