@@ -8,7 +8,8 @@ fpc design review
 
 The architecture was reviewed before design work, and each finding below was
 adopted or not as its row states. Findings R1 to R14 come from the first review of
-the architecture and S1 to S5 from a second one. Every adopted fix is part of the
+the architecture, S1 to S5 from a second one, and D1 to D4 from the review of the
+four-lane derivative's plan. Every adopted fix is part of the
 specification (doc/spec.rst) and the interface (doc/interface.rst). A testbench run
 is named by its ``test`` argument, and a check of the project's own by its name
 under scripts/checks.
@@ -224,3 +225,67 @@ The cases of the second review are listed in the following table.
        during the core reset.
      - test=core_reset (core reset while a log read waits and just after one
        completes), test=registers
+
+
+3 Four-lane derivative
+======================
+
+The plan of the four-lane derivative (specification, section 13) was reviewed
+before its layout, and the findings are listed in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 28 8 34 25
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - D1
+     - The four-state reset bench fixed three lanes and listed the flops of lanes
+       0 to 2. At four lanes it stopped with "the design has 4 lanes, the
+       testbench 3", so the derivative's own checks could never pass.
+     - high
+     - The bench reads the lane count from the design's size package and checks
+       every lane's gated datapath flops through one loop. Every check that it
+       makes at three lanes stays.
+     - check xcheck at three and four lanes; at four lanes it fails on its bad
+       input, a lane-3 gated flop forced unknown after reset
+       (make check-bad-xcheck-4lane)
+   * - D2
+     - The plan renamed the derivative's views to ``fpc_4lane`` after sign-off,
+       so the GDS, abstract, timing views and netlist handed off were not those
+       that DRC, LVS, equivalence and the rebuilt check read, and the rebuilt
+       check would compare ``MACRO fpc_4lane`` with a built ``MACRO fpc``.
+     - high
+     - No rename. The derivative is ``fpc`` in its sign-off and its views, which
+       stand in a folder of their own (handoff/4lane/). The lane count is a
+       compile setting, so a chip holds either the release or the derivative;
+       the integration notes say so.
+     - the derivative's rebuilt check on its own views; the parent check of its
+       views at SS and FF (make DERIVATIVE=4lane parent-check)
+   * - D3
+     - The pin placer orders pins by netlist connectivity. The 1 GHz netlist
+       alone moved ``issue_tdata[0]`` from 90.528 to 98.208 um, so a four-lane
+       netlist would move most pins, and the trace fabric abutting the west edge
+       would need a new edge design.
+     - medium
+     - The derivative keeps the release's height and south leg and grows only the
+       west leg. Every signal pin is taken from the release's committed abstract,
+       so the west and south pins keep their positions.
+     - make DERIVATIVE=4lane lef-compare-pins: every signal pin's layer and
+       rectangle equal the release's, and only the width and the inside differ;
+       it fails on a moved pin (make lef-compare-pins-bad)
+   * - D4
+     - The cell setting of 125,660 lets a synthesized netlist of up to 188,490
+       cells pass the size bar (1.5 times the setting), against 150,000 at the
+       release's setting of 100,000. A synthesis that mapped two queues to flops
+       would pass.
+     - low
+     - Not adopted. The setting is twice the derivative's own estimate of 62,830
+       placed cells, by the same rule as the release's. The placed count is held
+       to the estimate by the run record, where a count far from it is reported
+       against the estimate.
+     - synthesized and placed cell counts of the derivative against 62,830 at
+       every stage (runs/10_four_lanes.rst)
