@@ -108,6 +108,14 @@ check-bad-xcheck:
 	@patch -s -d $(BAD_DIR)/xcheck -p1 < $(BAD_CASES)/lane_gate_reset.patch
 	$(call expect_failure,check-xcheck RTL_FILES="$(addprefix $(BAD_DIR)/xcheck/,$(RTL_FILES))" CHECKS_DIR=$(BAD_DIR)/run,xcheck,clock gate is not enabled in reset)
 
+# The four-lane derivative, with one extra file that forces the accumulator of
+# lane 3 unknown after reset
+XCHECK_4LANE_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design_4lane.json"))["files"]))')
+
+.PHONY: check-bad-xcheck-4lane
+check-bad-xcheck-4lane:
+	$(call expect_failure,check-xcheck RTL_FILES="$(XCHECK_4LANE_FILES)" XCHECK_BENCH="$(XCHECK_BENCH) $(BAD_CASES)/lane3_sum_unknown.sv" CHECKS_DIR=$(BAD_DIR)/run,xcheck_4lane,lane 3: .* unknown after reset)
+
 check-bad-slvt-share:
 	$(call expect_failure,check-slvt-share FINAL_NETLIST=$(BAD_CASES)/slvt_heavy.v,slvt_share,are SLVT)
 

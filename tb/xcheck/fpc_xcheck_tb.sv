@@ -6,7 +6,7 @@ module fpc_xcheck_tb;
   timeunit 1ns;
   timeprecision 1ps;
 
-  localparam int  LANES         = 3;
+  localparam int  LANES         = fpc_size::LANES;
   localparam int  BEATS         = 24;
   localparam real CLK_PERIOD_NS = 1.25;
   localparam real CFG_PERIOD_NS = 10.0;
@@ -115,48 +115,48 @@ module fpc_xcheck_tb;
     end
   end
 
-  task automatic check_lane_flops(int lane);
-    int unknown;
-    unknown = 0;
-    case (lane)
-      0: check_lane_0(unknown);
-      1: check_lane_1(unknown);
-      2: check_lane_2(unknown);
-      default: fail($sformatf("no flop list for lane %0d", lane));
-    endcase
-    if (unknown > 0) fail($sformatf("lane %0d: %0d gated datapath registers unknown after reset", lane, unknown));
-  endtask
+  // ---------------------------------------------------------------- lane datapath flops
+  // Counted once, at the first falling edge after the core reset is released.
+  bit flop_check    = 1'b0;
+  int lanes_counted = 0;
+  int unknown_flops [LANES];
 
-  `define FPC_XCHECK_LANE(l) \
-    task automatic check_lane_``l(inout int unknown); \
-      for (int i = 0; i < $size(dut.g_lane[l].u_lane.tag_list); i++) unknown += $isunknown(dut.g_lane[l].u_lane.tag_list[i]); \
-      for (int i = 0; i < 3; i++) unknown += $isunknown(dut.g_lane[l].u_lane.md_fifo[i]); \
-      for (int i = 0; i < 2; i++) unknown += $isunknown(dut.g_lane[l].u_lane.buf_data[i]) + $isunknown(dut.g_lane[l].u_lane.buf_beat[i]); \
-      unknown += $isunknown(dut.g_lane[l].u_lane.md_inflight_tag) + $isunknown(dut.g_lane[l].u_lane.r1_beat); \
-      unknown += $isunknown(dut.g_lane[l].u_lane.mul_record) + $isunknown(dut.g_lane[l].u_lane.mul_first) \
-               + $isunknown(dut.g_lane[l].u_lane.mul_last) + $isunknown(dut.g_lane[l].u_lane.mul_special) \
-               + $isunknown(dut.g_lane[l].u_lane.mul_value0) + $isunknown(dut.g_lane[l].u_lane.mul_value1) \
-               + $isunknown(dut.g_lane[l].u_lane.mul_term0) + $isunknown(dut.g_lane[l].u_lane.mul_term1) \
-               + $isunknown(dut.g_lane[l].u_lane.mul_unit0) + $isunknown(dut.g_lane[l].u_lane.mul_unit1) \
-               + $isunknown(dut.g_lane[l].u_lane.mul_neg0) + $isunknown(dut.g_lane[l].u_lane.mul_neg1) \
-               + $isunknown(dut.g_lane[l].u_lane.mul_fine0) + $isunknown(dut.g_lane[l].u_lane.mul_fine1) \
-               + $isunknown(dut.g_lane[l].u_lane.mul_coarse0) + $isunknown(dut.g_lane[l].u_lane.mul_coarse1); \
-      unknown += $isunknown(dut.g_lane[l].u_lane.term_record) + $isunknown(dut.g_lane[l].u_lane.term_first) \
-               + $isunknown(dut.g_lane[l].u_lane.term_last) + $isunknown(dut.g_lane[l].u_lane.term_special) \
-               + $isunknown(dut.g_lane[l].u_lane.term0) + $isunknown(dut.g_lane[l].u_lane.term1) \
-               + $isunknown(dut.g_lane[l].u_lane.term_carry0) + $isunknown(dut.g_lane[l].u_lane.term_carry1) \
-               + $isunknown(dut.g_lane[l].u_lane.term_truncated0) + $isunknown(dut.g_lane[l].u_lane.term_truncated1); \
-      unknown += $isunknown(dut.g_lane[l].u_lane.sum) + $isunknown(dut.g_lane[l].u_lane.sum_record) \
-               + $isunknown(dut.g_lane[l].u_lane.sum_truncated) + $isunknown(dut.g_lane[l].u_lane.sum_nan_seen) \
-               + $isunknown(dut.g_lane[l].u_lane.sum_nan_first) + $isunknown(dut.g_lane[l].u_lane.sum_invalid) \
-               + $isunknown(dut.g_lane[l].u_lane.sum_inf_pos) + $isunknown(dut.g_lane[l].u_lane.sum_inf_neg) \
-               + $isunknown(dut.g_lane[l].u_lane.sum_zero_pos) + $isunknown(dut.g_lane[l].u_lane.sum_zero_neg) \
-               + $isunknown(dut.g_lane[l].u_lane.sum_any_term) + $isunknown(dut.g_lane[l].u_lane.res); \
-    endtask
+  for (genvar l = 0; l < LANES; l++) begin : g_lane_flops
+    function automatic int count_unknown();
+      int count;
+      count = 0;
+      for (int i = 0; i < $size(dut.g_lane[l].u_lane.tag_list); i++) count += $isunknown(dut.g_lane[l].u_lane.tag_list[i]);
+      for (int i = 0; i < 3; i++) count += $isunknown(dut.g_lane[l].u_lane.md_fifo[i]);
+      for (int i = 0; i < 2; i++) count += $isunknown(dut.g_lane[l].u_lane.buf_data[i]) + $isunknown(dut.g_lane[l].u_lane.buf_beat[i]);
+      count += $isunknown(dut.g_lane[l].u_lane.md_inflight_tag) + $isunknown(dut.g_lane[l].u_lane.r1_beat);
+      count += $isunknown(dut.g_lane[l].u_lane.mul_record) + $isunknown(dut.g_lane[l].u_lane.mul_first)
+             + $isunknown(dut.g_lane[l].u_lane.mul_last) + $isunknown(dut.g_lane[l].u_lane.mul_special)
+             + $isunknown(dut.g_lane[l].u_lane.mul_value0) + $isunknown(dut.g_lane[l].u_lane.mul_value1)
+             + $isunknown(dut.g_lane[l].u_lane.mul_term0) + $isunknown(dut.g_lane[l].u_lane.mul_term1)
+             + $isunknown(dut.g_lane[l].u_lane.mul_unit0) + $isunknown(dut.g_lane[l].u_lane.mul_unit1)
+             + $isunknown(dut.g_lane[l].u_lane.mul_neg0) + $isunknown(dut.g_lane[l].u_lane.mul_neg1)
+             + $isunknown(dut.g_lane[l].u_lane.mul_fine0) + $isunknown(dut.g_lane[l].u_lane.mul_fine1)
+             + $isunknown(dut.g_lane[l].u_lane.mul_coarse0) + $isunknown(dut.g_lane[l].u_lane.mul_coarse1);
+      count += $isunknown(dut.g_lane[l].u_lane.term_record) + $isunknown(dut.g_lane[l].u_lane.term_first)
+             + $isunknown(dut.g_lane[l].u_lane.term_last) + $isunknown(dut.g_lane[l].u_lane.term_special)
+             + $isunknown(dut.g_lane[l].u_lane.term0) + $isunknown(dut.g_lane[l].u_lane.term1)
+             + $isunknown(dut.g_lane[l].u_lane.term_carry0) + $isunknown(dut.g_lane[l].u_lane.term_carry1)
+             + $isunknown(dut.g_lane[l].u_lane.term_truncated0) + $isunknown(dut.g_lane[l].u_lane.term_truncated1);
+      count += $isunknown(dut.g_lane[l].u_lane.sum) + $isunknown(dut.g_lane[l].u_lane.sum_record)
+             + $isunknown(dut.g_lane[l].u_lane.sum_truncated) + $isunknown(dut.g_lane[l].u_lane.sum_nan_seen)
+             + $isunknown(dut.g_lane[l].u_lane.sum_nan_first) + $isunknown(dut.g_lane[l].u_lane.sum_invalid)
+             + $isunknown(dut.g_lane[l].u_lane.sum_inf_pos) + $isunknown(dut.g_lane[l].u_lane.sum_inf_neg)
+             + $isunknown(dut.g_lane[l].u_lane.sum_zero_pos) + $isunknown(dut.g_lane[l].u_lane.sum_zero_neg)
+             + $isunknown(dut.g_lane[l].u_lane.sum_any_term) + $isunknown(dut.g_lane[l].u_lane.res);
+      return count;
+    endfunction
 
-  `FPC_XCHECK_LANE(0)
-  `FPC_XCHECK_LANE(1)
-  `FPC_XCHECK_LANE(2)
+    initial begin
+      wait (flop_check);
+      unknown_flops[l] = count_unknown();
+      lanes_counted++;
+    end
+  end
 
   // ---------------------------------------------------------------- stimulus
   task automatic send_dot(logic [6:0] tag);
@@ -199,7 +199,11 @@ module fpc_xcheck_tb;
     cfg_rst_n <= 1'b1;
     @(posedge clk);
     @(negedge clk);
-    for (int lane = 0; lane < LANES; lane++) check_lane_flops(lane);
+    flop_check = 1'b1;
+    wait (lanes_counted == LANES);
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (unknown_flops[lane] > 0) fail($sformatf("lane %0d: %0d gated datapath registers unknown after reset", lane, unknown_flops[lane]));
+    end
 
     // One register read and one record on every lane
     fork
