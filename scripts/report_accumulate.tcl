@@ -227,6 +227,10 @@ foreach lane $lanes {
       dict set cone cell [bare [get_cells -of_objects $pin]] 1
     }
     foreach net [get_nets -of_objects $pin] {
+      # an unused output, such as a full adder's inverted carry, has no net
+      if {$net eq "NULL"} {
+        continue
+      }
       dict set cone net [bare $net] 1
     }
   }
