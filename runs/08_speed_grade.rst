@@ -272,8 +272,40 @@ of which leakage                    0.78 mW         0.81 mW
 ==================================  ==============  ==============
 
 The logic and clock power rise about with the clock. Leakage rises by 4 %
-at TT with 2,731 SLVT cells. Sign-off reads power at TT only, so the
-leakage at SS and 100 C, where SLVT cells leak far more, is not reported.
+at TT with 2,731 SLVT cells. Sign-off reads power at TT only, where SLVT
+cells cost least, so the leakage of both signed-off databases was read at
+SS (0.63 V, 100 C), FF (0.77 V, 0 C) and TT by ``make leakage-report``
+(scripts/report_leakage.tcl, each cell's leakage from the power report with
+every input at a duty of 0.5, one corner a session), on the final databases
+of the sign-off runs of release 1.1. It is given in microwatts in the
+following table. The macros' figure comes from their typical-only views at
+every corner and is an estimate.
+
+=====================  =========  =========  =========  =========  ==========  =========
+Layout, corner         RVT        LVT        SLVT       Cells      Macros      Total
+=====================  =========  =========  =========  =========  ==========  =========
+release, SS            77.5       21.4       0          98.9       773.4       872.3
+release, FF            4.0        1.2        0          5.2        773.4       778.6
+release, TT            5.6        2.2        0          7.8        773.4       781.2
+grade, SS              69.3       66.0       143.0      278.2      773.4       1,051.6
+grade, FF              3.5        3.7        14.6       21.8       773.4       795.2
+grade, TT              5.0        6.7        23.1       34.9       773.4       808.3
+=====================  =========  =========  =========  =========  ==========  =========
+
+The TT totals agree with sign-off's 0.78 and 0.81 mW. SS at 100 C is the
+worst corner for leakage: the cells leak 13 times their TT figure in the
+release and 8 times in the grade, and FF at 0 C leaks less than TT. At SS an
+SLVT cell leaks about 52 nW against 9.5 nW for LVT and 1.7 nW for RVT. The
+grade's 2,731 SLVT cells leak 143.0 uW at SS, half of its cells' leakage,
+and the grade's cells leak 179.3 uW more than the release's, 0.18 mW in all
+with the 4,520 more LVT cells that repair chose.
+
+The SLVT cells are kept. Without them (attempt A) the grade signed off with
++51.8 ps of setup at SS; with them it has +111.0 ps, which covers the
+typical-only SRAM views and the clock tree's spread with the same margin as
+the release. The price is at most 0.14 mW at SS and 100 C, 0.2 % of the
+grade's 64.7 mW at the workload, and 23 uW at TT.
+
 The static IR drop at the grade's power is 2.14 % (15.0 mV) of the worst
 rail, against 1.83 % for the release, within the limit of 3 %.
 
@@ -355,7 +387,8 @@ of both grades are compared in ``doc/integration.rst``, section 11.
   and was not repeated.
 * The first layout, with the placer's own pins, was signed off for slack and
   electrical limits only, which passed. It was dropped for its pins.
-* Leakage at SS is not reported (section 7).
+* Leakage at SS and FF is reported by the project's own script (section 7),
+  not by sign-off, and rests on the macros' typical-only views.
 * The SRAM views are typical-only, so every slack at a macro, the SRAM power
   and the IR drop are estimates. DRC ran on sign-off's draw of windows, LVS
   traced metal to pins, and the kit has no antenna rules, as for the release.
