@@ -242,3 +242,49 @@ the SLVT filler and decap cells, because the filler step stops without fill
 of the same implant beside SLVT cells. The run
 that chose these settings is ``runs/08_speed_grade.rst``, and the grade's
 pictures are ``doc/fpc_1ghz_placement.png`` and ``doc/fpc_1ghz_routed.png``.
+
+9 Four-lane derivative
+======================
+
+The four-lane derivative (``make DERIVATIVE=4lane``, settings in
+``flow/derivative_4lane.mk``) is laid out by the same stages with the same
+settings, grid, clock tree rules and repair margins, in an outline of its own.
+Its floorplan differs in three ways. The west leg is 104.004 um wide instead of
+79.974 um, with the release's height, south leg and notch. Queues 0, 1 and 3
+stand at the north end of the west leg (setting ``NORTH_QUEUES``), and queue 2
+and the log at the east end of the south leg. Every signal pin is taken from
+the release's committed abstract, as for the 1 GHz grade. The outline is given
+in the following table.
+
+=============================  ==================
+Figure                         Value
+=============================  ==================
+Bounding box                   165.078 x 190.08 um
+South leg height               101.52 um
+West leg width                 104.004 um
+Notch                          61.074 x 88.56 um
+Area of the L                  25,969 um2
+Row area                       16,620 um2
+=============================  ==================
+
+The seven SRAMs stand upright with their pins facing the logic, as the
+following table shows. Queue 3 stands flush with the notch edge, its pins
+facing west into the strip that lanes 1 and 3 share east of queue 1. The
+tables stand at the nearest site to 0.3 of the west leg's width where an M9
+strap of each supply crosses their bars.
+
+========================  ==================  ===================  ======
+Instance                  Macro               Lower left (um)      Orient
+========================  ==================  ===================  ======
+queue 0                   fakeram_256x128     17.928, 106.08       R0
+queue 1                   fakeram_256x128     34.648, 106.08       MY
+queue 3                   fakeram_256x128     87.284, 106.08       R0
+queue 2                   fakeram_256x128     127.138, 15.36       R0
+mismatch log              fakeram_256x128     148.358, 15.36       R0
+issue table               fakeregfile_128x64  32.184, 54.0         R0
+retirement table          fakeregfile_128x64  32.184, 18.24        MY
+========================  ==================  ===================  ======
+
+The run that laid it out and signed it off is ``runs/10_four_lanes.rst``, and
+its pictures are ``doc/fpc_4lane_placement.png`` and
+``doc/fpc_4lane_routed.png``.

@@ -946,7 +946,151 @@ setup slack +111.0 ps at SS, hold slack +12.5 ps at FF, 2,731 SLVT cells (5.5%),
 paths have +150.2, +151.0 and +155.8 ps at SS (runs/08_speed_grade.rst,
 doc/accumulate_paths_1ghz.rst).
 
+The four-lane derivative of section 13 passes its whole sign-off with setup
+slack +103.0 ps at SS, hold slack +11.0 ps at FF, 58,315 placed cells, no SLVT
+cell, 54.0% of its rows used and a static drop of 1.85%, and its lanes'
+accumulate paths have +147.4, +115.4, +158.7 and +166.9 ps at SS
+(runs/10_four_lanes.rst, doc/accumulate_paths_4lane.rst). After the lane count
+moved into the size package, the release and the 1 GHz grade passed their
+whole sign-offs again with byte-equal layouts and identical records.
+
 Every figure that rests on the typical-only SRAM views is an estimate. These are
 the access times of section 8, the queue read budget of section 10.1, the slack of
 every path that starts or ends at a macro, and the macro power of section 10.3 with
 the IR drop that follows from it.
+
+
+13 Four-lane derivative
+=======================
+
+The derivative ``fpc_4lane`` is the frozen RTL built with four lanes, the
+specification's full plan: seven SRAMs (four lane queues, the mismatch log and the
+two tables), dot products checked at twice the port's rate and 0.8 FMAs a cycle.
+Its design file (design_4lane.json) selects the size package
+rtl/fpc_size_4lane.sv, so that ``LANES`` is 4, and it is built with
+``make DERIVATIVE=4lane`` into build/fpc_4lane. The design is ``fpc`` in its
+sign-off (signoff/fpc_4lane.toml) and in its views, which stand under
+handoff/4lane/. The lane count is a compile setting, so a chip holds either the
+release or the derivative, never both.
+
+13.1 Targets
+------------
+
+The derivative keeps the release's clocks, modes, port names and widths, port
+budgets, crossing bound, uncertainties, OCV derate and SRAM derate. Its targets
+are given in the following table.
+
+========================================  ==================================================
+Target                                    Value
+========================================  ==================================================
+setup                                     SS, 5% OCV derate, ``clk`` at 1.25 ns
+hold                                      SS and FF
+port budgets, outside                     500 ps ``issue_*``, ``ret_*``; 625 ps ``vrd_*``;
+                                          4 ns ``cfg_*``
+clk to cfg_clk crossing, maximum delay    1.25 ns, one core period
+accumulate in each of the four lanes      one cycle, no timing exception, worst path
+                                          reported for each lane at SS
+verdict latency, uncontended              at most nine cycles after the last accumulate,
+                                          four lane sums meeting at the rounder
+throughput per 1,000 cycles               3,800 dot-product pairs, 190 FMAs a lane,
+                                          four lanes read by the workload from PARAM
+SRAMs                                     seven
+placed cells                              about 62,830 (section 1), reported by stage
+cell setting of the size check            125,660, twice the estimate
+SLVT cells                                at most 25% of the cells
+static IR drop                            3% of the supply on each rail, with 4 mW for
+                                          each of the five 256x128 macros and 2 mW for
+                                          each of the two 128x64 macros (24 mW)
+scan chains                               16, balanced within 10 flops
+signal and supply layers                  signals on M1 to M7, supplies on M8 and M9
+========================================  ==================================================
+
+13.2 Outline
+------------
+
+The outline is an L with the release's notch (61.074 um wide and 88.56 um tall in
+the north-east corner, with no pins on it), the release's height of 190.08 um and
+south leg height of 101.52 um. Only the west leg is wider, which moves the east
+edge and the notch east by the same amount. Every signal pin is taken from the
+release's committed abstract, so the west and south pins keep the release's
+positions, layers and rectangles, and the abstracts differ only in their width and
+inside. The outline as built is given in the following table.
+
+====================================  =========================
+Dimension                             Value
+====================================  =========================
+Bounding box                          165.078 um x 190.08 um
+Die bounding box area                 31,378.0 um2
+South leg height                      101.52 um
+West leg width                        104.004 um
+Notch                                 61.074 um x 88.56 um
+Area of the L                         about 25,970 um2
+====================================  =========================
+
+The west leg's width was derived at the first full pass (run 10,
+runs/10_four_lanes.rst), which was laid out at the plan's estimate of about 104 um,
+from its routed cell area with taps. The upright macros fix the heights, so the
+rows grow only with the west leg's width, by 189.6 um2 for each micrometre
+(measured from floorplans at 100.008 and 108.000 um). The figures are given in the
+following table.
+
+==============================================  ============
+Figure                                          First pass
+==============================================  ============
+Routed cell area with taps A_cell               8,979.7 um2
+Rows needed at 54%, A_cell / 0.54               16,629 um2
+Rows at a west leg of 104.004 um                16,619.6 um2
+Utilization of those rows when routed           54.03%
+Added width, (16,629 - 16,619.6) / 189.6        0.05 um
+West leg on the 0.054 um site grid              104.004 um
+Bounding box                                    165.078 x 190.08 um
+==============================================  ============
+
+One more site (104.058 um) would give 54.00%, 0.03 points less, which is below the
+spread between layouts of the same netlist, so the west leg is fixed at 104.004
+um. The bounding box is held by a goal on the die area in the derivative's
+sign-off configuration (31,373 to 31,383 um2), and the utilization of the L's rows
+by the project's own check.
+
+13.3 Macro placement
+--------------------
+
+The placement follows the data flow as in the release. Ingest lies along the west
+edge beside its pins, the tables inside the corner square, the rounder and the
+compare unit where the legs meet, and the register port and verdict register
+along the south edge. Queue 2 and the log stand at the east end of the south leg
+as in the release, flush with the east edge. The part of the south leg under the
+notch is 61 um wide and takes no third upright macro with its halos and channel,
+so queues 0, 1 and 3 stand at the north end of the wider west leg, flush with the
+north edge. Queues 0 and 1 stand back to back, their pins facing lanes 0 and 1 to
+the west and east, and queue 3 stands flush with the notch edge, its pins facing
+lane 3 to the west, which shares the strip east of queue 1 with lane 1. The pair
+leaves lane 0 a third of the leg's free width. Each table moves to the nearest
+site where an M9 strap of each supply crosses its bars. The positions are given
+in the following table.
+
+====================  ===================  ================  ======  ====================
+Instance              Macro                Lower left (um)   Orient  Pins face
+====================  ===================  ================  ======  ====================
+Lane 0 queue          fakeram_256x128      17.928, 106.08    R0      west, lane 0
+Lane 1 queue          fakeram_256x128      34.648, 106.08    MY      east, lane 1
+Lane 3 queue          fakeram_256x128      87.284, 106.08    R0      west, lane 3
+Lane 2 queue          fakeram_256x128      127.138, 15.36    R0      west, lane 2
+Mismatch log          fakeram_256x128      148.358, 15.36    R0      west, compare unit
+Issue table           fakeregfile_128x64   32.184, 54.0      R0      west, ingest
+Retirement table      fakeregfile_128x64   32.184, 18.24     MY      east, compare unit
+====================  ===================  ================  ======  ====================
+
+13.4 Cell count against the estimate
+------------------------------------
+
+Section 1 estimated 62,830 placed cells at four lanes, with a growth of 11.4% from
+synthesis to placement and 4,890 hold buffers. The derivative's first full pass
+counted 51,898 cells after synthesis (without the macros), 55,403 after
+placement, 57,350 after the clock tree and 58,315 after routing, without the
+3,601 tap cells. The placed count is 7.2% below the estimate: growth from
+synthesis to placement was 6.8%, and the clock tree, repair and hold buffers added
+2,912 cells in all. The release shows the same (48,499 placed cells against an
+estimate of 52,700). The estimate for four lanes is therefore corrected to about
+58,300 placed cells, the count measured at the first full pass; the cell setting
+of the size check stays at twice the first estimate.
