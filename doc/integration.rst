@@ -14,7 +14,8 @@ is an L-shaped block whose notch is left to the neighbouring trace compressor's
 memories. Its core clock runs at 800 MHz at the SS corner (0.63 V, 100 C), and
 its register port has a clock of its own. Every port is registered at the
 boundary. A speed grade at 1 GHz with the same outline and pins can take the
-block's place (section 11). The figures below are those of the layout of
+block's place (section 11), and a four-lane derivative with a wider outline and
+the same pins can be built instead of it (section 12). The figures below are those of the layout of
 release 1.0 (commit 0614789, the same layout as run 06) unless a section
 names another source, and every figure that rests on the SRAMs' typical-only
 views is marked as an estimate.
@@ -482,6 +483,136 @@ latch. The flops are assigned to the chains and ordered along them
 differently, so the test patterns must be built from the list of the grade
 that is placed.
 
-The drop stays within the specification's limit of 3 % on each rail. Leakage
-is reported only at TT, the corner at which sign-off reads power. SLVT cells
-leak far more at SS and 100 C, and the grade's leakage there is not reported.
+The drop stays within the specification's limit of 3 % on each rail. Sign-off
+reads power at TT only. The project's own leakage report
+(``make leakage-report``) gives the grade's leakage as 1.05 mW at SS and
+100 C and 0.80 mW at FF, against 0.87 and 0.78 mW for the release; 0.14 mW of
+the grade's figure at SS is its SLVT cells (``runs/08_speed_grade.rst``,
+section 7). The macros' share is an estimate from their typical-only views.
+
+
+12 Four-lane derivative
+=======================
+
+The four-lane derivative is the same RTL built with four lanes and seven
+SRAMs, in an L of its own with the release's notch, height, south leg and
+pins (``doc/spec.rst``, section 13). The lane count is a compile setting, so a
+chip holds either the release or the derivative, never both. The design is
+named ``fpc`` in both, and the derivative's views stand in
+``handoff/4lane/``; the two sets must not be mixed. It is built with
+``make DERIVATIVE=4lane`` and signed off with ``signoff/fpc_4lane.toml``. Its
+figures come from its sign-off in run 10 (commit 08c82fc,
+``runs/10_four_lanes.rst``) and from the parent check of its views.
+
+12.1 Outline and pins
+---------------------
+
+The die outline is listed in the following table, as in section 2.
+
+======  ============  ============  ==========================================
+Corner  x (um)        y (um)        Place
+======  ============  ============  ==========================================
+1       0             0             south-west corner
+2       165.078       0             south-east corner
+3       165.078       101.52        north-east corner of the south leg
+4       104.004       101.52        inner corner of the notch
+5       104.004       190.08        north-east corner of the west leg
+6       0             190.08        north-west corner
+======  ============  ============  ==========================================
+
+The bounding box is 165.078 um by 190.08 um, 24.03 um wider than the
+release's, and the L covers 25,969 um2. The notch is the release's, 61.074 um
+by 88.56 um, moved east with the west leg's edge. Every signal pin keeps the
+release's edge, layer, position and rectangle: ``make DERIVATIVE=4lane
+lef-compare-pins`` finds all 348 signal pins, the macro name and the height
+equal to the release's abstract, and only the width, the supply straps and the
+obstructions different. The trace fabric on the west edge and the aggregator
+on the south edge therefore see the same pins. The layers of section 3 apply
+unchanged, and the abstract blocks every layer over the L with the notch free.
+
+12.2 Supply and power
+---------------------
+
+The supply pins are the same M9 straps at the same pitch and positions, 15 for
+each net. Ten VSS and nine VDD straps run the full height, and the eleven
+straps east of x = 104.004 um end 0.5 um short of the notch edge, at
+y = 101.02 um. The parent must connect every strap. The power and the drop at
+the workload, sign-off's at the typical corner and 0.7 V, are given in the
+following table. Both are estimates, because the SRAMs' power comes from their
+typical-only views and the specification's assumed macro power of 4 mW for
+each 256x128 and 2 mW for each 128x64.
+
+===================================  ====================================
+Figure                               Derivative (release)
+===================================  ====================================
+SRAMs                                seven (six): four lane queues, the
+                                     mismatch log, issue and retirement
+                                     tables
+Power at the workload (estimate)     61.9 mW (55.6 mW)
+SRAM share of the power (estimate)   44.4 mW (38.2 mW)
+Static drop on VDD (estimate)        13.0 mV, 1.85 % (1.51 %)
+Static drop on VSS (estimate)        10.3 mV, 1.47 % (1.83 %)
+Worst place                          issue table, near (36.4, 70.9) um
+Leakage at SS, FF and TT             1.02, 0.91 and 0.91 mW
+                                     (0.87, 0.78 and 0.78 mW)
+===================================  ====================================
+
+12.3 Clocks
+-----------
+
+The clock pins are the release's: ``clk`` on the west edge at y = 64.428 um
+and ``cfg_clk`` on the south edge at x = 67.404 um. The insertion delays are
+given in the following table, as in section 11.2: the arcs of the timing
+views with a BUFx2 driving the pin, and the mean arrival at the registers at
+sign-off.
+
+===========  ================  ================  =======  =======  =======
+Port         Arcs SS (ps)      Arcs FF (ps)      Mean SS  Mean TT  Mean FF
+                                                 (ps)     (ps)     (ps)
+===========  ================  ================  =======  =======  =======
+``clk``      225.6 to 296.3    117.9 to 161.6    271.4    189.6    144.4
+``cfg_clk``  82.9 to 95.1      43.2 to 49.5      88.4     61.0     45.9
+===========  ================  ================  =======  =======  =======
+
+The parent delivers ``clk`` about 11 ps earlier than for the release at SS,
+and ``cfg_clk`` about 13 ps earlier. The port register skew of ``clk`` at SS
+is 14.2 ps. The uncertainties, the clocks' periods and the bound of 1.25 ns
+between ``clk`` and ``cfg_clk`` are the release's.
+
+12.4 Port budgets
+-----------------
+
+The derivative keeps the port budgets of section 7. The smallest margin of
+each port group, from the parent check of its views, is given in the following
+table. No port path passes an SRAM, so these figures are not estimates.
+
+=============  =========  =======  =========  =======
+Port group     Setup SS   Hold SS  Setup FF   Hold FF
+               (ps)       (ps)     (ps)       (ps)
+=============  =========  =======  =========  =======
+issue          +404.3     +87.6    +560.6     +31.9
+retirement     +475.4     +79.4    +597.3     +29.3
+verdict        +324.3     +145.8   +465.4     +61.5
+core reset     +438.4     +110.5   +575.6     +45.7
+register port  +5447.6    +50.4    +5613.2    +17.0
+scan           +227.4     +48.4    +405.6     +14.5
+=============  =========  =======  =========  =======
+
+12.5 Changes for the parent
+---------------------------
+
+Compared with the release, the parent sees the following changes.
+
+* A wider outline, 165.078 um instead of 141.048 um, with the notch moved
+  east by 24.03 um and the same height; the west and south pins are
+  unchanged.
+* Seven SRAMs instead of six, and 6.3 mW more power at the workload
+  (estimate).
+* Insertion delays about 11 ps longer on ``clk`` and 13 ps on ``cfg_clk``.
+* Its own timing views, constraints and scan chain list in
+  ``handoff/4lane/``. The 16 chains hold 682 or 683 flops each, and chain 0
+  starts with the 67 ``cfg_clk`` flops and the lockup latch as in the
+  release.
+* Twice the port's dot-product rate inside (eight pairs a cycle against
+  four on the issue port) and 0.8 FMAs a cycle; the port still bounds
+  dot-product throughput at 4,000 pairs per 1,000 cycles.

@@ -25,3 +25,10 @@ run,date,commit,stage,wns_ps,tns_ps,hold_wns_ps,overflow,drc,cell_area_um2,cells
 08_speed_grade E,2026-12-21,10f5c7e,signoff,111.0,0,12.5,0,0,7512,49605
 09_release 800 MHz,2026-12-21,10f5c7e,signoff,119.0,0,12.2,0,0,7385,48499
 09_release 1 GHz,2026-12-21,a2e027b,signoff,111.0,0,12.5,0,0,7512,49605
+10_four_lanes west leg 100.008,2026-12-21,2d876e2 with WEST_LEG_WIDTH=100.008,place,29.8,0,-8.0,,,8647,58960
+10_four_lanes west leg 108.000,2026-12-21,2d876e2 with WEST_LEG_WIDTH=108.000,place,62.3,0,-8.0,,,8636,58776
+10_four_lanes,2026-12-21,2d876e2,place,24.4,0,-7.9,,,8642,59004
+10_four_lanes,2026-12-21,2d876e2,final,90.2,0,10.7,0,0,8980,61916
+10_four_lanes,2026-12-21,08c82fc,signoff,103.0,0,11.0,0,0,8875,58315
+10_four_lanes release 800 MHz,2026-12-21,af120a3,signoff,119.0,0,12.2,0,0,7385,48499
+10_four_lanes grade 1 GHz,2026-12-21,08c82fc,signoff,111.0,0,12.5,0,0,7512,49605

@@ -33,3 +33,20 @@ fpc_1ghz,setup_slack_ns,0.110969
 fpc_1ghz,synth_cells,43087
 fpc_1ghz,timed_endpoints,38034
 fpc_1ghz,wire_length_um,317390
+fpc_4lane,bench_dot_pairs_per_kcycle,4000
+fpc_4lane,bench_fma_per_kcycle,800
+fpc_4lane,bench_lanes,4
+fpc_4lane,cell_area_um2,8874.67
+fpc_4lane,core_area_um2,31288.9
+fpc_4lane,die_area_um2,31378
+fpc_4lane,excepted_endpoints,126
+fpc_4lane,exceptions,6
+fpc_4lane,fma_per_lane_kcycle,200
+fpc_4lane,hold_slack_ns,0.010965
+fpc_4lane,max_delays_ns,1.25
+fpc_4lane,period_ns,1.25
+fpc_4lane,power_mw,61.8849
+fpc_4lane,setup_slack_ns,0.10297
+fpc_4lane,synth_cells,51898
+fpc_4lane,timed_endpoints,45428
+fpc_4lane,wire_length_um,398808
