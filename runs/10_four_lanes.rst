@@ -139,9 +139,9 @@ capacity (``runs/10_congestion.png``, from ``make congestion-report``). The
 most used region is the rounder's, south of the corner square, where the four
 lane results meet.
 
-The lane buses to the rounder are the longest of the block, up to about
-130 um from lane 3's north strip. They are registered once at the rounder
-input, and that class keeps +341.3 ps at SS. Hold at the SRAM inputs, the
+The plan expected the lane results to cross up to about 130 um to the
+rounder. They are registered once at the rounder input, and that class keeps
++341.3 ps at SS. Hold at the SRAM inputs, the
 other concern of the plan, is +12.9 ps (queues and log) and +13.2 ps (tables)
 at FF.
 
@@ -164,8 +164,8 @@ route, final   61,916  8,980       54.0 %     +90.2     +31.3    +10.7
 =============  ======  ==========  =========  ========  =======  =======
 
 The release's same stages read +47.3, +95.5 and +110.7 ps: the fourth lane
-costs the flow about 20 ps, all of it in the lanes' multipliers and the
-rounder (section 8). Repair at the clock tree and at global route used RVT and
+costs the flow about 20 ps, most visibly in the lanes' multipliers and the
+rounder's magnitude and normalization stages (section 8). Repair at the clock tree and at global route used RVT and
 LVT cells only. No path missed by a margin that asked for SLVT cells, so
 the layout has none, and ``make vt-report`` counts 54,283 RVT, 4,032 LVT and
 0 SLVT cells.

@@ -397,8 +397,9 @@ def draw_placement(design, masters, path):
 
     # A unit that the design does not hold, such as a lane above its lane
     # count, stays out of the legend.
+    unit_labels = {label for label, _, _ in UNITS}
     entries = [(label, cells[label], "fill") for label, _, _ in reversed(order)
-               if counts[label] or (label, _) not in [(u[0], u[1]) for u in UNITS]]
+               if counts[label] or label not in unit_labels]
     entries += [("macro", macros, "fill"), ("pin", marks, "pin")]
     draw_legend(picture, legend_corner(picture, die), "fpc placement", entries)
 
