@@ -376,7 +376,19 @@ own), and ended as follows.
    PASS  record       19 of 19 items passed, 0 s
    SIGNOFF PASS fpc_4lane: 30 passed; not applicable: frozen, antenna, levels, faults
 
-13 Not run or unchecked
+13 Continuous integration
+=========================
+
+CI now checks the release, the 1 GHz grade and the derivative side by side,
+each layout on 5 threads: the release's bench, coverage and mutants and its
+flow through placement with the floorplan check and its bad input, early
+sign-off and equivalence; the grade's and the derivative's flow through
+placement, early sign-off and equivalence; and the derivative's bench at four
+lanes. ``.ci/run`` on a fresh clone of commit 48c87f5 with an empty home
+folder passed in 541 s. The CI of release 1.1, which ran the release and the
+grade one after the other, took 886 s.
+
+14 Not run or unchecked
 =======================
 
 * The SRAM views are typical-only, so every slack at a macro, the SRAM power,
