@@ -67,7 +67,9 @@ LANES  Synthesis    Placed       Hold buffers  Estimate
 =====  ===========  ===========  ============  ===========
 
 The growth g was 11.4% at four lanes, and each lane adds one queue and about 8,500
-synthesized cells.
+synthesized cells. The estimate overstates the layouts: the released block has
+48,499 placed cells, and the four-lane derivative's first full pass counted 58,315,
+so the estimate for four lanes is corrected to about 58,300 (section 13.4).
 
 
 2 Data flow and pipeline
