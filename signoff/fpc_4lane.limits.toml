@@ -106,5 +106,10 @@ figure = "bench_lanes"                  # four lanes, as the workload reads them
 min = 4
 max = 4
 
-# The outline is fixed at the first full pass of four lanes (54% utilization of
-# the L's rows less macros and halos) and joins these limits then.
+# Outline fixed at the first full pass of four lanes: 54% utilization of the
+# L's rows less macros and halos with a west leg of 104.004 um. The figure is
+# the bounding box, 165.078 x 190.08 um.
+[[goal]]
+figure = "die_area_um2"
+min = 31373
+max = 31383

@@ -119,9 +119,6 @@ built     = "$build/scan_chains.txt"
 # ------------------------------------------------------------------------------
 # Fixed at the first full pass of four lanes (specification, section 13): the
 # release's notch, height and south leg with a west leg of 104.004 um give a
-# bounding box of 165.078 x 190.08 um. The goal holds it within 5 um2; the
-# utilization of the L's rows is held by the project's own check.
-[[goal]]
-figure = "die_area_um2"
-min    = 31373.0
-max    = 31383.0
+# bounding box of 165.078 x 190.08 um. The included limits hold it within
+# 5 um2 (die_area_um2, 31,373 to 31,383 um2); the utilization of the L's rows
+# is held by the project's own check.
