@@ -21,6 +21,13 @@ DERIVATIVE ?=
 ifneq ($(DERIVATIVE),)
 include flow/derivative_$(DERIVATIVE).mk
 endif
+
+# A metal-only revision (make REVISION=eco1) patches copies of the release's
+# RTL and bench, and rewires the spare cells of the release's routed layout.
+REVISION ?=
+ifneq ($(REVISION),)
+include flow/revision_$(REVISION).mk
+endif
 SIGNOFF_NAME = $(basename $(notdir $(SIGNOFF_CONFIG)))
 
 export BUILD_DIR ?= build/fpc
@@ -108,8 +115,8 @@ $(BUILD_DIR)/global_place.odb: $(STAMPS)/global_place
 
 global_place: $(BUILD_DIR)/global_place.odb
 
-$(STAMPS)/place: $(BUILD_DIR)/global_place.odb flow/setup.tcl tools/tools.mk flow/place.tcl flow/report.tcl flow/report_stage.tcl $(SDC_FILES) FORCE
-	$(call stamp,ACCUMULATOR_REGISTER)
+$(STAMPS)/place: $(BUILD_DIR)/global_place.odb flow/setup.tcl tools/tools.mk flow/place.tcl flow/report.tcl flow/report_stage.tcl flow/spares.tcl $(SDC_FILES) FORCE
+	$(call stamp,ACCUMULATOR_REGISTER SPARE_GROUP SPARE_TIE_CELL SPARE_PITCH SPARE_UNITS)
 
 $(BUILD_DIR)/place.odb: $(STAMPS)/place
 	$(call layout_stage,place,ODB_IN=$(BUILD_DIR)/global_place.odb,REPORT=1)
@@ -124,7 +131,7 @@ CTS_SETTINGS   := CTS_BUFFERS CTS_ROOT_BUFFER CTS_MAX_SKEW CTS_MAX_SINK_SLEW CLO
 ROUTE_SETTINGS := MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLK_ROUTING_LAYER ROUTE_ADJUSTMENT HOLD_SLACK_MARGIN SETUP_SLACK_MARGIN \
                   SLVT_CELLS SLVT_STAGES SLVT_SLACK_MARGIN SLVT_REPAIR_ARGS
 
-$(STAMPS)/cts: $(BUILD_DIR)/place.odb flow/setup.tcl tools/tools.mk flow/cts.tcl flow/report.tcl flow/report_stage.tcl $(SDC_FILES) FORCE
+$(STAMPS)/cts: $(BUILD_DIR)/place.odb flow/setup.tcl tools/tools.mk flow/cts.tcl flow/report.tcl flow/report_stage.tcl flow/spares.tcl $(SDC_FILES) FORCE
 	$(call stamp,$(CTS_SETTINGS))
 
 $(BUILD_DIR)/cts.odb: $(STAMPS)/cts
@@ -132,7 +139,7 @@ $(BUILD_DIR)/cts.odb: $(STAMPS)/cts
 
 cts: $(BUILD_DIR)/cts.odb
 
-$(STAMPS)/route: $(BUILD_DIR)/cts.odb flow/setup.tcl tools/tools.mk flow/route.tcl flow/report.tcl flow/report_stage.tcl $(SDC_FILES) FORCE
+$(STAMPS)/route: $(BUILD_DIR)/cts.odb flow/setup.tcl tools/tools.mk flow/route.tcl flow/report.tcl flow/report_stage.tcl flow/spares.tcl $(SDC_FILES) FORCE
 	$(call stamp,$(ROUTE_SETTINGS))
 
 $(BUILD_DIR)/route.odb: $(STAMPS)/route
@@ -146,7 +153,7 @@ route: $(BUILD_DIR)/route.odb
 ECO ?= 0
 ROUTED := $(if $(filter 1,$(ECO)),eco,route)
 
-$(STAMPS)/eco: $(BUILD_DIR)/route.odb flow/setup.tcl tools/tools.mk flow/eco.tcl flow/report.tcl flow/report_stage.tcl $(SDC_FILES) FORCE
+$(STAMPS)/eco: $(BUILD_DIR)/route.odb flow/setup.tcl tools/tools.mk flow/eco.tcl flow/report.tcl flow/report_stage.tcl flow/spares.tcl $(SDC_FILES) FORCE
 	$(call stamp,$(ROUTE_SETTINGS))
 
 $(BUILD_DIR)/eco.odb: $(STAMPS)/eco
@@ -154,11 +161,14 @@ $(BUILD_DIR)/eco.odb: $(STAMPS)/eco
 
 eco: $(BUILD_DIR)/eco.odb
 
-$(STAMPS)/final: $(BUILD_DIR)/$(ROUTED).odb flow/setup.tcl tools/tools.mk flow/final.tcl flow/report.tcl flow/report_stage.tcl FORCE
+$(STAMPS)/final: $(BUILD_DIR)/$(ROUTED).odb flow/setup.tcl tools/tools.mk flow/final.tcl flow/report.tcl flow/report_stage.tcl flow/spares.tcl FORCE
 	$(call stamp,FILL_CELLS ROUTED)
 
+# A functional ECO revision makes its final database from the base's instead.
+ifeq ($(FUNCTIONAL_ECO),)
 $(BUILD_DIR)/final.odb: $(STAMPS)/final
 	$(call layout_stage,final,CLOCK_TREE_BUILT=1 ODB_IN=$(BUILD_DIR)/$(ROUTED).odb,CLOCK_TREE_BUILT=1 SPEF_IN=$(FINAL_DIR)/$(DESIGN_NAME)_%s.spef)
+endif
 
 final: $(BUILD_DIR)/final.odb
 
@@ -220,6 +230,7 @@ handoff-update: $(VIEWS)
 	mkdir -p $(HANDOFF_DIR)
 	cp $(VIEWS) $(HANDOFF_DIR)/
 	cp $(BUILD_DIR)/scan_chains.txt $(HANDOFF_DIR)/$(DESIGN_NAME)_scan_chains.txt
+	cp $(FINAL_DIR)/$(DESIGN_NAME)_spares.txt $(HANDOFF_DIR)/$(DESIGN_NAME)_spares.txt
 
 # ==============================================================================
 # checks

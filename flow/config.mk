@@ -157,3 +157,17 @@ export ACCUMULATOR_REGISTER  := sum
 export UTILIZATION_TARGET    := 54
 export UTILIZATION_TOLERANCE := 4
 export SLVT_SHARE_MAX        := 25
+
+# ==============================================================================
+# spare cells
+# ==============================================================================
+# One spare group: cell:count, RVT only. Flops are the registers' scan flop.
+export SPARE_GROUP    := NAND2x1_ASAP7_75t_R:2 NOR2x1_ASAP7_75t_R:2 INVx1_ASAP7_75t_R:2 BUFx2_ASAP7_75t_R:1 \
+                         AO22x1_ASAP7_75t_R:1 OA22x2_ASAP7_75t_R:1 XOR2x1_ASAP7_75t_R:1 SDFHx1_ASAP7_75t_R:2
+export SPARE_TIE_CELL := TIELOx1_ASAP7_75t_R
+
+# A group in each 30 um square of the grid that rows cover at least half of,
+# and one beside the registers of the register unit, the compare and verdict
+# logic and ingest's record checks, where specification changes land.
+export SPARE_PITCH    := 30
+export SPARE_UNITS    := regs:u_regs.* verdict:u_compare.verdict_* records:u_ingest.*malformed*

@@ -54,6 +54,14 @@ proc report_stage {stage} {
   file mkdir $dir
 
   set figures [placement_figures]
+  # Spares are counted from the stage that inserts them on, and a missing one
+  # stops the report.
+  set spare_list $::env(BUILD_DIR)/spares_inserted.txt
+  if {[file exists $spare_list]} {
+    dict set figures spare_cells [check_spares $spare_list]
+  } else {
+    dict set figures spare_cells 0
+  }
   set setup_wns [worst_slack -max]
   set setup_tns [total_negative_slack -max]
   set hold_wns [worst_slack -min]
@@ -93,6 +101,6 @@ proc report_stage {stage} {
     report_checks -path_delay max -to $pins -fields {slew cap fanout} -digits 1 >> $dir/${stage}_lanes.rpt
   }
 
-  puts "$stage: [dict get $figures cells] cells, utilization [format %.1f [dict get $figures utilization]]%,\
+  puts "$stage: [dict get $figures cells] cells ([dict get $figures spare_cells] spare), utilization [format %.1f [dict get $figures utilization]]%,\
     WNS $setup_wns, TNS $setup_tns, hold WNS [join $hold_by_corner {, }]"
 }

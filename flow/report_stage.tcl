@@ -3,6 +3,7 @@
 # ------------------------------------------------------------------------------
 source flow/setup.tcl
 source flow/report.tcl
+source flow/spares.tcl
 
 if {[info exists ::env(CLOCK_TREE_BUILT)]} {
   set_propagated_clock [all_clocks]

@@ -3,7 +3,7 @@
 # ------------------------------------------------------------------------------
 include tools/checks.mk
 
-CHECKS     := scan-shift xcheck slvt-share utilization accumulate-paths verdict-latency
+CHECKS     := scan-shift xcheck slvt-share utilization accumulate-paths verdict-latency spares
 CHECKS_DIR  = $(BUILD_DIR)/checks
 BAD_DIR     = $(CHECKS_DIR)/bad
 BAD_CASES  := tests/cases/checks_bad
@@ -60,6 +60,13 @@ check-utilization:
 	@CHECK_DB=$(FINAL_DEF) CHECK_FLOORPLAN="$(CHECK_LAYOUT) scripts/check_floorplan.tcl" \
 	  CHECK_LOG=$(CHECKS_DIR)/utilization.log UTILIZATION_MIN=$(UTILIZATION_MIN) UTILIZATION_MAX=$(UTILIZATION_MAX) \
 	  tclsh scripts/checks/utilization.tcl
+
+# Every spare that placement inserted is in the final netlist with its cell.
+SPARE_SHARE_MAX := 1
+
+check-spares:
+	@CHECK_INSERTED=$(BUILD_DIR)/spares_inserted.txt CHECK_NETLIST=$(FINAL_NETLIST) \
+	  CHECK_FIGURES=$(BUILD_DIR)/reports/final.figures SPARE_SHARE_MAX=$(SPARE_SHARE_MAX) tclsh scripts/checks/spares.tcl
 
 check-accumulate-paths:
 	@mkdir -p $(CHECKS_DIR)
@@ -132,3 +139,9 @@ check-bad-verdict-latency:
 	@rm -rf $(BAD_DIR)/verdict && mkdir -p $(BAD_DIR)/verdict && cp -r rtl $(BAD_DIR)/verdict/
 	@patch -s -d $(BAD_DIR)/verdict -p1 < $(BAD_CASES)/verdict_delay.patch
 	$(call expect_failure,check-verdict-latency RTL_FILES="$(addprefix $(BAD_DIR)/verdict/,$(RTL_FILES))" CHECKS_DIR=$(BAD_DIR)/run,verdict_latency,assertion fired)
+
+check-bad-spares:
+	@mkdir -p $(BAD_DIR)
+	@NETLIST_IN=$(FINAL_NETLIST) INSERTED=$(BUILD_DIR)/spares_inserted.txt NETLIST_OUT=$(BAD_DIR)/spare_removed.v \
+	  tclsh $(BAD_CASES)/remove_spare.tcl
+	$(call expect_failure,check-spares FINAL_NETLIST=$(BAD_DIR)/spare_removed.v,spares,missing: spare_)

@@ -108,3 +108,7 @@ built     = "build/fpc/final/fpc_shift.sdc"
 [[rebuilt]]
 committed = "handoff/fpc_scan_chains.txt"
 built     = "build/fpc/scan_chains.txt"
+
+[[rebuilt]]
+committed = "handoff/fpc_spares.txt"
+built     = "build/fpc/final/fpc_spares.txt"

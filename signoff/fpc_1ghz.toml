@@ -113,3 +113,7 @@ built     = "$build/final/fpc_shift.sdc"
 [[rebuilt]]
 committed = "handoff/1ghz/fpc_scan_chains.txt"
 built     = "$build/scan_chains.txt"
+
+[[rebuilt]]
+committed = "handoff/1ghz/fpc_spares.txt"
+built     = "$build/final/fpc_spares.txt"

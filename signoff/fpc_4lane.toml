@@ -114,6 +114,10 @@ built     = "$build/final/fpc_shift.sdc"
 committed = "handoff/4lane/fpc_scan_chains.txt"
 built     = "$build/scan_chains.txt"
 
+[[rebuilt]]
+committed = "handoff/4lane/fpc_spares.txt"
+built     = "$build/final/fpc_spares.txt"
+
 # ------------------------------------------------------------------------------
 # outline
 # ------------------------------------------------------------------------------
