@@ -143,6 +143,12 @@ if {$mode eq "func"} {
   foreach lane [lsort -integer [dict keys $sums]] {
     add_class "lane $lane result" to [register_pins [format {^g_lane\[%d\]\.u_lane\.res\[} $lane]]
   }
+
+  # The multipliers run from the queue beat registers to the partial sums.
+  foreach lane [lsort -integer [dict keys $sums]] {
+    add_class "lane $lane multiplier" \
+      to [register_pins [format {^g_lane\[%d\]\.u_lane\.mul_(value|fine|coarse|term|unit|neg)[01][\[$]} $lane]]
+  }
   add_class "queue read" from [matching [concat {*}[dict values $srams]] {^g_lane\[[0-9]+\]\.u_lane\.u_queue\.}]
   foreach master [lsort [dict keys $srams]] {
     add_class "$master outputs" from [dict get $srams $master]
@@ -275,6 +281,38 @@ foreach check {max min} {
   dict set worst_slacks $check $timer
 }
 
+# ---------------------------------------------------------------- lane clock skew
+# For the worst setup path into each lane's registers, the clock arrival at the
+# launch and at the capture flop, from the path's own report.
+proc clock_arrivals {path} {
+  set start [get_property $path startpoint]
+  set from [expr {[get_property $start is_port] ? "-from" : "-through"}]
+  with_output_to_variable text {
+    report_checks -path_delay max $from $start -to [get_property $path endpoint] -digits 1
+  }
+  set arrivals [regexp -all -inline -line {^\s*(-?[0-9.]+)\s+-?[0-9.]+\s+clock network delay} $text]
+  if {[llength $arrivals] != 4} {
+    return {}
+  }
+  list [lindex $arrivals 1] [lindex $arrivals 3]
+}
+
+set lane_skews {}
+if {$mode eq "func"} {
+  foreach lane [lsort -integer [dict keys $sums]] {
+    set pins [register_pins [format {^g_lane\[%d\]\.} $lane]]
+    set path [lindex [find_timing_paths -path_delay max -to $pins -group_path_count 1] 0]
+    set arrivals [clock_arrivals $path]
+    if {$path eq "" || [llength $arrivals] != 2} {
+      lappend failures "lane $lane skew: no clock arrivals in the worst path's report"
+      continue
+    }
+    lassign $arrivals launch capture
+    lappend lane_skews [list $lane [get_property $path slack] [bare [get_property $path startpoint]] \
+      [bare [get_property $path endpoint]] $launch $capture [expr {$launch - $capture}]]
+  }
+}
+
 # ==============================================================================
 # outputs
 # ==============================================================================
@@ -398,6 +436,22 @@ foreach {check word} $checks {
   }
   puts $channel [rst_table $rows]
 }
+if {[llength $lane_skews] > 0} {
+  set heading "Launch and capture clocks of each lane's worst setup path"
+  puts $channel "\n$heading\n[string repeat = [string length $heading]]\n"
+  set rows [list [list Lane "Slack (ps)" Startpoint Endpoint "Launch clock (ps)" "Capture clock (ps)" "Skew (ps)"]]
+  foreach item $lane_skews {
+    lassign $item lane slack startpoint endpoint launch capture skew
+    lappend rows [list $lane [format %.1f $slack] "``$startpoint``" "``$endpoint``" $launch $capture [format %.1f $skew]]
+  }
+  puts $channel [rst_table $rows]
+  set channel_skew [open $out/lane_skew.tsv w]
+  puts $channel_skew [join {lane slack_ps startpoint endpoint launch_clock_ps capture_clock_ps skew_ps} \t]
+  foreach item $lane_skews {
+    puts $channel_skew [join $item \t]
+  }
+  close $channel_skew
+}
 foreach {heading text} $excerpts {
   puts $channel "\n$heading\n[string repeat = [string length $heading]]\n\n::\n"
   foreach line [split $text \n] {
@@ -416,6 +470,11 @@ foreach {label searches} $classes {
     lappend cells [expr {$slack eq "FAIL" ? "$word FAIL" : [format "%s %.1f" $word $slack]}]
   }
   puts [format "  %-32s %s" $label [join $cells {, }]]
+}
+foreach item $lane_skews {
+  lassign $item lane slack startpoint endpoint launch capture skew
+  puts [format "  lane %s worst setup %.1f ps: launch clock %s ps, capture clock %s ps, skew %.1f ps" \
+    $lane $slack $launch $capture $skew]
 }
 if {[llength $failures] > 0} {
   finish FAIL [join $failures {; }]
