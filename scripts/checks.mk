@@ -24,7 +24,7 @@ SCAN_CHAIN_LIST = $(BUILD_DIR)/scan_chains.txt
 
 SIM_MODELS      = sim/fakeram_256x128.v sim/fakeregfile_128x64.v sim/ICGx1_ASAP7_75t_R.v
 MACRO_MODELS    = sim/fakeram_256x128.v sim/fakeregfile_128x64.v
-BENCH_FILES     = $(wildcard tb/fpc_tb_pkg.sv) tb/fpc_tb.sv
+BENCH_FILES    ?= $(wildcard tb/fpc_tb_pkg.sv) tb/fpc_tb.sv
 XCHECK_BENCH    = tb/xcheck/fpc_xcheck_tb.sv
 CELL_MODEL_DIR  = $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 
