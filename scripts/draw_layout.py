@@ -20,6 +20,7 @@ UNITS = [
     ("compare",    0xE15759, r"u_compare\."),
     ("retirement", 0x76B7B2, r"u_retire\."),
     ("registers",  0x9C755F, r"u_(regs|cfg_port)\."),
+    ("spare cells", 0xFF00FF, r"spare_"),
 ]
 CLOCK_TREE = ("clock tree", 0x4A4A4A, r"clkbuf_")
 OTHER      = ("other",      0xC4C4C4, None)
