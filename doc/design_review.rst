@@ -8,8 +8,9 @@ fpc design review
 
 The architecture was reviewed before design work, and each finding below was
 adopted or not as its row states. Findings R1 to R14 come from the first review of
-the architecture, S1 to S5 from a second one, and D1 to D4 from the review of the
-four-lane derivative's plan. Every adopted fix is part of the
+the architecture, S1 to S5 from a second one, D1 to D4 from the review of the
+four-lane derivative's plan, and E1 to E5 from the review of the spare cells and
+the first metal-only revision. Every adopted fix is part of the
 specification (doc/spec.rst) and the interface (doc/interface.rst). A testbench run
 is named by its ``test`` argument, and a check of the project's own by its name
 under scripts/checks.
@@ -289,3 +290,77 @@ before its layout, and the findings are listed in the following table.
        against the estimate.
      - synthesized and placed cell counts of the derivative against 62,830 at
        every stage (runs/10_four_lanes.rst)
+
+4 Spare cells and the first metal-only revision
+===============================================
+
+The plan of the spare cells and of revision eco1 (specification, section 14)
+was reviewed before the layouts, and the findings are listed in the following
+table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 28 8 34 25
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - E1
+     - Adding spares to the flow changes every layer of all three builds, so the
+       release 1.2 layouts are no longer what make builds, and the revision would
+       not be metal-only against the 1.2 masks.
+     - high
+     - Adopted in part. The spares make release 1.3, a new base of each build.
+       The record states that 1.3 differs from 1.2 in every layer and that the
+       revision is metal-only against the 1.3 base. Not adopted: a second
+       configuration per build for the 1.2 layouts. Release 1.2 stays
+       rebuildable from its own commit, and each build keeps one configuration.
+     - sign-off of the three 1.3 bases from a clean checkout; the revision's
+       frozen check against the 800 MHz 1.3 base (make signoff-eco1)
+   * - E2
+     - The nearest leaf net to the new flop can be a leaf below a lane's clock
+       gate. A CTRL write with that lane idle then misses the new flop while
+       ``cfg_ack`` rises, and a ``cfg_rst_n`` reset alone leaves bit 3 at 1.
+       Timing passes.
+     - high
+     - The new flop takes the leaf net that clocks CTRL bits 1 and 2, found from
+       those flops. The ECO stage stops if that net is driven through anything
+       but clock buffers from ``clk``.
+     - testbench: bit 3 written and read back with every lane idle, a port reset
+       alone and a core reset alone in traffic, and the first access after each;
+       the rtl check of the revision's netlist against the patched RTL
+   * - E3
+     - The nearest scan chain can put the new ``clk`` flop between two
+       ``cfg_clk`` flops at the head of chain 0, with no lockup latch. The shift
+       path from the ``cfg_clk`` tree into the much later ``clk`` tree then fails
+       hold at FF.
+     - medium
+     - The flop is inserted only between two adjacent flops that are both on the
+       core clock's tree, in a chain other than chain 0.
+     - own check scan-shift through every chain of the revision's netlist;
+       shift-mode hold at SS and FF in the revision's sign-off
+   * - E4
+     - Listing only the clock sink and the used spares as exceptions implies that
+       base connectivity is compared, but the revision rewires many base nets
+       (the scan link, the log write and read-data cones, tie nets, and new loads
+       on the write strobe, data bit, reset and scan enable).
+     - medium
+     - The frozen table keeps base layers, pins, outline and clock tree, not the
+       netlist, with the new clock sink under ``except``. The ECO stage writes
+       each changed base net and used spare with its role.
+     - the revision's frozen check; the changed-net list in the run record
+   * - E5
+     - A fresh synthesis of the patched RTL differs from the routed base netlist
+       in thousands of cells (scan, tree, hold and repair buffers, sizing), so a
+       whole-netlist comparison cannot find three cones, and a proof against
+       that synthesis alone leaves the patched RTL unproved.
+     - medium
+     - The change is found at named registers. The patched and the base
+       synthesis are compared register by register, and the ECO stage stops
+       unless exactly the new CTRL bit, the log's write strobe, entry count and
+       overflow bit and read-data bit 3 change. The new logic is built from spare
+       cell kinds and attached at those registers.
+     - equiv against the patched synthesis and rtl against the patched RTL in
+       the revision's sign-off; the cone list in the run record

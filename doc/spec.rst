@@ -1096,3 +1096,69 @@ synthesis to placement was 6.8%, and the clock tree, repair and hold buffers add
 estimate of 52,700). The estimate for four lanes is therefore corrected to about
 58,300 placed cells, the count measured at the first full pass; the cell setting
 of the size check stays at twice the first estimate.
+
+
+14 Spare cells and revision eco1
+================================
+
+14.1 Spare cells
+----------------
+
+Release 1.3 places spare-cell groups in all three builds, so that a later change
+of function costs metal masks only. A group holds two NAND2, two NOR2, two
+inverters, a buffer, an AO22, an OA22, an XOR2 and two SDFH flops, all RVT, and
+one tie cell that holds every input of the group low. The outputs are open. One
+group stands in each 30 um square of a grid over the die that rows cover at
+least half of, and one more beside the registers of each of the register unit,
+the verdict register and ingest's record checks. Rows stop at the macros' halos
+and at the notch, so no group stands there. The groups are placed after global
+placement and kept from later repair and from the clock tree, whose flops' clock
+pins are tied low. The counts are given in the following table.
+
+=========================  ======  ======  ==========  ====================
+Build                      Groups  Spares  Of placed   Placed cells (1.3)
+=========================  ======  ======  ==========  ====================
+800 MHz release            19      247     0.48%       51,794
+1 GHz grade                19      247     0.46%       53,716
+Four-lane derivative       23      299     0.48%       62,508
+=========================  ======  ======  ==========  ====================
+
+Placed cells count taps, repair and clock buffers and the spares, as the stage
+reports give them. The spares count in the utilization of each build's rows, and
+every outline, pin and constraint stays as in release 1.2, whose abstracts are
+unchanged. The 1.3 layouts differ from release 1.2's in every layer. Release 1.2
+stays rebuildable from its own commit.
+
+14.2 LOG_SKIP_UNVERIFIED
+------------------------
+
+Revision eco1 of the 800 MHz block adds CTRL bit 3, LOG_SKIP_UNVERIFIED, reset to
+0 by ``cfg_rst_n`` like the other CTRL fields. While it is 1, verdicts of code 3
+(unverified) are not written to the mismatch log, do not advance its entry count
+and do not set its overflow bit. They are still sent on the verdict stream and
+counted by CNT_UNVERIFIED and CNT_VERDICTS. A dot-product workload that cancels
+often can otherwise fill the 256 entries with unverified verdicts, and the log
+then drops the real mismatches behind them.
+
+The field reads back at bit 3 and is written by every CTRL write, so software that
+writes 0 there keeps the behaviour of release 1.2. A write during traffic follows
+the rule of LOG_ENABLE: verdicts sent after ``cfg_ack`` rises for the write follow
+the new value, and earlier verdicts in flight may follow either. The 1 GHz grade
+and the four-lane derivative keep release 1.2's function.
+
+14.3 Revision flow
+------------------
+
+The RTL and the layout scripts of the 1.3 base stay frozen. The RTL and testbench
+changes are patches in ``eco/``, applied by make to copies in the revision's build
+folder. The patched RTL is synthesized and compared with the base's synthesis
+register by register. Exactly the new CTRL bit, the log's write strobe, entry
+count and overflow bit, and read-data bit 3 change. The new logic is built from
+spare cell kinds on the routed base, whose spares are rewired and whose touched
+nets alone are routed again. No cell is added, removed, moved or resized, so the
+revision is metal-only against the 1.3 base.
+
+The new flop takes its clock from the ungated leaf net that clocks CTRL bits 1 and
+2, and joins a scan chain between two adjacent core flops in a chain other than
+chain 0. Its sign-off configuration is ``signoff/fpc_eco1.toml``, with the
+release's limits and a frozen table on the base.
