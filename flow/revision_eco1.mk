@@ -52,6 +52,8 @@ locked-bench: $(ECO_SOURCES)
 # ==============================================================================
 # base
 # ==============================================================================
+# The rules below name paths in full, because the main Makefile defines its
+# own path variables after this file is read.
 # The release's 1.3 layout, built from the frozen RTL and scripts with the
 # release's settings, in a folder of its own.
 ECO_BASE_DIR := $(BUILD_DIR)/base
@@ -71,10 +73,10 @@ $(ECO_BASE): eco-base ;
 # base's synthesis.
 ECO_CONES := $(BUILD_DIR)/reports/cones.txt
 
-$(ECO_CONES): $(ECO_BASE_DIR)/synth/$(DESIGN_NAME).v $(SYNTH_NETLIST) scripts/compare_cones.py
-	@mkdir -p $(@D)
+$(ECO_CONES): $(ECO_BASE_DIR)/synth/$(DESIGN_NAME).v $(BUILD_DIR)/synth/$(DESIGN_NAME).v scripts/compare_cones.py
+	@mkdir -p $(@D) $(BUILD_DIR)/logs
 	python3 scripts/compare_cones.py --lib $(SS_CORNER_LIBS) --base $(ECO_BASE_DIR)/synth/$(DESIGN_NAME).v \
-	  --new $(SYNTH_NETLIST) --out $@ > $(LOGS)/cones.log || { cat $(LOGS)/cones.log; rm -f $@; exit 1; }
+	  --new $(BUILD_DIR)/synth/$(DESIGN_NAME).v --out $@ > $(LOGS)/cones.log || { cat $(LOGS)/cones.log; rm -f $@; exit 1; }
 	@tail -1 $@
 
 $(BUILD_DIR)/stamps/functional_eco: $(ECO_BASE) $(ECO_CONES) flow/setup.tcl flow/spares.tcl flow/functional_eco.tcl \
