@@ -288,3 +288,113 @@ retirement table          fakeregfile_128x64  32.184, 18.24        MY
 The run that laid it out and signed it off is ``runs/10_four_lanes.rst``, and
 its pictures are ``doc/fpc_4lane_placement.png`` and
 ``doc/fpc_4lane_routed.png``.
+
+10 Spare cells and revision eco1
+================================
+
+From release 1.3, every build places groups of spare cells, so that a later
+change of function needs new metal masks only. The 800 MHz release, the 1 GHz
+grade and the four-lane derivative take the same settings from
+``flow/config.mk``, which are given in the following table.
+
+==================  ============================================================
+Setting             Value
+==================  ============================================================
+``SPARE_GROUP``     2 NAND2x1, 2 NOR2x1, 2 INVx1, 1 BUFx2, 1 AO22x1, 1 OA22x2,
+                    1 XOR2x1 and 2 SDFHx1, all RVT
+``SPARE_TIE_CELL``  TIELOx1, one in each group, driving every input of the group
+``SPARE_PITCH``     30 um, one group in each square of a 30 um grid over the die
+                    that rows cover at least half of
+``SPARE_UNITS``     one more group beside the registers of ``u_regs`` (register
+                    unit), ``u_compare.verdict_*`` (verdict register) and
+                    ``u_ingest.*malformed*`` (ingest's record checks)
+==================  ============================================================
+
+The outputs of every spare are left open. The groups are inserted by
+``flow/spares.tcl``, which ``flow/place.tcl`` calls after global placement and
+electrical repair and before legalization. Rows stop at the macros' halos and
+at the notch, so no group stands there. The combinational spares, the tie
+cells and the tie nets are marked dont-touch to keep them from later repair.
+The spare flops are left free, because the clock tree builder stops on a
+dont-touch flop. Their clock pins are tied low instead, so that they are no
+sink of the tree.
+
+Every stage report (place, clock tree, route and final) counts the spares, and
+the stage stops if one is missing. The final stage writes the spare list with
+the instance, cell, lower-left corner (``x_um``, ``y_um``) and group of each
+spare. The list is committed as ``fpc_spares.txt`` under ``handoff/``,
+``handoff/1ghz/``, ``handoff/4lane/`` and ``handoff/eco1/``, and sign-off's
+rebuilt check compares it with the one it builds. The project's own check
+``spares`` (``scripts/checks/spares.tcl``) finds every inserted spare in the
+final netlist with its cell, and holds the spares to at most 1 % of the placed
+cells with no SLVT cell among them. It fails on a netlist with one spare
+removed (``make check-bad-spares``).
+
+The counts of the 1.3 layouts, built with 8 threads, are given in the
+following table. They come from the flow's stage reports, and the placed cells
+include the taps.
+
+==========================  ======  ======  ============  ============
+Build                       Groups  Spares  Placed cells  Use of rows
+==========================  ======  ======  ============  ============
+800 MHz release             19      247     51,794        54.8 %
+1 GHz grade                 19      247     53,716        56.1 %
+Four-lane derivative        23      299     62,508        54.5 %
+==========================  ======  ======  ============  ============
+
+The placement pictures ``doc/fpc_placement.png`` and
+``doc/fpc_eco1_placement.png`` show the spares in magenta. The sign-off
+figures of the 1.3 layouts are recorded in ``runs/11_spares_eco1.rst``.
+
+The abstracts of all three builds are byte-equal to release 1.2's.
+``make lef-compare`` passes, and so does ``make DERIVATIVE=4lane
+lef-compare-pins`` for the derivative. The 1.3 layouts differ from release
+1.2's in every layer, because cells were added. Release 1.2 stays rebuildable
+from its own commit.
+
+Revision eco1 (``make REVISION=eco1``, settings in ``flow/revision_eco1.mk``)
+adds CTRL bit 3, LOG_SKIP_UNVERIFIED, to the 800 MHz release
+(``doc/spec.rst``, section 14, and the CTRL table of ``doc/interface.rst``).
+The release's routed 1.3 base is rebuilt in ``build/fpc_eco1/base``, and
+``flow/functional_eco.tcl`` runs the change script ``eco/eco1.tcl`` on it.
+Nine spares carry the change, as the following table shows.
+
+================================================  ===============================================
+Function                                          Spares
+================================================  ===============================================
+CTRL bit 3 register                               ``spare_g02_sdfhx1_1``
+write multiplexer                                 ``spare_g02_ao22x1_0``
+next state with the synchronized ``cfg_rst_n``    ``spare_regs_nor2x1_0``
+verdict code equals 3                             ``spare_g03_nor2x1_0``, ``spare_g03_nand2x1_0``
+effective log enable and its complement           ``spare_g03_oa22x2_0``, ``spare_g03_invx1_1``
+read data bit 3 under the CTRL read select        ``spare_g03_nor2x1_1``, ``spare_regs_oa22x2_0``
+================================================  ===============================================
+
+The effective log enable and its complement replace LOG_ENABLE at the log's
+write-control gates. The 26 nets whose pins changed, new and base, are routed
+again, and everything else stays as in the base, fill included. The new flop
+is clocked from ``clknet_leaf_67_clk``,
+the ungated leaf net that clocks CTRL bits 1 and 2, which was checked to be
+driven from ``clk`` through clock buffers alone. It joins scan chain 1 at
+position 215, between the core flops ``u_compare.compare_ref[16]`` and
+``u_compare.compare_ref[13]``. Chain 1 therefore holds 573 flops instead of 572, and
+the other chains are unchanged. Chain 0, with its ``cfg_clk`` segment and
+lockup latch, is untouched.
+
+The base and revision GDS were compared layer by layer with
+``scripts/compare_gds_layers.py``, which writes
+``build/fpc_eco1/reports/eco1_layers.txt``. The result is given in the
+following table.
+
+==================================  ==========
+Layers                              Result
+==================================  ==========
+M2 to M7, V1 to V6                  changed
+Every base layer, M1                unchanged
+V7, M8, V8, M9 (supplies)           unchanged
+==================================  ==========
+
+A metal-only revision therefore needs new masks for the twelve changed layers.
+Sign-off's frozen check holds the base layers, the pins, the outline and the
+clock tree to the base, with the new sink listed as an exception, and the
+supply layers V7 to M9 as well.
