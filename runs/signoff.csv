@@ -2,51 +2,51 @@ name,figure,value
 fpc,bench_dot_pairs_per_kcycle,4000
 fpc,bench_fma_per_kcycle,599
 fpc,bench_lanes,3
-fpc,cell_area_um2,7384.54
+fpc,cell_area_um2,7404.96
 fpc,core_area_um2,26734.2
 fpc,die_area_um2,26810.4
 fpc,excepted_endpoints,126
 fpc,exceptions,6
 fpc,fma_per_lane_kcycle,199.667
-fpc,hold_slack_ns,0.012246
+fpc,hold_slack_ns,0.011825
 fpc,max_delays_ns,1.25
 fpc,period_ns,1.25
-fpc,power_mw,55.6221
-fpc,setup_slack_ns,0.119011
+fpc,power_mw,55.6777
+fpc,setup_slack_ns,0.15441
 fpc,synth_cells,42576
 fpc,timed_endpoints,38034
-fpc,wire_length_um,318829
+fpc,wire_length_um,318663
 fpc_1ghz,bench_dot_pairs_per_kcycle,4000
 fpc_1ghz,bench_fma_per_kcycle,599
 fpc_1ghz,bench_lanes,3
-fpc_1ghz,cell_area_um2,7512.1
+fpc_1ghz,cell_area_um2,7586.92
 fpc_1ghz,core_area_um2,26734.2
 fpc_1ghz,die_area_um2,26810.4
 fpc_1ghz,excepted_endpoints,126
 fpc_1ghz,exceptions,6
 fpc_1ghz,fma_per_lane_kcycle,199.667
-fpc_1ghz,hold_slack_ns,0.012465
+fpc_1ghz,hold_slack_ns,0.012605
 fpc_1ghz,max_delays_ns,1
 fpc_1ghz,period_ns,1
-fpc_1ghz,power_mw,64.7191
-fpc_1ghz,setup_slack_ns,0.110969
+fpc_1ghz,power_mw,64.7596
+fpc_1ghz,setup_slack_ns,0.117395
 fpc_1ghz,synth_cells,43087
 fpc_1ghz,timed_endpoints,38034
-fpc_1ghz,wire_length_um,317390
+fpc_1ghz,wire_length_um,325432
 fpc_4lane,bench_dot_pairs_per_kcycle,4000
 fpc_4lane,bench_fma_per_kcycle,800
 fpc_4lane,bench_lanes,4
-fpc_4lane,cell_area_um2,8874.67
+fpc_4lane,cell_area_um2,8953.02
 fpc_4lane,core_area_um2,31288.9
 fpc_4lane,die_area_um2,31378
 fpc_4lane,excepted_endpoints,126
 fpc_4lane,exceptions,6
 fpc_4lane,fma_per_lane_kcycle,200
-fpc_4lane,hold_slack_ns,0.010965
+fpc_4lane,hold_slack_ns,0.00893
 fpc_4lane,max_delays_ns,1.25
 fpc_4lane,period_ns,1.25
-fpc_4lane,power_mw,61.8849
-fpc_4lane,setup_slack_ns,0.10297
+fpc_4lane,power_mw,61.9314
+fpc_4lane,setup_slack_ns,0.123047
 fpc_4lane,synth_cells,51898
 fpc_4lane,timed_endpoints,45428
-fpc_4lane,wire_length_um,398808
+fpc_4lane,wire_length_um,400727
