@@ -283,7 +283,10 @@ foreach check {max min} {
 
 # ---------------------------------------------------------------- lane clock skew
 # For the worst setup path into each lane's registers, the clock arrival at the
-# launch and at the capture flop, from the path's own report.
+# launch and at the capture flop, from the path's own report. The derates
+# make the shared part of the two clock paths differ too, and the timer gives
+# that back as the reconvergence credit, so the skew is the launch arrival
+# less the capture arrival and the credit.
 proc clock_arrivals {path} {
   set start [get_property $path startpoint]
   set from [expr {[get_property $start is_port] ? "-from" : "-through"}]
@@ -294,7 +297,9 @@ proc clock_arrivals {path} {
   if {[llength $arrivals] != 4} {
     return {}
   }
-  list [lindex $arrivals 1] [lindex $arrivals 3]
+  set credit 0.0
+  regexp -line {^\s*(-?[0-9.]+)\s+-?[0-9.]+\s+clock reconvergence pessimism} $text -> credit
+  list [lindex $arrivals 1] [lindex $arrivals 3] $credit
 }
 
 set lane_skews {}
@@ -303,13 +308,13 @@ if {$mode eq "func"} {
     set pins [register_pins [format {^g_lane\[%d\]\.} $lane]]
     set path [lindex [find_timing_paths -path_delay max -to $pins -group_path_count 1] 0]
     set arrivals [clock_arrivals $path]
-    if {$path eq "" || [llength $arrivals] != 2} {
+    if {$path eq "" || [llength $arrivals] != 3} {
       lappend failures "lane $lane skew: no clock arrivals in the worst path's report"
       continue
     }
-    lassign $arrivals launch capture
+    lassign $arrivals launch capture credit
     lappend lane_skews [list $lane [get_property $path slack] [bare [get_property $path startpoint]] \
-      [bare [get_property $path endpoint]] $launch $capture [expr {$launch - $capture}]]
+      [bare [get_property $path endpoint]] $launch $capture $credit [expr {$launch - $capture - $credit}]]
   }
 }
 
@@ -439,14 +444,16 @@ foreach {check word} $checks {
 if {[llength $lane_skews] > 0} {
   set heading "Launch and capture clocks of each lane's worst setup path"
   puts $channel "\n$heading\n[string repeat = [string length $heading]]\n"
-  set rows [list [list Lane "Slack (ps)" Startpoint Endpoint "Launch clock (ps)" "Capture clock (ps)" "Skew (ps)"]]
+  set rows [list [list Lane "Slack (ps)" Startpoint Endpoint "Launch clock (ps)" "Capture clock (ps)" \
+                  "Credit (ps)" "Skew (ps)"]]
   foreach item $lane_skews {
-    lassign $item lane slack startpoint endpoint launch capture skew
-    lappend rows [list $lane [format %.1f $slack] "``$startpoint``" "``$endpoint``" $launch $capture [format %.1f $skew]]
+    lassign $item lane slack startpoint endpoint launch capture credit skew
+    lappend rows [list $lane [format %.1f $slack] "``$startpoint``" "``$endpoint``" $launch $capture $credit \
+                    [format %.1f $skew]]
   }
   puts $channel [rst_table $rows]
   set channel_skew [open $out/lane_skew.tsv w]
-  puts $channel_skew [join {lane slack_ps startpoint endpoint launch_clock_ps capture_clock_ps skew_ps} \t]
+  puts $channel_skew [join {lane slack_ps startpoint endpoint launch_clock_ps capture_clock_ps credit_ps skew_ps} \t]
   foreach item $lane_skews {
     puts $channel_skew [join $item \t]
   }
@@ -472,9 +479,9 @@ foreach {label searches} $classes {
   puts [format "  %-32s %s" $label [join $cells {, }]]
 }
 foreach item $lane_skews {
-  lassign $item lane slack startpoint endpoint launch capture skew
-  puts [format "  lane %s worst setup %.1f ps: launch clock %s ps, capture clock %s ps, skew %.1f ps" \
-    $lane $slack $launch $capture $skew]
+  lassign $item lane slack startpoint endpoint launch capture credit skew
+  puts [format "  lane %s worst setup %.1f ps: launch clock %s ps, capture clock %s ps, credit %s ps, skew %.1f ps" \
+    $lane $slack $launch $capture $credit $skew]
 }
 if {[llength $failures] > 0} {
   finish FAIL [join $failures {; }]
