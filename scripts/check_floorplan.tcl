@@ -410,10 +410,18 @@ for {set chain 0} {$chain < $::env(SCAN_CHAINS)} {incr chain} {
     }
   }
 }
+# An unused spare flop has its scan input on its group's tie net and is in no
+# chain.
 set scan_flops 0
+set spare_flops 0
 foreach inst [$block getInsts] {
   if {[string match SDFH* [[$inst getMaster] getName]]} {
-    incr scan_flops
+    set scan_input [[$inst findITerm SI] getNet]
+    if {$scan_input ne "NULL" && [string match spare_*_tie [$scan_input getName]]} {
+      incr spare_flops
+    } else {
+      incr scan_flops
+    }
   }
 }
 if {[llength $lengths] == $::env(SCAN_CHAINS)} {
@@ -423,9 +431,9 @@ if {[llength $lengths] == $::env(SCAN_CHAINS)} {
   if {$spread > $::env(SCAN_BALANCE)} {
     fail "$message, over $::env(SCAN_BALANCE)"
   } elseif {$total != $scan_flops} {
-    fail "$message, but the design has $scan_flops scan flops"
+    fail "$message, but the design has $scan_flops scan flops besides $spare_flops spares"
   } else {
-    pass $message
+    pass "$message, $spare_flops spare flops outside the chains"
   }
 }
 if {[llength $heads] != 1} {
