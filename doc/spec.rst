@@ -956,6 +956,14 @@ accumulate paths have +147.4, +115.4, +158.7 and +166.9 ps at SS
 moved into the size package, the release and the 1 GHz grade passed their
 whole sign-offs again with byte-equal layouts and identical records.
 
+Release 1.3 lays out the three builds again with the spare cells of section
+14.1 and no RTL change. The release passes its whole sign-off with setup slack
++154.4 ps at SS and hold slack +11.8 ps at FF, the 1 GHz grade with +117.4 and
++12.6 ps and 2,300 SLVT cells, and the four-lane derivative with +123.0 and
++8.9 ps. Revision eco1 of section 14.2 passes its own sign-off on the
+release's 1.3 base with +154.4 ps and +10.0 ps, and no cell added, removed,
+moved or resized (runs/11_spares_eco1.rst).
+
 Every figure that rests on the typical-only SRAM views is an estimate. These are
 the access times of section 8, the queue read budget of section 10.1, the slack of
 every path that starts or ends at a macro, and the macro power of section 10.3 with

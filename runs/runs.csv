@@ -32,3 +32,11 @@ run,date,commit,stage,wns_ps,tns_ps,hold_wns_ps,overflow,drc,cell_area_um2,cells
 10_four_lanes,2026-12-21,08c82fc,signoff,103.0,0,11.0,0,0,8875,58315
 10_four_lanes release 800 MHz,2026-12-21,af120a3,signoff,119.0,0,12.2,0,0,7385,48499
 10_four_lanes grade 1 GHz,2026-12-21,08c82fc,signoff,111.0,0,12.5,0,0,7512,49605
+11_spares_eco1 release 800 MHz,2026-12-21,8ff4825,final,142.9,0,11.8,0,0,7496,51794
+11_spares_eco1 release 800 MHz,2026-12-21,8ff4825,signoff,154.4,0,11.8,0,0,7405,48683
+11_spares_eco1 grade 1 GHz,2026-12-21,8ff4825,final,44.6,0,12.5,0,0,7678,53716
+11_spares_eco1 grade 1 GHz,2026-12-21,8ff4825,signoff,117.4,0,12.6,0,0,7587,50605
+11_spares_eco1 four lanes,2026-12-21,8ff4825,final,114.2,0,9.2,0,0,9058,62508
+11_spares_eco1 four lanes,2026-12-21,8ff4825,signoff,123.0,0,8.9,0,0,8953,58907
+11_spares_eco1 eco1,2026-12-21,204b358,eco,142.9,0,10.2,0,0,7496,51794
+11_spares_eco1 eco1,2026-12-21,204b358,signoff,154.4,0,10.0,0,0,7405,48683

@@ -50,3 +50,20 @@ fpc_4lane,setup_slack_ns,0.123047
 fpc_4lane,synth_cells,51898
 fpc_4lane,timed_endpoints,45428
 fpc_4lane,wire_length_um,400727
+fpc_eco1,bench_dot_pairs_per_kcycle,4000
+fpc_eco1,bench_fma_per_kcycle,599
+fpc_eco1,bench_lanes,3
+fpc_eco1,cell_area_um2,7404.96
+fpc_eco1,core_area_um2,26734.2
+fpc_eco1,die_area_um2,26810.4
+fpc_eco1,excepted_endpoints,126
+fpc_eco1,exceptions,6
+fpc_eco1,fma_per_lane_kcycle,199.667
+fpc_eco1,hold_slack_ns,0.010017
+fpc_eco1,max_delays_ns,1.25
+fpc_eco1,period_ns,1.25
+fpc_eco1,power_mw,55.68
+fpc_eco1,setup_slack_ns,0.15441
+fpc_eco1,synth_cells,42366
+fpc_eco1,timed_endpoints,38038
+fpc_eco1,wire_length_um,318959
