@@ -368,7 +368,9 @@ gatesim 24 of 24), so the revision with bit 3 left at 0 behaves as release
 bench (lock, design and bench checks) beside the three builds' flows. The
 test command (``.ci/run``) passed on a fresh clone of commit 02d23f2 with an
 empty home folder in 653 s, while the revision's sign-off ran on the same
-machine, against 520 to 541 s for release 1.2's CI without the revision.
+machine, and again on a fresh clone of commit 14145ff, the last change but
+documents, in 558 s on an otherwise idle machine, against 520 to 541 s for
+release 1.2's CI without the revision.
 
 8 Failed, skipped and unchecked
 ===============================
