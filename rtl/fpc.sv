@@ -192,6 +192,7 @@ module fpc
 
   // ---------------------------------------------------------------- compare
   logic         ctrl_log_enable;
+  logic         ctrl_log_skip_unverified;
   logic         log_clear;
   logic [15:0]  dot_threshold;
   logic [8:0]   log_entries;
@@ -209,6 +210,7 @@ module fpc
     .pair_result    (pair_result),
     .pair_flags     (pair_flags),
     .log_enable     (ctrl_log_enable),
+    .log_skip_unverified (ctrl_log_skip_unverified),
     .log_clear      (log_clear),
     .dot_threshold  (dot_threshold),
     .vrd_valid      (vrd_valid),
@@ -266,6 +268,7 @@ module fpc
     .ctrl_e4m3_sat        (ctrl_e4m3_sat),
     .ctrl_tininess_before (ctrl_tininess_before),
     .ctrl_log_enable      (ctrl_log_enable),
+    .ctrl_log_skip_unverified (ctrl_log_skip_unverified),
     .log_clear            (log_clear),
     .dot_threshold        (dot_threshold),
     .verdict_valid        (verdict_valid),

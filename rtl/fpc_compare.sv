@@ -13,6 +13,7 @@ module fpc_compare
   input  logic [4:0]   pair_flags,
 
   input  logic         log_enable,
+  input  logic         log_skip_unverified,
   input  logic         log_clear,
   input  logic [15:0]  dot_threshold,
 
@@ -253,7 +254,10 @@ module fpc_compare
   logic [127:0] log_word;
   logic         log_keep;
 
-  assign log_keep = verdict_valid && log_enable && (verdict_code != VRD_PASS);
+  // While LOG_SKIP_UNVERIFIED is set, unverified verdicts are neither written
+  // nor counted by the log; they still go out and are counted by the registers.
+  assign log_keep = verdict_valid && log_enable && (verdict_code != VRD_PASS) &&
+                    !(log_skip_unverified && (verdict_code == VRD_UNVERIFIED));
 
   always_ff @(posedge clk) begin
     if (rst) begin

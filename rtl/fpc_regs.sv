@@ -20,6 +20,7 @@ module fpc_regs
   output logic         ctrl_e4m3_sat,
   output logic         ctrl_tininess_before,
   output logic         ctrl_log_enable,
+  output logic         ctrl_log_skip_unverified,
   output logic         log_clear,
   output logic [15:0]  dot_threshold,
 
@@ -118,7 +119,8 @@ module fpc_regs
     case (access_address)
       ADDR_ID:             register_value = ID_VALUE;
       ADDR_PARAM:          register_value = 32'(LANES);
-      ADDR_CTRL:           register_value = {29'd0, ctrl_log_enable, ctrl_tininess_before, ctrl_e4m3_sat};
+      ADDR_CTRL:           register_value = {28'd0, ctrl_log_skip_unverified, ctrl_log_enable,
+                                             ctrl_tininess_before, ctrl_e4m3_sat};
       ADDR_DOT_THRESHOLD:  register_value = {16'd0, dot_threshold};
       ADDR_CNT_VERDICTS:   register_value = counter[0];
       ADDR_CNT_PASS:       register_value = counter[1];
@@ -153,6 +155,7 @@ module fpc_regs
       ctrl_e4m3_sat        <= 1'b1;
       ctrl_tininess_before <= 1'b0;
       ctrl_log_enable      <= 1'b1;
+      ctrl_log_skip_unverified <= 1'b0;
       dot_threshold        <= 16'd4;
       log_read_index       <= '0;
       log_clear            <= 1'b0;
@@ -178,6 +181,7 @@ module fpc_regs
                 ctrl_e4m3_sat        <= access_data[0];
                 ctrl_tininess_before <= access_data[1];
                 ctrl_log_enable      <= access_data[2];
+                ctrl_log_skip_unverified <= access_data[3];
                 log_clear            <= access_data[8];
                 count_clear          <= access_data[9];
               end

@@ -36,11 +36,12 @@ package fpc_tb_pkg;
   localparam logic [31:0] CTRL_RESET      = 32'h0000_0005;
   localparam logic [31:0] THRESHOLD_RESET = 32'h0000_0004;
 
-  localparam int CTRL_E4M3_SAT        = 0;
-  localparam int CTRL_TININESS_BEFORE = 1;
-  localparam int CTRL_LOG_ENABLE      = 2;
-  localparam int CTRL_LOG_CLEAR       = 8;
-  localparam int CTRL_COUNT_CLEAR     = 9;
+  localparam int CTRL_E4M3_SAT            = 0;
+  localparam int CTRL_TININESS_BEFORE     = 1;
+  localparam int CTRL_LOG_ENABLE          = 2;
+  localparam int CTRL_LOG_SKIP_UNVERIFIED = 3;
+  localparam int CTRL_LOG_CLEAR           = 8;
+  localparam int CTRL_COUNT_CLEAR         = 9;
 
   localparam int LOG_DEPTH = 256;
 

@@ -1,154 +1,0 @@
-# ------------------------------------------------------------------------------
-# fpc_eco1.toml : sign-off configuration of the first metal-only revision of fpc
-# ------------------------------------------------------------------------------
-# The release's limits (same level, same outline). The design file names the
-# patched copies of the RTL and bench that make writes into the build folder;
-# the locked bench runs unpatched with -D design=design_eco1_locked.json.
-include = "signoff/fpc.limits.toml"
-design  = "$design"
-
-[vars]
-design = "design_eco1.json"
-build  = "build/fpc_eco1"
-base   = "build/fpc_eco1/base"
-
-[files]
-synth = "$build/synth/fpc.v"
-def   = "$build/final/fpc.def"
-gds   = "$build/final/fpc.gds"
-
-# ------------------------------------------------------------------------------
-# modes
-# ------------------------------------------------------------------------------
-[[mode]]
-name = "func"
-sdc  = ["constraints/fpc_func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc  = ["constraints/fpc_shift.sdc"]
-
-# ------------------------------------------------------------------------------
-# memories
-# ------------------------------------------------------------------------------
-[[macro]]
-name = "fakeram_256x128"
-
-[[macro]]
-name  = "fakeregfile_128x64"
-model = ["sim/fakeregfile_128x64.v"]
-
-# ------------------------------------------------------------------------------
-# scan, added by the flow
-# ------------------------------------------------------------------------------
-[[inserted]]
-hold   = { scan_en = 0 }
-ports  = ["scan_in*", "scan_out*"]
-stage  = "layout"
-reason = "scan flops, chains and the lockup latch are added after synthesis"
-
-# ------------------------------------------------------------------------------
-# structure
-# ------------------------------------------------------------------------------
-[[allow]]
-what   = "latch"
-names  = ["scan_lockup_latch"]
-reason = "lockup latch between the cfg_clk segment and the core flops of scan chain 0"
-
-[[allow]]
-what   = "unread_input"
-names  = ["cfg_addr[0]", "cfg_addr[1]",
-          "cfg_wdata[16]", "cfg_wdata[17]", "cfg_wdata[18]", "cfg_wdata[19]",
-          "cfg_wdata[20]", "cfg_wdata[21]", "cfg_wdata[22]", "cfg_wdata[23]",
-          "cfg_wdata[24]", "cfg_wdata[25]", "cfg_wdata[26]", "cfg_wdata[27]",
-          "cfg_wdata[28]", "cfg_wdata[29]", "cfg_wdata[30]", "cfg_wdata[31]",
-          "ret_tdata[44]", "ret_tdata[45]", "ret_tdata[46]", "ret_tdata[47]"]
-reason = "byte offset of a word address, data bits above the widest register, reserved retirement bits (fpc interface, sections 3 and 5.1)"
-
-# ------------------------------------------------------------------------------
-# clock-domain crossings (register port handshake)
-# ------------------------------------------------------------------------------
-[[crossing]]
-scheme = "synchroniser"
-from   = ["u_cfg_port.request", "u_regs.acknowledge"]
-reason = "four-phase request and acknowledge, each through a two-flop synchronizer"
-
-[[crossing]]
-scheme = "reset"
-from   = ["u_cfg_port.reset_n"]
-reason = "cfg_rst_n reaches the core side through a reset synchronizer on clk"
-
-[[crossing]]
-scheme = "qualified"
-from   = ["u_cfg_port.write_enable", "u_cfg_port.write_data", "u_cfg_port.address"]
-to     = ["u_regs.access_write", "u_regs.access_data", "u_regs.access_address"]
-reason = "held stable by the handshake while the request is high, and taken once the synchronized request is seen"
-
-[[crossing]]
-scheme = "qualified"
-from   = ["u_regs.read_data"]
-to     = ["u_cfg_port.cfg_rdata"]
-reason = "held stable while the acknowledge is high, and taken once the synchronized acknowledge is seen"
-
-# ------------------------------------------------------------------------------
-# hand-off views
-# ------------------------------------------------------------------------------
-[[rebuilt]]
-committed = "handoff/eco1/fpc.lef"
-built     = "$build/final/fpc.lef"
-
-[[rebuilt]]
-committed = "handoff/eco1/fpc_ss.lib"
-built     = "$build/final/fpc_ss.lib"
-
-[[rebuilt]]
-committed = "handoff/eco1/fpc_ff.lib"
-built     = "$build/final/fpc_ff.lib"
-
-[[rebuilt]]
-committed = "handoff/eco1/fpc_func.sdc"
-built     = "$build/final/fpc_func.sdc"
-
-[[rebuilt]]
-committed = "handoff/eco1/fpc_shift.sdc"
-built     = "$build/final/fpc_shift.sdc"
-
-[[rebuilt]]
-committed = "handoff/eco1/fpc_scan_chains.txt"
-built     = "$build/scan_chains.txt"
-
-[[rebuilt]]
-committed = "handoff/eco1/fpc_spares.txt"
-built     = "$build/final/fpc_spares.txt"
-
-# ------------------------------------------------------------------------------
-# metal-only revision of the 1.3 base
-# ------------------------------------------------------------------------------
-# The spares were placed with the base, so cells, fill, pins, outline and the
-# clock tree stay as they are; signal wires and vias change on M1 to M7, and
-# the supply layers above stay. The
-# netlist is not kept, because the change rewires base nets (the log's write
-# control, read data bit 3, the scan link, tie nets); the revision's report
-# lists each of them.
-[frozen]
-start  = "$base/final/fpc.def"
-keep   = ["base_layers", "pins", "outline", "clock_tree"]
-layers = ["V7", "M8", "V8", "M9"]
-except = ["spare_g02_sdfhx1_1"]
-reason = "the spare flop that holds CTRL bit 3 becomes a sink of the leaf net that clocks CTRL bits 1 and 2"
-
-[[goal]]
-figure = "cells_added"
-max    = 0
-
-[[goal]]
-figure = "cells_removed"
-max    = 0
-
-[[goal]]
-figure = "cells_moved"
-max    = 0
-
-[[goal]]
-figure = "cells_resized"
-max    = 0
