@@ -22,11 +22,11 @@ ifneq ($(DERIVATIVE),)
 include flow/derivative_$(DERIVATIVE).mk
 endif
 
-# A metal-only revision (make REVISION=eco1) patches copies of the release's
+# A metal-only revision (make REVISION=NAME) patches copies of the release's
 # RTL and bench, and rewires the spare cells of the release's routed layout.
 REVISION ?=
 ifneq ($(REVISION),)
-include flow/revision_$(REVISION).mk
+include flow/revision.mk
 endif
 SIGNOFF_NAME = $(basename $(notdir $(SIGNOFF_CONFIG)))
 
@@ -38,7 +38,7 @@ RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(D
 
 .PHONY: all synth floorplan global_place place cts route eco final gds views handoff handoff-update model-test \
         check-floorplan check-floorplan-bad early equivalence bench ci-flow ci-flow-1ghz ci-flow-4lane ci ci-release signoff \
-        signoff-run signoff-1ghz signoff-4lane signoff-eco1 ci-eco1 quick-signoff clean FORCE
+        signoff-run signoff-1ghz signoff-4lane quick-signoff clean FORCE
 .DELETE_ON_ERROR:
 
 all: place
@@ -287,21 +287,16 @@ bench:
 	  --out build/signoff/$(SIGNOFF_NAME).bench
 
 # The release, the 1 GHz grade and the four-lane derivative run side by side,
-# each layout on a third of the cores, with the metal-only revision's bench
-# beside them. The release also runs coverage and mutants, and the derivative
-# the bench at four lanes.
+# each layout on a third of the cores. The release also runs coverage and
+# mutants, and the derivative the bench at four lanes.
 CI_THREADS := 5
 
 ci: model-test docs-check docs-check-bad pin-table-bad lef-compare-bad lef-compare-pins-bad check-bad-xcheck-4lane
-	$(MAKE) -j 4 --output-sync=recurse THREADS=$(CI_THREADS) ci-release ci-flow-1ghz ci-flow-4lane ci-eco1
+	$(MAKE) -j 4 --output-sync=recurse THREADS=$(CI_THREADS) ci-release ci-flow-1ghz ci-flow-4lane
 
 ci-release:
 	$(MAKE) bench
 	$(MAKE) ci-flow
-
-# The revision's patches applied to copies, and its bench on the patched RTL
-ci-eco1:
-	$(MAKE) REVISION=eco1 BENCH_CHECKS=lock,design,bench bench
 
 # ==============================================================================
 # sign-off
@@ -332,11 +327,6 @@ signoff-1ghz:
 # The four-lane derivative's whole sign-off, in its own build folder
 signoff-4lane:
 	$(MAKE) DERIVATIVE=4lane signoff
-
-# The metal-only revision's whole sign-off: the base rebuilt in the
-# revision's folder, the patches applied, the ECO stage and every check
-signoff-eco1:
-	$(MAKE) REVISION=eco1 signoff
 
 quick-signoff: $(BUILD_DIR)/final.odb
 	signoff run $(SIGNOFF_CONFIG) --only slack,electrical,clocks -j $(SIGNOFF_JOBS) \

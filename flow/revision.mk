@@ -1,30 +1,33 @@
 # ------------------------------------------------------------------------------
-# revision_eco1.mk : the first metal-only revision of the 800 MHz block
+# revision.mk : a metal-only revision of the 800 MHz block (make REVISION=NAME)
 # ------------------------------------------------------------------------------
-# The revision adds CTRL.LOG_SKIP_UNVERIFIED (specification, section 14). The
-# frozen RTL, bench and scripts stay as they are: make copies rtl/ and tb/ into
-# the build folder and applies the patches of eco/ to the copies. The base is
-# the release's routed 1.3 layout, rebuilt by make in a folder of its own, and
-# the functional ECO stage rewires its spare cells; nothing else of the
-# release's flow runs for the revision.
+# A revision changes only the wiring of the release's spare cells (eco/README.rst).
+# The frozen RTL, bench and scripts stay as they are: make copies rtl/ and tb/
+# into the build folder and applies the revision's patches, eco/NAME/rtl.patch
+# and eco/NAME/tb.patch, to the copies. The base is the release's routed layout,
+# rebuilt by make in a folder of its own, and the functional ECO stage runs the
+# change script eco/NAME/change.tcl on its spare cells; nothing else of the
+# release's flow runs for the revision. A revision also names its design files
+# design_NAME.json and design_NAME_locked.json and its sign-off configuration
+# signoff/fpc_NAME.toml.
 
 # ==============================================================================
 # design, configuration, build folder and views
 # ==============================================================================
-DESIGN_FILE      := design_eco1.json
-SIGNOFF_CONFIG   := signoff/fpc_eco1.toml
-export BUILD_DIR := build/fpc_eco1
-HANDOFF_DIR      := handoff/eco1
-VIEW_SUMS_DOC    := doc/release_views_eco1.rst
-ACCUMULATE_DOC   := doc/accumulate_paths_eco1.rst
-PICTURE_NAME     := fpc_eco1
-FUNCTIONAL_ECO   := eco1
+DESIGN_FILE      := design_$(REVISION).json
+SIGNOFF_CONFIG   := signoff/fpc_$(REVISION).toml
+export BUILD_DIR := build/fpc_$(REVISION)
+HANDOFF_DIR      := handoff/$(REVISION)
+VIEW_SUMS_DOC    := doc/release_views_$(REVISION).rst
+ACCUMULATE_DOC   := doc/accumulate_paths_$(REVISION).rst
+PICTURE_NAME     := fpc_$(REVISION)
+FUNCTIONAL_ECO   := $(REVISION)
 
 # ==============================================================================
 # patched copies
 # ==============================================================================
 ECO_SRC      := $(BUILD_DIR)/src
-ECO_PATCHES  := eco/rtl.patch eco/tb.patch
+ECO_PATCHES  := eco/$(REVISION)/rtl.patch eco/$(REVISION)/tb.patch
 ECO_COPIED   := $(sort $(wildcard rtl/*.sv tb/*.sv))
 ECO_SOURCES  := $(addprefix $(ECO_SRC)/,$(ECO_COPIED))
 BENCH_FILES   = $(ECO_SRC)/tb/fpc_tb_pkg.sv $(ECO_SRC)/tb/fpc_tb.sv
@@ -44,9 +47,9 @@ eco-sources: $(ECO_SOURCES)
 bench: $(ECO_SOURCES)
 
 # The locked bench, unpatched, on the patched RTL and on the revision's
-# netlists: with LOG_SKIP_UNVERIFIED left at 0 it must see release 1.2.
+# netlists: with the revision's new controls left at reset it must see the base.
 locked-bench: $(ECO_SOURCES)
-	signoff run $(SIGNOFF_CONFIG) -D design=design_eco1_locked.json --only bench,gatesim -j 6 \
+	signoff run $(SIGNOFF_CONFIG) -D design=design_$(REVISION)_locked.json --only bench,gatesim -j 6 \
 	  --out build/signoff/$(SIGNOFF_NAME).locked
 
 # ==============================================================================
@@ -54,7 +57,7 @@ locked-bench: $(ECO_SOURCES)
 # ==============================================================================
 # The rules below name paths in full, because the main Makefile defines its
 # own path variables after this file is read.
-# The release's 1.3 layout, built from the frozen RTL and scripts with the
+# The release's layout, built from the frozen RTL and scripts with the
 # release's settings, in a folder of its own.
 ECO_BASE_DIR := $(BUILD_DIR)/base
 ECO_BASE     := $(addprefix $(ECO_BASE_DIR)/,final.odb final/$(DESIGN_NAME).def final/$(DESIGN_NAME).gds \
@@ -80,14 +83,14 @@ $(ECO_CONES): $(ECO_BASE_DIR)/synth/$(DESIGN_NAME).v $(BUILD_DIR)/synth/$(DESIGN
 	@tail -1 $@
 
 $(BUILD_DIR)/stamps/functional_eco: $(ECO_BASE) $(ECO_CONES) flow/setup.tcl flow/spares.tcl flow/functional_eco.tcl \
-                                    eco/$(FUNCTIONAL_ECO).tcl $(SDC_FILES) tools/tools.mk FORCE
+                                    eco/$(FUNCTIONAL_ECO)/change.tcl $(SDC_FILES) tools/tools.mk FORCE
 	$(call stamp,FUNCTIONAL_ECO)
 
 $(BUILD_DIR)/final.odb: $(BUILD_DIR)/stamps/functional_eco
 	@mkdir -p $(LOGS)
 	cp $(ECO_BASE_DIR)/spares_inserted.txt $(BUILD_DIR)/spares_inserted.txt
 	ECO_CHAINS_IN=$(ECO_BASE_DIR)/scan_chains.txt ECO_CONES=$(ECO_CONES) FUNCTIONAL_ECO=$(FUNCTIONAL_ECO) \
-	  FUNCTIONAL_ECO_SCRIPT=eco/$(FUNCTIONAL_ECO).tcl CLOCK_TREE_BUILT=1 ODB_IN=$(ECO_BASE_DIR)/final.odb \
+	  FUNCTIONAL_ECO_SCRIPT=eco/$(FUNCTIONAL_ECO)/change.tcl CLOCK_TREE_BUILT=1 ODB_IN=$(ECO_BASE_DIR)/final.odb \
 	  $(LAYOUT) flow/functional_eco.tcl 2>&1 | tee $(LOGS)/functional_eco.log > /dev/null
 	@grep -E '^\[ERROR|^Error|^eco:' $(LOGS)/functional_eco.log || true
 	@test -f $(FINAL_DIR)/$(DESIGN_NAME)_ss.spef
