@@ -542,22 +542,132 @@ The port-visible outcome of each reset is specified in the interface document.
 7 Test and clock gating
 =======================
 
-Each lane's datapath registers sit behind one clock gate. The gate is enabled
-while the lane holds a record and while the core is in reset, so the gated flops
-see reset edges. Stage valid bits are not gated. The gate's test enable is
-``scan_en``.
+7.1 Load enables
+----------------
 
-The gate's reset term matters only at power-up. Every gated register of a lane
-except its 192-bit sum is rewritten before use, and is read only under valid bits,
-counts or pointers that are not gated. The sum is cleared as each result leaves,
-so an idle lane holds a zero sum and the next record adds to zero. A lane that
-holds a record when a core reset begins keeps its gate enabled on the first
+A data register of the core loads only when it takes a new value. The data
+registers of a pipeline stage load when the stage before it holds a valid
+record, and record fields, table entries and counters load on their own write
+strobes or increments. A register whose stage is empty keeps its old value, so
+each reader takes it only under the stage's valid bit, a write strobe, or a
+select driven by such a bit. The synchronous reset is part of every enable
+(``if (rst) x <= '0; else if (load) x <= next;``), so a gated flop takes every
+reset edge whatever its stage holds.
+
+Synthesis turns the enable of every bank of 8 or more bits on ``clk`` into an
+integrated clock gate, with ``scan_en`` on its test enable. A smaller enable
+stays a multiplexer in front of its flops. The RTL itself instantiates only the
+lane gates (section 7.3), and a lane register with an enable sits behind both.
+
+The gated banks of the three-lane block are listed in the following table. Lane
+rows count one lane, and the four-lane derivative adds a lane and a fourth write
+count. The gate count of each bank is taken from synthesis.
+
+=============  ==============================================  ===========  ================================================  =====
+Unit           Bank                                            Bits         Enable                                            Gates
+=============  ==============================================  ===========  ================================================  =====
+Ingest         Skid buffer, each entry                         4 x 147      beat pushed into the entry, or accept while the   \-
+                                                                            entry above holds a beat
+Ingest         Record tag, opcode, mode and lane               16           first beat of a record written                    \-
+Ingest         Record malformed bit and beat count             8            beat written                                      \-
+Ingest         Queue write address and data, beat record       294          beat written                                      \-
+Ingest         Queue write count, each lane                    3 x 9        beat written to the lane                          \-
+Ingest         Key stage                                       70           ``beat_valid``                                    \-
+Ingest         Pair stage                                      50           ``key_valid``                                     \-
+Ingest         Top stage                                       40           ``pair_valid``                                    \-
+Ingest         Running record fields                           28           ``top_valid``                                     \-
+Ingest         Running maximum key and term                    10           ``top_valid`` with a first beat or a new maximum  \-
+Ingest         Issue table entry and tag                       71           ``run_end``                                       \-
+Lane           Tag list, each entry                            16 x 7       ``tl_push`` at the write pointer                  \-
+Lane           Metadata buffer, each entry                     3 x 36       ``md_rvalid`` at the write index                  \-
+Lane           Queue read beat                                 31           queue read issued                                 \-
+Lane           Prefetch buffer, each entry                     2 x 159      fill or shift of the entry                        \-
+Lane           Multiply stage                                  144          ``buf_valid`` without stall                       \-
+Lane           Align stage                                     454          ``mul_valid`` without stall                       \-
+Lane           Sum                                             192          accumulate or clear                               \-
+Lane           Sum truncation count and special flags          49           accumulate                                        \-
+Lane           Sum record                                      25           accumulate of a record's first term               \-
+Lane           Result                                          266          result taken, direct or from the sum              \-
+Rounder        Input register                                  266          a lane result valid                               \-
+Rounder        Magnitude stage                                 342          ``in_valid``                                      \-
+Rounder        Normalization stage                             127          ``mag_valid``                                     \-
+Rounder        Rounding stage                                  115          ``norm_valid``                                    \-
+Rounder        Reference output                                53           ``rnd_valid``                                     \-
+Retirement     Skid buffer, each entry                         4 x 44       push at the write pointer                         \-
+Retirement     Act stage reference                             53           ``ref_valid``                                     \-
+Retirement     Act stage retirement                            44           ``head_valid``                                    \-
+Retirement     Bypass word                                     53           retirement table write                            \-
+Compare        Compare stage                                   193          ``pair_valid``                                    \-
+Compare        Verdict copy for the log, counters, busy tags   107          ``compare_valid``                                 \-
+Compare        Log word and address                            136          log write in the next cycle                       \-
+Compare        Log entry count and overflow                    10           LOG_CLEAR, or a verdict kept by the log           \-
+Registers      Verdict counters, each                          6 x 32       COUNT_CLEAR, or the counter's step                \-
+Registers      Access address, write bit and data              27           request taken in the idle state                   \-
+Registers      Read data                                       32           decode of a write or register read, log data      \-
+Registers      DOT_THRESHOLD                                   16           write to DOT_THRESHOLD                            \-
+Registers      LOG_INDEX                                       8            write to LOG_INDEX                                \-
+=============  ==============================================  ===========  ================================================  =====
+
+The bypass word of the retirement unit is read by a pair only after a table read
+of the word being written in the same cycle, so it loads with table writes
+alone. The log word and address are read only by the log write that follows
+them. The sum record is loaded with a record's first term because every beat of
+a record carries the same record fields.
+
+7.2 Free-running registers
+--------------------------
+
+The registers in the following table keep the free clock and load on every edge,
+as in release 1.3.
+
+=====================================  ==============================================================
+Registers                              Reason
+=====================================  ==============================================================
+Issue and retirement beat registers    Port registers keep the port timing of release 1.3. An enable
+                                       from an input valid would run from the pin to a gate, which
+                                       sees the clock earlier than the flops behind it.
+Verdict output register                A gate in front of ``vrd_valid`` and ``vrd_data`` would add its
+                                       delay to the clock-to-output time.
+``cfg_clk`` domain                     Gates are inferred on ``clk`` only, and ``fpc_cfg_port`` is
+                                       unchanged from release 1.3.
+Stage valid bits and state machines    They form the enables of the data registers and change whenever
+                                       a record moves. Pointers, strobes and counts below 8 bits are
+                                       treated alike.
+Lane gate controls                     ``tl_push``, ``tl_count``, ``sum_done`` and ``res_valid`` form
+                                       the lane gate's enable, which is evaluated on every edge.
+Synchronizers                          A synchronizer samples on every edge.
+Lane choice status                     ``room_queue``, ``room_list``, ``eligible``, ``occupancy_q``
+                                       and ``choice`` are read by the lane choice in every cycle, so
+                                       they follow the queue and tag list counts on every edge.
+Busy tags and retirement tag states    Each tag's bit or 2-bit state has an enable of its own, below
+                                       the 8-bit bank size.
+=====================================  ==============================================================
+
+``vrd_data`` is loaded in every cycle from the compare stage, which keeps its last
+pair while no pair arrives. Between verdicts the word therefore differs from
+release 1.3, and it is defined only while ``vrd_valid`` is high.
+
+7.3 Lane clock gates and reset
+------------------------------
+
+Each lane's datapath registers sit behind one clock gate instantiated in the
+RTL. The gate is enabled while the lane holds a record and while the core is in
+reset, so the gated flops see reset edges. Its test enable is ``scan_en``.
+
+The lane gate's reset term matters only at power-up. Every gated register of a
+lane except its 192-bit sum is rewritten before use, and is read only under valid
+bits, counts or pointers that are not gated. The sum is cleared as each result
+leaves, so an idle lane holds a zero sum and the next record adds to zero. A lane
+that holds a record when a core reset begins keeps its gate enabled on the first
 resetting edge through its own busy state. After power-up, however, a lane can
 start idle with any sum, and only the reset term lets its gate clock the reset.
 No port shows a missing term after the first reset, so the project's four-state
-reset check requires the gate enabled on every reset edge, and the testbench's core
-reset run lands resets throughout a lane's work and checks the first records
+reset check requires the gate enabled on every reset edge, and the testbench's
+core reset run lands resets throughout a lane's work and checks the first records
 after each.
+
+7.4 Scan
+--------
 
 Scan replaces all flops and forms 16 chains, balanced within 10 flops and
 stitched in placement order. The ``cfg_clk`` flops form one segment at the head of
@@ -565,8 +675,8 @@ one chain, joined to the core flops behind it through a lockup latch. The chain
 ports ``scan_in`` and ``scan_out`` are 16 bits each.
 
 The flow's constraints leave ``scan_en`` free, so that shift paths through the
-gated lane clocks are timed and repaired for hold. Sign-off holds it at 0 in
-``func`` and at 1 in ``shift`` by case analysis.
+gated clocks are timed and repaired for hold. Sign-off holds it at 0 in ``func``
+and at 1 in ``shift`` by case analysis.
 
 
 8 Memories

@@ -131,7 +131,14 @@ module fpc_compare
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      compare_valid       <= 1'b0;
+      compare_valid <= 1'b0;
+    end else begin
+      compare_valid <= pair_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
       compare_ref         <= '0;
       compare_result      <= '0;
       compare_flags       <= '0;
@@ -145,8 +152,7 @@ module fpc_compare
       compare_upper       <= 1'b0;
       compare_equal       <= 1'b0;
       compare_flags_equal <= 1'b0;
-    end else begin
-      compare_valid       <= pair_valid;
+    end else if (pair_valid) begin
       compare_ref         <= pair_ref;
       compare_result      <= pair_result;
       compare_flags       <= pair_flags;
@@ -220,9 +226,18 @@ module fpc_compare
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      vrd_valid          <= 1'b0;
-      vrd_data           <= '0;
-      verdict_valid      <= 1'b0;
+      vrd_valid     <= 1'b0;
+      vrd_data      <= '0;
+      verdict_valid <= 1'b0;
+    end else begin
+      vrd_valid     <= compare_valid;
+      vrd_data      <= {ulp, 3'd0, code, compare_ref.opcode, compare_ref.tag};
+      verdict_valid <= compare_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
       verdict_tag        <= '0;
       verdict_code       <= '0;
       verdict_mode       <= '0;
@@ -232,10 +247,7 @@ module fpc_compare
       verdict_ref_flags  <= '0;
       verdict_obs_result <= '0;
       verdict_obs_flags  <= '0;
-    end else begin
-      vrd_valid          <= compare_valid;
-      vrd_data           <= {ulp, 3'd0, code, compare_ref.opcode, compare_ref.tag};
-      verdict_valid      <= compare_valid;
+    end else if (compare_valid) begin
       verdict_tag        <= compare_ref.tag;
       verdict_code       <= code;
       verdict_mode       <= compare_ref.mode;
@@ -253,35 +265,47 @@ module fpc_compare
   logic [7:0]   log_address;
   logic [127:0] log_word;
   logic         log_keep;
+  logic         log_store;
 
   // While LOG_SKIP_UNVERIFIED is set, unverified verdicts are neither written
   // nor counted by the log; they still go out and are counted by the registers.
-  assign log_keep = verdict_valid && log_enable && (verdict_code != VRD_PASS) &&
-                    !(log_skip_unverified && (verdict_code == VRD_UNVERIFIED));
+  assign log_keep  = verdict_valid && log_enable && (verdict_code != VRD_PASS) &&
+                     !(log_skip_unverified && (verdict_code == VRD_UNVERIFIED));
+  assign log_store = log_keep && !log_clear && !log_entries[8];
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      log_entries  <= '0;
-      log_overflow <= 1'b0;
-      log_write    <= 1'b0;
-      log_address  <= '0;
-      log_word     <= '0;
+      log_write <= 1'b0;
     end else begin
-      log_write   <= log_keep && !log_clear && !log_entries[8];
+      log_write <= log_store;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      log_address <= '0;
+      log_word    <= '0;
+    end else if (log_store) begin
       log_address <= log_entries[7:0];
       log_word    <= {verdict_ulp, 6'd0, verdict_obs_flags, verdict_ref_flags,
                       verdict_obs_result,
                       verdict_ref_result,
                       15'd0, verdict_mode, verdict_code, verdict_opcode, verdict_tag};
-      if (log_clear) begin
-        log_entries  <= '0;
-        log_overflow <= 1'b0;
-      end else if (log_keep) begin
-        if (log_entries[8]) begin
-          log_overflow <= 1'b1;
-        end else begin
-          log_entries <= log_entries + 9'd1;
-        end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      log_entries  <= '0;
+      log_overflow <= 1'b0;
+    end else if (log_clear) begin
+      log_entries  <= '0;
+      log_overflow <= 1'b0;
+    end else if (log_keep) begin
+      if (log_entries[8]) begin
+        log_overflow <= 1'b1;
+      end else begin
+        log_entries <= log_entries + 9'd1;
       end
     end
   end

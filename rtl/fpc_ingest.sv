@@ -120,20 +120,27 @@ module fpc_ingest
   always_ff @(posedge clk) begin
     if (rst) begin
       skid_count <= '0;
-      for (int i = 0; i < SKID_DEPTH; i++) begin
-        skid[i] <= '0;
-      end
     end else begin
       if (push && !accept) begin
         skid_count <= skid_count + 3'd1;
       end else if (accept && !push) begin
         skid_count <= skid_count - 3'd1;
       end
+    end
+  end
+
+  // Only entries that hold a beat move up, so a free entry keeps its old word.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      for (int i = 0; i < SKID_DEPTH; i++) begin
+        skid[i] <= '0;
+      end
+    end else begin
       for (int i = 0; i < SKID_DEPTH; i++) begin
         if (accept) begin
           if (push && (i == int'(skid_count) - 1)) begin
             skid[i] <= port_beat;
-          end else if (i < SKID_DEPTH - 1) begin
+          end else if ((i < SKID_DEPTH - 1) && (i < int'(skid_count) - 1)) begin
             skid[i] <= skid[i+1];
           end
         end else if (push && (i == int'(skid_count))) begin
@@ -295,29 +302,39 @@ module fpc_ingest
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      in_record        <= 1'b0;
-      discard          <= 1'b0;
-      record_tag       <= '0;
-      record_opcode    <= '0;
-      record_mode      <= '0;
-      record_lane      <= '0;
-      record_malformed <= 1'b0;
-      beat_count       <= '0;
+      in_record <= 1'b0;
+      discard   <= 1'b0;
     end else if (accept) begin
       if (discard) begin
         discard <= !head.last;
       end else begin
-        in_record        <= !record_end;
-        discard          <= cut;
-        record_malformed <= malformed;
-        beat_count       <= index + 7'd1;
-        if (first) begin
-          record_tag    <= head.tag;
-          record_opcode <= head.opcode;
-          record_mode   <= head.mode;
-          record_lane   <= choice;
-        end
+        in_record <= !record_end;
+        discard   <= cut;
       end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      record_malformed <= 1'b0;
+      beat_count       <= '0;
+    end else if (write) begin
+      record_malformed <= malformed;
+      beat_count       <= index + 7'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      record_tag    <= '0;
+      record_opcode <= '0;
+      record_mode   <= '0;
+      record_lane   <= '0;
+    end else if (write && first) begin
+      record_tag    <= head.tag;
+      record_opcode <= head.opcode;
+      record_mode   <= head.mode;
+      record_lane   <= choice;
     end
   end
 
@@ -343,35 +360,51 @@ module fpc_ingest
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      write_count <= '0;
-      q_wr_en     <= '0;
-      q_wr_addr   <= '0;
-      q_wr_data   <= '0;
-      beat_valid  <= 1'b0;
-      beat_record <= '0;
-      beat_data   <= '0;
+      q_wr_en    <= '0;
+      beat_valid <= 1'b0;
     end else begin
       beat_valid <= write;
       for (int l = 0; l < LANES; l++) begin
         q_wr_en[l] <= write && (lane == LANE_BITS'(l));
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      write_count <= '0;
+    end else begin
+      for (int l = 0; l < LANES; l++) begin
         if (write && (lane == LANE_BITS'(l))) begin
           write_count[l] <= write_count[l] + 9'd1;
-          q_wr_addr      <= write_count[l][7:0];
         end
       end
-      if (write) begin
-        q_wr_data             <= head.data;
-        beat_data             <= head.data;
-        beat_record.lane      <= lane;
-        beat_record.first     <= first;
-        beat_record.last      <= record_end;
-        beat_record.malformed <= malformed;
-        beat_record.keep      <= head.keep;
-        beat_record.index     <= index;
-        beat_record.tag       <= first ? head.tag : record_tag;
-        beat_record.opcode    <= opcode;
-        beat_record.mode      <= first ? head.mode : record_mode;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      q_wr_addr   <= '0;
+      q_wr_data   <= '0;
+      beat_record <= '0;
+      beat_data   <= '0;
+    end else if (write) begin
+      for (int l = 0; l < LANES; l++) begin
+        if (lane == LANE_BITS'(l)) begin
+          q_wr_addr <= write_count[l][7:0];
+        end
       end
+      q_wr_data             <= head.data;
+      beat_data             <= head.data;
+      beat_record.lane      <= lane;
+      beat_record.first     <= first;
+      beat_record.last      <= record_end;
+      beat_record.malformed <= malformed;
+      beat_record.keep      <= head.keep;
+      beat_record.index     <= index;
+      beat_record.tag       <= first ? head.tag : record_tag;
+      beat_record.opcode    <= opcode;
+      beat_record.mode      <= first ? head.mode : record_mode;
     end
   end
 
@@ -421,12 +454,18 @@ module fpc_ingest
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      key_valid  <= 1'b0;
+      key_valid <= 1'b0;
+    end else begin
+      key_valid <= beat_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
       key_record <= '0;
       key        <= '0;
       key_term   <= '0;
-    end else begin
-      key_valid  <= beat_valid;
+    end else if (beat_valid) begin
       key_record <= beat_record;
       key        <= term_key;
       key_term   <= term_valid;
@@ -440,12 +479,18 @@ module fpc_ingest
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      pair_valid  <= 1'b0;
+      pair_valid <= 1'b0;
+    end else begin
+      pair_valid <= key_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
       pair_record <= '0;
       pair_key    <= '0;
       pair_term   <= '0;
-    end else begin
-      pair_valid  <= key_valid;
+    end else if (key_valid) begin
       pair_record <= key_record;
       for (int p = 0; p < 2; p++) begin
         if (key_term[2*p] && (!key_term[2*p+1] || (key[2*p] >= key[2*p+1]))) begin
@@ -465,12 +510,18 @@ module fpc_ingest
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      top_valid  <= 1'b0;
+      top_valid <= 1'b0;
+    end else begin
+      top_valid <= pair_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
       top_record <= '0;
       top_key    <= '0;
       top_term   <= 1'b0;
-    end else begin
-      top_valid  <= pair_valid;
+    end else if (pair_valid) begin
       top_record <= pair_record;
       if (pair_term[0] && (!pair_term[1] || (pair_key[0] >= pair_key[1]))) begin
         top_key <= pair_key[0];
@@ -495,7 +546,14 @@ module fpc_ingest
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      run_end       <= 1'b0;
+      run_end <= 1'b0;
+    end else begin
+      run_end <= top_valid && top_record.last;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
       run_lane      <= '0;
       run_malformed <= 1'b0;
       run_keep      <= '0;
@@ -505,20 +563,17 @@ module fpc_ingest
       run_mode      <= '0;
       run_key       <= '0;
       run_term      <= 1'b0;
-    end else begin
-      run_end <= top_valid && top_record.last;
-      if (top_valid) begin
-        run_lane      <= top_record.lane;
-        run_malformed <= top_record.malformed;
-        run_keep      <= top_record.keep;
-        run_index     <= top_record.index;
-        run_tag       <= top_record.tag;
-        run_opcode    <= top_record.opcode;
-        run_mode      <= top_record.mode;
-        if (top_record.first || !run_term || (top_term && (top_key > run_key))) begin
-          run_key  <= top_key;
-          run_term <= top_term;
-        end
+    end else if (top_valid) begin
+      run_lane      <= top_record.lane;
+      run_malformed <= top_record.malformed;
+      run_keep      <= top_record.keep;
+      run_index     <= top_record.index;
+      run_tag       <= top_record.tag;
+      run_opcode    <= top_record.opcode;
+      run_mode      <= top_record.mode;
+      if (top_record.first || !run_term || (top_term && (top_key > run_key))) begin
+        run_key  <= top_key;
+        run_term <= top_term;
       end
     end
   end
@@ -531,15 +586,21 @@ module fpc_ingest
   always_ff @(posedge clk) begin
     if (rst) begin
       entry_valid <= 1'b0;
-      entry_tag   <= '0;
-      entry       <= '0;
       tl_push     <= '0;
     end else begin
       entry_valid <= run_end;
-      entry_tag   <= run_tag;
       for (int l = 0; l < LANES; l++) begin
         tl_push[l] <= run_end && (run_lane == LANE_BITS'(l));
       end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      entry_tag <= '0;
+      entry     <= '0;
+    end else if (run_end) begin
+      entry_tag       <= run_tag;
       entry.unused    <= '0;
       entry.last_keep <= run_keep;
       entry.last_beat <= run_index;

@@ -485,7 +485,7 @@ module fpc_lane
   always_ff @(posedge lane_clk) begin
     if (rst) begin
       r1_beat <= '0;
-    end else begin
+    end else if (rd_issue) begin
       r1_beat.record <= rd_head.record;
       r1_beat.first  <= (rd_beat == 7'd0);
       r1_beat.last   <= rd_record_last;
@@ -787,7 +787,7 @@ module fpc_lane
       term_truncated0 <= 1'b0;
       term_truncated1 <= 1'b0;
       term_special    <= '0;
-    end else if (!stall) begin
+    end else if (mul_valid && !stall) begin
       term_record     <= mul_record;
       term_first      <= mul_first;
       term_last       <= mul_last;
@@ -844,7 +844,6 @@ module fpc_lane
   always_ff @(posedge lane_clk) begin
     if (rst) begin
       sum           <= '0;
-      sum_record    <= '0;
       sum_truncated <= '0;
       sum_nan_seen  <= 1'b0;
       sum_nan_first <= '0;
@@ -856,7 +855,6 @@ module fpc_lane
       sum_any_term  <= 1'b0;
     end else if (accumulate) begin
       sum           <= sum_clear ? 192'd0 : sum_next;
-      sum_record    <= term_record;
       sum_truncated <= truncated_next;
       sum_nan_seen  <= nan_seen_next;
       sum_nan_first <= nan_first_next;
@@ -868,6 +866,16 @@ module fpc_lane
       sum_any_term  <= any_term_next;
     end else if (sum_clear) begin
       sum           <= '0;
+    end
+  end
+
+  // Every beat of a record carries the same record fields, so they are taken
+  // with the first term only.
+  always_ff @(posedge lane_clk) begin
+    if (rst) begin
+      sum_record <= '0;
+    end else if (accumulate && term_first) begin
+      sum_record <= term_record;
     end
   end
 

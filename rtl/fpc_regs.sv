@@ -138,67 +138,55 @@ module fpc_regs
   // A log read that waits for the port is held across a core reset and issued
   // after it. A read already issued completes, because its data flops reset
   // only from the cfg side.
-  logic [2:0] state;
-  logic       log_window;
+  logic [2:0]  state;
+  logic        log_window;
+  logic        access_start;
+  logic        register_write;
+  logic        read_load;
+  logic [31:0] read_next;
 
-  assign log_window   = access_address[9:2] == 8'h03;
-  assign log_read_req = (state == LOG_WAIT) && !rst;
+  assign log_window     = access_address[9:2] == 8'h03;
+  assign log_read_req   = (state == LOG_WAIT) && !rst;
+  assign access_start   = (state == IDLE) && request_sync && !rst;
+  assign register_write = (state == DECODE) && access_write;
+  assign read_load      = ((state == DECODE) && (access_write || !log_window)) || (state == LOG_DATA);
+
+  always_comb begin
+    if (state == LOG_DATA) begin
+      read_next = log_read_data[32*access_address[1:0] +: 32];
+    end else if (access_write) begin
+      read_next = '0;
+    end else begin
+      read_next = register_value;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!cfg_reset_sync_n) begin
-      state                <= IDLE;
-      acknowledge          <= 1'b0;
-      read_data            <= '0;
-      access_address       <= '0;
-      access_write         <= 1'b0;
-      access_data          <= '0;
-      ctrl_e4m3_sat        <= 1'b1;
-      ctrl_tininess_before <= 1'b0;
-      ctrl_log_enable      <= 1'b1;
-      ctrl_log_skip_unverified <= 1'b0;
-      dot_threshold        <= 16'd4;
-      log_read_index       <= '0;
-      log_clear            <= 1'b0;
-      count_clear          <= 1'b0;
+      state       <= IDLE;
+      acknowledge <= 1'b0;
+      log_clear   <= 1'b0;
+      count_clear <= 1'b0;
     end else begin
       log_clear   <= 1'b0;
       count_clear <= 1'b0;
       case (state)
         IDLE: begin
-          if (request_sync && !rst) begin
-            access_address <= address;
-            access_write   <= write_enable;
-            access_data    <= write_data;
-            state          <= DECODE;
+          if (access_start) begin
+            state <= DECODE;
           end
         end
         DECODE: begin
           if (access_write) begin
-            read_data <= '0;
-            state     <= ACK;
-            case (access_address)
-              ADDR_CTRL: begin
-                ctrl_e4m3_sat        <= access_data[0];
-                ctrl_tininess_before <= access_data[1];
-                ctrl_log_enable      <= access_data[2];
-                ctrl_log_skip_unverified <= access_data[3];
-                log_clear            <= access_data[8];
-                count_clear          <= access_data[9];
-              end
-              ADDR_DOT_THRESHOLD: begin
-                dot_threshold <= access_data[15:0];
-              end
-              ADDR_LOG_INDEX: begin
-                log_read_index <= access_data[7:0];
-              end
-              default: begin
-              end
-            endcase
+            state <= ACK;
+            if (access_address == ADDR_CTRL) begin
+              log_clear   <= access_data[8];
+              count_clear <= access_data[9];
+            end
           end else if (log_window) begin
             state <= LOG_WAIT;
           end else begin
-            read_data <= register_value;
-            state     <= ACK;
+            state <= ACK;
           end
         end
         LOG_WAIT: begin
@@ -207,8 +195,7 @@ module fpc_regs
           end
         end
         LOG_DATA: begin
-          read_data <= log_read_data[32*access_address[1:0] +: 32];
-          state     <= ACK;
+          state <= ACK;
         end
         default: begin
           acknowledge <= request_sync;
@@ -217,6 +204,58 @@ module fpc_regs
           end
         end
       endcase
+    end
+  end
+
+  // ---------------------------------------------------------------- access and read data
+  always_ff @(posedge clk) begin
+    if (!cfg_reset_sync_n) begin
+      access_address <= '0;
+      access_write   <= 1'b0;
+      access_data    <= '0;
+    end else if (access_start) begin
+      access_address <= address;
+      access_write   <= write_enable;
+      access_data    <= write_data;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!cfg_reset_sync_n) begin
+      read_data <= '0;
+    end else if (read_load) begin
+      read_data <= read_next;
+    end
+  end
+
+  // ---------------------------------------------------------------- settings
+  always_ff @(posedge clk) begin
+    if (!cfg_reset_sync_n) begin
+      ctrl_e4m3_sat            <= 1'b1;
+      ctrl_tininess_before     <= 1'b0;
+      ctrl_log_enable          <= 1'b1;
+      ctrl_log_skip_unverified <= 1'b0;
+    end else if (register_write && (access_address == ADDR_CTRL)) begin
+      ctrl_e4m3_sat            <= access_data[0];
+      ctrl_tininess_before     <= access_data[1];
+      ctrl_log_enable          <= access_data[2];
+      ctrl_log_skip_unverified <= access_data[3];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!cfg_reset_sync_n) begin
+      dot_threshold <= 16'd4;
+    end else if (register_write && (access_address == ADDR_DOT_THRESHOLD)) begin
+      dot_threshold <= access_data[15:0];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!cfg_reset_sync_n) begin
+      log_read_index <= '0;
+    end else if (register_write && (access_address == ADDR_LOG_INDEX)) begin
+      log_read_index <= access_data[7:0];
     end
   end
 

@@ -76,9 +76,6 @@ module fpc_retire
       skid_read  <= '0;
       skid_write <= '0;
       skid_count <= '0;
-      for (int i = 0; i < SKID_DEPTH; i++) begin
-        skid[i] <= '0;
-      end
     end else begin
       if (push && !pop) begin
         skid_count <= skid_count + 3'd1;
@@ -86,12 +83,21 @@ module fpc_retire
         skid_count <= skid_count - 3'd1;
       end
       if (push) begin
-        skid[skid_write] <= port_word;
-        skid_write       <= skid_write + 2'd1;
+        skid_write <= skid_write + 2'd1;
       end
       if (pop) begin
         skid_read <= skid_read + 2'd1;
       end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      for (int i = 0; i < SKID_DEPTH; i++) begin
+        skid[i] <= '0;
+      end
+    end else if (push) begin
+      skid[skid_write] <= port_word;
     end
   end
 
@@ -228,31 +234,47 @@ module fpc_retire
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      act_ref             <= '0;
-      act_ref_pair_table  <= 1'b0;
-      act_ref_pair_direct <= 1'b0;
-      act_ref_write       <= 1'b0;
-      act_head            <= '0;
-      act_head_pair_table <= 1'b0;
-      act_head_write      <= 1'b0;
+      act_ref_pair_table      <= 1'b0;
+      act_ref_pair_direct     <= 1'b0;
+      act_ref_write           <= 1'b0;
+      act_head_pair_table     <= 1'b0;
+      act_head_write          <= 1'b0;
       act_ref_from_table      <= 1'b0;
       act_observed_from_table <= 1'b0;
-      act_bypass_word     <= '0;
     end else begin
-      act_ref_pair_table  <= ref_pair_table;
-      act_ref_pair_direct <= ref_pair_direct;
-      act_ref_write       <= ref_write;
-      act_head_pair_table <= head_pair_table;
-      act_head_write      <= head_write;
+      act_ref_pair_table      <= ref_pair_table;
+      act_ref_pair_direct     <= ref_pair_direct;
+      act_ref_write           <= ref_write;
+      act_head_pair_table     <= head_pair_table;
+      act_head_write          <= head_write;
       act_ref_from_table      <= head_pair_table && !read_bypass;
       act_observed_from_table <= ref_pair_table && !read_bypass;
-      act_bypass_word     <= write_word;
-      if (ref_valid) begin
-        act_ref <= ref_data;
-      end
-      if (head_valid) begin
-        act_head <= head;
-      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      act_ref <= '0;
+    end else if (ref_valid) begin
+      act_ref <= ref_data;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      act_head <= '0;
+    end else if (head_valid) begin
+      act_head <= head;
+    end
+  end
+
+  // The pair takes the bypass word only after a read of the word being
+  // written, so the word loads with table writes alone.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      act_bypass_word <= '0;
+    end else if (table_write) begin
+      act_bypass_word <= write_word;
     end
   end
 

@@ -236,13 +236,19 @@ module fpc_round
     if (rst) begin
       last_grant <= '0;
       in_valid   <= 1'b0;
-      in_res     <= '0;
     end else begin
       in_valid <= (lane_valid != '0);
-      in_res   <= chosen;
       if (lane_valid != '0) begin
         last_grant <= grant;
       end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      in_res <= '0;
+    end else if (lane_valid != '0) begin
+      in_res <= chosen;
     end
   end
 
@@ -290,7 +296,14 @@ module fpc_round
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      mag_valid           <= 1'b0;
+      mag_valid <= 1'b0;
+    end else begin
+      mag_valid <= in_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
       mag_record          <= '0;
       mag_magnitude       <= '0;
       mag_zeros           <= '0;
@@ -303,8 +316,7 @@ module fpc_round
       mag_min_offset      <= '0;
       mag_kept_offset     <= '0;
       mag_biased_top      <= '0;
-    end else begin
-      mag_valid               <= in_valid;
+    end else if (in_valid) begin
       mag_record.tag          <= in_res.tag;
       mag_record.opcode       <= in_res.opcode;
       mag_record.mode         <= in_res.mode;
@@ -421,7 +433,14 @@ module fpc_round
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      norm_valid         <= 1'b0;
+      norm_valid <= 1'b0;
+    end else begin
+      norm_valid <= mag_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
       norm_record        <= '0;
       norm_top           <= '0;
       norm_sticky        <= 1'b0;
@@ -436,8 +455,7 @@ module fpc_round
       norm_negative      <= 1'b0;
       norm_exact_zero    <= 1'b0;
       norm_unverified    <= 1'b0;
-    end else begin
-      norm_valid         <= mag_valid;
+    end else if (mag_valid) begin
       norm_record        <= mag_record;
       norm_top           <= top;
       norm_sticky        <= (below_top != 165'd0) || mag_sticky;
@@ -476,7 +494,14 @@ module fpc_round
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      rnd_valid         <= 1'b0;
+      rnd_valid <= 1'b0;
+    end else begin
+      rnd_valid <= norm_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
       rnd_record        <= '0;
       rnd_rounded       <= '0;
       rnd_exponent_base <= '0;
@@ -485,8 +510,7 @@ module fpc_round
       rnd_negative      <= 1'b0;
       rnd_exact_zero    <= 1'b0;
       rnd_unverified    <= 1'b0;
-    end else begin
-      rnd_valid         <= norm_valid;
+    end else if (norm_valid) begin
       rnd_record        <= norm_record;
       rnd_rounded       <= increment_by(kept, increment);
       rnd_exponent_base <= norm_exponent_base;
@@ -604,9 +628,15 @@ module fpc_round
   always_ff @(posedge clk) begin
     if (rst) begin
       ref_valid <= 1'b0;
-      ref_data  <= '0;
     end else begin
-      ref_valid           <= rnd_valid;
+      ref_valid <= rnd_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      ref_data <= '0;
+    end else if (rnd_valid) begin
       ref_data.tag        <= rnd_record.tag;
       ref_data.opcode     <= rnd_record.opcode;
       ref_data.mode       <= rnd_record.mode;
