@@ -312,6 +312,7 @@ include $(CHECKS_MK)
 include scripts/docs.mk
 include scripts/handoff.mk
 include scripts/reports.mk
+include scripts/rtl_compare.mk
 
 signoff-run:
 	rm -rf $(BUILD_DIR)
