@@ -3,12 +3,12 @@
 # ------------------------------------------------------------------------------
 include tools/checks.mk
 
-CHECKS     := scan-shift xcheck slvt-share utilization accumulate-paths verdict-latency spares
+CHECKS     := scan-shift xcheck slvt-share utilization accumulate-paths verdict-latency spares idle-power
 CHECKS_DIR  = $(BUILD_DIR)/checks
 BAD_DIR     = $(CHECKS_DIR)/bad
 BAD_CASES  := tests/cases/checks_bad
 
-.PHONY: checks checks-bad $(addprefix check-,$(CHECKS)) $(addprefix check-bad-,$(CHECKS))
+.PHONY: checks checks-bad $(addprefix check-,$(CHECKS)) $(addprefix check-bad-,$(CHECKS)) idle-power
 
 # ==============================================================================
 # inputs
@@ -80,6 +80,37 @@ check-verdict-latency:
 	@CHECK_SIMULATE="$(CHECK_SIMULATE)" CHECK_FILES="$(RTL_FILES) $(SIM_MODELS) $(BENCH_FILES)" \
 	  CHECK_LOG=$(CHECKS_DIR)/verdict_latency.log CHECK_TIMEOUT=$(SIM_TIMEOUT) tclsh scripts/checks/verdict_latency.tcl
 
+# Power of the final netlist at TT while idle, over 2,000 cycles of clk after
+# both resets with one CTRL write and no traffic. Cell power is bounded at
+# half of each build's release 1.3 figure, and make idle-power reports it
+# without a bound.
+IDLE_BENCH           := scripts/checks/idle_power_tb.sv
+IDLE_CYCLES          := 2000
+IDLE_UNANNOTATED_MAX := 5
+IDLE_SDC              = $(FINAL_DIR)/$(DESIGN_NAME)_func.sdc
+IDLE_ACTIVITY        ?=
+
+# Half of release 1.3's idle cell power at TT, in mW
+IDLE_POWER_MAX_MW_fpc        := 2.905    # 1.3: 5.810
+IDLE_POWER_MAX_MW_fpc_1ghz   := 3.664    # 1.3: 7.328
+IDLE_POWER_MAX_MW_fpc_4lane  := 3.021    # 1.3: 6.043
+IDLE_POWER_MAX_MW            ?= $(strip $(IDLE_POWER_MAX_MW_$(SIGNOFF_NAME)))
+
+define idle_power
+	@CHECK_NETLIST=$(FINAL_NETLIST) CHECK_SPEF=$(FINAL_SPEF) CHECK_SDC=$(IDLE_SDC) LIB_FILES="$(TT_CORNER_LIBS)" \
+	  CELL_MODEL_DIR=$(CELL_MODEL_DIR) SIM_MODELS="$(SIM_MODELS)" CHECK_BENCH=$(IDLE_BENCH) \
+	  CHECK_BUILD="$(call CHECK_GATE_BUILD,fpc_idle_tb)" CHECK_BINARY=$(call CHECK_GATE_BINARY,fpc_idle_tb) \
+	  CHECK_RUN_ARGS="$(CHECK_GATE_RUN_ARGS)" CHECK_SESSION="$(CHECK_LAYOUT)" CHECK_OUT=$(CHECKS_DIR)/idle_power \
+	  CHECK_TIMEOUT=$(SIM_TIMEOUT) IDLE_CYCLES=$(IDLE_CYCLES) IDLE_UNANNOTATED_MAX=$(IDLE_UNANNOTATED_MAX) \
+	  IDLE_POWER_MAX_MW=$(1) IDLE_REPORT_ONLY=$(2) CHECK_ACTIVITY=$(IDLE_ACTIVITY) python3 scripts/checks/idle_power.py
+endef
+
+check-idle-power:
+	$(call idle_power,$(IDLE_POWER_MAX_MW))
+
+idle-power:
+	$(call idle_power,,1)
+
 # ==============================================================================
 # bad inputs
 # ==============================================================================
@@ -145,3 +176,8 @@ check-bad-spares:
 	@NETLIST_IN=$(FINAL_NETLIST) INSERTED=$(BUILD_DIR)/spares_inserted.txt NETLIST_OUT=$(BAD_DIR)/spare_removed.v \
 	  tclsh $(BAD_CASES)/remove_spare.tcl
 	$(call expect_failure,check-spares FINAL_NETLIST=$(BAD_DIR)/spare_removed.v,spares,missing: spare_)
+
+# An activity file dumped from the ports, the lane clock gates and the SRAMs
+# alone leaves nearly every cell pin without activity.
+check-bad-idle-power:
+	$(call expect_failure,check-idle-power IDLE_ACTIVITY=$(BAD_CASES)/idle_narrow_dump.saif CHECKS_DIR=$(BAD_DIR)/run,idle_power,cell pins have no activity)

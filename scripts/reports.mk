@@ -8,7 +8,7 @@ endif
 BUILD_DIR ?= build/fpc
 
 .PHONY: path-report vt-report congestion-report accumulate-report accumulate-report-bad queue-peak view-sums \
-        leakage-report
+        leakage-report power-units
 
 # ==============================================================================
 # inputs
@@ -73,6 +73,22 @@ leakage-report:
 	$(call leakage_report,ss,$(SS_CORNER_LIBS))
 	$(call leakage_report,ff,$(FF_CORNER_LIBS))
 	$(call leakage_report,tt,$(TT_CORNER_LIBS))
+
+# ==============================================================================
+# power by unit
+# ==============================================================================
+# The instances of a sign-off power run, summed by unit and class. The final
+# netlist gives the clock tree, and the sign-off limits the fixed SRAM figure.
+POWER_RUN    ?= build/signoff/$(SIGNOFF_NAME)/power/instances.tsv
+POWER_REPORT ?= $(patsubst %/power/instances.tsv,%/report.json,$(POWER_RUN))
+NETLIST      ?= $(BUILD_DIR)/final/$(DESIGN_NAME).v
+POWER_LIMITS ?= signoff/$(SIGNOFF_NAME).limits.toml
+POWER_UNITS  ?= $(REPORT_DIR)/power_units.rst
+
+power-units:
+	@mkdir -p $(dir $(POWER_UNITS))
+	@python3 scripts/power_units.py --power $(POWER_RUN) --report $(POWER_REPORT) --netlist $(NETLIST) \
+	  --liberty $(TT_CORNER_LIBS) --limits $(POWER_LIMITS) --name $(SIGNOFF_NAME) $(POWER_UNITS)
 
 # ==============================================================================
 # routing congestion
