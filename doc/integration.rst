@@ -16,11 +16,11 @@ its register port has a clock of its own. Every port is registered at the
 boundary. A speed grade at 1 GHz with the same outline and pins can take the
 block's place (section 11), and a four-lane derivative with a wider outline and
 the same pins can be built instead of it (section 12). From release 1.3 every
-build holds spare cells, and revision eco1 of the 800 MHz block changes its
-metal only (section 13). The figures below are those of the layout of
-release 1.0 (commit 0614789, the same layout as run 06) unless a section
-names another source, and every figure that rests on the SRAMs' typical-only
-views is marked as an estimate.
+build holds spare cells, and from release 1.4 CTRL bit 3 is part of every build
+(section 13). The figures below are those of the layout of release 1.0
+(commit 0614789, the same layout as run 06) unless a section names another
+source, and every figure that rests on the SRAMs' typical-only views is marked
+as an estimate.
 
 
 2 Outline
@@ -621,16 +621,13 @@ Compared with the release, the parent sees the following changes.
   dot-product throughput at 4,000 pairs per 1,000 cycles.
 
 
-13 Spare cells and revision eco1
-================================
+13 Spare cells and CTRL bit 3
+=============================
 
 Release 1.3 adds groups of spare cells to the release, the 1 GHz grade and the
 four-lane derivative, so that a later change of function needs new metal masks
-only. Revision eco1 uses some of them to add CTRL bit 3, LOG_SKIP_UNVERIFIED,
-to the 800 MHz release (``doc/spec.rst``, section 14). It is built with
-``make REVISION=eco1`` on the release's routed 1.3 base. The counts below come
-from the stage reports of the 1.3 layouts, and their sign-off figures are
-recorded in ``runs/11_spares_eco1.rst``.
+only. The counts below come from the stage reports of the 1.3 layouts, and their
+sign-off figures are recorded in ``runs/11_spares_eco1.rst``.
 
 13.1 Spare cells
 ----------------
@@ -653,39 +650,35 @@ Four-lane derivative   23      299     ``handoff/4lane/fpc_spares.txt``
 
 The abstracts of all three builds are byte-equal to release 1.2's, so the
 outline, pins and supply straps of sections 2 to 5, 11.1 and 12.1 apply
-unchanged. Revision eco1 keeps the release's spares in their places, and its
-list is ``handoff/eco1/fpc_spares.txt``.
+unchanged.
 
-13.2 Revision eco1
+13.2 CTRL bit 3
+---------------
+
+From release 1.4, CTRL bit 3, LOG_SKIP_UNVERIFIED, is part of the register map
+of every build (``doc/interface.rst``, section 5.2). While it is 1, unverified
+verdicts are not written to the mismatch log. It resets to 0, so software that
+never sets it sees release 1.3's logging.
+
+13.3 Revision eco1
 ------------------
 
-Nine spares of the 800 MHz release's 1.3 base carry the new register bit, its
-read-back and the log's new write condition. The 26 nets whose pins changed,
-new and base, are routed again, and every cell and the rest of the wiring,
-fill included, stay as in the base. The new flop is clocked from an ungated leaf net of the ``clk`` tree, the one that
-clocks CTRL bits 1 and 2. It joins scan chain 1 at position 215, between two
-core flops, and chain 0 with its ``cfg_clk`` flops and lockup latch is
-untouched.
+Revision eco1 was the metal-only revision of the 800 MHz release's 1.3 base
+that first added CTRL bit 3. Its views are not kept in ``handoff/``. They are
+rebuilt and signed off from commit 61a363c, and the figures below are those of
+that commit.
+
+Nine spares of the base carried the new register bit, its read-back and the
+log's new write condition. The 26 nets whose pins changed, new and base, were
+routed again, and every cell and the rest of the wiring, fill included, stayed
+as in the base. The new flop is clocked from the ungated leaf net of the ``clk``
+tree that clocks CTRL bits 1 and 2. It joins scan chain 1 at position 215,
+between two core flops, which gives chain 1 573 flops instead of 572. Chain 0
+with its ``cfg_clk`` flops and lockup latch is untouched.
 
 The revision changes M2 to M7 and V1 to V6, and needs new masks for these
 twelve layers. Every base layer, M1 and the supply layers V7, M8, V8 and M9
-are unchanged.
-
-13.3 Changes for the parent
----------------------------
-
-Compared with the 1.3 release, the parent sees the following changes in
-revision eco1.
-
-* Nothing changes at the pins or in the abstract. ``handoff/eco1/fpc.lef`` is
-  byte-equal to ``handoff/fpc.lef``.
-* Its own timing views in ``handoff/eco1/``, which differ from the release's
-  by hundredths of a ps in some arcs.
-* Its own scan chain list, ``handoff/eco1/fpc_scan_chains.txt``, with one more
-  flop in chain 1 (573 instead of 572). The test patterns must be built from
-  this list.
-* CTRL bit 3, which software can set and read back. The bit reads 0 in every
-  other build.
-
-The 1 GHz grade and the four-lane derivative keep release 1.2's function and
-get the spares only.
+are unchanged. Its abstract is byte-equal to the release's, and its timing
+views differ from the release's by hundredths of a ps in some arcs. A parent
+that takes revision eco1 must build its test patterns from the revision's own
+scan chain list.

@@ -238,16 +238,14 @@ Bit    Field                Reset  Function
 0      E4M3_SAT             1      E4M3 overflow saturates to +-448, else gives NaN
 1      TININESS_BEFORE      0      tininess detected before rounding, else after
 2      LOG_ENABLE           1      non-pass verdicts are written to the mismatch log
-3      LOG_SKIP_UNVERIFIED  0      revision eco1 only: unverified verdicts are not logged
+3      LOG_SKIP_UNVERIFIED  0      unverified verdicts (code 3) are not logged
 8      LOG_CLEAR            0      write 1 to zero the log's entry count and overflow, reads 0
 9      COUNT_CLEAR          0      write 1 to zero the six counters, reads 0
 =====  ===================  =====  ==============================================================
 
 A write to CTRL sets every field, so a write that clears the log or the counters
-must also carry the wanted values of bits 0 to 2. Bit 3, LOG_SKIP_UNVERIFIED,
-exists in revision eco1 of the 800 MHz block alone. There it reads back and is
-written by every CTRL write, so software that writes 0 keeps the behaviour of
-release 1.2. In the other builds bit 3 reads 0.
+must also carry the wanted values of bits 0 to 3. Bit 3 reads back, and software
+that writes 0 there keeps the logging behaviour of release 1.3.
 
 5.3 Mismatch log entry
 ----------------------
@@ -276,11 +274,11 @@ Word   Bits     Content
 While LOG_ENABLE is 1, each verdict with a code other than 0 is written at the
 index given by the entry count, and the count is incremented. When the count is
 256, the verdict is dropped and the overflow bit is set, so the log keeps the first
-256 mismatches. In revision eco1, while LOG_SKIP_UNVERIFIED is 1, verdicts of
-code 3 are neither written nor counted by the log and never set the overflow bit.
-LOG_CLEAR zeroes the count and the overflow bit but not the
-entries. A read of LOG_DATA0 to LOG_DATA3 at an index at or above the count returns
-unspecified data.
+256 mismatches. While LOG_SKIP_UNVERIFIED is 1, verdicts of code 3 are neither
+written nor counted by the log and do not set the overflow bit. They still reach
+the verdict stream, CNT_UNVERIFIED and CNT_VERDICTS. LOG_CLEAR zeroes the count
+and the overflow bit but not the entries. A read of LOG_DATA0 to LOG_DATA3 at an
+index at or above the count returns unspecified data.
 
 Each counter counts every verdict of its code, and CNT_VERDICTS counts them all,
 logged or not. COUNT_CLEAR zeroes all six.

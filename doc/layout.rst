@@ -289,8 +289,8 @@ The run that laid it out and signed it off is ``runs/10_four_lanes.rst``, and
 its pictures are ``doc/fpc_4lane_placement.png`` and
 ``doc/fpc_4lane_routed.png``.
 
-10 Spare cells and revision eco1
-================================
+10 Spare cells and metal-only revisions
+=======================================
 
 From release 1.3, every build places groups of spare cells, so that a later
 change of function needs new metal masks only. The 800 MHz release, the 1 GHz
@@ -323,12 +323,12 @@ Every stage report (place, clock tree, route and final) counts the spares, and
 the stage stops if one is missing. The final stage writes the spare list with
 the instance, cell, lower-left corner (``x_um``, ``y_um``) and group of each
 spare. The list is committed as ``fpc_spares.txt`` under ``handoff/``,
-``handoff/1ghz/``, ``handoff/4lane/`` and ``handoff/eco1/``, and sign-off's
-rebuilt check compares it with the one it builds. The project's own check
-``spares`` (``scripts/checks/spares.tcl``) finds every inserted spare in the
-final netlist with its cell, and holds the spares to at most 1 % of the placed
-cells with no SLVT cell among them. It fails on a netlist with one spare
-removed (``make check-bad-spares``).
+``handoff/1ghz/`` and ``handoff/4lane/``, and sign-off's rebuilt check
+compares it with the one it builds. The project's own check ``spares``
+(``scripts/checks/spares.tcl``) finds every inserted spare in the final
+netlist with its cell, and holds the spares to at most 1 % of the placed cells
+with no SLVT cell among them. It fails on a netlist with one spare removed
+(``make check-bad-spares``).
 
 The counts of the 1.3 layouts, built with 8 threads, are given in the
 following table. They come from the flow's stage reports, and the placed cells
@@ -342,9 +342,9 @@ Build                       Groups  Spares  Placed cells  Use of rows
 Four-lane derivative        23      299     62,508        54.5 %
 ==========================  ======  ======  ============  ============
 
-The placement pictures ``doc/fpc_placement.png`` and
-``doc/fpc_eco1_placement.png`` show the spares in magenta. The sign-off
-figures of the 1.3 layouts are recorded in ``runs/11_spares_eco1.rst``.
+The placement picture ``doc/fpc_placement.png`` shows the spares in magenta.
+The sign-off figures of the 1.3 layouts are recorded in
+``runs/11_spares_eco1.rst``.
 
 The abstracts of all three builds are byte-equal to release 1.2's.
 ``make lef-compare`` passes, and so does ``make DERIVATIVE=4lane
@@ -352,12 +352,17 @@ lef-compare-pins`` for the derivative. The 1.3 layouts differ from release
 1.2's in every layer, because cells were added. Release 1.2 stays rebuildable
 from its own commit.
 
-Revision eco1 (``make REVISION=eco1``, settings in ``flow/revision_eco1.mk``)
-adds CTRL bit 3, LOG_SKIP_UNVERIFIED, to the 800 MHz release
-(``doc/spec.rst``, section 14, and the CTRL table of ``doc/interface.rst``).
-The release's routed 1.3 base is rebuilt in ``build/fpc_eco1/base``, and
-``flow/functional_eco.tcl`` runs the change script ``eco/eco1.tcl`` on it.
-Nine spares carry the change, as the following table shows.
+A metal-only revision of the 800 MHz release is built with
+``make REVISION=NAME``, whose settings are in ``flow/revision.mk``. The
+release's routed base is rebuilt in ``build/fpc_NAME/base``, and
+``flow/functional_eco.tcl`` runs the revision's change script
+``eco/NAME/change.tcl`` on it. ``eco/README.rst`` lists the revision's files
+and steps.
+
+Revision eco1 added CTRL bit 3, LOG_SKIP_UNVERIFIED, to the 800 MHz release's
+1.3 base. From release 1.4 the bit is part of the RTL of every build, and
+revision eco1 is rebuilt and signed off from commit 61a363c, whose figures are
+given below. Nine spares carried the change, as the following table shows.
 
 ================================================  ===============================================
 Function                                          Spares
@@ -371,20 +376,17 @@ read data bit 3 under the CTRL read select        ``spare_g03_nor2x1_1``, ``spar
 ================================================  ===============================================
 
 The effective log enable and its complement replace LOG_ENABLE at the log's
-write-control gates. The 26 nets whose pins changed, new and base, are routed
-again, and everything else stays as in the base, fill included. The new flop
-is clocked from ``clknet_leaf_67_clk``,
-the ungated leaf net that clocks CTRL bits 1 and 2, which was checked to be
-driven from ``clk`` through clock buffers alone. It joins scan chain 1 at
-position 215, between the core flops ``u_compare.compare_ref[16]`` and
-``u_compare.compare_ref[13]``. Chain 1 therefore holds 573 flops instead of 572, and
-the other chains are unchanged. Chain 0, with its ``cfg_clk`` segment and
-lockup latch, is untouched.
+write-control gates. The 26 nets whose pins changed, new and base, were routed
+again, and everything else stayed as in the base, fill included. The new flop
+is clocked from ``clknet_leaf_67_clk``, the ungated leaf net that clocks CTRL
+bits 1 and 2, which was checked to be driven from ``clk`` through clock
+buffers alone. It joins scan chain 1 at position 215, between the core flops
+``u_compare.compare_ref[16]`` and ``u_compare.compare_ref[13]``. Chain 1
+therefore holds 573 flops instead of 572, and the other chains are unchanged.
+Chain 0, with its ``cfg_clk`` segment and lockup latch, is untouched.
 
 The base and revision GDS were compared layer by layer with
-``scripts/compare_gds_layers.py``, which writes
-``build/fpc_eco1/reports/eco1_layers.txt``. The result is given in the
-following table.
+``scripts/compare_gds_layers.py``. The result is given in the following table.
 
 ==================================  ==========
 Layers                              Result

@@ -25,11 +25,12 @@ Build          ``clk``      Views               Commit      Record
 800 MHz        1.25 ns      ``handoff/``        8ff4825     ``runs/11_spares_eco1.rst``
 1 GHz          1.0 ns       ``handoff/1ghz/``   8ff4825     ``runs/11_spares_eco1.rst``
 four lanes     1.25 ns      ``handoff/4lane/``  8ff4825     ``runs/11_spares_eco1.rst``
-800 MHz eco1   1.25 ns      ``handoff/eco1/``   204b358     ``runs/11_spares_eco1.rst``
+800 MHz eco1   1.25 ns      at 61a363c          204b358     ``runs/11_spares_eco1.rst``
 =============  ===========  ==================  ==========  =============================
 
 The RTL of the three builds is release 1.2's. Revision eco1's RTL is the
-release's with ``eco/rtl.patch`` applied to a copy.
+release's with the revision's RTL patch, kept at commit 61a363c, applied to a
+copy.
 
 2 The 800 MHz block
 ===================
@@ -92,9 +93,9 @@ the design named ``fpc``.
 5 Revision eco1
 ===============
 
-Revision eco1 is built with ``make REVISION=eco1``, which applies the
-patches of ``eco/`` to copies of the RTL and testbench, rebuilds the 800 MHz
-1.3 base and runs the ECO stage on it. ``make signoff-eco1
+Revision eco1 is built from commit 61a363c with ``make REVISION=eco1``, which
+applies the revision's patches to copies of the RTL and testbench, rebuilds the
+800 MHz 1.3 base and runs the ECO stage on it. ``make signoff-eco1
 SIGNOFF_FLAGS=--record`` from a clean checkout of commit 204b358 with an empty
 build folder ended SIGNOFF PASS with 30 passed (antenna, levels, faults and
 record not applicable), with the frozen check and the goals holding no cell
@@ -109,10 +110,8 @@ For the parent nothing changes at the pins or in the abstract, which is
 byte-equal to the release's. The revision's timing views differ from the
 base's by hundredths of a ps in some arcs, and its scan chain list holds the
 new flop in chain 1 (``doc/integration.rst``, section 13). The views,
-including the spare list, are listed in the following table and committed
-under ``handoff/eco1/``.
-
-.. include:: release_views_eco1.rst
+including the spare list, and their sizes and checksums are recorded at commit
+61a363c, from which they are rebuilt.
 
 6 Tools
 =======
