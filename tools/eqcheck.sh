@@ -32,12 +32,15 @@ TCL
 laypnr -threads "$THREADS" -no_splash -exit "$work/netlist.tcl" > "$work/netlist.log"
 
 # ---------------------------------------------------------------- hints
-# The stages of synthesis guide the search; the layout's repairs come after
-# the last of them.
+# The hints and stages of synthesis guide the search; the layout's repairs
+# come after the last of them.
 rm -rf "$work/in/stages"
 cp -r "$EQUIV_STAGES" "$work/in/stages"
 
 # ---------------------------------------------------------------- job
+# The hints name the keys that the job needs, such as how the inferred clock
+# gates are read.
+needs=$(sed -n 's/^# the job needs //p' "$work/in/stages/hints.lec")
 # Where the reference holds x (a read past the end of an array), the netlist
 # may take any value there.
 golden_x=free
@@ -61,6 +64,7 @@ constants: {scan_en: 0}
 reset: {rst_n: 0, cfg_rst_n: 0}
 reset_cycles: 8
 hints: ['in/stages']
+${needs}
 threads: $THREADS
 budget_wall_s: 1800
 report_json: report.json

@@ -10,7 +10,23 @@ set_thread_count $::env(SYNTH_THREADS)
 foreach lib [concat $::env(SYNTH_LIBS) $::env(SYNTH_MACRO_LIBS)] {
   read_liberty $lib
 }
-set_dont_use $::env(SYNTH_DONT_USE)
+
+# The flow bars every clock gate. Synthesis alone may place the one gate cell
+# that turns register enables into gated clocks.
+set clock_gate $::env(SYNTH_CLOCK_GATE)
+set barred {}
+foreach pattern $::env(SYNTH_DONT_USE) {
+  if {[string match $pattern $clock_gate]} {
+    foreach cell [get_lib_cells $pattern] {
+      if {[get_name $cell] ne $clock_gate} {
+        lappend barred $cell
+      }
+    }
+  } else {
+    lappend barred $pattern
+  }
+}
+set_dont_use $barred
 set_tie_cells -high {TIEHIx1_ASAP7_75t_R H} -low {TIELOx1_ASAP7_75t_R L}
 
 # ---------------------------------------------------------------- design rules
@@ -29,6 +45,11 @@ set_dont_touch [get_cells -hierarchical *u_icg]
 
 read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
 
+# ---------------------------------------------------------------- clock gating
+# Enables of banks on clk become gates. The port registers and the cfg_clk
+# domain keep the free clock and their multiplexers.
+set_clock_gating -cells $clock_gate -min_bits $::env(SYNTH_GATE_MIN_BITS) -except $::env(SYNTH_GATE_EXCEPT)
+
 # ---------------------------------------------------------------- build
 synthesize -stages $out/stages
 
@@ -36,3 +57,4 @@ report_results
 report_cell_usage -flat
 write_netlist -flat $out/$::env(SYNTH_TOP).v
 write_register_record -flat $out/registers.tsv
+write_hints $out/hints
