@@ -69,7 +69,7 @@ endef
 # synthesis
 # ==============================================================================
 SYNTH_NETLIST  := $(BUILD_DIR)/synth/$(DESIGN_NAME).v
-SYNTH_SETTINGS := SYNTH_TOP LIB_FILES DONT_USE_CELLS
+SYNTH_SETTINGS := SYNTH_TOP LIB_FILES DONT_USE_CELLS CLOCK_GATE_CELL GATE_MIN_BITS GATE_EXCEPT
 
 $(STAMPS)/synth: $(RTL_FILES) $(SYNTH_SCRIPT) $(SDC_FILES) tools/tools.mk FORCE
 	$(call stamp,$(SYNTH_SETTINGS))
@@ -78,8 +78,11 @@ $(SYNTH_NETLIST): $(STAMPS)/synth
 	@mkdir -p $(LOGS)
 	SYNTH_FILES="$(RTL_FILES)" SYNTH_LIBS="$(SLOW_LIB_FILES)" SYNTH_MACRO_LIBS="$(MACRO_LIB_FILES)" \
 	SYNTH_SDC=$(SDC_FILE) SYNTH_DONT_USE="$(DONT_USE_CELLS)" SYNTH_OUT=$(BUILD_DIR)/synth \
+	SYNTH_CLOCK_GATE=$(CLOCK_GATE_CELL) SYNTH_GATE_MIN_BITS=$(GATE_MIN_BITS) SYNTH_GATE_EXCEPT="$(GATE_EXCEPT)" \
 	SYNTH_THREADS=$(THREADS) $(SYNTHESIZE) 2>&1 | tee $(LOGS)/synth.log > /dev/null
 	@grep -E 'FLOW-04[0-2]|Error' $(LOGS)/synth.log || true
+	@mkdir -p $(BUILD_DIR)/reports
+	@python3 scripts/report_gates.py $@ --stage synthesis --out $(BUILD_DIR)/reports/gates_synthesis.txt | tail -1
 
 synth: $(SYNTH_NETLIST)
 
@@ -120,6 +123,8 @@ $(STAMPS)/place: $(BUILD_DIR)/global_place.odb flow/setup.tcl tools/tools.mk flo
 
 $(BUILD_DIR)/place.odb: $(STAMPS)/place
 	$(call layout_stage,place,ODB_IN=$(BUILD_DIR)/global_place.odb,REPORT=1)
+	@python3 scripts/report_gates.py $(BUILD_DIR)/place.v --stage placement --def $(BUILD_DIR)/place.def \
+	  --out $(BUILD_DIR)/reports/gates_placement.txt | grep '^total'
 
 place: $(BUILD_DIR)/place.odb
 
@@ -262,7 +267,7 @@ early: $(BUILD_DIR)/place.odb
 EQUIV_DIR := $(BUILD_DIR)/equivalence
 
 equivalence: $(BUILD_DIR)/place.odb
-	EQUIV_DIR=$(EQUIV_DIR) EQUIV_DB=$< EQUIV_STAGES=$(BUILD_DIR)/synth/stages LIB_FILES="$(SS_CORNER_LIBS)" \
+	EQUIV_DIR=$(EQUIV_DIR) EQUIV_DB=$< EQUIV_STAGES=$(BUILD_DIR)/synth/hints LIB_FILES="$(SS_CORNER_LIBS)" \
 	  RTL_FILES="$(RTL_FILES)" THREADS=$(THREADS) \
 	  $(EQUIV_RUN) 2>&1 | tee $(LOGS)/equivalence.log | tail -3
 

@@ -42,8 +42,8 @@ export FF_CORNER_LIBS := $(FAST_LIB_FILES) $(MACRO_LIB_FILES)
 export CORNERS        := ss ff
 
 # Flops without a scan twin, latches and the weakest cells stay out of
-# synthesis and repair. Scan flops, clock gates and the lockup latch come
-# only from the RTL and the scan script.
+# synthesis and repair. Scan flops and the lockup latch come only from the
+# scan script, clock gates only from the RTL and synthesis's gating.
 export DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFASR* DFFL* DHL* DLL*
 
 # Signals and clocks stay on M1 to M7; M8 and M9 carry the supplies.
@@ -56,6 +56,13 @@ export MIN_CLK_ROUTING_LAYER := M4
 # ==============================================================================
 export SYNTH_TOP := $(DESIGN_NAME)
 export SDC_FILE  := constraints/fpc_flow.sdc
+
+# Enables of banks of 8 bits or more on clk become clock gates. The port
+# registers on both clocks and the whole cfg_clk domain keep the free clock.
+CLOCK_GATE_CELL := ICGx1_ASAP7_75t_R
+GATE_MIN_BITS   := 8
+GATE_EXCEPT     := u_cfg_port u_ingest.port_* u_retire.port_* u_compare.vrd_* \
+                   u_regs.access_* u_regs.read_data u_regs.acknowledge
 
 # Every constraint file that the layout constraints read.
 SDC_FILES = $(sort $(SDC_FILE) constraints/fpc_flow.sdc)

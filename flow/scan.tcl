@@ -101,6 +101,27 @@ proc swap_scan_flops {} {
     incr swapped
   }
 
+  # Synthesis ties the test enable of each gate it infers low. In shift mode
+  # every gate must pass the clock, so the test enables join scan_en too.
+  set joined 0
+  foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set test_enable [$inst findITerm SE]
+    set tied [$test_enable getNet]
+    if {$tied eq $scan_enable} {
+      continue
+    }
+    $test_enable disconnect
+    $test_enable connect $scan_enable
+    if {$tied ne "NULL"} {
+      remove_unloaded $tied
+    }
+    incr joined
+  }
+  puts "scan: $joined clock gate test enables joined to scan_en"
+
   set remaining 0
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
@@ -139,6 +160,30 @@ proc serpentine {insts band} {
   return $ordered
 }
 
+# The clock port that reaches a clock pin, through buffers, inverters and
+# clock gates.
+proc clock_port {net} {
+  while {$net ne "NULL" && [llength [$net getBTerms]] == 0} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return {}
+    }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match ICG* $master]} {
+      set net [[$inst findITerm CLK] getNet]
+    } elseif {[regexp {^(BUF|INV|HB)} $master]} {
+      set net [[$inst findITerm A] getNet]
+    } else {
+      error "scan: clock net [$net getName] is driven by [$inst getName] ($master)"
+    }
+  }
+  if {$net eq "NULL"} {
+    return {}
+  }
+  return [[lindex [$net getBTerms] 0] getName]
+}
+
 proc stitch_scan_chains {chain_file} {
   set block [ord::get_db_block]
   set db [ord::get_db]
@@ -153,10 +198,13 @@ proc stitch_scan_chains {chain_file} {
     if {![string match SDFH* [[$inst getMaster] getName]]} {
       continue
     }
-    if {[[$inst findITerm CLK] getNet] eq $cfg_clock} {
+    set port [clock_port [[$inst findITerm CLK] getNet]]
+    if {$port eq "cfg_clk"} {
       lappend config $inst
-    } else {
+    } elseif {$port eq "clk"} {
       lappend core $inst
+    } else {
+      error "scan: [$inst getName] is clocked from no clock port"
     }
   }
 
