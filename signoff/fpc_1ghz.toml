@@ -117,3 +117,13 @@ built     = "$build/scan_chains.txt"
 [[rebuilt]]
 committed = "handoff/1ghz/fpc_spares.txt"
 built     = "$build/final/fpc_spares.txt"
+
+# ==============================================================================
+# power
+# ==============================================================================
+# Cell power at the workload at least 10% below release 1.3's 22.242 mW (clock,
+# registers and logic; the SRAMs' share rests on typical-only views).
+[[goal]]
+figure = "cell_power_mw"
+value  = "clock_power_mw + sequential_power_mw + combinational_power_mw"
+max    = 20.01

@@ -126,3 +126,13 @@ built     = "$build/final/fpc_spares.txt"
 # bounding box of 165.078 x 190.08 um. The included limits hold it within
 # 5 um2 (die_area_um2, 31,373 to 31,383 um2); the utilization of the L's rows
 # is held by the project's own check.
+
+# ==============================================================================
+# power
+# ==============================================================================
+# Cell power at the workload at least 10% below release 1.3's 17.514 mW (clock,
+# registers and logic; the SRAMs' share rests on typical-only views).
+[[goal]]
+figure = "cell_power_mw"
+value  = "clock_power_mw + sequential_power_mw + combinational_power_mw"
+max    = 15.76
