@@ -8,7 +8,7 @@ endif
 BUILD_DIR ?= build/fpc
 
 .PHONY: path-report vt-report congestion-report accumulate-report accumulate-report-bad queue-peak view-sums \
-        leakage-report power-units
+        leakage-report power-units tree-power
 
 # ==============================================================================
 # inputs
@@ -89,6 +89,17 @@ power-units:
 	@mkdir -p $(dir $(POWER_UNITS))
 	@python3 scripts/power_units.py --power $(POWER_RUN) --report $(POWER_REPORT) --netlist $(NETLIST) \
 	  --liberty $(TT_CORNER_LIBS) --limits $(POWER_LIMITS) --name $(SIGNOFF_NAME) $(POWER_UNITS)
+
+# ==============================================================================
+# clock tree power by level
+# ==============================================================================
+# The tree cells of a sign-off power run, by level from the clock port, apart
+# for the free tree and the branches behind clock gates.
+TREE_POWER ?= $(REPORT_DIR)/tree_power.txt
+
+tree-power:
+	@mkdir -p $(dir $(TREE_POWER))
+	@python3 scripts/report_tree_power.py --netlist $(NETLIST) --power $(POWER_RUN) --out $(TREE_POWER)
 
 # ==============================================================================
 # routing congestion
