@@ -9,8 +9,9 @@ fpc design review
 The architecture was reviewed before design work, and each finding below was
 adopted or not as its row states. Findings R1 to R14 come from the first review of
 the architecture, S1 to S5 from a second one, D1 to D4 from the review of the
-four-lane derivative's plan, and E1 to E5 from the review of the spare cells and
-the first metal-only revision. Every adopted fix is part of the
+four-lane derivative's plan, E1 to E5 from the review of the spare cells and
+the first metal-only revision, and P1 to P5 from the review of the power
+recovery of release 1.4. Every adopted fix is part of the
 specification (doc/spec.rst) and the interface (doc/interface.rst). A testbench run
 is named by its ``test`` argument, and a check of the project's own by its name
 under scripts/checks.
@@ -318,7 +319,8 @@ table.
        configuration per build for the 1.2 layouts. Release 1.2 stays
        rebuildable from its own commit, and each build keeps one configuration.
      - sign-off of the three 1.3 bases from a clean checkout; the revision's
-       frozen check against the 800 MHz 1.3 base (make signoff-eco1)
+       frozen check against the 800 MHz 1.3 base (make signoff-eco1 at commit
+       61a363c)
    * - E2
      - The nearest leaf net to the new flop can be a leaf below a lane's clock
        gate. A CTRL write with that lane idle then misses the new flop while
@@ -364,3 +366,82 @@ table.
        cell kinds and attached at those registers.
      - equiv against the patched synthesis and rtl against the patched RTL in
        the revision's sign-off; the cone list in the run record
+
+5 Power recovery of release 1.4
+===============================
+
+The plan of the power recovery (specification, section 7, and the run record
+runs/12_power_recovery.rst) was reviewed before the RTL change, and the
+findings are listed in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 28 8 34 25
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - P1
+     - The budget took the rounder as idle 84 of 85 cycles, but in the FMA part
+       of the workload the rounder, compare and retirement stages are valid in
+       about 60% of cycles. Gating them and the lanes' inner registers saves
+       about 2 mW of flop clock power, and some 300 gates cost about 0.6 mW
+       back, about 8% in all against the planned 15%.
+     - high
+     - Target set to at least 10% below 1.3 at the workload, with the tree
+       below the gates as the rest. The 1.3 databases are measured by unit
+       first, and the gates are charged from the kit's Liberty. The idle target
+       of at least 50% stays.
+     - by-unit power of each 1.3 database (make power-units); sustained and idle
+       figures of 1.3 and 1.4 in the run record; the sustained target as a
+       ``[[goal]]`` in each build's configuration, the idle one as the own
+       check idle-power
+   * - P2
+     - Mutants are drawn anew on the changed RTL, and release 1.3 caught
+       exactly 26 of 30. An enable of a port register that is stuck high changes
+       data that the testbench reads only under its valid bit, and the bench is
+       locked. The equivalence checks compare the 1.4 netlist only with the 1.4
+       RTL and cannot see a stale read against 1.3.
+     - high
+     - Adopted in part. The port registers keep 1.3's form (P3). A survivor
+       that a test could catch gets one in an extra bench of the same top, and
+       one that no port can show is listed with its reason. A cycle-for-cycle
+       comparison of the 1.4 RTL with 1.3's judges stale reads. Not adopted:
+       mutants on a trial RTL before the bench was locked.
+     - mutant check of each build; make rtl-compare against commit 578cd0c and
+       make rtl-compare-bad, recorded in the run record
+   * - P3
+     - Gating the issue and retirement beat registers, ``vrd_data`` and the
+       register port's registers would put a gate between a port and its first
+       or last flop's clock, and gated branches arrive 35 to 60 ps from free
+       ones, while the port registers lie within 15 ps of the mean.
+     - medium
+     - The port registers on both clocks keep 1.3's form and the free clock.
+       Synthesis excludes them from gating by name (``GATE_EXCEPT`` in
+       flow/config.mk).
+     - sign-off's port skew (clocks check); the list of gated banks in the
+       specification, section 7, and the gate report by unit
+   * - P4
+     - ``cfg_rdata`` loads only on an acknowledged read, so synthesis would gate
+       it on ``cfg_clk``. The stitch files a flop as ``cfg_clk`` only when its
+       clock pin is on the port net, so these flops would land in core chains
+       without a lockup latch and need some 80 ps of hold repair each in shift.
+     - medium
+     - The ``cfg_clk`` domain is not gated, and the stitch traces each flop's
+       clock pin through buffers and gates to its port. A flop that reaches
+       neither clock port stops the scan stage.
+     - own check scan-shift through every chain; shift-mode hold at FF in
+       sign-off; the chain list with the 67 ``cfg_clk`` flops at the head of
+       chain 0
+   * - P5
+     - The flow's do-not-use list bars ``ICG*``, so naming the gate to synthesis
+       fails, and the CI equivalence job passes no hints, which the check needs
+       once registers are gated.
+     - low
+     - The synthesis script frees the one gate cell for its own gating, writes
+       the hints, and the equivalence job reads them with the keys that their
+       first lines ask for.
+     - CI equivalence of each build's placed netlist; the gate count in the
+       synthesis and placement gate reports
