@@ -48,7 +48,8 @@ read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
 # ---------------------------------------------------------------- clock gating
 # Enables of banks on clk become gates. The port registers and the cfg_clk
 # domain keep the free clock and their multiplexers.
-set_clock_gating -cells $clock_gate -min_bits $::env(SYNTH_GATE_MIN_BITS) -except $::env(SYNTH_GATE_EXCEPT)
+set_clock_gating -cells $clock_gate -min_bits $::env(SYNTH_GATE_MIN_BITS) -max_bits $::env(SYNTH_GATE_MAX_BITS) \
+  -except $::env(SYNTH_GATE_EXCEPT)
 
 # ---------------------------------------------------------------- build
 synthesize -stages $out/stages
