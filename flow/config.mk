@@ -57,10 +57,14 @@ export MIN_CLK_ROUTING_LAYER := M4
 export SYNTH_TOP := $(DESIGN_NAME)
 export SDC_FILE  := constraints/fpc_flow.sdc
 
-# Enables of banks of 8 bits or more on clk become clock gates. The port
-# registers on both clocks and the whole cfg_clk domain keep the free clock.
+# Enables of banks of 8 bits or more on clk become clock gates. A gate takes
+# up to 128 bits and the tree builds buffers behind it: with 16 bits or fewer
+# a gate, the free tree fed 476 small gates and the cell power fell 8.5%
+# against 14.5% with 128. The port registers on both clocks and the whole
+# cfg_clk domain keep the free clock.
 CLOCK_GATE_CELL := ICGx1_ASAP7_75t_R
 GATE_MIN_BITS   := 8
+GATE_MAX_BITS   := 128
 GATE_EXCEPT     := u_cfg_port u_ingest.port_* u_retire.port_* u_compare.vrd_* \
                    u_regs.access_* u_regs.read_data u_regs.acknowledge
 
