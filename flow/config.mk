@@ -100,6 +100,11 @@ export TAP_DISTANCE  := 25
 export IO_PLACER_H   := M4
 export IO_PLACER_V   := M5
 
+# The signal pins are frozen at release 1.3's abstract, which the parent has
+# placed. The pin placer picks positions from the netlist, and for the gated
+# netlist it moved 226 of the 350 pins.
+export PIN_PLACEMENT_LEF := handoff/fpc.lef
+
 # ==============================================================================
 # power grid
 # ==============================================================================

@@ -212,10 +212,10 @@ set_io_pin_constraint -pin_names [port_names {cfg_* scan_*}] \
   -region bottom:[edge_span 2 [expr {$west_leg - 10}]]
 set_io_pin_constraint -pin_names [port_names {vrd_*}] \
   -region bottom:[edge_span [expr {$west_leg - 10}] [expr {$south_x - $halo}]]
-# Pins go in after the grid, so that they keep clear of its via stacks. A
-# speed grade takes every signal pin of the release's abstract instead, so
-# that the parent can place either grade without a change. The pin placer
-# picks its positions from the netlist, which differs between the grades.
+# Pins go in after the grid, so that they keep clear of its via stacks. Every
+# build takes each signal pin of the release's committed abstract, so that the
+# parent places any build without a change. The pin placer, which picks its
+# positions from the netlist, serves a new outline only.
 if {![info exists ::env(PIN_PLACEMENT_LEF)]} {
   place_pins -hor_layers $::env(IO_PLACER_H) -ver_layers $::env(IO_PLACER_V) -corner_avoidance 2
 } else {
