@@ -561,52 +561,63 @@ lane gates (section 7.3), and a lane register with an enable sits behind both.
 
 The gated banks of the three-lane block are listed in the following table. Lane
 rows count one lane, and the four-lane derivative adds a lane and a fourth write
-count. The gate count of each bank is taken from synthesis.
+count. The gate count of each bank is taken from the register record of the
+800 MHz build's synthesis, in which a gate takes at most 128 bits.
 
 =============  ==============================================  ===========  ================================================  =====
 Unit           Bank                                            Bits         Enable                                            Gates
 =============  ==============================================  ===========  ================================================  =====
-Ingest         Skid buffer, each entry                         4 x 147      beat pushed into the entry, or accept while the   \-
+Ingest         Skid buffer, each entry                         4 x 147      beat pushed into the entry, or accept while the   8
                                                                             entry above holds a beat
-Ingest         Record tag, opcode, mode and lane               16           first beat of a record written                    \-
-Ingest         Record malformed bit and beat count             8            beat written                                      \-
-Ingest         Queue write address and data, beat record       294          beat written                                      \-
-Ingest         Queue write count, each lane                    3 x 9        beat written to the lane                          \-
-Ingest         Key stage                                       70           ``beat_valid``                                    \-
-Ingest         Pair stage                                      50           ``key_valid``                                     \-
-Ingest         Top stage                                       40           ``pair_valid``                                    \-
-Ingest         Running record fields                           28           ``top_valid``                                     \-
-Ingest         Running maximum key and term                    10           ``top_valid`` with a first beat or a new maximum  \-
-Ingest         Issue table entry and tag                       71           ``run_end``                                       \-
-Lane           Tag list, each entry                            16 x 7       ``tl_push`` at the write pointer                  \-
-Lane           Metadata buffer, each entry                     3 x 36       ``md_rvalid`` at the write index                  \-
-Lane           Queue read beat                                 31           queue read issued                                 \-
-Lane           Prefetch buffer, each entry                     2 x 159      fill or shift of the entry                        \-
-Lane           Multiply stage                                  144          ``buf_valid`` without stall                       \-
-Lane           Align stage                                     454          ``mul_valid`` without stall                       \-
-Lane           Sum                                             192          accumulate or clear                               \-
-Lane           Sum truncation count and special flags          49           accumulate                                        \-
-Lane           Sum record                                      25           accumulate of a record's first term               \-
-Lane           Result                                          266          result taken, direct or from the sum              \-
-Rounder        Input register                                  266          a lane result valid                               \-
-Rounder        Magnitude stage                                 342          ``in_valid``                                      \-
-Rounder        Normalization stage                             127          ``mag_valid``                                     \-
-Rounder        Rounding stage                                  115          ``norm_valid``                                    \-
-Rounder        Reference output                                53           ``rnd_valid``                                     \-
-Retirement     Skid buffer, each entry                         4 x 44       push at the write pointer                         \-
-Retirement     Act stage reference                             53           ``ref_valid``                                     \-
-Retirement     Act stage retirement                            44           ``head_valid``                                    \-
-Retirement     Bypass word                                     53           retirement table write                            \-
-Compare        Compare stage                                   193          ``pair_valid``                                    \-
-Compare        Verdict copy for the log, counters, busy tags   107          ``compare_valid``                                 \-
-Compare        Log word and address                            136          log write in the next cycle                       \-
-Compare        Log entry count and overflow                    10           LOG_CLEAR, or a verdict kept by the log           \-
-Registers      Verdict counters, each                          6 x 32       COUNT_CLEAR, or the counter's step                \-
-Registers      Access address, write bit and data              27           request taken in the idle state                   \-
-Registers      Read data                                       32           decode of a write or register read, log data      \-
-Registers      DOT_THRESHOLD                                   16           write to DOT_THRESHOLD                            \-
-Registers      LOG_INDEX                                       8            write to LOG_INDEX                                \-
+Ingest         Record tag, opcode, mode and lane               16           first beat of a record written                    1
+Ingest         Record malformed bit and beat count             8            beat written                                      1
+Ingest         Queue write address and data, beat record       294          beat written                                      4
+Ingest         Queue write count, each lane                    3 x 9        beat written to the lane                          3
+Ingest         Key stage                                       70           ``beat_valid``                                    1
+Ingest         Pair stage                                      50           ``key_valid``                                     1
+Ingest         Top stage                                       40           ``pair_valid``                                    1
+Ingest         Running record fields                           28           ``top_valid``                                     1
+Ingest         Running maximum key and term                    10           ``top_valid`` with a first beat or a new maximum  1
+Ingest         Issue table entry and tag                       71           ``run_end``                                       1
+Lane           Tag list, each entry                            16 x 7       ``tl_push`` at the write pointer                  0
+Lane           Metadata buffer, each entry                     3 x 36       ``md_rvalid`` at the write index                  3
+Lane           Queue read beat                                 31           queue read issued                                 1
+Lane           Prefetch buffer, each entry                     2 x 159      fill or shift of the entry                        2
+Lane           Multiply stage                                  144          ``buf_valid`` without stall                       1
+Lane           Align stage                                     454          ``mul_valid`` without stall                       1
+Lane           Sum                                             192          accumulate or clear                               0
+Lane           Sum truncation count and special flags          49           accumulate                                        2
+Lane           Sum record                                      25           accumulate of a record's first term               1
+Lane           Result                                          266          result taken, direct or from the sum              0
+Rounder        Input register                                  266          a lane result valid                               0
+Rounder        Magnitude stage                                 342          ``in_valid``                                      3
+Rounder        Normalization stage                             127          ``mag_valid``                                     1
+Rounder        Rounding stage                                  115          ``norm_valid``                                    1
+Rounder        Reference output                                53           ``rnd_valid``                                     0
+Retirement     Skid buffer, each entry                         4 x 44       push at the write pointer                         4
+Retirement     Act stage reference                             53           ``ref_valid``                                     1
+Retirement     Act stage retirement                            44           ``head_valid``                                    1
+Retirement     Bypass word                                     53           retirement table write                            1
+Compare        Compare stage                                   193          ``pair_valid``                                    0
+Compare        Verdict copy for the log, counters, busy tags   107          ``compare_valid``                                 1
+Compare        Log word and address                            136          log write in the next cycle                       2
+Compare        Log entry count and overflow                    10           LOG_CLEAR, or a verdict kept by the log           1
+Registers      Verdict counters, each                          6 x 32       COUNT_CLEAR, or the counter's step                6
+Registers      Access address, write bit and data              27           request taken in the idle state                   0
+Registers      Read data                                       32           decode of a write or register read, log data      0
+Registers      DOT_THRESHOLD                                   16           write to DOT_THRESHOLD                            1
+Registers      LOG_INDEX                                       8            write to LOG_INDEX                                1
 =============  ==============================================  ===========  ================================================  =====
+
+A bank without a gate keeps the multiplexer of its enable. The access and read
+data registers of the register unit are excluded by name as the register port's
+registers (section 7.2). Synthesis takes no enable of the rounder's input and
+reference output, the compare stage, the rounded result, and each lane's
+prefetch data, align terms, sum, result and tag list, about 560 bits in the
+rounder and compare unit and 1,300 in each lane. Named alone to the gating
+step, these registers get no gate either, and their enables are not reported as
+late. They include the launch points of the longest paths that synthesis
+reports, and the lane banks among them sit behind the lane's gate.
 
 The bypass word of the retirement unit is read by a pair only after a table read
 of the word being written in the same cycle, so it loads with table writes
@@ -630,6 +641,10 @@ Verdict output register                A gate in front of ``vrd_valid`` and ``vr
                                        delay to the clock-to-output time.
 ``cfg_clk`` domain                     Gates are inferred on ``clk`` only, and ``fpc_cfg_port`` is
                                        unchanged from release 1.3.
+Register port access and read data     The ``clk`` side of the register port (``access_*``,
+                                       ``read_data``, ``acknowledge``) keeps its enables as
+                                       multiplexers, so that the crossing's flops are clocked as
+                                       in release 1.3.
 Stage valid bits and state machines    They form the enables of the data registers and change whenever
                                        a record moves. Pointers, strobes and counts below 8 bits are
                                        treated alike.
