@@ -166,6 +166,7 @@ if {$mode eq "func"} {
   } {
     add_class "rounder $stage" to [register_pins $pattern]
   }
+  add_class "clock gate enables" to [get_pins -quiet */ENA]
   add_class "compare and verdict" to [register_pins {^u_compare\.}] to [get_ports vrd_*]
   add_class "issue and retirement inputs" from [matching $input_ports {^(issue|ret)_}]
   add_class "register port and crossings" \
