@@ -2,20 +2,21 @@ name,figure,value
 fpc,bench_dot_pairs_per_kcycle,4000
 fpc,bench_fma_per_kcycle,599
 fpc,bench_lanes,3
-fpc,cell_area_um2,7404.96
+fpc,cell_area_um2,7466.07
+fpc,cell_power_mw,14.8242
 fpc,core_area_um2,26734.2
 fpc,die_area_um2,26810.4
 fpc,excepted_endpoints,126
 fpc,exceptions,6
 fpc,fma_per_lane_kcycle,199.667
-fpc,hold_slack_ns,0.011825
+fpc,hold_slack_ns,0.011941
 fpc,max_delays_ns,1.25
 fpc,period_ns,1.25
-fpc,power_mw,55.6777
-fpc,setup_slack_ns,0.15441
-fpc,synth_cells,42576
-fpc,timed_endpoints,38034
-fpc,wire_length_um,318663
+fpc,power_mw,52.9814
+fpc,setup_slack_ns,0.107844
+fpc,synth_cells,41315
+fpc,timed_endpoints,38198
+fpc,wire_length_um,322251
 fpc_1ghz,bench_dot_pairs_per_kcycle,4000
 fpc_1ghz,bench_fma_per_kcycle,599
 fpc_1ghz,bench_lanes,3
