@@ -20,20 +20,21 @@ fpc,wire_length_um,322251
 fpc_1ghz,bench_dot_pairs_per_kcycle,4000
 fpc_1ghz,bench_fma_per_kcycle,599
 fpc_1ghz,bench_lanes,3
-fpc_1ghz,cell_area_um2,7586.92
+fpc_1ghz,cell_area_um2,7581.77
+fpc_1ghz,cell_power_mw,18.4825
 fpc_1ghz,core_area_um2,26734.2
 fpc_1ghz,die_area_um2,26810.4
 fpc_1ghz,excepted_endpoints,126
 fpc_1ghz,exceptions,6
 fpc_1ghz,fma_per_lane_kcycle,199.667
-fpc_1ghz,hold_slack_ns,0.012605
+fpc_1ghz,hold_slack_ns,0.006623
 fpc_1ghz,max_delays_ns,1
 fpc_1ghz,period_ns,1
-fpc_1ghz,power_mw,64.7596
-fpc_1ghz,setup_slack_ns,0.117395
-fpc_1ghz,synth_cells,43087
-fpc_1ghz,timed_endpoints,38034
-fpc_1ghz,wire_length_um,325432
+fpc_1ghz,power_mw,60.996
+fpc_1ghz,setup_slack_ns,0.068371
+fpc_1ghz,synth_cells,42044
+fpc_1ghz,timed_endpoints,38198
+fpc_1ghz,wire_length_um,319672
 fpc_4lane,bench_dot_pairs_per_kcycle,4000
 fpc_4lane,bench_fma_per_kcycle,800
 fpc_4lane,bench_lanes,4
