@@ -38,20 +38,21 @@ fpc_1ghz,wire_length_um,319672
 fpc_4lane,bench_dot_pairs_per_kcycle,4000
 fpc_4lane,bench_fma_per_kcycle,800
 fpc_4lane,bench_lanes,4
-fpc_4lane,cell_area_um2,8953.02
+fpc_4lane,cell_area_um2,9103.77
+fpc_4lane,cell_power_mw,15.5253
 fpc_4lane,core_area_um2,31288.9
 fpc_4lane,die_area_um2,31378
 fpc_4lane,excepted_endpoints,126
 fpc_4lane,exceptions,6
 fpc_4lane,fma_per_lane_kcycle,200
-fpc_4lane,hold_slack_ns,0.00893
+fpc_4lane,hold_slack_ns,0.011862
 fpc_4lane,max_delays_ns,1.25
 fpc_4lane,period_ns,1.25
-fpc_4lane,power_mw,61.9314
-fpc_4lane,setup_slack_ns,0.123047
-fpc_4lane,synth_cells,51898
-fpc_4lane,timed_endpoints,45428
-fpc_4lane,wire_length_um,400727
+fpc_4lane,power_mw,59.9475
+fpc_4lane,setup_slack_ns,0.125697
+fpc_4lane,synth_cells,50500
+fpc_4lane,timed_endpoints,45616
+fpc_4lane,wire_length_um,405317
 fpc_eco1,bench_dot_pairs_per_kcycle,4000
 fpc_eco1,bench_fma_per_kcycle,599
 fpc_eco1,bench_lanes,3
