@@ -40,3 +40,17 @@ run,date,commit,stage,wns_ps,tns_ps,hold_wns_ps,overflow,drc,cell_area_um2,cells
 11_spares_eco1 four lanes,2026-12-21,8ff4825,signoff,123.0,0,8.9,0,0,8953,58907
 11_spares_eco1 eco1,2026-12-21,204b358,eco,142.9,0,10.2,0,0,7496,51794
 11_spares_eco1 eco1,2026-12-21,204b358,signoff,154.4,0,10.0,0,0,7405,48683
+12_power_recovery release gates by drive,2026-12-22,12627ad,final,125.4,0,13.6,0,0,,52268
+12_power_recovery grade gates by drive,2026-12-22,12627ad,final,-23.6,-1425.8,11.7,0,0,,54820
+12_power_recovery four lanes gates by drive,2026-12-22,12627ad,final,121.3,0,7.2,0,0,,63877
+12_power_recovery release at most 64 bits,2026-12-22,12627ad with the cap (uncommitted),final,105.0,0,3.6,0,0,7620,52830
+12_power_recovery release at most 128 bits,2026-12-22,12627ad with the cap (uncommitted),final,95.1,0,9.1,0,0,7571,52665
+12_power_recovery release at most 256 bits,2026-12-22,12627ad with the cap (uncommitted),final,97.2,0,11.3,0,0,7650,53115
+12_power_recovery release 800 MHz,2026-12-22,e351fa0,final,94.4,0,11.6,0,0,7557,52692
+12_power_recovery release 800 MHz,2026-12-22,e351fa0,signoff,107.8,0,11.9,0,0,7466,49581
+12_power_recovery grade 1 GHz,2026-12-22,794757e,final,12.1,0,6.8,0,0,7672,53214
+12_power_recovery grade 1 GHz,2026-12-22,794757e,signoff,68.4,0,6.6,0,0,7582,50103
+12_power_recovery four lanes,2026-12-22,794757e,final,115.3,0,11.0,0,0,9209,64284
+12_power_recovery four lanes,2026-12-22,794757e,signoff,125.7,0,11.9,0,0,9104,60683
+12_power_recovery four lanes setup repair 50 ps,2026-12-22,794757e variant (uncommitted),final,113.3,0,10.6,0,0,,64168
+12_power_recovery four lanes power recovery all slack,2026-12-22,794757e variant (uncommitted),final,13.6,0,11.2,0,0,,64105
