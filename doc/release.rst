@@ -43,7 +43,10 @@ passed. Setup is +107.8 ps at SS, hold +27.1 ps at SS and +11.9 ps at FF, with
 49,581 placed cells, 79 inferred clock gates and the three lane gates, 55.2 %
 of the rows used, a cell power of 14.82 mW at the workload (17.52 mW in 1.3),
 an idle cell power of 2.55 mW (5.81 mW) and a static drop of 1.83 %
-(estimate). RELEASE_RUN
+(estimate).
+``signoff run signoff/fpc.toml --release`` on the same build, at commit
+753e009, which holds the sign-off's record, then ended SIGNOFF PASS with 30
+passed, the record 20 of 20 within tolerance.
 
 The views are listed with their sizes and SHA-256 checksums in the following
 table. The text views, the scan chain list and the spare list are committed

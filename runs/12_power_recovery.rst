@@ -139,16 +139,16 @@ tree builder build the buffers behind it, where they stop with the gate. The
 runs below are layouts of the same RTL, with sign-off's power check at the
 workload.
 
-===========================  =====  =======  ==========  =====  =============  =========
-Gating                       Gates  Buffers  Clock (mW)  Seq.   Comb.          Cells
-===========================  =====  =======  ==========  =====  =============  =========
-release 1.3, lane gates only 3      421      3.916       9.603  3.996          17.515
-1.3 RTL, synthesis gating    349    843      4.816       8.387  3.867          17.070
-by drive, 8 to 15 flops      479    981      4.912       7.352  3.763          16.027
-at most 64 bits              98     925      4.193       7.343  3.717          15.252
-at most 128 bits             82     915      3.977       7.339  3.660          14.975
-at most 256 bits             75     807      4.048       7.331  3.841          15.220
-===========================  =====  =======  ==========  =====  =============  =========
+==============================  =====  =======  ==========  =====  =============  =========
+Gating                          Gates  Buffers  Clock (mW)  Seq.   Comb.          Cells
+==============================  =====  =======  ==========  =====  =============  =========
+release 1.3, lane gates only    3      421      3.916       9.603  3.996          17.515
+1.3 RTL, synthesis gating       349    843      4.816       8.387  3.867          17.070
+by drive, 8 to 15 flops         479    981      4.912       7.352  3.763          16.027
+at most 64 bits                 98     925      4.193       7.343  3.717          15.252
+at most 128 bits                82     915      3.977       7.339  3.660          14.975
+at most 256 bits                75     807      4.048       7.331  3.841          15.220
+==============================  =====  =======  ==========  =====  =============  =========
 
 The gate counts include the three lane gates. 128 bits were taken
 (``flow/config.mk``). With 256 the gates stand further up the tree, and the
@@ -190,8 +190,8 @@ final netlists of the flow (``clk`` only; buffers free of any gate and behind
 one, flops free and behind one or two gates).
 
 =================  ===========  =============  ===================  ==============  ============
-Build              Latency, SS  Buffers free   Flops free / one /   Gates (inferred Hold buffers
-                   (ps)         / behind       two gates            and lane)
+Build              Latency, SS  Buffers free   Flops free / one /   Gates,          Hold buffers
+                   (ps)         / behind       two gates            inferred, lane
 =================  ===========  =============  ===================  ==============  ============
 800 MHz, 1.3       280 to 291   238 / 176      3,971 / 5,106 / 0    0 + 3           2,360
 800 MHz, 1.4       309 to 332   143 / 694      1,493 / 6,469 /      79 + 3          4,855
@@ -259,22 +259,32 @@ Static IR drop (estimate)       1.83 / 1.83 %    2.14 / 2.14 %    1.85 / 1.85 %
 Every build meets its sustained goal (``cell_power_mw`` in the goals check)
 and its idle bound. The grade's and the derivative's sustained figures come
 from their sign-off runs; the 800 MHz figures from its sign-off run, which
-its release run repeats on the same build. The 1.3 leakage comes from the
+its release run repeated on the same build to the last digit. The 1.3 leakage comes from the
 1.3 databases with the same report.
 
 The release's saving by unit is given in the following table, in mW at the
-workload (``make power-units`` on both sign-off runs).
+workload (``make power-units`` on both sign-off runs; registers, clock tree
+and the unit's total with its logic).
 
-================  ======================  ======================
-Unit              1.3: regs / tree / all  1.4: regs / tree / all
-================  ======================  ======================
-ingest            1.871 / 0.680 / 3.099   see below
-rounder           0.941 / 0.370 / 1.685
-retirement        0.640 / 0.295 / 1.050
-compare           0.535 / 0.220 / 0.925
-registers         0.294 / 0.124 / 0.426
-lanes (3)         5.320 / 2.104 / 10.188
-================  ======================  ======================
+================  =======================  =======================  =======
+Unit              1.3: regs / tree / all   1.4: regs / tree / all   Saved
+================  =======================  =======================  =======
+ingest            1.871 / 0.680 / 3.099    1.255 / 0.609 / 2.370    0.729
+lanes (3)         5.320 / 2.104 / 10.188   4.787 / 2.333 / 9.931    0.257
+rounder           0.941 / 0.370 / 1.685    0.532 / 0.287 / 1.006    0.679
+retirement        0.640 / 0.295 / 1.050    0.388 / 0.202 / 0.693    0.357
+compare           0.535 / 0.220 / 0.925    0.272 / 0.139 / 0.547    0.378
+registers         0.294 / 0.124 / 0.426    0.101 / 0.065 / 0.170    0.256
+shared tree       0 / 0.122 / 0.122        0 / 0.101 / 0.101        0.021
+total             9.603 / 3.916 / 17.515   7.337 / 3.736 / 14.824   2.691
+================  =======================  =======================  =======
+
+The units around the lanes saved 2.4 mW, a third of the 7.2 mW they drew. The
+lanes saved 0.26 mW only: their registers already sat behind the lane gates,
+which stay open through most of the workload, and the subtrees behind their
+new inner gates cost clock power back. By level, the tree behind gates draws
+2.65 mW and the free tree 1.08 mW, against 2.02 and 1.89 mW in 1.3 (``make
+tree-power``).
 
 Setup lost 47 to 49 ps in the release and the grade. The gates add a level to
 the tree, and the free registers that feed gated ones, the valid bits and
@@ -338,3 +348,48 @@ nearly all the setup margin, and it was not taken. The target is read, as in
 every earlier release, on the block's leakage, which the derivative meets
 (+1.7 %), as do the release (-1.3 %) and the grade (-1.4 %). The cells' own
 share of the derivative, 17.4 uW more at SS, is listed as a weakness.
+
+9 Release run and CI
+====================
+
+With the 800 MHz record committed (commit 753e009),
+``signoff run signoff/fpc.toml --release`` on the same build ended:
+
+.. code-block:: text
+
+   PASS  goals        5 of 5 items passed, 0 s
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF PASS fpc: 30 passed; not applicable: frozen, antenna, levels, faults
+
+``.ci/run`` on a fresh clone of commit a4e22cf, with an empty ``HOME`` and a
+bare ``PATH``, passed in 12 min 39 s (``exit=0``) while two sign-offs and the
+release run shared the machine. The metal-only revision's bench left CI; the
+flow through placement with the equivalence check, now with the gating hints,
+runs for all three builds.
+
+10 What failed or went unchecked
+================================
+
+* The first gated layouts (gates sized by their own drive) met timing in the
+  release and the derivative but saved only 8.5 % in the release, and the
+  grade's flow ended at -23.6 ps on a path from ``scan_en`` to the
+  ``cfg_clk`` flops, which the flow times at the core clock and sign-off does
+  not time in either mode. Those layouts were not signed off.
+* Synthesis gives no reason for the banks it leaves as multiplexers
+  (section 4); that was not taken further.
+* The first release views were built with the pin placer, which moved 226
+  pins, and the grade's and derivative's first views then took their pins
+  from that abstract. ``git diff`` on the abstracts caught both before any
+  commit; all three were rebuilt with the pins of 1.3's abstract.
+* The flow's own setup figure of the grade, +12.1 ps, is the ``scan_en`` path
+  named above; its register paths are judged by sign-off.
+* The idle check simulates without cell delays, so glitch power is left out,
+  as in sign-off's power check, and its SRAM figure (typical view, power on
+  every clock edge) is an estimate that the cell figure leaves out.
+* The comparison with 1.3 judges the ports only; state inside the block that
+  differs shows only once a port reads it.
+* Mutant 107 of the derivative was judged equivalent by reasoning and by the
+  random runs above; sign-off's bounded proof did not decide it.
+* The release's sign-off report was replaced by its release run on the same
+  build (the folders are shared); the figures above were read before that and
+  the record holds them.
