@@ -41,6 +41,15 @@ pin-table-bad:
 # constraints carry the mode in their name where the views are written per
 # mode.
 BLOCK_SDC    = $(firstword $(wildcard $(FINAL_DIR)/$(DESIGN_NAME)_func.sdc) $(FINAL_DIR)/$(DESIGN_NAME).sdc)
+# The block's mean register arrival by clock and corner, in ps, from the
+# sign-off of each build (doc/integration.rst, sections 6, 11.2 and 12.3).
+PARENT_INSERTION_fpc_ss       := clk 331.8 cfg_clk 72.6
+PARENT_INSERTION_fpc_ff       := clk 170.0 cfg_clk 38.6
+PARENT_INSERTION_fpc_1ghz_ss  := clk 286.6 cfg_clk 76.4
+PARENT_INSERTION_fpc_1ghz_ff  := clk 149.8 cfg_clk 40.2
+PARENT_INSERTION_fpc_4lane_ss := clk 374.9 cfg_clk 125.1
+PARENT_INSERTION_fpc_4lane_ff := clk 198.4 cfg_clk 65.9
+
 PARENT_VIEWS = DESIGN_NAME=$(DESIGN_NAME) PARENT_OUT=$(HANDOFF_OUT) \
                BLOCK_LEF=$(FINAL_DIR)/$(DESIGN_NAME).lef BLOCK_DEF=$(FINAL_DIR)/$(DESIGN_NAME).def \
                BLOCK_SDC=$(BLOCK_SDC)
@@ -56,6 +65,8 @@ parent-check:
 	@failed=""; \
 	for corner in $(CORNERS); do \
 	  ( $(call parent_session,PARENT_PART=ports CORNER=$$corner BLOCK_LIB=$(FINAL_DIR)/$(DESIGN_NAME)_$$corner.lib \
+	      PARENT_INSERTION="$$(if [ $$corner = ss ]; then echo '$(PARENT_INSERTION_$(SIGNOFF_NAME)_ss)'; \
+	        else echo '$(PARENT_INSERTION_$(SIGNOFF_NAME)_ff)'; fi)" \
 	      $(PARENT_VIEWS),$(HANDOFF_OUT)/parent_check_$$corner.log) ) || failed="$$failed $$corner"; \
 	done; \
 	( $(call parent_session,PARENT_PART=abstract $(PARENT_VIEWS),$(HANDOFF_OUT)/parent_check_abstract.log) ) \

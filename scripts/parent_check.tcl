@@ -177,9 +177,25 @@ if {$part eq "ports"} {
 
   set real_clocks [lsearch -all -inline -not [lmap clock [all_clocks] {get_name $clock}] parent_*]
   set latency {}
+  # The parent balances its registers to the block's mean register arrival,
+  # which the integration notes give for each corner (PARENT_INSERTION, in
+  # ps). The view's clock tree paths span the clock gates as well, whose clock
+  # pins sit high in the tree, so their middle stands only where no arrival is
+  # given.
+  set given {}
+  if {[info exists ::env(PARENT_INSERTION)]} {
+    set given $::env(PARENT_INSERTION)
+  }
   foreach clock $real_clocks {
     lassign [insertion_delay $clock] early late
     set middle [expr {($early + $late) / 2.0}]
+    if {[dict exists $given $clock]} {
+      set middle [dict get $given $clock]
+      if {$middle < $early || $middle > $late} {
+        fail "the given insertion $middle ps of $clock lies outside the view's $early to $late ps"
+        finish
+      }
+    }
     dict set latency $clock $middle
     set_clock_latency -min [expr {$middle * [dict get $derate early]}] [get_clocks parent_$clock]
     set_clock_latency -max [expr {$middle * [dict get $derate late]}] [get_clocks parent_$clock]
