@@ -17,7 +17,7 @@ boundary. A speed grade at 1 GHz with the same outline and pins can take the
 block's place (section 11), and a four-lane derivative with a wider outline and
 the same pins can be built instead of it (section 12). From release 1.3 every
 build holds spare cells, and from release 1.4 CTRL bit 3 is part of every build
-(section 13). The figures below are those of the layout of release 1.0
+(section 13) and the clocks of idle registers are gated (section 14). The figures below are those of the layout of release 1.0
 (commit 0614789, the same layout as run 06) unless a section names another
 source, and every figure that rests on the SRAMs' typical-only views is marked
 as an estimate.
@@ -133,19 +133,29 @@ eleven end below the notch. The sign-off's drop analysis fed each net at all
 5.2 Power and static IR drop
 ----------------------------
 
-The power and the drop at the workload are given in the following table. They
-come from the sign-off of the release layout, at the typical corner and
-0.7 V, with the activity of the bench's sustained workload. Both are estimates,
-because the power of the six SRAMs comes from their typical-only views and
-from the specification's assumed macro power.
+The power and the drop of release 1.4 are given in the following table. They
+come from the sign-off of the release layout (commit e351fa0), at the typical
+corner and 0.7 V, with the activity of the bench's sustained workload. The
+cells' power is given apart from the SRAMs', which comes from their
+typical-only views and from the specification's assumed macro power and is an
+estimate, as is every figure that includes it. The idle figures are those of
+the project's idle-power check: 2,000 cycles of ``clk`` after both resets and
+one CTRL write, with no traffic, on the final netlist at TT. The leakage is
+that of the project's leakage report (``make leakage-report``).
 
 ===================================  ====================================
 Figure                               Value
 ===================================  ====================================
-Power at the workload (estimate)     55.6 mW
+Cell power at the workload           14.82 mW (release 1.3: 17.52 mW)
+SRAM power at the workload           38.16 mW (estimate)
+Power at the workload                52.98 mW (estimate)
+Cell power, idle                     2.55 mW (release 1.3: 5.81 mW)
+SRAM power, idle                     17.99 mW (estimate)
+Cell leakage at SS, FF and TT        102.0, 5.4 and 8.0 uW
+Leakage with the SRAMs               875, 779 and 781 uW (estimate)
 Static drop on VDD (estimate)        10.6 mV, 1.51 % of 0.7 V
 Static drop on VSS (estimate)        12.8 mV, 1.83 % of 0.7 V
-Worst place                          issue table, near (28.2, 70.9) um
+Worst place                          issue table, near (28.2, 70.6) um
 Specification's limit                3 % of the supply on each rail
 ===================================  ====================================
 
@@ -159,25 +169,29 @@ parent's grid and package take the rest of the chip's budget.
 The block has two clocks, as the following table shows. The insertion delay is
 the mean arrival of the clock at the block's registers, measured from its pin,
 and the port register skew is the largest distance of a port register's clock
-from that mean.
+from that mean. The figures are those of the release's 1.4 sign-off (commit
+e351fa0).
 
 ===========  =======  ======================  =========  =========  =========  ==========
 Port         Period   Pin                     Insertion  Insertion  Insertion  Port skew
                                               SS (ps)    TT (ps)    FF (ps)    SS (ps)
 ===========  =======  ======================  =========  =========  =========  ==========
-``clk``      1.25 ns  west edge, y = 64.428   260.1      182.1      138.8      14.8
-``cfg_clk``  10 ns    south edge, x = 67.404  74.9       52.5       39.8       0.7
+``clk``      1.25 ns  west edge, y = 64.428   331.8      227.7      170.0      32.1
+``cfg_clk``  10 ns    south edge, x = 67.404  72.6       51.0       38.6       0.5
 ===========  =======  ======================  =========  =========  =========  ==========
 
 The port budgets of section 7 are counted from the clock at the block's
 registers. The parent must therefore deliver ``clk`` to the block's pin earlier
 than to the registers that exchange data with it, by the insertion delay of the
-corner at hand. The timing views carry the insertion as clock tree path arcs,
-which the parent's clock tree tools can use. With a BUFx2 driving the pin they
-span 212.0 to 287.3 ps at SS and 116.8 to 159.8 ps at FF for ``clk``, and 67.4
-to 80.5 ps at SS and 35.7 to 43.0 ps at FF for ``cfg_clk``. The SRAMs are
-clocked from one level above the register leaves and account for the
-earliest arrivals.
+corner at hand. The timing views carry the insertion as clock tree path arcs.
+With a BUFx2 driving the pin they span 99.4 to 374.8 ps at SS and 48.6 to
+190.0 ps at FF for ``clk``, and 65.4 to 78.2 ps at SS and 34.7 to 41.7 ps at
+FF for ``cfg_clk``. The earliest arcs of ``clk`` end at the clock pins of
+the three lane gates, which stand near the root of the gated tree and see the
+clock about 65 ps after the pin at SS. The middle of the range therefore lies
+about 95 ps before the registers' mean arrival at SS. The parent must balance
+``clk`` against the insertion delay of the table, not against the middle of
+the arcs.
 
 ``cfg_clk`` is asynchronous to ``clk`` in functional mode and need not be
 balanced against it. Every path between the two clocks inside the block ends in
@@ -225,27 +239,27 @@ output with 10 fF. The timing views leave the driver to the parent's netlist.
 The margins left when the parent uses its whole share are given in the following
 table. They come from the parent check (``make parent-check``), which reads the
 abstract and each corner's timing view into a one-instance parent with the
-block's constraints, puts the parent's registers at the midpoint of the views'
-insertion delay with the 5 % derates of the constraints, and drives each input
-with a BUFx2. No port path passes an SRAM, so these figures are not estimates.
+block's constraints, puts the parent's registers at the block's mean register
+arrival of section 6 with the 5 % derates of the constraints, and drives each
+input with a BUFx2. No port path passes an SRAM, so these figures are not estimates.
 
 =====================  ==========  ==========  ==========  ==========
 Interface              Setup, SS   Hold, SS    Setup, FF   Hold, FF
 =====================  ==========  ==========  ==========  ==========
-issue inputs           +436.4 ps   +67.1 ps    +574.0 ps   +28.6 ps
-``issue_tready``       +490.2 ps   +146.0 ps   +614.0 ps   +57.7 ps
-retirement inputs      +470.8 ps   +94.5 ps    +591.7 ps   +35.4 ps
-``ret_tready``         +464.7 ps   +171.0 ps   +598.7 ps   +71.3 ps
-verdict                +287.5 ps   +135.7 ps   +449.2 ps   +52.9 ps
-``rst_n``              +440.3 ps   +102.6 ps   +575.5 ps   +40.9 ps
-register port inputs   +5611.0 ps  +50.2 ps    +5681.5 ps  +18.3 ps
-register port outputs  +5515.1 ps  +162.1 ps   +5641.7 ps  +70.3 ps
-scan inputs            +456.7 ps   +41.1 ps    +585.1 ps   +22.7 ps
-scan outputs           +200.9 ps   +159.9 ps   +409.0 ps   +62.0 ps
+issue inputs           +399.2 ps   +89.5 ps    +558.7 ps   +35.5 ps
+``issue_tready``       +468.1 ps   +151.5 ps   +598.0 ps   +68.8 ps
+retirement inputs      +407.3 ps   +120.8 ps   +571.8 ps   +40.9 ps
+``ret_tready``         +524.2 ps   +102.3 ps   +614.4 ps   +52.8 ps
+verdict                +390.9 ps   +79.8 ps    +489.0 ps   +38.1 ps
+``rst_n``              +378.2 ps   +106.7 ps   +546.7 ps   +44.2 ps
+register port inputs   +5613.1 ps  +51.9 ps    +5682.6 ps  +18.9 ps
+register port outputs  +5520.5 ps  +149.5 ps   +5644.6 ps  +65.2 ps
+scan inputs            +441.7 ps   +52.3 ps    +580.4 ps   +17.8 ps
+scan outputs           +209.2 ps   +146.4 ps   +412.2 ps   +63.9 ps
 =====================  ==========  ==========  ==========  ==========
 
 The smallest margins are those for hold at FF on the register port and scan
-inputs, 18 to 23 ps. If the parent's clock reaches the block's pin late against
+inputs, 18 to 19 ps. If the parent's clock reaches the block's pin late against
 the parent's own registers, these margins are the first to go.
 
 7.2 Shift mode
@@ -376,10 +390,12 @@ with the release's pins, with ``clk`` at 1.0 ns in the functional mode at the
 SS corner. ``cfg_clk`` stays at 10 ns, and the shift mode keeps 10 ns on both
 clocks. SLVT cells are used on the paths that were short of setup margin at
 1.0 ns. The grade is built with ``make GRADE=1ghz`` and signed off with the
-configuration ``signoff/fpc_1ghz.toml``. Its figures come from the sign-off of
-run 08 (commit 10f5c7e, ``runs/08_speed_grade.rst``) and from the parent
-check of its views. The release's figures repeated here are those of the
-earlier sections.
+configuration ``signoff/fpc_1ghz.toml``. The clock, power and leakage figures
+below come from the grade's 1.4 sign-off (commit 794757e,
+``runs/12_power_recovery.rst``), and the port margins of section 11.3 from
+the parent check of run 08's views (commit 10f5c7e,
+``runs/08_speed_grade.rst``). The release's figures repeated here are those
+of the earlier sections.
 
 11.1 Pins and abstract
 ----------------------
@@ -396,25 +412,26 @@ the same floorplan and routing.
 -----------
 
 The insertion delays of both grades are given in the following table. The
-ranges are the spans of the clock tree path arcs in the timing views with a
-BUFx2 driving the pin, as read by the parent check, and the means are the
+ranges are the spans of the clock tree path arcs in the 1.4 timing views with
+a BUFx2 driving the pin, as read by the parent check, and the means are the
 mean arrival at the block's registers at sign-off.
 
 ===========  =======  =======  ================  ================  =======  =======  =======
 Port         Grade    Period   Arcs SS (ps)      Arcs FF (ps)      Mean SS  Mean TT  Mean FF
                                                                    (ps)     (ps)     (ps)
 ===========  =======  =======  ================  ================  =======  =======  =======
-``clk``      800 MHz  1.25 ns  212.0 to 287.3    116.8 to 159.8    260.1    182.1    138.8
-``clk``      1 GHz    1.0 ns   229.3 to 287.1    126.0 to 155.5    267.1    187.4    142.8
-``cfg_clk``  800 MHz  10 ns    67.4 to 80.5      35.7 to 43.0      74.9     52.5     39.8
-``cfg_clk``  1 GHz    10 ns    62.1 to 75.3      32.7 to 39.7      70.2     49.1     37.2
+``clk``      800 MHz  1.25 ns  99.4 to 374.8     48.6 to 190.0     331.8    227.7    170.0
+``clk``      1 GHz    1.0 ns   121.9 to 335.3    63.6 to 171.7     286.6    198.6    149.8
+``cfg_clk``  800 MHz  10 ns    65.4 to 78.2      34.7 to 41.7      72.6     51.0     38.6
+``cfg_clk``  1 GHz    10 ns    69.8 to 82.0      37.0 to 43.4      76.4     53.4     40.2
 ===========  =======  =======  ================  ================  =======  =======  =======
 
-The parent delivers ``clk`` early by the grade's insertion delay, as section 6
-describes. The port register skew of ``clk`` at SS is 11.4 ps,
-against 14.8 ps in the release. The clock uncertainties are those of
-section 6. Every path between ``clk`` and ``cfg_clk`` is bounded by 1.0 ns,
-one period of the grade's ``clk``.
+The parent delivers ``clk`` early by the grade's mean insertion, as section 6
+describes, and the earliest arcs again end at the lane gates. The port
+register skew of ``clk`` at SS is 40.3 ps against the grade's limit of 50 ps,
+and 32.1 ps in the release. The clock uncertainties are those of section 6.
+Every path between ``clk`` and ``cfg_clk`` is bounded by 1.0 ns, one period
+of the grade's ``clk``.
 
 11.3 Port budgets
 -----------------
@@ -436,25 +453,26 @@ Port group     Setup SS   Setup SS   Hold SS  Hold SS  Setup FF   Setup FF   Hol
                800 MHz    1 GHz      800 MHz  1 GHz    800 MHz    1 GHz      800 MHz  1 GHz
                (ps)       (ps)       (ps)     (ps)     (ps)       (ps)       (ps)     (ps)
 =============  =========  =========  =======  =======  =========  =========  =======  =======
-issue          +436.4     +192.4     +67.1    +72.2    +574.0     +329.1     +28.6    +29.1
-retirement     +464.7     +220.8     +94.5    +92.3    +591.7     +344.2     +35.4    +33.1
-verdict        +287.5     +159.3     +135.7   +78.5    +449.2     +246.1     +52.9    +38.1
-core reset     +440.3     +236.7     +102.6   +77.1    +575.5     +348.3     +40.9    +32.5
-register port  +5515.1    +5523.4    +50.2    +49.7    +5641.7    +5645.8    +18.3    +17.1
-scan           +200.9     +113.9     +41.1    +48.3    +409.0     +212.0     +22.7    +22.2
+issue          +399.2     +175.7     +89.5    +70.2    +558.7     +321.2     +35.5    +29.8
+retirement     +407.3     +199.1     +102.3   +102.7   +571.8     +336.2     +40.9    +40.5
+verdict        +390.9     +157.8     +79.8    +74.4    +489.0     +238.6     +38.1    +40.1
+core reset     +378.2     +210.5     +106.7   +75.3    +546.7     +329.2     +44.2    +40.4
+register port  +5520.5    +5522.9    +51.9    +51.0    +5644.6    +5646.0    +18.9    +18.2
+scan           +209.2     +108.8     +52.3    +29.8    +412.2     +205.6     +17.8    +8.7
 =============  =========  =========  =======  =======  =========  =========  =======  =======
 
-The smallest setup margin of the grade is +113.9 ps at SS on the scan outputs.
-As in the release, the smallest hold margins are those at FF on the register
-port inputs (+17.1 ps) and the scan inputs (+22.2 ps).
+The smallest setup margin of the grade is +108.8 ps at SS on the scan outputs.
+The smallest hold margins are those at FF on the scan inputs (+8.7 ps in the
+grade, +17.8 ps in the release) and the register port inputs (+18.2 ps).
 
 11.4 Changes for the parent
 ---------------------------
 
 The figures that differ for the parent are given in the following table. The
 power and drop are sign-off's at the typical corner and 0.7 V, with the
-bench's sustained workload run at each grade's own clock. They are estimates,
-because the SRAM power comes from the typical-only views and the
+bench's sustained workload run at each grade's own clock, and the idle power
+is that of section 5.2. Every figure that includes the SRAMs is an estimate,
+because their power comes from the typical-only views and the
 specification's assumed macro power.
 
 ======================================  ================================  ================================
@@ -467,11 +485,13 @@ Timing views                            ``handoff/fpc_ss.lib``,           ``hand
 Constraints                             ``handoff/fpc_func.sdc``,         ``handoff/1ghz/fpc_func.sdc``,
                                         ``handoff/fpc_shift.sdc``         ``handoff/1ghz/fpc_shift.sdc``
 Scan chain list                         ``handoff/fpc_scan_chains.txt``   ``handoff/1ghz/fpc_scan_chains.txt``
-Power at the workload (estimate)        55.6 mW                           64.7 mW
-SRAM share of the power (estimate)      38.2 mW                           42.5 mW
+Cell power at the workload              14.82 mW                          18.48 mW
+SRAM power at the workload (estimate)   38.16 mW                          42.51 mW
+Power at the workload (estimate)        52.98 mW                          61.00 mW
+Cell power, idle                        2.55 mW                           3.24 mW
 Static IR drop, worse rail (estimate)   1.83 % (12.8 mV)                  2.14 % (15.0 mV)
-SLVT cells                              none                              2,731 (5.5 % of 49,605)
-Leakage at TT                           0.78 mW                           0.81 mW
+SLVT cells                              none                              2,026 (4.0 % of 50,103)
+Leakage at TT (estimate)                0.78 mW                           0.80 mW
 ======================================  ================================  ================================
 
 The grade's timing views and constraints belong to its own netlist and must
@@ -488,10 +508,11 @@ that is placed.
 
 The drop stays within the specification's limit of 3 % on each rail. Sign-off
 reads power at TT only. The project's own leakage report
-(``make leakage-report``) gives the grade's leakage as 1.05 mW at SS and
-100 C and 0.80 mW at FF, against 0.87 and 0.78 mW for the release; 0.14 mW of
-the grade's figure at SS is its SLVT cells (``runs/08_speed_grade.rst``,
-section 7). The macros' share is an estimate from their typical-only views.
+(``make leakage-report``) gives the grade's leakage as 1.02 mW at SS and
+100 C and 0.79 mW at FF, against 0.88 and 0.78 mW for the release. The cells
+take 244.8 uW of the grade's figure at SS (102.0 uW in the release), and its
+SLVT cells 106.5 uW of that. The SRAMs' share, 773 uW at every corner, is an
+estimate from their typical-only views.
 
 
 12 Four-lane derivative
@@ -503,9 +524,11 @@ pins (``doc/spec.rst``, section 13). The lane count is a compile setting, so a
 chip holds either the release or the derivative, never both. The design is
 named ``fpc`` in both, and the derivative's views stand in
 ``handoff/4lane/``; the two sets must not be mixed. It is built with
-``make DERIVATIVE=4lane`` and signed off with ``signoff/fpc_4lane.toml``. Its
-figures come from its sign-off in run 10 (commit 08c82fc,
-``runs/10_four_lanes.rst``) and from the parent check of its views.
+``make DERIVATIVE=4lane`` and signed off with ``signoff/fpc_4lane.toml``. The
+supply, power and clock figures below come from its 1.4 sign-off (commit
+794757e, ``runs/12_power_recovery.rst``), and the port margins of section
+12.4 from the parent check of run 10's views (commit 08c82fc,
+``runs/10_four_lanes.rst``).
 
 12.1 Outline and pins
 ---------------------
@@ -541,9 +564,11 @@ each net. Ten VSS and nine VDD straps run the full height, and the eleven
 straps east of x = 104.004 um end 0.5 um short of the notch edge, at
 y = 101.02 um. The parent must connect every strap. The power and the drop at
 the workload, sign-off's at the typical corner and 0.7 V, are given in the
-following table. Both are estimates, because the SRAMs' power comes from their
-typical-only views and the specification's assumed macro power of 4 mW for
-each 256x128 and 2 mW for each 128x64.
+following table with the release's in parentheses. The SRAMs' power comes
+from their typical-only views and the specification's assumed macro power of
+4 mW for each 256x128 and 2 mW for each 128x64, so every figure that includes
+it is an estimate. The idle power and the leakage are measured as in
+section 5.2.
 
 ===================================  ====================================
 Figure                               Derivative (release)
@@ -551,21 +576,29 @@ Figure                               Derivative (release)
 SRAMs                                seven (six): four lane queues, the
                                      mismatch log, issue and retirement
                                      tables
-Power at the workload (estimate)     61.9 mW (55.6 mW)
-SRAM share of the power (estimate)   44.4 mW (38.2 mW)
+Cell power at the workload           15.53 mW (14.82 mW)
+SRAM power at the workload           44.42 mW (38.16 mW), estimate
+Power at the workload (estimate)     59.95 mW (52.98 mW)
+Cell power, idle                     2.81 mW (2.55 mW)
 Static drop on VDD (estimate)        13.0 mV, 1.85 % (1.51 %)
 Static drop on VSS (estimate)        10.3 mV, 1.47 % (1.83 %)
 Worst place                          issue table, near (36.4, 70.9) um
-Leakage at SS, FF and TT             1.02, 0.91 and 0.91 mW
-                                     (0.87, 0.78 and 0.78 mW)
+Cell leakage at SS, FF and TT        137.8, 7.4 and 11.3 uW
+                                     (102.0, 5.4 and 8.0 uW)
+Leakage with the SRAMs (estimate)    1.04, 0.91 and 0.91 mW
+                                     (0.88, 0.78 and 0.78 mW)
 ===================================  ====================================
+
+The derivative's cell leakage at SS is 14.5 % above release 1.3's
+(120.3 uW), while that of the release and the grade fell. With the SRAMs the
+rise is 1.7 %.
 
 12.3 Clocks
 -----------
 
 The clock pins are the release's: ``clk`` on the west edge at y = 64.428 um
 and ``cfg_clk`` on the south edge at x = 67.404 um. The insertion delays are
-given in the following table, as in section 11.2: the arcs of the timing
+given in the following table, as in section 11.2: the arcs of the 1.4 timing
 views with a BUFx2 driving the pin, and the mean arrival at the registers at
 sign-off.
 
@@ -573,14 +606,14 @@ sign-off.
 Port         Arcs SS (ps)      Arcs FF (ps)      Mean SS  Mean TT  Mean FF
                                                  (ps)     (ps)     (ps)
 ===========  ================  ================  =======  =======  =======
-``clk``      225.6 to 296.3    117.9 to 161.6    271.4    189.6    144.4
-``cfg_clk``  82.9 to 95.1      43.2 to 49.5      88.4     61.0     45.9
+``clk``      258.0 to 401.2    143.1 to 219.0    374.9    262.1    198.4
+``cfg_clk``  114.3 to 128.7    60.5 to 68.3      125.1    87.0     65.9
 ===========  ================  ================  =======  =======  =======
 
-The parent delivers ``clk`` about 11 ps earlier than for the release at SS,
-and ``cfg_clk`` about 13 ps earlier. The port register skew of ``clk`` at SS
-is 14.2 ps. The uncertainties, the clocks' periods and the bound of 1.25 ns
-between ``clk`` and ``cfg_clk`` are the release's.
+The parent delivers ``clk`` about 43 ps earlier than for the release at SS,
+and ``cfg_clk`` about 52 ps earlier. The port register skew of ``clk`` at SS
+is 11.2 ps against a limit of 62.5 ps. The uncertainties, the clocks' periods
+and the bound of 1.25 ns between ``clk`` and ``cfg_clk`` are the release's.
 
 12.4 Port budgets
 -----------------
@@ -593,12 +626,12 @@ table. No port path passes an SRAM, so these figures are not estimates.
 Port group     Setup SS   Hold SS  Setup FF   Hold FF
                (ps)       (ps)     (ps)       (ps)
 =============  =========  =======  =========  =======
-issue          +404.3     +87.6    +560.6     +31.9
-retirement     +475.4     +79.4    +597.3     +29.3
-verdict        +324.3     +145.8   +465.4     +61.5
-core reset     +438.4     +110.5   +575.6     +45.7
-register port  +5447.6    +50.4    +5613.2    +17.0
-scan           +227.4     +48.4    +405.6     +14.5
+issue          +366.8     +97.9    +554.0     +43.7
+retirement     +397.6     +92.8    +562.6     +45.7
+verdict        +375.9     +91.6    +481.5     +43.5
+core reset     +346.6     +130.0   +533.8     +48.7
+register port  +5458.3    +51.9    +5618.5    +18.3
+scan           +257.0     +51.2    +414.9     +16.6
 =============  =========  =======  =========  =======
 
 12.5 Changes for the parent
@@ -609,9 +642,10 @@ Compared with the release, the parent sees the following changes.
 * A wider outline, 165.078 um instead of 141.048 um, with the notch moved
   east by 24.03 um and the same height; the west and south pins are
   unchanged.
-* Seven SRAMs instead of six, and 6.3 mW more power at the workload
-  (estimate).
-* Insertion delays about 11 ps longer on ``clk`` and 13 ps on ``cfg_clk``.
+* Seven SRAMs instead of six, and 7.0 mW more power at the workload
+  (estimate), 0.7 mW of it in the cells.
+* Insertion delays about 43 ps longer on ``clk`` and 52 ps on
+  ``cfg_clk`` at SS.
 * Its own timing views, constraints and scan chain list in
   ``handoff/4lane/``. The 16 chains hold 682 or 683 flops each, and chain 0
   starts with the 67 ``cfg_clk`` flops and the lockup latch as in the
@@ -682,3 +716,39 @@ are unchanged. Its abstract is byte-equal to the release's, and its timing
 views differ from the release's by hundredths of a ps in some arcs. A parent
 that takes revision eco1 must build its test patterns from the revision's own
 scan chain list.
+
+
+14 Clock gating in release 1.4
+==============================
+
+Release 1.4 gates the clocks of idle registers in all three builds
+(``doc/spec.rst``, section 7, and ``doc/layout.rst``, section 4.2). The
+outline, pins, supply straps and layers are unchanged, and the abstracts of
+the three builds are byte-equal to release 1.3's. The gates and the subtrees
+behind them change the insertion delay of ``clk``, so the parent must balance
+``clk`` again to the new insertion of sections 6, 11.2 and 12.3. The mean
+arrival at the registers at SS is given in the following table for both
+releases.
+
+=====================  =================  =================  =================  =================
+Build                  ``clk`` 1.3 (ps)   ``clk`` 1.4 (ps)   ``cfg_clk`` 1.3    ``cfg_clk`` 1.4
+                                                             (ps)               (ps)
+=====================  =================  =================  =================  =================
+800 MHz release        260.5              331.8              74.8               72.6
+1 GHz grade            276.1              286.6              70.8               76.4
+Four-lane derivative   308.9              374.9              88.0               125.1
+=====================  =================  =================  =================  =================
+
+The timing views, the constraints, the scan chain lists and the spare lists
+of every build are new and replace release 1.3's. CTRL bit 3 is part of every
+build (section 13.2). The cell power at the workload is 15.4 % lower in the
+release, 16.9 % in the 1 GHz grade and 11.4 % in the derivative, and the idle
+cell power 53.6 to 56.1 % lower (sections 5.2, 11.4 and 12.2).
+
+The port margins of sections 7.1, 11.3 and 12.4 come from the parent check of
+the 1.4 views, with the parent's registers at the mean arrival of the table
+above. The views' clock tree paths now begin at the lane gates, high in the
+tree (99 ps at SS in the release), so the middle of their range lies about
+95 ps before the registers' mean; a parent that balanced to that middle
+failed hold at the block's inputs by up to 31 ps in the release and 9.8 ps in
+the grade. The parent must balance ``clk`` to the mean arrival given here.

@@ -15,11 +15,13 @@ The layout is built by ``make handoff`` from the synthesized netlist through
 floorplan, placement, clock tree, routing and fill, at the SS corner
 (0.63 V, 100 C) for setup and at SS and FF (0.77 V, 0 C) for hold. Every
 layout stage runs with 8 threads, and two builds from an empty folder give
-the same DEF and views byte for byte. The figures below are those of the
-outline fixed at RTL freeze, from run 06 (``runs/06_closure.rst``) and the
-release run, which built the same layout. Every figure that includes a path
-through an SRAM rests on the typical-only views of the SRAMs and is an
-estimate.
+the same DEF and views byte for byte. The outline, grid and routing figures
+are those of the outline fixed at RTL freeze, from run 06
+(``runs/06_closure.rst``). The clock tree, the clock gating and the results
+are those of release 1.4, signed off at commit e351fa0 and recorded in
+``runs/12_power_recovery.rst``. Release 1.3's figures are recorded in
+``runs/11_spares_eco1.rst``. Every figure that includes a path through an
+SRAM rests on the typical-only views of the SRAMs and is an estimate.
 
 The routed picture below shows the signal wiring by layer, and the placement
 picture of the README colours the cells by unit. Both are drawn by
@@ -111,31 +113,40 @@ is given in section 6.
 4 Clock tree
 ============
 
+4.1 Tree
+--------
+
 The trees are built at SS with clock wires estimated as M4, which is the
 nearest single layer to the routed tree (most of its wire lies on M3 and
-M4), and with a sink slew aim of 60 ps. The SRAM clock pins are taken off
+M4), and with a sink slew aim of 60 ps. The builder traces ``clk`` through
+the clock gates of section 4.2, so its sinks are the registers themselves and
+the gates stand in the tree as buffers do. The SRAM clock pins are taken off
 ``clk`` while the tree is built. Each SRAM then gets a BUFx12f of its own,
-driven from the input of the buffer that drives the nearest leaf buffer, one
-level above the leaf (``MEMORY_CLOCK_LEVEL``). The SRAMs are so clocked
-about 40 ps earlier than beside the leaf, because the read paths out of the
-retirement table into the compare unit are among the longest in the block
-and the write paths into the tables have over 200 ps to spare. Beside the
-leaf, the retirement table was clocked 67 ps after the compare flops, which
-cost run 05 its setup margin (``runs/06_closure.rst``). The trees are given
-in the following table.
+driven from the input of the buffer that drives the nearest leaf buffer of
+the free tree, one level above the leaf (``MEMORY_CLOCK_LEVEL``). The SRAMs
+are so clocked about 40 ps earlier than beside the leaf, because the read
+paths out of the retirement table into the compare unit are among the longest
+in the block and the write paths into the tables have over 200 ps to spare.
+Beside the leaf, the retirement table was clocked 67 ps after the compare
+flops, which cost run 05 its setup margin (``runs/06_closure.rst``). The
+trees of release 1.4 are given in the following table.
 
 ==========  =======  =========  ==========  ===========  ============
 Clock       Sinks    Buffers    Latency     Skew (ps)    Slew at a
                                 (ps, SS)                 sink (ps, SS)
 ==========  =======  =========  ==========  ===========  ============
-clk         9,077    396 + 6    275 to 290  14.5         37.6
-cfg_clk     68       7          77 to 82    5.4          17.8
+clk         9,078    831 + 6    309 to 332  22.7         38.2
+cfg_clk     68       7          75 to 80    4.7          17.7
 ==========  =======  =========  ==========  ===========  ============
 
 The figures are those of the tree builder before the SRAM buffers are added.
-Sign-off reads a mean insertion of 260 ps at SS and 139 ps at FF for
-``clk``, and 28.4 ps at the slowest register clock pin at the typical
-corner.
+The builder also reports that ``clk`` reaches a clock gate 250.9 ps before
+its last register. That spread lies between a gate's clock pin and the
+registers behind it and is no skew between registers. Sign-off reads a mean
+insertion of 331.8 ps at SS and 170.0 ps at FF for ``clk``, and a slew of
+24.5 ps at the slowest register clock pin at the typical corner. In
+release 1.3 the tree of ``clk`` had 414 buffers, the SRAMs' included, and a
+latency of 280 to 291 ps.
 
 Scan enable is buffered by the electrical repair into a tree of its own.
 
@@ -145,7 +156,75 @@ rounder and table paths at 40 to 55 ps after routing. Hold is repaired at
 both corners with a margin of 15 ps. The tester clocks ``clk`` and
 ``cfg_clk`` in phase during shift, so the flow repairs the crossing from
 ``cfg_clk`` to ``clk`` for hold although the functional constraints give it
-no hold check. The final netlist holds 2,779 hold buffers.
+no hold check. The final netlist holds 4,855 hold buffers, against 2,360 in
+release 1.3. The valid bits and port registers stay on the free tree while
+the data registers they feed sit behind gates, and the scan chains, stitched
+by location, pass between free and gated branches. Hold repair at FF covers
+the paths between the two.
+
+4.2 Clock gating
+----------------
+
+From release 1.4, synthesis turns the enable of each bank of 8 to 128 bits on
+``clk`` into an ICGx1 clock gate (``doc/spec.rst``, section 7.1). The ports'
+registers and the ``cfg_clk`` domain keep the free clock. Synthesis ties the
+test enable of each gate it infers low, and the scan stage joins it to
+``scan_en`` before the chains are stitched. The scan stage then assigns each
+flop to the clock port that its clock pin reaches through buffers and gates,
+so that the 67 ``cfg_clk`` flops stay one segment at the head of chain 0. The
+gates of the three builds are given in the following table, with the flops
+behind them as the final netlists of the flow hold them.
+
+======================  ============  =======  ===============  ============
+Build                   Inferred and  Flops    Flops behind     Tree buffers
+                        lane gates    free     one / two gates  free / behind
+======================  ============  =======  ===============  ============
+800 MHz release         79 + 3        1,493    6,469 / 1,116    143 / 694
+1 GHz grade             79 + 3        1,493    6,469 / 1,116    150 / 600
+Four-lane derivative    91 + 4        1,545    7,824 / 1,488    170 / 955
+======================  ============  =======  ===============  ============
+
+A lane register whose bank has an enable sits behind both its own gate and
+the lane's gate. The buffers behind a gate stop with it, so a closed gate
+saves the power of its subtree as well as that of its flops. A cap of 128
+bits lets each gate take a whole bank and leaves the buffers to the tree
+builder. With smaller gates the free tree had to reach 476 gate pins spread
+over the block and grew to 981 buffers (``runs/12_power_recovery.rst``,
+section 4).
+
+The gates are placed by global placement with the rest of the logic, between
+the enable logic that drives them and the bank that they clock. The
+placement stage reports the distance of each gate from the centre of its
+flops (``build/fpc/reports/gates_placement.txt``). For the release it is
+given in the following table. The lane rows include the lane's own gate, which clocks
+about 1,330 flops over the whole lane and is the farthest gate in each lane.
+
+==========  =====  ==============  =============
+Unit        Gates  Mean (um)       Largest (um)
+==========  =====  ==============  =============
+ingest      22     20.3            38.2
+lane 0      12     17.9            48.8
+lane 1      12     35.0            101.8
+lane 2      12     27.5            68.3
+rounder     5      14.9            22.7
+retirement  7      8.0             10.0
+compare     4      26.6            41.8
+registers   8      16.6            24.0
+==========  =====  ==============  =============
+
+The distance is Manhattan, to the mean position of the gate's flops. The
+means of the grade range from 7.8 to 36.6 um and those of the derivative
+from 6.7 to 44.3 um. Over the release's 82 gates, the median distance of a
+gate from the centre of its bank is 19 um, and the median of the banks' mean
+flop distance from their own centre is 13 um. A typical gate therefore
+stands at the edge of its bank or just outside it rather than among its
+flops.
+
+The first gated layouts moved 226 of the release's 350 signal pins, because
+the pin placer chooses positions from the netlist. Every build now takes its
+signal pins from release 1.3's committed abstract (``PIN_PLACEMENT_LEF``), as
+the grade and the derivative already did, and the three abstracts are
+byte-equal to release 1.3's.
 
 5 Routing
 =========
@@ -171,27 +250,31 @@ times the average of the logic on M3, M5 and M7.
 6 Results
 =========
 
-The sign-off figures of the final layout are given in the following table.
-Setup is at SS and hold at SS and FF, with extracted parasitics and 5 %
-derates (10 % on the SRAMs). The drop is at the typical corner with the
-workload's power, fed at the M9 pins. The slacks rest on the SRAMs'
-typical-only views and are estimates.
+The sign-off figures of the release 1.4 layout (commit e351fa0) are given in
+the following table. Setup is at SS and hold at SS and FF, with extracted
+parasitics and 5 % derates (10 % on the SRAMs). The drop and the power are at
+the typical corner with the workload's activity, and the drop is fed at the
+M9 pins. The slacks rest on the SRAMs' typical-only views and are estimates.
 
 =============================  ===============
 Figure                         Value
 =============================  ===============
-Setup WNS, SS                  +119.0 ps
-Hold WNS, SS                   +32.5 ps
-Hold WNS, FF                   +12.2 ps
-Clock slew at a sink, TT       28.4 ps
-Port register skew             14.8 ps
+Setup WNS, SS                  +107.8 ps
+Hold WNS, SS                   +27.1 ps
+Hold WNS, FF                   +11.9 ps
+Clock slew at a sink, TT       24.5 ps
+Port register skew, SS         32.1 ps
 Static IR drop, worst rail     1.83 % (12.8 mV)
-Cells (sign-off count)         48,499
-Cells (flow count, no fill)    51,610
-Cell area                      7,385 um2
-Use of rows, with taps         54.6 %
+Cell power at the workload     14.82 mW
+Cells (sign-off count)         49,581
+Cells (flow count, no fill)    52,692
+Cell area                      7,466 um2
+Use of rows, with taps         55.2 %
 DRC and router violations      0
 =============================  ===============
+
+The flow count includes the taps. The cell power leaves out the SRAMs, whose
+share is an estimate (``doc/integration.rst``, section 5.2).
 
 7 Hand-off views
 ================
@@ -231,17 +314,43 @@ without dates, so that its checksum names the layout.
 
 The 1 GHz grade (``make GRADE=1ghz``, settings in ``flow/grade_1ghz.mk``) is
 laid out by the same stages in the same outline, grid and macro placement,
-with three differences. The floorplan takes every signal pin from the
-release's committed abstract (``handoff/fpc.lef``) instead of placing pins
-from the netlist, so that the abstracts of the two grades are equal. The
-layout reads the SLVT cells as well, and only a last setup round after the
-RVT and LVT repair at global route may use them. That round swaps threshold
-voltages and makes no other change, aims 60 ps past zero, and holds scan
-enable low, so that SLVT cells go to functional paths alone. Fill includes
-the SLVT filler and decap cells, because the filler step stops without fill
-of the same implant beside SLVT cells. The run
-that chose these settings is ``runs/08_speed_grade.rst``, and the grade's
-pictures are ``doc/fpc_1ghz_placement.png`` and ``doc/fpc_1ghz_routed.png``.
+with the same clock gates, and its floorplan takes its signal pins from the
+release's committed abstract (``handoff/fpc.lef``) as every build does. It
+differs in two ways. The layout reads the SLVT cells as well, and only a last
+setup round after the RVT and LVT repair at global route may use them. That
+round swaps threshold voltages and makes no other change, aims 60 ps past
+zero, and holds scan enable low, so that SLVT cells go to functional paths
+alone. Fill includes the SLVT filler and decap cells, because the filler step
+stops without fill of the same implant beside SLVT cells. The run that chose
+these settings is ``runs/08_speed_grade.rst``, and the grade's pictures are
+``doc/fpc_1ghz_placement.png`` and ``doc/fpc_1ghz_routed.png``.
+
+The sign-off figures of the grade's 1.4 layout (commit 794757e) are given in
+the following table, measured as in section 6.
+
+=============================  ===============
+Figure                         Value
+=============================  ===============
+Setup WNS, SS                  +68.4 ps
+Hold WNS, SS                   +23.0 ps
+Hold WNS, FF                   +6.6 ps
+Tree latency of ``clk``, SS    296 to 326 ps
+Tree buffers of ``clk``        750
+Hold buffers                   4,419
+Clock slew at a sink, TT       26.3 ps
+Port register skew, SS         40.3 ps
+Static IR drop, worst rail     2.14 % (15.0 mV)
+Cell power at the workload     18.48 mW
+Cells (sign-off count)         50,103
+Cells (flow count, no fill)    53,214
+SLVT cells                     2,026 (4.0 %)
+Cell area                      7,582 um2
+Use of rows, with taps         56.1 %
+DRC and router violations      0
+=============================  ===============
+
+The grade's sign-off holds the port register skew to 50 ps. The skew rose
+from 19.2 ps in release 1.3 to 40.3 ps, which leaves 9.7 ps.
 
 9 Four-lane derivative
 ======================
@@ -285,9 +394,35 @@ issue table               fakeregfile_128x64  32.184, 54.0         R0
 retirement table          fakeregfile_128x64  32.184, 18.24        MY
 ========================  ==================  ===================  ======
 
-The run that laid it out and signed it off is ``runs/10_four_lanes.rst``, and
-its pictures are ``doc/fpc_4lane_placement.png`` and
-``doc/fpc_4lane_routed.png``.
+The run that laid it out first is ``runs/10_four_lanes.rst``, and its
+pictures are ``doc/fpc_4lane_placement.png`` and
+``doc/fpc_4lane_routed.png``. The sign-off figures of the derivative's 1.4
+layout (commit 794757e) are given in the following table, measured as in
+section 6.
+
+=============================  ===============
+Figure                         Value
+=============================  ===============
+Setup WNS, SS                  +125.7 ps
+Hold WNS, SS                   +22.9 ps
+Hold WNS, FF                   +11.9 ps
+Tree latency of ``clk``, SS    393 to 414 ps
+Tree buffers of ``clk``        1,125
+Hold buffers                   5,471
+Clock slew at a sink, TT       24.9 ps
+Port register skew, SS         11.2 ps
+Static IR drop, worst rail     1.85 % (13.0 mV)
+Cell power at the workload     15.53 mW
+Cells (sign-off count)         60,683
+Cells (flow count, no fill)    64,284
+Cell area                      9,104 um2
+Use of rows, with taps         55.4 %
+DRC and router violations      0
+=============================  ===============
+
+The latency of ``clk`` rose by about 110 ps against release 1.3 (282 to
+299 ps), the most of the three builds, because the derivative's tree is the
+widest.
 
 10 Spare cells and metal-only revisions
 =======================================

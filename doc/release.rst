@@ -148,10 +148,12 @@ ASAP7 platform                      ``$FLOW_HOME/platforms/asap7``
 * The gates cost setup margin (+154.4 to +107.8 ps in the 800 MHz block,
   +117.4 to +68.4 ps in the grade) and nearly double the hold buffers. The
   grade's hold at FF is +6.6 ps.
-* The derivative's cell leakage at SS rose from 120.3 to 137.8 uW (+14.5 %),
-  through more LVT cells on its lanes' paths; its leakage with the SRAMs'
-  estimate rose 1.7 %, within the 5 % bound, and the release's and the
-  grade's fell. Four attempts are recorded in ``runs/12_power_recovery.rst``.
+* The derivative misses its cell leakage target: at SS it rose from 120.3 to
+  137.8 uW (+14.5 %, bound 5 %), through more LVT cells on its lanes' paths.
+  Its leakage with the SRAMs' estimate rose 1.7 %, and the release's and the
+  grade's fell. Four attempts are recorded in ``runs/12_power_recovery.rst``,
+  and the item stands in ``signoff/pending`` under the project's own key
+  ``leakage-ss-4lane``.
 * ``vrd_data`` holds the last verdict's word between verdicts, where release
   1.3 showed the compare stage's idle word. It is defined only while
   ``vrd_valid`` is high.

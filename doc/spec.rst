@@ -1049,45 +1049,69 @@ constraints, and mode ``shift`` uses the release's constraints unchanged.
 =========
 
 RTL freeze is declared at ``LANES`` = 3. Later RTL changes need a reason from a
-report, a review or a failing test. One change has been made since: after release
-1.1 the lane count moved from the default of the top's parameter into the size
-package ``fpc_size`` (rtl/fpc_size.sv, three lanes), so that the same RTL builds
-the four-lane derivative of section 13 with rtl/fpc_size_4lane.sv in its design
-file. The top's parameter now defaults to ``fpc_size::LANES`` on the same line, and
-no other line changed. The release's synthesized netlist is byte-equal to
-release 1.1's (runs/10_four_lanes.rst, section 2). The outline was fixed at freeze from the
-routed cell area of the first full pass, as section 9.2 derives.
+report, a review or a failing test. After release 1.1 the lane count moved from
+the default of the top's parameter into the size package ``fpc_size``
+(rtl/fpc_size.sv), so that the same RTL builds the four-lane derivative of
+section 13 with rtl/fpc_size_4lane.sv in its design file
+(runs/10_four_lanes.rst, section 2). Release 1.4 makes two further changes for
+power, measured on the 1.3 layouts: CTRL bit 3 (LOG_SKIP_UNVERIFIED, section
+14.2) is folded into the RTL of every build, and the data registers gain the
+load enables of section 7.1. The locked testbench passes without change, and
+``make rtl-compare`` finds the ports of the 1.4 RTL equal, cycle for cycle, to
+those of release 1.3 with CTRL bit 3 (commit 578cd0c) in 36 of 36 runs at
+three and four lanes (runs/12_power_recovery.rst, section 3).
 
-The frozen design, laid out in that outline, passes the whole sign-off of
-release 1.0 (runs/07_release.rst) with setup slack +119.0 ps at SS, hold slack
-+12.2 ps at FF, 54.6% of the rows used by routed cells with taps and a static
-drop of 1.83% on the worse rail. The worst accumulate paths of lanes 0, 1 and 2
-have +121.7, +155.3 and +144.1 ps at SS, with no timing exception on them
-(doc/accumulate_paths.rst). The margin lost when the outline was widened at
-freeze was recovered in the clock tree and the repair targets, with no RTL
-change (runs/06_closure.rst).
+Release 1.4 lays out the three builds again as new full-layer bases.
+Synthesis turns the enables of banks of 8 to 128 bits on ``clk`` into clock
+gates (79 in the release and the 1 GHz grade, 91 in the derivative, beside the
+lanes' own gates), the clock tree is built through them, and every build takes
+its signal pins from release 1.3's abstract, so that the three abstracts are
+byte-equal to 1.3's. Each base was signed off from a clean checkout, the
+release at commit e351fa0 and the grade and the derivative at commit 794757e.
+All three end SIGNOFF PASS with 29 checks passed, and the project's own eight
+checks pass. Their figures and the power targets of release 1.4 are given in
+the following table. The targets are 10 % below release 1.3's cell power at
+the workload (a goal of each sign-off), half of its idle cell power (the own
+check ``idle-power``) and 5 % above its cell leakage at SS.
 
-The 1 GHz grade of section 11 passes its whole sign-off with the same RTL, with
-setup slack +111.0 ps at SS, hold slack +12.5 ps at FF, 2,731 SLVT cells (5.5%),
-55.6% of the rows used and a static drop of 2.14%, and its lanes' accumulate
-paths have +150.2, +151.0 and +155.8 ps at SS (runs/08_speed_grade.rst,
-doc/accumulate_paths_1ghz.rst).
+=================================  ==============  ==============  ==============
+Figure                             800 MHz         1 GHz           Four lanes
+=================================  ==============  ==============  ==============
+Setup slack, SS                    +107.8 ps       +68.4 ps        +125.7 ps
+Hold slack, SS                     +27.1 ps        +23.0 ps        +22.9 ps
+Hold slack, FF                     +11.9 ps        +6.6 ps         +11.9 ps
+Cell power at the workload, TT     14.82 mW        18.48 mW        15.53 mW
+  against release 1.3              -15.4 %         -16.9 %         -11.4 %
+  target, at most                  15.76 mW        20.01 mW        15.76 mW
+Idle cell power, TT                2.550 mW        3.240 mW        2.805 mW
+  against release 1.3              -56.1 %         -55.8 %         -53.6 %
+  target, at most                  2.905 mW        3.664 mW        3.021 mW
+Cell leakage, SS                   102.0 uW        244.8 uW        137.8 uW
+  against release 1.3              -10.0 %         -5.7 %          +14.5 %
+  target, at most                  119.0 uW        272.6 uW        126.4 uW
+Placed cells                       49,581          50,103          60,683
+SLVT cells                         none            2,026 (4.0 %)   none
+Static drop, worse rail            1.83 %          2.14 %          1.85 %
+=================================  ==============  ==============  ==============
 
-The four-lane derivative of section 13 passes its whole sign-off with setup
-slack +103.0 ps at SS, hold slack +11.0 ps at FF, 58,315 placed cells, no SLVT
-cell, 54.0% of its rows used and a static drop of 1.85%, and its lanes'
-accumulate paths have +147.4, +115.4, +158.7 and +166.9 ps at SS
-(runs/10_four_lanes.rst, doc/accumulate_paths_4lane.rst). After the lane count
-moved into the size package, the release and the 1 GHz grade passed their
-whole sign-offs again with byte-equal layouts and identical records.
+Every power target is met except the derivative's cell leakage at SS, which
+is 11.4 uW over its target. With the SRAMs' estimated leakage its rise over
+release 1.3 is 1.7 %. The setup slack of the release and the grade fell by
+47 and 49 ps against 1.3, and the hold buffers rose from 2,360, 2,931 and
+2,921 to 4,855, 4,419 and 5,471 in the three builds. The worst
+accumulate paths of the lanes have +111.1, +112.5 and +121.0 ps at SS in the
+release, +120.6, +112.2 and +134.2 ps in the grade and +152.2, +160.4, +140.2
+and +116.4 ps in the derivative, with the flow's parasitics and no timing
+exception on them. The figures of each build are recorded in
+runs/12_power_recovery.rst, and those of release 1.3 in
+runs/11_spares_eco1.rst.
 
-Release 1.3 lays out the three builds again with the spare cells of section
-14.1 and no RTL change. The release passes its whole sign-off with setup slack
-+154.4 ps at SS and hold slack +11.8 ps at FF, the 1 GHz grade with +117.4 and
-+12.6 ps and 2,300 SLVT cells, and the four-lane derivative with +123.0 and
-+8.9 ps. Revision eco1 of section 14.2 passes its own sign-off on the
-release's 1.3 base with +154.4 ps and +10.0 ps, and no cell added, removed,
-moved or resized (runs/11_spares_eco1.rst).
+The earlier releases are recorded in their runs: release 1.0 in
+runs/07_release.rst, the 1 GHz grade in runs/08_speed_grade.rst, the
+four-lane derivative in runs/10_four_lanes.rst and release 1.3 with its
+spare cells and revision eco1 in runs/11_spares_eco1.rst. Revision eco1
+stays a metal-only revision of the 800 MHz block's 1.3 base, rebuilt and
+signed off from commit 61a363c.
 
 Every figure that rests on the typical-only SRAM views is an estimate. These are
 the access times of section 8, the queue read budget of section 10.1, the slack of
@@ -1276,8 +1300,8 @@ then drops the real mismatches behind them.
 The field reads back at bit 3 and is written by every CTRL write, so software that
 writes 0 there keeps the behaviour of release 1.2. A write during traffic follows
 the rule of LOG_ENABLE: verdicts sent after ``cfg_ack`` rises for the write follow
-the new value, and earlier verdicts in flight may follow either. The 1 GHz grade
-and the four-lane derivative keep release 1.2's function.
+the new value, and earlier verdicts in flight may follow either. From release
+1.4 the field is part of the RTL of every build.
 
 14.3 Revision flow
 ------------------

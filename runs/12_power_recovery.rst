@@ -182,9 +182,13 @@ the pin placer picks positions from the netlist. Every build now takes its
 signal pins from release 1.3's committed abstract, as the grade and the
 derivative already did, and the three abstracts are byte-equal to 1.3's.
 
-The tree is built through the gates as through buffers. Each inferred gate
-stands beside its bank: by the placement's gate report the mean distance from
-a gate to the centre of its flops is 3 to 6 um outside the lanes. The trees of
+The tree is built through the gates as through buffers. Global placement puts
+each gate between its enable logic and its bank: by the placement's gate
+report the mean distance from a gate to the centre of its flops is 8 to 35 um
+by unit (up to 102 um for a lane gate), the median 19 um, while the flops of a
+bank lie 13 um from their centre at the median. A typical gate so stands at
+the edge of its bank or just outside it, and the tree builder buffers each
+bank from its gate (``doc/layout.rst``, section 4.2). The trees of
 the three builds are compared with 1.3's in the following table, from the
 final netlists of the flow (``clk`` only; buffers free of any gate and behind
 one, flops free and behind one or two gates).
@@ -344,10 +348,12 @@ power recovery spending all slack               121.8           +13.6
 ==============================================  ==============  ================
 
 Only the last brings the cells within 5 % of 1.3 (126.4 uW), at the cost of
-nearly all the setup margin, and it was not taken. The target is read, as in
-every earlier release, on the block's leakage, which the derivative meets
-(+1.7 %), as do the release (-1.3 %) and the grade (-1.4 %). The cells' own
-share of the derivative, 17.4 uW more at SS, is listed as a weakness.
+nearly all the setup margin, and it was not taken. The derivative therefore
+misses its cell leakage target after four attempts. It stands in
+``signoff/pending`` under the project's own key ``leakage-ss-4lane`` with the
+signed-off 137.8 uW and the best attempt that keeps the setup margin,
+135.8 uW. With the SRAMs' estimated leakage the derivative's rise is 1.7 %,
+and the release's and the grade's leakage fell on both counts.
 
 9 Release run and CI
 ====================
