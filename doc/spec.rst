@@ -1317,5 +1317,8 @@ revision is metal-only against the 1.3 base.
 
 The new flop takes its clock from the ungated leaf net that clocks CTRL bits 1 and
 2, and joins a scan chain between two adjacent core flops in a chain other than
-chain 0. Its sign-off configuration is ``signoff/fpc_eco1.toml``, with the
-release's limits and a frozen table on the base.
+chain 0. Its sign-off configuration, ``signoff/fpc_eco1.toml`` at commit
+61a363c, holds the release's limits and a frozen table on the base. The
+revision's patches, configuration and change script are kept at that commit,
+and ``make REVISION=NAME`` serves the next revision of a 1.4 base
+(``eco/README.rst``).
