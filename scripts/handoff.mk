@@ -74,6 +74,19 @@ parent-check:
 	if [ -n "$$failed" ]; then echo "parent-check: failed:$$failed"; exit 1; fi; \
 	echo "parent-check: $(words $(CORNERS)) corners and the abstract passed"
 
+# A given insertion outside the view's clock tree paths must stop the ports
+# session of that corner.
+parent-check-bad-insertion:
+	@mkdir -p $(HANDOFF_OUT)/bad
+	@if $(MAKE) --no-print-directory parent-check HANDOFF_OUT=$(HANDOFF_OUT)/bad \
+	    PARENT_INSERTION_$(SIGNOFF_NAME)_ss="clk 900.0 cfg_clk 72.6" > $(HANDOFF_OUT)/bad/insertion.log 2>&1; then \
+	  echo "FAIL parent-check-bad-insertion: the check passed"; exit 1; \
+	elif grep -q 'lies outside the view' $(HANDOFF_OUT)/bad/parent_check_ss.log; then \
+	  echo "ok   parent-check fails on its bad input: $$(grep -m1 'lies outside' $(HANDOFF_OUT)/bad/parent_check_ss.log)"; \
+	else \
+	  echo "FAIL parent-check-bad-insertion: failed for another reason, see $(HANDOFF_OUT)/bad"; exit 1; \
+	fi
+
 # A copy of the abstract with one pin moved along its edge must fail the
 # comparison with that pin named.
 BAD_PIN := vrd_valid
