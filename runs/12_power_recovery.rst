@@ -369,7 +369,9 @@ With the 800 MHz record committed (commit 753e009),
 
 ``.ci/run`` on a fresh clone of commit a4e22cf, with an empty ``HOME`` and a
 bare ``PATH``, passed in 12 min 39 s (``exit=0``) while two sign-offs and the
-release run shared the machine. The metal-only revision's bench left CI; the
+release run shared the machine, and on a fresh clone of commit 95b0ede in
+9 min 47 s; the later commits change documents, the parent check's bad-input
+target and the README. The metal-only revision's bench left CI; the
 flow through placement with the equivalence check, now with the gating hints,
 runs for all three builds.
 
