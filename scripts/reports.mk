@@ -8,7 +8,8 @@ endif
 BUILD_DIR ?= build/fpc
 
 .PHONY: path-report vt-report congestion-report accumulate-report accumulate-report-bad queue-peak view-sums \
-        leakage-report power-units tree-power
+        leakage-report power-units tree-power tree-levels tree-levels-bad \
+        hold-classes hold-classes-bad
 
 # ==============================================================================
 # inputs
@@ -35,6 +36,42 @@ path-report:
 	  REPORT_OUT=$(PATHS_OUT) $(CHECK_LAYOUT) scripts/report_paths.tcl > $(PATHS_OUT)/report_paths.log 2>&1; \
 	  status=$$?; grep -E '^(PASS|FAIL) |^  .* setup ' $(PATHS_OUT)/report_paths.log \
 	  || { echo "FAIL report_paths: not run, see $(PATHS_OUT)/report_paths.log"; exit 1; }; exit $$status
+
+# ==============================================================================
+# hold buffer classes
+# ==============================================================================
+# Every hold buffer is counted with the worst hold path through its chain, at
+# FF unless HOLD_CORNER=ss.
+HOLD_CORNER ?= ff
+HOLD_TABLE   = $(REPORT_DIR)/hold_classes_$(HOLD_CORNER).txt
+HOLD_BAD_DIR = $(REPORT_DIR)/hold_classes_bad
+BAD_HOLD     = tests/cases/checks_bad/hold_unassigned.tcl
+
+define hold_classes
+	@test "$(HOLD_CORNER)" = ss -o "$(HOLD_CORNER)" = ff \
+	  || { echo "FAIL report_hold_classes: HOLD_CORNER is ss or ff, not $(HOLD_CORNER)"; exit 1; }
+	@mkdir -p $(dir $(1))
+	@ODB_IN=$(REPORT_DB) SPEF_IN=$(BUILD_DIR)/final/$(DESIGN_NAME)_$(HOLD_CORNER).spef SDC_FILE=$(FUNC_SDC) \
+	  CORNER=$(HOLD_CORNER) CORNER_LIBS="$(if $(filter ff,$(HOLD_CORNER)),$(FF_CORNER_LIBS),$(SS_CORNER_LIBS))" \
+	  REPORT_FILE=$(1) $(3) $(CHECK_LAYOUT) scripts/report_hold_classes.tcl > $(2) 2>&1
+endef
+
+hold-classes:
+	$(call hold_classes,$(HOLD_TABLE),$(REPORT_DIR)/hold_classes_$(HOLD_CORNER).log); status=$$?; \
+	  grep -E '^(PASS|FAIL) |^  [1-9][a-z]? ' $(REPORT_DIR)/hold_classes_$(HOLD_CORNER).log \
+	  || { echo "FAIL report_hold_classes: not run, see $(REPORT_DIR)/hold_classes_$(HOLD_CORNER).log"; exit 1; }; \
+	  test $$status = 0
+
+# The report must refuse a hold buffer that lies on no timed path.
+hold-classes-bad:
+	$(call hold_classes,$(HOLD_BAD_DIR)/hold_classes_$(HOLD_CORNER).txt,$(HOLD_BAD_DIR)/hold_classes.log,EXTRA_TCL=$(BAD_HOLD)) \
+	  && { echo "FAIL hold-classes-bad: the report passed its bad input"; exit 1; }; \
+	  if grep -q '^FAIL report_hold_classes: hold_unassigned: no timed hold path' $(HOLD_BAD_DIR)/hold_classes.log \
+	    && test ! -e $(HOLD_BAD_DIR)/hold_classes_$(HOLD_CORNER).txt; then \
+	    echo "ok   hold classes fail on their bad input: $$(grep -m1 '^FAIL' $(HOLD_BAD_DIR)/hold_classes.log | cut -c1-160)"; \
+	  else \
+	    echo "FAIL hold-classes-bad: failed for another reason, see $(HOLD_BAD_DIR)/hold_classes.log"; exit 1; \
+	  fi
 
 # ==============================================================================
 # threshold voltages
@@ -100,6 +137,40 @@ TREE_POWER ?= $(REPORT_DIR)/tree_power.txt
 tree-power:
 	@mkdir -p $(dir $(TREE_POWER))
 	@python3 scripts/report_tree_power.py --netlist $(NETLIST) --power $(POWER_RUN) --out $(TREE_POWER)
+
+# ==============================================================================
+# clock tree by level and mean clock arrival
+# ==============================================================================
+# The mean register clock arrival of clk at one corner, from the tree's levels,
+# its clock gates and its units, set against the sign-off figure.
+SIGNOFF_REPORT ?= build/signoff/$(SIGNOFF_NAME)/report.json
+TREE_LEVELS     = $(REPORT_DIR)/tree_levels_$(CORNER).txt
+BAD_TREE        = tests/cases/checks_bad/tree_unknown_driver.tcl
+
+define tree_levels
+	@test "$(CORNER)" = ss -o "$(CORNER)" = ff || { echo "FAIL report_tree_levels: CORNER is ss or ff, not $(CORNER)"; exit 1; }
+	@mkdir -p $(dir $(1))
+	@rm -f $(1)
+	@ODB_IN=$(REPORT_DB) SPEF_IN=$(REPORT_SPEF) SDC_FILE=$(FUNC_SDC) CORNER=$(CORNER) \
+	  CORNER_LIBS="$(if $(filter ff,$(CORNER)),$(FF_CORNER_LIBS),$(SS_CORNER_LIBS))" SIGNOFF_REPORT=$(SIGNOFF_REPORT) \
+	  REPORT_FILE=$(1) $(2) $(CHECK_LAYOUT) scripts/report_tree_levels.tcl > $(basename $(1)).log 2>&1
+endef
+
+tree-levels:
+	$(call tree_levels,$(TREE_LEVELS)); status=$$?; \
+	  grep -E '^(PASS|FAIL) |^  ' $(basename $(TREE_LEVELS)).log \
+	  || { echo "FAIL report_tree_levels: not run, see $(basename $(TREE_LEVELS)).log"; exit 1; }; exit $$status
+
+# The report must refuse a leaf clock net that a NAND gate drives.
+tree-levels-bad:
+	$(call tree_levels,$(REPORT_DIR)/bad/tree_levels_$(CORNER).txt,EXTRA_TCL=$(BAD_TREE)) \
+	  && { echo "FAIL tree-levels-bad: the report passed its bad input"; exit 1; }; \
+	  log=$(REPORT_DIR)/bad/tree_levels_$(CORNER).log; \
+	  if grep -q '^FAIL report_tree_levels: clock net .* is driven by .*NAND2' $$log; then \
+	    echo "ok   tree report fails on its bad input: $$(grep -m1 '^FAIL' $$log | cut -c1-160)"; \
+	  else \
+	    echo "FAIL tree-levels-bad: failed for another reason, see $$log"; exit 1; \
+	  fi
 
 # ==============================================================================
 # routing congestion

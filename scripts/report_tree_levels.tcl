@@ -1,0 +1,595 @@
+# ------------------------------------------------------------------------------
+# report_tree_levels.tcl : clock tree levels and mean register clock arrival
+# ------------------------------------------------------------------------------
+set name report_tree_levels
+
+proc finish {verdict message} {
+  puts "$verdict $::name: $message"
+  if {[info exists ::report]} {
+    puts $::report "\n$verdict $::name: $message"
+    close $::report
+  }
+  exit [expr {$verdict eq "PASS" ? 0 : 1}]
+}
+
+set extra_tcl [expr {[info exists ::env(EXTRA_TCL)] ? $::env(EXTRA_TCL) : ""}]
+foreach path [list $::env(ODB_IN) $::env(SPEF_IN) $::env(SDC_FILE) $::env(SIGNOFF_REPORT) {*}$extra_tcl] {
+  if {![file exists $path]} {
+    finish FAIL "not run: missing $path"
+  }
+}
+set corner     $::env(CORNER)
+set clock_name clk
+
+# ---------------------------------------------------------------- sign-off figure
+set figure [format "clock_arrival_%s_func_%s_ns" $clock_name [string toupper $corner]]
+set channel [open $::env(SIGNOFF_REPORT)]
+set text [read $channel]
+close $channel
+if {![regexp "\"$figure\"\\s*:\\s*(\[-0-9.eE+\]+)" $text -> signoff_ns]} {
+  finish FAIL "not run: no $figure in $::env(SIGNOFF_REPORT)"
+}
+
+# ---------------------------------------------------------------- layout, parasitics and constraints
+read_lef $::env(TECH_LEF)
+foreach lef [concat $::env(SC_LEF) $::env(MACRO_LEF)] {
+  read_lef $lef
+}
+foreach lib $::env(CORNER_LIBS) {
+  read_liberty $lib
+}
+read_db $::env(ODB_IN)
+
+read_spef $::env(SPEF_IN)
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+set_propagated_clock [all_clocks]
+
+foreach script $extra_tcl {
+  source $script
+}
+
+file mkdir [file dirname $::env(REPORT_FILE)]
+set report [open $::env(REPORT_FILE) w]
+
+# ==============================================================================
+# names and arrivals
+# ==============================================================================
+proc bare {object} {
+  string map {\\ {}} [get_full_name $object]
+}
+
+set units {
+  ingest          {^u_ingest\.}
+  {lane %s}       {^g_lane\[([0-9]+)\]\.}
+  rounder         {^u_round\.}
+  retirement      {^u_retire\.}
+  compare         {^u_compare\.}
+  registers       {^u_regs\.}
+  {register port} {^u_cfg_port\.}
+  spare           {^spare_}
+}
+
+proc unit_of {name} {
+  foreach {label pattern} $::units {
+    if {[regexp $pattern $name match number]} {
+      return [format $label $number]
+    }
+  }
+  return top
+}
+
+proc unit_rank {unit} {
+  set rank 0
+  foreach {label pattern} $::units {
+    if {[string match [string map {%s *} $label] $unit]} {
+      return [list $rank [lindex $unit end]]
+    }
+    incr rank
+  }
+  list $rank 0
+}
+
+proc by_unit {left right} {
+  lassign [unit_rank $left] rank_left number_left
+  lassign [unit_rank $right] rank_right number_right
+  if {$rank_left != $rank_right} {
+    return [expr {$rank_left - $rank_right}]
+  }
+  if {[string is integer -strict $number_left] && [string is integer -strict $number_right]} {
+    return [expr {$number_left - $number_right}]
+  }
+  string compare $left $right
+}
+
+# Early and late arrival of each clock edge at a pin, as {clock edge} ->
+# {rise_early rise_late fall_early fall_late}
+proc arrivals {pin} {
+  with_output_to_variable text {
+    report_arrival -digits 6 $pin
+  }
+  set found {}
+  foreach line [split $text \n] {
+    if {[regexp {^\((\S+) ([\^v])\) r (\S+):(\S+) f (\S+):(\S+)\s*$} $line -> clock edge \
+           rise_early rise_late fall_early fall_late]} {
+      dict set found [list $clock $edge] [list $rise_early $rise_late $fall_early $fall_late]
+    } elseif {[string trim $line] ne ""} {
+      finish FAIL "not run: unparsed arrival of [bare $pin]: $line"
+    }
+  }
+  return $found
+}
+
+# Early and late time of one pin transition after the clock edges that cause
+# it, less the time of the causing edge at the port.
+proc edge_times {pin transition {edges {^ v}}} {
+  set times [arrivals $pin]
+  set index [expr {$transition eq "r" ? 0 : 2}]
+  set early {}
+  set late {}
+  foreach edge $edges {
+    set key [list $::clock_name $edge]
+    if {![dict exists $times $key]} {
+      continue
+    }
+    lassign [lrange [dict get $times $key] $index [expr {$index + 1}]] first last
+    if {$first eq "---"} {
+      continue
+    }
+    set offset [dict get $::edge_offsets $edge]
+    lappend early [expr {$first - $offset}]
+    lappend late [expr {$last - $offset}]
+  }
+  if {[llength $early] == 0} {
+    return {}
+  }
+  set early [tcl::mathfunc::min {*}$early]
+  set late [tcl::mathfunc::max {*}$late]
+  list [expr {($early + $late) / 2.0}] $early $late
+}
+
+proc mean {values} {
+  expr {[llength $values] ? [tcl::mathop::+ 0.0 {*}$values] / [llength $values] : 0.0}
+}
+
+# ==============================================================================
+# clock tree walk
+# ==============================================================================
+set clock [get_clocks $clock_name]
+set root [get_property $clock sources]
+if {[llength $root] != 1 || ![get_property $root is_port]} {
+  finish FAIL "not run: $clock_name has no single port as its source"
+}
+
+set root_times [arrivals $root]
+set edge_offsets {}
+foreach {edge index} {^ 1 v 3} {
+  dict set edge_offsets $edge [lindex [dict get $root_times [list $clock_name $edge]] $index]
+}
+
+# Registers by the edge that opens them at their clock pin
+set register_edges {
+  {^(DFFH|SDFH|ASYNC_DFFH|DFFASRH|DHL)} r
+  {^(DFFL|SDFL|DLL)}                     f
+}
+
+proc register_edge {master} {
+  foreach {pattern edge} $::register_edges {
+    if {[regexp $pattern $master]} {
+      return $edge
+    }
+  }
+  return {}
+}
+
+proc kind_of {cell} {
+  set master [get_property $cell ref_name]
+  if {![dict exists $::kinds $master]} {
+    set library_cell [get_lib_cells -of_objects $cell]
+    if {[get_property $cell is_macro] || [get_property $cell is_memory]} {
+      set kind macro
+    } elseif {$library_cell eq ""} {
+      set kind other
+    } elseif {[get_property $library_cell is_clock_gate]} {
+      set kind gate
+    } elseif {[get_property $library_cell is_buffer]} {
+      set kind buffer
+    } elseif {[get_property $library_cell is_inverter]} {
+      set kind inverter
+    } elseif {[get_property $library_cell is_sequential]} {
+      set kind register
+    } else {
+      set kind other
+    }
+    dict set ::kinds $master $kind
+  }
+  dict get $::kinds $master
+}
+set kinds {}
+
+# Tree cells by name, each with its level, master, kind, parent cell, input
+# and output pins and their polarity to the port, and the gates on its way
+# from the port, itself included.
+set tree {}
+set sinks {}
+set strays {}
+set failures {}
+set queue [list [list $root 0 0 {} {}]]
+while {[llength $queue] > 0} {
+  set queue [lassign $queue item]
+  lassign $item driver level polarity parent gates
+  set net [get_nets -of_objects $driver]
+  if {$net eq ""} {
+    continue
+  }
+  foreach pin [get_pins -of_objects $net -filter "direction == input"] {
+    set cell [get_cells -of_objects $pin]
+    set cell_name [bare $cell]
+    set master [get_property $cell ref_name]
+    set kind [kind_of $cell]
+    set pin_name [get_property $pin lib_pin_name]
+    if {$kind eq "register" && [get_property $pin is_register_clock]} {
+      set edge [register_edge $master]
+      if {$edge eq ""} {
+        finish FAIL "not run: no clock edge known for register $cell_name ($master)"
+      }
+      lappend sinks [dict create pin $pin name [bare $pin] cell $cell_name object $cell master $master \
+        kind register level $level parent $parent gates $gates edge $edge]
+      continue
+    }
+    if {$kind eq "macro"} {
+      lappend sinks [dict create pin $pin name [bare $pin] cell $cell_name object $cell master $master \
+        kind macro level $level parent $parent gates $gates edge r]
+      continue
+    }
+    if {$kind eq "gate" && $pin_name ne "CLK"} {
+      lappend strays [list [bare $pin] $master]
+      continue
+    }
+    if {[dict exists $tree $cell_name]} {
+      continue
+    }
+    set outputs [get_pins -of_objects $cell -filter "direction == output"]
+    if {$kind eq "other" || $kind eq "register"} {
+      set clocked {}
+      foreach output $outputs {
+        if {$clock in [get_property $output clocks]} {
+          lappend clocked $output
+        }
+      }
+      if {[llength $clocked] == 0} {
+        lappend strays [list [bare $pin] $master]
+        continue
+      }
+      foreach output $clocked {
+        lappend failures [format "clock net %s is driven by %s (%s), which is no buffer, inverter or clock gate" \
+          [bare [get_nets -of_objects $output]] $cell_name $master]
+      }
+      set outputs $clocked
+    }
+    set cell_gates $gates
+    if {$kind eq "gate"} {
+      lappend cell_gates $cell_name
+    }
+    set output [lindex $outputs 0]
+    set cell_polarity [expr {$kind eq "inverter" ? 1 - $polarity : $polarity}]
+    if {$kind in {other register}} {
+      set cell_polarity [expr {[edge_times $output r ^] eq "" ? 1 - $polarity : $polarity}]
+    }
+    dict set tree $cell_name [dict create level [expr {$level + 1}] master $master kind $kind parent $parent \
+      input_polarity $polarity polarity $cell_polarity gates $cell_gates input $pin output $output cell $cell]
+    foreach output $outputs {
+      lappend queue [list $output [expr {$level + 1}] $cell_polarity $cell_name $cell_gates]
+    }
+  }
+}
+
+if {[lsearch -exact [lmap sink $sinks {dict get $sink kind}] register] < 0} {
+  finish FAIL "no register found below port [bare $root] of $clock_name"
+}
+
+# Every register clock pin that the timer clocks from clk must lie in the tree
+set walked {}
+foreach sink $sinks {
+  dict set walked [dict get $sink name] 1
+}
+set unreached {}
+foreach pin [all_registers -clock_pins] {
+  if {$clock in [get_property $pin clocks] && ![dict exists $walked [bare $pin]]} {
+    lappend unreached [bare $pin]
+  }
+}
+if {[llength $unreached] > 0} {
+  lappend failures [format "%d register clock pins on %s lie outside the walked tree, such as %s" \
+    [llength $unreached] $clock_name [lindex $unreached 0]]
+}
+
+# ==============================================================================
+# arrivals
+# ==============================================================================
+# A tree cell's output is timed for the transition that the rising clock edge
+# at the port causes there, and a register for the edge that opens it. Each
+# time lies midway between early and late, as sign-off takes it.
+dict for {cell_name item} $tree {
+  set input_times [edge_times [dict get $item input] [expr {[dict get $item input_polarity] ? "f" : "r"}] ^]
+  set output_times [edge_times [dict get $item output] [expr {[dict get $item polarity] ? "f" : "r"}] ^]
+  if {$input_times eq "" || $output_times eq ""} {
+    finish FAIL "not run: no arrival of $clock_name at $cell_name"
+  }
+  dict set tree $cell_name input_arrival [lindex $input_times 0]
+  dict set tree $cell_name arrival [lindex $output_times 0]
+}
+
+proc time_sinks {} {
+  set timed {}
+  foreach sink $::sinks {
+    set times [edge_times [dict get $sink pin] [dict get $sink edge]]
+    if {$times eq ""} {
+      finish FAIL "not run: no arrival of $::clock_name at [dict get $sink name]"
+    }
+    lassign $times middle early late
+    dict set sink arrival $middle
+    dict set sink early $early
+    dict set sink late $late
+    lappend timed $sink
+  }
+  return $timed
+}
+set sinks [time_sinks]
+set registers [lmap sink $sinks {expr {[dict get $sink kind] eq "register" ? $sink : [continue]}}]
+set macros [lmap sink $sinks {expr {[dict get $sink kind] eq "macro" ? $sink : [continue]}}]
+
+set overall [mean [lmap sink $registers {dict get $sink arrival}]]
+set total [llength $registers]
+
+proc summary {values} {
+  list [llength $values] [mean $values] [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]
+}
+
+proc share {count average} {
+  expr {$count * ($average - $::overall) / $::total}
+}
+
+# ==============================================================================
+# levels
+# ==============================================================================
+set level_rows {}
+dict for {cell_name item} $tree {
+  dict lappend level_rows [list [dict get $item level] [dict get $item master]] [dict get $item arrival]
+}
+set sink_levels {}
+foreach sink $registers {
+  dict lappend sink_levels [dict get $sink level] [dict get $sink arrival]
+}
+set depth [tcl::mathfunc::max 0 {*}[lmap key [dict keys $level_rows] {lindex $key 0}]]
+
+set heading [format "Clock tree of %s at %s, database %s, parasitics %s" $clock_name [string toupper $corner] \
+  $::env(ODB_IN) $::env(SPEF_IN)]
+puts $report $heading
+puts $report [string repeat = [string length $heading]]
+puts $report "Arrivals in ps, midway between early and late, of the edge that the rising clock edge at port"
+puts $report "[bare $root] causes at a tree cell's output, and of the opening edge at a register clock pin."
+
+puts $report "\n1. Tree by level\n"
+puts $report [format "%5s  %-24s %6s %9s %9s %9s" level master cells mean min max]
+for {set level 1} {$level <= $depth} {incr level} {
+  set all {}
+  foreach key [lsort -index 1 [dict keys $level_rows]] {
+    if {[lindex $key 0] != $level} {
+      continue
+    }
+    set values [dict get $level_rows $key]
+    lappend all {*}$values
+    lassign [summary $values] count average low high
+    puts $report [format "%5d  %-24s %6d %9.1f %9.1f %9.1f" $level [lindex $key 1] $count $average $low $high]
+  }
+  lassign [summary $all] count average low high
+  puts $report [format "%5s  %-24s %6d %9.1f %9.1f %9.1f" "" "all cells" $count $average $low $high]
+  if {[dict exists $sink_levels $level]} {
+    lassign [summary [dict get $sink_levels $level]] count average low high
+    puts $report [format "%5s  %-24s %6d %9.1f %9.1f %9.1f" "" "registers driven" $count $average $low $high]
+  }
+}
+
+# ==============================================================================
+# clock gates
+# ==============================================================================
+set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+
+proc centre {cell} {
+  set box [[sta::sta_to_db_inst $cell] getBBox]
+  list [expr {([$box xMin] + [$box xMax]) / 2.0 / $::dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $::dbu}]
+}
+
+set below {}
+foreach sink $registers {
+  foreach gate [dict get $sink gates] {
+    dict lappend below $gate $sink
+  }
+}
+
+set gate_rows {}
+dict for {cell_name item} $tree {
+  if {[dict get $item kind] ne "gate"} {
+    continue
+  }
+  set flops [expr {[dict exists $below $cell_name] ? [dict get $below $cell_name] : {}}]
+  set net [get_nets -of_objects [dict get $item output]]
+  set pin_load [get_property $net pin_capacitance]
+  set wire_load [get_property $net wire_capacitance]
+  set fanout [llength [get_pins -of_objects $net -filter "direction == input"]]
+  set unit_counts {}
+  set levels {}
+  set delays {}
+  set x 0.0
+  set y 0.0
+  foreach sink $flops {
+    dict incr unit_counts [unit_of [dict get $sink cell]]
+    lappend levels [expr {[dict get $sink level] - [dict get $item level]}]
+    lappend delays [expr {[dict get $sink arrival] - [dict get $item arrival]}]
+    lassign [centre [dict get $sink object]] sink_x sink_y
+    set x [expr {$x + $sink_x}]
+    set y [expr {$y + $sink_y}]
+  }
+  set unit [unit_of $cell_name]
+  set distance 0.0
+  if {[llength $flops] > 0} {
+    set unit [lindex [lsort -stride 2 -index 1 -integer -decreasing $unit_counts] 0]
+    lassign [centre [dict get $item cell]] gate_x gate_y
+    set distance [expr {abs($gate_x - $x / [llength $flops]) + abs($gate_y - $y / [llength $flops])}]
+  }
+  set arrivals [lmap sink $flops {dict get $sink arrival}]
+  lappend gate_rows [dict create name $cell_name unit $unit level [dict get $item level] \
+    gates_above [expr {[llength [dict get $item gates]] - 1}] input [dict get $item input_arrival] \
+    delay [expr {[dict get $item arrival] - [dict get $item input_arrival]}] output [dict get $item arrival] \
+    pin_load $pin_load wire_load $wire_load fanout $fanout flops [llength $flops] \
+    levels [expr {[llength $levels] ? "[tcl::mathfunc::min {*}$levels]-[tcl::mathfunc::max {*}$levels]" : "-"}] \
+    below [mean $delays] below_max [expr {[llength $delays] ? [tcl::mathfunc::max {*}$delays] : 0.0}] \
+    mean [mean $arrivals] share [share [llength $flops] [mean $arrivals]] distance $distance]
+}
+set gate_rows [lsort -command {apply {{left right} {
+  set order [by_unit [dict get $left unit] [dict get $right unit]]
+  if {$order != 0} { return $order }
+  if {[dict get $left level] != [dict get $right level]} { return [expr {[dict get $left level] - [dict get $right level]}] }
+  string compare [dict get $left name] [dict get $right name]
+}}} $gate_rows]
+
+puts $report "\n2. Clock gates\n"
+puts $report "Input and output are the arrivals at CLK and GCLK, and load the pin and wire capacitance on GCLK."
+puts $report "Levels, mean and max describe the subtree from GCLK to the gate's registers, share is their part"
+puts $report "of the overall mean, and span the distance from the gate to their centre.\n"
+set columns {-14 unit 5 level 5 above 7 input 6 delay 7 output 7 pin_fF 7 wire_fF 6 fanout 5 regs \
+             6 levels 6 mean 6 max 7 arrival 6 share 7 span_um 0 name}
+puts $report [join [lmap {width label} $columns {format "%*s" $width $label}] " "]
+foreach row $gate_rows {
+  puts $report [format "%-14s %5d %5d %7.1f %6.1f %7.1f %7.2f %7.2f %6d %5d %6s %6.1f %6.1f %7.1f %6.2f %7.1f %s" \
+    [dict get $row unit] [dict get $row level] [dict get $row gates_above] [dict get $row input] \
+    [dict get $row delay] [dict get $row output] [dict get $row pin_load] [dict get $row wire_load] \
+    [dict get $row fanout] [dict get $row flops] [dict get $row levels] [dict get $row below] \
+    [dict get $row below_max] [dict get $row mean] [dict get $row share] [dict get $row distance] [dict get $row name]]
+}
+
+# ==============================================================================
+# mean arrival
+# ==============================================================================
+set early_mean [mean [lmap sink $registers {dict get $sink early}]]
+set late_mean [mean [lmap sink $registers {dict get $sink late}]]
+set macro_mean [mean [lmap sink $macros {dict get $sink arrival}]]
+set edge_counts {}
+foreach sink $registers {
+  dict incr edge_counts [expr {[dict get $sink edge] eq "r" ? "rising-edge" : "falling-edge or latch"}]
+}
+
+# The derates are taken off only after every other figure is read, so that
+# the nominal mean shows what they add.
+unset_timing_derate
+set nominal_mean [mean [lmap sink [time_sinks] {expr {[dict get $sink kind] eq "register" ? [dict get $sink arrival] : [continue]}}]]
+
+set signoff_ps [expr {$signoff_ns * 1000.0}]
+set difference [expr {$overall - $signoff_ps}]
+
+puts $report "\n3. Mean register clock arrival\n"
+puts $report [format "Registers of %s: %d (%s); SRAM clock pins, left out: %d at %.1f ps." $clock_name $total \
+  [join [lmap {label count} $edge_counts {format "%d %s" $count $label}] ", "] [llength $macros] $macro_mean]
+puts $report "The mean is taken over every register clock pin on $clock_name other than the SRAMs and the clock gates."
+puts $report [format "  %-40s %9.2f ps" "midway between early and late" $overall]
+puts $report [format "  %-40s %9.2f ps" "late (max) arrivals" $late_mean]
+puts $report [format "  %-40s %9.2f ps" "early (min) arrivals" $early_mean]
+puts $report [format "  %-40s %9.2f ps" "without derates" $nominal_mean]
+puts $report [format "  %-40s %9.2f ps" "sign-off $figure" $signoff_ps]
+puts $report [format "  %-40s %9.2f ps" "difference, this report less sign-off" $difference]
+
+# ---------------------------------------------------------------- decomposition
+# Each group holds {arrival level} of its registers
+proc group_table {title groups order} {
+  puts $::report "\n$title\n"
+  puts $::report [format "  %-16s %6s %9s %9s %9s %9s %7s" group count mean min max share levels]
+  set sum 0.0
+  foreach key $order {
+    set items [dict get $groups $key]
+    lassign [summary [lmap item $items {lindex $item 0}]] count average low high
+    set part [share $count $average]
+    set sum [expr {$sum + $part}]
+    puts $::report [format "  %-16s %6d %9.1f %9.1f %9.1f %9.2f %7.2f" $key $count $average $low $high $part \
+      [mean [lmap item $items {lindex $item 1}]]]
+  }
+  puts $::report [format "  %-16s %6d %9.1f %9s %9s %9.2f %7.2f" all $::total $::overall "" "" $sum \
+    [mean [lmap sink $::registers {dict get $sink level}]]]
+}
+
+set branches {}
+set unit_groups {}
+foreach sink $registers {
+  set count [llength [dict get $sink gates]]
+  set item [list [dict get $sink arrival] [dict get $sink level]]
+  dict lappend branches [lindex {free "one gate" "two gates" "three gates"} [expr {min($count, 3)}]] $item
+  dict lappend unit_groups [unit_of [dict get $sink cell]] $item
+}
+set branch_order [lmap label {free "one gate" "two gates" "three gates"} {
+  expr {[dict exists $branches $label] ? $label : [continue]}
+}]
+puts $report "\n4. Decomposition of the mean\n"
+puts $report "Share is count x (group mean - overall mean) / registers, in ps, so the shares add up to zero."
+puts $report "Levels is the mean number of tree cells between the clock port and the registers."
+group_table "By branch, from the gates on the way" $branches $branch_order
+group_table "By unit" $unit_groups [lsort -command by_unit [dict keys $unit_groups]]
+
+set ranked [lsort -real -index 0 [lmap sink $registers {list [dict get $sink arrival] [dict get $sink name] \
+  [dict get $sink level] [llength [dict get $sink gates]]}]]
+foreach {title items} [list "Earliest registers" [lrange $ranked 0 4] "Latest registers" [lreverse [lrange $ranked end-4 end]]] {
+  puts $report "\n$title\n"
+  foreach item $items {
+    lassign $item arrival pin level gates
+    puts $report [format "  %9.1f ps  level %2d  gates %d  %s" $arrival $level $gates $pin]
+  }
+}
+
+# Lane gates are the ones that feed further gates
+set feeding {}
+dict for {cell_name item} $tree {
+  if {[dict get $item kind] eq "gate"} {
+    foreach gate [lrange [dict get $item gates] 0 end-1] {
+      dict set feeding $gate 1
+    }
+  }
+}
+set lane_gates [lmap row $gate_rows {expr {[dict exists $feeding [dict get $row name]] ? $row : [continue]}}]
+puts $report "\nLane gates, which feed further gates\n"
+foreach row $lane_gates {
+  puts $report [format "  %-8s input %7.1f ps  output %7.1f ps  level %2d  registers %5d at %7.1f ps  %s" \
+    [dict get $row unit] [dict get $row input] [dict get $row output] [dict get $row level] [dict get $row flops] \
+    [dict get $row mean] [dict get $row name]]
+}
+
+if {[llength $strays] > 0} {
+  puts $report "\nOther loads of the clock nets\n"
+  foreach item $strays {
+    puts $report "  [lindex $item 0] ([lindex $item 1])"
+  }
+}
+
+# ==============================================================================
+# verdict
+# ==============================================================================
+set gate_count [llength $gate_rows]
+puts [format "  %s at %s: %d levels, %d tree cells, %d clock gates" $clock_name [string toupper $corner] $depth \
+  [dict size $tree] $gate_count]
+puts [format "  mean clock arrival %.1f ps over %d registers, sign-off %.1f ps, difference %+.1f ps" \
+  $overall $total $signoff_ps $difference]
+puts [format "  late %.1f ps, early %.1f ps, without derates %.1f ps, SRAM clock pins %.1f ps" \
+  $late_mean $early_mean $nominal_mean $macro_mean]
+foreach label $branch_order {
+  lassign [summary [lmap item [dict get $branches $label] {lindex $item 0}]] count average
+  puts [format "  %-10s %5d registers at %6.1f ps, share %+6.2f ps" $label $count $average [share $count $average]]
+}
+set unit_shares [lmap {unit items} $unit_groups {
+  list $unit [share [llength $items] [mean [lmap item $items {lindex $item 0}]]]
+}]
+set highest [lindex [lsort -real -decreasing -index 1 $unit_shares] 0]
+puts [format "  largest unit share %+.2f ps from %s; lane gate inputs at %s ps" [lindex $highest 1] \
+  [lindex $highest 0] [join [lmap row $lane_gates {format %.1f [dict get $row input]}] ", "]]
+if {[llength $failures] > 0} {
+  finish FAIL [join $failures {; }]
+}
+finish PASS [format "%d registers, mean clock arrival %.1f ps at %s, table in %s" $total $overall \
+  [string toupper $corner] $::env(REPORT_FILE)]
