@@ -137,22 +137,11 @@ module fpc_compare
     end
   end
 
+  // Data banks have no reset, because readers take them only under their stage's
+  // valid bit, and synthesis turns a load enable into a clock gate only where no
+  // reset stands beside it.
   always_ff @(posedge clk) begin
-    if (rst) begin
-      compare_ref         <= '0;
-      compare_result      <= '0;
-      compare_flags       <= '0;
-      compare_opposite    <= 1'b0;
-      compare_forward     <= '0;
-      compare_backward    <= '0;
-      compare_total       <= '0;
-      compare_ref_nan     <= 1'b0;
-      compare_obs_nan     <= 1'b0;
-      compare_inf         <= 1'b0;
-      compare_upper       <= 1'b0;
-      compare_equal       <= 1'b0;
-      compare_flags_equal <= 1'b0;
-    end else if (pair_valid) begin
+    if (pair_valid) begin
       compare_ref         <= pair_ref;
       compare_result      <= pair_result;
       compare_flags       <= pair_flags;

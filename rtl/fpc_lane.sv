@@ -483,9 +483,7 @@ module fpc_lane
   end
 
   always_ff @(posedge lane_clk) begin
-    if (rst) begin
-      r1_beat <= '0;
-    end else if (rd_issue) begin
+    if (rd_issue) begin
       r1_beat.record <= rd_head.record;
       r1_beat.first  <= (rd_beat == 7'd0);
       r1_beat.last   <= rd_record_last;
@@ -513,7 +511,6 @@ module fpc_lane
   always_ff @(posedge lane_clk) begin
     if (rst) begin
       for (int i = 0; i < 2; i++) begin
-        buf_data[i] <= '0;
         buf_beat[i] <= '0;
       end
     end else begin
@@ -707,25 +704,11 @@ module fpc_lane
     end
   end
 
+  // Data banks have no reset, because readers take them only under their stage's
+  // valid bit, and synthesis turns a load enable into a clock gate only where no
+  // reset stands beside it.
   always_ff @(posedge lane_clk) begin
-    if (rst) begin
-      mul_record  <= '0;
-      mul_first   <= 1'b0;
-      mul_last    <= 1'b0;
-      mul_value0  <= '0;
-      mul_term0   <= 1'b0;
-      mul_unit0   <= 1'b0;
-      mul_neg0    <= 1'b0;
-      mul_fine0   <= '0;
-      mul_coarse0 <= '0;
-      mul_value1  <= '0;
-      mul_term1   <= 1'b0;
-      mul_unit1   <= 1'b0;
-      mul_neg1    <= 1'b0;
-      mul_fine1   <= '0;
-      mul_coarse1 <= '0;
-      mul_special <= '0;
-    end else if (m_fire) begin
+    if (m_fire) begin
       mul_record  <= head.record;
       mul_first   <= head.first && (m_step == 3'd0);
       mul_last    <= head.last && m_step_final;
@@ -776,18 +759,7 @@ module fpc_lane
   end
 
   always_ff @(posedge lane_clk) begin
-    if (rst) begin
-      term_record     <= '0;
-      term_first      <= 1'b0;
-      term_last       <= 1'b0;
-      term0           <= '0;
-      term1           <= '0;
-      term_carry0     <= 1'b0;
-      term_carry1     <= 1'b0;
-      term_truncated0 <= 1'b0;
-      term_truncated1 <= 1'b0;
-      term_special    <= '0;
-    end else if (mul_valid && !stall) begin
+    if (mul_valid && !stall) begin
       term_record     <= mul_record;
       term_first      <= mul_first;
       term_last       <= mul_last;
@@ -889,9 +861,7 @@ module fpc_lane
   end
 
   always_ff @(posedge lane_clk) begin
-    if (rst) begin
-      res <= '0;
-    end else if (result_direct) begin
+    if (result_direct) begin
       res.tag          <= term_record.tag;
       res.opcode       <= term_record.opcode;
       res.mode         <= term_record.mode;

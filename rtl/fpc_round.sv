@@ -244,10 +244,11 @@ module fpc_round
     end
   end
 
+  // Data banks have no reset, because readers take them only under their stage's
+  // valid bit, and synthesis turns a load enable into a clock gate only where no
+  // reset stands beside it.
   always_ff @(posedge clk) begin
-    if (rst) begin
-      in_res <= '0;
-    end else if (lane_valid != '0) begin
+    if (lane_valid != '0) begin
       in_res <= chosen;
     end
   end
@@ -303,20 +304,7 @@ module fpc_round
   end
 
   always_ff @(posedge clk) begin
-    if (rst) begin
-      mag_record          <= '0;
-      mag_magnitude       <= '0;
-      mag_zeros           <= '0;
-      mag_negative        <= 1'b0;
-      mag_sticky          <= 1'b0;
-      mag_zero            <= 1'b0;
-      mag_subnormal_round <= '0;
-      mag_subnormal_low   <= '0;
-      mag_one_below_zeros <= '0;
-      mag_min_offset      <= '0;
-      mag_kept_offset     <= '0;
-      mag_biased_top      <= '0;
-    end else if (in_valid) begin
+    if (in_valid) begin
       mag_record.tag          <= in_res.tag;
       mag_record.opcode       <= in_res.opcode;
       mag_record.mode         <= in_res.mode;
@@ -440,22 +428,7 @@ module fpc_round
   end
 
   always_ff @(posedge clk) begin
-    if (rst) begin
-      norm_record        <= '0;
-      norm_top           <= '0;
-      norm_sticky        <= 1'b0;
-      norm_kept_shift    <= '0;
-      norm_exponent_base <= '0;
-      norm_denormal_one  <= 1'b0;
-      norm_denormal_many <= 1'b0;
-      norm_lsb_normal    <= 1'b0;
-      norm_round_normal  <= 1'b0;
-      norm_sticky_normal <= 1'b0;
-      norm_ones_normal   <= 1'b0;
-      norm_negative      <= 1'b0;
-      norm_exact_zero    <= 1'b0;
-      norm_unverified    <= 1'b0;
-    end else if (mag_valid) begin
+    if (mag_valid) begin
       norm_record        <= mag_record;
       norm_top           <= top;
       norm_sticky        <= (below_top != 165'd0) || mag_sticky;
@@ -501,16 +474,7 @@ module fpc_round
   end
 
   always_ff @(posedge clk) begin
-    if (rst) begin
-      rnd_record        <= '0;
-      rnd_rounded       <= '0;
-      rnd_exponent_base <= '0;
-      rnd_inexact       <= 1'b0;
-      rnd_tiny          <= 1'b0;
-      rnd_negative      <= 1'b0;
-      rnd_exact_zero    <= 1'b0;
-      rnd_unverified    <= 1'b0;
-    end else if (norm_valid) begin
+    if (norm_valid) begin
       rnd_record        <= norm_record;
       rnd_rounded       <= increment_by(kept, increment);
       rnd_exponent_base <= norm_exponent_base;
@@ -634,9 +598,7 @@ module fpc_round
   end
 
   always_ff @(posedge clk) begin
-    if (rst) begin
-      ref_data <= '0;
-    end else if (rnd_valid) begin
+    if (rnd_valid) begin
       ref_data.tag        <= rnd_record.tag;
       ref_data.opcode     <= rnd_record.opcode;
       ref_data.mode       <= rnd_record.mode;

@@ -3,8 +3,8 @@
 # ------------------------------------------------------------------------------
 .PHONY: rtl-compare rtl-compare-bad
 
-# Release 1.3 with CTRL bit 3 folded in
-REF ?= 578cd0c
+# Release 1.4
+REF ?= e351fa0
 
 RTL_COMPARE_DIR     := build/rtl_compare
 RTL_COMPARE_MODELS  := sim/fakeram_256x128.v sim/fakeregfile_128x64.v sim/ICGx1_ASAP7_75t_R.v

@@ -117,6 +117,8 @@ module fpc_xcheck_tb;
 
   // ---------------------------------------------------------------- lane datapath flops
   // Counted once, at the first falling edge after the core reset is released.
+  // The data banks without a reset (prefetch data, beat, multiply, term and
+  // result registers) are left out.
   bit flop_check    = 1'b0;
   int lanes_counted = 0;
   int unknown_flops [LANES];
@@ -127,27 +129,14 @@ module fpc_xcheck_tb;
       count = 0;
       for (int i = 0; i < $size(dut.g_lane[l].u_lane.tag_list); i++) count += $isunknown(dut.g_lane[l].u_lane.tag_list[i]);
       for (int i = 0; i < 3; i++) count += $isunknown(dut.g_lane[l].u_lane.md_fifo[i]);
-      for (int i = 0; i < 2; i++) count += $isunknown(dut.g_lane[l].u_lane.buf_data[i]) + $isunknown(dut.g_lane[l].u_lane.buf_beat[i]);
-      count += $isunknown(dut.g_lane[l].u_lane.md_inflight_tag) + $isunknown(dut.g_lane[l].u_lane.r1_beat);
-      count += $isunknown(dut.g_lane[l].u_lane.mul_record) + $isunknown(dut.g_lane[l].u_lane.mul_first)
-             + $isunknown(dut.g_lane[l].u_lane.mul_last) + $isunknown(dut.g_lane[l].u_lane.mul_special)
-             + $isunknown(dut.g_lane[l].u_lane.mul_value0) + $isunknown(dut.g_lane[l].u_lane.mul_value1)
-             + $isunknown(dut.g_lane[l].u_lane.mul_term0) + $isunknown(dut.g_lane[l].u_lane.mul_term1)
-             + $isunknown(dut.g_lane[l].u_lane.mul_unit0) + $isunknown(dut.g_lane[l].u_lane.mul_unit1)
-             + $isunknown(dut.g_lane[l].u_lane.mul_neg0) + $isunknown(dut.g_lane[l].u_lane.mul_neg1)
-             + $isunknown(dut.g_lane[l].u_lane.mul_fine0) + $isunknown(dut.g_lane[l].u_lane.mul_fine1)
-             + $isunknown(dut.g_lane[l].u_lane.mul_coarse0) + $isunknown(dut.g_lane[l].u_lane.mul_coarse1);
-      count += $isunknown(dut.g_lane[l].u_lane.term_record) + $isunknown(dut.g_lane[l].u_lane.term_first)
-             + $isunknown(dut.g_lane[l].u_lane.term_last) + $isunknown(dut.g_lane[l].u_lane.term_special)
-             + $isunknown(dut.g_lane[l].u_lane.term0) + $isunknown(dut.g_lane[l].u_lane.term1)
-             + $isunknown(dut.g_lane[l].u_lane.term_carry0) + $isunknown(dut.g_lane[l].u_lane.term_carry1)
-             + $isunknown(dut.g_lane[l].u_lane.term_truncated0) + $isunknown(dut.g_lane[l].u_lane.term_truncated1);
+      for (int i = 0; i < 2; i++) count += $isunknown(dut.g_lane[l].u_lane.buf_beat[i]);
+      count += $isunknown(dut.g_lane[l].u_lane.md_inflight_tag);
       count += $isunknown(dut.g_lane[l].u_lane.sum) + $isunknown(dut.g_lane[l].u_lane.sum_record)
              + $isunknown(dut.g_lane[l].u_lane.sum_truncated) + $isunknown(dut.g_lane[l].u_lane.sum_nan_seen)
              + $isunknown(dut.g_lane[l].u_lane.sum_nan_first) + $isunknown(dut.g_lane[l].u_lane.sum_invalid)
              + $isunknown(dut.g_lane[l].u_lane.sum_inf_pos) + $isunknown(dut.g_lane[l].u_lane.sum_inf_neg)
              + $isunknown(dut.g_lane[l].u_lane.sum_zero_pos) + $isunknown(dut.g_lane[l].u_lane.sum_zero_neg)
-             + $isunknown(dut.g_lane[l].u_lane.sum_any_term) + $isunknown(dut.g_lane[l].u_lane.res);
+             + $isunknown(dut.g_lane[l].u_lane.sum_any_term);
       return count;
     endfunction
 
