@@ -37,7 +37,7 @@ LOGS   := $(BUILD_DIR)/logs
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_FILE)"))["files"]))')
 
 .PHONY: all synth floorplan global_place place cts route eco final gds views handoff handoff-update model-test \
-        check-floorplan check-floorplan-bad early equivalence bench ci-flow ci-flow-1ghz ci-flow-4lane ci ci-release signoff \
+        check-floorplan check-floorplan-bad check-floorplan-bad-outline early equivalence bench ci-flow ci-flow-1ghz ci-flow-4lane ci ci-release signoff \
         signoff-run signoff-1ghz signoff-4lane quick-signoff clean FORCE
 .DELETE_ON_ERROR:
 
@@ -131,8 +131,8 @@ place: $(BUILD_DIR)/place.odb
 # ==============================================================================
 # clock tree, routing and final database
 # ==============================================================================
-CTS_SETTINGS   := CTS_BUFFERS CTS_ROOT_BUFFER CTS_MAX_SKEW CTS_MAX_SINK_SLEW CLOCK_WIRE_LAYER HOLD_SLACK_MARGIN \
-                  SETUP_SLACK_MARGIN MEMORY_CLOCK_LEVEL SLVT_CELLS SLVT_STAGES SLVT_SLACK_MARGIN SLVT_REPAIR_ARGS
+CTS_SETTINGS   := CTS_BUFFERS CTS_ROOT_BUFFER CTS_MAX_SKEW CTS_MAX_SINK_SLEW CTS_TREE_ARGS CLOCK_WIRE_LAYER HOLD_SLACK_MARGIN \
+                  SETUP_SLACK_MARGIN MEMORY_CLOCK_LEVEL CFG_CLOCK_DELAY_CELL CFG_CLOCK_BALANCE SLVT_CELLS SLVT_STAGES SLVT_SLACK_MARGIN SLVT_REPAIR_ARGS
 ROUTE_SETTINGS := MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLK_ROUTING_LAYER ROUTE_ADJUSTMENT HOLD_SLACK_MARGIN SETUP_SLACK_MARGIN \
                   SLVT_CELLS SLVT_STAGES SLVT_SLACK_MARGIN SLVT_REPAIR_ARGS
 
@@ -251,7 +251,7 @@ check-floorplan: $(BUILD_DIR)/place.odb
 BAD_DB := $(BUILD_DIR)/floorplan_bad.odb
 
 check-floorplan-bad: $(BUILD_DIR)/place.odb
-	CHECK_GOOD_DB=$< CHECK_CHAINS=$(BUILD_DIR)/scan_chains.txt CHECK_DB=$(BAD_DB) \
+	CHECK_GOOD_DB=$< CHECK_CHAINS=$(BUILD_DIR)/scan_chains_placed.txt CHECK_DB=$(BAD_DB) \
 	  $(LAYOUT) tests/cases/floorplan_bad.tcl > $(LOGS)/floorplan_bad.log 2>&1
 	! CHECK_DB=$(BAD_DB) $(CHECK_FLOORPLAN) > $(LOGS)/check_floorplan_bad.log 2>&1
 	@grep -E '^FAIL' $(LOGS)/check_floorplan_bad.log
@@ -259,6 +259,12 @@ check-floorplan-bad: $(BUILD_DIR)/place.odb
 	@grep -q 'pin vrd_valid .* wanted south' $(LOGS)/check_floorplan_bad.log
 	@grep -q 'row pieces shorter' $(LOGS)/check_floorplan_bad.log
 	@grep -q 'spread 12, over' $(LOGS)/check_floorplan_bad.log
+
+# The placed design against an abstract one site wider than the frozen one.
+check-floorplan-bad-outline: $(BUILD_DIR)/place.odb
+	LEF_IN=$(FROZEN_LEF) LEF_OUT=$(BUILD_DIR)/frozen_wider.lef GROW_BY=0.054 tclsh tests/cases/resize_lef.tcl > /dev/null
+	! CHECK_DB=$< FROZEN_LEF=$(BUILD_DIR)/frozen_wider.lef $(CHECK_FLOORPLAN) > $(LOGS)/check_floorplan_outline.log 2>&1
+	@grep -m1 'differs from the frozen abstract' $(LOGS)/check_floorplan_outline.log | cut -c1-160
 
 early: $(BUILD_DIR)/place.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD_DIR)/place.def \
@@ -271,7 +277,7 @@ equivalence: $(BUILD_DIR)/place.odb
 	  RTL_FILES="$(RTL_FILES)" THREADS=$(THREADS) \
 	  $(EQUIV_RUN) 2>&1 | tee $(LOGS)/equivalence.log | tail -3
 
-ci-flow: place check-floorplan check-floorplan-bad early equivalence
+ci-flow: place check-floorplan check-floorplan-bad check-floorplan-bad-outline early equivalence
 
 # The 1 GHz grade through placement, its early sign-off and equivalence
 ci-flow-1ghz:

@@ -58,13 +58,14 @@ export SYNTH_TOP := $(DESIGN_NAME)
 export SDC_FILE  := constraints/fpc_flow.sdc
 
 # Enables of banks of 8 bits or more on clk become clock gates. A gate takes
-# up to 128 bits and the tree builds buffers behind it: with 16 bits or fewer
-# a gate, the free tree fed 476 small gates and the cell power fell 8.5%
-# against 14.5% with 128. The port registers on both clocks and the whole
-# cfg_clk domain keep the free clock.
+# up to 64 bits, which one or two leaves of the tree serve below it, where 128
+# bits took a root buffer and leaves. With 16 bits or fewer a gate, the free
+# tree fed 476 small gates and the cell power fell 8.5% against 14.5% with 128.
+# The port registers on both clocks and the whole cfg_clk domain keep the free
+# clock.
 CLOCK_GATE_CELL := ICGx1_ASAP7_75t_R
 GATE_MIN_BITS   := 8
-GATE_MAX_BITS   := 128
+GATE_MAX_BITS   := 64
 GATE_EXCEPT     := u_cfg_port u_ingest.port_* u_retire.port_* u_compare.vrd_* \
                    u_regs.access_* u_regs.read_data u_regs.acknowledge
 
@@ -138,6 +139,10 @@ export CTS_ROOT_BUFFER   := BUFx12f_ASAP7_75t_R
 export CTS_BUFFERS       := BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R
 export CTS_MAX_SKEW      := 40
 export CTS_MAX_SINK_SLEW := 60
+
+# Leaves take at most 40 pins and aim at 55 ps of slew at SS, which cut the
+# tree from 10 levels to 8.
+export CTS_TREE_ARGS     := -sink_clustering_size 40 -max_slew 55
 export CLOCK_WIRE_LAYER  := M4
 export HOLD_SLACK_MARGIN := 15
 
@@ -145,9 +150,15 @@ export HOLD_SLACK_MARGIN := 15
 # lane, rounder and table paths at 40 to 55 ps after routing.
 export SETUP_SLACK_MARGIN := 80
 
-# The memories' clock buffers hang one level above the nearest leaf, which
-# clocks them about 40 ps earlier than beside it (doc/layout.rst, section 4).
-export MEMORY_CLOCK_LEVEL := 1
+# The memories' clock buffers hang two levels above the nearest register leaf,
+# so that a memory is clocked ahead of the registers that write it. Its inputs
+# need 50 ps of hold, and its read paths gain the lead.
+export MEMORY_CLOCK_LEVEL := 2
+
+# cfg_clk's root takes delay cells until its mean arrival at FF or SS is within
+# this many ps of clk's.
+export CFG_CLOCK_DELAY_CELL := BUFx2_ASAP7_75t_R
+export CFG_CLOCK_BALANCE    := 10
 
 # ==============================================================================
 # routing and fill
@@ -173,6 +184,9 @@ export ACCUMULATOR_REGISTER  := sum
 export UTILIZATION_TARGET    := 54
 export UTILIZATION_TOLERANCE := 4
 export SLVT_SHARE_MAX        := 25
+
+# The outline is frozen with the abstract that the parent has placed.
+export FROZEN_LEF = $(HANDOFF_DIR)/$(DESIGN_NAME).lef
 
 # ==============================================================================
 # spare cells

@@ -2,6 +2,7 @@
 # cts.tcl : clock trees, port budgets and timing repair
 # ------------------------------------------------------------------------------
 source flow/setup.tcl
+source flow/scan.tcl
 
 # ==============================================================================
 # memory clock pins
@@ -67,12 +68,14 @@ proc nearest_leaf {iterm leaves} {
 set_wire_rc -clock -layer $::env(CLOCK_WIRE_LAYER)
 estimate_parasitics -placement
 clock_tree_synthesis -root_buf $::env(CTS_ROOT_BUFFER) -buf_list $::env(CTS_BUFFERS) \
-  -max_skew $::env(CTS_MAX_SKEW) -max_sink_slew $::env(CTS_MAX_SINK_SLEW)
+  -max_skew $::env(CTS_MAX_SKEW) -max_sink_slew $::env(CTS_MAX_SINK_SLEW) {*}$::env(CTS_TREE_ARGS)
 
 # ---------------------------------------------------------------- memory clock buffers
+# Leaves are the nets at register clock pins. A clock gate's input net sits
+# high in the tree, so it is no leaf.
 foreach inst [$block getInsts] {
   set clock_pin [$inst findITerm CLK]
-  if {$clock_pin eq "NULL" || [$clock_pin getNet] eq "NULL"} {
+  if {$clock_pin eq "NULL" || [$clock_pin getNet] eq "NULL" || [string match ICG* [[$inst getMaster] getName]]} {
     continue
   }
   set net [$clock_pin getNet]
@@ -115,6 +118,53 @@ dict for {name pins} $memory_clock_pins {
   }
   puts "memory clock $name from [$tap_net getName], [expr {$level}] above [$leaf_buffer getName]"
 }
+
+# ==============================================================================
+# cfg_clk insertion
+# ==============================================================================
+# The tester shifts with both clocks in phase, and cfg_clk's short tree reached
+# its flops some 150 ps before clk reached the core at FF, which hold repair
+# paid for with about 330 buffers on the crossing. A chain of buffers at the
+# root brings cfg_clk up to clk's mean arrival. The chain slows more from FF to
+# SS than the tree does, so it stops at the first corner that it reaches.
+set ::clock_tree_built 1
+read_constraints
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+set cfg_port_net [[$block findBTerm cfg_clk] getNet]
+set delay_master [[ord::get_db] findMaster $::env(CFG_CLOCK_DELAY_CELL)]
+set target_ss [mean_clock_arrival clk ss]
+set target [mean_clock_arrival clk ff]
+set delay_cells 0
+while {[mean_clock_arrival cfg_clk ff] < $target - $::env(CFG_CLOCK_BALANCE)
+       && [mean_clock_arrival cfg_clk ss] < $target_ss - $::env(CFG_CLOCK_BALANCE)} {
+  set buffer [odb::dbInst_create $block $delay_master cfg_clk_delay_$delay_cells]
+  set net [odb::dbNet_create $block cfg_clk_delay_net_$delay_cells]
+  $net setSigType CLOCK
+  foreach iterm [$cfg_port_net getITerms] {
+    if {[$iterm isInputSignal]} {
+      $iterm disconnect
+      $iterm connect $net
+    }
+  }
+  [$buffer findITerm A] connect $cfg_port_net
+  [$buffer findITerm Y] connect $net
+  set chain_load [lindex [$net getITerms] 0]
+  lassign [[$chain_load getInst] getLocation] x y
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  incr delay_cells
+  estimate_parasitics -placement
+  if {$delay_cells > 40} {
+    error "cfg_clk does not reach clk's mean arrival with 40 delay cells"
+  }
+}
+puts [format "cfg_clk: %d delay cells, mean arrival %.1f and %.1f ps against clk's %.1f and %.1f ps at FF and SS" \
+  $delay_cells [mean_clock_arrival cfg_clk ff] [mean_clock_arrival cfg_clk ss] $target $target_ss]
+
+# ---------------------------------------------------------------- scan order
+file copy -force $::env(BUILD_DIR)/scan_chains_placed.txt $::env(BUILD_DIR)/scan_chains.txt
+restitch_scan_chains $::env(BUILD_DIR)/scan_chains.txt
 detailed_placement
 
 # ==============================================================================
@@ -122,7 +172,6 @@ detailed_placement
 # ==============================================================================
 # Port delays count from the mean arrival at the registers, which exists only
 # now, so the constraints are read again.
-set ::clock_tree_built 1
 read_constraints
 set_propagated_clock [all_clocks]
 

@@ -10,6 +10,7 @@ global_placement -density $::env(PLACE_DENSITY)
 
 # ---------------------------------------------------------------- scan chains
 stitch_scan_chains $::env(BUILD_DIR)/scan_chains.txt
+file copy -force $::env(BUILD_DIR)/scan_chains.txt $::env(BUILD_DIR)/scan_chains_placed.txt
 
 # ---------------------------------------------------------------- timing-driven placement
 global_placement -incremental -timing_driven -routability_driven -density $::env(PLACE_DENSITY)

@@ -20,7 +20,12 @@ proc output_net {inst pin} {
   set iterm [$inst findITerm $pin]
   set net [$iterm getNet]
   if {$net eq "NULL"} {
-    set net [odb::dbNet_create [ord::get_db_block] "[$inst getName]_$pin"]
+    set name "[$inst getName]_$pin"
+    set block [ord::get_db_block]
+    for {set index 1} {[$block findNet $name] ne "NULL"} {incr index} {
+      set name "[$inst getName]_${pin}_$index"
+    }
+    set net [odb::dbNet_create $block $name]
     $iterm connect $net
   }
   return $net
@@ -286,4 +291,289 @@ proc stitch_scan_chains {chain_file} {
     puts "scan: chain $chain has $position flops"
   }
   close $out
+}
+
+# ==============================================================================
+# order after the clock tree
+# ==============================================================================
+# Chains stitched by location link flops of different leaves and gates, so a
+# link's common clock path ends near the root, and the derate on the rest of
+# the tree falls on a wire of a few ps that hold repair then pads. Once the
+# tree stands, the core flops are ordered branch by branch (the nearest clock
+# gate above a flop, or the free tree), leaf net by leaf net within a branch.
+# Where a chain passes from one branch to another, a lockup latch on the
+# launching flop's leaf holds the bit for half a cycle. The cfg_clk segment
+# at the head of chain 0 and its latch stay as stitched.
+
+# The nearest clock gate above a clock net, or the clock port.
+proc clock_branch {net} {
+  while {$net ne "NULL" && [llength [$net getBTerms]] == 0} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      error "scan: clock net [$net getName] has no driver"
+    }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match ICG* $master]} {
+      return [$inst getName]
+    } elseif {[regexp {^(BUF|INV|HB)} $master]} {
+      set net [[$inst findITerm A] getNet]
+    } else {
+      error "scan: clock net [$net getName] is driven by [$inst getName] ($master)"
+    }
+  }
+  return "port [[lindex [$net getBTerms] 0] getName]"
+}
+
+proc centre {insts} {
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach inst $insts {
+    lassign [$inst getLocation] x y
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+  }
+  set count [llength $insts]
+  return [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
+}
+
+# Greedy nearest neighbour from a point. Items are {x y payload}; the
+# payloads come back in visiting order, with the last point reached.
+proc nearest_order {items x y} {
+  set ordered {}
+  while {[llength $items] > 0} {
+    set best 0
+    set best_distance 1e18
+    set index 0
+    foreach item $items {
+      set distance [expr {abs([lindex $item 0] - $x) + abs([lindex $item 1] - $y)}]
+      if {$distance < $best_distance} {
+        set best $index
+        set best_distance $distance
+      }
+      incr index
+    }
+    lassign [lindex $items $best] x y payload
+    lappend ordered $payload
+    set items [lreplace $items $best $best]
+  }
+  return [list $ordered $x $y]
+}
+
+proc restitch_scan_chains {chain_file} {
+  set block [ord::get_db_block]
+  set db [ord::get_db]
+  set chains $::env(SCAN_CHAINS)
+
+  # ---------------------------------------------------------------- stitched chains
+  set heads {}
+  set config {}
+  set channel [open $chain_file]
+  while {[gets $channel line] >= 0} {
+    if {[string match #* $line]} {
+      continue
+    }
+    lassign $line chain position name clock stored
+    set inst [$block findInst [string map {\\ {}} $name]]
+    if {$inst eq "NULL"} {
+      error "scan: $name of $chain_file is not in the design"
+    }
+    if {$clock eq "cfg_clk"} {
+      lappend config [list $inst $stored]
+    } elseif {![dict exists $heads $chain]} {
+      dict set heads $chain [[$inst findITerm SI] getNet]
+    }
+  }
+  close $channel
+  if {[dict size $heads] != $chains} {
+    error "scan: $chain_file lists [dict size $heads] chains, not $chains"
+  }
+  set config_insts {}
+  foreach entry $config {
+    lappend config_insts [lindex $entry 0]
+  }
+
+  # The scan_out ports keep their output buffers.
+  set tails {}
+  for {set chain 0} {$chain < $chains} {incr chain} {
+    set port [$block findBTerm "scan_out\[$chain\]"]
+    set net [$port getNet]
+    set driver [$net getFirstOutput]
+    if {$driver ne "NULL" && [string match BUF* [[[$driver getInst] getMaster] getName]]} {
+      dict set tails $chain [[$driver getInst] findITerm A]
+    } else {
+      dict set tails $chain $port
+    }
+  }
+
+  # ---------------------------------------------------------------- unstitch
+  set old_nets {}
+  dict for {chain tail} $tails {
+    if {[$tail getNet] ne "NULL"} {
+      lappend old_nets [[$tail getNet] getName]
+      $tail disconnect
+    }
+  }
+  foreach inst [$block getInsts] {
+    if {[string match scan_out_inverter_* [$inst getName]]} {
+      set output [[$inst findITerm Y] getNet]
+      odb::dbInst_destroy $inst
+      if {$output ne "NULL" && [llength [$output getITerms]] + [llength [$output getBTerms]] == 0} {
+        odb::dbNet_destroy $output
+      }
+    }
+  }
+  set core {}
+  foreach inst [$block getInsts] {
+    if {![string match SDFH* [[$inst getMaster] getName]] || [string match spare_* [$inst getName]]
+        || $inst in $config_insts} {
+      continue
+    }
+    set scan_input [$inst findITerm SI]
+    if {[$scan_input getNet] ne "NULL"} {
+      lappend old_nets [[$scan_input getNet] getName]
+      $scan_input disconnect
+    }
+    lappend core $inst
+  }
+  set keep {}
+  foreach net [dict values $heads] {
+    lappend keep [$net getName]
+  }
+  foreach name [lsort -unique $old_nets] {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && $name ni $keep} {
+      remove_unloaded $net
+    }
+  }
+
+  # ---------------------------------------------------------------- branches and leaves
+  set branch_leaves {}
+  foreach inst $core {
+    set leaf [[$inst findITerm CLK] getNet]
+    set leaf_name [$leaf getName]
+    if {![info exists branch_of($leaf_name)]} {
+      set branch_of($leaf_name) [clock_branch $leaf]
+      set leaf_net($leaf_name) $leaf
+      dict lappend branch_leaves $branch_of($leaf_name) $leaf_name
+    }
+    if {[string match port* $branch_of($leaf_name)] && $branch_of($leaf_name) ne "port clk"} {
+      error "scan: [$inst getName] is clocked from $branch_of($leaf_name)"
+    }
+    lappend leaf_flops($leaf_name) $inst
+  }
+
+  # ---------------------------------------------------------------- order
+  # Branches, leaves and flops are each visited nearest first, starting at
+  # the south-west corner.
+  set x 0
+  set y 0
+  set order {}
+  set remaining [dict keys $branch_leaves]
+  while {[llength $remaining] > 0} {
+    set items {}
+    foreach branch $remaining {
+      set flops {}
+      foreach leaf [dict get $branch_leaves $branch] {
+        lappend flops {*}$leaf_flops($leaf)
+      }
+      lappend items [list {*}[centre $flops] $branch]
+    }
+    lassign [nearest_order $items $x $y] visit
+    set branch [lindex $visit 0]
+    set remaining [lsearch -all -inline -not -exact $remaining $branch]
+
+    set items {}
+    foreach leaf [dict get $branch_leaves $branch] {
+      lappend items [list {*}[centre $leaf_flops($leaf)] $leaf]
+    }
+    lassign [nearest_order $items $x $y] leaves
+    foreach leaf $leaves {
+      set items {}
+      foreach inst $leaf_flops($leaf) {
+        lappend items [list {*}[$inst getLocation] $inst]
+      }
+      lassign [nearest_order $items $x $y] flops x y
+      foreach inst $flops {
+        lappend order [list $inst $branch $leaf]
+      }
+    }
+  }
+
+  # ---------------------------------------------------------------- cut
+  set total [expr {[llength $core] + [llength $config]}]
+  set length [expr {$total / $chains}]
+  set longer [expr {$total % $chains}]
+  set members {}
+  set start 0
+  for {set chain 0} {$chain < $chains} {incr chain} {
+    set size [expr {$length + ($chain < $longer)}]
+    if {$chain == 0} {
+      set size [expr {$size - [llength $config]}]
+    }
+    lappend members [lrange $order $start [expr {$start + $size - 1}]]
+    set start [expr {$start + $size}]
+  }
+
+  # ---------------------------------------------------------------- stitch
+  set latch_master [$db findMaster $::env(SCAN_LOCKUP_CELL)]
+  set latches 0
+  set out [open $chain_file w]
+  puts $out "# chain position instance clock stored"
+  for {set chain 0} {$chain < $chains} {incr chain} {
+    set flops [lindex $members $chain]
+
+    # A synchronizer's first stage never ends a chain.
+    if {[string match *stage1* [[lindex $flops end 0] getName]]} {
+      set flops [lreplace $flops end-1 end [lindex $flops end] [lindex $flops end-1]]
+    }
+
+    set position 0
+    set inverted 0
+    if {$chain == 0} {
+      foreach entry $config {
+        lassign $entry inst stored
+        puts $out "$chain $position [[lindex $entry 0] getName] cfg_clk $inverted"
+        set inverted [expr {!$inverted}]
+        incr position
+      }
+    }
+
+    set previous [dict get $heads $chain]
+    set previous_branch {}
+    set previous_flop {}
+    foreach entry $flops {
+      lassign $entry flop branch leaf
+      if {$previous_flop ne "" && $branch ne $previous_branch} {
+        set latch [odb::dbInst_create $block $latch_master "scan_lockup_latch_$latches"]
+        [$latch findITerm CLK] connect [[$previous_flop findITerm CLK] getNet]
+        [$latch findITerm D] connect $previous
+        set previous [output_net $latch Q]
+        lassign [$previous_flop getLocation] from_x from_y
+        lassign [$flop getLocation] to_x to_y
+        $latch setLocation [expr {($from_x + $to_x) / 2}] [expr {($from_y + $to_y) / 2}]
+        $latch setPlacementStatus PLACED
+        incr latches
+      }
+      [$flop findITerm SI] connect $previous
+      puts $out "$chain $position [$flop getName] clk $inverted"
+      set previous [output_net $flop QN]
+      set inverted [expr {!$inverted}]
+      set previous_branch $branch
+      set previous_flop $flop
+      incr position
+    }
+
+    if {$inverted} {
+      set inverter [odb::dbInst_create $block [$db findMaster $::env(SCAN_END_INVERTER)] "scan_out_inverter_$chain"]
+      [$inverter findITerm A] connect $previous
+      set previous [output_net $inverter Y]
+      $inverter setLocation {*}[$previous_flop getLocation]
+      $inverter setPlacementStatus PLACED
+    }
+    [dict get $tails $chain] connect $previous
+    puts "scan: chain $chain has $position flops"
+  }
+  close $out
+  puts "scan: [dict size $branch_leaves] branches, [array size leaf_flops] leaves, $latches lockup latches"
 }

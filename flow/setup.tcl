@@ -36,10 +36,16 @@ proc read_constraints {} {
   }
 
   # The tester drives both clocks in phase during shift, so the crossings
-  # are repaired for hold here, although the functional constraints leave
-  # them without a hold check.
+  # are repaired for hold here in both directions, although the functional
+  # constraints leave them without a hold check.
   if {![info exists ::timing_view]} {
     unset_path_exceptions -hold -from [get_clocks cfg_clk] -to [get_clocks clk]
+    unset_path_exceptions -hold -from [get_clocks clk] -to [get_clocks cfg_clk]
+
+    # scan_en stays free here for the shift paths through the gates, but it
+    # is constant in both sign-off modes. Into the cfg_clk flops it would be
+    # a crossing timed against clk's port budget, which no mode has.
+    set_false_path -from [get_ports scan_en] -to [get_clocks cfg_clk]
   }
 }
 
