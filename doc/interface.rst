@@ -182,6 +182,12 @@ Code  Meaning
 
 The order of verdicts across tags is free, because lanes finish out of order.
 
+``vrd_data`` is defined only in a cycle in which ``vrd_valid`` is high. In the
+other cycles it holds the word of the last verdict, because the compare stage
+keeps its operands until the next pair arrives. After a reset, until the first
+verdict, it is zero for the cycles of the reset and then undefined, since the
+compare stage's data registers have no reset.
+
 
 5 Register port
 ===============

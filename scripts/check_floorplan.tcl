@@ -57,6 +57,39 @@ if {[llength $corners] != 6 || $notch_x eq ""} {
   pass [format "L outline %.2f x %.2f um, notch from (%.2f, %.2f)" $width $height $notch_x $notch_y]
 }
 
+# A later base keeps the outline of the abstract that the parent has placed.
+set frozen_outline 0
+if {[info exists ::env(FROZEN_LEF)]} {
+  set frozen {}
+  if {[file exists $::env(FROZEN_LEF)]} {
+    set channel [open $::env(FROZEN_LEF)]
+    set lef [read $channel]
+    close $channel
+    if {[regexp {SIZE\s+([0-9.]+)\s+BY\s+([0-9.]+)} $lef -> lef_width lef_height]
+        && [regexp {OBS\s+LAYER\s+\S+\s*;\s*RECT\s+0\s+0\s+\S+\s+([0-9.]+)\s*;\s*RECT\s+0\s+\S+\s+([0-9.]+)\s+\S+\s*;} \
+              $lef -> lef_south lef_west]} {
+      set frozen [list $lef_width $lef_height $lef_west $lef_south]
+    }
+  }
+  if {$frozen eq ""} {
+    fail "no frozen outline read from $::env(FROZEN_LEF)"
+  } else {
+    set outline [list $width $height $notch_x $notch_y]
+    set same 1
+    foreach built $outline wanted $frozen {
+      if {abs($built - $wanted) > 0.0005} {
+        set same 0
+      }
+    }
+    if {$same} {
+      set frozen_outline 1
+      pass "outline equals the frozen abstract $::env(FROZEN_LEF)"
+    } else {
+      fail "outline $outline differs from the frozen abstract $::env(FROZEN_LEF): $frozen"
+    }
+  }
+}
+
 proc in_notch {x y} {
   expr {$x > $::notch_x && $y > $::notch_y}
 }
@@ -96,8 +129,12 @@ set low [expr {$::env(UTILIZATION_TARGET) - $::env(UTILIZATION_TOLERANCE)}]
 set high [expr {$::env(UTILIZATION_TARGET) + $::env(UTILIZATION_TOLERANCE)}]
 set message [format "utilization %.1f%% of %.0f um2 of rows (%d cells), target %s%% within %s" \
   $utilization $row_area $cells $::env(UTILIZATION_TARGET) $::env(UTILIZATION_TOLERANCE)]
-if {$utilization < $low || $utilization > $high} {
+# In the frozen outline the cells may only shrink, so the band's floor holds
+# for a new outline alone, and the figure is reported beside the target.
+if {$utilization > $high || ($utilization < $low && !$frozen_outline)} {
   fail $message
+} elseif {$utilization < $low} {
+  pass "$message, below the band in the frozen outline"
 } else {
   pass $message
 }

@@ -90,10 +90,10 @@ IDLE_UNANNOTATED_MAX := 5
 IDLE_SDC              = $(FINAL_DIR)/$(DESIGN_NAME)_func.sdc
 IDLE_ACTIVITY        ?=
 
-# Half of release 1.3's idle cell power at TT, in mW
-IDLE_POWER_MAX_MW_fpc        := 2.905    # 1.3: 5.810
-IDLE_POWER_MAX_MW_fpc_1ghz   := 3.664    # 1.3: 7.328
-IDLE_POWER_MAX_MW_fpc_4lane  := 3.021    # 1.3: 6.043
+# Release 1.4's idle cell power at TT, in mW
+IDLE_POWER_MAX_MW_fpc        := 2.55
+IDLE_POWER_MAX_MW_fpc_1ghz   := 3.24
+IDLE_POWER_MAX_MW_fpc_4lane  := 2.81
 IDLE_POWER_MAX_MW            ?= $(strip $(IDLE_POWER_MAX_MW_$(SIGNOFF_NAME)))
 
 define idle_power
@@ -161,7 +161,8 @@ check-bad-utilization:
 	@mkdir -p $(BAD_DIR)
 	@CHECK_GOOD_DB=$(FINAL_DB) CHECK_BAD_DEF=$(BAD_DIR)/sparse.def \
 	  $(CHECK_LAYOUT) $(BAD_CASES)/sparse_layout.tcl > $(BAD_DIR)/sparse_layout.log 2>&1
-	$(call expect_failure,check-utilization FINAL_DEF=$(BAD_DIR)/sparse.def CHECKS_DIR=$(BAD_DIR)/run,utilization,accepted)
+	@LEF_IN=$(FROZEN_LEF) LEF_OUT=$(BAD_DIR)/frozen_wider.lef GROW_BY=0.054 tclsh tests/cases/resize_lef.tcl > /dev/null
+	$(call expect_failure,check-utilization FINAL_DEF=$(BAD_DIR)/sparse.def FROZEN_LEF=$(BAD_DIR)/frozen_wider.lef CHECKS_DIR=$(BAD_DIR)/run,utilization,not the frozen one)
 
 check-bad-accumulate-paths:
 	$(call expect_failure,check-accumulate-paths CHECK_EXTRA_SDC=$(BAD_CASES)/accumulate_multicycle.sdc CHECKS_DIR=$(BAD_DIR)/run,accumulate_paths,more than one cycle)

@@ -194,8 +194,16 @@ proc worst_hold {args} {
   # The timer's clock skew is the launch clock arrival less the required
   # time's clock terms, so the launch arrival is taken back from it. A port
   # launches at its own arrival, which its input delay ties to a register.
+  # A path to an output port has no capture clock pin, and its skew holds the
+  # port's reference adjustment, so the launch register's early arrival is read.
+  set clock_pins {}
+  if {![get_property $start is_port]} {
+    set clock_pins [get_pins -of_objects [$start instance] -filter "direction == input && is_clock"]
+  }
   if {[get_property $start is_port]} {
     dict set figures launch [dict get $figures first]
+  } elseif {[get_property [dict get $figures end] is_port] && [llength $clock_pins] == 1} {
+    dict set figures launch [get_property [lindex $clock_pins 0] arrival_min_rise]
   } else {
     dict set figures launch [expr {[ps [$worst clk_skew]] + [dict get $figures required] - [dict get $figures hold]}]
   }

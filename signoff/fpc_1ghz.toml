@@ -121,9 +121,9 @@ built     = "$build/final/fpc_spares.txt"
 # ==============================================================================
 # power
 # ==============================================================================
-# Cell power at the workload at least 10% below release 1.3's 22.242 mW (clock,
-# registers and logic; the SRAMs' share rests on typical-only views).
+# Cell power at the workload not above release 1.4's (clock, registers and
+# logic; the SRAMs' share rests on typical-only views).
 [[goal]]
 figure = "cell_power_mw"
 value  = "clock_power_mw + sequential_power_mw + combinational_power_mw"
-max    = 20.01
+max    = 18.48

@@ -22,8 +22,18 @@ close $channel
 if {![regexp -line {utilization ([0-9.]+)% of ([0-9.]+) um2 of rows \(([0-9]+) cells\)} $log -> utilization rows cells]} {
   finish FAIL "not run: no utilization line in $::env(CHECK_LOG)"
 }
+set frozen [regexp -line {^ok   outline equals the frozen abstract} $log]
 set low $::env(UTILIZATION_MIN)
 set high $::env(UTILIZATION_MAX)
 set message [format "%.1f%% of %.0f um2 of rows (%d cells), target %s%%, accepted %s%% to %s%%" \
   $utilization $rows $cells $::env(UTILIZATION_TARGET) $low $high]
-finish [expr {$utilization < $low || $utilization > $high ? "FAIL" : "PASS"}] $message
+
+# Below the band only in the frozen outline, where cells may only shrink.
+if {$utilization > $high} {
+  finish FAIL $message
+} elseif {$utilization < $low && !$frozen} {
+  finish FAIL "$message, and the outline is not the frozen one"
+} elseif {$utilization < $low} {
+  finish PASS "$message, below the band in the frozen outline"
+}
+finish PASS $message
