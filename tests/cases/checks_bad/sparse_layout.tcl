@@ -14,7 +14,7 @@ set index 0
 set removed 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
-  if {[$master isBlock] || [$master isFiller]} {
+  if {[$master isBlock] || [$master isFiller] || [$inst isDoNotTouch] || [string match spare_* [$inst getName]]} {
     continue
   }
   if {[incr index] % 2 == 0} {
