@@ -42,10 +42,12 @@ proc read_constraints {} {
     unset_path_exceptions -hold -from [get_clocks cfg_clk] -to [get_clocks clk]
     unset_path_exceptions -hold -from [get_clocks clk] -to [get_clocks cfg_clk]
 
-    # scan_en stays free here for the shift paths through the gates, but it
-    # is constant in both sign-off modes. Into the cfg_clk flops it would be
-    # a crossing timed against clk's port budget, which no mode has.
-    set_false_path -from [get_ports scan_en] -to [get_clocks cfg_clk]
+    # scan_en stays free here, so that the scan and functional inputs of the
+    # flops and the gates' test enables are all timed. Its own paths are not:
+    # both sign-off modes hold it constant by case analysis, and against the
+    # functional port budget it would fail gate and crossing checks that no
+    # mode has.
+    set_false_path -from [get_ports scan_en]
   }
 }
 
