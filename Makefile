@@ -167,7 +167,7 @@ $(BUILD_DIR)/eco.odb: $(STAMPS)/eco
 eco: $(BUILD_DIR)/eco.odb
 
 $(STAMPS)/final: $(BUILD_DIR)/$(ROUTED).odb flow/setup.tcl tools/tools.mk flow/final.tcl flow/report.tcl flow/report_stage.tcl flow/spares.tcl FORCE
-	$(call stamp,FILL_CELLS ROUTED)
+	$(call stamp,FILL_CELLS ROUTED LEAKAGE_SLACK)
 
 # A functional ECO revision makes its final database from the base's instead.
 ifeq ($(FUNCTIONAL_ECO),)

@@ -163,6 +163,11 @@ export CFG_CLOCK_BALANCE    := 10
 # ==============================================================================
 # routing and fill
 # ==============================================================================
+# An LVT cell returns to RVT where every path through it keeps this many ps at
+# SS, above the worst slack of every build after routing, so that the swap
+# takes no setup margin from the block.
+export LEAKAGE_SLACK := 120
+
 export ROUTE_ADJUSTMENT := 0.25
 FILL_MASTERS            := FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10
 export FILL_CELLS       := $(foreach vt,R L,$(addsuffix _ASAP7_75t_$(vt),$(FILL_MASTERS)))

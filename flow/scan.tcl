@@ -273,7 +273,11 @@ proc stitch_scan_chains {chain_file} {
     }
 
     if {$inverted} {
-      set inverter [odb::dbInst_create $block [$db findMaster $::env(SCAN_END_INVERTER)] "scan_out_inverter_$chain"]
+      set name "scan_out_inverter_$chain"
+      for {set index 1} {[$block findInst $name] ne "NULL"} {incr index} {
+        set name "scan_out_inverter_${chain}_$index"
+      }
+      set inverter [odb::dbInst_create $block [$db findMaster $::env(SCAN_END_INVERTER)] $name]
       [$inverter findITerm A] connect $previous
       set previous [output_net $inverter Y]
       $inverter setLocation {*}[[lindex $flops end] getLocation]
@@ -414,11 +418,16 @@ proc restitch_scan_chains {chain_file} {
       $tail disconnect
     }
   }
+  # Repair may have merged a chain's end inverter with an equal one of the
+  # logic, so an inverter that still drives a load stays.
   foreach inst [$block getInsts] {
     if {[string match scan_out_inverter_* [$inst getName]]} {
       set output [[$inst findITerm Y] getNet]
+      if {$output ne "NULL" && [llength [$output getITerms]] + [llength [$output getBTerms]] > 1} {
+        continue
+      }
       odb::dbInst_destroy $inst
-      if {$output ne "NULL" && [llength [$output getITerms]] + [llength [$output getBTerms]] == 0} {
+      if {$output ne "NULL"} {
         odb::dbNet_destroy $output
       }
     }

@@ -43,11 +43,13 @@ proc read_constraints {} {
     unset_path_exceptions -hold -from [get_clocks clk] -to [get_clocks cfg_clk]
 
     # scan_en stays free here, so that the scan and functional inputs of the
-    # flops and the gates' test enables are all timed. Its own paths are not:
-    # both sign-off modes hold it constant by case analysis, and against the
-    # functional port budget it would fail gate and crossing checks that no
-    # mode has.
-    set_false_path -from [get_ports scan_en]
+    # flops and the gates' test enables are all timed. Once the tree stands
+    # its own paths are not: both sign-off modes hold it constant by case
+    # analysis, and against the functional port budget it would fail gate and
+    # crossing checks that no mode has.
+    if {[info exists ::clock_tree_built]} {
+      set_false_path -from [get_ports scan_en]
+    }
   }
 }
 

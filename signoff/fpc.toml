@@ -44,8 +44,8 @@ reason = "scan flops, chains and the lockup latch are added after synthesis"
 # ------------------------------------------------------------------------------
 [[allow]]
 what   = "latch"
-names  = ["scan_lockup_latch"]
-reason = "lockup latch between the cfg_clk segment and the core flops of scan chain 0"
+names  = ["scan_lockup_latch", "scan_lockup_latch_*"]
+reason = "lockup latches: between the cfg_clk segment and the core flops of scan chain 0, and where a chain passes from one clock branch to another (specification, section 7.4)"
 
 [[allow]]
 what   = "unread_input"
