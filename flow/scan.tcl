@@ -33,7 +33,7 @@ proc output_net {inst pin} {
 
 # A net that feeds nothing loses its buffer or tie driver, back to the tie.
 proc remove_unloaded {net} {
-  if {[llength [$net getBTerms]] > 0} {
+  if {[llength [$net getBTerms]] > 0 || [info exists ::scan_kept_nets([$net getName])]} {
     return
   }
   set drivers {}
@@ -273,11 +273,7 @@ proc stitch_scan_chains {chain_file} {
     }
 
     if {$inverted} {
-      set name "scan_out_inverter_$chain"
-      for {set index 1} {[$block findInst $name] ne "NULL"} {incr index} {
-        set name "scan_out_inverter_${chain}_$index"
-      }
-      set inverter [odb::dbInst_create $block [$db findMaster $::env(SCAN_END_INVERTER)] $name]
+      set inverter [odb::dbInst_create $block [$db findMaster $::env(SCAN_END_INVERTER)] "scan_out_inverter_$chain"]
       [$inverter findITerm A] connect $previous
       set previous [output_net $inverter Y]
       $inverter setLocation {*}[[lindex $flops end] getLocation]
@@ -445,16 +441,18 @@ proc restitch_scan_chains {chain_file} {
     }
     lappend core $inst
   }
-  set keep {}
+  # The chain heads stay, also where removal reaches them from behind.
+  array unset ::scan_kept_nets
   foreach net [dict values $heads] {
-    lappend keep [$net getName]
+    set ::scan_kept_nets([$net getName]) 1
   }
   foreach name [lsort -unique $old_nets] {
     set net [$block findNet $name]
-    if {$net ne "NULL" && $name ni $keep} {
+    if {$net ne "NULL"} {
       remove_unloaded $net
     }
   }
+  array unset ::scan_kept_nets
 
   # ---------------------------------------------------------------- branches and leaves
   set branch_leaves {}
@@ -574,7 +572,11 @@ proc restitch_scan_chains {chain_file} {
     }
 
     if {$inverted} {
-      set inverter [odb::dbInst_create $block [$db findMaster $::env(SCAN_END_INVERTER)] "scan_out_inverter_$chain"]
+      set name "scan_out_inverter_$chain"
+      for {set index 1} {[$block findInst $name] ne "NULL"} {incr index} {
+        set name "scan_out_inverter_${chain}_$index"
+      }
+      set inverter [odb::dbInst_create $block [$db findMaster $::env(SCAN_END_INVERTER)] $name]
       [$inverter findITerm A] connect $previous
       set previous [output_net $inverter Y]
       $inverter setLocation {*}[$previous_flop getLocation]
