@@ -136,7 +136,7 @@ CTS_SETTINGS   := CTS_BUFFERS CTS_ROOT_BUFFER CTS_MAX_SKEW CTS_MAX_SINK_SLEW CTS
 ROUTE_SETTINGS := MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLK_ROUTING_LAYER ROUTE_ADJUSTMENT HOLD_SLACK_MARGIN SETUP_SLACK_MARGIN \
                   SLVT_CELLS SLVT_STAGES SLVT_SLACK_MARGIN SLVT_REPAIR_ARGS
 
-$(STAMPS)/cts: $(BUILD_DIR)/place.odb flow/setup.tcl tools/tools.mk flow/cts.tcl flow/report.tcl flow/report_stage.tcl flow/spares.tcl $(SDC_FILES) FORCE
+$(STAMPS)/cts: $(BUILD_DIR)/place.odb flow/setup.tcl tools/tools.mk flow/cts.tcl flow/scan.tcl flow/report.tcl flow/report_stage.tcl flow/spares.tcl $(SDC_FILES) FORCE
 	$(call stamp,$(CTS_SETTINGS))
 
 $(BUILD_DIR)/cts.odb: $(STAMPS)/cts

@@ -10,8 +10,9 @@ The architecture was reviewed before design work, and each finding below was
 adopted or not as its row states. Findings R1 to R14 come from the first review of
 the architecture, S1 to S5 from a second one, D1 to D4 from the review of the
 four-lane derivative's plan, E1 to E5 from the review of the spare cells and
-the first metal-only revision, and P1 to P5 from the review of the power
-recovery of release 1.4. Every adopted fix is part of the
+the first metal-only revision, P1 to P5 from the review of the power
+recovery of release 1.4, and H1 to H5 from the review of the area, hold and
+leakage recovery of release 1.5. Every adopted fix is part of the
 specification (doc/spec.rst) and the interface (doc/interface.rst). A testbench run
 is named by its ``test`` argument, and a check of the project's own by its name
 under scripts/checks.
@@ -445,3 +446,81 @@ findings are listed in the following table.
        first lines ask for.
      - CI equivalence of each build's placed netlist; the gate count in the
        synthesis and placement gate reports
+
+
+6 Area, hold and leakage recovery of release 1.5
+================================================
+
+The plan of the recovery (run record runs/13_hold_recovery.rst) was reviewed
+before the work, and the findings are listed in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 28 8 34 25
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - H1
+     - The rounder copies its record from stage to stage, each stage behind its
+       own gate, and the gates took the clock some 250 ps before their
+       registers, so the branches split near the root. At FF the hold
+       requirement (derate, skew, uncertainty, the 15 ps margin and the hold
+       time) exceeds the 39 to 45 ps clock-to-output, and no reorder touches
+       these paths. The plan's parts also left out hold time and
+       clock-to-output.
+     - medium
+     - The class of paths between gated banks is measured with every part of
+       the requirement. Gates placed at their banks' centre were tried and gave
+       more hold buffers and a later tree, so they were not adopted; the class
+       fell with smaller banks and a shallower tree instead. The target stays
+       at release 1.3's count.
+     - hold buffers by class before and after in each build (make
+       hold-classes); hold at SS and FF in both modes at sign-off
+   * - H2
+     - The target is sign-off's mean register arrival, which the parent
+       balances to, not the tree builder's range. It rose 71.3 ps in the
+       release and 66.0 ps in the derivative, and a second gate level adds 50
+       to 90 ps.
+     - high
+     - The target is sign-off's mean arrival of ``clk`` at SS, at most 1.3's
+       plus 40 ps. The trees of all three builds are read by level (make
+       tree-levels), and the attempts at the depth that sets the mean are
+       recorded with their figures.
+     - mean arrival from each sign-off, 1.3, 1.4 and 1.5, in the run record;
+       the tree report by level
+   * - H3
+     - The 80 ps setup aim keeps repair sizing the longest paths, and sign-off
+       reads 9 to 13 ps better than the flow, so spending the aim would cut the
+       derivative's setup slack to the low tens of ps.
+     - high
+     - Setup repair keeps its 80 ps aim, and each build's setup at SS at
+       sign-off stays within 20 ps of 1.4's. Leakage comes back through fewer
+       hold buffers, multiplexers and tree cells.
+     - setup at SS of each build's sign-off against 1.4's; leakage at SS by
+       threshold voltage (make leakage-report)
+   * - H4
+     - With thousands of hold buffers and multiplexers gone, the utilization
+       falls below the floor of the floorplan check and the own utilization
+       check, and the plan had dropped the target silently.
+     - medium
+     - The specification (section 9.2) states how a later base in the frozen
+       outline is checked: the outline against the frozen abstract, the band's
+       upper bound, and the figure beside the 54% that fixed the outline. No
+       cell is added to hold a figure.
+     - floorplan check and utilization check of each build; make
+       check-floorplan-bad-outline and the utilization check's bad input fail
+       on an abstract one site wider
+   * - H5
+     - A chain that keeps each gate's flops together changes branch some 100 to
+       130 times, so a lockup latch at each change costs about 120 latches
+       against some 2,500 buffers, and order alone cannot take the skew, since
+       the SS-to-FF ratio of arrival differs between branches.
+     - low
+     - The chains are stitched again after the tree, branch by branch and leaf
+       by leaf, with a lockup latch where a chain changes branch, counted in
+       the placed cells.
+     - own check scan-shift through every chain; shift-mode hold at SS and FF
+       at sign-off; the latch count in the run record

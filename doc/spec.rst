@@ -515,10 +515,17 @@ by a maximum delay of 1.25 ns, one core period. The held bits then settle before
 the synchronized request or acknowledge is used, which takes at least one further
 cycle of the receiving clock.
 
+In ``shift`` the tester drives both clocks in phase, and the chains pass from the
+``cfg_clk`` flops to the core flops, so both directions are timed for hold there.
+The ``cfg_clk`` tree takes a chain of delay cells at its root that brings its
+mean arrival within 10 ps of ``clk``'s at FF or SS, whichever it reaches first.
+Without it the ``cfg_clk`` flops were clocked some 150 ps ahead of the core at FF,
+and hold repair paid for the skew with some 330 buffers.
+
 6.3 Resets
 ----------
 
-All flops reset synchronously. ``rst_n`` is synchronous to ``clk`` at the port and
+Every reset is synchronous, and the data banks named in section 7.1 have none. ``rst_n`` is synchronous to ``clk`` at the port and
 ``cfg_rst_n`` to ``cfg_clk``. A reset of either domain alone is specified, and no
 port accepts a transfer while the logic behind it is in reset.
 
@@ -550,9 +557,14 @@ registers of a pipeline stage load when the stage before it holds a valid
 record, and record fields, table entries and counters load on their own write
 strobes or increments. A register whose stage is empty keeps its old value, so
 each reader takes it only under the stage's valid bit, a write strobe, or a
-select driven by such a bit. The synchronous reset is part of every enable
+select driven by such a bit. Control registers and the banks listed below as
+keeping a reset have the synchronous reset in their enable
 (``if (rst) x <= '0; else if (load) x <= next;``), so a gated flop takes every
-reset edge whatever its stage holds.
+reset edge whatever its stage holds. The data banks of the lane's prefetch,
+multiply, align and result stages, the rounder's stages and the compare stage
+have no reset (``if (load) x <= next;``), because synthesis turns a load enable
+into a clock gate only where no synchronous reset stands beside it, and each of
+them is read only under a valid bit that resets and loads at the same edge.
 
 Synthesis turns the enable of every bank of 8 or more bits on ``clk`` into an
 integrated clock gate, with ``scan_en`` on its test enable. A smaller enable
@@ -562,45 +574,45 @@ lane gates (section 7.3), and a lane register with an enable sits behind both.
 The gated banks of the three-lane block are listed in the following table. Lane
 rows count one lane, and the four-lane derivative adds a lane and a fourth write
 count. The gate count of each bank is taken from the register record of the
-800 MHz build's synthesis, in which a gate takes at most 128 bits.
+800 MHz build's synthesis, in which a gate takes at most 64 bits.
 
 =============  ==============================================  ===========  ================================================  =====
 Unit           Bank                                            Bits         Enable                                            Gates
 =============  ==============================================  ===========  ================================================  =====
-Ingest         Skid buffer, each entry                         4 x 147      beat pushed into the entry, or accept while the   8
+Ingest         Skid buffer, each entry                         4 x 147      beat pushed into the entry, or accept while the   12
                                                                             entry above holds a beat
 Ingest         Record tag, opcode, mode and lane               16           first beat of a record written                    1
 Ingest         Record malformed bit and beat count             8            beat written                                      1
-Ingest         Queue write address and data, beat record       294          beat written                                      4
+Ingest         Queue write address and data, beat record       294          beat written                                      6
 Ingest         Queue write count, each lane                    3 x 9        beat written to the lane                          3
-Ingest         Key stage                                       70           ``beat_valid``                                    1
+Ingest         Key stage                                       70           ``beat_valid``                                    2
 Ingest         Pair stage                                      50           ``key_valid``                                     1
 Ingest         Top stage                                       40           ``pair_valid``                                    1
 Ingest         Running record fields                           28           ``top_valid``                                     1
 Ingest         Running maximum key and term                    10           ``top_valid`` with a first beat or a new maximum  1
-Ingest         Issue table entry and tag                       71           ``run_end``                                       1
+Ingest         Issue table entry and tag                       71           ``run_end``                                       2
 Lane           Tag list, each entry                            16 x 7       ``tl_push`` at the write pointer                  0
 Lane           Metadata buffer, each entry                     3 x 36       ``md_rvalid`` at the write index                  3
 Lane           Queue read beat                                 31           queue read issued                                 1
-Lane           Prefetch buffer, each entry                     2 x 159      fill or shift of the entry                        2
-Lane           Multiply stage                                  144          ``buf_valid`` without stall                       1
-Lane           Align stage                                     454          ``mul_valid`` without stall                       1
+Lane           Prefetch buffer, each entry                     2 x 159      fill or shift of the entry                        6
+Lane           Multiply stage                                  144          ``buf_valid`` without stall                       3
+Lane           Align stage                                     454          ``mul_valid`` without stall                       8
 Lane           Sum                                             192          accumulate or clear                               0
 Lane           Sum truncation count and special flags          49           accumulate                                        2
 Lane           Sum record                                      25           accumulate of a record's first term               1
-Lane           Result                                          266          result taken, direct or from the sum              0
-Rounder        Input register                                  266          a lane result valid                               0
-Rounder        Magnitude stage                                 342          ``in_valid``                                      3
-Rounder        Normalization stage                             127          ``mag_valid``                                     1
-Rounder        Rounding stage                                  115          ``norm_valid``                                    1
-Rounder        Reference output                                53           ``rnd_valid``                                     0
+Lane           Result                                          266          result taken, direct or from the sum              5
+Rounder        Input register                                  266          a lane result valid                               5
+Rounder        Magnitude stage                                 342          ``in_valid``                                      6
+Rounder        Normalization stage                             127          ``mag_valid``                                     2
+Rounder        Rounding stage                                  115          ``norm_valid``                                    2
+Rounder        Reference output                                53           ``rnd_valid``                                     1
 Retirement     Skid buffer, each entry                         4 x 44       push at the write pointer                         4
 Retirement     Act stage reference                             53           ``ref_valid``                                     1
 Retirement     Act stage retirement                            44           ``head_valid``                                    1
 Retirement     Bypass word                                     53           retirement table write                            1
-Compare        Compare stage                                   193          ``pair_valid``                                    0
-Compare        Verdict copy for the log, counters, busy tags   107          ``compare_valid``                                 1
-Compare        Log word and address                            136          log write in the next cycle                       2
+Compare        Compare stage                                   193          ``pair_valid``                                    4
+Compare        Verdict copy for the log, counters, busy tags   107          ``compare_valid``                                 2
+Compare        Log word and address                            136          log write in the next cycle                       3
 Compare        Log entry count and overflow                    10           LOG_CLEAR, or a verdict kept by the log           1
 Registers      Verdict counters, each                          6 x 32       COUNT_CLEAR, or the counter's step                6
 Registers      Access address, write bit and data              27           request taken in the idle state                   0
@@ -611,13 +623,13 @@ Registers      LOG_INDEX                                       8            writ
 
 A bank without a gate keeps the multiplexer of its enable. The access and read
 data registers of the register unit are excluded by name as the register port's
-registers (section 7.2). Synthesis takes no enable of the rounder's input and
-reference output, the compare stage, the rounded result, and each lane's
-prefetch data, align terms, sum, result and tag list, about 560 bits in the
-rounder and compare unit and 1,300 in each lane. Named alone to the gating
-step, these registers get no gate either, and their enables are not reported as
-late. They include the launch points of the longest paths that synthesis
-reports, and the lane banks among them sit behind the lane's gate.
+registers (section 7.2). Three banks keep their reset and so their multiplexer.
+The lane's sum must start at zero, because the first record after a reset adds
+to it without a mask in the carry path. The tag list's rows are 7 bits, below
+the 8-bit bank size. Ingest's beat record (30 bits) shares its enable with
+record state that needs the reset. A flop of a gated bank that stays a
+multiplexer is one whose load also depends on a condition of its own, such as a
+record field merged from two sources.
 
 The bypass word of the retirement unit is read by a pair only after a table read
 of the word being written in the same cycle, so it loads with table writes
@@ -671,7 +683,8 @@ reset, so the gated flops see reset edges. Its test enable is ``scan_en``.
 
 The lane gate's reset term matters only at power-up. Every gated register of a
 lane except its 192-bit sum is rewritten before use, and is read only under valid
-bits, counts or pointers that are not gated. The sum is cleared as each result
+bits, counts or pointers that are not gated. The registers without a reset stay
+unknown until their first load, which the four-state reset check allows. The sum is cleared as each result
 leaves, so an idle lane holds a zero sum and the next record adds to zero. A lane
 that holds a record when a core reset begins keeps its gate enabled on the first
 resetting edge through its own busy state. After power-up, however, a lane can
@@ -684,10 +697,17 @@ after each.
 7.4 Scan
 --------
 
-Scan replaces all flops and forms 16 chains, balanced within 10 flops and
-stitched in placement order. The ``cfg_clk`` flops form one segment at the head of
-one chain, joined to the core flops behind it through a lockup latch. The chain
-ports ``scan_in`` and ``scan_out`` are 16 bits each.
+Scan replaces all flops and forms 16 chains, balanced within 10 flops. The
+chains are stitched once at placement and again after the clock tree is built,
+in the order of the tree: branch by branch (the nearest clock gate above a flop,
+or the free tree) and leaf by leaf within a branch, so that most links share
+their last clock buffer and need no hold buffer. Where a chain passes from one
+branch to another, a lockup latch clocked by the launching flop's leaf holds the
+bit for half a cycle, and each latch is counted in the placed cells. The
+``cfg_clk`` flops form one segment at the head of chain 0, joined to the core
+flops behind it through a lockup latch on ``cfg_clk``. The chain list and the
+shift test are taken from the final netlist. The chain ports ``scan_in`` and
+``scan_out`` are 16 bits each.
 
 The flow's constraints leave ``scan_en`` free, so that shift paths through the
 gated clocks are timed and repaired for hold. Sign-off holds it at 0 in ``func``
@@ -819,6 +839,21 @@ The macros keep their places relative to the east and north edges, so queue 2
 and the log move east with the edge. The edge rows were removed after the
 freeze (section 9.1), which takes 50 um2 of rows and raises the utilization of
 the rows by about 0.2%.
+
+A later base keeps the frozen outline, so its utilization falls as its cells
+shrink, and it is checked as follows.
+
+* The die outline must equal that of the frozen abstract (the committed LEF of
+  the build: bounding box, south leg and west leg), and the abstract itself is
+  compared byte for byte with the frozen one at sign-off.
+* The utilization must not exceed the band's upper bound (58% of the rows at
+  placement, 60% when routed), which keeps the block routable.
+* Below the band's lower bound the figure is reported beside the 54% that fixed
+  the outline, and passes only in the frozen outline. No cell is added to hold a
+  figure.
+
+The floorplan check and the project's utilization check apply these rules, and
+each fails on an abstract one site wider than the built outline.
 
 9.3 Macro placement
 -------------------

@@ -27,6 +27,7 @@ OTHER      = ("other",      0xC4C4C4, None)
 
 # Clock gates are drawn over the cells, enlarged so that each stays visible.
 CLOCK_GATE = ("clock gate", 0x000000, r"^ICG")
+LOCKUP     = ("lockup latch", 0xFFD700, r"^DLL")
 GATE_MARK  = 1.2
 
 # ---------------------------------------------------------------- macros and pins
@@ -387,11 +388,13 @@ def draw_placement(design, masters, path):
     picture.layer(0xFFFFFF, 0x000000, hollow=True, width=2).insert(die)
     macros = draw_macros(picture, design, masters, 0xF2F2F2)
 
-    gates = picture.layer(CLOCK_GATE[1])
-    for name, component in logic.items():
-        if re.match(CLOCK_GATE[2], component["master"]):
-            counts[CLOCK_GATE[0]] += 1
-            gates.insert(cell_box(component, masters, design["units"]).enlarged(um(GATE_MARK)))
+    marked = {}
+    for label, colour, pattern in (CLOCK_GATE, LOCKUP):
+        marked[label] = picture.layer(colour)
+        for name, component in logic.items():
+            if re.match(pattern, component["master"]):
+                counts[label] += 1
+                marked[label].insert(cell_box(component, masters, design["units"]).enlarged(um(GATE_MARK)))
 
     # pins by group
     marks = picture.layer(0x000000)
@@ -411,11 +414,12 @@ def draw_placement(design, masters, path):
     unit_labels = {label for label, _, _ in UNITS}
     entries = [(label, cells[label], "fill") for label, _, _ in reversed(order)
                if counts[label] or label not in unit_labels]
-    entries += [(CLOCK_GATE[0], gates, "fill"), ("macro", macros, "fill"), ("pin", marks, "pin")]
+    entries += [(CLOCK_GATE[0], marked[CLOCK_GATE[0]], "fill"), (LOCKUP[0], marked[LOCKUP[0]], "fill"),
+                ("macro", macros, "fill"), ("pin", marks, "pin")]
     draw_legend(picture, legend_corner(picture, die), "fpc placement", entries)
 
     picture.save(path, picture.top.bbox().enlarged(um(3)))
-    for label, _, _ in order + [CLOCK_GATE]:
+    for label, _, _ in order + [CLOCK_GATE, LOCKUP]:
         print(f"  {label:<12} {counts[label]:>6} cells")
 
 
