@@ -169,29 +169,26 @@ parent's grid and package take the rest of the chip's budget.
 The block has two clocks, as the following table shows. The insertion delay is
 the mean arrival of the clock at the block's registers, measured from its pin,
 and the port register skew is the largest distance of a port register's clock
-from that mean. The figures are those of the release's 1.4 sign-off (commit
-e351fa0).
+from that mean. The figures are those of the release's 1.5 sign-off (commit
+1ea92ff).
 
 ===========  =======  ======================  =========  =========  =========  ==========
 Port         Period   Pin                     Insertion  Insertion  Insertion  Port skew
                                               SS (ps)    TT (ps)    FF (ps)    SS (ps)
 ===========  =======  ======================  =========  =========  =========  ==========
-``clk``      1.25 ns  west edge, y = 64.428   331.8      227.7      170.0      32.1
-``cfg_clk``  10 ns    south edge, x = 67.404  72.6       51.0       38.6       0.5
+``clk``      1.25 ns  west edge, y = 64.428   304.5      211.8      160.1      22.5
+``cfg_clk``  10 ns    south edge, x = 67.404  331.0      227.3      167.3      0.5
 ===========  =======  ======================  =========  =========  =========  ==========
 
 The port budgets of section 7 are counted from the clock at the block's
 registers. The parent must therefore deliver ``clk`` to the block's pin earlier
 than to the registers that exchange data with it, by the insertion delay of the
 corner at hand. The timing views carry the insertion as clock tree path arcs.
-With a BUFx2 driving the pin they span 99.4 to 374.8 ps at SS and 48.6 to
-190.0 ps at FF for ``clk``, and 65.4 to 78.2 ps at SS and 34.7 to 41.7 ps at
-FF for ``cfg_clk``. The earliest arcs of ``clk`` end at the clock pins of
-the three lane gates, which stand near the root of the gated tree and see the
-clock about 65 ps after the pin at SS. The middle of the range therefore lies
-about 95 ps before the registers' mean arrival at SS. The parent must balance
-``clk`` against the insertion delay of the table, not against the middle of
-the arcs.
+With a BUFx2 driving the pin they span 218.4 to 353.0 ps at SS and 118.5 to
+183.6 ps at FF for ``clk``, and 318.9 to 341.1 ps at SS and 161.7 to 171.9 ps
+at FF for ``cfg_clk``. The middle of the ``clk`` range lies some 20 ps before
+the registers' mean arrival at SS. The parent must balance ``clk`` against the
+insertion delay of the table, not against the middle of the arcs.
 
 ``cfg_clk`` is asynchronous to ``clk`` in functional mode and need not be
 balanced against it. Every path between the two clocks inside the block ends in
@@ -246,20 +243,20 @@ input with a BUFx2. No port path passes an SRAM, so these figures are not estima
 =====================  ==========  ==========  ==========  ==========
 Interface              Setup, SS   Hold, SS    Setup, FF   Hold, FF
 =====================  ==========  ==========  ==========  ==========
-issue inputs           +399.2 ps   +89.5 ps    +558.7 ps   +35.5 ps
-``issue_tready``       +468.1 ps   +151.5 ps   +598.0 ps   +68.8 ps
-retirement inputs      +407.3 ps   +120.8 ps   +571.8 ps   +40.9 ps
-``ret_tready``         +524.2 ps   +102.3 ps   +614.4 ps   +52.8 ps
-verdict                +390.9 ps   +79.8 ps    +489.0 ps   +38.1 ps
-``rst_n``              +378.2 ps   +106.7 ps   +546.7 ps   +44.2 ps
-register port inputs   +5613.1 ps  +51.9 ps    +5682.6 ps  +18.9 ps
-register port outputs  +5520.5 ps  +149.5 ps   +5644.6 ps  +65.2 ps
-scan inputs            +441.7 ps   +52.3 ps    +580.4 ps   +17.8 ps
-scan outputs           +209.2 ps   +146.4 ps   +412.2 ps   +63.9 ps
+issue inputs           +453.7 ps   +75.8 ps    +582.7 ps   +22.5 ps
+``issue_tready``       +477.0 ps   +146.0 ps   +600.9 ps   +66.2 ps
+retirement inputs      +467.7 ps   +88.8 ps    +593.8 ps   +28.3 ps
+``ret_tready``         +504.8 ps   +123.9 ps   +612.4 ps   +55.7 ps
+verdict                +354.1 ps   +112.2 ps   +475.6 ps   +51.2 ps
+``rst_n``              +447.5 ps   +75.6 ps    +588.6 ps   +26.0 ps
+register port inputs   +5545.1 ps  +55.1 ps    +5650.1 ps  +17.6 ps
+register port outputs  +5511.0 ps  +132.1 ps   +5640.8 ps  +58.0 ps
+scan inputs            +452.2 ps   +41.1 ps    +590.7 ps   +15.3 ps
+scan outputs           +199.8 ps   +140.7 ps   +400.3 ps   +64.8 ps
 =====================  ==========  ==========  ==========  ==========
 
 The smallest margins are those for hold at FF on the register port and scan
-inputs, 18 to 19 ps. If the parent's clock reaches the block's pin late against
+inputs, 15 to 18 ps. If the parent's clock reaches the block's pin late against
 the parent's own registers, these margins are the first to go.
 
 7.2 Shift mode
@@ -412,7 +409,7 @@ the same floorplan and routing.
 -----------
 
 The insertion delays of both grades are given in the following table. The
-ranges are the spans of the clock tree path arcs in the 1.4 timing views with
+ranges are the spans of the clock tree path arcs in the 1.5 timing views with
 a BUFx2 driving the pin, as read by the parent check, and the means are the
 mean arrival at the block's registers at sign-off.
 
@@ -420,16 +417,15 @@ mean arrival at the block's registers at sign-off.
 Port         Grade    Period   Arcs SS (ps)      Arcs FF (ps)      Mean SS  Mean TT  Mean FF
                                                                    (ps)     (ps)     (ps)
 ===========  =======  =======  ================  ================  =======  =======  =======
-``clk``      800 MHz  1.25 ns  99.4 to 374.8     48.6 to 190.0     331.8    227.7    170.0
-``clk``      1 GHz    1.0 ns   121.9 to 335.3    63.6 to 171.7     286.6    198.6    149.8
-``cfg_clk``  800 MHz  10 ns    65.4 to 78.2      34.7 to 41.7      72.6     51.0     38.6
-``cfg_clk``  1 GHz    10 ns    69.8 to 82.0      37.0 to 43.4      76.4     53.4     40.2
+``clk``      800 MHz  1.25 ns  218.4 to 353.0    118.5 to 183.6    304.5    211.8    160.1
+``clk``      1 GHz    1.0 ns   311.7 to 401.7    166.8 to 208.2    356.7    248.5    187.7
+``cfg_clk``  800 MHz  10 ns    318.9 to 341.1    161.7 to 171.9    331.0    227.3    167.3
+``cfg_clk``  1 GHz    10 ns    365.6 to 388.6    185.3 to 195.6    377.1    258.8    190.3
 ===========  =======  =======  ================  ================  =======  =======  =======
 
 The parent delivers ``clk`` early by the grade's mean insertion, as section 6
-describes, and the earliest arcs again end at the lane gates. The port
-register skew of ``clk`` at SS is 40.3 ps against the grade's limit of 50 ps,
-and 32.1 ps in the release. The clock uncertainties are those of section 6.
+describes. The port register skew of ``clk`` at SS is 29.9 ps against the
+grade's limit of 50 ps, and 22.5 ps in the release. The clock uncertainties are those of section 6.
 Every path between ``clk`` and ``cfg_clk`` is bounded by 1.0 ns, one period
 of the grade's ``clk``.
 
@@ -453,17 +449,17 @@ Port group     Setup SS   Setup SS   Hold SS  Hold SS  Setup FF   Setup FF   Hol
                800 MHz    1 GHz      800 MHz  1 GHz    800 MHz    1 GHz      800 MHz  1 GHz
                (ps)       (ps)       (ps)     (ps)     (ps)       (ps)       (ps)     (ps)
 =============  =========  =========  =======  =======  =========  =========  =======  =======
-issue          +399.2     +175.7     +89.5    +70.2    +558.7     +321.2     +35.5    +29.8
-retirement     +407.3     +199.1     +102.3   +102.7   +571.8     +336.2     +40.9    +40.5
-verdict        +390.9     +157.8     +79.8    +74.4    +489.0     +238.6     +38.1    +40.1
-core reset     +378.2     +210.5     +106.7   +75.3    +546.7     +329.2     +44.2    +40.4
-register port  +5520.5    +5522.9    +51.9    +51.0    +5644.6    +5646.0    +18.9    +18.2
-scan           +209.2     +108.8     +52.3    +29.8    +412.2     +205.6     +17.8    +8.7
+issue          +453.7     +132.2     +75.8    +106.9   +582.7     +301.1     +22.5    +43.8
+retirement     +467.7     +135.3     +88.8    +119.0   +593.8     +313.5     +28.3    +42.0
+verdict        +354.1     +143.4     +112.2   +80.4    +475.6     +237.1     +51.2    +42.5
+core reset     +447.5     +138.7     +75.6    +117.0   +588.6     +315.9     +26.0    +44.9
+register port  +5511.0    +5506.6    +55.1    +52.5    +5640.8    +5638.5    +17.6    +16.9
+scan           +199.8     +139.3     +41.1    +38.8    +400.3     +228.1     +15.3    +11.1
 =============  =========  =========  =======  =======  =========  =========  =======  =======
 
-The smallest setup margin of the grade is +108.8 ps at SS on the scan outputs.
-The smallest hold margins are those at FF on the scan inputs (+8.7 ps in the
-grade, +17.8 ps in the release) and the register port inputs (+18.2 ps).
+The smallest setup margin of the grade is +132.2 ps at SS on the issue inputs.
+The smallest hold margins are those at FF on the scan inputs (+11.1 ps in the
+grade, +15.3 ps in the release) and the register port inputs (+16.9 ps).
 
 11.4 Changes for the parent
 ---------------------------
@@ -598,7 +594,7 @@ rise is 1.7 %.
 
 The clock pins are the release's: ``clk`` on the west edge at y = 64.428 um
 and ``cfg_clk`` on the south edge at x = 67.404 um. The insertion delays are
-given in the following table, as in section 11.2: the arcs of the 1.4 timing
+given in the following table, as in section 11.2: the arcs of the 1.5 timing
 views with a BUFx2 driving the pin, and the mean arrival at the registers at
 sign-off.
 
@@ -606,13 +602,13 @@ sign-off.
 Port         Arcs SS (ps)      Arcs FF (ps)      Mean SS  Mean TT  Mean FF
                                                  (ps)     (ps)     (ps)
 ===========  ================  ================  =======  =======  =======
-``clk``      258.0 to 401.2    143.1 to 219.0    374.9    262.1    198.4
-``cfg_clk``  114.3 to 128.7    60.5 to 68.3      125.1    87.0     65.9
+``clk``      276.6 to 414.1    151.0 to 214.6    361.5    252.9    191.8
+``cfg_clk``  368.4 to 390.3    186.8 to 196.5    379.6    260.7    191.9
 ===========  ================  ================  =======  =======  =======
 
-The parent delivers ``clk`` about 43 ps earlier than for the release at SS,
-and ``cfg_clk`` about 52 ps earlier. The port register skew of ``clk`` at SS
-is 11.2 ps against a limit of 62.5 ps. The uncertainties, the clocks' periods
+The parent delivers ``clk`` about 57 ps earlier than for the release at SS,
+and ``cfg_clk`` about 49 ps earlier. The port register skew of ``clk`` at SS
+is 45.3 ps against a limit of 62.5 ps. The uncertainties, the clocks' periods
 and the bound of 1.25 ns between ``clk`` and ``cfg_clk`` are the release's.
 
 12.4 Port budgets
@@ -626,12 +622,12 @@ table. No port path passes an SRAM, so these figures are not estimates.
 Port group     Setup SS   Hold SS  Setup FF   Hold FF
                (ps)       (ps)     (ps)       (ps)
 =============  =========  =======  =========  =======
-issue          +366.8     +97.9    +554.0     +43.7
-retirement     +397.6     +92.8    +562.6     +45.7
-verdict        +375.9     +91.6    +481.5     +43.5
-core reset     +346.6     +130.0   +533.8     +48.7
-register port  +5458.3    +51.9    +5618.5    +18.3
-scan           +257.0     +51.2    +414.9     +16.6
+issue          +407.7     +100.1   +561.4     +35.7
+retirement     +403.0     +113.3   +566.6     +38.8
+verdict        +361.1     +111.9   +483.6     +47.1
+core reset     +427.4     +99.6    +577.4     +35.3
+register port  +5496.4    +53.9    +5634.2    +17.5
+scan           +227.6     +56.0    +417.3     +20.6
 =============  =========  =======  =========  =======
 
 12.5 Changes for the parent
@@ -752,3 +748,35 @@ tree (99 ps at SS in the release), so the middle of their range lies about
 95 ps before the registers' mean; a parent that balanced to that middle
 failed hold at the block's inputs by up to 31 ps in the release and 9.8 ps in
 the grade. The parent must balance ``clk`` to the mean arrival given here.
+
+
+15 Release 1.5
+==============
+
+Release 1.5 is a new full-layer base of all three builds with the same
+outline, pins, supply straps and layers. The abstracts are byte-equal to
+release 1.4's. The data banks read only under a valid bit have no reset and are
+gated, the scan chains are ordered after the clock tree with lockup latches
+between clock branches, the memories are clocked two tree levels above a
+register leaf, and the ``cfg_clk`` tree is brought to ``clk``'s mean arrival
+by delay cells at its root (``doc/spec.rst``, sections 6.2, 7.1 and 7.4). The
+mean arrivals at the registers at SS are given in the following table.
+
+=====================  ==============  ==============  ==================  ==================
+Build                  ``clk`` 1.4     ``clk`` 1.5     ``cfg_clk`` 1.4     ``cfg_clk`` 1.5
+                       (ps)            (ps)            (ps)                (ps)
+=====================  ==============  ==============  ==================  ==================
+800 MHz release        331.8           304.5           72.6                331.0
+1 GHz grade            286.6           356.7           76.4                377.1
+Four-lane derivative   374.9           361.5           125.1               379.6
+=====================  ==============  ==============  ==================  ==================
+
+The parent must balance both clocks again to these figures. ``cfg_clk``
+moves by some 250 to 300 ps at SS, so a parent that kept release 1.4's
+``cfg_clk`` balance would miss hold at the register port's inputs. The port
+margins of sections 7.1, 11.3 and 12.4 come from the parent check of the 1.5
+views, with the parent's registers at these means (``make parent-check``, all
+three builds passed at SS and FF). The timing views, the constraints, the scan
+chain lists and the spare lists of every build replace release 1.4's, and
+``vrd_data`` is undefined after a reset until the first verdict
+(``doc/interface.rst``, section 4).

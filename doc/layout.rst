@@ -226,6 +226,38 @@ signal pins from release 1.3's committed abstract (``PIN_PLACEMENT_LEF``), as
 the grade and the derivative already did, and the three abstracts are
 byte-equal to release 1.3's.
 
+4.3 Tree and scan order of release 1.5
+--------------------------------------
+
+From release 1.5 the data banks without a reset are gated too, and a gate
+takes at most 64 bits, so that one or two leaves serve it without a root
+buffer of its own. The leaves take at most 40 pins at a slew aim of 55 ps at
+SS. The gates and trees of the three builds are given in the following table.
+
+======================  ============  =======  ===============  ==========  ======
+Build                   Inferred and  Flops    Flops behind     Tree cells  Levels
+                        lane gates    free     one / two gates
+======================  ============  =======  ===============  ==========  ======
+800 MHz release         161 + 3       932      4,071 / 4,239    945         9
+1 GHz grade             161 + 3       932      4,071 / 4,238    1,194       10
+Four-lane derivative    192 + 4       984      4,418 / 5,651    1,627       11
+======================  ============  =======  ===============  ==========  ======
+
+The memories' clock buffers hang two levels above the nearest register leaf,
+so that each memory is clocked ahead of the flops that write it, where its
+50 ps hold time lies. A clock gate's input net is no leaf for this search.
+The ``cfg_clk`` tree takes a chain of 11 to 13 BUFx2 cells at its root, which
+brings its mean arrival within 10 ps of ``clk``'s at FF or SS
+(``doc/spec.rst``, section 6.2).
+
+After the tree is built the chains are stitched again, branch by branch and
+leaf by leaf (``doc/spec.rst``, section 7.4), with a lockup latch where a chain
+passes from one branch to another: 164 latches in the release, 163 in the
+grade and 196 in the derivative, besides the ``cfg_clk`` segment's. The
+placement pictures show the latches in yellow beside the gates in black.
+Scan links across branches had taken about half of the hold buffers of
+release 1.4. The buffers by class are given in runs/13_hold_recovery.rst.
+
 5 Routing
 =========
 

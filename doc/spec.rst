@@ -1141,10 +1141,47 @@ exception on them. The figures of each build are recorded in
 runs/12_power_recovery.rst, and those of release 1.3 in
 runs/11_spares_eco1.rst.
 
+Release 1.5 lays out the three builds again as new full-layer bases, with the
+abstracts byte-equal to release 1.4's. The data banks read only under a valid
+bit lose their reset, so that synthesis gates them (section 7.1), gates take
+at most 64 bits, the chains are ordered after the clock tree (section 7.4),
+and ``cfg_clk`` is brought to ``clk``'s arrival (section 6.2). The locked
+testbench passes without change, and ``make rtl-compare`` finds the 1.5 RTL
+equal to release 1.4's (commit e351fa0) at every valid bit in 36 of 36 runs.
+Each base was signed off from a clean checkout of commit 1ea92ff with SIGNOFF
+PASS, 29 checks passed, and the eight own checks passed. Its figures against
+the targets of release 1.5 are given in the following table.
+
+=================================  ==============  ==============  ==============
+Figure                             800 MHz         1 GHz           Four lanes
+=================================  ==============  ==============  ==============
+Hold buffers                       1,524           2,399           2,698
+  target, at most                  2,360           2,931           2,921
+Placed cells                       41,584          44,074          51,237
+  target, at most                  48,683          50,605          58,907
+Cell leakage, SS                   85.4 uW         192.9 uW        105.1 uW
+  target, at most                  119.1 uW        272.6 uW        126.3 uW
+Mean arrival of ``clk``, SS        304.5 ps        356.7 ps        361.5 ps
+  target, at most                  300.5 ps        316.1 ps        348.9 ps
+Setup slack, SS                    +114.8 ps       +108.6 ps       +126.4 ps
+  target, at least                 +87.8 ps        +48.4 ps        +105.7 ps
+Hold slack, FF, worse mode         +9.8 ps         +9.0 ps         +11.2 ps
+Cell power at the workload, TT     12.06 mW        15.94 mW        13.63 mW
+  target, at most                  14.82 mW        18.48 mW        15.53 mW
+Idle cell power, TT                1.744 mW        2.301 mW        1.988 mW
+  target, at most                  2.55 mW         3.24 mW         2.81 mW
+Lockup latches                     165             164             197
+=================================  ==============  ==============  ==============
+
+Every target is met except the mean arrival of ``clk``, which is set by the
+depth of the tree and stands pending in each build
+(runs/13_hold_recovery.rst, section 4).
+
 The earlier releases are recorded in their runs: release 1.0 in
 runs/07_release.rst, the 1 GHz grade in runs/08_speed_grade.rst, the
-four-lane derivative in runs/10_four_lanes.rst and release 1.3 with its
-spare cells and revision eco1 in runs/11_spares_eco1.rst. Revision eco1
+four-lane derivative in runs/10_four_lanes.rst, release 1.3 with its
+spare cells and revision eco1 in runs/11_spares_eco1.rst and release 1.4 in
+runs/12_power_recovery.rst. Revision eco1
 stays a metal-only revision of the 800 MHz block's 1.3 base, rebuilt and
 signed off from commit 61a363c.
 

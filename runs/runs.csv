@@ -54,3 +54,13 @@ run,date,commit,stage,wns_ps,tns_ps,hold_wns_ps,overflow,drc,cell_area_um2,cells
 12_power_recovery four lanes,2026-12-22,794757e,signoff,125.7,0,11.9,0,0,9104,60683
 12_power_recovery four lanes setup repair 50 ps,2026-12-22,794757e variant (uncommitted),final,113.3,0,10.6,0,0,,64168
 12_power_recovery four lanes power recovery all slack,2026-12-22,794757e variant (uncommitted),final,13.6,0,11.2,0,0,,64105
+13_hold_recovery scan order after the tree on the 1.4 netlist,2026-12-22,4ee3014 variant (uncommitted),final,135.1,0,3.3,0,,,50574
+13_hold_recovery banks without reset 128-bit gates,2026-12-22,79a64ae variant (uncommitted),final,122.7,0,14.7,0,,,47015
+13_hold_recovery cfg_clk delay and memory leaves,2026-12-22,79a64ae variant (uncommitted),final,130.3,0,2.2,0,,,46982
+13_hold_recovery leaves of 40 pins slew aim 55,2026-12-22,79a64ae variant (uncommitted),final,102.0,0,8.1,0,,,44818
+13_hold_recovery 64-bit gates,2026-12-22,79a64ae variant (uncommitted),final,100.2,0,15.0,0,,,44523
+13_hold_recovery gates driving their banks,2026-12-22,79a64ae variant (uncommitted),final,-1.1,-1.1,13.1,0,,,56897
+13_hold_recovery grade before the scan_en exception,2026-12-22,679a6cd variant (uncommitted),final,-48.8,-3210.3,-29.1,0,,,48154
+13_hold_recovery release,2026-12-22,1ea92ff,signoff,114.8,0,9.8,0,0,6796,41584
+13_hold_recovery 1 GHz grade,2026-12-22,1ea92ff,signoff,108.6,0,9.0,0,0,7063,44074
+13_hold_recovery four lanes,2026-12-22,1ea92ff,signoff,126.4,0,11.2,0,0,8360,51237

@@ -2,57 +2,57 @@ name,figure,value
 fpc,bench_dot_pairs_per_kcycle,4000
 fpc,bench_fma_per_kcycle,599
 fpc,bench_lanes,3
-fpc,cell_area_um2,7466.07
-fpc,cell_power_mw,14.8242
+fpc,cell_area_um2,6795.93
+fpc,cell_power_mw,12.0595
 fpc,core_area_um2,26734.2
 fpc,die_area_um2,26810.4
 fpc,excepted_endpoints,126
 fpc,exceptions,6
 fpc,fma_per_lane_kcycle,199.667
-fpc,hold_slack_ns,0.011941
+fpc,hold_slack_ns,0.00977
 fpc,max_delays_ns,1.25
 fpc,period_ns,1.25
-fpc,power_mw,52.9814
-fpc,setup_slack_ns,0.107844
-fpc,synth_cells,41315
-fpc,timed_endpoints,38198
-fpc,wire_length_um,322251
+fpc,power_mw,50.1889
+fpc,setup_slack_ns,0.114841
+fpc,synth_cells,36437
+fpc,timed_endpoints,38688
+fpc,wire_length_um,300619
 fpc_1ghz,bench_dot_pairs_per_kcycle,4000
 fpc_1ghz,bench_fma_per_kcycle,599
 fpc_1ghz,bench_lanes,3
-fpc_1ghz,cell_area_um2,7581.77
-fpc_1ghz,cell_power_mw,18.4825
+fpc_1ghz,cell_area_um2,7063.27
+fpc_1ghz,cell_power_mw,15.9382
 fpc_1ghz,core_area_um2,26734.2
 fpc_1ghz,die_area_um2,26810.4
 fpc_1ghz,excepted_endpoints,126
 fpc_1ghz,exceptions,6
 fpc_1ghz,fma_per_lane_kcycle,199.667
-fpc_1ghz,hold_slack_ns,0.006623
+fpc_1ghz,hold_slack_ns,0.009007
 fpc_1ghz,max_delays_ns,1
 fpc_1ghz,period_ns,1
-fpc_1ghz,power_mw,60.996
-fpc_1ghz,setup_slack_ns,0.068371
-fpc_1ghz,synth_cells,42044
-fpc_1ghz,timed_endpoints,38198
-fpc_1ghz,wire_length_um,319672
+fpc_1ghz,power_mw,58.4128
+fpc_1ghz,setup_slack_ns,0.108623
+fpc_1ghz,synth_cells,37064
+fpc_1ghz,timed_endpoints,38686
+fpc_1ghz,wire_length_um,301258
 fpc_4lane,bench_dot_pairs_per_kcycle,4000
 fpc_4lane,bench_fma_per_kcycle,800
 fpc_4lane,bench_lanes,4
-fpc_4lane,cell_area_um2,9103.77
-fpc_4lane,cell_power_mw,15.5253
+fpc_4lane,cell_area_um2,8359.84
+fpc_4lane,cell_power_mw,13.6341
 fpc_4lane,core_area_um2,31288.9
 fpc_4lane,die_area_um2,31378
 fpc_4lane,excepted_endpoints,126
 fpc_4lane,exceptions,6
 fpc_4lane,fma_per_lane_kcycle,200
-fpc_4lane,hold_slack_ns,0.011862
+fpc_4lane,hold_slack_ns,0.011209
 fpc_4lane,max_delays_ns,1.25
 fpc_4lane,period_ns,1.25
-fpc_4lane,power_mw,59.9475
-fpc_4lane,setup_slack_ns,0.125697
-fpc_4lane,synth_cells,50500
-fpc_4lane,timed_endpoints,45616
-fpc_4lane,wire_length_um,405317
+fpc_4lane,power_mw,58.0522
+fpc_4lane,setup_slack_ns,0.126368
+fpc_4lane,synth_cells,43541
+fpc_4lane,timed_endpoints,46208
+fpc_4lane,wire_length_um,376813
 fpc_eco1,bench_dot_pairs_per_kcycle,4000
 fpc_eco1,bench_fma_per_kcycle,599
 fpc_eco1,bench_lanes,3
