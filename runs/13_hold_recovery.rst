@@ -314,6 +314,11 @@ Mutants that hold a stage's load enable at 1 (``in_valid``, ``rnd_valid``,
 read only under the same valid bits. Equivalence and the rtl check passed
 in every build.
 
+CI (``.ci/run``) passed on a fresh clone of commit dc64012 with an empty HOME
+in 11 min 30 s, with the release sign-off of the 800 MHz block running beside
+it. It now also runs the floorplan check against an abstract one site wider
+than the frozen one, which fails as planned.
+
 7 Not done or not checked
 =========================
 
