@@ -123,7 +123,8 @@ the clock gates of section 4.2, so its sinks are the registers themselves and
 the gates stand in the tree as buffers do. The SRAM clock pins are taken off
 ``clk`` while the tree is built. Each SRAM then gets a BUFx12f of its own,
 driven from the input of the buffer that drives the nearest leaf buffer of
-the free tree, one level above the leaf (``MEMORY_CLOCK_LEVEL``). The SRAMs
+the free tree, one level above the leaf in release 1.4 and two levels above
+from release 1.5 (``MEMORY_CLOCK_LEVEL``, section 4.3). The SRAMs
 are so clocked about 40 ps earlier than beside the leaf, because the read
 paths out of the retirement table into the compare unit are among the longest
 in the block and the write paths into the tables have over 200 ps to spare.
