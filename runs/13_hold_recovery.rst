@@ -329,10 +329,11 @@ than the frozen one, which fails as planned.
   banks. Moving the gates to their banks' centre made the tree later and the
   hold buffers more, so the class of paths between gated banks was left to
   repair.
-* The 15 ps hold margin was kept. The flow's final hold slack lay 0.3 to 2
+* The 15 ps hold margin was kept. The flow's final hold slack lay 0.3 to 1.3
   ps under sign-off's in release 1.4, but repair happens on the clock tree
-  and global route estimates, and the final hold slack came out 6 to 12 ps
-  under the margin at FF, so the margin is what covers that difference.
+  and global route estimates, and the final hold slack at FF came out 1.6 to
+  6.2 ps under the margin in 1.5 (13.4, 8.8 and 11.4 ps), so the margin is
+  what covers that difference.
 * The derivative's prefetch mutant 108 survives every bench run. Its effect
   in the multiplexers of ``buf_beat`` was not traced to the end, so it is
   neither shown equivalent nor caught by an extra bench.
