@@ -49,7 +49,9 @@ clock gates and the three lane gates, a cell power of 12.06 mW at the
 workload (14.82 mW in 1.4), an idle cell power of 1.74 mW (2.55 mW), a cell
 leakage of 85.4 uW at SS (102.0 uW) and a static drop of 1.83 % (estimate).
 The mean arrival of ``clk`` at SS is 304.5 ps (331.8 ps in 1.4, target
-300.5 ps).
+300.5 ps). ``signoff run signoff/fpc.toml --release`` on the same build, at
+commit dc64012, which holds the sign-off's record, then ended SIGNOFF PASS
+with 30 passed, the record 20 of 20 within tolerance.
 
 The views are listed with their sizes and SHA-256 checksums in the following
 table, taken from the sign-off run's own build. The text views, the scan chain

@@ -218,7 +218,9 @@ Each build was signed off from a clean checkout of commit 1ea92ff with an
 empty build folder (``make signoff``, ``make signoff-1ghz`` and ``make
 signoff-4lane``, each with ``SIGNOFF_FLAGS=--record``). All three ended
 SIGNOFF PASS with 29 checks passed (frozen, antenna, levels, faults and
-record not applicable), and the eight own checks passed in each. The hold
+record not applicable), and the eight own checks passed in each. The
+release bars of the 800 MHz block then passed on the same build at commit
+dc64012 (``--release``: SIGNOFF PASS, 30 passed, the record 20 of 20). The hold
 buffers, latches and leakage are the project's reports on the same layouts
 (the flow's final databases, byte-equal in DEF to those of the sign-off
 runs). The figures of release 1.4 and 1.5 are given in the following table,
