@@ -336,9 +336,15 @@ than the frozen one, which fails as planned.
   and global route estimates, and the final hold slack at FF came out 1.6 to
   6.2 ps under the margin in 1.5 (13.4, 8.8 and 11.4 ps), so the margin is
   what covers that difference.
-* The derivative's prefetch mutant 108 survives every bench run. Its effect
-  in the multiplexers of ``buf_beat`` was not traced to the end, so it is
-  neither shown equivalent nor caught by an extra bench.
+* The derivative's prefetch mutant 108 survives every bench run. One reading,
+  that the inverted constant sends the first entry's beat down the shift
+  branch in every cycle without a shift, was tried as the same change by hand
+  in a copy of lane 3's RTL: the bench fails on it (runs isolated and
+  workload, a result mismatch on the first dot product). Mutant 108 is
+  therefore some other change in that multiplexer tree, for instance one that
+  reaches only the second entry, which the shift branch leaves as it is. It
+  was not traced to the end, so it is neither shown equivalent nor caught by
+  an extra bench.
 * The typical-only SRAM views, the DRC window draw, the metal-only LVS, the
   missing antenna rules and the random points of the rtl check are as in
   release 1.4.
