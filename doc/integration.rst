@@ -310,9 +310,11 @@ issued before the reset may follow it.
 ======
 
 Every flop is a scan flop, and the flops form 16 chains, as the following table
-shows. The chains are stitched in placement order, and every flop inverts, so a
-chain with an odd number of flops ends in an inverter and each ``scan_out`` bit
-repeats its ``scan_in`` bit.
+shows. From release 1.5 the chains follow the clock tree, branch by branch and
+leaf by leaf, with a lockup latch where a chain passes from one clock branch to
+another. Every flop inverts and the latches do not, so a chain with an odd
+number of flops ends in an inverter and each ``scan_out`` bit repeats its
+``scan_in`` bit. The committed chain list gives each flop's position.
 
 ===================================  ==========================================
 Figure                               Value
@@ -324,6 +326,8 @@ Shift clock                          ``clk`` and ``cfg_clk`` in phase, 10 ns
 Head of chain 0                      67 ``cfg_clk`` flops, then a lockup latch
 Lockup latch                         DLLx1_ASAP7_75t_R, transparent while
                                      ``cfg_clk`` is low
+Lockup latches between branches      164 (release), 163 (grade), 196 (four
+                                     lanes), DLLx1 on the launching leaf
 ===================================  ==========================================
 
 Chain 0 starts with the register port's flops on ``cfg_clk``, so
