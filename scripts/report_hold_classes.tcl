@@ -20,7 +20,7 @@ if {![info exists ::env(HOLD_SLACK_MARGIN)]} {
 set margin $::env(HOLD_SLACK_MARGIN)
 set corner $::env(CORNER)
 set report_file $::env(REPORT_FILE)
-file delete -force $report_file
+file delete -force $report_file [file rootname $report_file].tsv [file rootname $report_file]_units.tsv
 
 # ---------------------------------------------------------------- layout, parasitics and constraints
 read_lef $::env(TECH_LEF)
@@ -423,18 +423,86 @@ proc classify {root figures} {
   return 6
 }
 
+# ==============================================================================
+# units
+# ==============================================================================
+# The unit patterns are those of the clock tree report, with the top's reset
+# register named outright, so that any other cell at the top fails.
+set units {
+  ingest          {^u_ingest\.}
+  {lane %s}       {^g_lane\[([0-9]+)\]\.}
+  rounder         {^u_round\.}
+  retirement      {^u_retire\.}
+  compare         {^u_compare\.}
+  registers       {^u_regs\.}
+  {register port} {^u_cfg_port\.}
+  spare           {^spare_}
+  top             {^rst_n_q\$}
+}
+
+proc unit_of {name} {
+  set name [string map {\\ {}} $name]
+  foreach {label pattern} $::units {
+    if {[regexp $pattern $name match number]} {
+      return [format $label $number]
+    }
+  }
+  return ""
+}
+
+proc unit_rank {unit} {
+  set rank 0
+  foreach {label pattern} $::units {
+    if {[string match [string map {%s *} $label] $unit]} {
+      set number [lindex $unit end]
+      return [list $rank [expr {[string is integer -strict $number] ? $number : 0}]]
+    }
+    incr rank
+  }
+  list $rank 0
+}
+
+proc by_unit {left right} {
+  lassign [unit_rank $left] rank_left number_left
+  lassign [unit_rank $right] rank_right number_right
+  if {$rank_left != $rank_right} {
+    return [expr {$rank_left - $rank_right}]
+  }
+  expr {$number_left - $number_right}
+}
+
+# A chain counts to the unit of its capture register, or to the ports where
+# its worst path ends at an output.
+proc capture_unit {figures} {
+  set end [dict get $figures end]
+  if {[get_property $end is_port]} {
+    return ports
+  }
+  set inst [sta::sta_to_db_inst [$end instance]]
+  set unit [unit_of [$inst getName]]
+  if {$unit eq ""} {
+    error "capture register [$inst getName] ([[$inst getMaster] getName]) has no unit"
+  }
+  return $unit
+}
+
 # Parts of each chain's worst path: the hold requirement that the data must
 # cover, and the launch, data and hold buffer delays that cover it. The
 # derated clocks less the nominal skew and spread give the derate.
 set parts {skew spread derate uncertainty margin hold need clock_to_output data buffers over}
 set chain_rows {}
 set totals {}
+set unit_buffers {}
 foreach {row label} $rows {
   dict set totals $row [dict create chains 0 buffers 0 area 0.0 masters {} values {}]
 }
 dict for {root figures} $paths {
   if {[catch {classify $root $figures} row]} {
     lappend failures "$root: $row"
+    continue
+  }
+  if {[catch {capture_unit $figures} unit]} {
+    lappend failures "$root: $unit"
     continue
   }
   foreach key {launch capture crpr required hold first arrival buffer_delay skew spread slack} {
@@ -471,7 +539,8 @@ dict for {root figures} $paths {
     dict lappend class values [list $skew $spread $derate $uncertainty $margin $hold $need \
       $clock_to_output $data $buffer_delay $over]
   }
-  lappend chain_rows [join [list $row [llength $members] [bare [dict get $figures start]] [bare [dict get $figures end]] \
+  dict incr unit_buffers [list $row $unit] [llength $members]
+  lappend chain_rows [join [list $row $unit [llength $members] [bare [dict get $figures start]] [bare [dict get $figures end]] \
     {*}[lmap value [list $skew $need $clock_to_output $data $buffer_delay $over] {format %.1f $value}]] \t]
 }
 
@@ -564,6 +633,21 @@ foreach kind {mean max} {
   dict set figure_tables $kind [table $lines {0 1}]
 }
 
+# ---------------------------------------------------------------- buffers by class and unit
+set unit_columns [lsort -command by_unit [lsort -unique [lmap key [dict keys $unit_buffers] {lindex $key 1}]]]
+set unit_lines [list [list Class Paths {*}$unit_columns total]]
+set unit_sums {}
+foreach {row label} $rows {
+  set line [list $row $label]
+  foreach unit $unit_columns {
+    set number [expr {[dict exists $unit_buffers [list $row $unit]] ? [dict get $unit_buffers [list $row $unit]] : 0}]
+    dict incr unit_sums $unit $number
+    lappend line $number
+  }
+  lappend unit_lines [list {*}$line [dict get $totals $row buffers]]
+}
+lappend unit_lines [list total "" {*}[lmap unit $unit_columns {dict get $unit_sums $unit}] $assigned]
+
 # ==============================================================================
 # verdict
 # ==============================================================================
@@ -574,6 +658,12 @@ foreach {row label} $rows {
     clock-q %5s, data %5s, buffers %5s" \
     $row $label [dict get $class chains] [dict get $class buffers] [dict get $class area] \
     {*}[lmap index {6 0 1 2 5 7 8 9} {statistic $values $index mean}]]
+  set shares [lmap unit $unit_columns {
+    expr {[dict exists $unit_buffers [list $row $unit]] ? "$unit [dict get $unit_buffers [list $row $unit]]" : [continue]}
+  }]
+  if {[llength $shares] > 0} {
+    puts "      by unit: [join $shares {, }]"
+  }
 }
 if {[llength $failures] > 0} {
   set shown [lrange $failures 0 9]
@@ -585,8 +675,14 @@ if {[llength $failures] > 0} {
 
 file mkdir [file dirname $report_file]
 set channel [open [file rootname $report_file].tsv w]
-puts $channel [join {class buffers start end skew need clock_to_output data buffer_delay over} \t]
+puts $channel [join {class unit buffers start end skew need clock_to_output data buffer_delay over} \t]
 puts $channel [join $chain_rows \n]
+close $channel
+set channel [open [file rootname $report_file]_units.tsv w]
+puts $channel [join [list class {*}$unit_columns total] \t]
+foreach line [lrange $unit_lines 1 end] {
+  puts $channel [join [lreplace $line 1 1] \t]
+}
 close $channel
 set channel [open $report_file w]
 puts $channel "Hold buffer classes of [$block getName] at [string toupper $corner]"
@@ -605,6 +701,13 @@ puts $channel ""
 puts $channel "Maximum over the worst paths of the chains"
 puts $channel ""
 puts $channel [dict get $figure_tables max]
+puts $channel ""
+puts $channel "Buffers by class and unit"
+puts $channel ""
+puts $channel "A chain counts to the unit of the register that captures its worst path, or to the ports where"
+puts $channel "that path ends at an output port."
+puts $channel ""
+puts $channel [table $unit_lines {0 1}]
 puts $channel ""
 puts $channel "Need is the time that the data must take from the launch clock pin. It is the sum of skew,"
 puts $channel "spread, derate, uncertainty, the margin of $margin ps and the hold time. Skew is the nominal capture"

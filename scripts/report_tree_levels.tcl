@@ -122,13 +122,16 @@ proc arrivals {pin} {
 
 # Early and late time of one pin transition after the clock edges that cause
 # it, less the time of the causing edge at the port.
-proc edge_times {pin transition {edges {^ v}}} {
+proc edge_times {pin transition {edges {^ v}} {clock_name {}}} {
+  if {$clock_name eq ""} {
+    set clock_name $::clock_name
+  }
   set times [arrivals $pin]
   set index [expr {$transition eq "r" ? 0 : 2}]
   set early {}
   set late {}
   foreach edge $edges {
-    set key [list $::clock_name $edge]
+    set key [list $clock_name $edge]
     if {![dict exists $times $key]} {
       continue
     }
@@ -136,7 +139,7 @@ proc edge_times {pin transition {edges {^ v}}} {
     if {$first eq "---"} {
       continue
     }
-    set offset [dict get $::edge_offsets $edge]
+    set offset [dict get $::edge_offsets $clock_name $edge]
     lappend early [expr {$first - $offset}]
     lappend late [expr {$last - $offset}]
   }
@@ -161,11 +164,17 @@ if {[llength $root] != 1 || ![get_property $root is_port]} {
   finish FAIL "not run: $clock_name has no single port as its source"
 }
 
-set root_times [arrivals $root]
-set edge_offsets {}
-foreach {edge index} {^ 1 v 3} {
-  dict set edge_offsets $edge [lindex [dict get $root_times [list $clock_name $edge]] $index]
+proc port_offsets {name port} {
+  set times [arrivals $port]
+  foreach {edge index} {^ 1 v 3} {
+    if {![dict exists $times [list $name $edge]]} {
+      finish FAIL "not run: no $edge edge of $name at port [bare $port]"
+    }
+    dict set ::edge_offsets $name $edge [lindex [dict get $times [list $name $edge]] $index]
+  }
 }
+set edge_offsets {}
+port_offsets $clock_name $root
 
 # Registers by the edge that opens them at their clock pin
 set register_edges {
@@ -470,6 +479,234 @@ foreach row $gate_rows {
 }
 
 # ==============================================================================
+# class paths
+# ==============================================================================
+# Read before the derates are taken off in the mean arrival below.
+set root_arrival [lindex [edge_times $root r ^] 0]
+
+proc driver_arrival {parent} {
+  expr {$parent eq "" ? $::root_arrival : [dict get $::tree $parent arrival]}
+}
+
+dict for {cell_name item} $tree {
+  dict set tree $cell_name cell_delay [expr {[dict get $item arrival] - [dict get $item input_arrival]}]
+  dict set tree $cell_name wire_delay [expr {[dict get $item input_arrival] - [driver_arrival [dict get $item parent]]}]
+}
+
+set class_labels {free "one gate" "two gates" "three gates"}
+proc class_of {sink} {
+  lindex $::class_labels [expr {min([llength [dict get $sink gates]], 3)}]
+}
+
+# Per {class level}: registers through it, its cells, arrivals and delays
+set path_counts {}
+set level_cells {}
+set level_arrivals {}
+set level_cell_delays {}
+set level_wires {}
+set level_ends {}
+set class_sinks {}
+foreach sink $registers {
+  set class [class_of $sink]
+  set chain {}
+  for {set cell_name [dict get $sink parent]} {$cell_name ne ""} {set cell_name [dict get $tree $cell_name parent]} {
+    if {![dict exists $tree $cell_name]} {
+      finish FAIL "not run: $cell_name above [dict get $sink name] is no walked tree cell"
+    }
+    set chain [linsert $chain 0 $cell_name]
+  }
+  if {[llength $chain] != [dict get $sink level]} {
+    finish FAIL "not run: [dict get $sink name] has [llength $chain] tree cells above it, not [dict get $sink level]"
+  }
+
+  # Last wire, for the transition that the rising port edge causes at the pin
+  set parent [dict get $sink parent]
+  set polarity [expr {$parent eq "" ? 0 : [dict get $tree $parent polarity]}]
+  set times [edge_times [dict get $sink pin] [expr {$polarity ? "f" : "r"}] ^]
+  if {$times eq ""} {
+    finish FAIL "not run: no arrival of $clock_name at [dict get $sink name] from the rising edge"
+  }
+  set last_wire [expr {[lindex $times 0] - [driver_arrival $parent]}]
+
+  set cell_total 0.0
+  set wire_total $last_wire
+  set level 0
+  foreach cell_name $chain {
+    incr level
+    set key [list $class $level]
+    set item [dict get $tree $cell_name]
+    dict incr path_counts $key
+    dict set level_cells $key $cell_name [dict get $item master]
+    dict lappend level_arrivals $key [dict get $item arrival]
+    dict lappend level_cell_delays $key [dict get $item cell_delay]
+    dict lappend level_wires $key [dict get $item wire_delay]
+    set cell_total [expr {$cell_total + [dict get $item cell_delay]}]
+    set wire_total [expr {$wire_total + [dict get $item wire_delay]}]
+  }
+  dict incr level_ends [list $class $level]
+  dict lappend class_sinks $class [list [dict get $sink arrival] $last_wire $cell_total $wire_total $level]
+}
+set class_order [lmap label $class_labels {expr {[dict exists $class_sinks $label] ? $label : [continue]}}]
+
+set class_depths {}
+foreach class $class_order {
+  dict set class_depths $class [tcl::mathfunc::max {*}[lmap item [dict get $class_sinks $class] {lindex $item 4}]]
+}
+set depth_max [tcl::mathfunc::max {*}[dict values $class_depths]]
+set deepest [dict keys [dict filter $class_depths value $depth_max]]
+
+# ==============================================================================
+# port and crossing registers
+# ==============================================================================
+# The ports of the issue, retirement and verdict streams; reset, scan and the
+# register port are no port registers' ports.
+set port_patterns {issue_* ret_* vrd_*}
+set scan_pins {SI SE}
+
+set clock_registers {}
+foreach sink $registers {
+  dict set clock_registers [dict get $sink cell] $sink
+}
+
+set port_inputs {}
+set port_outputs {}
+foreach pattern $port_patterns {
+  set ports [get_ports -quiet $pattern]
+  if {[llength $ports] == 0} {
+    finish FAIL "not run: no port matches $pattern"
+  }
+  foreach port $ports {
+    if {[get_property $port direction] eq "input"} {
+      lappend port_inputs $port
+    } elseif {[get_property $port direction] eq "output"} {
+      lappend port_outputs $port
+    } else {
+      finish FAIL "not run: port [bare $port] is [get_property $port direction], neither input nor output"
+    }
+  }
+}
+if {[llength $port_inputs] == 0 || [llength $port_outputs] == 0} {
+  finish FAIL "not run: [llength $port_inputs] input and [llength $port_outputs] output ports match $port_patterns"
+}
+
+# Registers of clk by side, from the pins that a graph walk ends or starts at.
+# Ports, SRAM pins and the other clock's registers are counted and left out,
+# and any other pin fails the report.
+proc sort_pins {pins side allowed} {
+  foreach pin $pins {
+    if {[get_property $pin is_port]} {
+      dict incr ::left_out "$side: port"
+      continue
+    }
+    set cell [get_cells -of_objects $pin]
+    set cell_name [bare $cell]
+    set pin_name [get_property $pin lib_pin_name]
+    if {$pin_name in $::scan_pins} {
+      continue
+    }
+    if {[dict exists $::clock_registers $cell_name]} {
+      dict set ::side_registers $side $cell_name 1
+    } elseif {[kind_of $cell] eq "macro" && "macro" in $allowed} {
+      dict incr ::left_out "$side: SRAM pin"
+    } elseif {[dict exists $::cfg_cells $cell_name] && "cfg" in $allowed} {
+      dict incr ::left_out "$side: $::cfg_name register"
+    } else {
+      finish FAIL "not run: $side reaches [bare $pin] ([get_property $cell ref_name]), which is no register of $::clock_name"
+    }
+  }
+}
+
+# cfg_clk registers and their arrival
+set cfg_name cfg_clk
+set cfg_clock [get_clocks -quiet $cfg_name]
+if {$cfg_clock eq ""} {
+  finish FAIL "not run: no clock $cfg_name"
+}
+set cfg_root [get_property $cfg_clock sources]
+if {[llength $cfg_root] != 1 || ![get_property $cfg_root is_port]} {
+  finish FAIL "not run: $cfg_name has no single port as its source"
+}
+port_offsets $cfg_name $cfg_root
+
+set cfg_cells {}
+set cfg_sinks {}
+foreach pin [all_registers -clock_pins] {
+  if {$cfg_clock ni [get_property $pin clocks]} {
+    continue
+  }
+  set cell [get_cells -of_objects $pin]
+  set master [get_property $cell ref_name]
+  set edge [register_edge $master]
+  if {$edge eq ""} {
+    finish FAIL "not run: no clock edge known for register [bare $cell] ($master)"
+  }
+  set times [edge_times $pin $edge {^ v} $cfg_name]
+  if {$times eq ""} {
+    finish FAIL "not run: no arrival of $cfg_name at [bare $pin]"
+  }
+  dict set cfg_cells [bare $cell] $cell
+  lappend cfg_sinks [dict create name [bare $pin] edge $edge arrival [lindex $times 0]]
+}
+if {[llength $cfg_sinks] == 0} {
+  finish FAIL "not run: no register on $cfg_name"
+}
+set cfg_mean [mean [lmap sink $cfg_sinks {dict get $sink arrival}]]
+
+set side_registers {}
+set left_out {}
+sort_pins [get_fanout -from $port_inputs -endpoints_only] "input port" {macro}
+sort_pins [get_fanin -to $port_outputs -startpoints_only] "output port" {macro}
+
+set cfg_outputs {}
+set cfg_data {}
+dict for {cell_name cell} $cfg_cells {
+  foreach pin [get_pins -of_objects $cell -filter "direction == output"] {
+    lappend cfg_outputs $pin
+  }
+  foreach pin [get_pins -of_objects $cell -filter "direction == input"] {
+    if {![get_property $pin is_register_clock] && [get_property $pin lib_pin_name] ni $scan_pins} {
+      lappend cfg_data $pin
+    }
+  }
+}
+sort_pins [get_fanout -from $cfg_outputs -endpoints_only] "from $cfg_name" {cfg}
+sort_pins [get_fanin -to $cfg_data -startpoints_only] "to $cfg_name" {cfg}
+
+foreach side [list "input port" "output port" "from $cfg_name" "to $cfg_name"] {
+  if {![dict exists $side_registers $side]} {
+    finish FAIL "not run: no register of $clock_name found on the $side side"
+  }
+}
+
+# Groups of {offset arrival level gates name side}
+proc side_group {sides} {
+  set found {}
+  foreach side $sides {
+    foreach cell_name [dict keys [dict get $::side_registers $side]] {
+      dict lappend found $cell_name $side
+    }
+  }
+  lmap {cell_name marks} $found {
+    set sink [dict get $::clock_registers $cell_name]
+    list [expr {[dict get $sink arrival] - $::overall}] [dict get $sink arrival] [dict get $sink level] \
+      [llength [dict get $sink gates]] [dict get $sink name] [expr {[llength $marks] > 1 ? "both" : [lindex [lindex $marks 0] 0]}]
+  }
+}
+set offset_groups [list \
+  "input port"        [side_group {"input port"}] \
+  "output port"       [side_group {"output port"}] \
+  "port registers"    [side_group {"input port" "output port"}] \
+  "from $cfg_name"    [side_group [list "from $cfg_name"]] \
+  "to $cfg_name"      [side_group [list "to $cfg_name"]] \
+  "crossing registers" [side_group [list "from $cfg_name" "to $cfg_name"]]]
+
+proc furthest {items} {
+  lrange [lsort -real -decreasing -index 0 [lmap item [lsort -index 4 $items] {
+    list [expr {abs([lindex $item 0])}] {*}$item
+  }]] 0 4
+}
+
+# ==============================================================================
 # mean arrival
 # ==============================================================================
 set early_mean [mean [lmap sink $registers {dict get $sink early}]]
@@ -569,6 +806,129 @@ if {[llength $strays] > 0} {
 }
 
 # ==============================================================================
+# arrival by class and level
+# ==============================================================================
+proc masters_of {cells} {
+  set counts {}
+  foreach master [dict values $cells] {
+    dict incr counts $master
+  }
+  join [lmap master [lsort [dict keys $counts]] {format "%s %d" $master [dict get $counts $master]}] ", "
+}
+
+set table_rows {}
+proc table_row {section group level figure value} {
+  lappend ::table_rows [join [list $section [string toupper $::corner] $group $level $figure $value] \t]
+}
+
+puts $report "\n5. Arrival by class and level\n"
+puts $report "Each level of a class gives the mean over the class's registers whose path passes it: the arrival"
+puts $report "at the cell output, the cell delay from input to output pin and the wire delay from the driver"
+puts $report "output (the port at level 1) to the cell input. Ends counts the registers that the level drives."
+puts $report "The register row gives their opening-edge arrival and the wire delay from the leaf cell. The sums"
+puts $report "are each register's cell and wire delays along its path, averaged over the class."
+foreach class $class_order {
+  set items [dict get $class_sinks $class]
+  set depth_of_class [dict get $class_depths $class]
+  set arrival [mean [lmap item $items {lindex $item 0}]]
+  set cell_sum [mean [lmap item $items {lindex $item 2}]]
+  set wire_sum [mean [lmap item $items {lindex $item 3}]]
+  puts $report [format "\n%s: %d registers, %d levels, arrival %.1f ps, sums of cell delays %.1f ps and wire delays %.1f ps\n" \
+    $class [llength $items] $depth_of_class $arrival $cell_sum $wire_sum]
+  puts $report [format "  %5s %6s %6s %6s %8s %7s %7s  %s" level cells paths ends arrival cell wire masters]
+  for {set level 1} {$level <= $depth_of_class} {incr level} {
+    set key [list $class $level]
+    if {![dict exists $path_counts $key]} {
+      finish FAIL "not run: no path of class $class passes level $level"
+    }
+    set cells [dict get $level_cells $key]
+    set ends [expr {[dict exists $level_ends $key] ? [dict get $level_ends $key] : 0}]
+    set level_arrival [mean [dict get $level_arrivals $key]]
+    set cell_delay [mean [dict get $level_cell_delays $key]]
+    set wire_delay [mean [dict get $level_wires $key]]
+    puts $report [format "  %5d %6d %6d %6d %8.1f %7.1f %7.1f  %s" $level [dict size $cells] \
+      [dict get $path_counts $key] $ends $level_arrival $cell_delay $wire_delay [masters_of $cells]]
+    foreach {figure value} [list cells [dict size $cells] paths [dict get $path_counts $key] ends $ends \
+        arrival_ps [format %.2f $level_arrival] cell_ps [format %.2f $cell_delay] wire_ps [format %.2f $wire_delay] \
+        masters [masters_of $cells]] {
+      table_row levels $class $level $figure $value
+    }
+  }
+  set last_wire [mean [lmap item $items {lindex $item 1}]]
+  puts $report [format "  %-12s %13d %6s %8.1f %7s %7.1f" registers [llength $items] "" $arrival "" $last_wire]
+  foreach {figure value} [list registers [llength $items] depth $depth_of_class arrival_ps [format %.2f $arrival] \
+      last_wire_ps [format %.2f $last_wire] cell_sum_ps [format %.2f $cell_sum] wire_sum_ps [format %.2f $wire_sum]] {
+    table_row levels $class all $figure $value
+  }
+}
+puts $report [format "\nDeepest at %d levels: %s." $depth_max [join $deepest ", "]]
+
+# ==============================================================================
+# port and crossing registers
+# ==============================================================================
+puts $report "\n6. Port and crossing registers\n"
+puts $report [format "Offsets are a register's arrival less the mean over the registers of %s (%.2f ps)." $clock_name $overall]
+puts $report "Input port registers take data through logic alone from the inputs, and output port registers"
+puts $report "reach the outputs through logic alone, of the ports [join $port_patterns {, }]. Crossing registers"
+puts $report "are the registers of $clock_name that take data from a $cfg_name register or send data to one. Scan"
+puts $report "pins are left out.\n"
+puts $report [format "  %-20s %6s %8s %8s %8s %8s %7s" group count mean min max arrival levels]
+foreach {group items} $offset_groups {
+  lassign [summary [lmap item $items {lindex $item 0}]] count average low high
+  set arrival [mean [lmap item $items {lindex $item 1}]]
+  set levels [mean [lmap item $items {lindex $item 2}]]
+  puts $report [format "  %-20s %6d %+8.1f %+8.1f %+8.1f %8.1f %7.2f" $group $count $average $low $high $arrival $levels]
+  foreach {figure value} [list count $count mean_offset_ps [format %.2f $average] min_offset_ps [format %.2f $low] \
+      max_offset_ps [format %.2f $high] arrival_ps [format %.2f $arrival] levels [format %.2f $levels]] {
+    table_row ports $group - $figure $value
+  }
+}
+
+foreach group {"port registers" "crossing registers"} {
+  puts $report "\n[string totitle $group 0 0] furthest from the mean\n"
+  foreach item [furthest [dict get $offset_groups $group]] {
+    lassign $item distance offset arrival level gates register_name side
+    puts $report [format "  %+7.1f ps  at %6.1f ps  level %2d  gates %d  %-6s %s" $offset $arrival $level $gates $side $register_name]
+  }
+}
+
+if {[dict size $left_out] > 0} {
+  puts $report "\nOther pins at the ends of these paths, left out\n"
+  dict for {label count} $left_out {
+    puts $report [format "  %-32s %6d" $label $count]
+  }
+}
+
+set cfg_edges {}
+foreach sink $cfg_sinks {
+  dict incr cfg_edges [expr {[dict get $sink edge] eq "r" ? "rising-edge" : "falling-edge or latch"}]
+}
+set cfg_arrivals [lmap sink $cfg_sinks {dict get $sink arrival}]
+set cfg_difference [expr {$cfg_mean - $overall}]
+puts $report "\n$cfg_name against $clock_name\n"
+puts $report [format "  %-40s %9s (%s)" "registers on $cfg_name" [llength $cfg_sinks] \
+  [join [lmap {label count} $cfg_edges {format "%d %s" $count $label}] ", "]]
+puts $report [format "  %-40s %9.2f ps (%.1f to %.1f ps)" "mean arrival of $cfg_name" $cfg_mean \
+  [tcl::mathfunc::min {*}$cfg_arrivals] [tcl::mathfunc::max {*}$cfg_arrivals]]
+puts $report [format "  %-40s %9.2f ps" "mean arrival of $clock_name" $overall]
+puts $report [format "  %-40s %+9.2f ps" "$cfg_name less $clock_name" $cfg_difference]
+set cfg_figure [format "clock_arrival_%s_func_%s_ns" $cfg_name [string toupper $corner]]
+if {[regexp "\"$cfg_figure\"\\s*:\\s*(\[-0-9.eE+\]+)" $text -> cfg_signoff_ns]} {
+  set cfg_signoff_ps [expr {$cfg_signoff_ns * 1000.0}]
+  puts $report [format "  %-40s %9.2f ps" "sign-off $cfg_figure" $cfg_signoff_ps]
+  puts $report [format "  %-40s %+9.2f ps" "$cfg_name, this report less sign-off" [expr {$cfg_mean - $cfg_signoff_ps}]]
+  table_row clocks $cfg_name - signoff_mean_arrival_ps [format %.2f $cfg_signoff_ps]
+} else {
+  puts $report "  sign-off $cfg_figure: not in $::env(SIGNOFF_REPORT)"
+}
+foreach {group figure value} [list $clock_name registers $total $clock_name mean_arrival_ps [format %.2f $overall] \
+    $clock_name signoff_mean_arrival_ps [format %.2f $signoff_ps] \
+    $cfg_name registers [llength $cfg_sinks] $cfg_name mean_arrival_ps [format %.2f $cfg_mean] \
+    $cfg_name difference_ps [format %.2f $cfg_difference]] {
+  table_row clocks $group - $figure $value
+}
+
+# ==============================================================================
 # verdict
 # ==============================================================================
 set gate_count [llength $gate_rows]
@@ -588,8 +948,25 @@ set unit_shares [lmap {unit items} $unit_groups {
 set highest [lindex [lsort -real -decreasing -index 1 $unit_shares] 0]
 puts [format "  largest unit share %+.2f ps from %s; lane gate inputs at %s ps" [lindex $highest 1] \
   [lindex $highest 0] [join [lmap row $lane_gates {format %.1f [dict get $row input]}] ", "]]
+foreach class $class_order {
+  set items [dict get $class_sinks $class]
+  puts [format "  %-10s %2d levels, cell delays %6.1f ps, wire delays %5.1f ps, leaf to register %4.1f ps" $class \
+    [dict get $class_depths $class] [mean [lmap item $items {lindex $item 2}]] \
+    [mean [lmap item $items {lindex $item 3}]] [mean [lmap item $items {lindex $item 1}]]]
+}
+foreach group [list "port registers" "crossing registers"] {
+  lassign [summary [lmap item [dict get $offset_groups $group] {lindex $item 0}]] count average low high
+  puts [format "  %-18s %4d against the mean: %+6.1f ps, %+6.1f to %+6.1f ps" $group $count $average $low $high]
+}
+puts [format "  %s mean %.1f ps over %d registers, %+.1f ps against %s" $cfg_name $cfg_mean [llength $cfg_sinks] \
+  $cfg_difference $clock_name]
 if {[llength $failures] > 0} {
   finish FAIL [join $failures {; }]
 }
-finish PASS [format "%d registers, mean clock arrival %.1f ps at %s, table in %s" $total $overall \
-  [string toupper $corner] $::env(REPORT_FILE)]
+
+set table [open [file rootname $::env(REPORT_FILE)].tsv w]
+puts $table [join {section corner group level figure value} \t]
+puts $table [join $table_rows \n]
+close $table
+finish PASS [format "%d registers, mean clock arrival %.1f ps at %s, table in %s and %s" $total $overall \
+  [string toupper $corner] $::env(REPORT_FILE) [file rootname $::env(REPORT_FILE)].tsv]

@@ -9,7 +9,7 @@ BUILD_DIR ?= build/fpc
 
 .PHONY: path-report vt-report congestion-report accumulate-report accumulate-report-bad queue-peak view-sums \
         leakage-report power-units tree-power tree-levels tree-levels-bad \
-        hold-classes hold-classes-bad
+        hold-classes hold-classes-bad memory-lead memory-lead-bad
 
 # ==============================================================================
 # inputs
@@ -58,7 +58,7 @@ endef
 
 hold-classes:
 	$(call hold_classes,$(HOLD_TABLE),$(REPORT_DIR)/hold_classes_$(HOLD_CORNER).log); status=$$?; \
-	  grep -E '^(PASS|FAIL) |^  [1-9][a-z]? ' $(REPORT_DIR)/hold_classes_$(HOLD_CORNER).log \
+	  grep -E '^(PASS|FAIL) |^  [1-9][a-z]? |^      by unit: ' $(REPORT_DIR)/hold_classes_$(HOLD_CORNER).log \
 	  || { echo "FAIL report_hold_classes: not run, see $(REPORT_DIR)/hold_classes_$(HOLD_CORNER).log"; exit 1; }; \
 	  test $$status = 0
 
@@ -71,6 +71,40 @@ hold-classes-bad:
 	    echo "ok   hold classes fail on their bad input: $$(grep -m1 '^FAIL' $(HOLD_BAD_DIR)/hold_classes.log | cut -c1-160)"; \
 	  else \
 	    echo "FAIL hold-classes-bad: failed for another reason, see $(HOLD_BAD_DIR)/hold_classes.log"; exit 1; \
+	  fi
+
+# ==============================================================================
+# SRAM clock lead
+# ==============================================================================
+# The clock arrival of each SRAM against its writers', and the terms of hold
+# at its input pins, at one corner.
+MEMORY_LEAD = $(REPORT_DIR)/memory_lead_$(CORNER).txt
+BAD_MEMORY  = tests/cases/checks_bad/memory_clock_open.tcl
+
+define memory_lead
+	@test "$(CORNER)" = ss -o "$(CORNER)" = ff || { echo "FAIL report_memory_lead: CORNER is ss or ff, not $(CORNER)"; exit 1; }
+	@mkdir -p $(dir $(1))
+	@rm -f $(1)
+	@ODB_IN=$(REPORT_DB) SPEF_IN=$(REPORT_SPEF) SDC_FILE=$(FUNC_SDC) CORNER=$(CORNER) \
+	  CORNER_LIBS="$(if $(filter ff,$(CORNER)),$(FF_CORNER_LIBS),$(SS_CORNER_LIBS))" \
+	  REPORT_FILE=$(1) $(2) $(CHECK_LAYOUT) scripts/report_memory_lead.tcl > $(basename $(1)).log 2>&1
+endef
+
+memory-lead:
+	$(call memory_lead,$(MEMORY_LEAD)); status=$$?; \
+	  grep -E '^(PASS|FAIL) |^  ' $(basename $(MEMORY_LEAD)).log \
+	  || { echo "FAIL report_memory_lead: not run, see $(basename $(MEMORY_LEAD)).log"; exit 1; }; exit $$status
+
+# The report must refuse an SRAM whose clock pin is left open.
+memory-lead-bad:
+	$(call memory_lead,$(REPORT_DIR)/bad/memory_lead_$(CORNER).txt,EXTRA_TCL=$(BAD_MEMORY)) \
+	  && { echo "FAIL memory-lead-bad: the report passed its bad input"; exit 1; }; \
+	  log=$(REPORT_DIR)/bad/memory_lead_$(CORNER).log; \
+	  if grep -q '^FAIL report_memory_lead: .*/clk: no clock arrival' $$log \
+	    && test ! -e $(REPORT_DIR)/bad/memory_lead_$(CORNER).txt; then \
+	    echo "ok   memory lead report fails on its bad input: $$(grep -m1 '^FAIL' $$log | cut -c1-160)"; \
+	  else \
+	    echo "FAIL memory-lead-bad: failed for another reason, see $$log"; exit 1; \
 	  fi
 
 # ==============================================================================
@@ -150,7 +184,7 @@ BAD_TREE        = tests/cases/checks_bad/tree_unknown_driver.tcl
 define tree_levels
 	@test "$(CORNER)" = ss -o "$(CORNER)" = ff || { echo "FAIL report_tree_levels: CORNER is ss or ff, not $(CORNER)"; exit 1; }
 	@mkdir -p $(dir $(1))
-	@rm -f $(1)
+	@rm -f $(1) $(basename $(1)).tsv
 	@ODB_IN=$(REPORT_DB) SPEF_IN=$(REPORT_SPEF) SDC_FILE=$(FUNC_SDC) CORNER=$(CORNER) \
 	  CORNER_LIBS="$(if $(filter ff,$(CORNER)),$(FF_CORNER_LIBS),$(SS_CORNER_LIBS))" SIGNOFF_REPORT=$(SIGNOFF_REPORT) \
 	  REPORT_FILE=$(1) $(2) $(CHECK_LAYOUT) scripts/report_tree_levels.tcl > $(basename $(1)).log 2>&1
