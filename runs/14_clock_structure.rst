@@ -41,6 +41,74 @@ Its run-to-run difference of up to 50 ps in run 13 came from changed inputs,
 and the pair of builds that differ by a change the trunk should not see was
 not made in this run.
 
+2.1 Arrival by class and level
+------------------------------
+
+``make tree-levels`` now gives each class of register (free, behind one
+gate, behind two gates) level by level, with cell and wire delay, and the
+port and crossing registers against the mean. The depths and the port
+figures of the rebuilt 1.5 databases are given in the following table (ps,
+SS and FF, sign-off's mean in parentheses).
+
+==========  ============  =============  ============  =====================  ==============
+Build       Depth, free,  clk mean, SS   cfg_clk less  Port registers (228),  Crossing (62),
+            1, 2 gates    (sign-off)     clk, SS / FF  mean and range, SS     mean, SS / FF
+==========  ============  =============  ============  =====================  ==============
+800 MHz     7 / 9 / 9     303.9 (304.5)  +29.3 / +8.6  -9.8, -22.5 to +7.1    -17.3 / -3.0
+1 GHz       10 / 10 / 10  355.8 (356.7)  +24.3 / +5.0  +13.7, -11.7 to +29.9  -5.8 / +2.1
+Four lanes  10 / 11 / 11  360.6 (361.5)  +21.1 / +1.9  +6.7, -17.5 to +42.5   -4.6 / +0.5
+==========  ============  =============  ============  =====================  ==============
+
+Each level costs 28 to 44 ps of cell delay at SS (13 to 24 ps at FF), and
+the wires add 22 to 37 ps over a whole path, mostly on the port wire and the
+root's spine. The number of levels therefore sets the mean. In the release
+the gated classes are two levels deeper than the free one (the lane gate at
+level 3, the bank gates at levels 6 and 7). In the grade the free tree
+itself is 10 levels deep and the free registers are the latest class
+(362.6 ps), so sizing the lane gates alone cannot bring the grade to its
+target. The ingest's stream input registers sit at level 10 in the grade
+and the derivative, 29.9 and 42.5 ps after the mean. ``cfg_clk`` lies 21 to
+29 ps after ``clk`` at SS, because its delay chain stops at the FF corner.
+
+2.2 Hold buffers by unit
+------------------------
+
+``make hold-classes`` now gives each chain the unit of its capture
+register. The class between gated banks at FF is split in the following
+table.
+
+==========  =====  ======  ======  ======  ======  ======  =======  ==========  =======
+Build       Total  ingest  lane 0  lane 1  lane 2  lane 3  rounder  retirement  compare
+==========  =====  ======  ======  ======  ======  ======  =======  ==========  =======
+800 MHz     699    162     22      41      12              419      37          6
+1 GHz       703    45      6       58      25              547      0           22
+Four lanes  846    61      25      85      90      106     474      0           5
+==========  =====  ======  ======  ======  ======  ======  =======  ==========  =======
+
+The rounder captures 56 to 78% of the class in every build, and the lanes
+only 75 to 306 buffers. The plan's estimate of some 440 buffers inside the
+lanes does not hold: the five rounder stages' gates, fed from one buffer
+beside their banks, are where the class can be halved.
+
+2.3 Memory clock lead
+---------------------
+
+``make memory-lead`` gives each SRAM clock pin's lead over its writers with
+the terms of hold at its pins (estimates, typical-only SRAM views). The
+ranges over the macros are given in the following table.
+
+==========  ===============  ===============  =====================
+Build       Lead, SS (ps)    Lead, FF (ps)    Worst hold at FF (ps)
+==========  ===============  ===============  =====================
+800 MHz     +39.5 to +84.6   +12.3 to +43.8   25.1 to 40.5
+1 GHz       +22.1 to +57.8   +10.1 to +30.7   17.1 to 27.1
+Four lanes  -8.3 to +74.1    -14.8 to +39.1   19.5 to 35.2
+==========  ===============  ===============  =====================
+
+Every macro pin holds the 15 ps margin at FF. The derivative's mismatch log
+is clocked after its writers (-14.8 ps at FF) and lane 2's queue by 4.1 ps,
+both covered by 78 and 85 ps of data delay.
+
 3 First probes of the lane gates
 ================================
 
@@ -73,7 +141,10 @@ the trunk were not built in this run.
 * No 1.6 structure was built: no trunk, no split lane gate nets, no
   balance at the leaves, no memory lead derivation. The targets of 1.6 are
   all open, and the three mean-arrival rows stay in ``signoff/pending``.
-* The measurement of release 1.5 by class, level, port register, hold
-  buffer unit and memory lead was started on the rebuilt databases but is
-  not recorded here.
+* The new parts of the tree report (class and level, port and crossing
+  registers) were seen to fail on two bad inputs made by hand, but no bad
+  case for them is committed. ``make memory-lead-bad`` fails as planned on
+  an SRAM with its clock pin open.
+* The trunk's run-to-run difference, the accumulate's clock terms and the
+  congestion by layer were not measured.
 * No sign-off of any 1.6 build and no release run were made.
