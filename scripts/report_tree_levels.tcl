@@ -611,7 +611,7 @@ proc sort_pins {pins side allowed} {
     } elseif {[dict exists $::cfg_cells $cell_name] && "cfg" in $allowed} {
       dict incr ::left_out "$side: $::cfg_name register"
     } else {
-      finish FAIL "not run: $side reaches [bare $pin] ([get_property $cell ref_name]), which is no register of $::clock_name"
+      finish FAIL "$side reaches [bare $pin] ([get_property $cell ref_name]), which is no register of $::clock_name"
     }
   }
 }

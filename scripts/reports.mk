@@ -8,7 +8,7 @@ endif
 BUILD_DIR ?= build/fpc
 
 .PHONY: path-report vt-report congestion-report accumulate-report accumulate-report-bad queue-peak view-sums \
-        leakage-report power-units tree-power tree-levels tree-levels-bad \
+        leakage-report power-units tree-power tree-levels tree-levels-bad tree-levels-bad-port \
         hold-classes hold-classes-bad memory-lead memory-lead-bad
 
 # ==============================================================================
@@ -180,6 +180,7 @@ tree-power:
 SIGNOFF_REPORT ?= build/signoff/$(SIGNOFF_NAME)/report.json
 TREE_LEVELS     = $(REPORT_DIR)/tree_levels_$(CORNER).txt
 BAD_TREE        = tests/cases/checks_bad/tree_unknown_driver.tcl
+BAD_TREE_PORT   = tests/cases/checks_bad/port_register_unclocked.tcl
 
 define tree_levels
 	@test "$(CORNER)" = ss -o "$(CORNER)" = ff || { echo "FAIL report_tree_levels: CORNER is ss or ff, not $(CORNER)"; exit 1; }
@@ -204,6 +205,19 @@ tree-levels-bad:
 	    echo "ok   tree report fails on its bad input: $$(grep -m1 '^FAIL' $$log | cut -c1-160)"; \
 	  else \
 	    echo "FAIL tree-levels-bad: failed for another reason, see $$log"; exit 1; \
+	  fi
+
+# The report must refuse a register behind an input port that clk never
+# reaches, and write no table.
+tree-levels-bad-port:
+	$(call tree_levels,$(REPORT_DIR)/bad/tree_levels_port_$(CORNER).txt,EXTRA_TCL=$(BAD_TREE_PORT)) \
+	  && { echo "FAIL tree-levels-bad-port: the report passed its bad input"; exit 1; }; \
+	  log=$(REPORT_DIR)/bad/tree_levels_port_$(CORNER).log; \
+	  if grep -q '^FAIL report_tree_levels: .*input port reaches port_bad_flop/D .*no register of clk' $$log \
+	    && test ! -e $(REPORT_DIR)/bad/tree_levels_port_$(CORNER).tsv; then \
+	    echo "ok   tree report fails on its port register input: $$(grep -m1 '^FAIL' $$log | cut -c1-160)"; \
+	  else \
+	    echo "FAIL tree-levels-bad-port: failed for another reason, see $$log"; exit 1; \
 	  fi
 
 # ==============================================================================
