@@ -131,12 +131,13 @@ place: $(BUILD_DIR)/place.odb
 # ==============================================================================
 # clock tree, routing and final database
 # ==============================================================================
-CTS_SETTINGS   := CTS_BUFFERS CTS_ROOT_BUFFER CTS_MAX_SKEW CTS_MAX_SINK_SLEW CTS_TREE_ARGS CLOCK_WIRE_LAYER HOLD_SLACK_MARGIN \
+CTS_SETTINGS   := CTS_BUFFERS CTS_ROOT_BUFFER CTS_TOP_BUFFERS CTS_TOP_ROOT_BUFFER CLOCK_GATE_SIZES \
+                  CLOCK_PAD_PERCENTILE CLOCK_PAD_STEP CLOCK_PAD_CELL CLOCK_PAD_ROUNDS CTS_MAX_SKEW CTS_MAX_SINK_SLEW CTS_TREE_ARGS CLOCK_WIRE_LAYER HOLD_SLACK_MARGIN \
                   SETUP_SLACK_MARGIN MEMORY_CLOCK_LEVEL CFG_CLOCK_DELAY_CELL CFG_CLOCK_BALANCE SLVT_CELLS SLVT_STAGES SLVT_SLACK_MARGIN SLVT_REPAIR_ARGS
 ROUTE_SETTINGS := MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLK_ROUTING_LAYER ROUTE_ADJUSTMENT HOLD_SLACK_MARGIN SETUP_SLACK_MARGIN \
                   SLVT_CELLS SLVT_STAGES SLVT_SLACK_MARGIN SLVT_REPAIR_ARGS
 
-$(STAMPS)/cts: $(BUILD_DIR)/place.odb flow/setup.tcl tools/tools.mk flow/cts.tcl flow/scan.tcl flow/report.tcl flow/report_stage.tcl flow/spares.tcl $(SDC_FILES) FORCE
+$(STAMPS)/cts: $(BUILD_DIR)/place.odb flow/setup.tcl tools/tools.mk flow/cts.tcl flow/clock_structure.tcl flow/scan.tcl flow/report.tcl flow/report_stage.tcl flow/spares.tcl $(SDC_FILES) FORCE
 	$(call stamp,$(CTS_SETTINGS))
 
 $(BUILD_DIR)/cts.odb: $(STAMPS)/cts
@@ -321,6 +322,7 @@ CHECKS_MK     ?= scripts/checks.mk
 
 include $(CHECKS_MK)
 include scripts/docs.mk
+include scripts/formal.mk
 include scripts/handoff.mk
 include scripts/reports.mk
 include scripts/rtl_compare.mk

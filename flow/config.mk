@@ -143,6 +143,31 @@ export CTS_MAX_SINK_SLEW := 60
 # Leaves take at most 40 pins and aim at 55 ps of slew at SS, which cut the
 # tree from 10 levels to 8.
 export CTS_TREE_ARGS     := -sink_clustering_size 40 -max_slew 55
+
+# The top of the tree, above the gates, spans the whole L.
+export CTS_TOP_ROOT_BUFFER := BUFx24_ASAP7_75t_R
+export CTS_TOP_BUFFERS     := $(CTS_BUFFERS) BUFx16f_ASAP7_75t_R
+
+# A gate that drives its subtree takes the size of the root buffer it
+# replaces. These sizes are used at this step alone and stay out of synthesis
+# and repair.
+export CLOCK_GATE_SIZES := BUFx12f_ASAP7_75t_R ICGx8DC_ASAP7_75t_R BUFx8_ASAP7_75t_R ICGx5_ASAP7_75t_R \
+                           BUFx6f_ASAP7_75t_R ICGx5_ASAP7_75t_R BUFx4_ASAP7_75t_R ICGx3_ASAP7_75t_R
+
+# Branches whose registers arrive early are padded to the median arrival at
+# SS, a buffer for each 25 ps, in up to three rounds.
+export CLOCK_PAD_PERCENTILE := 50
+export CLOCK_PAD_STEP       := 25
+export CLOCK_PAD_CELL       := BUFx4_ASAP7_75t_R
+export CLOCK_PAD_ROUNDS     := 3
+
+# The clock structure check holds every class below release 1.5's deepest
+# (10 free, 11 behind gates, in the derivative) and the port registers within
+# 50 ps of the mean at SS, the range of release 1.5's (-22.5 to +42.5 ps at
+# sign-off).
+CLOCK_DEPTH_LIMITS := free 8 one_gate 9 two_gates 10
+CLOCK_PORT_SPREAD  := 50
+
 export CLOCK_WIRE_LAYER  := M4
 export HOLD_SLACK_MARGIN := 15
 

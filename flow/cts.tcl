@@ -3,6 +3,7 @@
 # ------------------------------------------------------------------------------
 source flow/setup.tcl
 source flow/scan.tcl
+source flow/clock_structure.tcl
 
 # ==============================================================================
 # memory clock pins
@@ -67,8 +68,31 @@ proc nearest_leaf {iterm leaves} {
 # and M4 is the nearest single layer to that mix in resistance.
 set_wire_rc -clock -layer $::env(CLOCK_WIRE_LAYER)
 estimate_parasitics -placement
-clock_tree_synthesis -root_buf $::env(CTS_ROOT_BUFFER) -buf_list $::env(CTS_BUFFERS) \
-  -max_skew $::env(CTS_MAX_SKEW) -max_sink_slew $::env(CTS_MAX_SINK_SLEW) {*}$::env(CTS_TREE_ARGS)
+set tree_args [list -root_buf $::env(CTS_ROOT_BUFFER) -buf_list $::env(CTS_BUFFERS) \
+  -max_skew $::env(CTS_MAX_SKEW) -max_sink_slew $::env(CTS_MAX_SINK_SLEW) {*}$::env(CTS_TREE_ARGS)]
+
+# ---------------------------------------------------------------- gated banks
+# Each gate's subtree is built first, on its own. The gate then drives the
+# subtree without the root buffer that the builder puts behind it, which
+# takes one level out of every gated path (two behind a lane gate).
+clock_tree_synthesis {*}$tree_args -clk_nets [gate_output_nets]
+puts "lone buffers removed behind gates: [drive_from_gates $::env(CLOCK_GATE_SIZES)]"
+
+# ---------------------------------------------------------------- top of the tree
+# The top takes the gates as sinks and leaves the trees behind them as they
+# are. It drives some 160 gates and the free registers across the whole L,
+# so it gets the stronger cells.
+clock_tree_synthesis -root_buf $::env(CTS_TOP_ROOT_BUFFER) -buf_list $::env(CTS_TOP_BUFFERS) \
+  -max_skew $::env(CTS_MAX_SKEW) -max_sink_slew $::env(CTS_MAX_SINK_SLEW) {*}$::env(CTS_TREE_ARGS) \
+  -clk_nets [clock_port_nets]
+
+# ---------------------------------------------------------------- early branches
+# The top does not balance against the time behind the gates, so branches
+# that arrive early are padded up to the register median.
+set_propagated_clock [all_clocks]
+puts "clock padding buffers: [pad_early_branches clk $::env(CLOCK_PAD_PERCENTILE) $::env(CLOCK_PAD_STEP) \
+  $::env(CLOCK_PAD_CELL) $::env(CLOCK_PAD_ROUNDS)]"
+detailed_placement
 
 # ---------------------------------------------------------------- memory clock buffers
 # Leaves are the nets at register clock pins. A clock gate's input net sits
