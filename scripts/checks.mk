@@ -3,7 +3,8 @@
 # ------------------------------------------------------------------------------
 include tools/checks.mk
 
-CHECKS     := scan-shift xcheck slvt-share utilization accumulate-paths verdict-latency spares idle-power
+CHECKS     := scan-shift xcheck slvt-share utilization accumulate-paths verdict-latency spares idle-power \
+              clock-structure
 CHECKS_DIR  = $(BUILD_DIR)/checks
 BAD_DIR     = $(CHECKS_DIR)/bad
 BAD_CASES  := tests/cases/checks_bad
@@ -90,10 +91,10 @@ IDLE_UNANNOTATED_MAX := 5
 IDLE_SDC              = $(FINAL_DIR)/$(DESIGN_NAME)_func.sdc
 IDLE_ACTIVITY        ?=
 
-# Release 1.4's idle cell power at TT, in mW
-IDLE_POWER_MAX_MW_fpc        := 2.55
-IDLE_POWER_MAX_MW_fpc_1ghz   := 3.24
-IDLE_POWER_MAX_MW_fpc_4lane  := 2.81
+# Release 1.5's idle cell power at TT, in mW
+IDLE_POWER_MAX_MW_fpc        := 1.74
+IDLE_POWER_MAX_MW_fpc_1ghz   := 2.30
+IDLE_POWER_MAX_MW_fpc_4lane  := 1.99
 IDLE_POWER_MAX_MW            ?= $(strip $(IDLE_POWER_MAX_MW_$(SIGNOFF_NAME)))
 
 define idle_power
@@ -110,6 +111,25 @@ check-idle-power:
 
 idle-power:
 	$(call idle_power,,1)
+
+# The clock stage's database against its structure: gates drive their
+# subtrees at the listed sizes, register depth by class, and the clock
+# arrival of the port registers at SS against the mean.
+CLOCK_STRUCTURE_DIR   = $(BUILD_DIR)/reports/clock_structure
+CLOCK_STRUCTURE_EXTRA ?=
+
+.PHONY: check-clock-structure-bad
+check-clock-structure:
+	@mkdir -p $(CLOCK_STRUCTURE_DIR)
+	@ODB_IN=$(BUILD_DIR)/cts.odb SDC_FILE=$(SDC_FILE) CORNER_LIBS="$(SS_CORNER_LIBS)" \
+	  CLOCK_GATE_CELL=$(CLOCK_GATE_CELL) CLOCK_GATE_SIZES="$(CLOCK_GATE_SIZES)" \
+	  CLOCK_DEPTH_LIMITS="$(CLOCK_DEPTH_LIMITS)" CLOCK_PORT_SPREAD=$(CLOCK_PORT_SPREAD) \
+	  EXTRA_TCL="$(CLOCK_STRUCTURE_EXTRA)" $(CHECK_LAYOUT) scripts/check_clock_structure.tcl \
+	  > $(CLOCK_STRUCTURE_DIR)/check_clock_structure.log 2>&1; \
+	  status=$$?; grep -E '^(PASS|FAIL) |^  ' $(CLOCK_STRUCTURE_DIR)/check_clock_structure.log; \
+	  grep -qE '^(PASS|FAIL) check_clock_structure' $(CLOCK_STRUCTURE_DIR)/check_clock_structure.log \
+	  || { echo "FAIL check_clock_structure: not run, see $(CLOCK_STRUCTURE_DIR)/check_clock_structure.log"; exit 1; }; \
+	  exit $$status
 
 # ==============================================================================
 # bad inputs
@@ -177,6 +197,31 @@ check-bad-spares:
 	@NETLIST_IN=$(FINAL_NETLIST) INSERTED=$(BUILD_DIR)/spares_inserted.txt NETLIST_OUT=$(BAD_DIR)/spare_removed.v \
 	  tclsh $(BAD_CASES)/remove_spare.tcl
 	$(call expect_failure,check-spares FINAL_NETLIST=$(BAD_DIR)/spare_removed.v,spares,missing: spare_)
+
+# The clock structure check with a bad input sourced into its session. Other
+# gates of the database may fail the lone buffer rule as well, so the log must
+# name the buffer that the bad input puts back.
+define clock_structure_bad
+	@mkdir -p $(CLOCK_STRUCTURE_DIR)/bad
+	@if $(MAKE) --no-print-directory check-clock-structure CLOCK_STRUCTURE_EXTRA=$(BAD_CASES)/$(1).tcl \
+	    CLOCK_STRUCTURE_DIR=$(CLOCK_STRUCTURE_DIR)/bad/$(1) > $(CLOCK_STRUCTURE_DIR)/bad/$(1).log 2>&1; then \
+	  echo "FAIL check-clock-structure-bad: $(1) passed"; exit 1; \
+	elif grep '^FAIL check_clock_structure: ' $(CLOCK_STRUCTURE_DIR)/bad/$(1)/check_clock_structure.log | grep -qv ': not run' \
+	    && grep -qE '$(2)' $(CLOCK_STRUCTURE_DIR)/bad/$(1)/check_clock_structure.log; then \
+	  echo "ok   $(1) fails the clock structure check: $$(grep -m1 -oE '$(2)' $(CLOCK_STRUCTURE_DIR)/bad/$(1)/check_clock_structure.log | cut -c1-160)"; \
+	else \
+	  echo "FAIL check-clock-structure-bad: $(1) failed without '$(2)', see $(CLOCK_STRUCTURE_DIR)/bad/$(1)/check_clock_structure.log"; exit 1; \
+	fi
+endef
+
+CLOCK_GATE_BAD_MESSAGE := ^lone buffer: .* into clock_bad_buffer \(BUFx4_ASAP7_75t_R\)
+CLOCK_PORT_BAD_MESSAGE := port registers beyond [^:]* of the mean: [0-9]+ \([^)]*\)
+
+check-clock-structure-bad:
+	$(call clock_structure_bad,clock_gate_buffered,$(CLOCK_GATE_BAD_MESSAGE))
+	$(call clock_structure_bad,port_register_short_leaf,$(CLOCK_PORT_BAD_MESSAGE))
+
+check-bad-clock-structure: check-clock-structure-bad
 
 # An activity file dumped from the ports, the lane clock gates and the SRAMs
 # alone leaves nearly every cell pin without activity.

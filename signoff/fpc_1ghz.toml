@@ -121,9 +121,9 @@ built     = "$build/final/fpc_spares.txt"
 # ==============================================================================
 # power
 # ==============================================================================
-# Cell power at the workload not above release 1.4's (clock, registers and
+# Cell power at the workload not above release 1.5's (clock, registers and
 # logic; the SRAMs' share rests on typical-only views).
 [[goal]]
 figure = "cell_power_mw"
 value  = "clock_power_mw + sequential_power_mw + combinational_power_mw"
-max    = 18.48
+max    = 15.94

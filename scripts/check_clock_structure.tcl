@@ -1,0 +1,385 @@
+# ------------------------------------------------------------------------------
+# check_clock_structure.tcl : clock gates, tree depth and port register arrival
+# ------------------------------------------------------------------------------
+set name check_clock_structure
+
+proc finish {verdict message} {
+  puts "$verdict $::name: $message"
+  exit [expr {$verdict eq "PASS" ? 0 : 1}]
+}
+
+# ==============================================================================
+# inputs and settings
+# ==============================================================================
+set extra_tcl [expr {[info exists ::env(EXTRA_TCL)] ? $::env(EXTRA_TCL) : ""}]
+foreach path [list $::env(ODB_IN) $::env(SDC_FILE) {*}$extra_tcl] {
+  if {![file exists $path]} {
+    finish FAIL "not run: missing $path"
+  }
+}
+foreach setting {CLOCK_GATE_CELL CLOCK_GATE_SIZES CLOCK_DEPTH_LIMITS CLOCK_PORT_SPREAD CLOCK_WIRE_LAYER CORNER_LIBS} {
+  if {![info exists ::env($setting)] || [string trim $::env($setting)] eq ""} {
+    finish FAIL "not run: setting $setting is missing"
+  }
+}
+
+# Buffer cell to gate cell, as the clock stage sizes the gates
+set gate_sizes $::env(CLOCK_GATE_SIZES)
+if {[catch {dict size $gate_sizes}] || [llength $gate_sizes] % 2 != 0} {
+  finish FAIL "not run: CLOCK_GATE_SIZES is no list of buffer and gate cell pairs"
+}
+set gate_cells [lsort -unique [list $::env(CLOCK_GATE_CELL) {*}[dict values $gate_sizes]]]
+
+set classes {free 0 one_gate 1 two_gates 2}
+set depth_limits $::env(CLOCK_DEPTH_LIMITS)
+if {[catch {dict size $depth_limits}] || [llength $depth_limits] % 2 != 0} {
+  finish FAIL "not run: CLOCK_DEPTH_LIMITS is no list of class and depth pairs"
+}
+foreach class [dict keys $classes] {
+  if {![dict exists $depth_limits $class] || ![string is integer -strict [dict get $depth_limits $class]]} {
+    finish FAIL "not run: CLOCK_DEPTH_LIMITS gives no whole depth for $class"
+  }
+}
+foreach class [dict keys $depth_limits] {
+  if {![dict exists $classes $class]} {
+    finish FAIL "not run: CLOCK_DEPTH_LIMITS names $class, not one of [join [dict keys $classes] {, }]"
+  }
+}
+
+set spread $::env(CLOCK_PORT_SPREAD)
+if {![string is double -strict $spread] || $spread <= 0} {
+  finish FAIL "not run: CLOCK_PORT_SPREAD is $spread, not a positive time in ps"
+}
+
+# ==============================================================================
+# layout, constraints and parasitics
+# ==============================================================================
+read_lef $::env(TECH_LEF)
+foreach lef [concat $::env(SC_LEF) $::env(MACRO_LEF)] {
+  read_lef $lef
+}
+define_corners ss
+foreach lib $::env(CORNER_LIBS) {
+  read_liberty -corner ss $lib
+}
+read_db $::env(ODB_IN)
+
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+
+foreach script $extra_tcl {
+  source $script
+}
+
+# Clock wires are estimated on one layer, as in the clock stage.
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_wire_rc -clock -layer $::env(CLOCK_WIRE_LAYER)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# ==============================================================================
+# cells
+# ==============================================================================
+proc bare {object} {
+  string map {\\ {}} [get_full_name $object]
+}
+
+proc kind_of {cell} {
+  set master [get_property $cell ref_name]
+  if {![dict exists $::kinds $master]} {
+    set library_cell [get_lib_cells -of_objects $cell]
+    if {[get_property $cell is_macro] || [get_property $cell is_memory]} {
+      set kind macro
+    } elseif {$library_cell eq ""} {
+      set kind other
+    } elseif {[get_property $library_cell is_clock_gate]} {
+      set kind gate
+    } elseif {[get_property $library_cell is_buffer]} {
+      set kind buffer
+    } elseif {[get_property $library_cell is_inverter]} {
+      set kind inverter
+    } elseif {[get_property $library_cell is_sequential]} {
+      set kind register
+    } else {
+      set kind other
+    }
+    dict set ::kinds $master $kind
+  }
+  dict get $::kinds $master
+}
+set kinds {}
+
+set failures {}
+
+# ==============================================================================
+# clock gates
+# ==============================================================================
+set gates {}
+foreach cell [get_cells *] {
+  if {[kind_of $cell] eq "gate"} {
+    lappend gates $cell
+  }
+}
+if {[llength $gates] == 0} {
+  finish FAIL "not run: no clock gate in $::env(ODB_IN)"
+}
+
+set buffered {}
+set other_cells {}
+set gate_counts {}
+foreach gate $gates {
+  set master [get_property $gate ref_name]
+  dict incr gate_counts $master
+  if {$master ni $gate_cells} {
+    lappend other_cells "[bare $gate] ($master)"
+  }
+  foreach output [get_pins -of_objects $gate -filter "direction == output"] {
+    set net [get_nets -quiet -of_objects $output]
+    if {$net eq ""} {
+      continue
+    }
+    set loads [get_pins -of_objects $net -filter "direction == input"]
+    if {[llength $loads] == 1 && [kind_of [get_cells -of_objects $loads]] eq "buffer"} {
+      set load [get_cells -of_objects $loads]
+      set leaf 0
+      foreach below [get_pins -of_objects [get_nets -of_objects [get_pins -of_objects $load -filter "direction == output"]] \
+                       -filter "direction == input"] {
+        if {[kind_of [get_cells -of_objects $below]] eq "register"} {
+          set leaf 1
+        }
+      }
+      if {!$leaf} {
+        lappend buffered "[bare $gate] into [bare $load] ([get_property $load ref_name])"
+      }
+    }
+  }
+}
+set buffered [lsort $buffered]
+set other_cells [lsort $other_cells]
+if {[llength $buffered] > 0} {
+  lappend failures [format "gates driving a lone buffer: %d (%s)" [llength $buffered] [join [lrange $buffered 0 2] ", "]]
+}
+if {[llength $other_cells] > 0} {
+  lappend failures [format "gates of no listed size: %d (%s)" [llength $other_cells] [join [lrange $other_cells 0 2] ", "]]
+}
+
+# ==============================================================================
+# tree walk
+# ==============================================================================
+set clock_name clk
+set clock [get_clocks $clock_name]
+set root [get_property $clock sources]
+if {[llength $root] != 1 || ![get_property $root is_port]} {
+  finish FAIL "not run: $clock_name has no single port as its source"
+}
+
+# Registers by name, each with its clock pin, its depth in tree cells from
+# the port and the number of gates on its way.
+set registers {}
+set walked {}
+set queue [list [list $root 0 0]]
+while {[llength $queue] > 0} {
+  set queue [lassign $queue item]
+  lassign $item driver level gate_count
+  set net [get_nets -quiet -of_objects $driver]
+  if {$net eq ""} {
+    continue
+  }
+  foreach pin [get_pins -of_objects $net -filter "direction == input"] {
+    set cell [get_cells -of_objects $pin]
+    set cell_name [bare $cell]
+    set kind [kind_of $cell]
+    if {$kind eq "register" && [get_property $pin is_register_clock]} {
+      dict set registers $cell_name [dict create pin $pin depth $level gates $gate_count]
+      continue
+    }
+    if {$kind eq "macro" || ($kind eq "gate" && [get_property $pin lib_pin_name] ne "CLK")} {
+      continue
+    }
+    if {[dict exists $walked $cell_name]} {
+      continue
+    }
+    dict set walked $cell_name 1
+    set outputs [get_pins -of_objects $cell -filter "direction == output"]
+    if {$kind eq "other" || $kind eq "register"} {
+      foreach output $outputs {
+        if {$clock in [get_property $output clocks]} {
+          lappend failures [format "clock net %s is driven by %s (%s), which is no buffer, inverter or clock gate" \
+            [bare [get_nets -of_objects $output]] $cell_name [get_property $cell ref_name]]
+        }
+      }
+      continue
+    }
+    set below [expr {$kind eq "gate" ? $gate_count + 1 : $gate_count}]
+    foreach output $outputs {
+      lappend queue [list $output [expr {$level + 1}] $below]
+    }
+  }
+}
+if {[dict size $registers] == 0} {
+  finish FAIL "not run: no register found below port [bare $root] of $clock_name"
+}
+
+# Every register clock pin that the timer clocks from clk must lie in the tree
+set unreached {}
+foreach pin [all_registers -clock_pins] {
+  set cell [get_cells -of_objects $pin]
+  if {$clock in [get_property $pin clocks] && [kind_of $cell] eq "register"
+      && ![dict exists $registers [bare $cell]]} {
+    lappend unreached [bare $pin]
+  }
+}
+if {[llength $unreached] > 0} {
+  lappend failures [format "%d register clock pins on %s lie outside the walked tree, such as %s" \
+    [llength $unreached] $clock_name [lindex $unreached 0]]
+}
+
+# ==============================================================================
+# depth by class
+# ==============================================================================
+set class_labels  {free free one_gate "one gate" two_gates "two gates"}
+set class_phrases {free "free registers" one_gate "registers behind one gate" two_gates "registers behind two gates"}
+set depth_rows {}
+set deeper {}
+dict for {class count} $classes {
+  dict set depth_rows $class [list 0 0 {}]
+}
+dict for {cell_name register} $registers {
+  set count [dict get $register gates]
+  if {$count > 2} {
+    lappend deeper $cell_name
+    continue
+  }
+  set class [lindex [dict keys $classes] $count]
+  lassign [dict get $depth_rows $class] total deepest example
+  incr total
+  if {[dict get $register depth] > $deepest} {
+    set deepest [dict get $register depth]
+    set example $cell_name
+  }
+  dict set depth_rows $class [list $total $deepest $example]
+}
+if {[llength $deeper] > 0} {
+  lappend failures [format "registers behind more than two gates: %d, such as %s" [llength $deeper] [lindex $deeper 0]]
+}
+dict for {class row} $depth_rows {
+  lassign $row total deepest example
+  set limit [dict get $depth_limits $class]
+  if {$deepest > $limit} {
+    lappend failures [format "%s %d levels deep, over the bound of %d, such as %s" \
+      [dict get $class_phrases $class] $deepest $limit $example]
+  }
+}
+
+# ==============================================================================
+# port registers
+# ==============================================================================
+# Registers of clk whose data pins the issue and retirement inputs reach
+# through logic alone. Scan pins are left out, and ports and SRAM pins at the
+# ends are counted apart.
+set port_patterns {issue_* ret_*}
+set scan_pins {SI SE}
+
+set port_inputs {}
+foreach pattern $port_patterns {
+  set ports [get_ports -quiet $pattern]
+  if {[llength $ports] == 0} {
+    finish FAIL "not run: no port matches $pattern"
+  }
+  foreach port $ports {
+    if {[get_property $port direction] eq "input"} {
+      lappend port_inputs $port
+    }
+  }
+}
+if {[llength $port_inputs] == 0} {
+  finish FAIL "not run: no input port matches $port_patterns"
+}
+
+set port_registers {}
+set left_out {}
+foreach pin [get_fanout -from $port_inputs -endpoints_only] {
+  if {[get_property $pin is_port]} {
+    dict incr left_out port
+    continue
+  }
+  set cell [get_cells -of_objects $pin]
+  set cell_name [bare $cell]
+  if {[get_property $pin lib_pin_name] in $scan_pins} {
+    continue
+  }
+  if {[dict exists $registers $cell_name]} {
+    dict set port_registers $cell_name 1
+  } elseif {[kind_of $cell] eq "macro"} {
+    dict incr left_out "SRAM pin"
+  } else {
+    finish FAIL "input port reaches [bare $pin] ([get_property $cell ref_name]), which is no register of $clock_name"
+  }
+}
+if {[dict size $port_registers] == 0} {
+  finish FAIL "not run: no port register of $clock_name behind $port_patterns"
+}
+
+# Arrivals at SS as the constraints' helper takes them, midway between early
+# and late, and their mean over the registers of clk.
+set mean [mean_clock_arrival $clock_name ss]
+set arrivals {}
+set sinks [::clock_arrival::sinks $clock_name]
+if {![dict exists $sinks ss]} {
+  finish FAIL "not run: no register arrival of $clock_name at SS"
+}
+dict for {pin arrival} [dict get $sinks ss] {
+  dict set arrivals [bare $pin] $arrival
+}
+
+set offsets {}
+set outside {}
+foreach cell_name [dict keys $port_registers] {
+  set pin_name [bare [dict get $registers $cell_name pin]]
+  if {![dict exists $arrivals $pin_name]} {
+    finish FAIL "not run: no arrival of $clock_name at port register $pin_name"
+  }
+  set offset [expr {[dict get $arrivals $pin_name] - $mean}]
+  lappend offsets [list $offset $pin_name]
+  if {abs($offset) > $spread} {
+    lappend outside [list $offset $pin_name]
+  }
+}
+set offsets [lsort -real -index 0 $offsets]
+set outside [lsort -real -decreasing -index 0 [lmap item $outside {list [expr {abs([lindex $item 0])}] {*}$item}]]
+if {[llength $outside] > 0} {
+  lappend failures [format "port registers beyond +-%s ps of the mean: %d (%s)" $spread [llength $outside] \
+    [join [lmap item [lrange $outside 0 2] {format "%s at %+.1f ps" [lindex $item 2] [lindex $item 1]}] ", "]]
+}
+
+# ==============================================================================
+# table and verdict
+# ==============================================================================
+puts [format "  %-10s %9s %7s %6s" class registers deepest bound]
+dict for {class row} $depth_rows {
+  lassign $row total deepest
+  puts [format "  %-10s %9d %7d %6d" [dict get $class_labels $class] $total $deepest [dict get $depth_limits $class]]
+}
+set offset_values [lmap item $offsets {lindex $item 0}]
+set offset_mean [expr {[tcl::mathop::+ 0.0 {*}$offset_values] / [llength $offset_values]}]
+puts [format "  port registers %d against the mean of %.1f ps at SS: min %+.1f, mean %+.1f, max %+.1f ps, bound +-%s ps" \
+  [llength $offsets] $mean [lindex $offsets 0 0] $offset_mean [lindex $offsets end 0] $spread]
+puts [format "  earliest %s, latest %s" [lindex $offsets 0 1] [lindex $offsets end 1]]
+if {[dict size $left_out] > 0} {
+  puts "  port paths ending elsewhere: [join [lmap {label count} $left_out {format "%s %d" $label $count}] {, }]"
+}
+puts "  gate cells: [join [lmap master [lsort [dict keys $gate_counts]] {format "%s %d" $master [dict get $gate_counts $master]}] {, }]"
+
+# Every gate behind a lone buffer goes to the log alone, not to the table
+foreach item $buffered {
+  puts "lone buffer: $item"
+}
+
+if {[llength $failures] > 0} {
+  finish FAIL [join $failures "; "]
+}
+set deepest_text [join [lmap {class row} $depth_rows {
+  format "%s %d of %d" [dict get $class_labels $class] [lindex $row 1] [dict get $depth_limits $class]
+}] ", "]
+finish PASS [format "%d gates drive their subtrees at listed sizes, depth %s, %d port registers within +-%s ps of the mean" \
+  [llength $gates] $deepest_text [llength $offsets] $spread]
