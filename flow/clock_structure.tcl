@@ -174,9 +174,11 @@ proc split_registers {iterms cell} {
 # cell that drives their clock pins. A group whose mean arrival at SS lies
 # below the target gets buffers in front of that gate or cell, one for each
 # step of delay. Where the cell also drives gates, the group's registers get
-# a buffer of their own first, so that the gates are not delayed with them.
+# a leaf buffer of their own first, so that the gates are not delayed with
+# them. A BUFx4 on up to 35 clock pins gave slews of 61 ps at TT, so that
+# buffer is a leaf cell.
 set ::clock_pad_count 0
-proc pad_early_branches {clock percentile step cell rounds} {
+proc pad_early_branches {clock percentile step cell split_cell rounds} {
   set block [ord::get_db_block]
   set ::clock_tree_built 1
   estimate_parasitics -placement
@@ -218,7 +220,7 @@ proc pad_early_branches {clock percentile step cell rounds} {
                 && ![drives_gates [[$inst findITerm Y] getNet]]} {
         set input [$inst findITerm A]
       } else {
-        set input [split_registers [dict get $members $key] $cell]
+        set input [split_registers [dict get $members $key] $split_cell]
         incr count -1
         incr added
       }

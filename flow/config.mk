@@ -155,10 +155,12 @@ export CLOCK_GATE_SIZES := BUFx12f_ASAP7_75t_R ICGx8DC_ASAP7_75t_R BUFx8_ASAP7_7
                            BUFx6f_ASAP7_75t_R ICGx5_ASAP7_75t_R BUFx4_ASAP7_75t_R ICGx3_ASAP7_75t_R
 
 # Branches whose registers arrive early are padded to the median arrival at
-# SS, a buffer for each 25 ps, in up to three rounds.
+# SS, a buffer for each 25 ps, in up to three rounds. Registers that share a
+# net with gates first get a leaf buffer of their own.
 export CLOCK_PAD_PERCENTILE := 50
 export CLOCK_PAD_STEP       := 25
 export CLOCK_PAD_CELL       := BUFx4_ASAP7_75t_R
+export CLOCK_SPLIT_CELL     := BUFx12f_ASAP7_75t_R
 export CLOCK_PAD_ROUNDS     := 3
 
 # The clock structure check holds every class below release 1.5's deepest

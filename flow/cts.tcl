@@ -91,7 +91,7 @@ clock_tree_synthesis -root_buf $::env(CTS_TOP_ROOT_BUFFER) -buf_list $::env(CTS_
 # that arrive early are padded up to the register median.
 set_propagated_clock [all_clocks]
 puts "clock padding buffers: [pad_early_branches clk $::env(CLOCK_PAD_PERCENTILE) $::env(CLOCK_PAD_STEP) \
-  $::env(CLOCK_PAD_CELL) $::env(CLOCK_PAD_ROUNDS)]"
+  $::env(CLOCK_PAD_CELL) $::env(CLOCK_SPLIT_CELL) $::env(CLOCK_PAD_ROUNDS)]"
 detailed_placement
 
 # ---------------------------------------------------------------- memory clock buffers
