@@ -322,6 +322,7 @@ CHECKS_MK     ?= scripts/checks.mk
 
 include $(CHECKS_MK)
 include scripts/docs.mk
+include scripts/formal.mk
 include scripts/handoff.mk
 include scripts/reports.mk
 include scripts/rtl_compare.mk
