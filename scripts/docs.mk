@@ -1,11 +1,14 @@
 # ------------------------------------------------------------------------------
 # docs.mk : document check and layout pictures
 # ------------------------------------------------------------------------------
+ifeq ($(origin CHECK_LAYOUT),undefined)
+include tools/checks.mk
+endif
 
 DOCS_DIR      = $(BUILD_DIR)/docs
 DOCS_BAD_CASE := tests/cases/docs_bad/malformed.rst
 
-.PHONY: docs-check docs-check-bad pictures
+.PHONY: docs-check docs-check-bad pictures clock-tree-picture
 
 # ==============================================================================
 # document check
@@ -42,3 +45,24 @@ pictures:
 	klayout -zz -r scripts/draw_layout.py -rd def_file=$(DEF) \
 	  -rd lef_files="$(TECH_LEF) $(SC_LEF) $(MACRO_LEF)" \
 	  -rd placement_out=$(PLACEMENT_IMAGE) -rd routed_out=$(ROUTED_IMAGE)
+
+# ==============================================================================
+# clock tree picture
+# ==============================================================================
+# The tree is dumped from the routed database and drawn over the outline and
+# macros of the routed DEF. The picture is committed with this target as its
+# generator.
+CLOCK_TREE_DB    ?= $(BUILD_DIR)/final.odb
+CLOCK_TREE_TABLE ?= $(DOCS_DIR)/clock_tree.tsv
+CLOCK_TREE_IMAGE  = $(PICTURE_DIR)/$(PICTURE_NAME)_clock_tree.png
+
+clock-tree-picture:
+	@test -f "$(CLOCK_TREE_DB)" || { echo "clock-tree-picture: no database at '$(CLOCK_TREE_DB)'"; exit 1; }
+	@test -f "$(DEF)" || { echo "clock-tree-picture: no DEF at '$(DEF)', give DEF=<routed DEF>"; exit 1; }
+	@mkdir -p $(dir $(CLOCK_TREE_TABLE)) $(PICTURE_DIR)
+	@ODB_IN=$(CLOCK_TREE_DB) TREE_FILE=$(CLOCK_TREE_TABLE) $(CHECK_LAYOUT) scripts/dump_clock_tree.tcl \
+	  > $(basename $(CLOCK_TREE_TABLE)).log 2>&1; \
+	  status=$$?; grep -E '^(PASS|FAIL) |^  ' $(basename $(CLOCK_TREE_TABLE)).log \
+	  || { echo "FAIL dump_clock_tree: not run, see $(basename $(CLOCK_TREE_TABLE)).log"; exit 1; }; exit $$status
+	klayout -zz -r scripts/draw_clock_tree.py -rd tree_file=$(CLOCK_TREE_TABLE) -rd def_file=$(DEF) \
+	  -rd lef_files="$(TECH_LEF) $(SC_LEF) $(MACRO_LEF)" -rd title=$(PICTURE_NAME) -rd image_out=$(CLOCK_TREE_IMAGE)
