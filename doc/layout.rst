@@ -259,6 +259,69 @@ placement pictures show the latches in yellow beside the gates in black.
 Scan links across branches had taken about half of the hold buffers of
 release 1.4. The buffers by class are given in runs/13_hold_recovery.rst.
 
+4.4 Clock structure of release 1.6
+----------------------------------
+
+The mean arrival of ``clk`` is set by the number of cells between the port
+and a register, each costing 28 to 44 ps at SS. In release 1.5 a register
+behind a lane gate and a bank gate sat eight levels deep, and four of those
+levels were the two gates and the BUFx12f root buffer that the builder puts
+behind every gate it traces through. The free branches were padded with
+single-fanout buffers to match them. Release 1.6 takes those levels out and
+balances the tree afterwards, in four steps of the clock stage:
+
+1. The subtree behind each clock gate is built on its own, with the leaves
+   of section 4.3 (40 pins, 55 ps slew aim).
+2. Each lone buffer behind a gate, the root buffer and any single branch
+   buffer below it, is removed, and the gate takes the size of the last
+   removed buffer: ICGx8DC for a BUFx12f, ICGx5 for a BUFx8 or BUFx6f and
+   ICGx3 for a BUFx4. A lone buffer that drives registers stays, because a
+   gate on a leaf's 40 clock pins gave slews over 60 ps at TT. The larger
+   gates are used at this step alone and stay out of synthesis and repair.
+3. The top of the tree is built from the port, with the gates and the free
+   registers as its sinks and the trees behind the gates left as they are.
+   It spans the whole L, so it takes a BUFx24 root and may use BUFx16f
+   cells.
+4. The builder does not count the time behind a gate when it balances the
+   top, so the registers arrive over some 130 ps. The registers are grouped
+   by the gate of their bank, or by the cell driving their clock pins where
+   no gate lies below the top. A group whose mean arrival at SS lies below
+   the median of all registers gets one BUFx4 for each 25 ps, in front of
+   its gate or cell, in up to three rounds. Where the cell also drives gates,
+   as a lane gate does, the group's registers are first moved onto a buffer
+   of their own, so that the gates are not delayed with them.
+
+The memories' clock buffers, the ``cfg_clk`` delay chain and the scan order
+follow as in section 4.3. The stage's figures are given in the following
+table, with placement parasitics (attempt r3 of runs/14_clock_structure.rst,
+which equals the flow of release 1.6).
+
+======================  ===========  ============  ===========  ==============  ===========
+Build                   Gates made   Lone buffers  Padding      Mean arrival    Clock cells
+                        ICGx8DC      removed       buffers      SS / FF (ps)
+======================  ===========  ============  ===========  ==============  ===========
+800 MHz release         129 of 164   153           148          269.9 / 150.3   1,038
+1 GHz grade             129 of 164   165           198          275.9 / 152.4   1,229
+Four-lane derivative    164 of 196   209           223          271.1 / 152.4   1,408
+======================  ===========  ============  ===========  ==============  ===========
+
+The other gates keep ICGx1, because the buffer behind them is a leaf. Every
+removed buffer was a BUFx12f, so no ICGx5 or ICGx3 was placed. The clock
+cells count buffers, gates, padding, the SRAM buffers and the ``cfg_clk``
+chain on the clock nets at this step.
+
+A trunk designed from the floorplan, a root at the pin and one strong tap
+per unit at the centroid of its sinks, was tried and made the mean later,
+because each tap's tree was built against no other
+(runs/14_clock_structure.rst, section 4). The top therefore stays with the
+builder, whose root site and branches can move from run to run.
+
+``make check-clock-structure`` holds the clock stage's database to this
+structure: no gate drives a lone branch buffer, every gate is ICGx1 or one of
+the sizes above, no register lies deeper than 8 cells free, 9 behind one gate
+or 10 behind two, and every port register's arrival at SS lies within 50 ps
+of the mean.
+
 5 Routing
 =========
 

@@ -135,16 +135,67 @@ drive its stage gates needs that net split first: the stage gates on the
 gate's own net, its registers behind a buffer of their own. That split and
 the trunk were not built in this run.
 
-4 Not done or not checked
-=========================
+4 Clock stage attempts
+======================
 
-* No 1.6 structure was built: no trunk, no split lane gate nets, no
-  balance at the leaves, no memory lead derivation. The targets of 1.6 are
-  all open, and the three mean-arrival rows stay in ``signoff/pending``.
-* The new parts of the tree report (class and level, port and crossing
-  registers) were seen to fail on two bad inputs made by hand, but no bad
-  case for them is committed. ``make memory-lead-bad`` fails as planned on
-  an SRAM with its clock pin open.
-* The trunk's run-to-run difference, the accumulate's clock terms and the
-  congestion by layer were not measured.
-* No sign-off of any 1.6 build and no release run were made.
+Each attempt below was a clock stage built on the placed database of its
+build, judged by the mean arrival of ``clk`` with placement parasitics, the
+hold buffers that the stage's repair inserted and the cells on clock nets
+(buffers, gates, pads, the SRAM buffers and the ``cfg_clk`` chain). The
+figures are the stage's estimates, not sign-off's.
+
+==========  ================================================  ========  =========  ============  ===========
+Attempt     Change                                            Build     Mean, SS   Hold buffers  Clock cells
+==========  ================================================  ========  =========  ============  ===========
+e0          release 1.5's stage                               800 MHz   320.4 ps   929           962
+                                                              1 GHz     378.7 ps   1,479         1,214
+                                                              4 lanes   378.6 ps   1,966         1,647
+p1          gate subtrees first, root buffer behind each      800 MHz   273.5 ps   1,839         914
+            gate removed, top built on the gates
+q1          p1, early branches padded to the median           800 MHz   282.3 ps   1,101         1,034
+                                                              1 GHz     278.2 ps   1,485         1,268
+                                                              4 lanes   303.4 ps   1,292         1,480
+q2          q1, top with a BUFx24 root and BUFx16f cells      800 MHz   280.8 ps   917           1,089
+q4          q2, padded to the 65th percentile                 800 MHz   289.9 ps   939           1,151
+r1          q2, every lone buffer behind a gate removed       800 MHz   268.7 ps   925           1,051
+                                                              1 GHz     273.1 ps   894           1,247
+                                                              4 lanes   349.1 ps   1,732         1,343
+t1          r1, a trunk with one tap per unit                 800 MHz   295.4 ps   1,438         1,129
+                                                              4 lanes   314.2 ps   1,831         1,497
+r3          r1, a lone leaf buffer kept (release 1.6)         800 MHz   269.9 ps   1,069         1,038
+                                                              1 GHz     275.9 ps   1,079         1,229
+                                                              4 lanes   271.1 ps   1,150         1,408
+==========  ================================================  ========  =========  ============  ===========
+
+The levels behind the gates were the cause of the late mean. In e0 a lane
+register sat eight levels deep, of which the lane gate (34 ps), the BUFx12f
+that the builder put behind it (38 ps), the bank gate (29 ps) and the
+BUFx12f behind that (37 ps) came on top of the free tree, while the free
+branches carried single-fanout buffers of 29 to 51 ps to match them. Building
+each gate's subtree first and letting the gate drive it (p1) took 47 ps off
+the mean, but the builder then built the top over the gates without counting
+the time behind them, and the registers lay from 190 to 325 ps (skew 130 ps)
+with twice the hold buffers. Padding each early group (a bank behind its
+gate, or the registers of one leaf) with BUFx4 cells up to the median (q1)
+brought the hold buffers back near e0's. A stronger top (q2) spent fewer hold
+buffers again. Padding to a higher percentile (q4) cost mean arrival and
+cells and saved no hold buffers.
+
+Removing every lone buffer behind a gate (r1) also removed leaf buffers, so
+that a BUFx12f-sized gate drove up to 40 register pins. The first routed
+layouts of q2 and r1 failed sign-off's slew limit of 60 ps at 35 and 37
+register clock pins at TT (61.2 and 69.2 ps) in the release and the grade,
+so r3 keeps a lone buffer that drives registers. The derivative's top moved
+from 202-353 ps to 255-407 ps between two runs of r1's inputs that differ
+only in which lone buffers were removed: the builder chose a different root
+site (48 um from the pin against 17 um).
+
+A designed trunk (t1) was tried once: a BUFx24 root at the pin and one
+BUFx16f tap per unit at the centroid of the unit's top-level sinks (gates
+and free registers), the builder building each tap's tree on its own. It
+made the mean 25 ps later and the hold buffers 35% more than r3, because each
+tap's tree was built against no other, and the 391 sinks of the ingest tap,
+the largest, came out eight levels deep against six to seven elsewhere. The trunk therefore stays
+with the builder, and the designed trunk of the plan is not built
+(section 8).
+
