@@ -11,8 +11,9 @@ adopted or not as its row states. Findings R1 to R14 come from the first review 
 the architecture, S1 to S5 from a second one, D1 to D4 from the review of the
 four-lane derivative's plan, E1 to E5 from the review of the spare cells and
 the first metal-only revision, P1 to P5 from the review of the power
-recovery of release 1.4, and H1 to H5 from the review of the area, hold and
-leakage recovery of release 1.5. Every adopted fix is part of the
+recovery of release 1.4, H1 to H5 from the review of the area, hold and
+leakage recovery of release 1.5, and T1 to T5 from the review of the clock
+structure of release 1.6. Every adopted fix is part of the
 specification (doc/spec.rst) and the interface (doc/interface.rst). A testbench run
 is named by its ``test`` argument, and a check of the project's own by its name
 under scripts/checks.
@@ -524,3 +525,74 @@ before the work, and the findings are listed in the following table.
        the placed cells.
      - own check scan-shift through every chain; shift-mode hold at SS and FF
        at sign-off; the latch count in the run record
+
+7 Clock structure of release 1.6
+================================
+
+The plan of the clock structure (run record runs/14_clock_structure.rst)
+was reviewed before the work, and the findings are listed in the following
+table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 28 8 34 25
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - T1
+     - The plan counted one cell below a tap, but most registers sit behind a
+       lane gate, the buffer the builder puts behind it, a bank gate and a
+       leaf. The builder delays the free registers to that depth, so a trunk
+       alone saves one level and leaves the release over its target.
+     - high
+     - The depth was measured by class and level on 1.5. Every gate now
+       drives its subtree without the lone buffers behind it, at a larger
+       size used at that step alone, and early branches are padded to the
+       median. The designed trunk was tried and made the mean later, so the
+       top stays with the builder.
+     - make tree-levels on 1.5 and 1.6; make check-clock-structure (depth by
+       class); sign-off's mean arrival of ``clk`` at SS in each build
+   * - T2
+     - Free port and crossing registers sit above the gated registers of their
+       region, and padding a whole tap moves the region with them, so port
+       skew and the crossing's hold in shift would grow.
+     - high
+     - Padding is applied per bank gate or per leaf, not per region. Each
+       port register's arrival at SS is held within 50 ps of the mean at the
+       clock stage, and ``cfg_clk``'s delay chain follows ``clk``'s new mean.
+     - make check-clock-structure (port register rule and its bad input);
+       make tree-levels (port and crossing registers against the mean at SS
+       and FF); sign-off's port skew; make hold-classes (crossing and
+       free-to-gated classes)
+   * - T3
+     - The plan's SRAM lead left out the uncertainty, the margin and the
+       derate after the common point, and bounded the lead by read setup,
+       which an early clock gains, rather than by write setup.
+     - medium
+     - The lead of each macro over its writers is reported at SS and FF with
+       the terms of hold at its pins. The memories keep release 1.5's buffer
+       two levels above the nearest leaf. No own lead was derived or built.
+     - make memory-lead at SS and FF on 1.5 and 1.6 (estimates, typical-only
+       SRAM views); setup and hold at every macro pin at sign-off
+   * - T4
+     - The class between gated banks was assumed to lie mostly in the lanes.
+     - medium
+     - Split by unit on 1.5 before the work: the rounder holds 56 to 78% of
+       the class, the lanes 75 to 306 buffers. Consecutive stages' gates were
+       not hung from one buffer.
+     - make hold-classes with the unit column on 1.5 and 1.6; hold in both
+       modes at SS and FF at sign-off
+   * - T5
+     - Factual errors in the plan: the accumulate's launch-late skew lies
+       between leaves below the lane gate, so a trunk gives no setup gain;
+       early macro clocks cost write setup; M5 and M7 are the busiest layers
+       at the inner corner.
+     - low
+     - No setup gain is claimed from the structure. The accumulate's clock
+       terms and the congestion by layer are reported before and after.
+     - make accumulate-report (launch, capture and pessimism removal per
+       lane) on 1.5 and 1.6; make congestion-report by layer, in the run
+       record
