@@ -2,20 +2,19 @@
 .. 14_clock_structure.rst : clock structure from the floorplan, release 1.6
 .. ---------------------------------------------------------------------------
 
-===================================================
-Run 14: clock structure from the floorplan, started
-===================================================
+==================================================
+Run 14: clock structure from the floorplan, 1.6
+==================================================
 
 1 Design
 ========
 
-Release 1.6 is to replace the top of the ``clk`` tree, which the tree
-builder chose in release 1.5, by a trunk derived from the floorplan, and to
-size each lane gate so that it drives its stage gates without the buffer
-level below it. Release 1.5 stays the signed-off base and is rebuilt from
-commit 1ea92ff. This record holds what was done towards 1.6 so far. No 1.6
-layout was routed or signed off, and no flow setting, constraint, RTL or
-limit has changed.
+Release 1.6 takes out of the ``clk`` tree the levels that the tree builder
+put behind every clock gate, sizes the gates to drive their subtrees, and
+pads the branches that arrive early to the median register arrival
+(``doc/layout.rst``, section 4.4). The RTL, ports, pins, outline and limits
+are release 1.5's, and release 1.5 stays rebuildable from commit 1ea92ff.
+The plan's designed trunk was tried once and not adopted (section 4).
 
 2 Release 1.5 rebuilt
 =====================
@@ -199,3 +198,141 @@ the largest, came out eight levels deep against six to seven elsewhere. The trun
 with the builder, and the designed trunk of the plan is not built
 (section 8).
 
+5 Hold buffers by class and unit
+================================
+
+``make hold-classes`` on the 1.6 layouts gives the hold buffers at FF by
+class. The class between gated banks is split by unit in the following
+table, 1.5's figures from section 2.2 beside them.
+
+==========  ===========  ======  ======  ======  ======  ======  =======  ==========  =======
+Build       Total        ingest  lane 0  lane 1  lane 2  lane 3  rounder  retirement  compare
+==========  ===========  ======  ======  ======  ======  ======  =======  ==========  =======
+800 MHz     699 -> 811   262     121     122     157             117      3           29
+1 GHz       703 -> 553   64      78      138     88              177      0           8
+Four lanes  846 -> 890   174     98      103     87      74      354      0           0
+==========  ===========  ======  ======  ======  ======  ======  =======  ==========  =======
+
+The rounder's share fell in every build (419, 547 and 474 before), because
+its five stage gates now drive their banks directly and the banks were
+padded to one median. The lanes' share rose from 12 to 41 buffers a lane to
+78 to 157 in the release and the grade. A lane gate's subtree was built with
+its stage gates as sinks, and the lone buffers removed behind the stage gates
+made those banks earlier by one or two levels. Padding in whole 25 ps steps
+to the median then left the banks up to 12 ps apart, where hold between
+consecutive stages needs them within a few ps. The class misses its target
+of half of 1.5's in every build. A finer padding step, or padding against
+the launching bank rather than the median, are the next attempts; neither
+was made.
+
+The totals at FF are 1,824, 1,653 and 1,993 hold buffers against 1,524,
+2,399 and 2,698 in 1.5. The grade and the derivative fell, the release rose
+by 300, mostly in the lane and ingest banks above and at the SRAM pins (349
+against 178 in 1.5).
+
+5.1 Memory lead
+---------------
+
+``make memory-lead`` on the 1.6 layouts gives the ranges over the macros in
+the following table (estimates, typical-only SRAM views).
+
+==========  ===============  ===============  =====================
+Build       Lead, SS (ps)    Lead, FF (ps)    Worst hold at FF (ps)
+==========  ===============  ===============  =====================
+800 MHz     +13.5 to +61.4   +9.6 to +30.9    17.7 to 58.5
+1 GHz       +46.9 to +67.6   +21.2 to +36.9   19.4 to 45.1
+Four lanes  +20.6 to +91.1   +8.1 to +48.4    23.9 to 73.7
+==========  ===============  ===============  =====================
+
+Every macro is now clocked ahead of its writers at both corners, the
+derivative's mismatch log included, and every macro pin holds the 15 ps
+margin at FF.
+
+5.2 Accumulate clock terms
+--------------------------
+
+``make accumulate-report`` gives each lane's worst accumulate path with its
+launch clock, capture clock and pessimism removal at SS. The terms of 1.5
+and 1.6 are given in the following table (ps, launch / capture / removal).
+
+==========  =====================  =====================  =====================  =====================
+Build       Lane 0                 Lane 1                 Lane 2                 Lane 3
+==========  =====================  =====================  =====================  =====================
+800 MHz     333.2 / 273.1 / 29.9   336.8 / 276.7 / 30.9   330.2 / 274.9 / 30.1
+  1.6       282.8 / 234.0 / 23.3   274.8 / 230.3 / 21.7   290.4 / 229.3 / 22.9
+1 GHz       386.5 / 319.9 / 37.7   391.1 / 329.3 / 29.2   383.9 / 322.9 / 37.8
+  1.6       283.1 / 227.8 / 24.5   286.9 / 243.1 / 16.2   305.2 / 238.7 / 22.6
+Four lanes  388.5 / 326.3 / 35.0   391.8 / 328.2 / 35.4   388.5 / 326.4 / 33.4   399.3 / 330.7 / 33.9
+  1.6       283.3 / 230.0 / 25.3   297.1 / 222.8 / 20.6   297.9 / 226.4 / 23.0   289.3 / 245.5 / 26.7
+==========  =====================  =====================  =====================  =====================
+
+The launch still comes 44 to 74 ps after the capture, from leaves below the
+lane gate, and the structure claims no setup gain. The accumulate slacks of
+1.6 are +124.8, +122.9 and +137.9 ps in the release, +111.9, +120.6 and
++113.5 ps in the grade and +134.4, +152.3, +121.5 and +126.0 ps in the
+derivative, against +119.0 to +130.5 ps in 1.5, every lane with no
+exception.
+
+5.3 Congestion by layer
+-----------------------
+
+``make congestion-report`` routes a copy of the clock stage's database
+globally and gives the usage by layer in the window at the inner corner of
+the L, over the logic and over the whole block. The 1.6 figures are given in
+the following table (window / logic).
+
+==========  =============  =============  =============  =============  =============  =============
+Build       M2             M3             M4             M5             M6             M7
+==========  =============  =============  =============  =============  =============  =============
+800 MHz     64.9 / 57.8%   61.1 / 44.8%   53.6 / 47.9%   65.0 / 44.2%   57.2 / 52.6%   68.8 / 48.7%
+1 GHz       60.8 / 57.6%   51.7 / 45.4%   46.1 / 46.9%   54.0 / 45.0%   52.8 / 51.8%   59.1 / 49.8%
+Four lanes  62.5 / 57.6%   52.9 / 45.5%   56.0 / 48.0%   45.5 / 44.9%   49.5 / 53.4%   52.0 / 49.5%
+==========  =============  =============  =============  =============  =============  =============
+
+M5 and M7 are the busiest layers at the release's inner corner, as in run 06.
+The same figures of 1.5 were not measured.
+
+6 Mutant 108 of the derivative
+==============================
+
+Sign-off's mutant report reads ``rtl/fpc_lane.sv:517: bit 0 of a constant
+inverted in 'if (buf_shift) begin'``. In the lane's netlist the constant is
+the select of the multiplexer that enables the write of ``r1_beat`` into
+``buf_beat[0]`` (``buf_shift ? 0 : buf_fill_head``). Inverted, a shift loads
+``r1_beat`` into entry 0 instead of ``buf_beat[1]``. A shift happens only
+with two beats buffered, and then ``r1_beat`` equals ``buf_beat[1]``, since
+``r1_beat`` loads only on an issued read and no read is issued with the
+buffer full.
+
+``make formal-mutant108`` proves this in three steps on the lane module
+(``tests/formal/README.rst``): the mutated netlist equals a copy of the RTL
+with line 519 changed to load ``r1_beat`` (4,485 of 4,485 points), a
+lock-step equivalence check of the original and that copy leaves only
+``buf_beat[0]`` open (4,437 of 4,480 points), and a k-induction with helper
+invariants keeps ``buf_beat[0]`` equal. It ran in 2 min 2 s. ``make
+formal-mutant108-bad`` runs the steps on two changes that do alter the
+lane's outputs, and each fails at its own step. The induction that joins the
+three steps, the clock gate modelled as an enable, the block-side
+assumptions (reset, the read latency, the bound of ``tl_count``) and the
+step from the lane module to the block are argued, not proved. The mutant is
+equivalent, and sign-off still lists it as a survivor, since the tool does
+not read the proof. The design was not changed.
+
+7 Not done or not checked
+=========================
+
+* The designed trunk (a root at the pin and taps at region centroids, fixed
+  named cells, equal in the release and the grade) is not built. One
+  attempt made the mean later (section 4). The builder's top moves between
+  runs: the derivative's root stood 17 um and 48 um from the pin in two runs
+  that differ only in which lone buffers were removed.
+* The class between gated banks misses half of 1.5's in all three builds,
+  and the release's hold buffers rise (section 5). Consecutive stages' gates
+  were not hung from one buffer.
+* No own SRAM lead was derived or built. The memories keep 1.5's buffers two
+  levels above the nearest leaf, and the lead is reported
+  (``make memory-lead``).
+* The trunk's run-to-run pair of builds was not made as planned, and the
+  congestion by layer of 1.5 was not measured, only 1.6's.
+* The clock structure check runs on the clock stage's database with
+  placement parasitics, not on the routed one.
