@@ -151,7 +151,7 @@ export CTS_TOP_BUFFERS     := $(CTS_BUFFERS) BUFx16f_ASAP7_75t_R
 # A gate that drives its subtree takes the size of the root buffer it
 # replaces. These sizes are used at this step alone and stay out of synthesis
 # and repair.
-export CLOCK_GATE_SIZES := BUFx12f_ASAP7_75t_R ICGx8DC_ASAP7_75t_R BUFx8_ASAP7_75t_R ICGx5_ASAP7_75t_R \
+export CLOCK_GATE_SIZES := BUFx12f_ASAP7_75t_R ICGx5_ASAP7_75t_R BUFx8_ASAP7_75t_R ICGx5_ASAP7_75t_R \
                            BUFx6f_ASAP7_75t_R ICGx5_ASAP7_75t_R BUFx4_ASAP7_75t_R ICGx3_ASAP7_75t_R
 
 # Branches whose registers arrive early are padded to the median arrival at
