@@ -273,11 +273,13 @@ balances the tree afterwards, in four steps of the clock stage:
 1. The subtree behind each clock gate is built on its own, with the leaves
    of section 4.3 (40 pins, 55 ps slew aim).
 2. Each lone buffer behind a gate, the root buffer and any single branch
-   buffer below it, is removed, and the gate takes the size of the last
-   removed buffer: ICGx8DC for a BUFx12f, ICGx5 for a BUFx8 or BUFx6f and
+   buffer below it, is removed, and the gate takes a size from a table keyed
+   by the last removed buffer: ICGx5 for a BUFx12f, BUFx8 or BUFx6f and
    ICGx3 for a BUFx4. A lone buffer that drives registers stays, because a
-   gate on a leaf's 40 clock pins gave slews over 60 ps at TT. The larger
-   gates are used at this step alone and stay out of synthesis and repair.
+   gate on a leaf's 40 clock pins gave slews over 60 ps at TT. ICGx5 has the
+   clock pin capacitance of ICGx1 (2.2 fF), where ICGx8DC, tried first, has
+   5.9 fF and cost 0.3 to 0.4 mW of cell power. The larger gates are used at
+   this step alone and stay out of synthesis and repair.
 3. The top of the tree is built from the port, with the gates and the free
    registers as its sinks and the trees behind the gates left as they are.
    It spans the whole L, so it takes a BUFx24 root and may use BUFx16f
@@ -293,22 +295,22 @@ balances the tree afterwards, in four steps of the clock stage:
 
 The memories' clock buffers, the ``cfg_clk`` delay chain and the scan order
 follow as in section 4.3. The stage's figures are given in the following
-table, with placement parasitics (attempt r3 of runs/14_clock_structure.rst,
-which equals the flow of release 1.6).
+table, with placement parasitics, from the clock stage logs of the builds at
+commit aaf53b7.
 
-======================  ===========  ============  ===========  ==============  ===========
-Build                   Gates made   Lone buffers  Padding      Mean arrival    Clock cells
-                        ICGx8DC      removed       buffers      SS / FF (ps)
-======================  ===========  ============  ===========  ==============  ===========
-800 MHz release         129 of 164   153           148          269.9 / 150.3   1,038
-1 GHz grade             129 of 164   165           198          275.9 / 152.4   1,229
-Four-lane derivative    164 of 196   209           223          271.1 / 152.4   1,408
-======================  ===========  ============  ===========  ==============  ===========
+======================  ===========  ============  ===========  ==============
+Build                   Gates made   Lone buffers  Padding      Mean arrival
+                        ICGx5        removed       buffers      SS / FF (ps)
+======================  ===========  ============  ===========  ==============
+800 MHz release         129 of 164   153           121          302.5 / 160.3
+1 GHz grade             129 of 164   165           177          288.1 / 157.0
+Four-lane derivative    164 of 196   209           275          292.1 / 160.4
+======================  ===========  ============  ===========  ==============
 
 The other gates keep ICGx1, because the buffer behind them is a leaf. Every
-removed buffer was a BUFx12f, so no ICGx5 or ICGx3 was placed. The clock
-cells count buffers, gates, padding, the SRAM buffers and the ``cfg_clk``
-chain on the clock nets at this step.
+removed buffer was a BUFx12f. Registers that share a net with gates are
+moved onto a BUFx12f leaf, because a padding BUFx4 on up to 35 clock pins
+gave slews of 61 ps at TT.
 
 A trunk designed from the floorplan, a root at the pin and one strong tap
 per unit at the centroid of its sinks, was tried and made the mean later,

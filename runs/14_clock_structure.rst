@@ -198,95 +198,130 @@ the largest, came out eight levels deep against six to seven elsewhere. The trun
 with the builder, and the designed trunk of the plan is not built
 (section 8).
 
-5 Hold buffers by class and unit
-================================
+5 Sign-off of the 1.6 layouts
+=============================
 
-``make hold-classes`` on the 1.6 layouts gives the hold buffers at FF by
-class. The class between gated banks is split by unit in the following
-table, 1.5's figures from section 2.2 beside them.
+The flow of section 4's attempt r3 was signed off from clean checkouts of
+commit 6f7a72a (``make signoff``, ``make signoff-1ghz`` and ``make
+signoff-4lane``, each with ``SIGNOFF_FLAGS=--record``). All three ended
+SIGNOFF FAIL with 28 checks passed and one failed: the goal on cell power at
+the workload, now release 1.5's figure. Every other check passed, the lock,
+the rebuilt views, timing in both modes, clocks, port skew, electrical
+limits, DRC, LVS, equivalence, the bench, gate-level runs and mutants
+included. The gates that replace a BUFx12f were ICGx8DC there, with 5.9 fF
+on the clock pin against 2.2 fF for ICGx1 to ICGx5. Commit aaf53b7 makes
+them ICGx5, and sign-off's power check on those layouts (``signoff run
+--only power,electrical``) still reads cell power over the goals. The figures
+are given in the following table.
 
-==========  ===========  ======  ======  ======  ======  ======  =======  ==========  =======
-Build       Total        ingest  lane 0  lane 1  lane 2  lane 3  rounder  retirement  compare
-==========  ===========  ======  ======  ======  ======  ======  =======  ==========  =======
-800 MHz     699 -> 811   262     121     122     157             117      3           29
-1 GHz       703 -> 553   64      78      138     88              177      0           8
-Four lanes  846 -> 890   174     98      103     87      74      354      0           0
-==========  ===========  ======  ======  ======  ======  ======  =======  ==========  =======
+==================================  ===========  ===========  ===========  ===========  ===========  ===========  ===========  ===========  ===========
+Figure                              800 MHz      800 MHz      800 MHz      1 GHz        1 GHz        1 GHz        4 lanes      4 lanes      4 lanes
+                                    1.5          ICGx8DC      ICGx5        1.5          ICGx8DC      ICGx5        1.5          ICGx8DC      ICGx5
+==================================  ===========  ===========  ===========  ===========  ===========  ===========  ===========  ===========  ===========
+Mean arrival of clk, SS (ps)        304.5        254.2        see 5.1      356.7        259.1        see 5.1      361.5        252.5        see 5.1
+Setup at SS (ps)                    +114.8       +126.9       see 5.1      +108.6       +99.8        see 5.1      +126.4       +103.9       see 5.1
+Hold, worst (ps)                    +9.8         +14.4        see 5.1      +9.0         +10.1        see 5.1      +11.2        +11.0        see 5.1
+Placed cells                        41,584       41,994       see 5.1      44,074       43,154       see 5.1      51,237       50,059       see 5.1
+Clock power (mW)                    -            4.10         3.81         -            5.73         5.38         -            4.60         4.36
+Cell power at the workload (mW)     12.06        13.16        12.83        15.94        17.14        16.73        13.63        14.40        14.15
+==================================  ===========  ===========  ===========  ===========  ===========  ===========  ===========  ===========  ===========
+
+Release 1.5's clock power was not recorded, and its layouts were not kept,
+so the clock power before cannot be given. With sequential power at 5.69,
+7.05 and 6.04 mW and combinational power at 3.34, 4.31 and 3.75 mW in the
+ICGx5 layouts, the rise of 0.5 to 0.8 mW over 1.5 lies in the tree: the
+padding buffers (121 to 275), the BUFx24 root and BUFx16f cells of the top,
+and the leaf buffers that the padding splits off. The cell power goal is
+missed in every build after two attempts (ICGx8DC, ICGx5). Padding with
+smaller cells and a top without the BUFx16f cells are the next attempts;
+neither was made.
+
+5.1 Hold buffers by class and unit
+----------------------------------
+
+``make hold-classes`` on the ICGx5 layouts gives 1,524, 1,638 and 1,914 hold
+buffers at FF against 1,524, 2,399 and 2,698 in 1.5. The class between gated
+banks is split by unit in the following table, 1.5's totals from section 2.2
+beside them.
+
+==========  ============  ======  ======  ======  ======  ======  =======  ==========  =======
+Build       Total         ingest  lane 0  lane 1  lane 2  lane 3  rounder  retirement  compare
+==========  ============  ======  ======  ======  ======  ======  =======  ==========  =======
+800 MHz     699 -> 665    130     101     88      138             153      0           55
+1 GHz       703 -> 973    236     57      308     123             194      0           55
+Four lanes  846 -> 1,123  324     32      81      182     152     311      37          4
+==========  ============  ======  ======  ======  ======  ======  =======  ==========  =======
 
 The rounder's share fell in every build (419, 547 and 474 before), because
-its five stage gates now drive their banks directly and the banks were
-padded to one median. The lanes' share rose from 12 to 41 buffers a lane to
-78 to 157 in the release and the grade. A lane gate's subtree was built with
-its stage gates as sinks, and the lone buffers removed behind the stage gates
-made those banks earlier by one or two levels. Padding in whole 25 ps steps
-to the median then left the banks up to 12 ps apart, where hold between
-consecutive stages needs them within a few ps. The class misses its target
-of half of 1.5's in every build. A finer padding step, or padding against
-the launching bank rather than the median, are the next attempts; neither
-was made.
+its stage gates now drive their banks directly and the banks were padded to
+one median. The lanes' and ingest's shares rose. A lane gate's subtree was
+built with its stage gates as sinks, and the lone buffers removed behind the
+stage gates made those banks earlier by one or two levels. Padding in whole
+25 ps steps to the median then left the banks up to 12 ps apart, where hold
+between consecutive stages needs them within a few ps. The class misses its
+target of half of 1.5's in every build. A finer padding step, or padding
+against the launching bank rather than the median, are the next attempts;
+neither was made. The SRAM pin class fell to 198, 156 and 285 buffers
+(1.5: 178, 533 and 795).
 
-The totals at FF are 1,824, 1,653 and 1,993 hold buffers against 1,524,
-2,399 and 2,698 in 1.5. The grade and the derivative fell, the release rose
-by 300, mostly in the lane and ingest banks above and at the SRAM pins (349
-against 178 in 1.5).
-
-5.1 Memory lead
+5.2 Memory lead
 ---------------
 
-``make memory-lead`` on the 1.6 layouts gives the ranges over the macros in
-the following table (estimates, typical-only SRAM views).
+``make memory-lead`` on the ICGx5 layouts gives the ranges over the macros
+in the following table (estimates, typical-only SRAM views).
 
 ==========  ===============  ===============  =====================
-Build       Lead, SS (ps)    Lead, FF (ps)    Worst hold at FF (ps)
+Build       Lead, SS (ps)    Lead, FF (ps)    Hold slack at FF (ps)
 ==========  ===============  ===============  =====================
-800 MHz     +13.5 to +61.4   +9.6 to +30.9    17.7 to 58.5
-1 GHz       +46.9 to +67.6   +21.2 to +36.9   19.4 to 45.1
-Four lanes  +20.6 to +91.1   +8.1 to +48.4    23.9 to 73.7
+800 MHz     +22.1 to +81.4   +12.9 to +37.2   19.1 to 53.8
+1 GHz       +17.2 to +95.4   +8.7 to +49.6    17.4 to 61.9
+Four lanes  +28.6 to +90.3   +14.2 to +50.9   17.8 to 62.3
 ==========  ===============  ===============  =====================
 
-Every macro is now clocked ahead of its writers at both corners, the
-derivative's mismatch log included, and every macro pin holds the 15 ps
-margin at FF.
+Every macro is clocked ahead of its writers at both corners, the
+derivative's mismatch log included (-14.8 ps at FF in 1.5), and every macro
+pin holds the 15 ps margin at FF.
 
-5.2 Accumulate clock terms
+5.3 Accumulate clock terms
 --------------------------
 
 ``make accumulate-report`` gives each lane's worst accumulate path with its
-launch clock, capture clock and pessimism removal at SS. The terms of 1.5
-and 1.6 are given in the following table (ps, launch / capture / removal).
+launch clock, capture clock and pessimism removal at SS, with the flow's
+parasitics. The terms of 1.5 and of the ICGx5 layouts are given in the
+following table (ps, launch / capture / removal).
 
 ==========  =====================  =====================  =====================  =====================
 Build       Lane 0                 Lane 1                 Lane 2                 Lane 3
 ==========  =====================  =====================  =====================  =====================
 800 MHz     333.2 / 273.1 / 29.9   336.8 / 276.7 / 30.9   330.2 / 274.9 / 30.1
-  1.6       282.8 / 234.0 / 23.3   274.8 / 230.3 / 21.7   290.4 / 229.3 / 22.9
+  1.6       320.5 / 258.0 / 22.7   322.9 / 267.4 / 20.1   309.5 / 252.0 / 22.0
 1 GHz       386.5 / 319.9 / 37.7   391.1 / 329.3 / 29.2   383.9 / 322.9 / 37.8
-  1.6       283.1 / 227.8 / 24.5   286.9 / 243.1 / 16.2   305.2 / 238.7 / 22.6
+  1.6       311.7 / 249.0 / 28.5   313.4 / 235.2 / 17.8   329.3 / 253.5 / 23.2
 Four lanes  388.5 / 326.3 / 35.0   391.8 / 328.2 / 35.4   388.5 / 326.4 / 33.4   399.3 / 330.7 / 33.9
-  1.6       283.3 / 230.0 / 25.3   297.1 / 222.8 / 20.6   297.9 / 226.4 / 23.0   289.3 / 245.5 / 26.7
+  1.6       320.6 / 266.3 / 27.4   313.0 / 263.3 / 19.6   325.5 / 247.8 / 21.8   310.5 / 261.6 / 25.6
 ==========  =====================  =====================  =====================  =====================
 
-The launch still comes 44 to 74 ps after the capture, from leaves below the
-lane gate, and the structure claims no setup gain. The accumulate slacks of
-1.6 are +124.8, +122.9 and +137.9 ps in the release, +111.9, +120.6 and
-+113.5 ps in the grade and +134.4, +152.3, +121.5 and +126.0 ps in the
-derivative, against +119.0 to +130.5 ps in 1.5, every lane with no
-exception.
+The launch still comes 49 to 78 ps after the capture, from leaves below the
+lane gate, and the structure claims no setup gain. The accumulate slacks are
++120.2, +121.8 and +121.4 ps in the release, +107.0, +107.4 and +102.9 ps in
+the grade and +149.7, +149.9, +120.9 and +138.9 ps in the derivative,
+against +119.0 to +130.5 ps in 1.5, every lane with no exception. The
+accumulate documents in ``doc/`` stay those of the signed-off 1.5 layouts.
 
-5.3 Congestion by layer
+5.4 Congestion by layer
 -----------------------
 
 ``make congestion-report`` routes a copy of the clock stage's database
 globally and gives the usage by layer in the window at the inner corner of
-the L, over the logic and over the whole block. The 1.6 figures are given in
-the following table (window / logic).
+the L and over the logic. The figures of the ICGx5 layouts are given in the
+following table (window / logic).
 
 ==========  =============  =============  =============  =============  =============  =============
 Build       M2             M3             M4             M5             M6             M7
 ==========  =============  =============  =============  =============  =============  =============
-800 MHz     64.9 / 57.8%   61.1 / 44.8%   53.6 / 47.9%   65.0 / 44.2%   57.2 / 52.6%   68.8 / 48.7%
-1 GHz       60.8 / 57.6%   51.7 / 45.4%   46.1 / 46.9%   54.0 / 45.0%   52.8 / 51.8%   59.1 / 49.8%
-Four lanes  62.5 / 57.6%   52.9 / 45.5%   56.0 / 48.0%   45.5 / 44.9%   49.5 / 53.4%   52.0 / 49.5%
+800 MHz     64.6 / 57.7%   61.8 / 44.8%   53.5 / 47.7%   65.1 / 44.1%   57.4 / 52.6%   68.4 / 48.5%
+1 GHz       60.6 / 57.4%   51.4 / 45.4%   46.2 / 46.8%   54.5 / 44.8%   52.5 / 51.8%   59.5 / 49.7%
+Four lanes  62.5 / 57.3%   53.3 / 45.3%   56.6 / 47.7%   46.9 / 44.9%   49.9 / 53.3%   51.8 / 49.5%
 ==========  =============  =============  =============  =============  =============  =============
 
 M5 and M7 are the busiest layers at the release's inner corner, as in run 06.
