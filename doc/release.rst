@@ -32,6 +32,12 @@ Build          ``clk``      Views               Commit      Record
 four lanes     1.25 ns      ``handoff/4lane/``  1ea92ff     ``runs/13_hold_recovery.rst``
 =============  ===========  ==================  ==========  ================================
 
+From commit aaf53b7 the views under ``handoff/`` are those of the 1.6
+layouts (``runs/14_clock_structure.rst``), which are built with a new clock
+structure and not signed off, because their cell power at the workload
+exceeds release 1.5's. Release 1.5's views are those of commit 1ea92ff, and
+the checksums below are theirs.
+
 The 1.5 RTL gives release 1.4's port outputs cycle for cycle wherever a valid
 bit says they are read (``make rtl-compare``, 36 of 36 runs against commit
 e351fa0). The mean arrival of ``clk`` at the registers misses its target in

@@ -1177,6 +1177,18 @@ Every target is met except the mean arrival of ``clk``, which is set by the
 depth of the tree and stands pending in each build
 (runs/13_hold_recovery.rst, section 4).
 
+Release 1.6 lays out the three builds again with release 1.5's RTL, pins,
+outline and limits, and a new clock structure: each gate drives its subtree
+without the buffers that the tree builder put behind it, and the branches
+that arrive early are padded to the median arrival (``doc/layout.rst``,
+section 4.4). Its targets are release 1.5's figures: the mean arrival of
+``clk`` at SS of section 12's table, cell power at the workload and idle not
+above 1.5's, hold buffers and placed cells not above 1.5's, setup at SS
+within 20 ps of 1.5's and cell leakage at SS within 5 % of 1.5's. The mean
+arrival is met in every build, and the cell power goal is not, so no 1.6
+build is signed off and release 1.5 stays the signed-off base
+(runs/14_clock_structure.rst, section 5).
+
 The earlier releases are recorded in their runs: release 1.0 in
 runs/07_release.rst, the 1 GHz grade in runs/08_speed_grade.rst, the
 four-lane derivative in runs/10_four_lanes.rst, release 1.3 with its

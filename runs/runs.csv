@@ -64,3 +64,9 @@ run,date,commit,stage,wns_ps,tns_ps,hold_wns_ps,overflow,drc,cell_area_um2,cells
 13_hold_recovery release,2026-12-22,1ea92ff,signoff,114.8,0,9.8,0,0,6796,41584
 13_hold_recovery 1 GHz grade,2026-12-22,1ea92ff,signoff,108.6,0,9.0,0,0,7063,44074
 13_hold_recovery four lanes,2026-12-22,1ea92ff,signoff,126.4,0,11.2,0,0,8360,51237
+14_clock_structure release ICGx8DC,2026-12-22,6f7a72a,signoff,126.9,0,14.4,0,0,6941,41994
+14_clock_structure 1 GHz grade ICGx8DC,2026-12-22,6f7a72a,signoff,99.8,0,10.1,0,0,7094,43154
+14_clock_structure four lanes ICGx8DC,2026-12-22,6f7a72a,signoff,103.9,0,11.0,0,0,8376,50059
+14_clock_structure release ICGx5 flow,2026-12-22,aaf53b7,final,101.8,0,12.0,0,,6957,44718
+14_clock_structure 1 GHz grade ICGx5 flow,2026-12-22,aaf53b7,final,85.4,0,13.4,0,,7121,46202
+14_clock_structure four lanes ICGx5 flow,2026-12-22,aaf53b7,final,116.2,0,12.8,0,,8431,53747
