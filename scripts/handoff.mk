@@ -43,12 +43,12 @@ pin-table-bad:
 BLOCK_SDC    = $(firstword $(wildcard $(FINAL_DIR)/$(DESIGN_NAME)_func.sdc) $(FINAL_DIR)/$(DESIGN_NAME).sdc)
 # The block's mean register arrival by clock and corner, in ps, from the
 # sign-off of each build (doc/integration.rst, sections 6, 11.2 and 12.3).
-PARENT_INSERTION_fpc_ss       := clk 304.5 cfg_clk 331.0
-PARENT_INSERTION_fpc_ff       := clk 160.1 cfg_clk 167.3
-PARENT_INSERTION_fpc_1ghz_ss  := clk 356.7 cfg_clk 377.1
-PARENT_INSERTION_fpc_1ghz_ff  := clk 187.7 cfg_clk 190.3
-PARENT_INSERTION_fpc_4lane_ss := clk 361.5 cfg_clk 379.6
-PARENT_INSERTION_fpc_4lane_ff := clk 191.8 cfg_clk 191.9
+PARENT_INSERTION_fpc_ss       := clk 284.6 cfg_clk 310.7
+PARENT_INSERTION_fpc_ff       := clk 152.1 cfg_clk 157.8
+PARENT_INSERTION_fpc_1ghz_ss  := clk 273.4 cfg_clk 295.2
+PARENT_INSERTION_fpc_1ghz_ff  := clk 149.6 cfg_clk 150.1
+PARENT_INSERTION_fpc_4lane_ss := clk 277.7 cfg_clk 288.4
+PARENT_INSERTION_fpc_4lane_ff := clk 152.9 cfg_clk 148.1
 
 PARENT_VIEWS = DESIGN_NAME=$(DESIGN_NAME) PARENT_OUT=$(HANDOFF_OUT) \
                BLOCK_LEF=$(FINAL_DIR)/$(DESIGN_NAME).lef BLOCK_DEF=$(FINAL_DIR)/$(DESIGN_NAME).def \
