@@ -218,16 +218,22 @@ are given in the following table.
 Figure                              800 MHz      800 MHz      800 MHz      1 GHz        1 GHz        1 GHz        4 lanes      4 lanes      4 lanes
                                     1.5          ICGx8DC      ICGx5        1.5          ICGx8DC      ICGx5        1.5          ICGx8DC      ICGx5
 ==================================  ===========  ===========  ===========  ===========  ===========  ===========  ===========  ===========  ===========
-Mean arrival of clk, SS (ps)        304.5        254.2        see 5.1      356.7        259.1        see 5.1      361.5        252.5        see 5.1
-Setup at SS (ps)                    +114.8       +126.9       see 5.1      +108.6       +99.8        see 5.1      +126.4       +103.9       see 5.1
-Hold, worst (ps)                    +9.8         +14.4        see 5.1      +9.0         +10.1        see 5.1      +11.2        +11.0        see 5.1
-Placed cells                        41,584       41,994       see 5.1      44,074       43,154       see 5.1      51,237       50,059       see 5.1
+Mean arrival of clk, SS (ps)        304.5        254.2        284.6        356.7        259.1        273.4        361.5        252.5        277.7
+Setup at SS (ps)                    +114.8       +126.9       +114.4       +108.6       +99.8        +91.6        +126.4       +103.9       +116.9
+Hold, worst (ps)                    +9.8         +14.4        +14.0        +9.0         +10.1        +7.4         +11.2        +11.0        +6.7
+Placed cells                        41,584       41,994       41,607       44,074       43,154       43,091       51,237       50,059       50,146
 Clock power (mW)                    -            4.10         3.81         -            5.73         5.38         -            4.60         4.36
 Cell power at the workload (mW)     12.06        13.16        12.83        15.94        17.14        16.73        13.63        14.40        14.15
 ==================================  ===========  ===========  ===========  ===========  ===========  ===========  ===========  ===========  ===========
 
 Release 1.5's clock power was not recorded, and its layouts were not kept,
-so the clock power before cannot be given. With sequential power at 5.69,
+so the clock power before cannot be given. The ICGx5 sign-offs of the
+three builds ended SIGNOFF FAIL on the cell power goal alone, with
+28 checks passed. The release's own checks
+passed except idle power, 1.77 mW against the bound of 1.74 mW. The mean
+arrival misses its second target in the grade, which lies 11.2 ps under the
+release's against at most 10 ps, and the release places 23 cells more than
+1.5. With sequential power at 5.69,
 7.05 and 6.04 mW and combinational power at 3.34, 4.31 and 3.75 mW in the
 ICGx5 layouts, the rise of 0.5 to 0.8 mW over 1.5 lies in the tree: the
 padding buffers (121 to 275), the BUFx24 root and BUFx16f cells of the top,
@@ -371,3 +377,9 @@ not read the proof. The design was not changed.
   congestion by layer of 1.5 was not measured, only 1.6's.
 * The clock structure check runs on the clock stage's database with
   placement parasitics, not on the routed one.
+* CI (``.ci/run``) passed on a fresh clone of commit 885690a with an empty
+  HOME in 17 min 31 s, with the three sign-offs running beside it.
+* No ``--release`` run was made, since no 1.6 build signed off, and the
+  records of the 1.6 sign-offs were not copied into ``runs/signoff.csv``,
+  which keeps release 1.5's.
+
