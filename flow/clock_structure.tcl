@@ -91,6 +91,62 @@ proc drives_registers {net} {
   return 0
 }
 
+# ---------------------------------------------------------------- leaf sizes
+# Worst slew at SS at the pins that a cell drives
+proc max_load_slew {cell} {
+  set output [get_pins -of_objects $cell -filter "direction == output"]
+  set worst 0
+  foreach pin [get_pins -of_objects [get_nets -of_objects $output] -filter "direction == input"] {
+    set worst [expr {max($worst, [get_property $pin slew_max])}]
+  }
+  return $worst
+}
+
+# Every buffer that drives registers takes the smallest of the cells whose
+# slew at SS at its pins stays within the limit.
+proc size_leaves {cells limit} {
+  set_propagated_clock [all_clocks]
+  estimate_parasitics -placement
+  set sized {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match BUF* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set output [$inst findITerm Y]
+    if {[$output getNet] eq "NULL" || [[$output getNet] getSigType] ne "CLOCK"
+        || ![drives_registers [$output getNet]]} {
+      continue
+    }
+    set cell [get_cells [$inst getName]]
+    foreach step $cells {
+      replace_cell $cell $step
+      if {[max_load_slew $cell] <= $limit} {
+        break
+      }
+    }
+    dict incr sized $step
+  }
+  return $sized
+}
+
+# Each gate takes the smallest of the steps whose slew at SS at its loads
+# stays within the limit.
+proc size_gates {steps limit} {
+  set_propagated_clock [all_clocks]
+  estimate_parasitics -placement
+  set sized {}
+  foreach cell [get_cells -filter "ref_name =~ ICG*"] {
+    foreach step $steps {
+      replace_cell $cell $step
+      if {[max_load_slew $cell] <= $limit} {
+        break
+      }
+    }
+    dict incr sized $step
+  }
+  return $sized
+}
+
 # ---------------------------------------------------------------- padding
 proc nearest_gate {iterm} {
   set net [$iterm getNet]

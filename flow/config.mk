@@ -148,6 +148,13 @@ export CTS_TREE_ARGS     := -sink_clustering_size 40 -max_slew 55
 export CTS_TOP_ROOT_BUFFER := BUFx24_ASAP7_75t_R
 export CTS_TOP_BUFFERS     := $(CTS_BUFFERS) BUFx16f_ASAP7_75t_R
 
+# Once the top is built, each leaf buffer and then each gate takes the
+# smallest of these cells that keeps the slew at its pins at SS within the
+# builder's aim at the registers (4/5 of the 60 ps limit).
+export CLOCK_LEAF_CELLS := BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R
+export CLOCK_GATE_STEPS := ICGx1_ASAP7_75t_R ICGx2_ASAP7_75t_R ICGx3_ASAP7_75t_R ICGx4_ASAP7_75t_R ICGx5_ASAP7_75t_R
+export CLOCK_LEAF_SLEW  := 48
+
 # A gate that drives its subtree takes the size of the root buffer it
 # replaces. These sizes are used at this step alone and stay out of synthesis
 # and repair.
@@ -159,7 +166,7 @@ export CLOCK_GATE_SIZES := BUFx12f_ASAP7_75t_R ICGx5_ASAP7_75t_R BUFx8_ASAP7_75t
 # net with gates first get a leaf buffer of their own.
 export CLOCK_PAD_PERCENTILE := 50
 export CLOCK_PAD_STEP       := 25
-export CLOCK_PAD_CELL       := BUFx4_ASAP7_75t_R
+export CLOCK_PAD_CELL       := BUFx2_ASAP7_75t_R
 export CLOCK_SPLIT_CELL     := BUFx12f_ASAP7_75t_R
 export CLOCK_PAD_ROUNDS     := 3
 
@@ -177,10 +184,13 @@ export HOLD_SLACK_MARGIN := 15
 # lane, rounder and table paths at 40 to 55 ps after routing.
 export SETUP_SLACK_MARGIN := 80
 
-# The memories' clock buffers hang two levels above the nearest register leaf,
-# so that a memory is clocked ahead of the registers that write it. Its inputs
-# need 50 ps of hold, and its read paths gain the lead.
-export MEMORY_CLOCK_LEVEL := 2
+# The memories' clock buffers hang three levels above the nearest register
+# leaf, so that a memory is clocked ahead of the registers that write it. Its
+# inputs need 50 ps of hold, and its read paths gain the lead. With the leaves
+# sized by load, two levels left the memories 6 ps ahead of their writers at
+# FF and cost 441 hold buffers on the SRAM pins of the release, three 290
+# fewer in all.
+export MEMORY_CLOCK_LEVEL := 3
 
 # cfg_clk's root takes delay cells until its mean arrival at FF or SS is within
 # this many ps of clk's.

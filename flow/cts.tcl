@@ -86,12 +86,23 @@ clock_tree_synthesis -root_buf $::env(CTS_TOP_ROOT_BUFFER) -buf_list $::env(CTS_
   -max_skew $::env(CTS_MAX_SKEW) -max_sink_slew $::env(CTS_MAX_SINK_SLEW) {*}$::env(CTS_TREE_ARGS) \
   -clk_nets [clock_port_nets]
 
+# ---------------------------------------------------------------- leaf and gate sizes
+# To balance the gated branches against the free ones, the builder gives the
+# leaves behind the gates its fastest cell, an LVT BUFx12f on 5 to 18 pins,
+# and those cells drew 0.7 mW more than release 1.5's whole tree. Each leaf
+# and then each gate, whose loads are now the smaller leaves, takes the
+# smallest cell that keeps the slew at its pins within the builder's aim.
+puts "leaves by size: [size_leaves $::env(CLOCK_LEAF_CELLS) $::env(CLOCK_LEAF_SLEW)]"
+puts "gates by size: [size_gates $::env(CLOCK_GATE_STEPS) $::env(CLOCK_LEAF_SLEW)]"
+
 # ---------------------------------------------------------------- early branches
 # The top does not balance against the time behind the gates, so branches
 # that arrive early are padded up to the register median.
 set_propagated_clock [all_clocks]
 puts "clock padding buffers: [pad_early_branches clk $::env(CLOCK_PAD_PERCENTILE) $::env(CLOCK_PAD_STEP) \
   $::env(CLOCK_PAD_CELL) $::env(CLOCK_SPLIT_CELL) $::env(CLOCK_PAD_ROUNDS)]"
+# The leaves that the padding split off are sized as the others.
+puts "leaves by size after padding: [size_leaves $::env(CLOCK_LEAF_CELLS) $::env(CLOCK_LEAF_SLEW)]"
 detailed_placement
 
 # ---------------------------------------------------------------- memory clock buffers

@@ -17,7 +17,7 @@ foreach path [list $::env(ODB_IN) $::env(SDC_FILE) {*}$extra_tcl] {
     finish FAIL "not run: missing $path"
   }
 }
-foreach setting {CLOCK_GATE_CELL CLOCK_GATE_SIZES CLOCK_DEPTH_LIMITS CLOCK_PORT_SPREAD CLOCK_WIRE_LAYER CORNER_LIBS} {
+foreach setting {CLOCK_GATE_CELL CLOCK_GATE_SIZES CLOCK_GATE_STEPS CLOCK_DEPTH_LIMITS CLOCK_PORT_SPREAD CLOCK_WIRE_LAYER CORNER_LIBS} {
   if {![info exists ::env($setting)] || [string trim $::env($setting)] eq ""} {
     finish FAIL "not run: setting $setting is missing"
   }
@@ -28,7 +28,8 @@ set gate_sizes $::env(CLOCK_GATE_SIZES)
 if {[catch {dict size $gate_sizes}] || [llength $gate_sizes] % 2 != 0} {
   finish FAIL "not run: CLOCK_GATE_SIZES is no list of buffer and gate cell pairs"
 }
-set gate_cells [lsort -unique [list $::env(CLOCK_GATE_CELL) {*}[dict values $gate_sizes]]]
+# Gates then take one of the steps, by the slew at their loads.
+set gate_cells [lsort -unique [list $::env(CLOCK_GATE_CELL) {*}[dict values $gate_sizes] {*}$::env(CLOCK_GATE_STEPS)]]
 
 set classes {free 0 one_gate 1 two_gates 2}
 set depth_limits $::env(CLOCK_DEPTH_LIMITS)
