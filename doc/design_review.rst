@@ -549,10 +549,11 @@ table.
        alone saves one level and leaves the release over its target.
      - high
      - The depth was measured by class and level on 1.5. Every gate now
-       drives its subtree without the lone buffers behind it, at a larger
-       size used at that step alone, and early branches are padded to the
-       median. The designed trunk was tried and made the mean later, so the
-       top stays with the builder.
+       drives its subtree without the lone buffers behind it, early branches
+       are padded to the median, and once the top is built each leaf and
+       gate takes the smallest cell that holds the slew aim, since the
+       builder's fast leaves cost 0.6 mW. The designed trunk was tried and
+       made the mean later, so the top stays with the builder.
      - make tree-levels on 1.5 and 1.6; make check-clock-structure (depth by
        class); sign-off's mean arrival of ``clk`` at SS in each build
    * - T2
@@ -573,8 +574,10 @@ table.
        which an early clock gains, rather than by write setup.
      - medium
      - The lead of each macro over its writers is reported at SS and FF with
-       the terms of hold at its pins. The memories keep release 1.5's buffer
-       two levels above the nearest leaf. No own lead was derived or built.
+       the terms of hold at its pins. With the leaves sized by load the
+       memories' buffers hang three levels above the nearest leaf (two in
+       1.5), which took 289 hold buffers off the release. No own lead was
+       derived term by term.
      - make memory-lead at SS and FF on 1.5 and 1.6 (estimates, typical-only
        SRAM views); setup and hold at every macro pin at sign-off
    * - T4

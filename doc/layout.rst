@@ -123,8 +123,9 @@ the clock gates of section 4.2, so its sinks are the registers themselves and
 the gates stand in the tree as buffers do. The SRAM clock pins are taken off
 ``clk`` while the tree is built. Each SRAM then gets a BUFx12f of its own,
 driven from the input of the buffer that drives the nearest leaf buffer of
-the free tree, one level above the leaf in release 1.4 and two levels above
-from release 1.5 (``MEMORY_CLOCK_LEVEL``, section 4.3). The SRAMs
+the free tree, one level above the leaf in release 1.4, two levels above in
+release 1.5 and three from release 1.6 (``MEMORY_CLOCK_LEVEL``, sections 4.3
+and 4.4). The SRAMs
 are so clocked about 40 ps earlier than beside the leaf, because the read
 paths out of the retirement table into the compare unit are among the longest
 in the block and the write paths into the tables have over 200 ps to spare.
@@ -281,36 +282,47 @@ balances the tree afterwards, in four steps of the clock stage:
    5.9 fF and cost 0.3 to 0.4 mW of cell power. The larger gates are used at
    this step alone and stay out of synthesis and repair.
 3. The top of the tree is built from the port, with the gates and the free
-   registers as its sinks and the trees behind the gates left as they are.
-   It spans the whole L, so it takes a BUFx24 root and may use BUFx16f
-   cells.
-4. The builder does not count the time behind a gate when it balances the
-   top, so the registers arrive over some 130 ps. The registers are grouped
-   by the gate of their bank, or by the cell driving their clock pins where
-   no gate lies below the top. A group whose mean arrival at SS lies below
-   the median of all registers gets one BUFx4 for each 25 ps, in front of
-   its gate or cell, in up to three rounds. Where the cell also drives gates,
-   as a lane gate does, the group's registers are first moved onto a buffer
-   of their own, so that the gates are not delayed with them.
+   registers as its sinks and the trees behind the gates left in place. It
+   spans the whole L, so it takes a BUFx24 root and may use BUFx16f cells.
+   To balance the gated branches against the free ones, the builder resizes
+   the cells below the gates, and gave 600 leaves an LVT BUFx12f on 5 to 18
+   register pins with slews near 20 ps.
+4. Every buffer that drives registers, and then every gate, takes the
+   smallest RVT cell (BUFx4, BUFx6f, BUFx8 or BUFx12f; ICGx1 to ICGx5) whose
+   slew at its pins stays within 48 ps at SS, the builder's own aim (4/5 of
+   the 60 ps limit). The oversized leaves had drawn 0.6 mW more than release
+   1.5's leaves, and the ICGx5 gates 0.27 mW more than ICGx1
+   (runs/14_clock_structure.rst, section 7).
+5. The builder does not count the time behind a gate when it balances the
+   top, and the smaller leaves add their own spread. The registers are
+   grouped by the gate of their bank, or by the cell driving their clock
+   pins where no gate lies below the top. A group whose mean arrival at SS
+   lies below the median of all registers gets one BUFx2 for each 25 ps, in
+   front of its gate or cell, in up to three rounds; each drives one pin.
+   Where the cell also drives gates, as a lane gate does, the group's
+   registers are first moved onto a leaf of their own, so that the gates are
+   not delayed with them, and those leaves are sized as in step 4.
 
-The memories' clock buffers, the ``cfg_clk`` delay chain and the scan order
+The memories' clock buffers hang three levels above the nearest register
+leaf (two in release 1.5); the ``cfg_clk`` delay chain and the scan order
 follow as in section 4.3. The stage's figures are given in the following
 table, with placement parasitics, from the clock stage logs of the builds at
-commit aaf53b7.
+commit 1a40069.
 
-======================  ===========  ============  ===========  ==============
-Build                   Gates made   Lone buffers  Padding      Mean arrival
-                        ICGx5        removed       buffers      SS / FF (ps)
-======================  ===========  ============  ===========  ==============
-800 MHz release         129 of 164   153           121          302.5 / 160.3
-1 GHz grade             129 of 164   165           177          288.1 / 157.0
-Four-lane derivative    164 of 196   209           275          292.1 / 160.4
-======================  ===========  ============  ===========  ==============
+======================  ============  ==========================  ===========  ==============
+Build                   Lone buffers  Gates ICGx1 / x2 / x3 /     Padding      Mean arrival
+                        removed       x4 / x5                     buffers      SS / FF (ps)
+======================  ============  ==========================  ===========  ==============
+800 MHz release         153           22 / 22 / 58 / 29 / 33      189          317.4 / 164.6
+1 GHz grade             165           18 / 31 / 35 / 33 / 47      193          306.4 / 162.4
+Four-lane derivative    209           22 / 29 / 45 / 28 / 72      382          306.8 / 164.3
+======================  ============  ==========================  ===========  ==============
 
-The other gates keep ICGx1, because the buffer behind them is a leaf. Every
-removed buffer was a BUFx12f. Registers that share a net with gates are
-moved onto a BUFx12f leaf, because a padding BUFx4 on up to 35 clock pins
-gave slews of 61 ps at TT.
+The leaves end as 439 BUFx4, 176 BUFx6f, 13 BUFx8 and 37 BUFx12f in the
+release, 674, 103, 10 and 20 in the grade, and 642, 174, 10 and 41 in the
+derivative. Padding buffers include the leaves that the padding splits off.
+The stage's mean lies some 18 ps above sign-off's, which reads the routed
+parasitics.
 
 A trunk designed from the floorplan, a root at the pin and one strong tap
 per unit at the centroid of its sinks, was tried and made the mean later,
@@ -319,8 +331,8 @@ because each tap's tree was built against no other
 builder, whose root site and branches can move from run to run.
 
 ``make check-clock-structure`` holds the clock stage's database to this
-structure: no gate drives a lone branch buffer, every gate is ICGx1 or one of
-the sizes above, no register lies deeper than 8 cells free, 9 behind one gate
+structure: no gate drives a lone branch buffer, every gate is one of ICGx1 to
+ICGx5, no register lies deeper than 8 cells free, 9 behind one gate
 or 10 behind two, and every port register's arrival at SS lies within 50 ps
 of the mean.
 

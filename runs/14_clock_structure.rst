@@ -359,7 +359,115 @@ step from the lane module to the block are argued, not proved. The mutant is
 equivalent, and sign-off still lists it as a survivor, since the tool does
 not read the proof. The design was not changed.
 
-7 Not done or not checked
+7 Cell power: the cause and the sized leaves
+============================================
+
+7.1 Release 1.5's clock power
+-----------------------------
+
+Release 1.5's 800 MHz layout was built again from an empty build folder at
+commit 1ea92ff and judged by sign-off's power check alone (``signoff run
+--only power``). It gave release 1.5's sign-off figure to the microwatt
+(50.189 mW in all, 12.06 mW of cells), so the two trees can be compared
+cell by cell. Sign-off's clock group (every cell whose output carries a
+clock) is split by cell in the following table, beside the ICGx5 layout of
+section 5.
+
+=================  =================  =================
+Cell               1.5 (cells, mW)    ICGx5 (cells, mW)
+=================  =================  =================
+BUFx12f, LVT       -                  600, 2.020
+BUFx12f, RVT       199, 1.046         33, 0.347
+BUFx8, RVT         106, 0.579         5, 0.035
+BUFx6f, RVT        402, 1.086         78, 0.494
+BUFx4, RVT         80, 0.205          100, 0.195
+BUFx16f, BUFx24    -                  27, 0.254
+ICGx5              -                  129, 0.425
+ICGx1              164, 0.154         35, 0.033
+Clock power        3.072              3.805
+Sequential         5.654              5.688
+Combinational      3.334              3.338
+=================  =================  =================
+
+The whole rise of 0.77 mW lies in the clock group, and 0.6 mW of it in the
+leaves behind the gates (``make tree-power``: 2.22 mW behind gates and
+0.85 mW free in 1.5, 2.82 and 0.98 mW in the ICGx5 layout). Counting the
+cells after each step of the clock stage showed where the LVT BUFx12f cells
+come from. After the gate subtrees are built and the lone buffers removed,
+the subtrees hold 421 BUFx12f, 190 BUFx6f, 8 BUFx8 and a BUFx4, all RVT. The
+builder's second call, which builds the top on the port net, balances the
+gated branches against the free ones and resizes the cells below the gates
+to do it: after it, 600 LVT BUFx12f drive 5 to 18 register pins each, with
+slews near 20 ps where the aim is 48 ps. That made the mean arrival early
+and the leaves costly; the padding and the strong top, named as the cause in
+section 5, add 0.13 mW. The gates sized to ICGx5 add 0.27 mW over ICGx1.
+
+7.2 Attempts
+------------
+
+Each attempt was a release layout from the ICGx5 layout's placed database,
+judged by sign-off's power and slack checks (``signoff run --only
+power,slack``). Mean arrival is the clock stage's estimate at SS, which lay
+17.9 ps above sign-off's in the ICGx5 layout, and where given in brackets the
+mean from ``make tree-levels`` on sign-off's SS parasitics of that layout.
+Hold buffers are counted in the routed layout.
+
+=======  ===================================================  ==========  ========  ===============  ===========  =======
+Attempt  Change                                               Cell power  Clock     Mean, SS         Hold         Setup
+                                                              (mW)        (mW)      (ps)             buffers      (ps)
+=======  ===================================================  ==========  ========  ===============  ===========  =======
+ICGx5    section 5 (sign-off)                                 12.83       3.81      302.5 (284.6)    1,524        +114.4
+v1       gate subtrees held while the top is built (RVT),     12.53       3.47      344.3            -            +128.0
+         gates sized by load
+v2       each gate drives its own leaves (at most 32 pins,    12.09       2.99      368.0            2,609        +124.1
+         split by halves of their box), builder's subtrees
+         not built
+v3       ICGx5 stage, then every leaf sized by load           12.06       3.06      316.7 (298.8)    2,073        +115.0
+         (smallest cell with 48 ps at its pins at SS)
+v3b      v3 with a 36 ps aim                                  12.20       3.16      316.8            2,091        +116.5
+v4       v3, then the gates sized by load                     12.06       3.04      316.8            2,019        +125.3
+v4b      v4 with a 36 ps aim                                  12.15       3.13      313.7            2,090        +116.2
+v5       v4, padding with BUFx2, split leaves sized           11.91       2.90      313.8            2,152        +124.0
+v6       v5, memory clock three levels above the leaf         11.94       2.90      317.4 (297.9)    1,863        +110.2
+=======  ===================================================  ==========  ========  ===============  ===========  =======
+
+Holding the builder's subtrees (v1) kept their cells RVT and took 0.30 mW
+off, but the gated branches were then slower and the mean came 42 ps later.
+Building one level of leaves per gate by script (v2) cut the leaves from 600
+to 318 and the clock power below 1.5's, but the top, built over gates whose
+subtrees were now short, came out deeper and the mean 66 ps later. Sizing
+the leaves after the top is built (v3) keeps the builder's levels and the
+top's balance and takes the leaves to the smallest cell that holds the slew
+aim: 435 BUFx4, 169 BUFx6f, 52 BUFx12f and 9 BUFx8. The mean rises 14 ps,
+still 1.7 ps under the target on sign-off's parasitics. The grade and the
+derivative built the same way gave 15.15 and 13.15 mW against 15.94 and
+13.63 mW. A sharper aim (v3b, v4b) bought larger leaves and no fewer hold
+buffers. With smaller leaves on their outputs, the gates fall to ICGx1 to
+ICGx4 in 131 of 164 cases (v4), which saved little, since an ICG's power is
+mostly its clock input's. The padding buffers drive one pin each, so BUFx2
+serves as well as BUFx4 (v5). v6 is release 1.6.
+
+The sized leaves cost hold buffers. ``make hold-classes`` on v3 gives the
+class between gated banks at 1,096 buffers against 665, with the registers'
+hold time 4.4 ps higher on average at the slower clock edge, and the SRAM
+pin class at 441 against 198, with the memories only 6 ps ahead of their
+writers at FF. Hanging the memories' buffers a level higher (v6) took 289
+buffers off. The release's hold buffers stay over 1.5's (section 8).
+
+7.3 Own SRAM lead
+-----------------
+
+The memory's lead is set by the level at which its buffer taps the tree
+(``MEMORY_CLOCK_LEVEL``), not derived term by term as planned. Three levels
+above the nearest leaf serve the sized leaves; the write paths into the
+macros keep setup margin (section 8).
+
+8 Sign-off of release 1.6
+=========================
+
+To be filled from the sign-off of the three builds.
+
+9 Not done or not checked
 =========================
 
 * The designed trunk (a root at the pin and taps at region centroids, fixed

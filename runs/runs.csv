@@ -70,3 +70,13 @@ run,date,commit,stage,wns_ps,tns_ps,hold_wns_ps,overflow,drc,cell_area_um2,cells
 14_clock_structure release ICGx5 flow,2026-12-22,aaf53b7,final,101.8,0,12.0,0,,6957,44718
 14_clock_structure 1 GHz grade ICGx5 flow,2026-12-22,aaf53b7,final,85.4,0,13.4,0,,7121,46202
 14_clock_structure four lanes ICGx5 flow,2026-12-22,aaf53b7,final,116.2,0,12.8,0,,8431,53747
+14_clock_structure release v1 held subtrees,2026-12-23,3dbc757 (uncommitted),final,111.1,0,9.6,0,,,44827
+14_clock_structure release v2 own gate leaves,2026-12-23,3dbc757 (uncommitted),final,119.8,0,7.7,0,,6977,45695
+14_clock_structure release v3 leaves sized,2026-12-23,3dbc757 (uncommitted),final,107.7,0,14.5,0,,6926,45324
+14_clock_structure release v3b 36 ps aim,2026-12-23,3dbc757 (uncommitted),final,108.7,0,13.3,0,,6943,45313
+14_clock_structure release v4 gates sized,2026-12-23,3dbc757 (uncommitted),final,112.4,0,9.5,0,,6923,45306
+14_clock_structure release v4b 36 ps aim,2026-12-23,3dbc757 (uncommitted),final,109.3,0,5.7,0,,6945,45338
+14_clock_structure release v5 BUFx2 padding,2026-12-23,3dbc757 (uncommitted),final,119.5,0,6.7,0,,6928,45455
+14_clock_structure release v6 flow,2026-12-23,1a40069,final,100.1,0,9.1,0,,6914,45104
+14_clock_structure 1 GHz grade v6 flow,2026-12-23,1a40069,final,85.4,0,14.0,0,,7048,46788
+14_clock_structure four lanes v6 flow,2026-12-23,1a40069,final,99.0,0,13.7,0,,8363,54331
