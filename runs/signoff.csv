@@ -2,21 +2,21 @@ name,figure,value
 fpc,bench_dot_pairs_per_kcycle,4000
 fpc,bench_fma_per_kcycle,599
 fpc,bench_lanes,3
-fpc,cell_area_um2,6795.93
-fpc,cell_power_mw,12.0595
+fpc,cell_area_um2,6823.54
+fpc,cell_power_mw,11.9359
 fpc,core_area_um2,26734.2
 fpc,die_area_um2,26810.4
 fpc,excepted_endpoints,126
 fpc,exceptions,6
 fpc,fma_per_lane_kcycle,199.667
-fpc,hold_slack_ns,0.00977
+fpc,hold_slack_ns,0.009054
 fpc,max_delays_ns,1.25
 fpc,period_ns,1.25
-fpc,power_mw,50.1889
-fpc,setup_slack_ns,0.114841
+fpc,power_mw,50.0654
+fpc,setup_slack_ns,0.110169
 fpc,synth_cells,36437
-fpc,timed_endpoints,38688
-fpc,wire_length_um,300619
+fpc,timed_endpoints,38686
+fpc,wire_length_um,299236
 fpc_1ghz,bench_dot_pairs_per_kcycle,4000
 fpc_1ghz,bench_fma_per_kcycle,599
 fpc_1ghz,bench_lanes,3
