@@ -20,39 +20,39 @@ fpc,wire_length_um,299236
 fpc_1ghz,bench_dot_pairs_per_kcycle,4000
 fpc_1ghz,bench_fma_per_kcycle,599
 fpc_1ghz,bench_lanes,3
-fpc_1ghz,cell_area_um2,7063.27
-fpc_1ghz,cell_power_mw,15.9382
+fpc_1ghz,cell_area_um2,6957.05
+fpc_1ghz,cell_power_mw,14.9886
 fpc_1ghz,core_area_um2,26734.2
 fpc_1ghz,die_area_um2,26810.4
 fpc_1ghz,excepted_endpoints,126
 fpc_1ghz,exceptions,6
 fpc_1ghz,fma_per_lane_kcycle,199.667
-fpc_1ghz,hold_slack_ns,0.009007
+fpc_1ghz,hold_slack_ns,0.004045
 fpc_1ghz,max_delays_ns,1
 fpc_1ghz,period_ns,1
-fpc_1ghz,power_mw,58.4128
-fpc_1ghz,setup_slack_ns,0.108623
+fpc_1ghz,power_mw,57.46
+fpc_1ghz,setup_slack_ns,0.091901
 fpc_1ghz,synth_cells,37064
-fpc_1ghz,timed_endpoints,38686
-fpc_1ghz,wire_length_um,301258
+fpc_1ghz,timed_endpoints,38688
+fpc_1ghz,wire_length_um,298485
 fpc_4lane,bench_dot_pairs_per_kcycle,4000
 fpc_4lane,bench_fma_per_kcycle,800
 fpc_4lane,bench_lanes,4
-fpc_4lane,cell_area_um2,8359.84
-fpc_4lane,cell_power_mw,13.6341
+fpc_4lane,cell_area_um2,8258.45
+fpc_4lane,cell_power_mw,13.0318
 fpc_4lane,core_area_um2,31288.9
 fpc_4lane,die_area_um2,31378
 fpc_4lane,excepted_endpoints,126
 fpc_4lane,exceptions,6
 fpc_4lane,fma_per_lane_kcycle,200
-fpc_4lane,hold_slack_ns,0.011209
+fpc_4lane,hold_slack_ns,0.013132
 fpc_4lane,max_delays_ns,1.25
 fpc_4lane,period_ns,1.25
-fpc_4lane,power_mw,58.0522
-fpc_4lane,setup_slack_ns,0.126368
+fpc_4lane,power_mw,57.4505
+fpc_4lane,setup_slack_ns,0.105905
 fpc_4lane,synth_cells,43541
 fpc_4lane,timed_endpoints,46208
-fpc_4lane,wire_length_um,376813
+fpc_4lane,wire_length_um,374283
 fpc_eco1,bench_dot_pairs_per_kcycle,4000
 fpc_eco1,bench_fma_per_kcycle,599
 fpc_eco1,bench_lanes,3
