@@ -10,9 +10,9 @@ Run 14: clock structure from the floorplan, 1.6
 ========
 
 Release 1.6 takes out of the ``clk`` tree the levels that the tree builder
-put behind every clock gate, sizes the gates to drive their subtrees, and
-pads the branches that arrive early to the median register arrival
-(``doc/layout.rst``, section 4.4). The RTL, ports, pins, outline and limits
+put behind every clock gate, lets the gates drive their subtrees, sizes each
+leaf and gate by its load, and pads the branches that arrive early to the
+median register arrival (``doc/layout.rst``, section 4.4). The RTL, ports, pins, outline and limits
 are release 1.5's, and release 1.5 stays rebuildable from commit 1ea92ff.
 The plan's designed trunk was tried once and not adopted (section 4).
 
@@ -465,7 +465,105 @@ macros keep setup margin (section 8).
 8 Sign-off of release 1.6
 =========================
 
-To be filled from the sign-off of the three builds.
+The flow of attempt v6 (commit 1a40069, views in 6956e25) was signed off from
+clean checkouts of commit b8a73d9 with empty build folders (``make signoff``,
+``make signoff-1ghz`` and ``make signoff-4lane``, each with
+``SIGNOFF_FLAGS=--record`` and ``THREADS=5``). All three ended SIGNOFF PASS
+with 29 checks passed (frozen, antenna, levels, faults and record not
+applicable), the rebuilt views equal to the committed ones. The own checks
+passed in the grade (9 of 9); in the release and the derivative all passed
+but idle power (1.797 mW against 1.74 mW, 2.007 mW against 1.99 mW). Hold
+buffers, leakage at SS, tree cells and the memory lead come from ``make
+hold-classes``, ``make leakage-report``, ``make tree-levels`` and ``make
+memory-lead`` on the same builds. The figures against release 1.5 and the
+targets of the run are given in the following table; a target that is missed
+is marked.
+
+==================================  ===========  ===========  ===========  ===========  ===========  ===========  =====================
+Figure                              800 MHz      800 MHz      1 GHz        1 GHz        4 lanes      4 lanes      Target (1.6)
+                                    1.5          1.6          1.5          1.6          1.5          1.6
+==================================  ===========  ===========  ===========  ===========  ===========  ===========  =====================
+Mean arrival of clk, SS (ps)        304.5        297.8        356.7        289.2        361.5        292.0        300.5 / 316.1 /
+                                                                                                                  348.9
+Mean arrival of clk, FF (ps)        160.1        155.7        187.7        153.7        191.8        155.4        reported
+Mean arrival of cfg_clk, SS (ps)    331.0        324.7        377.1        313.4        379.6        301.3        reported
+Grade less release, clk, SS (ps)                              +52.2        -8.6                                   within 10
+Clock skew of clk, sign-off (ps)    59.0         86.2,        -            105.9        -            89.1         not above 1.5's
+                                                 missed
+Port skew, sign-off (ps)            22.5         36.1         -            44.4         -            28.5         within sign-off's
+Setup at SS (ps)                    +114.8       +110.2       +108.6       +91.9        +126.4       +105.9,      +94.8 / +88.6 /
+                                                                                                     missed       +106.4
+Hold at SS / FF (ps)                +21.1 /      +32.4 /      +30.3 /      +8.3 /       +34.7 /      +34.5 /      >= 0
+                                    +9.8         +9.1         +9.0         +4.0         +11.2        +13.1
+Placed cells                        41,584       41,993,      44,074       43,677       51,237       50,730       1.5's at most
+                                                 missed
+Hold buffers                        1,524        1,863,       2,399        2,230        2,698        2,507        1.5's at most
+                                                 missed
+Between gated banks                 699          970,         703          1,407,       846          1,576,       half of 1.5's
+                                                 missed                    missed                    missed
+Tree cells of clk                   945          1,069,       1,194        1,221,       1,627        1,500        1.5's at most
+                                                 missed                    missed
+Clock power, workload (mW)          3.07         2.90         -            3.62         -            3.20         reported
+Cell power, workload (mW)           12.06        11.94        15.94        14.99        13.63        13.03        1.5's at most
+Cell power, idle (mW)               1.74         1.797,       2.30         2.201        1.99         2.007,       1.5's at most
+                                                 missed                                              missed
+Cell leakage at SS (uW)             85.4         85.1         192.9        117.3        105.1        106.3        1.5's + 5 %
+Static IR drop                      1.83 %       1.83 %       2.14 %       2.14 %       1.85 %       1.85 %       3 % at most
+Sign-off verdict                    PASS         PASS         PASS         PASS         PASS         PASS         PASS
+==================================  ===========  ===========  ===========  ===========  ===========  ===========  =====================
+
+The 1.5 clock skew and port skew are those of the rebuilt release (section
+2); the grade's and the derivative's 1.5 figures were not kept. The 1.5
+clock power is that of section 7.1; the grade's and the derivative's were
+not measured. The mean arrival of ``clk`` meets its target in every build,
+which closes the three ``clock-arrival`` rows of release 1.5, and the grade
+now lies 8.6 ps under the release. The cell power goals hold with 0.12, 0.95
+and 0.60 mW to spare.
+
+8.1 Hold buffers by class and unit
+----------------------------------
+
+The class between gated banks is split by unit in the following table.
+
+==========  ======  ======  ======  ======  ======  ======  =======  ==========  =======
+Build       Total   ingest  lane 0  lane 1  lane 2  lane 3  rounder  retirement  compare
+==========  ======  ======  ======  ======  ======  ======  =======  ==========  =======
+800 MHz     970     141     163     187     281             176      0           22
+1 GHz       1,407   106     112     466     596             49       22          56
+Four lanes  1,576   461     51      191     205     232     335      67          34
+==========  ======  ======  ======  ======  ======  ======  =======  ==========  =======
+
+The class needs 57 to 59 ps of hold, of which 10 to 15 ps is skew between
+the banks and 6 to 7 ps the registers' hold time, against 2.3 ps in the
+ICGx5 layouts, whose leaves drove their pins with slews near 20 ps. The
+SRAM pin class holds 225, 365 and 146 buffers, the port class 546, 380 and
+647, and the crossing class 49, 24 and 34.
+
+8.2 Memory lead
+---------------
+
+Every macro is clocked ahead of its writers at FF: by +11.1 to +43.3 ps in
+the release, +29.7 to +67.0 ps in the grade and +22.6 to +48.6 ps in the
+derivative, with hold slack at the macro pins of 18.3 to 62.9, 27.4 to 88.3
+and 19.2 to 62.3 ps (estimates, typical-only SRAM views). The write paths
+into the macros keep 190 ps or more of setup at SS in the release.
+
+8.3 Accumulate
+--------------
+
+``make accumulate-report`` on the signed-off layouts gives each lane's
+accumulate, with no exception, at +111.2, +120.2 and +116.8 ps in the
+release, +109.9, +97.5 and +104.9 ps in the grade, and +123.7, +120.5,
++115.2 and +121.8 ps in the derivative (``doc/accumulate_paths.rst`` and its
+siblings). No setup gain is claimed from the clock structure: the release's
+worst setup fell by 4.6 ps against 1.5.
+
+8.4 Release run
+---------------
+
+``signoff run signoff/fpc.toml --release`` on the 800 MHz build of commit
+b8a73d9, at commit b32d780, which holds the sign-off's record: see the
+README for its verdict.
 
 9 Not done or not checked
 =========================
@@ -476,18 +574,23 @@ To be filled from the sign-off of the three builds.
   runs: the derivative's root stood 17 um and 48 um from the pin in two runs
   that differ only in which lone buffers were removed.
 * The class between gated banks misses half of 1.5's in all three builds,
-  and the release's hold buffers rise (section 5). Consecutive stages' gates
-  were not hung from one buffer.
-* No own SRAM lead was derived or built. The memories keep 1.5's buffers two
-  levels above the nearest leaf, and the lead is reported
+  and rose again with the sized leaves (section 8.1). Consecutive stages'
+  gates were not hung from one buffer, and no attempt aimed at the class.
+* Missed in release 1.6 and listed in ``signoff/pending``: the release's
+  hold buffers, placed cells, tree cells and clock skew, the grade's tree
+  cells, idle power in the release and the derivative, and the derivative's
+  setup by 0.5 ps. No second or third attempt was made at any of these.
+* No own SRAM lead was derived term by term. The memories' buffers tap the
+  tree three levels above the nearest leaf, and the lead is reported
   (``make memory-lead``).
 * The trunk's run-to-run pair of builds was not made as planned, and the
   congestion by layer of 1.5 was not measured, only 1.6's.
 * The clock structure check runs on the clock stage's database with
   placement parasitics, not on the routed one.
-* CI (``.ci/run``) passed on a fresh clone of commit 885690a with an empty
-  HOME in 17 min 31 s, with the three sign-offs running beside it.
-* No ``--release`` run was made, since no 1.6 build signed off, and the
-  records of the 1.6 sign-offs were not copied into ``runs/signoff.csv``,
-  which keeps release 1.5's.
-
+* Release 1.5's clock power was measured on the 800 MHz block only; the
+  grade's and the derivative's 1.5 clock power and clock skew were not
+  measured.
+* The attempts of section 7 were judged on the release alone, except v3,
+  whose grade and derivative were also judged by sign-off's power check.
+* CI (``.ci/run``) passed on a fresh clone of commit b8a73d9 with an empty
+  HOME in 15 min 21 s, with the three sign-offs running beside it.
