@@ -786,29 +786,27 @@ chain lists and the spare lists of every build replace release 1.4's, and
 (``doc/interface.rst``, section 4).
 
 
-16 Views of the 1.6 layouts
-===========================
+16 Views of release 1.6
+=======================
 
 From commit aaf53b7 the views under ``handoff/`` are those of the 1.6
-layouts, which have a new clock structure (``doc/layout.rst``, section 4.4)
-and are not signed off, because their cell power at the workload exceeds
-release 1.5's (runs/14_clock_structure.rst, section 5). The pins, abstracts
-and supply straps are unchanged. The mean arrivals at the registers in the
-functional mode, from the sign-off runs of commit aaf53b7, are given in the
-following table.
+layouts, which have a new clock structure (``doc/layout.rst``, section 4.4);
+those of commit 6956e25, signed off at commit b8a73d9, are release 1.6. The
+pins, abstracts and supply straps are unchanged. The mean arrivals at the
+registers in the functional mode, from the sign-off runs of commit b8a73d9,
+are given in the following table.
 
 =====================  ==============  ==============  ==================  ==================
 Build                  ``clk`` SS      ``clk`` FF      ``cfg_clk`` SS      ``cfg_clk`` FF
                        (ps)            (ps)            (ps)                (ps)
 =====================  ==============  ==============  ==================  ==================
-800 MHz release        284.6           152.1           310.7               157.8
-1 GHz grade            273.4           149.6           295.2               150.1
-Four-lane derivative   277.7           152.9           288.4               148.1
+800 MHz release        297.8           155.7           324.7               164.7
+1 GHz grade            289.2           153.7           313.4               158.5
+Four-lane derivative   292.0           155.4           301.3               153.2
 =====================  ==============  ==============  ==================  ==================
 
 A parent that uses these views must balance both clocks to these figures,
-some 20 to 90 ps earlier than release 1.5's. ``make parent-check`` passed at
-SS and FF in all three builds with its registers at these means. The port
-margin tables of sections 7.1, 11.3 and 12.4 were not regenerated and stay
-release 1.5's.
-
+some 6 to 78 ps earlier than release 1.5's at SS. ``make parent-check``
+passed at SS and FF in all three builds with its registers at these means.
+The port margin tables of sections 7.1, 11.3 and 12.4 were not regenerated
+and stay release 1.5's.

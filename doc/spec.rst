@@ -1179,21 +1179,23 @@ depth of the tree and stands pending in each build
 
 Release 1.6 lays out the three builds again with release 1.5's RTL, pins,
 outline and limits, and a new clock structure: each gate drives its subtree
-without the buffers that the tree builder put behind it, and the branches
-that arrive early are padded to the median arrival (``doc/layout.rst``,
-section 4.4). Its targets are release 1.5's figures: the mean arrival of
-``clk`` at SS of section 12's table, cell power at the workload and idle not
-above 1.5's, hold buffers and placed cells not above 1.5's, setup at SS
-within 20 ps of 1.5's and cell leakage at SS within 5 % of 1.5's. The mean
-arrival is met in every build, and the cell power goal is not, so no 1.6
-build is signed off and release 1.5 stays the signed-off base
-(runs/14_clock_structure.rst, section 5).
+without the buffers that the tree builder put behind it, each leaf and gate
+is sized by its load, and the branches that arrive early are padded to the
+median arrival (``doc/layout.rst``, section 4.4). Its targets are release
+1.5's figures: the mean arrival of ``clk`` at SS of section 12's table, cell
+power at the workload and idle not above 1.5's, hold buffers, tree cells and
+placed cells not above 1.5's, setup at SS within 20 ps of 1.5's and cell
+leakage at SS within 5 % of 1.5's. All three builds are signed off. The mean
+arrival (297.8, 289.2 and 292.0 ps) and the cell power goals are met in
+every build; the release's hold buffers, placed cells, tree cells and idle
+power, the grade's tree cells and the derivative's idle power and setup
+(0.5 ps short) are not (runs/14_clock_structure.rst, section 8).
 
 The earlier releases are recorded in their runs: release 1.0 in
 runs/07_release.rst, the 1 GHz grade in runs/08_speed_grade.rst, the
 four-lane derivative in runs/10_four_lanes.rst, release 1.3 with its
-spare cells and revision eco1 in runs/11_spares_eco1.rst and release 1.4 in
-runs/12_power_recovery.rst. Revision eco1
+spare cells and revision eco1 in runs/11_spares_eco1.rst, release 1.4 in
+runs/12_power_recovery.rst and release 1.5 in runs/13_hold_recovery.rst. Revision eco1
 stays a metal-only revision of the 800 MHz block's 1.3 base, rebuilt and
 signed off from commit 61a363c.
 
