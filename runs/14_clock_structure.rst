@@ -555,8 +555,22 @@ into the macros keep 190 ps or more of setup at SS in the release.
 accumulate, with no exception, at +111.2, +120.2 and +116.8 ps in the
 release, +109.9, +97.5 and +104.9 ps in the grade, and +123.7, +120.5,
 +115.2 and +121.8 ps in the derivative (``doc/accumulate_paths.rst`` and its
-siblings). No setup gain is claimed from the clock structure: the release's
-worst setup fell by 4.6 ps against 1.5.
+siblings). Their clock terms on the signed-off layouts are given in the
+following table (ps, launch / capture / removal), to set beside section 5.3.
+
+==========  =====================  =====================  =====================  =====================
+Build       Lane 0                 Lane 1                 Lane 2                 Lane 3
+==========  =====================  =====================  =====================  =====================
+800 MHz     328.3 / 251.3 / 22.8   328.4 / 251.0 / 20.0   341.4 / 268.8 / 22.0
+1 GHz       340.3 / 241.2 / 28.3   338.5 / 250.1 / 17.7   359.8 / 249.3 / 26.3
+Four lanes  306.1 / 256.9 / 27.0   350.2 / 250.4 / 19.6   347.9 / 264.5 / 21.9   342.9 / 269.6 / 18.8
+==========  =====================  =====================  =====================  =====================
+
+The launch term is the late arrival and the capture term the early one,
+each with the 5% derate, and the removal gives back the part of the tree
+that the two paths share. No setup gain is claimed
+from the clock structure: the release's worst setup fell by 4.6 ps against
+1.5.
 
 8.4 Release run
 ---------------
