@@ -46,7 +46,10 @@ lockup latches, 161 inferred clock gates and the three lane gates, a cell
 power of 11.94 mW at the workload (12.06 mW in 1.5), an idle cell power of
 1.797 mW (1.74 mW), a cell leakage of 85.1 uW at SS (85.4 uW) and a static
 drop of 1.83 % (estimate). The mean arrival of ``clk`` at SS is 297.8 ps
-(304.5 ps in 1.5, target 300.5 ps). RELEASE_RUN_LINE
+(304.5 ps in 1.5, target 300.5 ps). ``signoff run signoff/fpc.toml --release`` on a second clean build of
+the same commit, run at commit b32d780, which holds the sign-off's record,
+then ended SIGNOFF PASS
+with 30 passed, the record 20 of 20 within tolerance.
 
 The views are listed with their sizes and SHA-256 checksums in the following
 table, taken from the sign-off run's own build. The text views, the scan chain
