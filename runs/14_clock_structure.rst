@@ -609,4 +609,5 @@ are not sign-off items.
 * The attempts of section 7 were judged on the release alone, except v3,
   whose grade and derivative were also judged by sign-off's power check.
 * CI (``.ci/run``) passed on a fresh clone of commit b8a73d9 with an empty
-  HOME in 15 min 21 s, with the three sign-offs running beside it.
+  HOME in 15 min 21 s, with the three sign-offs running beside it, and on
+  commit ee51310 in 10 min 51 s with nothing beside it.
