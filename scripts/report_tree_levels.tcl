@@ -929,6 +929,211 @@ foreach {group figure value} [list $clock_name registers $total $clock_name mean
 }
 
 # ==============================================================================
+# tree cells by kind
+# ==============================================================================
+# The clock stage names its own cells: clkpad_N for padding and split leaves,
+# clkbuf_memory_N for the SRAM clock buffers and cfg_clk_delay_N for the
+# cfg_clk chain. The tree builder's buffers are told apart by their loads.
+set register_parents {}
+foreach sink $registers {
+  dict set register_parents [dict get $sink parent] 1
+}
+set macro_parents {}
+foreach sink $macros {
+  dict set macro_parents [dict get $sink parent] 1
+}
+set children {}
+dict for {cell_name item} $tree {
+  dict lappend children [dict get $item parent] $cell_name
+}
+
+set kind_labels {
+  top      "root and top buffers"
+  branch   "buffers behind gates"
+  gate     "clock gates"
+  leaf     "leaf buffers"
+  pad_gate "padding in front of gates"
+  pad_leaf "padding in front of leaves"
+  split    "split leaves"
+  memory   "SRAM clock buffers"
+}
+
+proc tree_kind {cell_name} {
+  set item [dict get $::tree $cell_name]
+  set loads [expr {[dict exists $::children $cell_name] ? [dict get $::children $cell_name] : {}}]
+  set drives_registers [dict exists $::register_parents $cell_name]
+  if {[dict get $item kind] eq "gate"} {
+    return gate
+  }
+  if {[dict get $item kind] ni {buffer inverter}} {
+    error "$cell_name ([dict get $item master]) is no buffer, inverter or clock gate"
+  }
+  if {[string match clkbuf_memory_* $cell_name]} {
+    if {![dict exists $::macro_parents $cell_name] || $drives_registers || [llength $loads] > 0} {
+      error "$cell_name drives other pins than SRAM clock pins"
+    }
+    return memory
+  }
+  if {[dict exists $::macro_parents $cell_name]} {
+    error "$cell_name ([dict get $item master]) drives an SRAM clock pin but is no SRAM clock buffer"
+  }
+  if {[string match clkpad_* $cell_name]} {
+    if {$drives_registers} {
+      return split
+    }
+    if {[llength $loads] != 1} {
+      error "padding buffer $cell_name drives [llength $loads] tree cells and no register"
+    }
+    set load [lindex $loads 0]
+    set load_kind [tree_kind $load]
+    switch -- $load_kind {
+      gate - pad_gate         { return pad_gate }
+      leaf - split - pad_leaf { return pad_leaf }
+    }
+    error "padding buffer $cell_name lies in front of $load, which is no gate or leaf ($load_kind)"
+  }
+  if {$drives_registers} {
+    return leaf
+  }
+  if {[llength $loads] == 0} {
+    error "$cell_name ([dict get $item master]) drives no register, SRAM or tree cell"
+  }
+  expr {[llength [dict get $item gates]] == 0 ? "top" : "branch"}
+}
+
+set kind_cells {}
+foreach {kind label} $kind_labels {
+  dict set kind_cells $kind {}
+}
+dict for {cell_name item} $tree {
+  if {[catch {tree_kind $cell_name} kind]} {
+    finish FAIL "not run: $kind"
+  }
+  dict lappend kind_cells $kind $cell_name
+}
+
+# The cfg_clk chain lies on the other clock's tree.
+set delay_chain {}
+foreach cell [get_cells -quiet cfg_clk_delay_*] {
+  set output [get_pins -of_objects $cell -filter "direction == output"]
+  if {$cfg_clock ni [get_property $output clocks]} {
+    finish FAIL "not run: [bare $cell] does not carry $cfg_name"
+  }
+  dict set delay_chain [bare $cell] [get_property $cell ref_name]
+}
+
+set padding [expr {[llength [dict get $kind_cells pad_gate]] + [llength [dict get $kind_cells pad_leaf]] \
+  + [llength [dict get $kind_cells split]]}]
+set unpadded [expr {[dict size $tree] - $padding}]
+
+puts $report "\n7. Tree cells by kind\n"
+puts $report "Root and top buffers drive only buffers and gates above the first gate. Leaf buffers are the"
+puts $report "builder's buffers at register clock pins. Padding lies in front of a gate's CLK pin or of a"
+puts $report "leaf, and a split leaf is a padding buffer that took registers off a shared leaf net.\n"
+puts $report [format "  %-28s %6s %9s  %s" kind cells arrival masters]
+set kind_total 0
+foreach {kind label} $kind_labels {
+  set cells [dict get $kind_cells $kind]
+  incr kind_total [llength $cells]
+  set masters {}
+  foreach cell_name $cells {
+    dict set masters $cell_name [dict get $tree $cell_name master]
+  }
+  set arrival [mean [lmap cell_name $cells {dict get $tree $cell_name arrival}]]
+  puts $report [format "  %-28s %6d %9.1f  %s" $label [llength $cells] $arrival [masters_of $masters]]
+  table_row kinds $clock_name $kind cells [llength $cells]
+}
+if {$kind_total != [dict size $tree]} {
+  finish FAIL "not run: $kind_total tree cells by kind, not [dict size $tree]"
+}
+puts $report [format "  %-28s %6d" "tree cells of $clock_name" [dict size $tree]]
+puts $report [format "  %-28s %6d" "without padding" $unpadded]
+puts $report [format "  %-28s %6d %9s  %s" "$cfg_name chain" [dict size $delay_chain] "" [masters_of $delay_chain]]
+table_row kinds $clock_name all cells [dict size $tree]
+table_row kinds $clock_name unpadded cells $unpadded
+table_row kinds $cfg_name chain cells [dict size $delay_chain]
+
+# ==============================================================================
+# spread of the clock sinks
+# ==============================================================================
+# Sign-off's clock skew is the spread of the register clock pins alone. The
+# SRAM clock pins are tapped above the leaves, so they are shown apart.
+if {![regexp {"clock_skew_ns"\s*:\s*([-0-9.eE+]+)} $text -> signoff_skew_ns]} {
+  finish FAIL "not run: no clock_skew_ns in $::env(SIGNOFF_REPORT)"
+}
+set signoff_skew [expr {$signoff_skew_ns * 1000.0}]
+
+# This session and sign-off's timer differ by up to 0.1 ps at a pin, so the
+# spread is taken as sign-off's within 0.2 ps.
+set skew_tolerance 0.2
+
+proc branch_name {sink} {
+  expr {[llength [dict get $sink gates]] ? [lindex [dict get $sink gates] end] : "free"}
+}
+
+proc extremes {items} {
+  set ranked [lsort -real -index 0 [lmap sink $items {list [dict get $sink arrival] $sink}]]
+  list [lindex $ranked 0 1] [lindex $ranked end 1]
+}
+
+set port_names {}
+foreach side {"input port" "output port"} {
+  foreach cell_name [dict keys [dict get $side_registers $side]] {
+    dict set port_names $cell_name 1
+  }
+}
+set spread_groups [list \
+  "free registers"     [lmap sink $registers {expr {[llength [dict get $sink gates]] == 0 ? $sink : [continue]}}] \
+  "behind one gate"    [lmap sink $registers {expr {[llength [dict get $sink gates]] == 1 ? $sink : [continue]}}] \
+  "behind two gates"   [lmap sink $registers {expr {[llength [dict get $sink gates]] == 2 ? $sink : [continue]}}] \
+  "behind three gates" [lmap sink $registers {expr {[llength [dict get $sink gates]] >= 3 ? $sink : [continue]}}] \
+  "port registers"     [lmap sink $registers {expr {[dict exists $port_names [dict get $sink cell]] ? $sink : [continue]}}] \
+  "SRAM clock pins"    $macros \
+  "registers"          $registers \
+  "all sinks"          [concat $registers $macros]]
+
+puts $report "\n8. Spread of the clock sinks\n"
+puts $report "Min, max and spread of the arrivals at the clock pins of each group. Registers are sign-off's sinks.\n"
+puts $report [format "  %-20s %6s %9s %9s %9s" group count min max spread]
+set spreads {}
+foreach {group items} $spread_groups {
+  if {[llength $items] == 0} {
+    if {$group in {"registers" "SRAM clock pins" "port registers" "free registers"}} {
+      finish FAIL "not run: no $group on $clock_name"
+    }
+    continue
+  }
+  lassign [extremes $items] low high
+  set spread [expr {[dict get $high arrival] - [dict get $low arrival]}]
+  dict set spreads $group [list $low $high $spread]
+  puts $report [format "  %-20s %6d %9.1f %9.1f %9.1f" $group [llength $items] [dict get $low arrival] \
+    [dict get $high arrival] $spread]
+  foreach {figure value} [list count [llength $items] min_ps [format %.2f [dict get $low arrival]] \
+      max_ps [format %.2f [dict get $high arrival]] spread_ps [format %.2f $spread]] {
+    table_row spread $group - $figure $value
+  }
+}
+
+foreach group {registers "all sinks"} {
+  puts $report "\nExtreme pair of the $group\n"
+  foreach end {min max} sink [lrange [dict get $spreads $group] 0 1] {
+    puts $report [format "  %-3s %9.1f ps  %-12s depth %2d  branch %-40s %s" $end [dict get $sink arrival] \
+      [unit_of [dict get $sink cell]] [dict get $sink level] [branch_name $sink] [dict get $sink name]]
+  }
+}
+
+set register_spread [lindex [dict get $spreads registers] 2]
+set skew_difference [expr {$register_spread - $signoff_skew}]
+puts $report [format "\n  %-40s %9.2f ps" "spread of the registers" $register_spread]
+puts $report [format "  %-40s %9.2f ps" "sign-off clock_skew_ns" $signoff_skew]
+puts $report [format "  %-40s %+9.2f ps" "difference, this report less sign-off" $skew_difference]
+table_row spread registers - signoff_skew_ps [format %.2f $signoff_skew]
+if {abs($skew_difference) > $skew_tolerance} {
+  lappend failures [format "spread of the %s registers %.2f ps differs from sign-off's clock_skew_ns %.2f ps by %+.2f ps" \
+    $clock_name $register_spread $signoff_skew $skew_difference]
+}
+
+# ==============================================================================
 # verdict
 # ==============================================================================
 set gate_count [llength $gate_rows]
@@ -960,6 +1165,22 @@ foreach group [list "port registers" "crossing registers"] {
 }
 puts [format "  %s mean %.1f ps over %d registers, %+.1f ps against %s" $cfg_name $cfg_mean [llength $cfg_sinks] \
   $cfg_difference $clock_name]
+puts [format "  kinds: %s; %d without padding, %s chain %d" \
+  [join [lmap {kind label} $kind_labels {format "%s %d" $label [llength [dict get $kind_cells $kind]]}] ", "] \
+  $unpadded $cfg_name [dict size $delay_chain]]
+foreach {group items} $spread_groups {
+  if {[dict exists $spreads $group]} {
+    lassign [dict get $spreads $group] low high spread
+    puts [format "  spread %-18s %5d sinks %6.1f to %6.1f ps, %5.1f ps" $group [llength $items] \
+      [dict get $low arrival] [dict get $high arrival] $spread]
+  }
+}
+foreach end {min max} sink [lrange [dict get $spreads registers] 0 1] {
+  puts [format "  %s register %.1f ps, %s, depth %d, branch %s: %s" $end [dict get $sink arrival] \
+    [unit_of [dict get $sink cell]] [dict get $sink level] [branch_name $sink] [dict get $sink name]]
+}
+puts [format "  register spread %.2f ps, sign-off clock_skew_ns %.2f ps, difference %+.2f ps" \
+  $register_spread $signoff_skew $skew_difference]
 if {[llength $failures] > 0} {
   finish FAIL [join $failures {; }]
 }

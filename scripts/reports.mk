@@ -8,7 +8,7 @@ endif
 BUILD_DIR ?= build/fpc
 
 .PHONY: path-report vt-report congestion-report accumulate-report accumulate-report-bad queue-peak view-sums \
-        leakage-report power-units tree-power tree-levels tree-levels-bad tree-levels-bad-port \
+        leakage-report power-units tree-power tree-levels tree-levels-bad tree-levels-bad-port tree-levels-bad-skew \
         hold-classes hold-classes-bad memory-lead memory-lead-bad
 
 # ==============================================================================
@@ -181,6 +181,7 @@ SIGNOFF_REPORT ?= build/signoff/$(SIGNOFF_NAME)/report.json
 TREE_LEVELS     = $(REPORT_DIR)/tree_levels_$(CORNER).txt
 BAD_TREE        = tests/cases/checks_bad/tree_unknown_driver.tcl
 BAD_TREE_PORT   = tests/cases/checks_bad/port_register_unclocked.tcl
+BAD_TREE_SKEW   = tests/cases/checks_bad/signoff_skew_stale.json
 
 define tree_levels
 	@test "$(CORNER)" = ss -o "$(CORNER)" = ff || { echo "FAIL report_tree_levels: CORNER is ss or ff, not $(CORNER)"; exit 1; }
@@ -218,6 +219,20 @@ tree-levels-bad-port:
 	    echo "ok   tree report fails on its port register input: $$(grep -m1 '^FAIL' $$log | cut -c1-160)"; \
 	  else \
 	    echo "FAIL tree-levels-bad-port: failed for another reason, see $$log"; exit 1; \
+	  fi
+
+# The report must refuse a sign-off clock skew that the register spread does
+# not reproduce (release 1.5's 59.0 ps against the release build), and write
+# no table.
+tree-levels-bad-skew:
+	$(call tree_levels,$(REPORT_DIR)/bad/tree_levels_skew_$(CORNER).txt,SIGNOFF_REPORT=$(BAD_TREE_SKEW)) \
+	  && { echo "FAIL tree-levels-bad-skew: the report passed its bad input"; exit 1; }; \
+	  log=$(REPORT_DIR)/bad/tree_levels_skew_$(CORNER).log; \
+	  if grep -q "^FAIL report_tree_levels: spread of the clk registers .* differs from sign-off's clock_skew_ns 59.00 ps" $$log \
+	    && test ! -e $(REPORT_DIR)/bad/tree_levels_skew_$(CORNER).tsv; then \
+	    echo "ok   tree report fails on a stale sign-off skew: $$(grep -m1 '^FAIL' $$log | cut -c1-160)"; \
+	  else \
+	    echo "FAIL tree-levels-bad-skew: failed for another reason, see $$log"; exit 1; \
 	  fi
 
 # ==============================================================================
