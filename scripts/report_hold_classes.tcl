@@ -20,7 +20,8 @@ if {![info exists ::env(HOLD_SLACK_MARGIN)]} {
 set margin $::env(HOLD_SLACK_MARGIN)
 set corner $::env(CORNER)
 set report_file $::env(REPORT_FILE)
-file delete -force $report_file [file rootname $report_file].tsv [file rootname $report_file]_units.tsv
+file delete -force $report_file [file rootname $report_file].tsv [file rootname $report_file]_units.tsv \
+  [file rootname $report_file]_banks.tsv
 
 # ---------------------------------------------------------------- layout, parasitics and constraints
 read_lef $::env(TECH_LEF)
@@ -153,6 +154,56 @@ proc register {pin} {
   }
   list kind $kind master $master leaf [[$clock getNet] getName] branch [branch_of [$clock getNet]] \
     pin [[[sta::sta_to_db_pin $pin] getMTerm] getName]
+}
+
+# Tree cells from a register's clock pin up to the clock port, nearest first
+set clock_paths {}
+
+proc clock_cells {pin} {
+  if {[get_property $pin is_port]} {
+    return {}
+  }
+  set inst [sta::sta_to_db_inst [$pin instance]]
+  if {[[$inst getMaster] isBlock]} {
+    return {}
+  }
+  set clock [$inst findITerm CLK]
+  if {$clock eq "NULL" || [set net [$clock getNet]] eq "NULL"} {
+    error "[$inst getName] has no clock net"
+  }
+  set key [$net getName]
+  if {[dict exists $::clock_paths $key]} {
+    return [dict get $::clock_paths $key]
+  }
+  set cells {}
+  while {[llength [$net getBTerms]] == 0} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      error "clock net [$net getName] has no driver"
+    }
+    set cell [$driver getInst]
+    lappend cells [$cell getName]
+    set input [$cell findITerm [expr {[string match ICG* [[$cell getMaster] getName]] ? "CLK" : "A"}]]
+    if {$input eq "NULL" || [set net [$input getNet]] eq "NULL"} {
+      error "clock path of [$inst getName] ends at [$cell getName]"
+    }
+  }
+  dict set ::clock_paths $key $cells
+  return $cells
+}
+
+# The last tree cell that both clock paths pass through
+proc common_point {launch_pin capture_pin} {
+  set launch [lreverse [clock_cells $launch_pin]]
+  set capture [lreverse [clock_cells $capture_pin]]
+  set common -
+  foreach left $launch right $capture {
+    if {$left ne $right} {
+      break
+    }
+    set common $left
+  }
+  return $common
 }
 
 # ==============================================================================
@@ -307,6 +358,11 @@ proc launch_window {start launch period} {
   return $best
 }
 
+proc bare_name {name} {
+  string map [list "\[" "\\\[" "\]" "\\\]"] $name
+}
+
+set common_arrivals {}
 dict for {root figures} $paths {
   set start [dict get $figures start]
   set from [expr {[get_property $start is_port] ? "-from" : "-through"}]
@@ -355,6 +411,32 @@ dict for {root figures} $paths {
   set skew [expr {$clock_difference - [dict get $nominal crpr] - ($capture_spread + $launch_spread) / 2.0}]
   dict set paths $root skew $skew
   dict set paths $root spread [expr {$clock_difference - $skew}]
+  dict set paths $root launch_arrival [expr {[dict get $nominal launch] + $launch_spread / 2.0}]
+  dict set paths $root capture_arrival [expr {[dict get $nominal capture] - $capture_spread / 2.0}]
+
+  # Common point of the two clock paths, with its nominal arrival
+  if {[catch {common_point $start [dict get $figures end]} common]} {
+    lappend failures "$root: $common"
+    dict unset paths $root
+    continue
+  }
+  set common_arrival -
+  if {$common ne "-"} {
+    if {![dict exists $common_arrivals $common]} {
+      set inst [$block findInst $common]
+      set output [get_pins [bare_name $common]/[expr {[string match ICG* [[$inst getMaster] getName]] ? "GCLK" : "Y"}]]
+      set window [clock_window $output rise]
+      if {[llength $window] != 2} {
+        lappend failures "$root: no clock arrival at the common point $common"
+        dict unset paths $root
+        continue
+      }
+      dict set common_arrivals $common [expr {([lindex $window 0] + [lindex $window 1]) / 2.0}]
+    }
+    set common_arrival [dict get $common_arrivals $common]
+  }
+  dict set paths $root common $common
+  dict set paths $root common_arrival $common_arrival
 }
 
 # ==============================================================================
@@ -540,8 +622,20 @@ dict for {root figures} $paths {
       $clock_to_output $data $buffer_delay $over]
   }
   dict incr unit_buffers [list $row $unit] [llength $members]
+  set ends [lmap pin [list [dict get $figures start] [dict get $figures end]] {
+    if {[get_property $pin is_port]} {
+      string cat port
+    } else {
+      set found [register $pin]
+      expr {[dict exists $found branch] ? [dict get $found branch] : [dict get $found kind]}
+    }
+  }]
+  set common_arrival [dict get $figures common_arrival]
   lappend chain_rows [join [list $row $unit [llength $members] [bare [dict get $figures start]] [bare [dict get $figures end]] \
-    {*}[lmap value [list $skew $need $clock_to_output $data $buffer_delay $over] {format %.1f $value}]] \t]
+    {*}[lmap value [list $skew $need $clock_to_output $data $buffer_delay $over] {format %.1f $value}] \
+    {*}[lmap label $ends {string map {\\ {}} $label}] {*}[lmap value [list [dict get $figures launch_arrival] [dict get $figures capture_arrival] $spread $derate \
+      $uncertainty $margin $hold] {format %.1f $value}] \
+    [string map {\\ {}} [dict get $figures common]] [expr {$common_arrival eq "-" ? "-" : [format %.1f $common_arrival]}]] \t]
 }
 
 set assigned 0
@@ -648,6 +742,24 @@ foreach {row label} $rows {
 }
 lappend unit_lines [list total "" {*}[lmap unit $unit_columns {dict get $unit_sums $unit}] $assigned]
 
+# ---------------------------------------------------------------- banks
+# Registers behind each gate, which name the banks. Spare registers have
+# their clock pins tied off.
+set bank_rows {}
+foreach inst [$block getInsts] {
+  if {![regexp {^(DFF|SDF|DLL|DHL|ASYNC_DFF)} [[$inst getMaster] getName]] || [string match spare_* [$inst getName]]} {
+    continue
+  }
+  set clock [$inst findITerm CLK]
+  if {$clock eq "NULL" || [$clock getNet] eq "NULL"} {
+    lappend failures "[$inst getName] has no clock net"
+  } elseif {[catch {branch_of [$clock getNet]} branch]} {
+    lappend failures "[$inst getName]: $branch"
+  } elseif {$branch ne "free"} {
+    lappend bank_rows [string map {\\ {}} "$branch\t[$inst getName]"]
+  }
+}
+
 # ==============================================================================
 # verdict
 # ==============================================================================
@@ -675,8 +787,13 @@ if {[llength $failures] > 0} {
 
 file mkdir [file dirname $report_file]
 set channel [open [file rootname $report_file].tsv w]
-puts $channel [join {class unit buffers start end skew need clock_to_output data buffer_delay over} \t]
+puts $channel [join {class unit buffers start end skew need clock_to_output data buffer_delay over launch_branch \
+  capture_branch launch_clock capture_clock spread derate uncertainty margin hold common_point common_arrival} \t]
 puts $channel [join $chain_rows \n]
+close $channel
+set channel [open [file rootname $report_file]_banks.tsv w]
+puts $channel [join {branch register} \t]
+puts $channel [join $bank_rows \n]
 close $channel
 set channel [open [file rootname $report_file]_units.tsv w]
 puts $channel [join [list class {*}$unit_columns total] \t]
