@@ -9,7 +9,8 @@ BUILD_DIR ?= build/fpc
 
 .PHONY: path-report vt-report congestion-report accumulate-report accumulate-report-bad queue-peak view-sums \
         leakage-report power-units tree-power tree-levels tree-levels-bad tree-levels-bad-port tree-levels-bad-skew \
-        hold-classes hold-classes-bad memory-lead memory-lead-bad
+        hold-classes hold-classes-bad chain-report chain-report-bad memory-lead memory-lead-bad idle-tree-power \
+        idle-tree-power-bad
 
 # ==============================================================================
 # inputs
@@ -71,6 +72,37 @@ hold-classes-bad:
 	    echo "ok   hold classes fail on their bad input: $$(grep -m1 '^FAIL' $(HOLD_BAD_DIR)/hold_classes.log | cut -c1-160)"; \
 	  else \
 	    echo "FAIL hold-classes-bad: failed for another reason, see $(HOLD_BAD_DIR)/hold_classes.log"; exit 1; \
+	  fi
+
+# ==============================================================================
+# hold chains between gated banks
+# ==============================================================================
+# Class 4d of the hold class tables, by pair of gates, at the corner of a
+# finished make hold-classes.
+HOLD_CHAINS     ?= $(basename $(HOLD_TABLE)).tsv
+HOLD_BANKS      ?= $(basename $(HOLD_TABLE))_banks.tsv
+HOLD_CHAIN_FILE  = $(REPORT_DIR)/hold_chains_$(HOLD_CORNER).txt
+BAD_CHAINS       = tests/cases/checks_bad/hold_chains_cut.tsv
+
+define chain_report
+	@python3 scripts/report_hold_chains.py --chains $(1) --banks $(HOLD_BANKS) --corner $(HOLD_CORNER) --out $(2)
+endef
+
+chain-report:
+	$(call chain_report,$(HOLD_CHAINS),$(HOLD_CHAIN_FILE))
+
+# The report must refuse a chain table whose last line lost two columns.
+chain-report-bad:
+	@mkdir -p $(REPORT_DIR)/bad
+	@rm -f $(REPORT_DIR)/bad/hold_chains.txt
+	@log=$(REPORT_DIR)/bad/hold_chains.log; \
+	  if python3 scripts/report_hold_chains.py --chains $(BAD_CHAINS) --banks $(HOLD_BANKS) --corner $(HOLD_CORNER) \
+	    --out $(REPORT_DIR)/bad/hold_chains.txt > $$log 2>&1; then \
+	    echo "FAIL chain-report-bad: the report passed its bad input"; exit 1; \
+	  elif grep -q '^FAIL report_hold_chains: unparsed line 3 of ' $$log && test ! -e $(REPORT_DIR)/bad/hold_chains.txt; then \
+	    echo "ok   chain report fails on its bad input: $$(grep -m1 '^FAIL' $$log | cut -c1-160)"; \
+	  else \
+	    echo "FAIL chain-report-bad: failed for another reason, see $$log"; exit 1; \
 	  fi
 
 # ==============================================================================
