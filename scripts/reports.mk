@@ -205,6 +205,45 @@ tree-power:
 	@python3 scripts/report_tree_power.py --netlist $(NETLIST) --power $(POWER_RUN) --out $(TREE_POWER)
 
 # ==============================================================================
+# idle clock tree power by kind
+# ==============================================================================
+# The idle check's simulation and power run, then each instance's power from
+# its activity, summed over the kinds of tree cell of the clock tree report.
+IDLE_TREE_DIR   ?= $(REPORT_DIR)/idle_tree_power
+IDLE_INSTANCES   = $(IDLE_TREE_DIR)/instances.tsv
+IDLE_TREE_POWER  = $(IDLE_TREE_DIR)/idle_tree_power.txt
+BAD_INSTANCES    = tests/cases/checks_bad/idle_instances_cut.tsv
+
+define idle_tree_power
+	@python3 scripts/report_tree_power.py --kinds --netlist $(FINAL_NETLIST) --power $(1) $(2) --out $(3)
+endef
+
+idle-tree-power:
+	@$(MAKE) --no-print-directory idle-power CHECKS_DIR=$(IDLE_TREE_DIR)
+	@rm -f $(IDLE_INSTANCES)
+	@LIB_FILES="$(TT_CORNER_LIBS)" CHECK_NETLIST=$(FINAL_NETLIST) DESIGN_NAME=$(DESIGN_NAME) CHECK_SDC=$(IDLE_SDC) \
+	  CHECK_SPEF=$(FINAL_SPEF) CHECK_ACTIVITY=$(IDLE_TREE_DIR)/idle_power/idle.saif ACTIVITY_SCOPE=fpc_idle_tb/dut \
+	  INSTANCES=$(IDLE_INSTANCES) $(CHECK_LAYOUT) scripts/report_idle_instances.tcl > $(IDLE_TREE_DIR)/instances.log 2>&1; \
+	  status=$$?; grep -E '^(FAIL )?report_idle_instances' $(IDLE_TREE_DIR)/instances.log \
+	  || { echo "FAIL report_idle_instances: not run, see $(IDLE_TREE_DIR)/instances.log"; exit 1; }; \
+	  test $$status = 0 && test -s $(IDLE_INSTANCES)
+	$(call idle_tree_power,$(IDLE_INSTANCES),--figures $(IDLE_TREE_DIR)/idle_power/figures.txt,$(IDLE_TREE_POWER))
+
+# The report must refuse an instance table whose fourth line lost a column.
+idle-tree-power-bad:
+	@mkdir -p $(REPORT_DIR)/bad
+	@rm -f $(REPORT_DIR)/bad/idle_tree_power.txt
+	@log=$(REPORT_DIR)/bad/idle_tree_power.log; \
+	  if python3 scripts/report_tree_power.py --kinds --netlist $(FINAL_NETLIST) --power $(BAD_INSTANCES) \
+	    --out $(REPORT_DIR)/bad/idle_tree_power.txt > $$log 2>&1; then \
+	    echo "FAIL idle-tree-power-bad: the report passed its bad input"; exit 1; \
+	  elif grep -q '^FAIL report_tree_power: unparsed line 4 of ' $$log && test ! -e $(REPORT_DIR)/bad/idle_tree_power.txt; then \
+	    echo "ok   idle tree power fails on its bad input: $$(grep -m1 '^FAIL' $$log | cut -c1-160)"; \
+	  else \
+	    echo "FAIL idle-tree-power-bad: failed for another reason, see $$log"; exit 1; \
+	  fi
+
+# ==============================================================================
 # clock tree by level and mean clock arrival
 # ==============================================================================
 # The mean register clock arrival of clk at one corner, from the tree's levels,
