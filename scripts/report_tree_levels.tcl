@@ -1115,7 +1115,7 @@ foreach {group items} $spread_groups {
 }
 
 foreach group {registers "all sinks"} {
-  puts $report "\nExtreme pair of the $group\n"
+  puts $report "\nExtreme pair, $group\n"
   foreach end {min max} sink [lrange [dict get $spreads $group] 0 1] {
     puts $report [format "  %-3s %9.1f ps  %-12s depth %2d  branch %-40s %s" $end [dict get $sink arrival] \
       [unit_of [dict get $sink cell]] [dict get $sink level] [branch_name $sink] [dict get $sink name]]
