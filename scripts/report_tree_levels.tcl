@@ -956,6 +956,7 @@ set kind_labels {
   pad_leaf "padding in front of leaves"
   split    "split leaves"
   memory   "SRAM clock buffers"
+  other    "other drivers"
 }
 
 proc tree_kind {cell_name} {
@@ -966,7 +967,7 @@ proc tree_kind {cell_name} {
     return gate
   }
   if {[dict get $item kind] ni {buffer inverter}} {
-    error "$cell_name ([dict get $item master]) is no buffer, inverter or clock gate"
+    return other
   }
   if {[string match clkbuf_memory_* $cell_name]} {
     if {![dict exists $::macro_parents $cell_name] || $drives_registers || [llength $loads] > 0} {
