@@ -3,8 +3,9 @@
 # report_tree_power.py : clock tree power by level and gating
 # ------------------------------------------------------------------------------
 """Sums the power of the clock tree of clk by level, apart for the free tree
-and for the branches behind clock gates. Levels count buffers and gates from
-the clock port; a flop's clock pin is charged to the flop, not to the tree."""
+and for the branches behind clock gates, or with --kinds by kind of tree cell.
+Levels count buffers and gates from the clock port; a flop's clock pin is
+charged to the flop, not to the tree."""
 
 import argparse
 import collections
