@@ -114,14 +114,16 @@ idle-power:
 
 # The clock stage's database against its structure: gates drive their
 # subtrees at the listed sizes, register depth by class, and the clock
-# arrival of the port registers at SS against the mean.
-CLOCK_STRUCTURE_DIR   = $(BUILD_DIR)/reports/clock_structure
+# arrival of the port registers at SS against the mean. A later database of
+# the same build can be given as CLOCK_STRUCTURE_DB.
+CLOCK_STRUCTURE_DB     = $(BUILD_DIR)/cts.odb
+CLOCK_STRUCTURE_DIR    = $(BUILD_DIR)/reports/clock_structure
 CLOCK_STRUCTURE_EXTRA ?=
 
 .PHONY: check-clock-structure-bad
 check-clock-structure:
 	@mkdir -p $(CLOCK_STRUCTURE_DIR)
-	@ODB_IN=$(BUILD_DIR)/cts.odb SDC_FILE=$(SDC_FILE) CORNER_LIBS="$(SS_CORNER_LIBS)" \
+	@ODB_IN=$(CLOCK_STRUCTURE_DB) SDC_FILE=$(SDC_FILE) CORNER_LIBS="$(SS_CORNER_LIBS)" \
 	  CLOCK_GATE_CELL=$(CLOCK_GATE_CELL) CLOCK_GATE_SIZES="$(CLOCK_GATE_SIZES)" CLOCK_GATE_STEPS="$(CLOCK_GATE_STEPS)" \
 	  CLOCK_DEPTH_LIMITS="$(CLOCK_DEPTH_LIMITS)" CLOCK_PORT_SPREAD=$(CLOCK_PORT_SPREAD) \
 	  EXTRA_TCL="$(CLOCK_STRUCTURE_EXTRA)" $(CHECK_LAYOUT) scripts/check_clock_structure.tcl \
