@@ -17,7 +17,8 @@ foreach path [list $::env(ODB_IN) $::env(SDC_FILE) {*}$extra_tcl] {
     finish FAIL "not run: missing $path"
   }
 }
-foreach setting {CLOCK_GATE_CELL CLOCK_GATE_SIZES CLOCK_GATE_STEPS CLOCK_DEPTH_LIMITS CLOCK_PORT_SPREAD CLOCK_WIRE_LAYER CORNER_LIBS} {
+foreach setting {CLOCK_GATE_CELL CLOCK_GATE_SIZES CLOCK_GATE_STEPS CLOCK_DEPTH_LIMITS CLOCK_PORT_SPREAD CLOCK_ROOT_DISTANCE
+                 CLOCK_WIRE_LAYER CORNER_LIBS} {
   if {![info exists ::env($setting)] || [string trim $::env($setting)] eq ""} {
     finish FAIL "not run: setting $setting is missing"
   }
@@ -50,6 +51,11 @@ foreach class [dict keys $depth_limits] {
 set spread $::env(CLOCK_PORT_SPREAD)
 if {![string is double -strict $spread] || $spread <= 0} {
   finish FAIL "not run: CLOCK_PORT_SPREAD is $spread, not a positive time in ps"
+}
+
+set root_distance $::env(CLOCK_ROOT_DISTANCE)
+if {![string is double -strict $root_distance] || $root_distance < 0} {
+  finish FAIL "not run: CLOCK_ROOT_DISTANCE is $root_distance, not a distance in um"
 }
 
 # ==============================================================================
@@ -113,6 +119,64 @@ set kinds {}
 set failures {}
 
 # ==============================================================================
+# root buffer
+# ==============================================================================
+# The clock stage fixes the buffer on the clk port's net at the site nearest
+# the pin. Its distance runs from the pin shapes to the cell's box.
+set clock_name clk
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set port_net [get_nets -quiet -of_objects [get_ports -quiet $clock_name]]
+if {$port_net eq ""} {
+  finish FAIL "not run: no net on port $clock_name"
+}
+set port_loads [get_pins -of_objects $port_net -filter "direction == input"]
+set root_text ""
+if {[llength $port_loads] != 1 || [kind_of [get_cells -of_objects $port_loads]] ne "buffer"} {
+  lappend failures [format "port %s drives %d pins (%s), not exactly one root buffer" $clock_name [llength $port_loads] \
+    [join [lmap pin [lrange $port_loads 0 2] {format "%s %s" [bare $pin] [get_property [get_cells -of_objects $pin] ref_name]}] ", "]]
+} else {
+  set root_cell [get_cells -of_objects $port_loads]
+  set root_name [bare $root_cell]
+  set root_inst [sta::sta_to_db_inst $root_cell]
+  set cell_box [$root_inst getBBox]
+  set root_gap ""
+  foreach bpin [[$block findBTerm $clock_name] getBPins] {
+    foreach box [$bpin getBoxes] {
+      set dx [expr {max(0, [$box xMin] - [$cell_box xMax], [$cell_box xMin] - [$box xMax])}]
+      set dy [expr {max(0, [$box yMin] - [$cell_box yMax], [$cell_box yMin] - [$box yMax])}]
+      set gap [expr {double($dx + $dy) / $dbu}]
+      if {$root_gap eq "" || $gap < $root_gap} {
+        set root_gap $gap
+      }
+    }
+  }
+  if {$root_gap eq ""} {
+    finish FAIL "not run: port $clock_name has no pin shape"
+  }
+
+  lassign [$root_inst getLocation] root_x root_y
+  set root_site "off the rows"
+  foreach row [$block getRows] {
+    set row_box [$row getBBox]
+    if {[$row_box yMin] == $root_y && $root_x >= [$row_box xMin] && $root_x < [$row_box xMax]} {
+      set root_site [format "%s site %d" [$row getName] [expr {($root_x - [$row_box xMin]) / [$row getSpacing]}]]
+      break
+    }
+  }
+  set root_status [$root_inst getPlacementStatus]
+  set root_text [format "root %s (%s) at %s (%.3f, %.3f um), %s, %.2f um from the %s pin, bound %s um" \
+    $root_name [get_property $root_cell ref_name] $root_site [expr {double($root_x) / $dbu}] [expr {double($root_y) / $dbu}] \
+    $root_status $root_gap $clock_name $root_distance]
+  if {$root_status ne "FIRM"} {
+    lappend failures "root $root_name is $root_status, not FIRM"
+  }
+  if {$root_gap > $root_distance} {
+    lappend failures [format "root %s lies %.2f um from the %s pin, over %s um" $root_name $root_gap $clock_name $root_distance]
+  }
+}
+
+# ==============================================================================
 # clock gates
 # ==============================================================================
 set gates {}
@@ -167,10 +231,9 @@ if {[llength $other_cells] > 0} {
 # ==============================================================================
 # tree walk
 # ==============================================================================
-set clock_name clk
 set clock [get_clocks $clock_name]
-set root [get_property $clock sources]
-if {[llength $root] != 1 || ![get_property $root is_port]} {
+set clock_port [get_property $clock sources]
+if {[llength $clock_port] != 1 || ![get_property $clock_port is_port]} {
   finish FAIL "not run: $clock_name has no single port as its source"
 }
 
@@ -178,7 +241,7 @@ if {[llength $root] != 1 || ![get_property $root is_port]} {
 # the port and the number of gates on its way.
 set registers {}
 set walked {}
-set queue [list [list $root 0 0]]
+set queue [list [list $clock_port 0 0]]
 while {[llength $queue] > 0} {
   set queue [lassign $queue item]
   lassign $item driver level gate_count
@@ -218,7 +281,7 @@ while {[llength $queue] > 0} {
   }
 }
 if {[dict size $registers] == 0} {
-  finish FAIL "not run: no register found below port [bare $root] of $clock_name"
+  finish FAIL "not run: no register found below port [bare $clock_port] of $clock_name"
 }
 
 # Every register clock pin that the timer clocks from clk must lie in the tree
@@ -370,6 +433,10 @@ if {[dict size $left_out] > 0} {
   puts "  port paths ending elsewhere: [join [lmap {label count} $left_out {format "%s %d" $label $count}] {, }]"
 }
 puts "  gate cells: [join [lmap master [lsort [dict keys $gate_counts]] {format "%s %d" $master [dict get $gate_counts $master]}] {, }]"
+
+if {$root_text ne ""} {
+  puts "  $root_text"
+}
 
 # Every gate behind a lone buffer goes to the log alone, not to the table
 foreach item $buffered {
