@@ -189,7 +189,15 @@ if {[llength $gates] == 0} {
   finish FAIL "not run: no clock gate in $::env(ODB_IN)"
 }
 
+proc output_net {cell} {
+  get_nets -quiet -of_objects [get_pins -of_objects $cell -filter "direction == output"]
+}
+
+# The balance stage's delay buffers (clkdelay_*) stand between a gate and
+# all its loads, one behind another where it took several rounds. They are
+# counted, and the lone buffer rule applies to the cell below them.
 set buffered {}
+set delay_buffers {}
 set other_cells {}
 set gate_counts {}
 foreach gate $gates {
@@ -200,25 +208,34 @@ foreach gate $gates {
   }
   foreach output [get_pins -of_objects $gate -filter "direction == output"] {
     set net [get_nets -quiet -of_objects $output]
-    if {$net eq ""} {
-      continue
-    }
-    set loads [get_pins -of_objects $net -filter "direction == input"]
-    if {[llength $loads] == 1 && [kind_of [get_cells -of_objects $loads]] eq "buffer"} {
+    set behind {}
+    while {$net ne ""} {
+      set loads [get_pins -of_objects $net -filter "direction == input"]
+      if {[llength $loads] != 1 || [kind_of [get_cells -of_objects $loads]] ne "buffer"} {
+        break
+      }
       set load [get_cells -of_objects $loads]
+      if {[string match clkdelay_* [bare $load]]} {
+        dict incr delay_buffers [get_property $load ref_name]
+        lappend behind [bare $load]
+        set net [output_net $load]
+        continue
+      }
       set leaf 0
-      foreach below [get_pins -of_objects [get_nets -of_objects [get_pins -of_objects $load -filter "direction == output"]] \
-                       -filter "direction == input"] {
+      foreach below [get_pins -of_objects [output_net $load] -filter "direction == input"] {
         if {[kind_of [get_cells -of_objects $below]] eq "register"} {
           set leaf 1
         }
       }
       if {!$leaf} {
-        lappend buffered "[bare $gate] into [bare $load] ([get_property $load ref_name])"
+        set through [expr {[llength $behind] ? " through [join $behind {, }]" : ""}]
+        lappend buffered "[bare $gate]$through into [bare $load] ([get_property $load ref_name])"
       }
+      break
     }
   }
 }
+set named_delay_buffers [llength [get_cells -quiet clkdelay_*]]
 set buffered [lsort $buffered]
 set other_cells [lsort $other_cells]
 if {[llength $buffered] > 0} {
@@ -238,13 +255,16 @@ if {[llength $clock_port] != 1 || ![get_property $clock_port is_port]} {
 }
 
 # Registers by name, each with its clock pin, its depth in tree cells from
-# the port and the number of gates on its way.
+# the port, the delay buffers and pads among them, the number of gates on its
+# way and the nearest gate above it.
+set pad_patterns {clkpad_* clkdelay_*}
 set registers {}
 set walked {}
-set queue [list [list $clock_port 0 0]]
+set feeds_gate {}
+set queue [list [list $clock_port 0 0 0 ""]]
 while {[llength $queue] > 0} {
   set queue [lassign $queue item]
-  lassign $item driver level gate_count
+  lassign $item driver level pads gate_count nearest
   set net [get_nets -quiet -of_objects $driver]
   if {$net eq ""} {
     continue
@@ -254,11 +274,15 @@ while {[llength $queue] > 0} {
     set cell_name [bare $cell]
     set kind [kind_of $cell]
     if {$kind eq "register" && [get_property $pin is_register_clock]} {
-      dict set registers $cell_name [dict create pin $pin depth $level gates $gate_count]
+      dict set registers $cell_name [dict create pin $pin depth [expr {$level - $pads}] padded $level \
+        gates $gate_count gate $nearest]
       continue
     }
     if {$kind eq "macro" || ($kind eq "gate" && [get_property $pin lib_pin_name] ne "CLK")} {
       continue
+    }
+    if {$kind eq "gate" && $nearest ne ""} {
+      dict set feeds_gate $nearest 1
     }
     if {[dict exists $walked $cell_name]} {
       continue
@@ -274,9 +298,19 @@ while {[llength $queue] > 0} {
       }
       continue
     }
-    set below [expr {$kind eq "gate" ? $gate_count + 1 : $gate_count}]
+    set pad 0
+    foreach pattern $pad_patterns {
+      if {[string match $pattern $cell_name]} {
+        set pad 1
+      }
+    }
+    if {$kind eq "gate"} {
+      set below [list [expr {$gate_count + 1}] $cell_name]
+    } else {
+      set below [list $gate_count $nearest]
+    }
     foreach output $outputs {
-      lappend queue [list $output [expr {$level + 1}] $below]
+      lappend queue [list $output [expr {$level + 1}] [expr {$pads + $pad}] {*}$below]
     }
   }
 }
@@ -306,7 +340,7 @@ set class_phrases {free "free registers" one_gate "registers behind one gate" tw
 set depth_rows {}
 set deeper {}
 dict for {class count} $classes {
-  dict set depth_rows $class [list 0 0 {}]
+  dict set depth_rows $class [list 0 0 {} 0]
 }
 dict for {cell_name register} $registers {
   set count [dict get $register gates]
@@ -315,13 +349,14 @@ dict for {cell_name register} $registers {
     continue
   }
   set class [lindex [dict keys $classes] $count]
-  lassign [dict get $depth_rows $class] total deepest example
+  lassign [dict get $depth_rows $class] total deepest example padded
   incr total
   if {[dict get $register depth] > $deepest} {
     set deepest [dict get $register depth]
     set example $cell_name
   }
-  dict set depth_rows $class [list $total $deepest $example]
+  set padded [expr {max($padded, [dict get $register padded])}]
+  dict set depth_rows $class [list $total $deepest $example $padded]
 }
 if {[llength $deeper] > 0} {
   lappend failures [format "registers behind more than two gates: %d, such as %s" [llength $deeper] [lindex $deeper 0]]
@@ -330,7 +365,7 @@ dict for {class row} $depth_rows {
   lassign $row total deepest example
   set limit [dict get $depth_limits $class]
   if {$deepest > $limit} {
-    lappend failures [format "%s %d levels deep, over the bound of %d, such as %s" \
+    lappend failures [format "%s %d levels deep without delay buffers and pads, over the bound of %d, such as %s" \
       [dict get $class_phrases $class] $deepest $limit $example]
   }
 }
@@ -419,10 +454,12 @@ if {[llength $outside] > 0} {
 # ==============================================================================
 # table and verdict
 # ==============================================================================
-puts [format "  %-10s %9s %7s %6s" class registers deepest bound]
+# Depth is bounded without the delay buffers and pads, and shown with them.
+puts [format "  %-10s %9s %7s %10s %6s" class registers deepest "with pads" bound]
 dict for {class row} $depth_rows {
-  lassign $row total deepest
-  puts [format "  %-10s %9d %7d %6d" [dict get $class_labels $class] $total $deepest [dict get $depth_limits $class]]
+  lassign $row total deepest example padded
+  puts [format "  %-10s %9d %7d %10d %6d" [dict get $class_labels $class] $total $deepest $padded \
+    [dict get $depth_limits $class]]
 }
 set offset_values [lmap item $offsets {lindex $item 0}]
 set offset_mean [expr {[tcl::mathop::+ 0.0 {*}$offset_values] / [llength $offset_values]}]
@@ -433,6 +470,13 @@ if {[dict size $left_out] > 0} {
   puts "  port paths ending elsewhere: [join [lmap {label count} $left_out {format "%s %d" $label $count}] {, }]"
 }
 puts "  gate cells: [join [lmap master [lsort [dict keys $gate_counts]] {format "%s %d" $master [dict get $gate_counts $master]}] {, }]"
+set delay_total [tcl::mathop::+ 0 {*}[dict values $delay_buffers]]
+if {$delay_total > 0} {
+  set delay_text [join [lmap master [lsort [dict keys $delay_buffers]] {format "%s %d" $master [dict get $delay_buffers $master]}] {, }]
+} else {
+  set delay_text none
+}
+puts [format "  delay buffers behind gates: %d of %d named clkdelay_* (%s)" $delay_total $named_delay_buffers $delay_text]
 
 if {$root_text ne ""} {
   puts "  $root_text"
@@ -447,7 +491,7 @@ if {[llength $failures] > 0} {
   finish FAIL [join $failures "; "]
 }
 set deepest_text [join [lmap {class row} $depth_rows {
-  format "%s %d of %d" [dict get $class_labels $class] [lindex $row 1] [dict get $depth_limits $class]
+  format "%s %d of %d (%d with pads)" [dict get $class_labels $class] [lindex $row 1] [dict get $depth_limits $class] [lindex $row 3]
 }] ", "]
-finish PASS [format "%d gates drive their subtrees at listed sizes, depth %s, %d port registers within +-%s ps of the mean" \
-  [llength $gates] $deepest_text [llength $offsets] $spread]
+finish PASS [format "root %s fixed %.2f um from the pin, %d gates drive their subtrees at listed sizes (%d delay buffers behind them), depth %s, %d port registers within +-%s ps of the mean" \
+  $root_name $root_gap [llength $gates] $delay_total $deepest_text [llength $offsets] $spread]

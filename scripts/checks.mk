@@ -219,13 +219,15 @@ define clock_structure_bad
 	fi
 endef
 
-CLOCK_GATE_BAD_MESSAGE := ^lone buffer: .* into clock_bad_buffer \(BUFx4_ASAP7_75t_R\)
-CLOCK_PORT_BAD_MESSAGE := port registers beyond [^:]* of the mean: [0-9]+ \([^)]*\)
-CLOCK_ROOT_BAD_MESSAGE := root [^ ]+ is PLACED, not FIRM; root [^ ]+ lies [0-9.]+ um from the clk pin, over [0-9.]+ um
+CLOCK_GATE_BAD_MESSAGE  := ^lone buffer: .* into clock_bad_buffer \(BUFx4_ASAP7_75t_R\)
+CLOCK_PORT_BAD_MESSAGE  := port registers beyond [^:]* of the mean: [0-9]+ \([^)]*\)
+CLOCK_DELAY_BAD_MESSAGE := ^lone buffer: .* through clkdelay_bad_0 into clock_bad_buffer \(BUFx4_ASAP7_75t_R\)
+CLOCK_ROOT_BAD_MESSAGE  := root [^ ]+ is PLACED, not FIRM; root [^ ]+ lies [0-9.]+ um from the clk pin, over [0-9.]+ um
 
 check-clock-structure-bad:
 	$(call clock_structure_bad,clock_gate_buffered,$(CLOCK_GATE_BAD_MESSAGE))
 	$(call clock_structure_bad,port_register_short_leaf,$(CLOCK_PORT_BAD_MESSAGE))
+	$(call clock_structure_bad,clock_delay_hides_buffer,$(CLOCK_DELAY_BAD_MESSAGE))
 	$(call clock_structure_bad,clock_root_moved,$(CLOCK_ROOT_BAD_MESSAGE))
 
 check-bad-clock-structure: check-clock-structure-bad
