@@ -18,7 +18,7 @@ foreach path [list $::env(ODB_IN) $::env(SDC_FILE) {*}$extra_tcl] {
   }
 }
 foreach setting {CLOCK_GATE_CELL CLOCK_GATE_SIZES CLOCK_GATE_STEPS CLOCK_DEPTH_LIMITS CLOCK_PORT_SPREAD CLOCK_ROOT_DISTANCE
-                 CLOCK_WIRE_LAYER CORNER_LIBS} {
+                 CLOCK_CHAIN_WINDOW CLOCK_CHAIN_SKEW CLOCK_WIRE_LAYER CORNER_LIBS} {
   if {![info exists ::env($setting)] || [string trim $::env($setting)] eq ""} {
     finish FAIL "not run: setting $setting is missing"
   }
@@ -56,6 +56,14 @@ if {![string is double -strict $spread] || $spread <= 0} {
 set root_distance $::env(CLOCK_ROOT_DISTANCE)
 if {![string is double -strict $root_distance] || $root_distance < 0} {
   finish FAIL "not run: CLOCK_ROOT_DISTANCE is $root_distance, not a distance in um"
+}
+
+set chain_window $::env(CLOCK_CHAIN_WINDOW)
+set chain_skew $::env(CLOCK_CHAIN_SKEW)
+foreach {setting value} [list CLOCK_CHAIN_WINDOW $chain_window CLOCK_CHAIN_SKEW $chain_skew] {
+  if {![string is double -strict $value] || $value < 0} {
+    finish FAIL "not run: $setting is $value, not a time in ps"
+  }
 }
 
 # ==============================================================================
@@ -452,6 +460,116 @@ if {[llength $outside] > 0} {
 }
 
 # ==============================================================================
+# chain balance
+# ==============================================================================
+# A bank is the set of registers whose nearest gate above drives no other
+# gate. Hold paths at SS within the window join a launch bank to a capture
+# bank, whose mean arrival may trail the launch bank's by the bound at most.
+set banks {}
+set bank_pins {}
+dict for {cell_name register} $registers {
+  set gate [dict get $register gate]
+  if {$gate ne "" && ![dict exists $feeds_gate $gate]} {
+    dict set banks $cell_name $gate
+    dict lappend bank_pins $gate [bare [dict get $register pin]]
+  }
+}
+if {[dict size $bank_pins] == 0} {
+  finish FAIL "not run: no gated bank below $clock_name"
+}
+
+# One path for each path group
+set worst_hold [find_timing_paths -path_delay min -group_path_count 1]
+if {[llength $worst_hold] == 0} {
+  finish FAIL "not run: no hold path at SS"
+}
+set worst_hold_slack [tcl::mathfunc::min {*}[lmap path $worst_hold {get_property $path slack}]]
+
+# Several paths for each endpoint, so that every launch bank within the window
+# is seen. An endpoint that reaches the cap may have more, so the check stops.
+set path_cap 100
+set path_limit 10000000
+set hold_paths [find_timing_paths -path_delay min -group_path_count $path_limit -endpoint_path_count $path_cap \
+  -unique_paths_to_endpoint -slack_max $chain_window]
+if {[llength $hold_paths] >= $path_limit} {
+  finish FAIL "not run: $path_limit hold paths within $chain_window ps, more may be left out"
+}
+set endpoint_paths {}
+set pairs {}
+foreach path $hold_paths {
+  set slack [get_property $path slack]
+  if {$slack >= $chain_window} {
+    continue
+  }
+  set start [get_property $path startpoint]
+  set end [get_property $path endpoint]
+  if {[get_property $end is_port]} {
+    continue
+  }
+  set capture [bare [get_cells -of_objects $end]]
+  if {![dict exists $banks $capture]} {
+    continue
+  }
+  dict incr endpoint_paths [bare $end]
+  if {[dict get $endpoint_paths [bare $end]] >= $path_cap} {
+    finish FAIL "not run: [bare $end] has $path_cap hold paths within $chain_window ps, more may be left out"
+  }
+  if {[get_property $start is_port]} {
+    continue
+  }
+  set launch [bare [get_cells -of_objects $start]]
+  if {![dict exists $banks $launch]} {
+    continue
+  }
+  set pair [list [dict get $banks $launch] [dict get $banks $capture]]
+  if {[lindex $pair 0] eq [lindex $pair 1]} {
+    continue
+  }
+  if {![dict exists $pairs $pair]} {
+    dict set pairs $pair [list 0 $slack]
+  }
+  lassign [dict get $pairs $pair] count least
+  dict set pairs $pair [list [incr count] [expr {min($least, $slack)}]]
+}
+
+proc bank_arrival {gate} {
+  if {![dict exists $::bank_means $gate]} {
+    set times {}
+    foreach pin_name [dict get $::bank_pins $gate] {
+      if {[dict exists $::arrivals $pin_name]} {
+        lappend times [dict get $::arrivals $pin_name]
+      }
+    }
+    if {[llength $times] == 0} {
+      finish FAIL "not run: no arrival at SS for the bank of $gate"
+    }
+    dict set ::bank_means $gate [expr {[tcl::mathop::+ 0.0 {*}$times] / [llength $times]}]
+  }
+  dict get $::bank_means $gate
+}
+set bank_means {}
+
+set chain_rows {}
+dict for {pair row} $pairs {
+  lassign $pair from to
+  lassign $row count least
+  set launch_time [bank_arrival $from]
+  set capture_time [bank_arrival $to]
+  lappend chain_rows [list [expr {$capture_time - $launch_time}] $from $launch_time $to $capture_time $count $least]
+}
+set chain_rows [lsort -real -decreasing -index 0 $chain_rows]
+set chain_over [lmap row $chain_rows {expr {[lindex $row 0] > $chain_skew ? $row : [continue]}}]
+
+proc chain_text {row} {
+  lassign $row skew from launch_time to capture_time count least
+  format "%s at %.1f into %s at %.1f ps (%+.1f ps)" $from $launch_time $to $capture_time $skew
+}
+if {[llength $chain_over] > 0} {
+  lappend failures [format "bank pairs with the capture bank over +%s ps after the launch bank: %d of %d (%s)" \
+    $chain_skew [llength $chain_over] [llength $chain_rows] [join [lmap row [lrange $chain_over 0 2] {chain_text $row}] ", "]]
+}
+
+# ==============================================================================
 # table and verdict
 # ==============================================================================
 # Depth is bounded without the delay buffers and pads, and shown with them.
@@ -481,6 +599,14 @@ puts [format "  delay buffers behind gates: %d of %d named clkdelay_* (%s)" $del
 if {$root_text ne ""} {
   puts "  $root_text"
 }
+puts [format "  bank pairs %d on hold paths within %s ps of slack at SS (%d banks, worst hold slack %+.1f ps), %d over +%s ps" \
+  [llength $chain_rows] $chain_window [dict size $bank_pins] $worst_hold_slack [llength $chain_over] $chain_skew]
+if {[llength $chain_rows] > 0} {
+  set row [lindex $chain_rows 0]
+  lassign $row skew from launch_time to capture_time count least
+  puts [format "  worst pair: launch %s at %.1f ps, capture %s at %.1f ps, %+.1f ps, %d paths, least slack %+.1f ps" \
+    $from $launch_time $to $capture_time $skew $count $least]
+}
 
 # Every gate behind a lone buffer goes to the log alone, not to the table
 foreach item $buffered {
@@ -493,5 +619,5 @@ if {[llength $failures] > 0} {
 set deepest_text [join [lmap {class row} $depth_rows {
   format "%s %d of %d (%d with pads)" [dict get $class_labels $class] [lindex $row 1] [dict get $depth_limits $class] [lindex $row 3]
 }] ", "]
-finish PASS [format "root %s fixed %.2f um from the pin, %d gates drive their subtrees at listed sizes (%d delay buffers behind them), depth %s, %d port registers within +-%s ps of the mean" \
-  $root_name $root_gap [llength $gates] $delay_total $deepest_text [llength $offsets] $spread]
+finish PASS [format "root %s fixed %.2f um from the pin, %d gates drive their subtrees at listed sizes (%d delay buffers behind them), depth %s, %d port registers within +-%s ps of the mean, %d bank pairs within +%s ps" \
+  $root_name $root_gap [llength $gates] $delay_total $deepest_text [llength $offsets] $spread [llength $chain_rows] $chain_skew]

@@ -115,9 +115,13 @@ idle-power:
 # The clock stage's database against its structure: gates drive their
 # subtrees at the listed sizes, register depth by class, and the clock
 # arrival of the port registers at SS against the mean, and the root buffer
-# fixed within CLOCK_ROOT_DISTANCE um of the clk pin. A later database of the
-# same build can be given as CLOCK_STRUCTURE_DB.
+# fixed within CLOCK_ROOT_DISTANCE um of the clk pin. Gated banks that hold
+# paths join within CLOCK_CHAIN_WINDOW ps of slack at SS must not have the
+# capture bank arrive more than CLOCK_CHAIN_SKEW ps after the launch bank.
+# A later database of the same build can be given as CLOCK_STRUCTURE_DB.
 CLOCK_ROOT_DISTANCE   ?= 5
+CLOCK_CHAIN_WINDOW    ?= 25
+CLOCK_CHAIN_SKEW      ?= 15
 CLOCK_STRUCTURE_DB     = $(BUILD_DIR)/cts.odb
 CLOCK_STRUCTURE_DIR    = $(BUILD_DIR)/reports/clock_structure
 CLOCK_STRUCTURE_EXTRA ?=
@@ -128,7 +132,7 @@ check-clock-structure:
 	@ODB_IN=$(CLOCK_STRUCTURE_DB) SDC_FILE=$(SDC_FILE) CORNER_LIBS="$(SS_CORNER_LIBS)" \
 	  CLOCK_GATE_CELL=$(CLOCK_GATE_CELL) CLOCK_GATE_SIZES="$(CLOCK_GATE_SIZES)" CLOCK_GATE_STEPS="$(CLOCK_GATE_STEPS)" \
 	  CLOCK_DEPTH_LIMITS="$(CLOCK_DEPTH_LIMITS)" CLOCK_PORT_SPREAD=$(CLOCK_PORT_SPREAD) \
-	  CLOCK_ROOT_DISTANCE=$(CLOCK_ROOT_DISTANCE) \
+	  CLOCK_ROOT_DISTANCE=$(CLOCK_ROOT_DISTANCE) CLOCK_CHAIN_WINDOW=$(CLOCK_CHAIN_WINDOW) CLOCK_CHAIN_SKEW=$(CLOCK_CHAIN_SKEW) \
 	  EXTRA_TCL="$(CLOCK_STRUCTURE_EXTRA)" $(CHECK_LAYOUT) scripts/check_clock_structure.tcl \
 	  > $(CLOCK_STRUCTURE_DIR)/check_clock_structure.log 2>&1; \
 	  status=$$?; grep -E '^(PASS|FAIL) |^  ' $(CLOCK_STRUCTURE_DIR)/check_clock_structure.log; \
@@ -223,12 +227,14 @@ CLOCK_GATE_BAD_MESSAGE  := ^lone buffer: .* into clock_bad_buffer \(BUFx4_ASAP7_
 CLOCK_PORT_BAD_MESSAGE  := port registers beyond [^:]* of the mean: [0-9]+ \([^)]*\)
 CLOCK_DELAY_BAD_MESSAGE := ^lone buffer: .* through clkdelay_bad_0 into clock_bad_buffer \(BUFx4_ASAP7_75t_R\)
 CLOCK_ROOT_BAD_MESSAGE  := root [^ ]+ is PLACED, not FIRM; root [^ ]+ lies [0-9.]+ um from the clk pin, over [0-9.]+ um
+CLOCK_CHAIN_BAD_MESSAGE := bank pairs with the capture bank over [^:]* after the launch bank: [0-9]+ of [0-9]+ \(.* into clock_bad_gate at [0-9.]+ ps
 
 check-clock-structure-bad:
 	$(call clock_structure_bad,clock_gate_buffered,$(CLOCK_GATE_BAD_MESSAGE))
 	$(call clock_structure_bad,port_register_short_leaf,$(CLOCK_PORT_BAD_MESSAGE))
 	$(call clock_structure_bad,clock_delay_hides_buffer,$(CLOCK_DELAY_BAD_MESSAGE))
 	$(call clock_structure_bad,clock_root_moved,$(CLOCK_ROOT_BAD_MESSAGE))
+	$(call clock_structure_bad,clock_chain_late_capture,$(CLOCK_CHAIN_BAD_MESSAGE))
 
 check-bad-clock-structure: check-clock-structure-bad
 
