@@ -334,7 +334,14 @@ builder, whose root site and branches can move from run to run.
 structure: no gate drives a lone branch buffer, every gate is one of ICGx1 to
 ICGx5, no register lies deeper than 8 cells free, 9 behind one gate
 or 10 behind two, and every port register's arrival at SS lies within 50 ps
-of the mean.
+of the mean. Padding and delay buffers (``clkpad_*``, ``clkdelay_*``) are
+left out of the depth, and a delay buffer behind a gate is no lone buffer.
+The check also requires the ``clk`` port to drive exactly one root buffer,
+FIRM and within 5 um of the pin, and holds every pair of gated banks that a
+hold path within 25 ps of slack at SS joins, whose capture bank may arrive
+15 ps after its launch bank at most. The builder places release 1.6's roots
+and leaves them PLACED, 20.96, 0.38 and 8.00 um from the pin in the release,
+grade and derivative, so those layouts fail the root rule.
 
 5 Routing
 =========

@@ -1,5 +1,5 @@
 # ------------------------------------------------------------------------------
-# check_clock_structure.tcl : clock gates, tree depth and port register arrival
+# check_clock_structure.tcl : clock root, gates, depth, port arrival and chains
 # ------------------------------------------------------------------------------
 set name check_clock_structure
 
@@ -619,5 +619,6 @@ if {[llength $failures] > 0} {
 set deepest_text [join [lmap {class row} $depth_rows {
   format "%s %d of %d (%d with pads)" [dict get $class_labels $class] [lindex $row 1] [dict get $depth_limits $class] [lindex $row 3]
 }] ", "]
-finish PASS [format "root %s fixed %.2f um from the pin, %d gates drive their subtrees at listed sizes (%d delay buffers behind them), depth %s, %d port registers within +-%s ps of the mean, %d bank pairs within +%s ps" \
-  $root_name $root_gap [llength $gates] $delay_total $deepest_text [llength $offsets] $spread [llength $chain_rows] $chain_skew]
+finish PASS [format "root %s fixed %.2f um from the pin, %d gates drive their subtrees at listed sizes (%d delay buffers behind them), depth %s, %d port registers within +-%s ps of the mean, %d bank pairs on hold paths within %s ps, none over +%s ps" \
+  $root_name $root_gap [llength $gates] $delay_total $deepest_text [llength $offsets] $spread [llength $chain_rows] \
+  $chain_window $chain_skew]
