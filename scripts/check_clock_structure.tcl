@@ -18,7 +18,7 @@ foreach path [list $::env(ODB_IN) $::env(SDC_FILE) {*}$extra_tcl] {
   }
 }
 foreach setting {CLOCK_GATE_CELL CLOCK_GATE_SIZES CLOCK_GATE_STEPS CLOCK_DEPTH_LIMITS CLOCK_PORT_SPREAD CLOCK_ROOT_DISTANCE
-                 CLOCK_CHAIN_WINDOW CLOCK_CHAIN_SKEW CLOCK_WIRE_LAYER CORNER_LIBS} {
+                 CLOCK_CHAIN_WINDOW CLOCK_CHAIN_SKEW CLOCK_WIRE_LAYER CORNER_LIBS FF_CORNER_LIBS} {
   if {![info exists ::env($setting)] || [string trim $::env($setting)] eq ""} {
     finish FAIL "not run: setting $setting is missing"
   }
@@ -73,9 +73,13 @@ read_lef $::env(TECH_LEF)
 foreach lef [concat $::env(SC_LEF) $::env(MACRO_LEF)] {
   read_lef $lef
 }
-define_corners ss
+# Hold of the bank chains is timed at FF, every other rule at SS
+define_corners ss ff
 foreach lib $::env(CORNER_LIBS) {
   read_liberty -corner ss $lib
+}
+foreach lib $::env(FF_CORNER_LIBS) {
+  read_liberty -corner ff $lib
 }
 read_db $::env(ODB_IN)
 
@@ -86,7 +90,7 @@ foreach script $extra_tcl {
   source $script
 }
 
-# Clock wires are estimated on one layer, as in the clock stage.
+# Clock wires are estimated on one layer at both corners, as in the clock stage.
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_wire_rc -clock -layer $::env(CLOCK_WIRE_LAYER)
 set_propagated_clock [all_clocks]
@@ -463,8 +467,10 @@ if {[llength $outside] > 0} {
 # chain balance
 # ==============================================================================
 # A bank is the set of registers whose nearest gate above drives no other
-# gate. Hold paths at SS within the window join a launch bank to a capture
-# bank, whose mean arrival may trail the launch bank's by the bound at most.
+# gate. Hold paths at FF within the window join a launch bank to a capture
+# bank, whose mean arrival at FF may trail the launch bank's by the bound at
+# most. The window reaches past the hold margin, so that the paths that hold
+# repair pads are all seen.
 set banks {}
 set bank_pins {}
 dict for {cell_name register} $registers {
@@ -479,9 +485,9 @@ if {[dict size $bank_pins] == 0} {
 }
 
 # One path for each path group
-set worst_hold [find_timing_paths -path_delay min -group_path_count 1]
+set worst_hold [find_timing_paths -path_delay min -corner ff -group_path_count 1]
 if {[llength $worst_hold] == 0} {
-  finish FAIL "not run: no hold path at SS"
+  finish FAIL "not run: no hold path at FF"
 }
 set worst_hold_slack [tcl::mathfunc::min {*}[lmap path $worst_hold {get_property $path slack}]]
 
@@ -489,8 +495,8 @@ set worst_hold_slack [tcl::mathfunc::min {*}[lmap path $worst_hold {get_property
 # is seen. An endpoint that reaches the cap may have more, so the check stops.
 set path_cap 100
 set path_limit 10000000
-set hold_paths [find_timing_paths -path_delay min -group_path_count $path_limit -endpoint_path_count $path_cap \
-  -unique_paths_to_endpoint -slack_max $chain_window]
+set hold_paths [find_timing_paths -path_delay min -corner ff -group_path_count $path_limit \
+  -endpoint_path_count $path_cap -unique_paths_to_endpoint -slack_max $chain_window]
 if {[llength $hold_paths] >= $path_limit} {
   finish FAIL "not run: $path_limit hold paths within $chain_window ps, more may be left out"
 }
@@ -498,7 +504,7 @@ set endpoint_paths {}
 set pairs {}
 foreach path $hold_paths {
   set slack [get_property $path slack]
-  if {$slack >= $chain_window} {
+  if {$slack > $chain_window} {
     continue
   }
   set start [get_property $path startpoint]
@@ -532,16 +538,25 @@ foreach path $hold_paths {
   dict set pairs $pair [list [incr count] [expr {min($least, $slack)}]]
 }
 
+# Bank arrivals at FF, taken as the port arrivals are
+if {![dict exists $sinks ff]} {
+  finish FAIL "not run: no register arrival of $clock_name at FF"
+}
+set fast_arrivals {}
+dict for {pin arrival} [dict get $sinks ff] {
+  dict set fast_arrivals [bare $pin] $arrival
+}
+
 proc bank_arrival {gate} {
   if {![dict exists $::bank_means $gate]} {
     set times {}
     foreach pin_name [dict get $::bank_pins $gate] {
-      if {[dict exists $::arrivals $pin_name]} {
-        lappend times [dict get $::arrivals $pin_name]
+      if {[dict exists $::fast_arrivals $pin_name]} {
+        lappend times [dict get $::fast_arrivals $pin_name]
       }
     }
     if {[llength $times] == 0} {
-      finish FAIL "not run: no arrival at SS for the bank of $gate"
+      finish FAIL "not run: no arrival at FF for the bank of $gate"
     }
     dict set ::bank_means $gate [expr {[tcl::mathop::+ 0.0 {*}$times] / [llength $times]}]
   }
@@ -599,9 +614,13 @@ puts [format "  delay buffers behind gates: %d of %d named clkdelay_* (%s)" $del
 if {$root_text ne ""} {
   puts "  $root_text"
 }
-puts [format "  bank pairs %d on hold paths within %s ps of slack at SS (%d banks, worst hold slack %+.1f ps), %d over +%s ps" \
-  [llength $chain_rows] $chain_window [dict size $bank_pins] $worst_hold_slack [llength $chain_over] $chain_skew]
+puts [format "  bank pairs %d on hold paths within %s ps of slack at FF (%d banks, worst hold slack %+.1f ps)" \
+  [llength $chain_rows] $chain_window [dict size $bank_pins] $worst_hold_slack]
 if {[llength $chain_rows] > 0} {
+  set skews [lmap row $chain_rows {lindex $row 0}]
+  puts [format "  capture minus launch at FF: min %+.1f, mean %+.1f, max %+.1f ps, %d over +%s ps" \
+    [lindex $skews end] [expr {[tcl::mathop::+ 0.0 {*}$skews] / [llength $skews]}] [lindex $skews 0] \
+    [llength $chain_over] $chain_skew]
   set row [lindex $chain_rows 0]
   lassign $row skew from launch_time to capture_time count least
   puts [format "  worst pair: launch %s at %.1f ps, capture %s at %.1f ps, %+.1f ps, %d paths, least slack %+.1f ps" \
@@ -619,6 +638,6 @@ if {[llength $failures] > 0} {
 set deepest_text [join [lmap {class row} $depth_rows {
   format "%s %d of %d (%d with pads)" [dict get $class_labels $class] [lindex $row 1] [dict get $depth_limits $class] [lindex $row 3]
 }] ", "]
-finish PASS [format "root %s fixed %.2f um from the pin, %d gates drive their subtrees at listed sizes (%d delay buffers behind them), depth %s, %d port registers within +-%s ps of the mean, %d bank pairs on hold paths within %s ps, none over +%s ps" \
+finish PASS [format "root %s fixed %.2f um from the pin, %d gates drive their subtrees at listed sizes (%d delay buffers behind them), depth %s, %d port registers within +-%s ps of the mean, %d bank pairs on hold paths within %s ps at FF, none over +%s ps" \
   $root_name $root_gap [llength $gates] $delay_total $deepest_text [llength $offsets] $spread [llength $chain_rows] \
   $chain_window $chain_skew]

@@ -116,8 +116,9 @@ idle-power:
 # subtrees at the listed sizes, register depth by class, and the clock
 # arrival of the port registers at SS against the mean, and the root buffer
 # fixed within CLOCK_ROOT_DISTANCE um of the clk pin. Gated banks that hold
-# paths join within CLOCK_CHAIN_WINDOW ps of slack at SS must not have the
-# capture bank arrive more than CLOCK_CHAIN_SKEW ps after the launch bank.
+# paths join within CLOCK_CHAIN_WINDOW ps of slack at FF must not have the
+# capture bank arrive more than CLOCK_CHAIN_SKEW ps after the launch bank at
+# FF.
 # A later database of the same build can be given as CLOCK_STRUCTURE_DB.
 CLOCK_ROOT_DISTANCE   ?= 5
 CLOCK_CHAIN_WINDOW    ?= 25
@@ -129,7 +130,7 @@ CLOCK_STRUCTURE_EXTRA ?=
 .PHONY: check-clock-structure-bad
 check-clock-structure:
 	@mkdir -p $(CLOCK_STRUCTURE_DIR)
-	@ODB_IN=$(CLOCK_STRUCTURE_DB) SDC_FILE=$(SDC_FILE) CORNER_LIBS="$(SS_CORNER_LIBS)" \
+	@ODB_IN=$(CLOCK_STRUCTURE_DB) SDC_FILE=$(SDC_FILE) CORNER_LIBS="$(SS_CORNER_LIBS)" FF_CORNER_LIBS="$(FF_CORNER_LIBS)" \
 	  CLOCK_GATE_CELL=$(CLOCK_GATE_CELL) CLOCK_GATE_SIZES="$(CLOCK_GATE_SIZES)" CLOCK_GATE_STEPS="$(CLOCK_GATE_STEPS)" \
 	  CLOCK_DEPTH_LIMITS="$(CLOCK_DEPTH_LIMITS)" CLOCK_PORT_SPREAD=$(CLOCK_PORT_SPREAD) \
 	  CLOCK_ROOT_DISTANCE=$(CLOCK_ROOT_DISTANCE) CLOCK_CHAIN_WINDOW=$(CLOCK_CHAIN_WINDOW) CLOCK_CHAIN_SKEW=$(CLOCK_CHAIN_SKEW) \
