@@ -118,10 +118,11 @@ idle-power:
 # fixed within CLOCK_ROOT_DISTANCE um of the clk pin. Gated banks that hold
 # paths join within CLOCK_CHAIN_WINDOW ps of slack at FF must not have the
 # capture bank arrive more than CLOCK_CHAIN_SKEW ps after the launch bank at
-# FF.
+# FF. The window is the hold margin plus 10 ps (25 ps), so that it takes in
+# the paths that hold repair has brought up to the margin.
 # A later database of the same build can be given as CLOCK_STRUCTURE_DB.
 CLOCK_ROOT_DISTANCE   ?= 5
-CLOCK_CHAIN_WINDOW    ?= 25
+CLOCK_CHAIN_WINDOW    ?= $(shell expr $(HOLD_SLACK_MARGIN) + 10)
 CLOCK_CHAIN_SKEW      ?= 15
 CLOCK_STRUCTURE_DB     = $(BUILD_DIR)/cts.odb
 CLOCK_STRUCTURE_DIR    = $(BUILD_DIR)/reports/clock_structure
