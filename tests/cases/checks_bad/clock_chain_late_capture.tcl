@@ -1,10 +1,10 @@
 # ------------------------------------------------------------------------------
 # clock_chain_late_capture.tcl : capture bank delayed behind its launch bank
 # ------------------------------------------------------------------------------
-# The hold path at SS with the least slack between two gated banks is found,
+# The hold path at FF with the least slack between two gated banks is found,
 # and hold buffers (HB4xp67) go in front of the capture bank's gate until
 # that path lies within CLOCK_CHAIN_WINDOW and the capture bank arrives more
-# than CLOCK_CHAIN_SKEW after the launch bank. The gate is then renamed
+# than CLOCK_CHAIN_SKEW after the launch bank at FF. The gate is then renamed
 # clock_bad_gate, and the chain part of the clock structure check must fail on
 # the pair into it.
 source $::env(PLATFORM_DIR)/setRC.tcl
@@ -69,7 +69,7 @@ proc bank_of {pin} {
   return $gate
 }
 
-# Mean arrival of a bank's register clock pins at SS, midway between early and late
+# Mean arrival of a bank's register clock pins at FF, midway between early and late
 proc bank_arrival {gate} {
   if {![dict exists $::bank_members $gate]} {
     set pins {}
@@ -84,7 +84,7 @@ proc bank_arrival {gate} {
   set sum 0.0
   set count 0
   foreach pin [dict get $::bank_members $gate] {
-    with_output_to_variable text [list report_arrival -digits 6 $pin]
+    with_output_to_variable text [list report_arrival -scene ff -digits 6 $pin]
     set at [string first "(clk ^) r " $text]
     if {$at >= 0 && [scan [string range $text [expr {$at + 10}] end] %f:%f early late] == 2} {
       set sum [expr {$sum + ($early + $late) / 2.0}]
@@ -99,7 +99,7 @@ proc bank_arrival {gate} {
 set bank_members {}
 
 set chosen ""
-foreach path [find_timing_paths -path_delay min -group_path_count 20000 -endpoint_path_count 1 -sort_by_slack] {
+foreach path [find_timing_paths -path_delay min -corner ff -group_path_count 20000 -endpoint_path_count 1 -sort_by_slack] {
   set launch [bank_of [get_property $path startpoint]]
   set capture [bank_of [get_property $path endpoint]]
   if {$launch ne "" && $capture ne "" && $launch ne $capture} {
@@ -121,7 +121,7 @@ set clock_pin [$capture findITerm CLK]
 lassign [$capture getLocation] x y
 set added 0
 while {1} {
-  set slack [get_property [lindex [find_timing_paths -path_delay min -from $start_pin -to $end_pin] 0] slack]
+  set slack [get_property [lindex [find_timing_paths -path_delay min -corner ff -from $start_pin -to $end_pin] 0] slack]
   set skew [expr {[bank_arrival $capture] - [bank_arrival $launch]}]
   if {$slack < $::env(CLOCK_CHAIN_WINDOW) && $skew > $::env(CLOCK_CHAIN_SKEW) + 5} {
     break
