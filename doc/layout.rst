@@ -337,11 +337,26 @@ or 10 behind two, and every port register's arrival at SS lies within 50 ps
 of the mean. Padding and delay buffers (``clkpad_*``, ``clkdelay_*``) are
 left out of the depth, and a delay buffer behind a gate is no lone buffer.
 The check also requires the ``clk`` port to drive exactly one root buffer,
-FIRM and within 5 um of the pin, and holds every pair of gated banks that a
-hold path within 25 ps of slack at SS joins, whose capture bank may arrive
-15 ps after its launch bank at most. The builder places release 1.6's roots
-and leaves them PLACED, 20.96, 0.38 and 8.00 um from the pin in the release,
-grade and derivative, so those layouts fail the root rule.
+FIRM and within 5 um of the pin. Every pair of gated banks that a hold path
+at FF joins within 25 ps of slack (the hold margin plus 10 ps) is held to its
+arrivals at FF, and the capture bank may arrive 15 ps after the launch bank
+at most. The builder places release 1.6's roots and leaves them PLACED,
+20.96, 0.38 and 8.00 um from the pin in the release, grade and derivative, so
+those layouts fail the root rule.
+
+The table below gives the chain figures of release 1.6, which fails the
+chain rule on four of its pairs as well.
+
+=========================  =====  ========  ========  ==========  ==========
+Layout                     Pairs  Mean      Max       Over 15 ps  Worst hold
+=========================  =====  ========  ========  ==========  ==========
+release 1.6                60     +4.4 ps   +22.5 ps  4           +15.1 ps
+=========================  =====  ========  ========  ==========  ==========
+
+The mean and maximum are of the capture bank's arrival less the launch
+bank's, and the worst hold slack is the least at FF on any path. The worst
+pair runs from the bank of ``clockgate$_103`` at 154.7 ps into that of
+``clockgate$_76`` at 177.2 ps.
 
 5 Routing
 =========
