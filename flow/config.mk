@@ -154,6 +154,7 @@ export CTS_TOP_BUFFERS     := $(CTS_BUFFERS) BUFx16f_ASAP7_75t_R
 export CLOCK_LEAF_CELLS := BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R
 export CLOCK_GATE_STEPS := ICGx1_ASAP7_75t_R ICGx2_ASAP7_75t_R ICGx3_ASAP7_75t_R ICGx4_ASAP7_75t_R ICGx5_ASAP7_75t_R
 export CLOCK_LEAF_SLEW  := 48
+export CLOCK_BRANCH_CELLS := $(CTS_TOP_BUFFERS) BUFx24_ASAP7_75t_R
 
 # A gate that drives its subtree takes the size of the root buffer it
 # replaces. These sizes are used at this step alone and stay out of synthesis
@@ -161,14 +162,22 @@ export CLOCK_LEAF_SLEW  := 48
 export CLOCK_GATE_SIZES := BUFx12f_ASAP7_75t_R ICGx5_ASAP7_75t_R BUFx8_ASAP7_75t_R ICGx5_ASAP7_75t_R \
                            BUFx6f_ASAP7_75t_R ICGx5_ASAP7_75t_R BUFx4_ASAP7_75t_R ICGx3_ASAP7_75t_R
 
-# Branches whose registers arrive early are padded to the median arrival at
-# SS, a buffer for each 25 ps, in up to three rounds. Registers that share a
-# net with gates first get a leaf buffer of their own.
-export CLOCK_PAD_PERCENTILE := 50
-export CLOCK_PAD_STEP       := 25
-export CLOCK_PAD_CELL       := BUFx2_ASAP7_75t_R
-export CLOCK_SPLIT_CELL     := BUFx12f_ASAP7_75t_R
-export CLOCK_PAD_ROUNDS     := 3
+# Banks and leaf groups are moved toward the register median at SS in up to
+# five rounds, a capture group never past its launcher plus the tolerance
+# (free groups keep a wider one), launchers delayed by 40 ps a round at most
+# and the groups behind the data inputs aimed 10 ps early. Delay buffers and
+# pads take the cell from the list whose trial arrival comes nearest the aim.
+# Pairs are those within the hold margin plus the window.
+export CLOCK_BALANCE_TOLERANCE  := 3
+export CLOCK_FREE_TOLERANCE     := 10
+export CLOCK_LAUNCH_LIMIT       := 40
+export CLOCK_PORT_LEAD          := 10
+export CLOCK_PORT_INPUTS        := issue_* ret_*
+export CLOCK_DELAY_CELLS        := BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx4_ASAP7_75t_R BUFx5_ASAP7_75t_R \
+                                   BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx10_ASAP7_75t_R BUFx12f_ASAP7_75t_R BUFx16f_ASAP7_75t_R
+export CLOCK_BALANCE_LEAF_CELLS := $(CLOCK_LEAF_CELLS) BUFx16f_ASAP7_75t_R
+export CLOCK_PAIR_WINDOW        := 5
+export CLOCK_BALANCE_ROUNDS     := 5
 
 # The clock structure check holds every class below release 1.5's deepest
 # (10 free, 11 behind gates, in the derivative) and the port registers within

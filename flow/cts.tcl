@@ -81,10 +81,15 @@ puts "lone buffers removed behind gates: [drive_from_gates $::env(CLOCK_GATE_SIZ
 # ---------------------------------------------------------------- top of the tree
 # The top takes the gates as sinks and leaves the trees behind them as they
 # are. It drives some 160 gates and the free registers across the whole L,
-# so it gets the stronger cells.
+# so it gets the stronger cells. Its root is then fixed at the pin, where the
+# builder had placed it up to 21 um away, at a site that moved between runs.
 clock_tree_synthesis -root_buf $::env(CTS_TOP_ROOT_BUFFER) -buf_list $::env(CTS_TOP_BUFFERS) \
   -max_skew $::env(CTS_MAX_SKEW) -max_sink_slew $::env(CTS_MAX_SINK_SLEW) {*}$::env(CTS_TREE_ARGS) \
   -clk_nets [clock_port_nets]
+puts "clk root buffer fixed at the pin: [fix_root_at_pin clk]"
+report_step_arrival "top built"
+puts "lone buffers removed from the top: [remove_lone_buffers]"
+report_step_arrival "lone buffers removed"
 
 # ---------------------------------------------------------------- leaf and gate sizes
 # To balance the gated branches against the free ones, the builder gives the
@@ -94,20 +99,32 @@ clock_tree_synthesis -root_buf $::env(CTS_TOP_ROOT_BUFFER) -buf_list $::env(CTS_
 # smallest cell that keeps the slew at its pins within the builder's aim.
 puts "leaves by size: [size_leaves $::env(CLOCK_LEAF_CELLS) $::env(CLOCK_LEAF_SLEW)]"
 puts "gates by size: [size_gates $::env(CLOCK_GATE_STEPS) $::env(CLOCK_LEAF_SLEW)]"
+report_step_arrival "leaves and gates sized"
 
-# ---------------------------------------------------------------- early branches
-# The top does not balance against the time behind the gates, so branches
-# that arrive early are padded up to the register median.
+# ---------------------------------------------------------------- branch sizes
+# The builder sizes its branch buffers before the leaves shrink, and some
+# came out slow (a BUFx6f took 60 ps at FF on the way to ingest). Every
+# buffer that drives other tree cells takes a larger cell until the slew at
+# its loads is within the aim; none is made smaller.
+puts "branches by size: [size_branches $::env(CLOCK_BRANCH_CELLS) $::env(CLOCK_LEAF_SLEW)]"
+report_step_arrival "branches sized"
+
+# ---------------------------------------------------------------- balance
+# The top does not balance against the time behind the gates, and the sized
+# leaves moved every bank, so each bank or leaf group is brought to the
+# register median at SS, in steps of one cell size, and never later than a
+# bank that launches into it.
 set_propagated_clock [all_clocks]
-puts "clock padding buffers: [pad_early_branches clk $::env(CLOCK_PAD_PERCENTILE) $::env(CLOCK_PAD_STEP) \
-  $::env(CLOCK_PAD_CELL) $::env(CLOCK_SPLIT_CELL) $::env(CLOCK_PAD_ROUNDS)]"
-# The leaves that the padding split off are sized as the others.
-puts "leaves by size after padding: [size_leaves $::env(CLOCK_LEAF_CELLS) $::env(CLOCK_LEAF_SLEW)]"
+balance_groups_to_median clk ss $::env(CLOCK_BALANCE_TOLERANCE) $::env(CLOCK_FREE_TOLERANCE) $::env(CLOCK_LAUNCH_LIMIT) $::env(CLOCK_PORT_LEAD) $::env(CLOCK_DELAY_CELLS) \
+  $::env(CLOCK_BALANCE_LEAF_CELLS) [expr {$::env(HOLD_SLACK_MARGIN) + $::env(CLOCK_PAIR_WINDOW)}] $::env(CLOCK_BALANCE_ROUNDS)
+puts "clock delay buffers: $::clock_delay_count inserted, [llength [get_cells clkdelay_*]] kept; pads: [llength [get_cells clkpad_*]]"
 detailed_placement
+report_step_arrival "balanced and legalized"
 
 # ---------------------------------------------------------------- memory clock buffers
 # Leaves are the nets at register clock pins. A clock gate's input net sits
-# high in the tree, so it is no leaf.
+# high in the tree, so it is no leaf. The buffers are hung once the tree is
+# balanced, as in release 1.6.
 foreach inst [$block getInsts] {
   set clock_pin [$inst findITerm CLK]
   if {$clock_pin eq "NULL" || [$clock_pin getNet] eq "NULL" || [string match ICG* [[$inst getMaster] getName]]} {
@@ -122,9 +139,11 @@ foreach inst [$block getInsts] {
 
 # The macros' clock pins load their buffer heavily, so it is the strongest
 # of the tree's cells. Its input is taken MEMORY_CLOCK_LEVEL buffers above
-# the leaf, so that the macros are clocked ahead of their registers: the read
-# paths out of the tables are the longest in the block, and the write paths
-# into them have several hundred ps to spare.
+# the leaf, so that the macros are clocked ahead of their registers: their
+# pins need 50 ps of hold, the read paths out of the tables are the longest
+# in the block, and the write paths into them have several hundred ps to
+# spare. The buffer stands at the macro. Beside the tap's driver, the wire to
+# the macro made the macros 20 to 65 ps later than the registers at FF.
 set memory_buffer [[ord::get_db] findMaster $::env(CTS_ROOT_BUFFER)]
 set index 0
 dict for {name pins} $memory_clock_pins {
@@ -153,6 +172,7 @@ dict for {name pins} $memory_clock_pins {
   }
   puts "memory clock $name from [$tap_net getName], [expr {$level}] above [$leaf_buffer getName]"
 }
+report_step_arrival "memory buffers"
 
 # ==============================================================================
 # cfg_clk insertion
