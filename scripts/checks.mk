@@ -82,18 +82,17 @@ check-verdict-latency:
 	  CHECK_LOG=$(CHECKS_DIR)/verdict_latency.log CHECK_TIMEOUT=$(SIM_TIMEOUT) tclsh scripts/checks/verdict_latency.tcl
 
 # Power of the final netlist at TT while idle, over 2,000 cycles of clk after
-# both resets with one CTRL write and no traffic. Cell power is bounded at
-# half of each build's release 1.3 figure, and make idle-power reports it
-# without a bound.
+# both resets with one CTRL write and no traffic. Cell power is bounded as
+# given below, and make idle-power reports it without a bound.
 IDLE_BENCH           := scripts/checks/idle_power_tb.sv
 IDLE_CYCLES          := 2000
 IDLE_UNANNOTATED_MAX := 5
 IDLE_SDC              = $(FINAL_DIR)/$(DESIGN_NAME)_func.sdc
 IDLE_ACTIVITY        ?=
 
-# Release 1.5's idle cell power at TT, in mW
+# The lower of releases 1.5's and 1.6's idle cell power at TT, in mW
 IDLE_POWER_MAX_MW_fpc        := 1.74
-IDLE_POWER_MAX_MW_fpc_1ghz   := 2.30
+IDLE_POWER_MAX_MW_fpc_1ghz   := 2.201
 IDLE_POWER_MAX_MW_fpc_4lane  := 1.99
 IDLE_POWER_MAX_MW            ?= $(strip $(IDLE_POWER_MAX_MW_$(SIGNOFF_NAME)))
 
