@@ -44,7 +44,7 @@ LINE_PITCH   = 4.6
 CLOCK = "clk"
 KIND_ORDER = ["delay", "root", "top", "gate", "branch", "pad", "leaf", "memory", "register", "macro"]
 KIND_TITLES = {"delay": "delay cells", "root": "root", "top": "top buffers", "gate": "gates",
-               "branch": "branch buffers", "pad": "pads", "leaf": "leaf buffers", "memory": "memory buffers",
+               "branch": "branch buffers", "pad": "pads and delay buffers", "leaf": "leaf buffers", "memory": "memory buffers",
                "register": "registers", "macro": "SRAM pins"}
 
 
@@ -315,7 +315,7 @@ def draw(rows, die, macros, title, path):
     entries = [
         ("root buffer", lambda y: picture.diamond(roots, x + 2.5, y, 3.6)),
         ("clock gate", lambda y: picture.square(gates, x + 2.5, y, GATE_SIZE)),
-        ("padding buffer", lambda y: picture.square(pads, x + 2.5, y, PAD_SIZE * 1.5)),
+        ("pad or delay buffer", lambda y: picture.square(pads, x + 2.5, y, PAD_SIZE * 1.5)),
         ("memory buffer to SRAM", lambda y: picture.line(memory_lines, (x, y), (x + 5.0, y), TREE_WIDTH * 2)),
         ("leaf to registers", lambda y: picture.line(register_lines, (x, y), (x + 5.0, y), REGISTER_WIDTH * 2)),
         ("SRAM", lambda y: macro_shapes.insert(pya.Box(um(x), um(y - 1.6), um(x + 5.0), um(y + 1.6)))),

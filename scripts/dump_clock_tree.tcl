@@ -127,7 +127,7 @@ proc kind_of {inst_name item} {
   if {[string match ICG* $master]} {
     return gate
   }
-  foreach {pattern kind} {clkpad_* pad clkbuf_memory_* memory cfg_clk_delay_* delay} {
+  foreach {pattern kind} {clkpad_* pad clkdelay_* pad clkbuf_memory_* memory cfg_clk_delay_* delay} {
     if {[string match $pattern $inst_name]} {
       return $kind
     }
