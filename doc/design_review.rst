@@ -12,8 +12,9 @@ the architecture, S1 to S5 from a second one, D1 to D4 from the review of the
 four-lane derivative's plan, E1 to E5 from the review of the spare cells and
 the first metal-only revision, P1 to P5 from the review of the power
 recovery of release 1.4, H1 to H5 from the review of the area, hold and
-leakage recovery of release 1.5, and T1 to T5 from the review of the clock
-structure of release 1.6. Every adopted fix is part of the
+leakage recovery of release 1.5, T1 to T5 from the review of the clock
+structure of release 1.6, and U1 to U5 from the review of the clock balance
+of release 1.7. Every adopted fix is part of the
 specification (doc/spec.rst) and the interface (doc/interface.rst). A testbench run
 is named by its ``test`` argument, and a check of the project's own by its name
 under scripts/checks.
@@ -599,3 +600,71 @@ table.
      - make accumulate-report (launch, capture and pessimism removal per
        lane) on 1.5 and 1.6; make congestion-report by layer, in the run
        record
+
+8 Clock balance of release 1.7
+==============================
+
+The plan of the clock balance (run record runs/15_clock_balance.rst) was
+reviewed before the work, and the findings are listed in the following
+table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 28 8 34 25
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - U1
+     - Padding a capture bank that is early against its launcher moves the
+       wrong side, since hold needs the capture bank no later than the
+       launcher; delaying launchers raises the mean, which had 2.7 ps left.
+     - high
+     - Every bank and leaf group is moved toward the median with a chain
+       rule: a capture group never later than its launcher plus 3 ps, and a
+       launcher delayed up to a capture that follows it late. The mean is
+       budgeted by step in the run record (section 3); the root at the pin
+       pays for the balance. A shallower trunk was measured before any
+       trunk padding.
+     - The clock stage's capture lateness per round and the step figures;
+       make chain-report before and after; make hold-classes by class and
+       unit; sign-off's mean arrival and setup at SS per build
+   * - U2
+     - A tighter slew aim on every capturing leaf cannot pay for itself in
+       power.
+     - high
+     - No tighter aim was given: the measurement of release 1.6 shows skew
+       deciding 82 to 95 % of the class between gated banks, and the
+       registers' hold time the rest, so the allowance was not spent. The
+       cell power goals stay at release 1.5's figures.
+     - make chain-report (decided by skew or hold time) on 1.6 and 1.7;
+       sign-off's power check per build; make idle-tree-power
+   * - U3
+     - A lane gate cannot drive its 29 stage gates alone.
+     - high
+     - Tried with four group buffers per lane gate and no buffer behind the
+       gate: the lane gate took 104 ps at SS and every lane register came
+       later (attempt s1, mean 334.8 against 305.6 ps). The lane subtrees
+       stay with the builder.
+     - The clock stage's mean and step figures of attempt s1; gate slews in
+       make tree-levels; sign-off's slew check
+   * - U4
+     - Splitting the ingest tap by position puts consecutive stages on two
+       taps, whose common point is the root.
+     - medium
+     - The designed trunks group taps by unit in pipeline order and never
+       cut a pair of gates joined by a hold path within the margin; three
+       trunks were built and none beat the builder's top, so the top stays
+       with the builder and the root is fixed at the pin.
+     - make hold-classes by class and unit for every trunk attempt; the tap
+       membership in the clock stage log (run record, section 4.1)
+   * - U5
+     - The tree-cell target leaves few cells for pads, delay buffers and the
+       trunk.
+     - medium
+     - The cells are counted by step at the clock stage. The balance adds
+       302 to 516 buffers against release 1.6's 189 to 382 pads, so the
+       tree-cell target is missed and listed.
+     - make tree-levels (cells by kind) per build; placed cells at sign-off

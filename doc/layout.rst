@@ -358,6 +358,72 @@ bank's, and the worst hold slack is the least at FF on any path. The worst
 pair runs from the bank of ``clockgate$_103`` at 154.7 ps into that of
 ``clockgate$_76`` at 177.2 ps.
 
+4.5 Clock balance of release 1.7
+--------------------------------
+
+Release 1.6 balanced its tree against one median, in whole BUFx2 steps in
+front of gates and leaves, and left consecutive gated banks up to 30 ps
+apart: in the 800 MHz release, 897 of the 970 hold buffers between gated
+banks are there because a capture bank is clocked after its launcher. The
+builder's root stood 21 um from the pin, at a site that moved between runs.
+Release 1.7 keeps steps 1 to 4 of section 4.4 and replaces step 5:
+
+1. The root buffer that the ``clk`` port drives is moved to the legal site
+   nearest the pin and fixed there, so that the top starts at the pin in
+   every build and every run.
+2. A buffer of the top whose only load is another buffer is taken out. The
+   builder put such buffers on free branches as delay, and they became the
+   latest branches once the leaves were sized.
+3. Every buffer that drives tree cells and misses the 48 ps slew aim at its
+   loads takes the next larger cell until it meets it. None is made smaller.
+4. The registers are grouped as in section 4.4, by the gate of their bank or
+   by the cell that drives their clock pins. The pairs of groups that hold
+   repair would join are found from the worst hold path of every endpoint
+   within 5 ps of the flow's hold margin. In up to five rounds each group is
+   moved toward the register median at SS:
+
+   * a group that captures from another is never moved later than its
+     launcher plus 3 ps, and a launcher that a capture group follows late is
+     delayed up to that capture, by 40 ps a round at most;
+   * an early bank gets one delay buffer between its gate and all of the
+     gate's loads, where it stops with the bank, and an early free group a
+     pad in front of its leaf;
+   * the cell of each new buffer is chosen by trial, from BUFx2 to BUFx16f,
+     as the one whose arrival comes nearest the aim, which gives steps finer
+     than one BUFx2; a late bank tries a fast buffer behind its gate and then
+     larger leaves;
+   * a delay buffer that brings its bank no nearer the aim is taken out.
+
+5. The memories' buffers, the ``cfg_clk`` delay chain, the scan order and the
+   repair follow as in sections 4.3 and 4.4.
+
+The stage's figures are given in the following table, with placement
+parasitics, from the clock stage logs of the builds at commit 576cae6 (ps at
+SS).
+
+======================  ==========  ===========  ==============  ==============  ==============
+Build                   Top built,  Leaves and   Balanced        Delay buffers,  Mean with
+                        root fixed  branches     (range)         pads            memories
+                        (mean)      sized
+======================  ==========  ===========  ==============  ==============  ==============
+800 MHz release         274.0       287.3        297.0           139, 163        305.6
+                                                 (273.5-341.4)
+1 GHz grade             274.6       284.8        300.3           152, 220        301.2
+                                                 (263.0-375.8)
+Four-lane derivative    273.0       284.3        302.5           209, 307        303.9
+                                                 (265.5-359.3)
+======================  ==========  ===========  ==============  ==============  ==============
+
+The root stands at (0.108, 64.530 um), 0.11 um from the ``clk`` pin, in all
+three builds. The balance brings the early end of the range up to the
+median, but the latest banks, behind a lane gate and a stage gate, stay
+where the builder left them (section 6). Three designed trunks, with taps
+grouped by unit in pipeline order and the lane gates on taps of their own,
+were built and made the mean 24 to 69 ps later than the builder's top
+(runs/15_clock_balance.rst, section 4.1), so the top stays with the builder
+and only its root is fixed.
+
+
 5 Routing
 =========
 

@@ -80,3 +80,13 @@ run,date,commit,stage,wns_ps,tns_ps,hold_wns_ps,overflow,drc,cell_area_um2,cells
 14_clock_structure release v6 flow,2026-12-23,1a40069,final,100.1,0,9.1,0,,6914,45104
 14_clock_structure 1 GHz grade v6 flow,2026-12-23,1a40069,final,85.4,0,14.0,0,,7048,46788
 14_clock_structure four lanes v6 flow,2026-12-23,1a40069,final,99.0,0,13.7,0,,8363,54331
+15_clock_balance release b1 balance to the median,2026-12-23,7bc2f67 (uncommitted),final,116.8,0,12.0,0,,,45278
+15_clock_balance release b2 root fixed at the pin,2026-12-23,7bc2f67 (uncommitted),final,108.8,0,4.2,0,,,45282
+15_clock_balance release b3 launchers delayed,2026-12-23,7bc2f67 (uncommitted),final,109.2,0,4.3,0,,,45297
+15_clock_balance release s1 lane stage groups,2026-12-23,7bc2f67 (uncommitted),final,119.5,0,9.9,0,,,46417
+15_clock_balance release b4 memory levels without pads,2026-12-23,7bc2f67 (uncommitted),final,116.8,0,,0,,,45829
+15_clock_balance release b5 memories before the balance,2026-12-23,7bc2f67 (uncommitted),final,105.4,0,,0,,,45778
+15_clock_balance release b6 memories at the tap driver,2026-12-23,7bc2f67 (uncommitted),final,119.2,0,12.0,0,,,46790
+15_clock_balance release b7 flow,2026-12-23,576cae6,final,97.5,0,12.1,0,,6965,45261
+15_clock_balance 1 GHz grade b7 flow,2026-12-23,576cae6,final,93.9,0,14.4,0,,7092,46662
+15_clock_balance four lanes b7 flow,2026-12-23,576cae6,final,108.2,0,13.2,0,,8451,54626
