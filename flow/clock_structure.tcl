@@ -448,13 +448,12 @@ proc choose_cell {inst cells sample aim before scene} {
   return $best_shift
 }
 
-# Groups are moved toward the median arrival at SS, a late group by a
-# faster buffer behind its gate or by larger leaf cells, an early one by a
-# delay buffer behind its gate (it stops with the bank) or in front of its
-# leaf. A group that captures from another is never moved later than its
+# Groups are moved toward the median arrival at SS, a late bank by a larger
+# gate, an early one by a delay buffer behind its gate (it stops with the
+# bank) or in front of its leaf; leaves keep their sizes. A group that captures from another is never moved later than its
 # launcher, and a late capture is brought forward first.
 set ::clock_delay_count 0
-proc balance_groups_to_median {clock scene tolerance free_tolerance launch_limit port_lead delay_cells leaf_cells hold_limit rounds} {
+proc balance_groups_to_median {clock scene tolerance free_tolerance launch_limit port_lead delay_cells leaf_cells gate_cells hold_limit rounds} {
   set ::clock_tree_built 1
   set block [ord::get_db_block]
   set target ""
@@ -544,10 +543,13 @@ proc balance_groups_to_median {clock scene tolerance free_tolerance launch_limit
     }
     dict for {key plan} $plans {
       lassign $key kind name
-      if {$kind eq "gate"} {
+      if {$kind eq "gate" && [lindex $plan 0] > 0} {
         set buffer [insert_behind [$block findInst $name] [lindex $delay_cells 0] clkdelay_$::clock_delay_count]
         incr ::clock_delay_count
         dict set plans $key [linsert $plan end $buffer]
+      } elseif {$kind eq "gate"} {
+        # a late bank keeps its leaves and takes a larger gate, if one helps
+        dict set plans $key [linsert $plan end ""]
       } elseif {[lindex $plan 0] > 0} {
         # a pad in front of an early leaf, or a leaf of their own for
         # registers that share a cell with gates
@@ -574,32 +576,27 @@ proc balance_groups_to_median {clock scene tolerance free_tolerance launch_limit
       lassign $plan aim sample before buffer
       lassign $key kind name
       set shift 0.0
-      if {$kind eq "gate"} {
+      if {$kind eq "gate" && $buffer ne ""} {
         set shift [choose_cell $buffer $delay_cells $sample $aim $before $scene]
-        if {abs($shift - $aim) >= abs($aim)} {
-          lappend removed $buffer
-          set shift 0.0
+      } elseif {$kind eq "gate"} {
+        # Only the gate's own size is tried: larger leaves drew 0.7 mW in the
+        # release and did not move the late end of the range.
+        set gate [$block findInst $name]
+        set steps $gate_cells
+        set at [lsearch $steps [[$gate getMaster] getName]]
+        if {$at >= 0} {
+          set steps [lrange $steps $at end]
+          set shift [choose_cell $gate $steps $sample $aim $before $scene]
         }
       } elseif {$buffer ne ""} {
         set cells [expr {[drives_registers [[$buffer findITerm Y] getNet]] ? $leaf_cells : $delay_cells}]
         set shift [choose_cell $buffer $cells $sample $aim $before $scene]
-      } else {
-        set leaf [$block findInst $name]
-        if {$aim < 0 && [string match BUF* [[$leaf getMaster] getName]]} {
-          set shift [choose_cell $leaf $leaf_cells $sample $aim $before $scene]
-        }
       }
-      if {$kind eq "gate" && $aim < 0 && $shift - $aim > $tolerance} {
-        # larger leaves for a late bank
-        set rest [expr {$aim - $shift}]
-        set members [dict get $groups $key]
-        foreach leaf [lsort -unique [lmap member $members {[[[lindex $member 1] getNet] getFirstOutput] getInst}]] {
-          if {[string match BUF* [[$leaf getMaster] getName]] && ![string match clkdelay_* [$leaf getName]]} {
-            set now [sample_arrival $sample $scene]
-            choose_cell $leaf $leaf_cells $sample [expr {$aim - ($now - $before)}] $now $scene
-          }
-        }
-        set shift [expr {[sample_arrival $sample $scene] - $before}]
+      # A delay buffer or pad that overshoots by as much as the aim is taken
+      # out again.
+      if {$buffer ne "" && abs($shift - $aim) >= abs($aim)} {
+        lappend removed $buffer
+        set shift 0.0
       }
       if {abs($shift) > 0.1} {
         incr moved

@@ -166,16 +166,19 @@ export CLOCK_GATE_SIZES := BUFx12f_ASAP7_75t_R ICGx5_ASAP7_75t_R BUFx8_ASAP7_75t
 # five rounds, a capture group never past its launcher plus the tolerance
 # (free groups keep a wider one), launchers delayed by 40 ps a round at most
 # and the groups behind the data inputs aimed 10 ps early. Delay buffers and
-# pads take the cell from the list whose trial arrival comes nearest the aim.
-# Pairs are those within the hold margin plus the window.
+# pads take the cell from the list whose trial arrival comes nearest the aim;
+# the list holds the small buffers alone, since the fast ones behind the
+# gates and in the pads drew 0.5 mW in the release's 1.7 candidate. Leaves
+# keep their sizes (larger leaves for late banks drew 0.7 mW there); a late
+# bank may take a larger gate of the gate steps, and a leaf of its own for
+# registers that share a cell with gates takes one of the leaf cells.
 export CLOCK_BALANCE_TOLERANCE  := 3
 export CLOCK_FREE_TOLERANCE     := 10
 export CLOCK_LAUNCH_LIMIT       := 40
 export CLOCK_PORT_LEAD          := 10
 export CLOCK_PORT_INPUTS        := issue_* ret_*
-export CLOCK_DELAY_CELLS        := BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx4_ASAP7_75t_R BUFx5_ASAP7_75t_R \
-                                   BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx10_ASAP7_75t_R BUFx12f_ASAP7_75t_R BUFx16f_ASAP7_75t_R
-export CLOCK_BALANCE_LEAF_CELLS := $(CLOCK_LEAF_CELLS) BUFx16f_ASAP7_75t_R
+export CLOCK_DELAY_CELLS        := BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx4_ASAP7_75t_R BUFx5_ASAP7_75t_R
+export CLOCK_BALANCE_LEAF_CELLS := $(CLOCK_LEAF_CELLS)
 export CLOCK_PAIR_WINDOW        := 5
 export CLOCK_BALANCE_ROUNDS     := 5
 

@@ -116,7 +116,7 @@ report_step_arrival "branches sized"
 # bank that launches into it.
 set_propagated_clock [all_clocks]
 balance_groups_to_median clk ss $::env(CLOCK_BALANCE_TOLERANCE) $::env(CLOCK_FREE_TOLERANCE) $::env(CLOCK_LAUNCH_LIMIT) $::env(CLOCK_PORT_LEAD) $::env(CLOCK_DELAY_CELLS) \
-  $::env(CLOCK_BALANCE_LEAF_CELLS) [expr {$::env(HOLD_SLACK_MARGIN) + $::env(CLOCK_PAIR_WINDOW)}] $::env(CLOCK_BALANCE_ROUNDS)
+  $::env(CLOCK_BALANCE_LEAF_CELLS) $::env(CLOCK_GATE_STEPS) [expr {$::env(HOLD_SLACK_MARGIN) + $::env(CLOCK_PAIR_WINDOW)}] $::env(CLOCK_BALANCE_ROUNDS)
 puts "clock delay buffers: $::clock_delay_count inserted, [llength [get_cells clkdelay_*]] kept; pads: [llength [get_cells clkpad_*]]"
 detailed_placement
 report_step_arrival "balanced and legalized"
