@@ -388,17 +388,22 @@ Release 1.7 keeps steps 1 to 4 of section 4.4 and replaces step 5:
    * an early bank gets one delay buffer between its gate and all of the
      gate's loads, where it stops with the bank, and an early free group a
      pad in front of its leaf;
-   * the cell of each new buffer is chosen by trial, from BUFx2 to BUFx16f,
+   * the cell of each new buffer is chosen by trial, from BUFx2 to BUFx5,
      as the one whose arrival comes nearest the aim, which gives steps finer
-     than one BUFx2; a late bank tries a fast buffer behind its gate and then
-     larger leaves;
-   * a delay buffer that brings its bank no nearer the aim is taken out.
+     than one BUFx2;
+   * a late bank tries the larger gate sizes (ICGx1 to ICGx5) and keeps its
+     leaves. The leaves keep the size of step 4 of section 4.4 in every
+     group, because larger leaves for the late banks and fast delay cells
+     (BUFx12f, BUFx16f) raised the release's cell power by 0.6 mW over its
+     goal at a first build without moving the late end of the range;
+   * a delay buffer or pad that brings its group no nearer the aim is taken
+     out.
 
 5. The memories' buffers, the ``cfg_clk`` delay chain, the scan order and the
    repair follow as in sections 4.3 and 4.4.
 
 The stage's figures are given in the following table, with placement
-parasitics, from the clock stage logs of the builds at commit 576cae6 (ps at
+parasitics, from the clock stage logs of the builds at commit 3571229 (ps at
 SS).
 
 ======================  ==========  ===========  ==============  ==============  ==============
@@ -406,12 +411,12 @@ Build                   Top built,  Leaves and   Balanced        Delay buffers, 
                         root fixed  branches     (range)         pads            memories
                         (mean)      sized
 ======================  ==========  ===========  ==============  ==============  ==============
-800 MHz release         274.0       287.3        297.0           139, 163        305.6
-                                                 (273.5-341.4)
-1 GHz grade             274.6       284.8        300.3           152, 220        301.2
-                                                 (263.0-375.8)
-Four-lane derivative    273.0       284.3        302.5           209, 307        303.9
-                                                 (265.5-359.3)
+800 MHz release         274.0       287.3        298.2           65, 158         306.8
+                                                 (269.3-359.4)
+1 GHz grade             274.6       284.8        300.4           92, 172         308.5
+                                                 (256.3-377.5)
+Four-lane derivative    273.0       284.3        304.3           137, 249        310.4
+                                                 (265.5-358.5)
 ======================  ==========  ===========  ==============  ==============  ==============
 
 The root stands at (0.108, 64.530 um), 0.11 um from the ``clk`` pin, in all
