@@ -42,13 +42,13 @@ pin-table-bad:
 # mode.
 BLOCK_SDC    = $(firstword $(wildcard $(FINAL_DIR)/$(DESIGN_NAME)_func.sdc) $(FINAL_DIR)/$(DESIGN_NAME).sdc)
 # The block's mean register arrival by clock and corner, in ps, from the
-# sign-off of each build (doc/integration.rst, sections 6, 11.2 and 12.3).
-PARENT_INSERTION_fpc_ss       := clk 297.8 cfg_clk 324.7
-PARENT_INSERTION_fpc_ff       := clk 155.7 cfg_clk 164.7
-PARENT_INSERTION_fpc_1ghz_ss  := clk 289.2 cfg_clk 313.4
-PARENT_INSERTION_fpc_1ghz_ff  := clk 153.7 cfg_clk 158.5
-PARENT_INSERTION_fpc_4lane_ss := clk 292.0 cfg_clk 301.3
-PARENT_INSERTION_fpc_4lane_ff := clk 155.4 cfg_clk 153.2
+# sign-off of each build (doc/integration.rst, section 17).
+PARENT_INSERTION_fpc_ss       := clk 286.7 cfg_clk 301.7
+PARENT_INSERTION_fpc_ff       := clk 156.4 cfg_clk 153.1
+PARENT_INSERTION_fpc_1ghz_ss  := clk 287.5 cfg_clk 313.9
+PARENT_INSERTION_fpc_1ghz_ff  := clk 156.2 cfg_clk 158.8
+PARENT_INSERTION_fpc_4lane_ss := clk 290.2 cfg_clk 301.9
+PARENT_INSERTION_fpc_4lane_ff := clk 158.0 cfg_clk 153.4
 
 PARENT_VIEWS = DESIGN_NAME=$(DESIGN_NAME) PARENT_OUT=$(HANDOFF_OUT) \
                BLOCK_LEF=$(FINAL_DIR)/$(DESIGN_NAME).lef BLOCK_DEF=$(FINAL_DIR)/$(DESIGN_NAME).def \
