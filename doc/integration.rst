@@ -237,26 +237,28 @@ The margins left when the parent uses its whole share are given in the following
 table. They come from the parent check (``make parent-check``), which reads the
 abstract and each corner's timing view into a one-instance parent with the
 block's constraints, puts the parent's registers at the block's mean register
-arrival of section 6 with the 5 % derates of the constraints, and drives each
-input with a BUFx2. No port path passes an SRAM, so these figures are not estimates.
+arrival with the 5 % derates of the constraints, and drives each input with a
+BUFx2. The figures are those of the parent check of the 1.7 views of commit
+576cae6 with the parent's registers at the 1.7 mean arrivals (section 17). No
+port path passes an SRAM, so these figures are not estimates.
 
 =====================  ==========  ==========  ==========  ==========
 Interface              Setup, SS   Hold, SS    Setup, FF   Hold, FF
 =====================  ==========  ==========  ==========  ==========
-issue inputs           +453.7 ps   +75.8 ps    +582.7 ps   +22.5 ps
-``issue_tready``       +477.0 ps   +146.0 ps   +600.9 ps   +66.2 ps
-retirement inputs      +467.7 ps   +88.8 ps    +593.8 ps   +28.3 ps
-``ret_tready``         +504.8 ps   +123.9 ps   +612.4 ps   +55.7 ps
-verdict                +354.1 ps   +112.2 ps   +475.6 ps   +51.2 ps
-``rst_n``              +447.5 ps   +75.6 ps    +588.6 ps   +26.0 ps
-register port inputs   +5545.1 ps  +55.1 ps    +5650.1 ps  +17.6 ps
-register port outputs  +5511.0 ps  +132.1 ps   +5640.8 ps  +58.0 ps
-scan inputs            +452.2 ps   +41.1 ps    +590.7 ps   +15.3 ps
-scan outputs           +199.8 ps   +140.7 ps   +400.3 ps   +64.8 ps
+issue inputs           +450.5 ps   +82.0 ps    +580.9 ps   +32.6 ps
+``issue_tready``       +474.0 ps   +153.5 ps   +601.9 ps   +66.3 ps
+retirement inputs      +446.8 ps   +80.7 ps    +587.6 ps   +31.8 ps
+``ret_tready``         +504.8 ps   +123.6 ps   +612.7 ps   +54.4 ps
+verdict                +355.4 ps   +112.6 ps   +475.7 ps   +51.2 ps
+``rst_n``              +428.4 ps   +82.7 ps    +577.4 ps   +35.6 ps
+register port inputs   +5549.7 ps  +55.5 ps    +5650.8 ps  +16.7 ps
+register port outputs  +5509.7 ps  +136.7 ps   +5639.8 ps  +59.5 ps
+scan inputs            +446.0 ps   +41.6 ps    +585.0 ps   +14.7 ps
+scan outputs           +187.5 ps   +151.8 ps   +397.0 ps   +65.7 ps
 =====================  ==========  ==========  ==========  ==========
 
-The smallest margins are those for hold at FF on the register port and scan
-inputs, 15 to 18 ps. If the parent's clock reaches the block's pin late against
+The smallest margins are those for hold at FF on the scan and register port
+inputs, +14.7 and +16.7 ps. If the parent's clock reaches the block's pin late against
 the parent's own registers, these margins are the first to go.
 
 7.2 Shift mode
@@ -394,8 +396,7 @@ clocks. SLVT cells are used on the paths that were short of setup margin at
 configuration ``signoff/fpc_1ghz.toml``. The clock, power and leakage figures
 below come from the grade's 1.4 sign-off (commit 794757e,
 ``runs/12_power_recovery.rst``), and the port margins of section 11.3 from
-the parent check of run 08's views (commit 10f5c7e,
-``runs/08_speed_grade.rst``). The release's figures repeated here are those
+the parent check of the 1.7 views (commit 576cae6, section 17). The release's figures repeated here are those
 of the earlier sections.
 
 11.1 Pins and abstract
@@ -445,7 +446,8 @@ from the period.
 
 The smallest margin of each port group, over its inputs and outputs, is given
 in the following table for both grades. The figures come from the parent
-check of each grade's views, run as section 7.1 describes. No port path
+check of each grade's 1.7 views of commit 576cae6 at the 1.7 insertions
+(section 17), run as section 7.1 describes. No port path
 passes an SRAM, so these figures are not estimates.
 
 =============  =========  =========  =======  =======  =========  =========  =======  =======
@@ -453,17 +455,18 @@ Port group     Setup SS   Setup SS   Hold SS  Hold SS  Setup FF   Setup FF   Hol
                800 MHz    1 GHz      800 MHz  1 GHz    800 MHz    1 GHz      800 MHz  1 GHz
                (ps)       (ps)       (ps)     (ps)     (ps)       (ps)       (ps)     (ps)
 =============  =========  =========  =======  =======  =========  =========  =======  =======
-issue          +453.7     +132.2     +75.8    +106.9   +582.7     +301.1     +22.5    +43.8
-retirement     +467.7     +135.3     +88.8    +119.0   +593.8     +313.5     +28.3    +42.0
-verdict        +354.1     +143.4     +112.2   +80.4    +475.6     +237.1     +51.2    +42.5
-core reset     +447.5     +138.7     +75.6    +117.0   +588.6     +315.9     +26.0    +44.9
-register port  +5511.0    +5506.6    +55.1    +52.5    +5640.8    +5638.5    +17.6    +16.9
-scan           +199.8     +139.3     +41.1    +38.8    +400.3     +228.1     +15.3    +11.1
+issue          +450.5     +168.6     +82.0    +96.7    +580.9     +311.3     +32.6    +43.5
+retirement     +446.8     +151.8     +80.7    +124.4   +587.6     +314.3     +31.8    +51.3
+verdict        +355.4     +170.0     +112.6   +64.1    +475.7     +253.9     +51.2    +31.0
+core reset     +428.4     +114.7     +82.7    +155.1   +577.4     +294.4     +35.6    +68.3
+register port  +5509.7    +5507.7    +55.5    +55.7    +5639.8    +5639.0    +16.7    +16.7
+scan           +187.5     +119.8     +41.6    +54.0    +397.0     +225.6     +14.7    +26.4
 =============  =========  =========  =======  =======  =========  =========  =======  =======
 
-The smallest setup margin of the grade is +132.2 ps at SS on the issue inputs.
-The smallest hold margins are those at FF on the scan inputs (+11.1 ps in the
-grade, +15.3 ps in the release) and the register port inputs (+16.9 ps).
+The smallest setup margin of the grade is +114.7 ps at SS on ``rst_n``. The
+smallest hold margins are those at FF on the register port inputs (+16.7 ps
+in both grades) and the scan inputs (+14.7 ps in the release, +26.4 ps in the
+grade).
 
 11.4 Changes for the parent
 ---------------------------
@@ -527,8 +530,7 @@ named ``fpc`` in both, and the derivative's views stand in
 ``make DERIVATIVE=4lane`` and signed off with ``signoff/fpc_4lane.toml``. The
 supply, power and clock figures below come from its 1.4 sign-off (commit
 794757e, ``runs/12_power_recovery.rst``), and the port margins of section
-12.4 from the parent check of run 10's views (commit 08c82fc,
-``runs/10_four_lanes.rst``).
+12.4 from the parent check of the 1.7 views (commit 576cae6, section 17).
 
 12.1 Outline and pins
 ---------------------
@@ -619,20 +621,25 @@ and the bound of 1.25 ns between ``clk`` and ``cfg_clk`` are the release's.
 -----------------
 
 The derivative keeps the port budgets of section 7. The smallest margin of
-each port group, from the parent check of its views, is given in the following
-table. No port path passes an SRAM, so these figures are not estimates.
+each port group is given in the following table, from the parent check of the
+derivative's 1.7 views of commit 576cae6 at the 1.7 insertions (section 17).
+No port path passes an SRAM, so these figures are not estimates.
 
 =============  =========  =======  =========  =======
 Port group     Setup SS   Hold SS  Setup FF   Hold FF
                (ps)       (ps)     (ps)       (ps)
 =============  =========  =======  =========  =======
-issue          +407.7     +100.1   +561.4     +35.7
-retirement     +403.0     +113.3   +566.6     +38.8
-verdict        +361.1     +111.9   +483.6     +47.1
-core reset     +427.4     +99.6    +577.4     +35.3
-register port  +5496.4    +53.9    +5634.2    +17.5
-scan           +227.6     +56.0    +417.3     +20.6
+issue          +451.4     +40.9    +582.9     +18.2
+retirement     +479.3     +59.7    +598.6     +19.4
+verdict        +343.6     +133.5   +474.0     +57.3
+core reset     +460.0     +69.5    +587.0     +23.9
+register port  +5490.6    +59.2    +5632.1    +18.1
+scan           +178.6     +33.0    +395.9     +8.4
 =============  =========  =======  =========  =======
+
+The smallest margin is +8.4 ps for hold at FF on the scan inputs
+(``scan_in[7]``), and the smallest setup margin +178.6 ps at SS on the scan
+outputs.
 
 12.5 Changes for the parent
 ---------------------------
