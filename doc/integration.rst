@@ -816,4 +816,41 @@ A parent that uses these views must balance both clocks to these figures,
 some 6 to 78 ps earlier than release 1.5's at SS. ``make parent-check``
 passed at SS and FF in all three builds with its registers at these means.
 The port margin tables of sections 7.1, 11.3 and 12.4 were not regenerated
-and stay release 1.5's.
+for these views and have since been replaced by release 1.7's (section 17).
+
+
+17 Views of release 1.7
+=======================
+
+From commit 576cae6 the views under ``handoff/`` are those of the 1.7
+layouts, whose clock stage balances the tree at the leaves and has the
+``clk`` root fixed at the pin (``doc/layout.rst``, section 4.5). The pins,
+abstracts and supply straps are unchanged, and the abstracts of all three
+builds are byte-equal to release 1.6's. The mean arrivals at the registers in
+the functional mode, from the sign-off runs of commit 576cae6, are given in
+the following table.
+
+=====================  ==============  ==============  ==================  ==================
+Build                  ``clk`` SS      ``clk`` FF      ``cfg_clk`` SS      ``cfg_clk`` FF
+                       (ps)            (ps)            (ps)                (ps)
+=====================  ==============  ==============  ==================  ==================
+800 MHz release        286.7           156.4           301.7               153.1
+1 GHz grade            287.5           156.2           313.9               158.8
+Four-lane derivative   290.2           158.0           301.9               153.4
+=====================  ==============  ==============  ==================  ==================
+
+A parent that uses these views must balance both clocks to these figures. At
+SS ``clk`` arrives 1.7 to 11.1 ps earlier than in release 1.6, and
+``cfg_clk`` 23.0 ps earlier in the release and within 1 ps of 1.6's in the
+grade and the derivative. ``make parent-check`` passed at SS and FF and on the
+abstract in all three builds with its registers at these means. The port
+margin tables of sections 7.1, 11.3 and 12.4 are those of this run. The
+smallest margins are given in the following table.
+
+=====================  ==========================  ==========================
+Build                  Setup                       Hold
+=====================  ==========================  ==========================
+800 MHz release        +187.5 ps, SS, scan out     +14.7 ps, FF, scan in
+1 GHz grade            +114.7 ps, SS, ``rst_n``    +16.7 ps, FF, register in
+Four-lane derivative   +178.6 ps, SS, scan out     +8.4 ps, FF, scan in
+=====================  ==========================  ==========================
