@@ -303,7 +303,7 @@ bench:
 # mutants, and the derivative the bench at four lanes.
 CI_THREADS := 5
 
-ci: model-test docs-check docs-check-bad pin-table-bad lef-compare-bad lef-compare-pins-bad check-bad-xcheck-4lane
+ci: model-test docs-check docs-check-bad pin-table-bad lef-compare-bad lef-compare-pins-bad port-margins-bad check-bad-xcheck-4lane
 	$(MAKE) -j 4 --output-sync=recurse THREADS=$(CI_THREADS) ci-release ci-flow-1ghz ci-flow-4lane
 
 ci-release:

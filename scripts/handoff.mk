@@ -7,7 +7,7 @@ BUILD_DIR   ?= build/fpc
 FINAL_DIR    = $(BUILD_DIR)/final
 HANDOFF_OUT ?= $(BUILD_DIR)/handoff
 
-.PHONY: pin-table pin-table-bad parent-check parent-check-bad lef-compare lef-compare-bad
+.PHONY: pin-table pin-table-bad parent-check parent-check-bad lef-compare lef-compare-bad port-margins port-margins-bad
 
 # ==============================================================================
 # pin table
@@ -103,6 +103,36 @@ parent-check-bad:
 	  echo "ok   parent-check fails on its bad input: $$(grep -m1 '^FAIL pin $(BAD_PIN)' $(HANDOFF_OUT)/bad/parent_check.log)"; \
 	else \
 	  echo "FAIL parent-check-bad: failed without naming $(BAD_PIN), see $(HANDOFF_OUT)/bad/parent_check.log"; exit 1; \
+	fi
+
+# ==============================================================================
+# port margin tables
+# ==============================================================================
+# The tables of doc/integration.rst, sections 7.1, 11.3 and 12.4, are written
+# from the parent check logs of all three builds.
+INTEGRATION_DOC      ?= doc/integration.rst
+MARGINS_RELEASE      ?= build/fpc/handoff
+MARGINS_GRADE        ?= build/fpc_1ghz/handoff
+MARGINS_DERIVATIVE   ?= build/fpc_4lane/handoff
+MARGINS_BAD_CASE     := tests/cases/port_margins_bad
+
+port-margins:
+	@python3 scripts/port_margins.py $(INTEGRATION_DOC) $(MARGINS_RELEASE) $(MARGINS_GRADE) $(MARGINS_DERIVATIVE)
+
+# A log with a port row cut short must stop the script before it writes the
+# copy of the document.
+port-margins-bad:
+	@mkdir -p $(HANDOFF_OUT)/bad
+	@cp $(INTEGRATION_DOC) $(HANDOFF_OUT)/bad/integration.rst
+	@if python3 scripts/port_margins.py $(HANDOFF_OUT)/bad/integration.rst $(MARGINS_BAD_CASE) \
+	    $(MARGINS_BAD_CASE) $(MARGINS_BAD_CASE) > $(HANDOFF_OUT)/bad/port_margins.log 2>&1; then \
+	  echo "FAIL port-margins-bad: the tables were written from a cut row"; exit 1; \
+	elif ! cmp -s $(INTEGRATION_DOC) $(HANDOFF_OUT)/bad/integration.rst; then \
+	  echo "FAIL port-margins-bad: the script failed but changed the document"; exit 1; \
+	elif grep -q 'unparsed line in the port table' $(HANDOFF_OUT)/bad/port_margins.log; then \
+	  echo "ok   port-margins fails on its bad input: $$(cat $(HANDOFF_OUT)/bad/port_margins.log)"; \
+	else \
+	  echo "FAIL port-margins-bad: failed without 'unparsed line', see $(HANDOFF_OUT)/bad/port_margins.log"; exit 1; \
 	fi
 
 # ==============================================================================
