@@ -239,27 +239,29 @@ abstract and each corner's timing view into a one-instance parent with the
 block's constraints, puts the parent's registers at the block's mean register
 arrival with the 5 % derates of the constraints, and drives each input with a
 BUFx2. The figures are those of the parent check of the 1.7 views of commit
-576cae6 with the parent's registers at the 1.7 mean arrivals (section 17). No
-port path passes an SRAM, so these figures are not estimates.
+36912c1 with the parent's registers at the 1.7 mean arrivals (section 17),
+and the tables of this section, 11.3 and 12.4 are written from its logs by
+``make port-margins``. No port path passes an SRAM, so these figures are not
+estimates.
 
 =====================  ==========  ==========  ==========  ==========
 Interface              Setup, SS   Hold, SS    Setup, FF   Hold, FF
 =====================  ==========  ==========  ==========  ==========
-issue inputs           +450.5 ps   +82.0 ps    +580.9 ps   +32.6 ps
-``issue_tready``       +474.0 ps   +153.5 ps   +601.9 ps   +66.3 ps
-retirement inputs      +446.8 ps   +80.7 ps    +587.6 ps   +31.8 ps
-``ret_tready``         +504.8 ps   +123.6 ps   +612.7 ps   +54.4 ps
-verdict                +355.4 ps   +112.6 ps   +475.7 ps   +51.2 ps
-``rst_n``              +428.4 ps   +82.7 ps    +577.4 ps   +35.6 ps
-register port inputs   +5549.7 ps  +55.5 ps    +5650.8 ps  +16.7 ps
-register port outputs  +5509.7 ps  +136.7 ps   +5639.8 ps  +59.5 ps
-scan inputs            +446.0 ps   +41.6 ps    +585.0 ps   +14.7 ps
-scan outputs           +187.5 ps   +151.8 ps   +397.0 ps   +65.7 ps
+issue inputs           +455.9 ps   +64.6 ps    +582.4 ps   +24.0 ps
+``issue_tready``       +473.4 ps   +153.2 ps   +602.0 ps   +65.8 ps
+retirement inputs      +447.8 ps   +76.0 ps    +587.4 ps   +27.9 ps
+``ret_tready``         +506.6 ps   +122.7 ps   +612.1 ps   +55.4 ps
+verdict                +348.5 ps   +116.4 ps   +472.8 ps   +53.0 ps
+``rst_n``              +451.8 ps   +57.2 ps    +590.4 ps   +23.9 ps
+register port inputs   +5549.7 ps  +55.7 ps    +5650.7 ps  +17.0 ps
+register port outputs  +5508.9 ps  +138.0 ps   +5639.7 ps  +60.0 ps
+scan inputs            +450.1 ps   +55.7 ps    +581.6 ps   +21.8 ps
+scan outputs           +182.8 ps   +146.9 ps   +398.1 ps   +67.3 ps
 =====================  ==========  ==========  ==========  ==========
 
-The smallest margins are those for hold at FF on the scan and register port
-inputs, +14.7 and +16.7 ps. If the parent's clock reaches the block's pin late against
-the parent's own registers, these margins are the first to go.
+The smallest margins are those for hold at FF on the register port and scan
+inputs, +17.0 and +21.8 ps. If the parent's clock reaches the block's pin late
+against the parent's own registers, these margins are the first to go.
 
 7.2 Shift mode
 --------------
@@ -396,8 +398,8 @@ clocks. SLVT cells are used on the paths that were short of setup margin at
 configuration ``signoff/fpc_1ghz.toml``. The clock, power and leakage figures
 below come from the grade's 1.4 sign-off (commit 794757e,
 ``runs/12_power_recovery.rst``), and the port margins of section 11.3 from
-the parent check of the 1.7 views (commit 576cae6, section 17). The release's figures repeated here are those
-of the earlier sections.
+the parent check of the 1.7 views (commit 36912c1, section 17). The release's
+figures repeated here are those of the earlier sections.
 
 11.1 Pins and abstract
 ----------------------
@@ -446,27 +448,27 @@ from the period.
 
 The smallest margin of each port group, over its inputs and outputs, is given
 in the following table for both grades. The figures come from the parent
-check of each grade's 1.7 views of commit 576cae6 at the 1.7 insertions
-(section 17), run as section 7.1 describes. No port path
-passes an SRAM, so these figures are not estimates.
+check of each grade's 1.7 views of commit 36912c1 at the 1.7 insertions
+(section 17), run as section 7.1 describes. No port path passes an SRAM, so
+these figures are not estimates.
 
 =============  =========  =========  =======  =======  =========  =========  =======  =======
 Port group     Setup SS   Setup SS   Hold SS  Hold SS  Setup FF   Setup FF   Hold FF  Hold FF
                800 MHz    1 GHz      800 MHz  1 GHz    800 MHz    1 GHz      800 MHz  1 GHz
                (ps)       (ps)       (ps)     (ps)     (ps)       (ps)       (ps)     (ps)
 =============  =========  =========  =======  =======  =========  =========  =======  =======
-issue          +450.5     +168.6     +82.0    +96.7    +580.9     +311.3     +32.6    +43.5
-retirement     +446.8     +151.8     +80.7    +124.4   +587.6     +314.3     +31.8    +51.3
-verdict        +355.4     +170.0     +112.6   +64.1    +475.7     +253.9     +51.2    +31.0
-core reset     +428.4     +114.7     +82.7    +155.1   +577.4     +294.4     +35.6    +68.3
-register port  +5509.7    +5507.7    +55.5    +55.7    +5639.8    +5639.0    +16.7    +16.7
-scan           +187.5     +119.8     +41.6    +54.0    +397.0     +225.6     +14.7    +26.4
+issue          +455.9     +164.8     +64.6    +107.5   +582.4     +314.2     +24.0    +45.6
+retirement     +447.8     +172.9     +76.0    +100.5   +587.4     +320.5     +27.9    +39.7
+verdict        +348.5     +163.3     +116.4   +67.5    +472.8     +251.6     +53.0    +27.4
+core reset     +451.8     +140.8     +57.2    +130.6   +590.4     +307.4     +23.9    +56.4
+register port  +5508.9    +5508.4    +55.7    +56.5    +5639.7    +5639.3    +17.0    +16.4
+scan           +182.8     +112.0     +55.7    +47.3    +398.1     +223.8     +21.8    +17.0
 =============  =========  =========  =======  =======  =========  =========  =======  =======
 
-The smallest setup margin of the grade is +114.7 ps at SS on ``rst_n``. The
-smallest hold margins are those at FF on the register port inputs (+16.7 ps
-in both grades) and the scan inputs (+14.7 ps in the release, +26.4 ps in the
-grade).
+The smallest setup margin of the grade is +112.0 ps at SS on the scan
+inputs. The smallest hold margins are those at FF on the register port inputs
+(+17.0 ps in the release, +16.4 ps in the grade) and the scan inputs (+21.8 ps
+in the release, +17.0 ps in the grade).
 
 11.4 Changes for the parent
 ---------------------------
@@ -530,7 +532,7 @@ named ``fpc`` in both, and the derivative's views stand in
 ``make DERIVATIVE=4lane`` and signed off with ``signoff/fpc_4lane.toml``. The
 supply, power and clock figures below come from its 1.4 sign-off (commit
 794757e, ``runs/12_power_recovery.rst``), and the port margins of section
-12.4 from the parent check of the 1.7 views (commit 576cae6, section 17).
+12.4 from the parent check of the 1.7 views (commit 36912c1, section 17).
 
 12.1 Outline and pins
 ---------------------
@@ -622,23 +624,23 @@ and the bound of 1.25 ns between ``clk`` and ``cfg_clk`` are the release's.
 
 The derivative keeps the port budgets of section 7. The smallest margin of
 each port group is given in the following table, from the parent check of the
-derivative's 1.7 views of commit 576cae6 at the 1.7 insertions (section 17).
+derivative's 1.7 views of commit 36912c1 at the 1.7 insertions (section 17).
 No port path passes an SRAM, so these figures are not estimates.
 
 =============  =========  =======  =========  =======
 Port group     Setup SS   Hold SS  Setup FF   Hold FF
                (ps)       (ps)     (ps)       (ps)
 =============  =========  =======  =========  =======
-issue          +451.4     +40.9    +582.9     +18.2
-retirement     +479.3     +59.7    +598.6     +19.4
-verdict        +343.6     +133.5   +474.0     +57.3
-core reset     +460.0     +69.5    +587.0     +23.9
-register port  +5490.6    +59.2    +5632.1    +18.1
-scan           +178.6     +33.0    +395.9     +8.4
+issue          +432.6     +81.5    +573.8     +35.7
+retirement     +456.0     +85.6    +587.9     +29.3
+verdict        +354.7     +100.9   +479.8     +42.9
+core reset     +467.3     +94.2    +587.5     +35.9
+register port  +5494.3    +58.7    +5633.7    +17.9
+scan           +191.0     +56.3    +401.1     +20.5
 =============  =========  =======  =========  =======
 
-The smallest margin is +8.4 ps for hold at FF on the scan inputs
-(``scan_in[7]``), and the smallest setup margin +178.6 ps at SS on the scan
+The smallest margin is +17.9 ps for hold at FF on the register port inputs
+(``cfg_wdata[3]``), and the smallest setup margin +191.0 ps at SS on the scan
 outputs.
 
 12.5 Changes for the parent
