@@ -17,10 +17,11 @@ boundary. A speed grade at 1 GHz with the same outline and pins can take the
 block's place (section 11), and a four-lane derivative with a wider outline and
 the same pins can be built instead of it (section 12). From release 1.3 every
 build holds spare cells, and from release 1.4 CTRL bit 3 is part of every build
-(section 13) and the clocks of idle registers are gated (section 14). The figures below are those of the layout of release 1.0
-(commit 0614789, the same layout as run 06) unless a section names another
-source, and every figure that rests on the SRAMs' typical-only views is marked
-as an estimate.
+(section 13) and the clocks of idle registers are gated (section 14). The
+views under ``handoff/`` are those of release 1.7 (section 17). The figures
+below are those of the layout of release 1.0 (commit 0614789, the same layout
+as run 06) unless a section names another source, and every figure that rests
+on the SRAMs' typical-only views is marked as an estimate.
 
 
 2 Outline
@@ -170,7 +171,8 @@ The block has two clocks, as the following table shows. The insertion delay is
 the mean arrival of the clock at the block's registers, measured from its pin,
 and the port register skew is the largest distance of a port register's clock
 from that mean. The figures are those of the release's 1.5 sign-off (commit
-1ea92ff).
+1ea92ff). The mean arrivals of the current views, those of release 1.7, are
+given in section 17.
 
 ===========  =======  ======================  =========  =========  =========  ==========
 Port         Period   Pin                     Insertion  Insertion  Insertion  Port skew
@@ -184,11 +186,12 @@ The port budgets of section 7 are counted from the clock at the block's
 registers. The parent must therefore deliver ``clk`` to the block's pin earlier
 than to the registers that exchange data with it, by the insertion delay of the
 corner at hand. The timing views carry the insertion as clock tree path arcs.
-With a BUFx2 driving the pin they span 218.4 to 353.0 ps at SS and 118.5 to
-183.6 ps at FF for ``clk``, and 318.9 to 341.1 ps at SS and 161.7 to 171.9 ps
-at FF for ``cfg_clk``. The middle of the ``clk`` range lies some 20 ps before
+With a BUFx2 driving the pin the 1.5 views' arcs span 218.4 to 353.0 ps at SS
+and 118.5 to 183.6 ps at FF for ``clk``, and 318.9 to 341.1 ps at SS and 161.7
+to 171.9 ps at FF for ``cfg_clk``. The middle of the ``clk`` range lies some 20 ps before
 the registers' mean arrival at SS. The parent must balance ``clk`` against the
-insertion delay of the table, not against the middle of the arcs.
+mean arrival of the views that it uses (section 17 for release 1.7), not
+against the middle of the arcs.
 
 ``cfg_clk`` is asynchronous to ``clk`` in functional mode and need not be
 balanced against it. Every path between the two clocks inside the block ends in
@@ -395,11 +398,12 @@ with the release's pins, with ``clk`` at 1.0 ns in the functional mode at the
 SS corner. ``cfg_clk`` stays at 10 ns, and the shift mode keeps 10 ns on both
 clocks. SLVT cells are used on the paths that were short of setup margin at
 1.0 ns. The grade is built with ``make GRADE=1ghz`` and signed off with the
-configuration ``signoff/fpc_1ghz.toml``. The clock, power and leakage figures
-below come from the grade's 1.4 sign-off (commit 794757e,
-``runs/12_power_recovery.rst``), and the port margins of section 11.3 from
-the parent check of the 1.7 views (commit 36912c1, section 17). The release's
-figures repeated here are those of the earlier sections.
+configuration ``signoff/fpc_1ghz.toml``. The power and leakage figures below
+come from the grade's 1.4 sign-off (commit 794757e,
+``runs/12_power_recovery.rst``), the clock figures of section 11.2 from its
+1.5 sign-off, and the port margins of section 11.3 from the parent check of
+the 1.7 views (commit 36912c1, section 17). The release's figures repeated
+here are those of the earlier sections.
 
 11.1 Pins and abstract
 ----------------------
@@ -431,8 +435,10 @@ Port         Grade    Period   Arcs SS (ps)      Arcs FF (ps)      Mean SS  Mean
 ===========  =======  =======  ================  ================  =======  =======  =======
 
 The parent delivers ``clk`` early by the grade's mean insertion, as section 6
-describes. The port register skew of ``clk`` at SS is 29.9 ps against the
-grade's limit of 50 ps, and 22.5 ps in the release. The clock uncertainties are those of section 6.
+describes, and for the 1.7 views balances both clocks to the grade's mean
+arrivals of section 17. In release 1.5 the port register skew of ``clk`` at SS
+was 29.9 ps against the grade's limit of 50 ps, and 22.5 ps in the release.
+The clock uncertainties are those of section 6.
 Every path between ``clk`` and ``cfg_clk`` is bounded by 1.0 ns, one period
 of the grade's ``clk``.
 
@@ -530,9 +536,10 @@ chip holds either the release or the derivative, never both. The design is
 named ``fpc`` in both, and the derivative's views stand in
 ``handoff/4lane/``; the two sets must not be mixed. It is built with
 ``make DERIVATIVE=4lane`` and signed off with ``signoff/fpc_4lane.toml``. The
-supply, power and clock figures below come from its 1.4 sign-off (commit
-794757e, ``runs/12_power_recovery.rst``), and the port margins of section
-12.4 from the parent check of the 1.7 views (commit 36912c1, section 17).
+supply and power figures below come from its 1.4 sign-off (commit 794757e,
+``runs/12_power_recovery.rst``), the clock figures of section 12.3 from its
+1.5 sign-off, and the port margins of section 12.4 from the parent check of
+the 1.7 views (commit 36912c1, section 17).
 
 12.1 Outline and pins
 ---------------------
@@ -614,10 +621,13 @@ Port         Arcs SS (ps)      Arcs FF (ps)      Mean SS  Mean TT  Mean FF
 ``cfg_clk``  368.4 to 390.3    186.8 to 196.5    379.6    260.7    191.9
 ===========  ================  ================  =======  =======  =======
 
-The parent delivers ``clk`` about 57 ps earlier than for the release at SS,
-and ``cfg_clk`` about 49 ps earlier. The port register skew of ``clk`` at SS
-is 45.3 ps against a limit of 62.5 ps. The uncertainties, the clocks' periods
-and the bound of 1.25 ns between ``clk`` and ``cfg_clk`` are the release's.
+With the 1.5 views the parent delivered ``clk`` about 57 ps earlier than for
+the release at SS, and ``cfg_clk`` about 49 ps earlier, and the port register
+skew of ``clk`` at SS was 45.3 ps against a limit of 62.5 ps. With the 1.7
+views the derivative's mean arrival at SS is 8.8 ps after the release's for
+``clk`` and 0.1 ps after it for ``cfg_clk`` (section 17). The uncertainties,
+the clocks' periods and the bound of 1.25 ns between ``clk`` and ``cfg_clk``
+are the release's.
 
 12.4 Port budgets
 -----------------
@@ -653,8 +663,8 @@ Compared with the release, the parent sees the following changes.
   unchanged.
 * Seven SRAMs instead of six, and 7.0 mW more power at the workload
   (estimate), 0.7 mW of it in the cells.
-* Insertion delays about 43 ps longer on ``clk`` and 52 ps on
-  ``cfg_clk`` at SS.
+* Mean arrivals 8.8 ps later on ``clk`` and 0.1 ps later on ``cfg_clk``
+  at SS in the 1.7 views (section 17).
 * Its own timing views, constraints and scan chain list in
   ``handoff/4lane/``. The 16 chains hold 682 or 683 flops each, and chain 0
   starts with the 67 ``cfg_clk`` flops and the lockup latch as in the
@@ -734,10 +744,9 @@ Release 1.4 gates the clocks of idle registers in all three builds
 (``doc/spec.rst``, section 7, and ``doc/layout.rst``, section 4.2). The
 outline, pins, supply straps and layers are unchanged, and the abstracts of
 the three builds are byte-equal to release 1.3's. The gates and the subtrees
-behind them change the insertion delay of ``clk``, so the parent must balance
-``clk`` again to the new insertion of sections 6, 11.2 and 12.3. The mean
-arrival at the registers at SS is given in the following table for both
-releases.
+behind them changed the insertion delay of ``clk``, so a parent of release 1.4
+had to balance ``clk`` again to the 1.4 insertion. The mean arrival at the
+registers at SS is given in the following table for both releases.
 
 =====================  =================  =================  =================  =================
 Build                  ``clk`` 1.3 (ps)   ``clk`` 1.4 (ps)   ``cfg_clk`` 1.3    ``cfg_clk`` 1.4
@@ -754,13 +763,14 @@ build (section 13.2). The cell power at the workload is 15.4 % lower in the
 release, 16.9 % in the 1 GHz grade and 11.4 % in the derivative, and the idle
 cell power 53.6 to 56.1 % lower (sections 5.2, 11.4 and 12.2).
 
-The port margins of sections 7.1, 11.3 and 12.4 come from the parent check of
-the 1.4 views, with the parent's registers at the mean arrival of the table
-above. The views' clock tree paths now begin at the lane gates, high in the
-tree (99 ps at SS in the release), so the middle of their range lies about
-95 ps before the registers' mean; a parent that balanced to that middle
-failed hold at the block's inputs by up to 31 ps in the release and 9.8 ps in
-the grade. The parent must balance ``clk`` to the mean arrival given here.
+In release 1.4 the port margins of sections 7.1, 11.3 and 12.4 came from the
+parent check of the 1.4 views, with the parent's registers at the mean arrival
+of the table above. The 1.4 views' clock tree paths began at the lane gates,
+high in the tree (99 ps at SS in the release), so the middle of their range
+lay about 95 ps before the registers' mean. A parent that balanced to that
+middle failed hold at the block's inputs by up to 31 ps in the release and
+9.8 ps in the grade. From release 1.4 on, the parent must balance ``clk`` to
+the mean arrival of the views that it uses.
 
 
 15 Release 1.5
@@ -784,26 +794,27 @@ Build                  ``clk`` 1.4     ``clk`` 1.5     ``cfg_clk`` 1.4     ``cfg
 Four-lane derivative   374.9           361.5           125.1               379.6
 =====================  ==============  ==============  ==================  ==================
 
-The parent must balance both clocks again to these figures. ``cfg_clk``
-moves by some 250 to 300 ps at SS, so a parent that kept release 1.4's
-``cfg_clk`` balance would miss hold at the register port's inputs. The port
-margins of sections 7.1, 11.3 and 12.4 come from the parent check of the 1.5
-views, with the parent's registers at these means (``make parent-check``, all
-three builds passed at SS and FF). The timing views, the constraints, the scan
-chain lists and the spare lists of every build replace release 1.4's, and
-``vrd_data`` is undefined after a reset until the first verdict
-(``doc/interface.rst``, section 4).
+A parent of release 1.5 had to balance both clocks again to these figures.
+``cfg_clk`` moved by some 250 to 300 ps at SS, so a parent that kept release
+1.4's ``cfg_clk`` balance would have missed hold at the register port's
+inputs. In release 1.5 the port margins of sections 7.1, 11.3 and 12.4 came
+from the parent check of the 1.5 views, with the parent's registers at these
+means (``make parent-check``, all three builds passed at SS and FF). The
+timing views, the constraints, the scan chain lists and the spare lists of
+every build replace release 1.4's, and ``vrd_data`` is undefined after a reset
+until the first verdict (``doc/interface.rst``, section 4).
 
 
 16 Views of release 1.6
 =======================
 
-From commit aaf53b7 the views under ``handoff/`` are those of the 1.6
-layouts, which have a new clock structure (``doc/layout.rst``, section 4.4);
-those of commit 6956e25, signed off at commit b8a73d9, are release 1.6. The
-pins, abstracts and supply straps are unchanged. The mean arrivals at the
-registers in the functional mode, from the sign-off runs of commit b8a73d9,
-are given in the following table.
+From commit aaf53b7 until commit 576cae6 the views under ``handoff/`` were
+those of the 1.6 layouts, which have a new clock structure
+(``doc/layout.rst``, section 4.4). Those of commit 6956e25, signed off at
+commit b8a73d9, are release 1.6, the previous release. The pins, abstracts and
+supply straps are unchanged. The mean arrivals at the registers in the
+functional mode, from the sign-off runs of commit b8a73d9, are given in the
+following table.
 
 =====================  ==============  ==============  ==================  ==================
 Build                  ``clk`` SS      ``clk`` FF      ``cfg_clk`` SS      ``cfg_clk`` FF
@@ -824,35 +835,59 @@ for these views and have since been replaced by release 1.7's (section 17).
 17 Views of release 1.7
 =======================
 
-From commit 576cae6 the views under ``handoff/`` are those of the 1.7
-layouts, whose clock stage balances the tree at the leaves and has the
-``clk`` root fixed at the pin (``doc/layout.rst``, section 4.5). The pins,
-abstracts and supply straps are unchanged, and the abstracts of all three
-builds are byte-equal to release 1.6's. The mean arrivals at the registers in
-the functional mode, from the sign-off runs of commit 576cae6, are given in
-the following table.
+From commit 36912c1 the views under ``handoff/`` are those of release 1.7.
+They are written from the layouts of commit 3571229, whose clock stage
+balances the tree at the leaves with the ``clk`` root fixed at the pin
+(``doc/layout.rst``, section 4.5) and keeps every leaf at its load size. The
+pins, abstracts and supply straps are unchanged, and the abstracts of all
+three builds are byte-equal to release 1.6's. The views of commit 576cae6
+belong to an earlier candidate that was not released, and are replaced.
+
+The mean arrivals at the registers in the functional mode are given in the
+following table. They come from sign-off runs on the layouts of commit
+3571229 that ran the power, slack and clock checks alone
+(``signoff run --only power,slack,clocks``, runs p1j_fpc, p1j_fpc_1ghz and
+p1j_fpc_4lane). These runs are not a full sign-off, but their layouts are the
+ones that the views were written from.
 
 =====================  ==============  ==============  ==================  ==================
 Build                  ``clk`` SS      ``clk`` FF      ``cfg_clk`` SS      ``cfg_clk`` FF
                        (ps)            (ps)            (ps)                (ps)
 =====================  ==============  ==============  ==================  ==================
-800 MHz release        286.7           156.4           301.7               153.1
-1 GHz grade            287.5           156.2           313.9               158.8
-Four-lane derivative   290.2           158.0           301.9               153.4
+800 MHz release        286.5           155.1           301.5               153.1
+1 GHz grade            293.7           158.2           313.3               158.5
+Four-lane derivative   295.3           158.8           301.6               153.3
 =====================  ==============  ==============  ==================  ==================
 
 A parent that uses these views must balance both clocks to these figures. At
-SS ``clk`` arrives 1.7 to 11.1 ps earlier than in release 1.6, and
-``cfg_clk`` 23.0 ps earlier in the release and within 1 ps of 1.6's in the
-grade and the derivative. ``make parent-check`` passed at SS and FF and on the
-abstract in all three builds with its registers at these means. The port
-margin tables of sections 7.1, 11.3 and 12.4 are those of this run. The
-smallest margins are given in the following table.
+SS ``clk`` arrives 11.3 ps earlier than in release 1.6 in the release, and
+4.5 and 3.3 ps later in the grade and the derivative. ``cfg_clk`` arrives
+23.2 ps earlier in the release and within 0.3 ps of release 1.6's in the
+grade and the derivative. The port register skew of ``clk`` at SS, from the
+same runs, is 42.2, 46.4 and 36.2 ps against limits of 62.5, 50 and 62.5 ps.
+The mean arrivals leave the SRAMs' clock pins out and no port path passes an
+SRAM, so no figure of this section rests on the SRAMs' typical-only views and
+none is an estimate.
 
-=====================  ==========================  ==========================
-Build                  Setup                       Hold
-=====================  ==========================  ==========================
-800 MHz release        +187.5 ps, SS, scan out     +14.7 ps, FF, scan in
-1 GHz grade            +114.7 ps, SS, ``rst_n``    +16.7 ps, FF, register in
-Four-lane derivative   +178.6 ps, SS, scan out     +8.4 ps, FF, scan in
-=====================  ==========================  ==========================
+``make parent-check`` was run again with the parent's registers at these
+means (``PARENT_INSERTION_*`` in ``scripts/handoff.mk``), on the final views
+of the layouts of commit 3571229, which are byte-equal to those under
+``handoff/``. Its result at each corner, with the smallest margin over all
+ports, is given in the following table.
+
+=====================  ======  ======  ========================  =========================================
+Build                  Corner  Result  Smallest setup margin     Smallest hold margin
+=====================  ======  ======  ========================  =========================================
+800 MHz release        SS      PASS    +182.8 ps, scan outputs   +55.7 ps, register port and scan inputs
+800 MHz release        FF      PASS    +398.1 ps, scan outputs   +17.0 ps, register port inputs
+1 GHz grade            SS      PASS    +112.0 ps, scan inputs    +47.3 ps, scan inputs
+1 GHz grade            FF      PASS    +223.8 ps, scan outputs   +16.4 ps, register port inputs
+Four-lane derivative   SS      PASS    +191.0 ps, scan outputs   +56.3 ps, scan inputs
+Four-lane derivative   FF      PASS    +401.1 ps, scan outputs   +17.9 ps, register port inputs
+=====================  ======  ======  ========================  =========================================
+
+The abstract part passed in all three builds, with the outline, the
+obstructions, all 350 pins and the supply wiring matching the routed DEF. The
+smallest margins are those for hold at FF on the register port inputs, 16.4
+to 17.9 ps. The port margin tables of sections 7.1, 11.3 and 12.4 are written
+from the logs of this run by ``make port-margins``.
