@@ -17,10 +17,11 @@ boundary. A speed grade at 1 GHz with the same outline and pins can take the
 block's place (section 11), and a four-lane derivative with a wider outline and
 the same pins can be built instead of it (section 12). From release 1.3 every
 build holds spare cells, and from release 1.4 CTRL bit 3 is part of every build
-(section 13) and the clocks of idle registers are gated (section 14). The figures below are those of the layout of release 1.0
-(commit 0614789, the same layout as run 06) unless a section names another
-source, and every figure that rests on the SRAMs' typical-only views is marked
-as an estimate.
+(section 13) and the clocks of idle registers are gated (section 14). The
+views under ``handoff/`` are those of release 1.7 (section 17). The figures
+below are those of the layout of release 1.0 (commit 0614789, the same layout
+as run 06) unless a section names another source, and every figure that rests
+on the SRAMs' typical-only views is marked as an estimate.
 
 
 2 Outline
@@ -170,7 +171,8 @@ The block has two clocks, as the following table shows. The insertion delay is
 the mean arrival of the clock at the block's registers, measured from its pin,
 and the port register skew is the largest distance of a port register's clock
 from that mean. The figures are those of the release's 1.5 sign-off (commit
-1ea92ff).
+1ea92ff). The mean arrivals of the current views, those of release 1.7, are
+given in section 17.
 
 ===========  =======  ======================  =========  =========  =========  ==========
 Port         Period   Pin                     Insertion  Insertion  Insertion  Port skew
@@ -184,11 +186,12 @@ The port budgets of section 7 are counted from the clock at the block's
 registers. The parent must therefore deliver ``clk`` to the block's pin earlier
 than to the registers that exchange data with it, by the insertion delay of the
 corner at hand. The timing views carry the insertion as clock tree path arcs.
-With a BUFx2 driving the pin they span 218.4 to 353.0 ps at SS and 118.5 to
-183.6 ps at FF for ``clk``, and 318.9 to 341.1 ps at SS and 161.7 to 171.9 ps
-at FF for ``cfg_clk``. The middle of the ``clk`` range lies some 20 ps before
+With a BUFx2 driving the pin the 1.5 views' arcs span 218.4 to 353.0 ps at SS
+and 118.5 to 183.6 ps at FF for ``clk``, and 318.9 to 341.1 ps at SS and 161.7
+to 171.9 ps at FF for ``cfg_clk``. The middle of the ``clk`` range lies some 20 ps before
 the registers' mean arrival at SS. The parent must balance ``clk`` against the
-insertion delay of the table, not against the middle of the arcs.
+mean arrival of the views that it uses (section 17 for release 1.7), not
+against the middle of the arcs.
 
 ``cfg_clk`` is asynchronous to ``clk`` in functional mode and need not be
 balanced against it. Every path between the two clocks inside the block ends in
@@ -237,27 +240,31 @@ The margins left when the parent uses its whole share are given in the following
 table. They come from the parent check (``make parent-check``), which reads the
 abstract and each corner's timing view into a one-instance parent with the
 block's constraints, puts the parent's registers at the block's mean register
-arrival of section 6 with the 5 % derates of the constraints, and drives each
-input with a BUFx2. No port path passes an SRAM, so these figures are not estimates.
+arrival with the 5 % derates of the constraints, and drives each input with a
+BUFx2. The figures are those of the parent check of the 1.7 views of commit
+36912c1 with the parent's registers at the 1.7 mean arrivals (section 17),
+and the tables of this section, 11.3 and 12.4 are written from its logs by
+``make port-margins``. No port path passes an SRAM, so these figures are not
+estimates.
 
 =====================  ==========  ==========  ==========  ==========
 Interface              Setup, SS   Hold, SS    Setup, FF   Hold, FF
 =====================  ==========  ==========  ==========  ==========
-issue inputs           +453.7 ps   +75.8 ps    +582.7 ps   +22.5 ps
-``issue_tready``       +477.0 ps   +146.0 ps   +600.9 ps   +66.2 ps
-retirement inputs      +467.7 ps   +88.8 ps    +593.8 ps   +28.3 ps
-``ret_tready``         +504.8 ps   +123.9 ps   +612.4 ps   +55.7 ps
-verdict                +354.1 ps   +112.2 ps   +475.6 ps   +51.2 ps
-``rst_n``              +447.5 ps   +75.6 ps    +588.6 ps   +26.0 ps
-register port inputs   +5545.1 ps  +55.1 ps    +5650.1 ps  +17.6 ps
-register port outputs  +5511.0 ps  +132.1 ps   +5640.8 ps  +58.0 ps
-scan inputs            +452.2 ps   +41.1 ps    +590.7 ps   +15.3 ps
-scan outputs           +199.8 ps   +140.7 ps   +400.3 ps   +64.8 ps
+issue inputs           +455.9 ps   +64.6 ps    +582.4 ps   +24.0 ps
+``issue_tready``       +473.4 ps   +153.2 ps   +602.0 ps   +65.8 ps
+retirement inputs      +447.8 ps   +76.0 ps    +587.4 ps   +27.9 ps
+``ret_tready``         +506.6 ps   +122.7 ps   +612.1 ps   +55.4 ps
+verdict                +348.5 ps   +116.4 ps   +472.8 ps   +53.0 ps
+``rst_n``              +451.8 ps   +57.2 ps    +590.4 ps   +23.9 ps
+register port inputs   +5549.7 ps  +55.7 ps    +5650.7 ps  +17.0 ps
+register port outputs  +5508.9 ps  +138.0 ps   +5639.7 ps  +60.0 ps
+scan inputs            +450.1 ps   +55.7 ps    +581.6 ps   +21.8 ps
+scan outputs           +182.8 ps   +146.9 ps   +398.1 ps   +67.3 ps
 =====================  ==========  ==========  ==========  ==========
 
 The smallest margins are those for hold at FF on the register port and scan
-inputs, 15 to 18 ps. If the parent's clock reaches the block's pin late against
-the parent's own registers, these margins are the first to go.
+inputs, +17.0 and +21.8 ps. If the parent's clock reaches the block's pin late
+against the parent's own registers, these margins are the first to go.
 
 7.2 Shift mode
 --------------
@@ -391,12 +398,12 @@ with the release's pins, with ``clk`` at 1.0 ns in the functional mode at the
 SS corner. ``cfg_clk`` stays at 10 ns, and the shift mode keeps 10 ns on both
 clocks. SLVT cells are used on the paths that were short of setup margin at
 1.0 ns. The grade is built with ``make GRADE=1ghz`` and signed off with the
-configuration ``signoff/fpc_1ghz.toml``. The clock, power and leakage figures
-below come from the grade's 1.4 sign-off (commit 794757e,
-``runs/12_power_recovery.rst``), and the port margins of section 11.3 from
-the parent check of run 08's views (commit 10f5c7e,
-``runs/08_speed_grade.rst``). The release's figures repeated here are those
-of the earlier sections.
+configuration ``signoff/fpc_1ghz.toml``. The power and leakage figures below
+come from the grade's 1.4 sign-off (commit 794757e,
+``runs/12_power_recovery.rst``), the clock figures of section 11.2 from its
+1.5 sign-off, and the port margins of section 11.3 from the parent check of
+the 1.7 views (commit 36912c1, section 17). The release's figures repeated
+here are those of the earlier sections.
 
 11.1 Pins and abstract
 ----------------------
@@ -428,8 +435,10 @@ Port         Grade    Period   Arcs SS (ps)      Arcs FF (ps)      Mean SS  Mean
 ===========  =======  =======  ================  ================  =======  =======  =======
 
 The parent delivers ``clk`` early by the grade's mean insertion, as section 6
-describes. The port register skew of ``clk`` at SS is 29.9 ps against the
-grade's limit of 50 ps, and 22.5 ps in the release. The clock uncertainties are those of section 6.
+describes, and for the 1.7 views balances both clocks to the grade's mean
+arrivals of section 17. In release 1.5 the port register skew of ``clk`` at SS
+was 29.9 ps against the grade's limit of 50 ps, and 22.5 ps in the release.
+The clock uncertainties are those of section 6.
 Every path between ``clk`` and ``cfg_clk`` is bounded by 1.0 ns, one period
 of the grade's ``clk``.
 
@@ -445,25 +454,27 @@ from the period.
 
 The smallest margin of each port group, over its inputs and outputs, is given
 in the following table for both grades. The figures come from the parent
-check of each grade's views, run as section 7.1 describes. No port path
-passes an SRAM, so these figures are not estimates.
+check of each grade's 1.7 views of commit 36912c1 at the 1.7 insertions
+(section 17), run as section 7.1 describes. No port path passes an SRAM, so
+these figures are not estimates.
 
 =============  =========  =========  =======  =======  =========  =========  =======  =======
 Port group     Setup SS   Setup SS   Hold SS  Hold SS  Setup FF   Setup FF   Hold FF  Hold FF
                800 MHz    1 GHz      800 MHz  1 GHz    800 MHz    1 GHz      800 MHz  1 GHz
                (ps)       (ps)       (ps)     (ps)     (ps)       (ps)       (ps)     (ps)
 =============  =========  =========  =======  =======  =========  =========  =======  =======
-issue          +453.7     +132.2     +75.8    +106.9   +582.7     +301.1     +22.5    +43.8
-retirement     +467.7     +135.3     +88.8    +119.0   +593.8     +313.5     +28.3    +42.0
-verdict        +354.1     +143.4     +112.2   +80.4    +475.6     +237.1     +51.2    +42.5
-core reset     +447.5     +138.7     +75.6    +117.0   +588.6     +315.9     +26.0    +44.9
-register port  +5511.0    +5506.6    +55.1    +52.5    +5640.8    +5638.5    +17.6    +16.9
-scan           +199.8     +139.3     +41.1    +38.8    +400.3     +228.1     +15.3    +11.1
+issue          +455.9     +164.8     +64.6    +107.5   +582.4     +314.2     +24.0    +45.6
+retirement     +447.8     +172.9     +76.0    +100.5   +587.4     +320.5     +27.9    +39.7
+verdict        +348.5     +163.3     +116.4   +67.5    +472.8     +251.6     +53.0    +27.4
+core reset     +451.8     +140.8     +57.2    +130.6   +590.4     +307.4     +23.9    +56.4
+register port  +5508.9    +5508.4    +55.7    +56.5    +5639.7    +5639.3    +17.0    +16.4
+scan           +182.8     +112.0     +55.7    +47.3    +398.1     +223.8     +21.8    +17.0
 =============  =========  =========  =======  =======  =========  =========  =======  =======
 
-The smallest setup margin of the grade is +132.2 ps at SS on the issue inputs.
-The smallest hold margins are those at FF on the scan inputs (+11.1 ps in the
-grade, +15.3 ps in the release) and the register port inputs (+16.9 ps).
+The smallest setup margin of the grade is +112.0 ps at SS on the scan
+inputs. The smallest hold margins are those at FF on the register port inputs
+(+17.0 ps in the release, +16.4 ps in the grade) and the scan inputs (+21.8 ps
+in the release, +17.0 ps in the grade).
 
 11.4 Changes for the parent
 ---------------------------
@@ -525,10 +536,10 @@ chip holds either the release or the derivative, never both. The design is
 named ``fpc`` in both, and the derivative's views stand in
 ``handoff/4lane/``; the two sets must not be mixed. It is built with
 ``make DERIVATIVE=4lane`` and signed off with ``signoff/fpc_4lane.toml``. The
-supply, power and clock figures below come from its 1.4 sign-off (commit
-794757e, ``runs/12_power_recovery.rst``), and the port margins of section
-12.4 from the parent check of run 10's views (commit 08c82fc,
-``runs/10_four_lanes.rst``).
+supply and power figures below come from its 1.4 sign-off (commit 794757e,
+``runs/12_power_recovery.rst``), the clock figures of section 12.3 from its
+1.5 sign-off, and the port margins of section 12.4 from the parent check of
+the 1.7 views (commit 36912c1, section 17).
 
 12.1 Outline and pins
 ---------------------
@@ -610,29 +621,37 @@ Port         Arcs SS (ps)      Arcs FF (ps)      Mean SS  Mean TT  Mean FF
 ``cfg_clk``  368.4 to 390.3    186.8 to 196.5    379.6    260.7    191.9
 ===========  ================  ================  =======  =======  =======
 
-The parent delivers ``clk`` about 57 ps earlier than for the release at SS,
-and ``cfg_clk`` about 49 ps earlier. The port register skew of ``clk`` at SS
-is 45.3 ps against a limit of 62.5 ps. The uncertainties, the clocks' periods
-and the bound of 1.25 ns between ``clk`` and ``cfg_clk`` are the release's.
+With the 1.5 views the parent delivered ``clk`` about 57 ps earlier than for
+the release at SS, and ``cfg_clk`` about 49 ps earlier, and the port register
+skew of ``clk`` at SS was 45.3 ps against a limit of 62.5 ps. With the 1.7
+views the derivative's mean arrival at SS is 8.8 ps after the release's for
+``clk`` and 0.1 ps after it for ``cfg_clk`` (section 17). The uncertainties,
+the clocks' periods and the bound of 1.25 ns between ``clk`` and ``cfg_clk``
+are the release's.
 
 12.4 Port budgets
 -----------------
 
 The derivative keeps the port budgets of section 7. The smallest margin of
-each port group, from the parent check of its views, is given in the following
-table. No port path passes an SRAM, so these figures are not estimates.
+each port group is given in the following table, from the parent check of the
+derivative's 1.7 views of commit 36912c1 at the 1.7 insertions (section 17).
+No port path passes an SRAM, so these figures are not estimates.
 
 =============  =========  =======  =========  =======
 Port group     Setup SS   Hold SS  Setup FF   Hold FF
                (ps)       (ps)     (ps)       (ps)
 =============  =========  =======  =========  =======
-issue          +407.7     +100.1   +561.4     +35.7
-retirement     +403.0     +113.3   +566.6     +38.8
-verdict        +361.1     +111.9   +483.6     +47.1
-core reset     +427.4     +99.6    +577.4     +35.3
-register port  +5496.4    +53.9    +5634.2    +17.5
-scan           +227.6     +56.0    +417.3     +20.6
+issue          +432.6     +81.5    +573.8     +35.7
+retirement     +456.0     +85.6    +587.9     +29.3
+verdict        +354.7     +100.9   +479.8     +42.9
+core reset     +467.3     +94.2    +587.5     +35.9
+register port  +5494.3    +58.7    +5633.7    +17.9
+scan           +191.0     +56.3    +401.1     +20.5
 =============  =========  =======  =========  =======
+
+The smallest margin is +17.9 ps for hold at FF on the register port inputs
+(``cfg_wdata[3]``), and the smallest setup margin +191.0 ps at SS on the scan
+outputs.
 
 12.5 Changes for the parent
 ---------------------------
@@ -644,8 +663,8 @@ Compared with the release, the parent sees the following changes.
   unchanged.
 * Seven SRAMs instead of six, and 7.0 mW more power at the workload
   (estimate), 0.7 mW of it in the cells.
-* Insertion delays about 43 ps longer on ``clk`` and 52 ps on
-  ``cfg_clk`` at SS.
+* Mean arrivals 8.8 ps later on ``clk`` and 0.1 ps later on ``cfg_clk``
+  at SS in the 1.7 views (section 17).
 * Its own timing views, constraints and scan chain list in
   ``handoff/4lane/``. The 16 chains hold 682 or 683 flops each, and chain 0
   starts with the 67 ``cfg_clk`` flops and the lockup latch as in the
@@ -725,10 +744,9 @@ Release 1.4 gates the clocks of idle registers in all three builds
 (``doc/spec.rst``, section 7, and ``doc/layout.rst``, section 4.2). The
 outline, pins, supply straps and layers are unchanged, and the abstracts of
 the three builds are byte-equal to release 1.3's. The gates and the subtrees
-behind them change the insertion delay of ``clk``, so the parent must balance
-``clk`` again to the new insertion of sections 6, 11.2 and 12.3. The mean
-arrival at the registers at SS is given in the following table for both
-releases.
+behind them changed the insertion delay of ``clk``, so a parent of release 1.4
+had to balance ``clk`` again to the 1.4 insertion. The mean arrival at the
+registers at SS is given in the following table for both releases.
 
 =====================  =================  =================  =================  =================
 Build                  ``clk`` 1.3 (ps)   ``clk`` 1.4 (ps)   ``cfg_clk`` 1.3    ``cfg_clk`` 1.4
@@ -745,13 +763,14 @@ build (section 13.2). The cell power at the workload is 15.4 % lower in the
 release, 16.9 % in the 1 GHz grade and 11.4 % in the derivative, and the idle
 cell power 53.6 to 56.1 % lower (sections 5.2, 11.4 and 12.2).
 
-The port margins of sections 7.1, 11.3 and 12.4 come from the parent check of
-the 1.4 views, with the parent's registers at the mean arrival of the table
-above. The views' clock tree paths now begin at the lane gates, high in the
-tree (99 ps at SS in the release), so the middle of their range lies about
-95 ps before the registers' mean; a parent that balanced to that middle
-failed hold at the block's inputs by up to 31 ps in the release and 9.8 ps in
-the grade. The parent must balance ``clk`` to the mean arrival given here.
+In release 1.4 the port margins of sections 7.1, 11.3 and 12.4 came from the
+parent check of the 1.4 views, with the parent's registers at the mean arrival
+of the table above. The 1.4 views' clock tree paths began at the lane gates,
+high in the tree (99 ps at SS in the release), so the middle of their range
+lay about 95 ps before the registers' mean. A parent that balanced to that
+middle failed hold at the block's inputs by up to 31 ps in the release and
+9.8 ps in the grade. From release 1.4 on, the parent must balance ``clk`` to
+the mean arrival of the views that it uses.
 
 
 15 Release 1.5
@@ -775,26 +794,27 @@ Build                  ``clk`` 1.4     ``clk`` 1.5     ``cfg_clk`` 1.4     ``cfg
 Four-lane derivative   374.9           361.5           125.1               379.6
 =====================  ==============  ==============  ==================  ==================
 
-The parent must balance both clocks again to these figures. ``cfg_clk``
-moves by some 250 to 300 ps at SS, so a parent that kept release 1.4's
-``cfg_clk`` balance would miss hold at the register port's inputs. The port
-margins of sections 7.1, 11.3 and 12.4 come from the parent check of the 1.5
-views, with the parent's registers at these means (``make parent-check``, all
-three builds passed at SS and FF). The timing views, the constraints, the scan
-chain lists and the spare lists of every build replace release 1.4's, and
-``vrd_data`` is undefined after a reset until the first verdict
-(``doc/interface.rst``, section 4).
+A parent of release 1.5 had to balance both clocks again to these figures.
+``cfg_clk`` moved by some 250 to 300 ps at SS, so a parent that kept release
+1.4's ``cfg_clk`` balance would have missed hold at the register port's
+inputs. In release 1.5 the port margins of sections 7.1, 11.3 and 12.4 came
+from the parent check of the 1.5 views, with the parent's registers at these
+means (``make parent-check``, all three builds passed at SS and FF). The
+timing views, the constraints, the scan chain lists and the spare lists of
+every build replace release 1.4's, and ``vrd_data`` is undefined after a reset
+until the first verdict (``doc/interface.rst``, section 4).
 
 
 16 Views of release 1.6
 =======================
 
-From commit aaf53b7 the views under ``handoff/`` are those of the 1.6
-layouts, which have a new clock structure (``doc/layout.rst``, section 4.4);
-those of commit 6956e25, signed off at commit b8a73d9, are release 1.6. The
-pins, abstracts and supply straps are unchanged. The mean arrivals at the
-registers in the functional mode, from the sign-off runs of commit b8a73d9,
-are given in the following table.
+From commit aaf53b7 until commit 576cae6 the views under ``handoff/`` were
+those of the 1.6 layouts, which have a new clock structure
+(``doc/layout.rst``, section 4.4). Those of commit 6956e25, signed off at
+commit b8a73d9, are release 1.6, the previous release. The pins, abstracts and
+supply straps are unchanged. The mean arrivals at the registers in the
+functional mode, from the sign-off runs of commit b8a73d9, are given in the
+following table.
 
 =====================  ==============  ==============  ==================  ==================
 Build                  ``clk`` SS      ``clk`` FF      ``cfg_clk`` SS      ``cfg_clk`` FF
@@ -809,4 +829,65 @@ A parent that uses these views must balance both clocks to these figures,
 some 6 to 78 ps earlier than release 1.5's at SS. ``make parent-check``
 passed at SS and FF in all three builds with its registers at these means.
 The port margin tables of sections 7.1, 11.3 and 12.4 were not regenerated
-and stay release 1.5's.
+for these views and have since been replaced by release 1.7's (section 17).
+
+
+17 Views of release 1.7
+=======================
+
+From commit 36912c1 the views under ``handoff/`` are those of release 1.7.
+They are written from the layouts of commit 3571229, whose clock stage
+balances the tree at the leaves with the ``clk`` root fixed at the pin
+(``doc/layout.rst``, section 4.5) and keeps every leaf at its load size. The
+pins, abstracts and supply straps are unchanged, and the abstracts of all
+three builds are byte-equal to release 1.6's. The views of commit 576cae6
+belong to an earlier candidate that was not released, and are replaced.
+
+The mean arrivals at the registers in the functional mode are given in the
+following table. They come from sign-off runs on the layouts of commit
+3571229 that ran the power, slack and clock checks alone
+(``signoff run --only power,slack,clocks``, runs p1j_fpc, p1j_fpc_1ghz and
+p1j_fpc_4lane). These runs are not a full sign-off, but their layouts are the
+ones that the views were written from.
+
+=====================  ==============  ==============  ==================  ==================
+Build                  ``clk`` SS      ``clk`` FF      ``cfg_clk`` SS      ``cfg_clk`` FF
+                       (ps)            (ps)            (ps)                (ps)
+=====================  ==============  ==============  ==================  ==================
+800 MHz release        286.5           155.1           301.5               153.1
+1 GHz grade            293.7           158.2           313.3               158.5
+Four-lane derivative   295.3           158.8           301.6               153.3
+=====================  ==============  ==============  ==================  ==================
+
+A parent that uses these views must balance both clocks to these figures. At
+SS ``clk`` arrives 11.3 ps earlier than in release 1.6 in the release, and
+4.5 and 3.3 ps later in the grade and the derivative. ``cfg_clk`` arrives
+23.2 ps earlier in the release and within 0.3 ps of release 1.6's in the
+grade and the derivative. The port register skew of ``clk`` at SS, from the
+same runs, is 42.2, 46.4 and 36.2 ps against limits of 62.5, 50 and 62.5 ps.
+The mean arrivals leave the SRAMs' clock pins out and no port path passes an
+SRAM, so no figure of this section rests on the SRAMs' typical-only views and
+none is an estimate.
+
+``make parent-check`` was run again with the parent's registers at these
+means (``PARENT_INSERTION_*`` in ``scripts/handoff.mk``), on the final views
+of the layouts of commit 3571229, which are byte-equal to those under
+``handoff/``. Its result at each corner, with the smallest margin over all
+ports, is given in the following table.
+
+=====================  ======  ======  ========================  =========================================
+Build                  Corner  Result  Smallest setup margin     Smallest hold margin
+=====================  ======  ======  ========================  =========================================
+800 MHz release        SS      PASS    +182.8 ps, scan outputs   +55.7 ps, register port and scan inputs
+800 MHz release        FF      PASS    +398.1 ps, scan outputs   +17.0 ps, register port inputs
+1 GHz grade            SS      PASS    +112.0 ps, scan inputs    +47.3 ps, scan inputs
+1 GHz grade            FF      PASS    +223.8 ps, scan outputs   +16.4 ps, register port inputs
+Four-lane derivative   SS      PASS    +191.0 ps, scan outputs   +56.3 ps, scan inputs
+Four-lane derivative   FF      PASS    +401.1 ps, scan outputs   +17.9 ps, register port inputs
+=====================  ======  ======  ========================  =========================================
+
+The abstract part passed in all three builds, with the outline, the
+obstructions, all 350 pins and the supply wiring matching the routed DEF. The
+smallest margins are those for hold at FF on the register port inputs, 16.4
+to 17.9 ps. The port margin tables of sections 7.1, 11.3 and 12.4 are written
+from the logs of this run by ``make port-margins``.

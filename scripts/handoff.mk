@@ -7,7 +7,7 @@ BUILD_DIR   ?= build/fpc
 FINAL_DIR    = $(BUILD_DIR)/final
 HANDOFF_OUT ?= $(BUILD_DIR)/handoff
 
-.PHONY: pin-table pin-table-bad parent-check parent-check-bad lef-compare lef-compare-bad
+.PHONY: pin-table pin-table-bad parent-check parent-check-bad lef-compare lef-compare-bad port-margins port-margins-bad
 
 # ==============================================================================
 # pin table
@@ -42,13 +42,13 @@ pin-table-bad:
 # mode.
 BLOCK_SDC    = $(firstword $(wildcard $(FINAL_DIR)/$(DESIGN_NAME)_func.sdc) $(FINAL_DIR)/$(DESIGN_NAME).sdc)
 # The block's mean register arrival by clock and corner, in ps, from the
-# sign-off of each build (doc/integration.rst, sections 6, 11.2 and 12.3).
-PARENT_INSERTION_fpc_ss       := clk 297.8 cfg_clk 324.7
-PARENT_INSERTION_fpc_ff       := clk 155.7 cfg_clk 164.7
-PARENT_INSERTION_fpc_1ghz_ss  := clk 289.2 cfg_clk 313.4
-PARENT_INSERTION_fpc_1ghz_ff  := clk 153.7 cfg_clk 158.5
-PARENT_INSERTION_fpc_4lane_ss := clk 292.0 cfg_clk 301.3
-PARENT_INSERTION_fpc_4lane_ff := clk 155.4 cfg_clk 153.2
+# sign-off of each build (doc/integration.rst, section 17).
+PARENT_INSERTION_fpc_ss       := clk 286.5 cfg_clk 301.5
+PARENT_INSERTION_fpc_ff       := clk 155.1 cfg_clk 153.1
+PARENT_INSERTION_fpc_1ghz_ss  := clk 293.7 cfg_clk 313.3
+PARENT_INSERTION_fpc_1ghz_ff  := clk 158.2 cfg_clk 158.5
+PARENT_INSERTION_fpc_4lane_ss := clk 295.3 cfg_clk 301.6
+PARENT_INSERTION_fpc_4lane_ff := clk 158.8 cfg_clk 153.3
 
 PARENT_VIEWS = DESIGN_NAME=$(DESIGN_NAME) PARENT_OUT=$(HANDOFF_OUT) \
                BLOCK_LEF=$(FINAL_DIR)/$(DESIGN_NAME).lef BLOCK_DEF=$(FINAL_DIR)/$(DESIGN_NAME).def \
@@ -103,6 +103,36 @@ parent-check-bad:
 	  echo "ok   parent-check fails on its bad input: $$(grep -m1 '^FAIL pin $(BAD_PIN)' $(HANDOFF_OUT)/bad/parent_check.log)"; \
 	else \
 	  echo "FAIL parent-check-bad: failed without naming $(BAD_PIN), see $(HANDOFF_OUT)/bad/parent_check.log"; exit 1; \
+	fi
+
+# ==============================================================================
+# port margin tables
+# ==============================================================================
+# The tables of doc/integration.rst, sections 7.1, 11.3 and 12.4, are written
+# from the parent check logs of all three builds.
+INTEGRATION_DOC      ?= doc/integration.rst
+MARGINS_RELEASE      ?= build/fpc/handoff
+MARGINS_GRADE        ?= build/fpc_1ghz/handoff
+MARGINS_DERIVATIVE   ?= build/fpc_4lane/handoff
+MARGINS_BAD_CASE     := tests/cases/port_margins_bad
+
+port-margins:
+	@python3 scripts/port_margins.py $(INTEGRATION_DOC) $(MARGINS_RELEASE) $(MARGINS_GRADE) $(MARGINS_DERIVATIVE)
+
+# A log with a port row cut short must stop the script before it writes the
+# copy of the document.
+port-margins-bad:
+	@mkdir -p $(HANDOFF_OUT)/bad
+	@cp $(INTEGRATION_DOC) $(HANDOFF_OUT)/bad/integration.rst
+	@if python3 scripts/port_margins.py $(HANDOFF_OUT)/bad/integration.rst $(MARGINS_BAD_CASE) \
+	    $(MARGINS_BAD_CASE) $(MARGINS_BAD_CASE) > $(HANDOFF_OUT)/bad/port_margins.log 2>&1; then \
+	  echo "FAIL port-margins-bad: the tables were written from a cut row"; exit 1; \
+	elif ! cmp -s $(INTEGRATION_DOC) $(HANDOFF_OUT)/bad/integration.rst; then \
+	  echo "FAIL port-margins-bad: the script failed but changed the document"; exit 1; \
+	elif grep -q 'unparsed line in the port table' $(HANDOFF_OUT)/bad/port_margins.log; then \
+	  echo "ok   port-margins fails on its bad input: $$(cat $(HANDOFF_OUT)/bad/port_margins.log)"; \
+	else \
+	  echo "FAIL port-margins-bad: failed without 'unparsed line', see $(HANDOFF_OUT)/bad/port_margins.log"; exit 1; \
 	fi
 
 # ==============================================================================
