@@ -638,7 +638,10 @@ table.
      - No tighter aim was given: the measurement of release 1.6 shows skew
        deciding 82 to 95 % of the class between gated banks, and the
        registers' hold time the rest, so the allowance was not spent. The
-       cell power goals stay at release 1.5's figures.
+       cell power goals stay at release 1.5's figures. A first candidate
+       that enlarged the leaves of late banks missed them; release 1.7
+       keeps every leaf at its load size and meets them (run record,
+       sections 6 to 8).
      - make chain-report (decided by skew or hold time) on 1.6 and 1.7;
        sign-off's power check per build; make idle-tree-power
    * - U3
@@ -664,7 +667,8 @@ table.
      - The tree-cell target leaves few cells for pads, delay buffers and the
        trunk.
      - medium
-     - The cells are counted by step at the clock stage. The balance adds
-       302 to 516 buffers against release 1.6's 189 to 382 pads, so the
-       tree-cell target is missed and listed.
+     - The cells are counted by step at the clock stage. With small delay
+       cells and pads taken out when they overshoot, release 1.7 has 1,098,
+       1,288 and 1,495 tree cells against 1,069, 1,221 and 1,500, so the
+       target is missed in the release and the grade and listed.
      - make tree-levels (cells by kind) per build; placed cells at sign-off

@@ -847,8 +847,8 @@ The mean arrivals at the registers in the functional mode are given in the
 following table. They come from sign-off runs on the layouts of commit
 3571229 that ran the power, slack and clock checks alone
 (``signoff run --only power,slack,clocks``, runs p1j_fpc, p1j_fpc_1ghz and
-p1j_fpc_4lane). These runs are not a full sign-off, but their layouts are the
-ones that the views were written from.
+p1j_fpc_4lane), and the full sign-off of each build from a clean checkout of
+commit 36912c1, whose layouts are the same, gave the same figures.
 
 =====================  ==============  ==============  ==================  ==================
 Build                  ``clk`` SS      ``clk`` FF      ``cfg_clk`` SS      ``cfg_clk`` FF

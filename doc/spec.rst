@@ -1191,11 +1191,29 @@ every build; the release's hold buffers, placed cells, tree cells and idle
 power, the grade's tree cells and the derivative's idle power and setup
 (0.5 ps short) are not (runs/14_clock_structure.rst, section 8).
 
+Release 1.7 lays out the three builds again with release 1.6's RTL, pins,
+outline and limits, and balances the clock tree: the root buffer of ``clk``
+is fixed at the pin, and every gated bank and leaf group is moved toward the
+register median so that a capture bank is never clocked later than its
+launcher, by small delay buffers behind the gates and pads in front of the
+leaves, with every leaf kept at its load size (``doc/layout.rst``, section
+4.5). Its targets are sign-off's clock skew of ``clk`` at most 59.0 ps, the
+mean arrival of section 12's table with the grade within 10 ps of the
+release, hold buffers, tree cells and placed cells not above the lower of
+1.5's and 1.6's, cell power within the goals, setup at SS within 20 ps of
+1.5's and cell leakage at SS within 5 % of 1.6's. All three builds are
+signed off. The mean arrival (286.5, 293.7 and 295.3 ps), setup and the cell
+power goals are met in every build; the clock skew (87.3, 110.5 and 109.9
+ps), hold buffers and placed cells in all three, tree cells and idle power
+in the release and the grade and the grade's leakage are not
+(runs/15_clock_balance.rst, section 8).
+
 The earlier releases are recorded in their runs: release 1.0 in
 runs/07_release.rst, the 1 GHz grade in runs/08_speed_grade.rst, the
 four-lane derivative in runs/10_four_lanes.rst, release 1.3 with its
 spare cells and revision eco1 in runs/11_spares_eco1.rst, release 1.4 in
-runs/12_power_recovery.rst and release 1.5 in runs/13_hold_recovery.rst. Revision eco1
+runs/12_power_recovery.rst, release 1.5 in runs/13_hold_recovery.rst and
+release 1.6 in runs/14_clock_structure.rst. Revision eco1
 stays a metal-only revision of the 800 MHz block's 1.3 base, rebuilt and
 signed off from commit 61a363c.
 
