@@ -1,55 +1,57 @@
 .. ---------------------------------------------------------------------------
-.. release.rst : fpc release 1.6
+.. release.rst : fpc release 1.7
 .. ---------------------------------------------------------------------------
 
 ==================================
-fpc release 1.6
+fpc release 1.7
 ==================================
 
 1 Release
 =========
 
-Release 1.6 of the fpc block is a new full-layer base of the three builds of
-release 1.5, with the same RTL, ports, pins, outlines and limits and a new
-clock structure (``doc/layout.rst``, section 4.4). Each clock gate drives its
-subtree without the buffers that the tree builder put behind it, each leaf
-and gate is then sized by its load, the branches that arrive early are padded
-to the median arrival, and the memories' clock buffers tap the tree three
-levels above the leaf. Against release 1.5 the mean arrival of ``clk`` at
-the registers at SS falls by 6.7, 67.5 and 69.5 ps and now meets its target
-in every build, and the cell power at the workload falls by 0.12 to 0.95 mW;
-the hold buffers, placed cells and tree cells of the 800 MHz block rise.
-The abstracts are byte-equal to 1.5's. Every layer differs from release 1.5,
-which stays rebuildable from commit 1ea92ff. The builds are listed in the
-following table.
+Release 1.7 of the fpc block is a new full-layer base of the three builds of
+release 1.6, with the same RTL, ports, pins, outlines and limits and a
+balanced clock tree (``doc/layout.rst``, section 4.5). The root buffer of
+``clk`` is fixed at the pin, single-load buffers of the top are taken out,
+the branch buffers are sized to the slew aim, and every gated bank and leaf
+group is moved toward the register median with a rule that keeps a capture
+bank no later than its launcher, by small delay buffers behind the gates and
+pads in front of the leaves, with every leaf kept at its load size. Against
+release 1.6 the mean arrival of ``clk`` at SS falls by 11.3 ps in the
+release, rises by 4.5 and 3.3 ps in the grade and the derivative and meets
+its target in every build, and setup at SS rises in every build; the cell
+power at the workload stays within each goal, and the hold buffers, tree
+cells and placed cells rise. The abstracts are byte-equal to 1.6's. Every
+layer differs from release 1.6, which stays rebuildable from commit b8a73d9.
+The builds are listed in the following table.
 
 =============  ===========  ==================  ==========  ================================
 Build          ``clk``      Views               Commit      Record
 =============  ===========  ==================  ==========  ================================
-800 MHz        1.25 ns      ``handoff/``        b8a73d9     ``runs/14_clock_structure.rst``
-1 GHz          1.0 ns       ``handoff/1ghz/``   b8a73d9     ``runs/14_clock_structure.rst``
-four lanes     1.25 ns      ``handoff/4lane/``  b8a73d9     ``runs/14_clock_structure.rst``
+800 MHz        1.25 ns      ``handoff/``        36912c1     ``runs/15_clock_balance.rst``
+1 GHz          1.0 ns       ``handoff/1ghz/``   36912c1     ``runs/15_clock_balance.rst``
+four lanes     1.25 ns      ``handoff/4lane/``  36912c1     ``runs/15_clock_balance.rst``
 =============  ===========  ==================  ==========  ================================
 
-The RTL is release 1.5's, unchanged, so no cycle comparison was needed. The
+The RTL is release 1.6's, unchanged, so no cycle comparison was needed. The
 misses of the release are listed in section 7.
 
 2 The 800 MHz block
 ===================
 
 ``make signoff SIGNOFF_FLAGS=--record THREADS=5`` from a clean checkout of
-commit b8a73d9 with an empty build folder ended SIGNOFF PASS with 29 passed
+commit 36912c1 with an empty build folder ended SIGNOFF PASS with 29 passed
 (frozen, antenna, levels, faults and record not applicable), and its own
-checks passed except idle power. Setup is +110.2 ps at SS, hold +32.4 ps at
-SS and +9.1 ps at FF, with 41,993 placed cells, 1,863 hold buffers, 163
-lockup latches, 161 inferred clock gates and the three lane gates, a cell
-power of 11.94 mW at the workload (12.06 mW in 1.5), an idle cell power of
-1.797 mW (1.74 mW), a cell leakage of 85.1 uW at SS (85.4 uW) and a static
-drop of 1.83 % (estimate). The mean arrival of ``clk`` at SS is 297.8 ps
-(304.5 ps in 1.5, target 300.5 ps). ``signoff run signoff/fpc.toml --release`` on a second clean build of
-the same commit, run at commit b32d780, which holds the sign-off's record,
-then ended SIGNOFF PASS
-with 30 passed, the record 20 of 20 within tolerance.
+checks passed except idle power and the clock structure's chain rule. Setup
+is +127.2 ps at SS, hold +35.2 ps at SS and +14.1 ps at FF, with 42,096
+placed cells, 1,945 hold buffers, 163 lockup latches, 161 inferred clock
+gates and the three lane gates, a cell power of 11.95 mW at the workload
+(11.94 mW in 1.6, goal 12.06 mW), an idle cell power of 1.800 mW (1.797 mW),
+a cell leakage of 86.5 uW at SS (85.1 uW) and a static drop of 1.83 %
+(estimate). The mean arrival of ``clk`` at SS is 286.5 ps (297.8 ps in 1.6,
+target 300.5 ps). ``signoff run signoff/fpc.toml --release`` on the same
+build, run at commit dece902, which holds the sign-off's record, then ended
+SIGNOFF PASS with 30 passed, the record 20 of 20 within tolerance.
 
 The views are listed with their sizes and SHA-256 checksums in the following
 table, taken from the sign-off run's own build. The text views, the scan chain
@@ -69,13 +71,14 @@ extraction rules.
 
 The 1 GHz grade is the same RTL with ``clk`` at 1.0 ns in the functional mode,
 built with ``make GRADE=1ghz``. ``make signoff-1ghz SIGNOFF_FLAGS=--record
-THREADS=5`` from a clean checkout of commit b8a73d9 ended SIGNOFF PASS with 29
-passed, and its nine own checks passed, with setup +91.9 ps at SS (+108.6 ps
-in 1.5), hold +4.0 ps at FF, 43,677 placed cells, 2,230 hold buffers, no
-SLVT cell (1,959 in 1.5), a cell power of 14.99 mW at the workload (15.94 mW
-in 1.5), an idle cell power of 2.201 mW (2.30 mW) and a cell leakage of
-117.3 uW at SS (192.9 uW). The mean arrival of ``clk`` at SS is 289.2 ps
-(356.7 ps in 1.5, target 316.1 ps), 8.6 ps under the release's.
+THREADS=5`` from a clean checkout of commit 36912c1 ended SIGNOFF PASS with 29
+passed, and its own checks passed except idle power and the chain rule, with
+setup +101.3 ps at SS (+91.9 ps in 1.6), hold +12.3 ps at FF, 44,089 placed
+cells, 2,590 hold buffers, 2,060 SLVT cells (none in 1.6), a cell power of
+15.29 mW at the workload (14.99 mW in 1.6, goal 15.94 mW), an idle cell
+power of 2.230 mW (2.201 mW) and a cell leakage of 194.4 uW at SS (117.3
+uW). The mean arrival of ``clk`` at SS is 293.7 ps (289.2 ps in 1.6, target
+316.1 ps), 7.2 ps above the release's.
 
 The grade's views are listed in the following table. Its text views, scan
 chain list and spare list are committed under ``handoff/1ghz/``, and its
@@ -88,14 +91,15 @@ abstract is byte-identical to the 800 MHz block's.
 
 The derivative is built with ``make DERIVATIVE=4lane``.
 ``make signoff-4lane SIGNOFF_FLAGS=--record THREADS=5`` from a clean checkout
-of commit b8a73d9 ended SIGNOFF PASS with 29 passed, and its own checks
-passed except idle power, with setup +105.9 ps at SS (+126.4 ps in 1.5), hold
-+13.1 ps at FF, 50,730 placed cells and 299 spares, 2,507 hold buffers, 192
-inferred clock gates and four lane gates, no SLVT cell, a cell power of
-13.03 mW at the workload (13.63 mW in 1.5), an idle cell power of 2.007 mW
-(1.99 mW), a cell leakage of 106.3 uW at SS (105.1 uW) and a static drop of
-1.85 % (estimate). The mean arrival of ``clk`` at SS is 292.0 ps (361.5 ps
-in 1.5, target 348.9 ps). Its signal pins and height equal the release's.
+of commit 36912c1 ended SIGNOFF PASS with 29 passed, and its own checks
+passed except the chain rule, with setup +108.5 ps at SS (+105.9 ps in 1.6),
+hold +12.4 ps at FF, 50,964 placed cells and 299 spares, 2,620 hold buffers,
+192 inferred clock gates and four lane gates, no SLVT cell, a cell power of
+13.10 mW at the workload (13.03 mW in 1.6, goal 13.63 mW), an idle cell
+power of 1.951 mW (2.007 mW), a cell leakage of 104.8 uW at SS (106.3 uW)
+and a static drop of 1.85 % (estimate). The mean arrival of ``clk`` at SS is
+295.3 ps (292.0 ps in 1.6, target 348.9 ps). Its signal pins and height
+equal the release's.
 
 The derivative's views are listed in the following table. Its text views,
 scan chain list and spare list are committed under ``handoff/4lane/``, with
@@ -106,10 +110,10 @@ the design named ``fpc``.
 5 For the parent
 ================
 
-Release 1.6 changes the timing views, the insertion delays of both clocks,
+Release 1.7 changes the timing views, the insertion delays of both clocks,
 the scan chain lists and the spare lists, not the pins or the abstract. The
-parent must balance both clocks to the 1.6 mean arrivals
-(``doc/integration.rst``, section 16). Each 1.6 build holds its spare groups,
+parent must balance both clocks to the 1.7 mean arrivals
+(``doc/integration.rst``, section 17). Each 1.7 build holds its spare groups,
 and ``make REVISION=NAME`` with the functional ECO stage serves the next
 metal-only change (``eco/README.rst``).
 
@@ -134,16 +138,19 @@ ASAP7 platform                      ``$FLOW_HOME/platforms/asap7``
 7 Known limits
 ==============
 
-* Targets of release 1.6 that are missed, each listed in
-  ``signoff/pending`` under the project's own key: in the 800 MHz block the
-  hold buffers (1,863 against 1.5's 1,524), the placed cells (41,993
-  against 41,584), the tree cells of ``clk`` (1,069 against 945), the clock
-  skew (sign-off's 86.2 ps against 59.0 ps) and the idle power (1.797 mW
-  against 1.74 mW); in the grade the tree cells (1,221 against 1,194); in
-  the derivative the idle power (2.007 mW against 1.99 mW) and setup at SS
-  (+105.9 ps against +106.4 ps); in all three the hold buffers between the
-  gated banks of consecutive stages (970, 1,407 and 1,576 against half of
-  1.5's), and the trunk designed from the floorplan, which is not built.
+* Targets of release 1.7 that are missed, each listed in
+  ``signoff/pending`` under the project's own key: sign-off's clock skew of
+  ``clk`` (87.3, 110.5 and 109.9 ps against 59.0 ps), the hold buffers
+  between the gated banks of consecutive stages (1,001, 1,234 and 1,520
+  against half of 1.5's) and all hold buffers (1,945, 2,590 and 2,620), the
+  placed cells of all three builds, the tree cells of the release and the
+  grade (1,098 and 1,288 against 1,069 and 1,221), the idle power of the
+  release and the grade (1.800 and 2.230 mW against 1.74 and 2.201 mW), the
+  grade's cell leakage (194.4 uW against 123.2 uW, from the SLVT round) and
+  the own clock structure check's chain rule in all three. The trunk
+  designed from the floorplan was built in three forms and none beat the
+  tree builder's top, so the top stays with the builder below the fixed
+  root.
 * The SRAM views of the kit are typical-only. Every slack at an SRAM, the
   SRAM power and the static IR drop are estimates, in every build.
 * The kit has no LVS deck with device extraction and no antenna rules.
@@ -169,8 +176,8 @@ ASAP7 platform                      ``$FLOW_HOME/platforms/asap7``
 8 Mutants
 =========
 
-Sign-off drew the mutants on the 1.5 RTL, which release 1.6 keeps, with the
-same result in every 1.6 build. The surviving mutants are listed with their
+Sign-off drew the mutants on the 1.5 RTL, which releases 1.6 and 1.7 keep,
+with the same result in every 1.7 build. The surviving mutants are listed with their
 reasons in the following table.
 
 =====================  =========================================================

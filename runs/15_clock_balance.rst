@@ -11,12 +11,13 @@ Run 15: clock balance at the leaves, 1.7
 
 Release 1.7 keeps release 1.6's RTL, ports, pins, outlines and limits and
 changes the clock stage after the tree builder's top is built: the root is
-fixed at the pin, single-load buffers of the top are taken out, and every
-gated bank and leaf group is moved toward the register median with a chain
-rule that keeps a capture bank no later than its launcher
-(``doc/layout.rst``, section 4.5). The memories' buffers climb the tree to a
-stated lead. Release 1.6 stays rebuildable from commit b8a73d9 and release
-1.5 from commit 1ea92ff.
+fixed at the pin, single-load buffers of the top are taken out, branch
+buffers are sized to the slew aim, and every gated bank and leaf group is
+moved toward the register median with a chain rule that keeps a capture
+bank no later than its launcher (``doc/layout.rst``, section 4.5). The first
+candidate (b7) also enlarged the leaves of late banks and failed the cell
+power goal; release 1.7 (p1) keeps every leaf at its load size. Release 1.6
+stays rebuildable from commit b8a73d9 and release 1.5 from commit 1ea92ff.
 
 2 Release 1.6 measured
 ======================
@@ -247,10 +248,10 @@ together, so the top stays with the builder and the fixed root stays.
 t3's hold figure still holds a memory buffer placed on the root net, which a
 later run of t4 stopped; t3 was not rebuilt.
 
-5 Hold buffers of release 1.7 by class and unit
-===============================================
+5 Hold buffers of the first candidate by class and unit
+=======================================================
 
-``make hold-classes`` at FF on the 1.7 layouts (the flow's parasitics) gives
+``make hold-classes`` at FF on the b7 layouts (the flow's parasitics) gives
 the classes against release 1.6 in the following table.
 
 ==============================  =============  =============  =============
@@ -291,8 +292,8 @@ counted through the new pads and delay buffers, so they now tap lower in
 the tree: the compare log leads its writers by 4.5 ps at SS in the release
 and the SRAM pin class rose in every build.
 
-6 Sign-off of the 1.7 candidate
-===============================
+6 Sign-off of the first 1.7 candidate
+=====================================
 
 The flow of attempt b7 (commit f19a125, views in 576cae6) was signed off from
 clean checkouts of commit 576cae6 with empty build folders (``make
@@ -338,27 +339,186 @@ idle tree power of 1.023 and 1.301 mW in the release and the grade against
 
 The fix that the figures point to, leaving every leaf at the size of step 4
 of ``doc/layout.rst`` section 4.4 and taking the fast cells out of the
-balance's list, was not built: the session's time was spent before the
-sign-off runs ended. Release 1.6 stays the signed-off release (commit
-b8a73d9).
+balance's list, is attempt p1 (section 7).
 
-7 Not done or not checked
+7 Leaves kept at their load size (p1)
+=====================================
+
+Attempt p1 (commit 3571229) keeps b7's stage and changes the balance alone.
+Every leaf keeps the size that step 4 of ``doc/layout.rst`` section 4.4 gave
+it by load. A late bank may take a larger gate (ICGx1 to ICGx5) and nothing
+else. Delay buffers and pads are chosen from BUFx2 to BUFx5 only, and a pad,
+like a delay buffer, is taken out when it overshoots its aim by as much as
+the aim. The three layouts were rebuilt from the placed databases
+(THREADS 4) and judged with sign-off's power, slack and clock groups
+(``signoff run --only power,slack,clocks``, runs p1j_fpc, p1j_fpc_1ghz and
+p1j_fpc_4lane). The tree cells at the workload, from those runs' instance
+tables, are compared with the first candidate's in the following table
+(count and mW).
+
+=========================  ===============  ===============  ===============
+Tree cells (mW)            800 MHz          1 GHz            4 lanes
+                           b7 / p1          b7 / p1          b7 / p1
+=========================  ===============  ===============  ===============
+BUFx12f in the tree        224 / 73         164 / 52         264 / 86
+                           1.36 / 0.63      1.36 / 0.51      1.37 / 0.67
+Delay buffers behind       139 / 65         152 / 92         209 / 137
+gates                      0.38 / 0.07      0.39 / 0.11      0.47 / 0.12
+Pads in front of leaves    163 / 158        220 / 172        307 / 249
+and split leaves           0.49 / 0.38      0.72 / 0.44      0.68 / 0.40
+Other tree buffers         492 / 643        701 / 813        656 / 834
+                           1.14 / 1.60      1.80 / 2.33      1.36 / 1.74
+Cell power (mW)            12.58 / 11.95    15.97 / 15.29    13.95 / 13.10
+  goal, at most            12.06            15.94            13.63
+=========================  ===============  ===============  ===============
+
+The balance's step now ends at 298.2, 300.4 and 304.3 ps (range 269.3 to
+359.4 ps in the release), against b7's 297.0, 300.3 and 302.5 ps. The early
+end rises to the median as before and the late end stays at the builder's
+latest banks, which the larger gates did not move (a lane's multiply and
+result banks behind the lane gate, 359 ps at the stage). Sign-off's clock
+skew is therefore 87.3, 110.5 and 109.9 ps, against b7's 74.1, 109.9 and
+93.8 ps, and the hold buffers between gated banks 1,001, 1,234 and 1,520
+against b7's 890, 775 and 1,423. Cell power lies under every goal, by 0.11,
+0.65 and 0.53 mW. The grade's SLVT round at routing still swaps 3,470 cells
+(own leakage report: 194.4 uW of cell leakage at SS, 104.0 uW of it SLVT):
+one scan output path (``scan_out[14]``, launched by a lane 0 prefetch
+register behind two gates at 335 ps against the port reference register's
+268 ps) lies at 33.6 ps before the round, under its 60 ps aim, and the
+round swaps cells well beyond that path. A trial with a 40 ps aim swapped
+3,084 cells and was dropped.
+
+8 Sign-off of release 1.7
 =========================
 
-* No release 1.7: the candidate fails sign-off's cell power goal in all
-  three builds (section 6). The release run, the CI time of the candidate,
-  the regenerated port margin tables and the parent check at new insertions
-  were not made, since they belong to a signed-off release.
-* The class between gated banks stays over half of 1.5's in every build
-  (890, 775 and 1,423 against 349, 351 and 423) after the attempts of
-  section 4; tree cells, placed cells, idle power and the release's hold
-  buffers rose.
+The views of p1 were committed (36912c1), and ``make signoff``, ``make
+signoff-1ghz`` and ``make signoff-4lane`` with ``SIGNOFF_FLAGS=--record``
+and ``THREADS=5`` ran from clean checkouts of that commit with empty build
+folders. All three ended SIGNOFF PASS with 29 passed (frozen, antenna,
+levels, faults and record not applicable); the layouts equal those of p1,
+and the record is ``runs/signoff.csv`` at commit dece902. The own checks
+passed but idle power in the release and the grade and the clock structure
+check's chain rule in all three (12, 19 and 11 bank pairs over 15 ps at FF,
+worst +25.6, +41.2 and +33.6 ps). The release bars of the 800 MHz block
+then ran on the same build at commit dece902, which holds the record
+(``signoff run signoff/fpc.toml -j 5 --release``): SIGNOFF PASS, 30
+passed, the record 20 of 20.
+
+The figures of release 1.7 against release 1.6 are given in the following
+table. Sign-off gives the timing, clock, power and placement figures; the
+project's own reports on the same layouts give the rest.
+
+==================================  =========  =========  =========  =========  =========  =========
+Figure                              800 MHz    800 MHz    1 GHz      1 GHz      4 lanes    4 lanes
+                                    1.6        1.7        1.6        1.7        1.6        1.7
+==================================  =========  =========  =========  =========  =========  =========
+Mean arrival of clk, SS (ps)        297.8      286.5      289.2      293.7      292.0      295.3
+Mean arrival of clk, FF (ps)        155.7      155.1      153.7      158.2      155.4      158.8
+Mean arrival of cfg_clk, SS (ps)    324.7      301.5      313.4      313.3      301.3      301.6
+cfg_clk delay cells                 -          9          -          10         -          9
+Clock skew of clk (ps)              86.2       87.3       105.9      110.5      89.1       109.9
+Spread, free / one gate / two       49.2 /     77.8 /     35.6 /     46.7 /     54.6 /     75.9 /
+gates (ps)                          71.5 /     87.3 /     74.3 /     101.2 /    72.9 /     110.0 /
+                                    71.3       72.4       91.3       91.3       89.1       84.2
+Port skew (ps)                      36.1       42.2       44.4       46.4       28.5       36.2
+Port registers from the mean, SS    -          -16.7 to   -          -44.2 to   -          -25.8 to
+(ps)                                           +48.9                 -1.9                  +40.0
+Setup at SS (ps)                    +110.2     +127.2     +91.9      +101.3     +105.9     +108.5
+Hold at SS / FF (ps)                +32.4 /    +35.2 /    +8.3 /     +33.1 /    +34.5 /    +29.0 /
+                                    +9.1       +14.1      +4.0       +12.3      +13.1      +12.4
+Accumulate, worst lane (ps)         -          +120.8     -          +120.0     -          +120.3
+Placed cells                        41,993     42,096     43,677     44,089     50,730     50,964
+Lockup latches                      163        163        164        164        196        196
+Cell leakage at SS (uW)             85.1       86.5       117.3      194.4      106.3      104.8
+Clock power, workload (mW)          2.90       2.97       3.62       3.76       3.20       3.25
+Cell power, workload (mW)           11.94      11.95      14.99      15.29      13.03      13.10
+Tree power, idle (mW)               0.872      0.875      1.041      1.051      1.027      0.972
+Cell power, idle (mW)               1.797      1.800      2.201      2.230      2.007      1.951
+==================================  =========  =========  =========  =========  =========  =========
+
+The tree cells of ``clk`` by kind (``make tree-levels``) are given in the
+following table.
+
+==============================  =============  =============  =============
+Kind                            800 MHz        1 GHz          4 lanes
+                                1.6 / 1.7      1.6 / 1.7      1.6 / 1.7
+==============================  =============  =============  =============
+Root and top buffers            38 / 34        34 / 31        31 / 25
+Buffers behind gates            34 / 98        43 / 134       48 / 182
+Gates                           164 / 164      164 / 164      196 / 196
+Leaf buffers                    638 / 638      781 / 781      836 / 836
+Padding in front of gates       27 / 0         31 / 0         92 / 0
+Padding in front of leaves      140 / 136      140 / 150      265 / 224
+Split leaves                    22 / 22        22 / 22        25 / 25
+SRAM clock buffers              6 / 6          6 / 6          7 / 7
+Tree cells                      1,069 / 1,098  1,221 / 1,288  1,500 / 1,495
+Without padding                 880 / 940      1,028 / 1,116  1,118 / 1,246
+==============================  =============  =============  =============
+
+The hold buffers by class at FF (``make hold-classes``, flow parasitics)
+are given in the following table.
+
+==============================  =============  =============  =============
+Class                           800 MHz        1 GHz          4 lanes
+                                1.6 / 1.7      1.6 / 1.7      1.6 / 1.7
+==============================  =============  =============  =============
+Between gated banks (4d)        970 / 1,001    1,407 / 1,234  1,576 / 1,520
+Port (8p)                       546 / 479      380 / 641      647 / 607
+SRAM pin (8m)                   225 / 333      365 / 626      146 / 321
+Crossing (7)                    49 / 54        24 / 19        34 / 55
+All                             1,863 / 1,945  2,230 / 2,590  2,507 / 2,620
+==============================  =============  =============  =============
+
+The class between gated banks by unit of the capture bank, with the mean
+skew of its chains at FF from ``make chain-report``, is given in the
+following table (1.7, with 1.6's buffers in brackets).
+
+==========  =====================  =====================  =====================
+Unit        800 MHz                1 GHz                  4 lanes
+==========  =====================  =====================  =====================
+ingest      118 (141), 17.6 ps     201 (106), 10.4 ps     352 (461)
+lane 0      77 (163), 8.8 ps       21 (112), 10.8 ps      49 (51), 6.2 ps
+lane 1      144 (187), 14.4 ps     273 (466), 20.5 ps     137 (191), 13.3 ps
+lane 2      258 (281), 13.6 ps     384 (596), 8.4 ps      228 (205), 17.1 ps
+lane 3                                                    175 (232), 9.6 ps
+rounder     362 (176), 6.5 ps      291 (49), 3.4 ps       516 (335), 3.3 ps
+retirement                         0 (22)                 42 (67), 0.0 ps
+compare     42 (22), 3.5 ps        64 (56), 12.6 ps       21 (34), 10.5 ps
+==========  =====================  =====================  =====================
+
+Skew still decides 92, 89 and 75 % of the class. The lanes of the release
+and the grade gain, the rounder loses in every build: its stages hang on
+the top's branches, and its launchers are delayed toward late captures at
+most 40 ps a round. The latest register of the release and the derivative
+is a lockup latch on a late leaf (343.7 and 369.7 ps at SS), and the latest
+flip-flops are a lane's multiply banks, so the late end that sets the clock
+skew is the same as in 1.6. The SRAM pin class doubles, because the
+memories' buffers, three levels above the nearest leaf counted through the
+pads, tap lower in the balanced tree (the compare log leads its writers by
+6.4 ps at FF in the release, from ``make memory-lead``). The 1.7 layouts
+carry the accumulate paths of ``doc/accumulate_paths.rst`` and its two
+companions, with their clock terms.
+
+9 Not done or not checked
+=========================
+
+* The targets missed after the attempts of sections 4 and 7 are listed in
+  ``signoff/pending``: clock skew, the class between gated banks and all hold
+  buffers, placed cells in all three builds, tree cells and idle power in
+  the release and the grade, the grade's cell leakage and the chain rule of
+  the own clock structure check.
 * The memories' lead was not derived term by term. A climbing buffer (b6)
   failed, and the buffers hang three levels above the leaf as in 1.6.
 * The derivative's run-to-run pair was not made with inputs that differ in
   the lone buffers removed: dropping a buffer size from the table removed
   the same 209 buffers, so the inputs did not differ. Two builds of the same
-  inputs (the x17 layouts and the sign-off builds) are identical, and the
-  root is fixed at the pin by the script.
+  inputs (the p1 layouts at THREADS 4 and the sign-off builds at THREADS 5)
+  are identical, and the root is fixed at the pin by the script.
 * The trunk attempts of section 4.1 were built on the base of attempt s1,
-  not on b7's.
+  not on b7's or p1's.
+* The lane gates that drive their stage gates through one buffer per group
+  of consecutive stages (s1) were dropped at the clock stage, so no build
+  has that split point.
+* The own reports of this section ran on the p1 layouts, which equal the
+  sign-off builds' layouts; sign-off's SS and FF parasitics of the p1 runs
+  were used where a report reads them.

@@ -90,3 +90,10 @@ run,date,commit,stage,wns_ps,tns_ps,hold_wns_ps,overflow,drc,cell_area_um2,cells
 15_clock_balance release b7 flow,2026-12-23,576cae6,final,97.5,0,12.1,0,,6965,45261
 15_clock_balance 1 GHz grade b7 flow,2026-12-23,576cae6,final,93.9,0,14.4,0,,7092,46662
 15_clock_balance four lanes b7 flow,2026-12-23,576cae6,final,108.2,0,13.2,0,,8451,54626
+15_clock_balance release p1 leaves kept,2026-12-23,3571229,final,112.9,0,14.4,0,,,45207
+15_clock_balance 1 GHz grade p1 leaves kept,2026-12-23,3571229,final,104.9,0,11.9,0,,,47200
+15_clock_balance four lanes p1 leaves kept,2026-12-23,3571229,final,101.3,0,11.4,0,,,54565
+15_clock_balance 1 GHz grade p1 SLVT aim 40 ps,2026-12-23,3571229 (setting on the command line),final,78.0,0,8.1,0,,,47205
+15_clock_balance release 1.7,2026-12-23,36912c1,signoff,127.2,0,14.1,0,0,6818,42096
+15_clock_balance 1 GHz grade 1.7,2026-12-23,36912c1,signoff,101.3,0,12.3,0,0,6991,44089
+15_clock_balance four lanes 1.7,2026-12-23,36912c1,signoff,108.5,0,12.4,0,0,8290,50964
