@@ -25,8 +25,12 @@ module fpc_cfg_port (
   localparam logic [1:0] RELEASE = 2'd2;
 
   // ---------------------------------------------------------------- reset register
-  // Every other flop of this domain resets from the registered copy, which also
-  // feeds the reset synchronizer on clk.
+  // The registered copy feeds the reset synchronizer on clk. Every other flop
+  // of this domain resets from cfg_rst_n as well as from the copy, so that it
+  // is reset at the first edge with cfg_rst_n low (cfg_ack low, no access
+  // started) and stays reset until the copy has risen.
+  logic port_rst_n;
+
   always_ff @(posedge cfg_clk) begin
     if (!cfg_rst_n) begin
       reset_n <= 1'b0;
@@ -35,6 +39,8 @@ module fpc_cfg_port (
     end
   end
 
+  assign port_rst_n = cfg_rst_n & reset_n;
+
   // ---------------------------------------------------------------- port register
   // Address, write enable and data are held by the requester while cfg_req is
   // high, so the core samples these flops directly. No register has a field
@@ -42,7 +48,7 @@ module fpc_cfg_port (
   logic req_q;
 
   always_ff @(posedge cfg_clk) begin
-    if (!reset_n) begin
+    if (!port_rst_n) begin
       req_q        <= 1'b0;
       write_enable <= 1'b0;
       address      <= '0;
@@ -60,7 +66,7 @@ module fpc_cfg_port (
 
   fpc_sync u_ack_sync (
     .clk   (cfg_clk),
-    .rst_n (reset_n),
+    .rst_n (port_rst_n),
     .d     (acknowledge),
     .q     (acknowledge_sync)
   );
@@ -72,7 +78,7 @@ module fpc_cfg_port (
   logic [1:0] state;
 
   always_ff @(posedge cfg_clk) begin
-    if (!reset_n) begin
+    if (!port_rst_n) begin
       state     <= IDLE;
       request   <= 1'b0;
       cfg_ack   <= 1'b0;

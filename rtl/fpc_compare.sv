@@ -172,9 +172,13 @@ module fpc_compare
       distance = compare_forward;
     end
 
-    if (compare_ref.malformed || (compare_ref_nan && compare_obs_nan)) begin
+    if (compare_ref.malformed) begin
       ulp = 16'd0;
-    end else if ((compare_ref_nan != compare_obs_nan) || compare_upper || (distance[31:16] != 16'd0)) begin
+    end else if ((compare_ref_nan != compare_obs_nan) || compare_upper) begin
+      ulp = 16'hFFFF;
+    end else if (compare_ref_nan) begin
+      ulp = 16'd0;
+    end else if (distance[31:16] != 16'd0) begin
       ulp = 16'hFFFF;
     end else begin
       ulp = distance[15:0];

@@ -1124,7 +1124,7 @@ module fpc_tb;
     if (cfg_checks_on && cfg_since_shift >= 3) begin
       if ($isunknown(cfg_ack)) fail("unknown value on cfg_ack");
       if (cfg_ack === 1'b1 && $isunknown(cfg_rdata)) fail("unknown value on cfg_rdata");
-      if (cfg_reset_cycles >= 3 && cfg_ack === 1'b1) fail("cfg_ack high in register port reset");
+      if (cfg_reset_cycles >= 2 && cfg_ack === 1'b1) fail("cfg_ack high after an edge with cfg_rst_n low");
       if (cfg_rst_sampled) begin
         if (cfg_ack === 1'b1 && !cfg_ack_sampled && !cfg_req_sampled) fail("cfg_ack rose without a request");
         if (cfg_ack === 1'b0 && cfg_ack_sampled && cfg_req_sampled) fail("cfg_ack fell while cfg_req was high");
@@ -1629,6 +1629,33 @@ module fpc_tb;
   // ---------------------------------------------------------------------------
   // Vector runs
   // ---------------------------------------------------------------------------
+  // A NaN observed against a NaN reference in BF16, E4M3 and E5M2, with a bit set above the format: the
+  // words differ, so the ULP distance is 65,535.
+  task automatic nan_above_format();
+    int          first;
+    int          c;
+    int          id;
+    logic [2:0]  opcode;
+    logic [3:0]  mode;
+    logic [31:0] nan;
+    clear_counts_and_log();
+    for (int k = 0; k < 12; k++) begin
+      opcode = 3'(OP_BF16 + k % 3);
+      mode   = 4'(random32());
+      nan    = opcode == OP_BF16 ? 32'h7FC0 : opcode == OP_E4M3 ? 32'h7F : 32'h7E;
+      first  = mem_top;
+      put_beat(beat_word({random32(), random32(), random32(), 32'h7FC0_0000}, 4'(random32()), 1'b1, 7'h0, opcode, mode));
+      c  = add_case(first, 1, reference_word(nan, 5'h0, 1'b0, 1'b0, 7'h0, opcode, mode), 1'b1);
+      id = new_record(c, 7'(k));
+      rec_obs[id] = nan | (32'h1 << random_range(result_width(opcode), 31));
+      enqueue(id);
+    end
+    drain(20000);
+    check_counters("NaN observed with a bit above the format");
+    check_log("NaN observed with a bit above the format", 4);
+    quiet_streams();
+  endtask
+
   task automatic test_specials();
     start_up(1'b0);
     run_vectors("specials.vec", record_limit);
@@ -1637,6 +1664,7 @@ module fpc_tb;
     run_vectors("cvt_nosat.vec", record_limit);
     run_vectors("tiny_before.vec", record_limit);
     run_vectors("tiny_after.vec", record_limit);
+    nan_above_format();
   endtask
 
   task automatic test_fma_far();
@@ -2442,9 +2470,62 @@ module fpc_tb;
     quiet_streams();
   endtask
 
+  // A register port reset of one cfg_clk cycle while cfg_ack is still high from a write, and a write of
+  // CTRL raised together with the release: cfg_ack is low after the first edge with cfg_rst_n low, and
+  // the write is performed and acknowledged once.
+  task automatic wait_cfg_ack(logic level, string what);
+    int waited;
+    waited = 0;
+    do begin
+      @(posedge cfg_clk);
+      waited++;
+    end while (cfg_ack !== level && waited < 400);
+    if (cfg_ack !== level) fail($sformatf("cfg_ack not %0d %s", level, what));
+  endtask
+
+  task automatic cfg_reset_one_cycle();
+    logic [31:0] value;
+    for (int round = 0; round < 8; round++) begin
+      while (jobs.size() > 0) @(posedge cfg_clk);
+      value = {28'h0, 4'(random32())} | 32'h4;
+      @(negedge cfg_clk);
+      cfg_we    = 1'b1;
+      cfg_addr  = REG_LOG_INDEX;
+      cfg_wdata = {24'h0, 8'(random32())};
+      cfg_req   = 1'b1;
+      wait_cfg_ack(1'b1, "for a write of LOG_INDEX");
+      @(negedge cfg_clk);
+      cfg_req   = 1'b0;
+      cfg_rst_n = 1'b0;
+      threshold_change_begin(THRESHOLD_RESET[15:0]);
+      log_skip_change(CTRL_RESET[CTRL_LOG_SKIP_UNVERIFIED], -1);
+      @(negedge cfg_clk);
+      if (cfg_ack !== 1'b0) fail("cfg_ack high after the first cfg_clk edge with cfg_rst_n low");
+      cfg_rst_n = 1'b1;
+      cfg_we    = 1'b1;
+      cfg_addr  = REG_CTRL;
+      cfg_wdata = value;
+      cfg_req   = 1'b1;
+      wait_cfg_ack(1'b1, "for a write of CTRL raised with the release of cfg_rst_n");
+      @(negedge cfg_clk);
+      cfg_req = 1'b0;
+      wait_cfg_ack(1'b0, "after the write of CTRL");
+      threshold_change_end();
+      ctrl_value  = value & 32'hF;
+      log_enabled = value[CTRL_LOG_ENABLE];
+      log_skip_change(value[CTRL_LOG_SKIP_UNVERIFIED], -1);
+      log_skip_either = 1'b0;
+      cfg_expect(REG_CTRL, 32'h30F, value, "CTRL written in the first cfg_clk cycle after a one-cycle port reset");
+      cfg_expect(REG_LOG_INDEX, 32'hFF, 32'h0, "LOG_INDEX after a one-cycle port reset");
+      cfg_expect(REG_DOT_THRESHOLD, 32'hFFFF, THRESHOLD_RESET, "DOT_THRESHOLD after a one-cycle port reset");
+    end
+    write_ctrl(CTRL_RESET);
+  endtask
+
   task automatic test_cfg_reset();
     start_up(1'b0);
     cfg_reset_in_traffic();
+    cfg_reset_one_cycle();
   endtask
 
   // ---------------------------------------------------------------------------
