@@ -296,9 +296,10 @@ Reset          While it is low                                   First transfer 
                entries are kept. The register port keeps
                working, and an access open at the reset is
                performed once ``rst_n`` is high.
-``cfg_rst_n``  ``cfg_ack`` is low and an open access is          A request raised in the first ``cfg_clk``
-               abandoned, and whether an abandoned write took    cycle after release is performed and
-               effect is not specified. Core traffic             acknowledged once.
+``cfg_rst_n``  ``cfg_ack`` is low from the first ``cfg_clk``     A request raised with the release of
+               edge at which it is low, and an open access is    ``cfg_rst_n``, or in any later cycle, is
+               abandoned. Whether an abandoned write took        performed and acknowledged once.
+               effect is not specified. Core traffic
                continues. CTRL, DOT_THRESHOLD and LOG_INDEX
                return to their reset values within 4 cycles
                of ``clk`` after the reset has passed a

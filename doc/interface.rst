@@ -182,11 +182,8 @@ Code  Meaning
 
 The order of verdicts across tags is free, because lanes finish out of order.
 
-``vrd_data`` is defined only in a cycle in which ``vrd_valid`` is high. In the
-other cycles it holds the word of the last verdict, because the compare stage
-keeps its operands until the next pair arrives. After a reset, until the first
-verdict, it is zero for the cycles of the reset and then undefined, since the
-compare stage's data registers have no reset.
+``vrd_data`` is defined only in a cycle in which ``vrd_valid`` is high. It is
+zero during a reset.
 
 
 5 Register port
@@ -202,7 +199,7 @@ performed, with ``cfg_rdata`` valid for a read and 0 for a write. The requester
 then lowers ``cfg_req`` and the block lowers ``cfg_ack``. A new request may be
 raised only after ``cfg_ack`` is low. The time from request to acknowledge is not
 specified, because the request crosses into the core domain and a log read can
-wait (section 5.4).
+wait (section 5.4). ``cfg_clk`` may stop while ``cfg_req`` and ``cfg_ack`` are low.
 
 ``cfg_addr`` is a byte address, and bits 1 and 0 are ignored. Unknown addresses
 read 0 and ignore writes. Writes to read-only registers are ignored, and unused
@@ -379,8 +376,9 @@ are listed in the following table.
    * - Case
      - Outcome
    * - Unknown opcode (5 to 7)
-     - The record runs to its ``issue_tlast``, with no limit of 128 beats, and is
-       malformed.
+     - The record is cut after the 128th beat, the following beats up to and
+       including the next ``issue_tlast`` are discarded, and the 128 beats make
+       one malformed record.
    * - Tag, opcode or mode of a later beat differing from the first beat
      - The record runs to its ``issue_tlast`` under the first beat's tag and is
        malformed. The later beat is not held for a busy tag.
@@ -432,12 +430,14 @@ sent since it.
 8.2 Register port reset alone
 -----------------------------
 
-When ``cfg_rst_n`` is low, ``cfg_ack`` falls and an open access is abandoned.
+From the first ``cfg_clk`` edge at which ``cfg_rst_n`` is low, ``cfg_ack`` is low
+and an open access is abandoned, and no access is started or acknowledged while
+``cfg_rst_n`` is low.
 Whether an abandoned write took effect is free. CTRL, DOT_THRESHOLD and
 LOG_INDEX return to their reset values within 4 cycles of ``clk`` after the reset
 has passed the two-flop synchronizer into the core. Core traffic continues, and
 records checked meanwhile may see the old or the reset settings. A request raised
-in the first ``cfg_clk`` cycle after ``cfg_rst_n`` rises is performed and
+with the release of ``cfg_rst_n``, or in any later cycle, is performed and
 acknowledged once.
 
 8.3 Both resets

@@ -161,9 +161,8 @@ ASAP7 platform                      ``$FLOW_HOME/platforms/asap7``
 * The lane's sum (192 bits), its tag list (7-bit rows) and ingest's beat
   record keep their reset and so their multiplexers
   (``doc/spec.rst``, section 7.1).
-* ``vrd_data`` holds the last verdict's word between verdicts and is
-  undefined after a reset until the first verdict. It is defined only while
-  ``vrd_valid`` is high.
+* ``vrd_data`` is defined only while ``vrd_valid`` is high, and is zero
+  during a reset.
 * The kit's technology LEF has no OVERLAP layer, so the abstract's SIZE gives
   the bounding box and the L is described by its obstructions alone.
 * The timing views of every build cover the functional mode only. The

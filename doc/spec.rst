@@ -338,7 +338,7 @@ holds:
 * L < n, because the same may happen below M for a negative sum.
 
 FMAs and converts are never unverified, and neither is a dot product whose result
-is a NaN or an infinity.
+is a NaN or the infinity of an infinite term (section 3.6).
 
 3.9 ULP distance and verdict
 ----------------------------
@@ -407,7 +407,9 @@ pairs a cycle, half as much again as the port delivers. One FMA holds a lane fiv
 cycles, so a lane checks 200 FMAs per 1,000 cycles and the three lanes check 600,
 below the port's rate of one FMA a cycle. The goals are 95% of these figures,
 measured by the bench's sustained workload with an accelerator model that reuses
-each tag as soon as it retires. They are given in the following table.
+each tag as soon as it retires, in the order the tags retired. The dot-product
+goal holds for records of 1 to 128 full beats. The goals are given in the
+following table.
 
 ========================================  =========  ==========
 Figure                                    Capacity   Goal
@@ -442,8 +444,9 @@ read enough. This slows the stream but loses no beat and cannot deadlock, becaus
 every record in a queue except the one being written has been launched. The
 testbench's queue peak sequence reaches this case. Its rounds of one 512-pair dot
 product followed by 24 to 56 FMAs fill the queues of two lanes to 256 beats, as
-``make queue-peak`` shows with a probe of the occupancy bound into ingest, and the
-long record then takes 253 to 269 cycles instead of 128.
+``make queue-peak`` shows with a probe of the occupancy bound into ingest, and in
+that sequence the long record took 253 to 269 cycles instead of 128. The time a
+record takes behind a full queue is otherwise not specified.
 
 The queue-room term of the lane choice changes only the cycles in which the issue
 port waits, never a verdict. When every lane whose tag list has room also has a
@@ -485,6 +488,14 @@ Edge  Register loaded                                     Placed at
 The stage from lane to rounder holds no logic because the lane sums cross up to
 about 120 um of the corner (section 9). When two lanes finish together the rounder
 takes one and the other waits.
+
+At the ports, when the record's lane is idle, its observed result already waits
+and the rounder is free, ``vrd_valid`` is high at the (23 + A)th edge of ``clk``
+after the edge that takes the record's last beat. A is the number of accumulate
+cycles, which is also how long the record holds its lane once its last beat is
+in: ceil(pairs / 2) for a dot product of 1 to 512 pairs, where a partial last
+beat counts only the pairs it carries, 5 for an FMA and 1 for a convert. The
+figure holds in the three- and four-lane builds (testbench run ``isolated``).
 
 
 6 Clocks, modes and resets
@@ -535,9 +546,13 @@ resets one cycle later from a registered copy, and discards all records, skid
 buffer contents, table entries and busy tags. The trace streams restart with the core reset at a record
 boundary, and the first issue beat after reset starts a record.
 
-The core side of the register handshake, including a pending access and its read
-data, is kept in flops that are reset only from ``cfg_rst_n`` through a reset
-synchronizer on ``clk``. A core reset alone therefore cannot drop or repeat an
+The register port's flops on ``cfg_clk`` reset on the raw ``cfg_rst_n`` and on a
+registered copy of it, which feeds the reset synchronizer on ``clk``, so
+``cfg_ack`` is low and no access starts from the first edge at which
+``cfg_rst_n`` is low, and the port runs again from the second edge with
+``cfg_rst_n`` high. The core side of the
+register handshake, including a pending access and its read data, is kept in
+flops that are reset only from ``cfg_rst_n`` through that reset synchronizer. A core reset alone therefore cannot drop or repeat an
 acknowledge. An access that is open during a core reset is held and performed once
 ``rst_n`` is high again, and an access that completed before the reset is
 acknowledged with its data. CTRL, DOT_THRESHOLD and LOG_INDEX are also reset from
