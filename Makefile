@@ -153,14 +153,14 @@ $(BUILD_DIR)/route.odb: $(STAMPS)/route
 
 route: $(BUILD_DIR)/route.odb
 
-# The ECO stage repairs the routed database for misses that sign-off found.
-# It runs only when asked for (make ECO=1), and the final stage then starts
-# from its database.
+# The ECO stage mends the hold of input port paths on the routed database
+# (flow/eco.tcl). It runs only when asked for (make ECO=1, or a build's own
+# file), and the final stage then starts from its database.
 ECO ?= 0
 ROUTED := $(if $(filter 1,$(ECO)),eco,route)
 
-$(STAMPS)/eco: $(BUILD_DIR)/route.odb flow/setup.tcl tools/tools.mk flow/eco.tcl flow/report.tcl flow/report_stage.tcl flow/spares.tcl $(SDC_FILES) FORCE
-	$(call stamp,$(ROUTE_SETTINGS))
+$(STAMPS)/eco: $(BUILD_DIR)/route.odb flow/setup.tcl tools/tools.mk flow/eco.tcl flow/clock_structure.tcl flow/report.tcl flow/report_stage.tcl flow/spares.tcl $(SDC_FILES) FORCE
+	$(call stamp,$(ROUTE_SETTINGS) ECO_HOLD_CELL ECO_HOLD_STEPS ECO_PORT_SPREAD_MARGIN CLOCK_PORT_SPREAD CLOCK_LEAF_CELLS)
 
 $(BUILD_DIR)/eco.odb: $(STAMPS)/eco
 	$(call layout_stage,eco,CLOCK_TREE_BUILT=1 ODB_IN=$(BUILD_DIR)/route.odb SPEF_IN=$(BUILD_DIR)/route_%s.spef,CLOCK_TREE_BUILT=1 SPEF_IN=$(BUILD_DIR)/eco_%s.spef)

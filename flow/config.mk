@@ -187,10 +187,20 @@ export CLOCK_BALANCE_ROUNDS     := 5
 # 50 ps of the mean at SS, the range of release 1.5's (-22.5 to +42.5 ps at
 # sign-off).
 CLOCK_DEPTH_LIMITS := free 8 one_gate 9 two_gates 10
-CLOCK_PORT_SPREAD  := 50
+export CLOCK_PORT_SPREAD := 50
 
 export CLOCK_WIRE_LAYER  := M4
 export HOLD_SLACK_MARGIN := 15
+
+# The ECO round (make ECO=1) steps up the leaf buffer of each port register
+# clocked within ECO_PORT_SPREAD_MARGIN of CLOCK_PORT_SPREAD after the mean,
+# and puts delay buffers in front of each flop pin whose hold path starts at an
+# input port and keeps less than the hold margin at either corner, one buffer
+# a step, with the port budgets read against the routed parasitics as at
+# sign-off.
+export ECO_HOLD_CELL  := BUFx2_ASAP7_75t_R
+export ECO_HOLD_STEPS := 3
+export ECO_PORT_SPREAD_MARGIN := 5
 
 # Repair aims 80 ps past zero. Aiming at zero, it stopped with the longest
 # lane, rounder and table paths at 40 to 55 ps after routing.

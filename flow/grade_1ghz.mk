@@ -41,3 +41,12 @@ export FILL_CELLS     := $(foreach vt,R L SL,$(addsuffix _ASAP7_75t_$(vt),$(FILL
 export SLVT_STAGES       := route
 export SLVT_SLACK_MARGIN := 60
 export SLVT_REPAIR_ARGS  := -sequence vt_swap
+
+# ==============================================================================
+# ECO round
+# ==============================================================================
+# The final stage starts from the ECO round on the routed database
+# (flow/eco.tcl), whose hold repair reads the port budgets against the routed
+# parasitics. Without it, the 1.8 layout's scan_in[9] missed hold at the first
+# scan flop of its chain by 16.7 ps at SS in sign-off.
+ECO := 1
