@@ -334,8 +334,9 @@ Shift clock                          ``clk`` and ``cfg_clk`` in phase, 10 ns
 Head of chain 0                      67 ``cfg_clk`` flops, then a lockup latch
 Lockup latch                         DLLx1_ASAP7_75t_R, transparent while
                                      ``cfg_clk`` is low
-Lockup latches between branches      164 (release), 163 (grade), 196 (four
-                                     lanes), DLLx1 on the launching leaf
+Lockup latches between branches      164 (release), 164 (grade), 195 (four
+                                     lanes) in the release 1.8 layouts, DLLx1
+                                     on the launching leaf
 ===================================  ==========================================
 
 Chain 0 starts with the register port's flops on ``cfg_clk``, so

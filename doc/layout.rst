@@ -254,8 +254,8 @@ brings its mean arrival within 10 ps of ``clk``'s at FF or SS
 
 After the tree is built the chains are stitched again, branch by branch and
 leaf by leaf (``doc/spec.rst``, section 7.4), with a lockup latch where a chain
-passes from one branch to another: 164 latches in the release, 163 in the
-grade and 196 in the derivative, besides the ``cfg_clk`` segment's. The
+passes from one branch to another, besides the ``cfg_clk`` segment's (their
+count in each build is given in the integration notes, section 9). The
 placement pictures show the latches in yellow beside the gates in black.
 Scan links across branches had taken about half of the hold buffers of
 release 1.4. The buffers by class are given in runs/13_hold_recovery.rst.

@@ -428,7 +428,6 @@ Hold at SS / FF (ps)                +32.4 /    +35.2 /    +8.3 /     +33.1 /    
                                     +9.1       +14.1      +4.0       +12.3      +13.1      +12.4
 Accumulate, worst lane (ps)         -          +120.8     -          +120.0     -          +120.3
 Placed cells                        41,993     42,096     43,677     44,089     50,730     50,964
-Lockup latches                      163        163        164        164        196        196
 Cell leakage at SS (uW)             85.1       86.5       117.3      194.4      106.3      104.8
 Clock power, workload (mW)          2.90       2.97       3.62       3.76       3.20       3.25
 Cell power, workload (mW)           11.94      11.95      14.99      15.29      13.03      13.10
