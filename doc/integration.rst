@@ -18,7 +18,7 @@ block's place (section 11), and a four-lane derivative with a wider outline and
 the same pins can be built instead of it (section 12). From release 1.3 every
 build holds spare cells, and from release 1.4 CTRL bit 3 is part of every build
 (section 13) and the clocks of idle registers are gated (section 14). The
-views under ``handoff/`` are those of release 1.7 (section 17). The figures
+views under ``handoff/`` are those of release 1.8 (section 17). The figures
 below are those of the layout of release 1.0 (commit 0614789, the same layout
 as run 06) unless a section names another source, and every figure that rests
 on the SRAMs' typical-only views is marked as an estimate.
@@ -171,7 +171,7 @@ The block has two clocks, as the following table shows. The insertion delay is
 the mean arrival of the clock at the block's registers, measured from its pin,
 and the port register skew is the largest distance of a port register's clock
 from that mean. The figures are those of the release's 1.5 sign-off (commit
-1ea92ff). The mean arrivals of the current views, those of release 1.7, are
+1ea92ff). The mean arrivals of the current views, those of release 1.8, are
 given in section 17.
 
 ===========  =======  ======================  =========  =========  =========  ==========
@@ -190,7 +190,7 @@ With a BUFx2 driving the pin the 1.5 views' arcs span 218.4 to 353.0 ps at SS
 and 118.5 to 183.6 ps at FF for ``clk``, and 318.9 to 341.1 ps at SS and 161.7
 to 171.9 ps at FF for ``cfg_clk``. The middle of the ``clk`` range lies some 20 ps before
 the registers' mean arrival at SS. The parent must balance ``clk`` against the
-mean arrival of the views that it uses (section 17 for release 1.7), not
+mean arrival of the views that it uses (section 17 for release 1.8), not
 against the middle of the arcs.
 
 ``cfg_clk`` is asynchronous to ``clk`` in functional mode and need not be
@@ -241,8 +241,8 @@ table. They come from the parent check (``make parent-check``), which reads the
 abstract and each corner's timing view into a one-instance parent with the
 block's constraints, puts the parent's registers at the block's mean register
 arrival with the 5 % derates of the constraints, and drives each input with a
-BUFx2. The figures are those of the parent check of the 1.7 views of commit
-36912c1 with the parent's registers at the 1.7 mean arrivals (section 17),
+BUFx2. The figures are those of the parent check of the 1.8 views of commit
+7e89c41 with the parent's registers at the 1.8 mean arrivals (section 17),
 and the tables of this section, 11.3 and 12.4 are written from its logs by
 ``make port-margins``. No port path passes an SRAM, so these figures are not
 estimates.
@@ -250,21 +250,22 @@ estimates.
 =====================  ==========  ==========  ==========  ==========
 Interface              Setup, SS   Hold, SS    Setup, FF   Hold, FF
 =====================  ==========  ==========  ==========  ==========
-issue inputs           +455.9 ps   +64.6 ps    +582.4 ps   +24.0 ps
-``issue_tready``       +473.4 ps   +153.2 ps   +602.0 ps   +65.8 ps
-retirement inputs      +447.8 ps   +76.0 ps    +587.4 ps   +27.9 ps
-``ret_tready``         +506.6 ps   +122.7 ps   +612.1 ps   +55.4 ps
-verdict                +348.5 ps   +116.4 ps   +472.8 ps   +53.0 ps
-``rst_n``              +451.8 ps   +57.2 ps    +590.4 ps   +23.9 ps
-register port inputs   +5549.7 ps  +55.7 ps    +5650.7 ps  +17.0 ps
-register port outputs  +5508.9 ps  +138.0 ps   +5639.7 ps  +60.0 ps
-scan inputs            +450.1 ps   +55.7 ps    +581.6 ps   +21.8 ps
-scan outputs           +182.8 ps   +146.9 ps   +398.1 ps   +67.3 ps
+issue inputs           +441.6 ps   +81.9 ps    +581.2 ps   +24.1 ps
+``issue_tready``       +469.9 ps   +156.3 ps   +600.2 ps   +67.4 ps
+retirement inputs      +483.9 ps   +78.5 ps    +594.2 ps   +31.0 ps
+``ret_tready``         +494.8 ps   +136.9 ps   +616.0 ps   +53.3 ps
+verdict                +336.7 ps   +111.4 ps   +471.0 ps   +46.2 ps
+``rst_n``              +463.9 ps   +71.3 ps    +587.0 ps   +28.8 ps
+register port inputs   +5415.6 ps  +54.5 ps    +5584.4 ps  +17.3 ps
+register port outputs  +5510.0 ps  +133.9 ps   +5642.5 ps  +58.5 ps
+scan inputs            +445.2 ps   +24.9 ps    +580.5 ps   +13.9 ps
+scan outputs           +200.1 ps   +167.5 ps   +398.8 ps   +72.2 ps
 =====================  ==========  ==========  ==========  ==========
 
-The smallest margins are those for hold at FF on the register port and scan
-inputs, +17.0 and +21.8 ps. If the parent's clock reaches the block's pin late
-against the parent's own registers, these margins are the first to go.
+The smallest margins are those for hold at FF on the scan and register port
+inputs, +13.9 ps (``scan_in[14]``) and +17.3 ps. If the parent's clock reaches
+the block's pin late against the parent's own registers, these margins are the
+first to go.
 
 7.2 Shift mode
 --------------
@@ -404,7 +405,7 @@ configuration ``signoff/fpc_1ghz.toml``. The power and leakage figures below
 come from the grade's 1.4 sign-off (commit 794757e,
 ``runs/12_power_recovery.rst``), the clock figures of section 11.2 from its
 1.5 sign-off, and the port margins of section 11.3 from the parent check of
-the 1.7 views (commit 36912c1, section 17). The release's figures repeated
+the 1.8 views (commit 7e89c41, section 17). The release's figures repeated
 here are those of the earlier sections.
 
 11.1 Pins and abstract
@@ -437,7 +438,7 @@ Port         Grade    Period   Arcs SS (ps)      Arcs FF (ps)      Mean SS  Mean
 ===========  =======  =======  ================  ================  =======  =======  =======
 
 The parent delivers ``clk`` early by the grade's mean insertion, as section 6
-describes, and for the 1.7 views balances both clocks to the grade's mean
+describes, and for the 1.8 views balances both clocks to the grade's mean
 arrivals of section 17. In release 1.5 the port register skew of ``clk`` at SS
 was 29.9 ps against the grade's limit of 50 ps, and 22.5 ps in the release.
 The clock uncertainties are those of section 6.
@@ -456,7 +457,7 @@ from the period.
 
 The smallest margin of each port group, over its inputs and outputs, is given
 in the following table for both grades. The figures come from the parent
-check of each grade's 1.7 views of commit 36912c1 at the 1.7 insertions
+check of each grade's 1.8 views of commit 7e89c41 at the 1.8 insertions
 (section 17), run as section 7.1 describes. No port path passes an SRAM, so
 these figures are not estimates.
 
@@ -465,18 +466,18 @@ Port group     Setup SS   Setup SS   Hold SS  Hold SS  Setup FF   Setup FF   Hol
                800 MHz    1 GHz      800 MHz  1 GHz    800 MHz    1 GHz      800 MHz  1 GHz
                (ps)       (ps)       (ps)     (ps)     (ps)       (ps)       (ps)     (ps)
 =============  =========  =========  =======  =======  =========  =========  =======  =======
-issue          +455.9     +164.8     +64.6    +107.5   +582.4     +314.2     +24.0    +45.6
-retirement     +447.8     +172.9     +76.0    +100.5   +587.4     +320.5     +27.9    +39.7
-verdict        +348.5     +163.3     +116.4   +67.5    +472.8     +251.6     +53.0    +27.4
-core reset     +451.8     +140.8     +57.2    +130.6   +590.4     +307.4     +23.9    +56.4
-register port  +5508.9    +5508.4    +55.7    +56.5    +5639.7    +5639.3    +17.0    +16.4
-scan           +182.8     +112.0     +55.7    +47.3    +398.1     +223.8     +21.8    +17.0
+issue          +441.6     +190.8     +81.9    +58.1    +581.2     +325.2     +24.1    +22.3
+retirement     +483.9     +178.5     +78.5    +70.3    +594.2     +325.6     +31.0    +22.2
+verdict        +336.7     +87.5      +111.4   +150.2   +471.0     +212.5     +46.2    +69.9
+core reset     +463.9     +188.0     +71.3    +57.4    +587.0     +331.8     +28.8    +27.5
+register port  +5415.6    +5340.6    +54.5    +58.3    +5584.4    +5551.5    +17.3    +18.3
+scan           +200.1     +77.7      +24.9    +42.1    +398.8     +211.4     +13.9    +21.3
 =============  =========  =========  =======  =======  =========  =========  =======  =======
 
-The smallest setup margin of the grade is +112.0 ps at SS on the scan
-inputs. The smallest hold margins are those at FF on the register port inputs
-(+17.0 ps in the release, +16.4 ps in the grade) and the scan inputs (+21.8 ps
-in the release, +17.0 ps in the grade).
+The smallest setup margin of the grade is +77.7 ps at SS on the scan
+outputs (``scan_out[3]``). The smallest hold margins are those at FF on the
+scan inputs (+13.9 ps in the release, +21.3 ps in the grade) and the register
+port inputs (+17.3 ps in the release, +18.3 ps in the grade).
 
 11.4 Changes for the parent
 ---------------------------
@@ -541,7 +542,7 @@ named ``fpc`` in both, and the derivative's views stand in
 supply and power figures below come from its 1.4 sign-off (commit 794757e,
 ``runs/12_power_recovery.rst``), the clock figures of section 12.3 from its
 1.5 sign-off, and the port margins of section 12.4 from the parent check of
-the 1.7 views (commit 36912c1, section 17).
+the 1.8 views (commit 7e89c41, section 17).
 
 12.1 Outline and pins
 ---------------------
@@ -625,9 +626,9 @@ Port         Arcs SS (ps)      Arcs FF (ps)      Mean SS  Mean TT  Mean FF
 
 With the 1.5 views the parent delivered ``clk`` about 57 ps earlier than for
 the release at SS, and ``cfg_clk`` about 49 ps earlier, and the port register
-skew of ``clk`` at SS was 45.3 ps against a limit of 62.5 ps. With the 1.7
-views the derivative's mean arrival at SS is 8.8 ps after the release's for
-``clk`` and 0.1 ps after it for ``cfg_clk`` (section 17). The uncertainties,
+skew of ``clk`` at SS was 45.3 ps against a limit of 62.5 ps. With the 1.8
+views the derivative's mean arrival at SS is 35.4 ps after the release's for
+``clk`` and 41.2 ps after it for ``cfg_clk`` (section 17). The uncertainties,
 the clocks' periods and the bound of 1.25 ns between ``clk`` and ``cfg_clk``
 are the release's.
 
@@ -636,23 +637,24 @@ are the release's.
 
 The derivative keeps the port budgets of section 7. The smallest margin of
 each port group is given in the following table, from the parent check of the
-derivative's 1.7 views of commit 36912c1 at the 1.7 insertions (section 17).
+derivative's 1.8 views of commit 7e89c41 at the 1.8 insertions (section 17).
 No port path passes an SRAM, so these figures are not estimates.
 
 =============  =========  =======  =========  =======
 Port group     Setup SS   Hold SS  Setup FF   Hold FF
                (ps)       (ps)     (ps)       (ps)
 =============  =========  =======  =========  =======
-issue          +432.6     +81.5    +573.8     +35.7
-retirement     +456.0     +85.6    +587.9     +29.3
-verdict        +354.7     +100.9   +479.8     +42.9
-core reset     +467.3     +94.2    +587.5     +35.9
-register port  +5494.3    +58.7    +5633.7    +17.9
-scan           +191.0     +56.3    +401.1     +20.5
+issue          +434.2     +82.4    +578.7     +22.4
+retirement     +480.4     +79.8    +599.2     +23.3
+verdict        +315.4     +145.0   +453.7     +65.6
+core reset     +391.5     +60.2    +559.8     +15.9
+register port  +5356.6    +46.5    +5557.9    +14.9
+scan           +205.9     +22.7    +407.8     +13.3
 =============  =========  =======  =========  =======
 
-The smallest margin is +17.9 ps for hold at FF on the register port inputs
-(``cfg_wdata[3]``), and the smallest setup margin +191.0 ps at SS on the scan
+The smallest margin is +13.3 ps for hold at FF on the scan inputs
+(``scan_in[6]``), then +14.9 ps on the register port inputs
+(``cfg_addr[5]``), and the smallest setup margin +205.9 ps at SS on the scan
 outputs.
 
 12.5 Changes for the parent
@@ -665,8 +667,8 @@ Compared with the release, the parent sees the following changes.
   unchanged.
 * Seven SRAMs instead of six, and 7.0 mW more power at the workload
   (estimate), 0.7 mW of it in the cells.
-* Mean arrivals 8.8 ps later on ``clk`` and 0.1 ps later on ``cfg_clk``
-  at SS in the 1.7 views (section 17).
+* Mean arrivals 35.4 ps later on ``clk`` and 41.2 ps later on ``cfg_clk``
+  at SS in the 1.8 views (section 17).
 * Its own timing views, constraints and scan chain list in
   ``handoff/4lane/``. The 16 chains hold 682 or 683 flops each, and chain 0
   starts with the 67 ``cfg_clk`` flops and the lockup latch as in the
@@ -831,65 +833,63 @@ A parent that uses these views must balance both clocks to these figures,
 some 6 to 78 ps earlier than release 1.5's at SS. ``make parent-check``
 passed at SS and FF in all three builds with its registers at these means.
 The port margin tables of sections 7.1, 11.3 and 12.4 were not regenerated
-for these views and have since been replaced by release 1.7's (section 17).
+for these views and have since been replaced by release 1.8's (section 17).
 
 
-17 Views of release 1.7
+17 Views of release 1.8
 =======================
 
-From commit 36912c1 the views under ``handoff/`` are those of release 1.7.
-They are written from the layouts of commit 3571229, whose clock stage
-balances the tree at the leaves with the ``clk`` root fixed at the pin
-(``doc/layout.rst``, section 4.5) and keeps every leaf at its load size. The
-pins, abstracts and supply straps are unchanged, and the abstracts of all
-three builds are byte-equal to release 1.6's. The views of commit 576cae6
-belong to an earlier candidate that was not released, and are replaced.
+From commit 7e89c41 the views under ``handoff/`` are those of release 1.8.
+They are written from the layouts of the repaired RTL of commit 974f69f
+(register port reset and ULP distance of NaN words), laid out anew with the
+flow of release 1.7; the grade's routed database also takes the ECO round of
+commit a51a519 (``doc/layout.rst``, section 8). The pins, abstracts and
+supply straps are unchanged, and the abstracts of all three builds are
+byte-equal to release 1.7's.
 
 The mean arrivals at the registers in the functional mode are given in the
-following table. They come from sign-off runs on the layouts of commit
-3571229 that ran the power, slack and clock checks alone
-(``signoff run --only power,slack,clocks``, runs p1j_fpc, p1j_fpc_1ghz and
-p1j_fpc_4lane), and the full sign-off of each build from a clean checkout of
-commit 36912c1, whose layouts are the same, gave the same figures.
+following table, from the sign-off of each build (``signoff run --record``
+at commit 7e89c41, ``runs/16_rtl_repair.rst``, section 5).
 
 =====================  ==============  ==============  ==================  ==================
 Build                  ``clk`` SS      ``clk`` FF      ``cfg_clk`` SS      ``cfg_clk`` FF
                        (ps)            (ps)            (ps)                (ps)
 =====================  ==============  ==============  ==================  ==================
-800 MHz release        286.5           155.1           301.5               153.1
-1 GHz grade            293.7           158.2           313.3               158.5
-Four-lane derivative   295.3           158.8           301.6               153.3
+800 MHz release        297.9           163.9           311.8               157.9
+1 GHz grade            288.8           158.0           311.3               157.7
+Four-lane derivative   333.3           181.8           353.0               178.1
 =====================  ==============  ==============  ==================  ==================
 
 A parent that uses these views must balance both clocks to these figures. At
-SS ``clk`` arrives 11.3 ps earlier than in release 1.6 in the release, and
-4.5 and 3.3 ps later in the grade and the derivative. ``cfg_clk`` arrives
-23.2 ps earlier in the release and within 0.3 ps of release 1.6's in the
-grade and the derivative. The port register skew of ``clk`` at SS, from the
-same runs, is 42.2, 46.4 and 36.2 ps against limits of 62.5, 50 and 62.5 ps.
-The mean arrivals leave the SRAMs' clock pins out and no port path passes an
-SRAM, so no figure of this section rests on the SRAMs' typical-only views and
-none is an estimate.
+SS ``clk`` arrives 11.4 ps later than in release 1.7 in the release, 4.9 ps
+earlier in the grade and 38.0 ps later in the derivative, whose tree has one
+level more. ``cfg_clk`` arrives 10.3 ps later in the release, 2.0 ps earlier
+in the grade and 51.4 ps later in the derivative. The port
+register skew of ``clk`` at SS is 22.0, 42.8 and 34.0 ps against limits of
+62.5, 50 and 62.5 ps. The mean arrivals leave the SRAMs' clock pins out and
+no port path passes an SRAM, so no figure of this section rests on the
+SRAMs' typical-only views and none is an estimate.
 
-``make parent-check`` was run again with the parent's registers at these
-means (``PARENT_INSERTION_*`` in ``scripts/handoff.mk``), on the final views
-of the layouts of commit 3571229, which are byte-equal to those under
-``handoff/``. Its result at each corner, with the smallest margin over all
-ports, is given in the following table.
+``make parent-check`` was run with the parent's registers at these means
+(``PARENT_INSERTION_*`` in ``scripts/handoff.mk``), on the final views of
+the sign-off builds, which are byte-equal to those under ``handoff/``. Its
+result at each corner, with the smallest margin over all ports, is given in
+the following table.
 
 =====================  ======  ======  ========================  =========================================
 Build                  Corner  Result  Smallest setup margin     Smallest hold margin
 =====================  ======  ======  ========================  =========================================
-800 MHz release        SS      PASS    +182.8 ps, scan outputs   +55.7 ps, register port and scan inputs
-800 MHz release        FF      PASS    +398.1 ps, scan outputs   +17.0 ps, register port inputs
-1 GHz grade            SS      PASS    +112.0 ps, scan inputs    +47.3 ps, scan inputs
-1 GHz grade            FF      PASS    +223.8 ps, scan outputs   +16.4 ps, register port inputs
-Four-lane derivative   SS      PASS    +191.0 ps, scan outputs   +56.3 ps, scan inputs
-Four-lane derivative   FF      PASS    +401.1 ps, scan outputs   +17.9 ps, register port inputs
+800 MHz release        SS      PASS    +200.1 ps, scan outputs   +24.9 ps, scan inputs
+800 MHz release        FF      PASS    +398.8 ps, scan outputs   +13.9 ps, scan inputs
+1 GHz grade            SS      PASS    +77.7 ps, scan outputs    +42.1 ps, scan inputs
+1 GHz grade            FF      PASS    +211.4 ps, scan outputs   +18.3 ps, register port inputs
+Four-lane derivative   SS      PASS    +205.9 ps, scan outputs   +22.7 ps, scan inputs
+Four-lane derivative   FF      PASS    +407.8 ps, scan outputs   +13.3 ps, scan inputs
 =====================  ======  ======  ========================  =========================================
 
 The abstract part passed in all three builds, with the outline, the
 obstructions, all 350 pins and the supply wiring matching the routed DEF. The
-smallest margins are those for hold at FF on the register port inputs, 16.4
-to 17.9 ps. The port margin tables of sections 7.1, 11.3 and 12.4 are written
-from the logs of this run by ``make port-margins``.
+smallest margins are those for hold at FF on the scan inputs of the release
+and the derivative, 13.9 and 13.3 ps. The port margin tables of sections
+7.1, 11.3 and 12.4 are written from the logs of this run by ``make
+port-margins``.

@@ -528,6 +528,23 @@ stops without fill of the same implant beside SLVT cells. The run that chose
 these settings is ``runs/08_speed_grade.rst``, and the grade's pictures are
 ``doc/fpc_1ghz_placement.png`` and ``doc/fpc_1ghz_routed.png``.
 
+From release 1.8 the grade's final stage starts from an ECO round on the
+routed database (``flow/eco.tcl``, ``ECO := 1`` in ``flow/grade_1ghz.mk``).
+The round reads the constraints again once the routed parasitics are in, so
+that the port budgets refer to the routed arrival of the register that they
+measure, as sign-off's do; the earlier stages read them against the
+estimate's arrivals. It then steps the leaf buffer of each port register
+clocked within 5 ps of the 50 ps port spread after the mean up one leaf size,
+and puts a BUFx2 in front of each flop pin whose hold path starts at an input
+port with less than the 15 ps hold margin, one a step. Only the new and
+resized cells move, and only their nets and the nets that lost a pin are
+routed again. In the 1.8 layout it stepped one leaf (BUFx4 to BUFx6f, the
+rounder input registers at the ends of chains 13 and 14) and added 14
+buffers on ``scan_in`` and ``cfg_addr`` paths, which mended a hold miss of
+``scan_in[9]`` (-16.7 ps at SS) and a port skew of 50.5 ps that the first
+sign-off of the layout showed (``runs/16_rtl_repair.rst``, sections 3 and
+4). The release and the derivative do not take the round.
+
 The sign-off figures of the grade's 1.4 layout (commit 794757e) are given in
 the following table, measured as in section 6.
 

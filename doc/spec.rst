@@ -1223,12 +1223,26 @@ ps), hold buffers and placed cells in all three, tree cells and idle power
 in the release and the grade and the grade's leakage are not
 (runs/15_clock_balance.rst, section 8).
 
+Release 1.8 repairs the register port's reset (section 6.3) and the ULP
+distance of NaN words with a bit above the format (section 3.9) in the RTL,
+and lays the three builds out anew with release 1.7's flow, pins, outlines
+and limits; the grade's routed database also takes an ECO round for the
+port registers' skew and the hold of input port paths. Its targets are
+release 1.7's. All three builds are signed off. The mean arrival (297.9,
+288.8 and 333.3 ps), the cell power goals and the leakage targets are met in
+every build, and setup in the release and the derivative; the clock skew
+(86.6, 110.6 and 101.7 ps) and the hold buffers between gated banks in all
+three, the hold buffers, placed cells, tree cells and idle power in the
+release and the derivative and the grade's setup (1.0 ps short) are not
+(runs/16_rtl_repair.rst, section 5).
+
 The earlier releases are recorded in their runs: release 1.0 in
 runs/07_release.rst, the 1 GHz grade in runs/08_speed_grade.rst, the
 four-lane derivative in runs/10_four_lanes.rst, release 1.3 with its
 spare cells and revision eco1 in runs/11_spares_eco1.rst, release 1.4 in
-runs/12_power_recovery.rst, release 1.5 in runs/13_hold_recovery.rst and
-release 1.6 in runs/14_clock_structure.rst. Revision eco1
+runs/12_power_recovery.rst, release 1.5 in runs/13_hold_recovery.rst,
+release 1.6 in runs/14_clock_structure.rst and release 1.7 in
+runs/15_clock_balance.rst. Revision eco1
 stays a metal-only revision of the 800 MHz block's 1.3 base, rebuilt and
 signed off from commit 61a363c.
 

@@ -97,3 +97,9 @@ run,date,commit,stage,wns_ps,tns_ps,hold_wns_ps,overflow,drc,cell_area_um2,cells
 15_clock_balance release 1.7,2026-12-23,36912c1,signoff,127.2,0,14.1,0,0,6818,42096
 15_clock_balance 1 GHz grade 1.7,2026-12-23,36912c1,signoff,101.3,0,12.3,0,0,6991,44089
 15_clock_balance four lanes 1.7,2026-12-23,36912c1,signoff,108.5,0,12.4,0,0,8290,50964
+16_rtl_repair 1 GHz grade first sign-off,2026-12-23,974f69f,signoff,87.6,0,-16.7,0,0,,
+16_rtl_repair 1 GHz grade e1 repairer ECO,2026-12-23,974f69f (eco.tcl uncommitted),eco,71.2,0,18.1,,,,47431
+16_rtl_repair 1 GHz grade e2 port ECO,2026-12-23,a51a519,eco,48.9,0,14.5,,,,46434
+16_rtl_repair release 1.8,2026-12-24,7e89c41,signoff,122.6,0,6.5,0,0,6865,42483
+16_rtl_repair 1 GHz grade 1.8,2026-12-24,7e89c41,signoff,87.6,0,13.2,0,0,6921,43323
+16_rtl_repair four lanes 1.8,2026-12-24,7e89c41,signoff,125.1,0,7.5,0,0,8340,51702

@@ -43,12 +43,12 @@ pin-table-bad:
 BLOCK_SDC    = $(firstword $(wildcard $(FINAL_DIR)/$(DESIGN_NAME)_func.sdc) $(FINAL_DIR)/$(DESIGN_NAME).sdc)
 # The block's mean register arrival by clock and corner, in ps, from the
 # sign-off of each build (doc/integration.rst, section 17).
-PARENT_INSERTION_fpc_ss       := clk 286.5 cfg_clk 301.5
-PARENT_INSERTION_fpc_ff       := clk 155.1 cfg_clk 153.1
-PARENT_INSERTION_fpc_1ghz_ss  := clk 293.7 cfg_clk 313.3
-PARENT_INSERTION_fpc_1ghz_ff  := clk 158.2 cfg_clk 158.5
-PARENT_INSERTION_fpc_4lane_ss := clk 295.3 cfg_clk 301.6
-PARENT_INSERTION_fpc_4lane_ff := clk 158.8 cfg_clk 153.3
+PARENT_INSERTION_fpc_ss       := clk 297.9 cfg_clk 311.8
+PARENT_INSERTION_fpc_ff       := clk 163.9 cfg_clk 157.9
+PARENT_INSERTION_fpc_1ghz_ss  := clk 288.8 cfg_clk 311.3
+PARENT_INSERTION_fpc_1ghz_ff  := clk 158.0 cfg_clk 157.7
+PARENT_INSERTION_fpc_4lane_ss := clk 333.3 cfg_clk 353.0
+PARENT_INSERTION_fpc_4lane_ff := clk 181.8 cfg_clk 178.1
 
 PARENT_VIEWS = DESIGN_NAME=$(DESIGN_NAME) PARENT_OUT=$(HANDOFF_OUT) \
                BLOCK_LEF=$(FINAL_DIR)/$(DESIGN_NAME).lef BLOCK_DEF=$(FINAL_DIR)/$(DESIGN_NAME).def \
