@@ -1,57 +1,60 @@
 .. ---------------------------------------------------------------------------
-.. release.rst : fpc release 1.7
+.. release.rst : fpc release 1.8
 .. ---------------------------------------------------------------------------
 
 ==================================
-fpc release 1.7
+fpc release 1.8
 ==================================
 
 1 Release
 =========
 
-Release 1.7 of the fpc block is a new full-layer base of the three builds of
-release 1.6, with the same RTL, ports, pins, outlines and limits and a
-balanced clock tree (``doc/layout.rst``, section 4.5). The root buffer of
-``clk`` is fixed at the pin, single-load buffers of the top are taken out,
-the branch buffers are sized to the slew aim, and every gated bank and leaf
-group is moved toward the register median with a rule that keeps a capture
-bank no later than its launcher, by small delay buffers behind the gates and
-pads in front of the leaves, with every leaf kept at its load size. Against
-release 1.6 the mean arrival of ``clk`` at SS falls by 11.3 ps in the
-release, rises by 4.5 and 3.3 ps in the grade and the derivative and meets
-its target in every build, and setup at SS rises in every build; the cell
-power at the workload stays within each goal, and the hold buffers, tree
-cells and placed cells rise. The abstracts are byte-equal to 1.6's. Every
-layer differs from release 1.6, which stays rebuildable from commit b8a73d9.
-The builds are listed in the following table.
+Release 1.8 of the fpc block repairs two faults of the RTL and lays the three
+builds out anew with the flow, pins, outlines and limits of release 1.7.
+
+* The register port's flops on ``cfg_clk`` reset at the first edge with
+  ``cfg_rst_n`` low (``doc/interface.rst``, section 8.2). Before, ``cfg_ack``
+  stayed high for that edge, and a write raised with the release of a
+  one-cycle reset could be acknowledged and not performed.
+* A NaN observed with a bit set above BF16, E4M3 or E5M2 gets ULP distance
+  65,535 (``doc/spec.rst``, section 3.9). Before, it got 0; the code was
+  right.
+
+The grade's routed database also takes an ECO round that mends the port
+registers' skew and the hold of input port paths (``doc/layout.rst``,
+section 8). The abstracts are byte-equal to 1.7's; every other view and
+every layer differ. Release 1.7 stays rebuildable from commit 36912c1. The
+builds are listed in the following table.
 
 =============  ===========  ==================  ==========  ================================
 Build          ``clk``      Views               Commit      Record
 =============  ===========  ==================  ==========  ================================
-800 MHz        1.25 ns      ``handoff/``        36912c1     ``runs/15_clock_balance.rst``
-1 GHz          1.0 ns       ``handoff/1ghz/``   36912c1     ``runs/15_clock_balance.rst``
-four lanes     1.25 ns      ``handoff/4lane/``  36912c1     ``runs/15_clock_balance.rst``
+800 MHz        1.25 ns      ``handoff/``        7e89c41     ``runs/16_rtl_repair.rst``
+1 GHz          1.0 ns       ``handoff/1ghz/``   7e89c41     ``runs/16_rtl_repair.rst``
+four lanes     1.25 ns      ``handoff/4lane/``  7e89c41     ``runs/16_rtl_repair.rst``
 =============  ===========  ==================  ==========  ================================
 
-The RTL is release 1.6's, unchanged, so no cycle comparison was needed. The
-misses of the release are listed in section 7.
+The testbench's runs ``specials`` and ``cfg_reset`` hold the repair's cases;
+both fail on release 1.7's RTL and pass on 1.8's at three and four lanes and
+at 1.25 and 1.0 ns. The misses of the release are listed in section 7.
 
 2 The 800 MHz block
 ===================
 
 ``make signoff SIGNOFF_FLAGS=--record THREADS=5`` from a clean checkout of
-commit 36912c1 with an empty build folder ended SIGNOFF PASS with 29 passed
-(frozen, antenna, levels, faults and record not applicable), and its own
-checks passed except idle power and the clock structure's chain rule. Setup
-is +127.2 ps at SS, hold +35.2 ps at SS and +14.1 ps at FF, with 42,096
-placed cells, 1,945 hold buffers, 163 lockup latches, 161 inferred clock
-gates and the three lane gates, a cell power of 11.95 mW at the workload
-(11.94 mW in 1.6, goal 12.06 mW), an idle cell power of 1.800 mW (1.797 mW),
-a cell leakage of 86.5 uW at SS (85.1 uW) and a static drop of 1.83 %
-(estimate). The mean arrival of ``clk`` at SS is 286.5 ps (297.8 ps in 1.6,
-target 300.5 ps). ``signoff run signoff/fpc.toml --release`` on the same
-build, run at commit dece902, which holds the sign-off's record, then ended
-SIGNOFF PASS with 30 passed, the record 20 of 20 within tolerance.
+commit 974f69f with an empty build folder laid out the block. Its views were
+committed (7e89c41), and ``signoff run signoff/fpc.toml -j 4 --record`` on
+the same build at that commit ended SIGNOFF PASS with 29 passed (frozen,
+antenna, levels, faults and record not applicable). Its own checks passed
+except idle power and the clock structure's chain rule. Setup is +122.6 ps
+at SS, hold +11.1 ps at SS and +6.5 ps at FF, with 42,483 placed cells,
+2,557 hold buffers, 161 inferred clock gates and the three lane gates, a
+cell power of 11.93 mW at the workload (goal 12.06 mW), an idle cell power
+of 1.774 mW, a cell leakage of 86.1 uW at SS and a static drop of 1.83 %
+(estimate). The mean arrival of ``clk`` at SS is 297.9 ps (target 300.5 ps).
+``signoff run signoff/fpc.toml -j 5 --release`` on the same build, run at
+commit 89b3577, which holds the sign-off's record, then ended SIGNOFF PASS
+with 30 passed, the record 20 of 20 within tolerance.
 
 The views are listed with their sizes and SHA-256 checksums in the following
 table, taken from the sign-off run's own build. The text views, the scan chain
@@ -71,14 +74,17 @@ extraction rules.
 
 The 1 GHz grade is the same RTL with ``clk`` at 1.0 ns in the functional mode,
 built with ``make GRADE=1ghz``. ``make signoff-1ghz SIGNOFF_FLAGS=--record
-THREADS=5`` from a clean checkout of commit 36912c1 ended SIGNOFF PASS with 29
-passed, and its own checks passed except idle power and the chain rule, with
-setup +101.3 ps at SS (+91.9 ps in 1.6), hold +12.3 ps at FF, 44,089 placed
-cells, 2,590 hold buffers, 2,060 SLVT cells (none in 1.6), a cell power of
-15.29 mW at the workload (14.99 mW in 1.6, goal 15.94 mW), an idle cell
-power of 2.230 mW (2.201 mW) and a cell leakage of 194.4 uW at SS (117.3
-uW). The mean arrival of ``clk`` at SS is 293.7 ps (289.2 ps in 1.6, target
-316.1 ps), 7.2 ps above the release's.
+THREADS=5`` from a clean checkout of commit 974f69f laid it out; that
+sign-off failed a hold path from ``scan_in[9]`` (-16.7 ps at SS) and the
+port skew (50.5 ps against 50 ps) besides the stale views. With the ECO
+round of commit a51a519 on the same routed database and its views committed,
+``signoff run signoff/fpc_1ghz.toml -j 4 --record`` at commit 7e89c41 ended
+SIGNOFF PASS with 29 passed, and its own checks passed except the chain
+rule, with setup +87.6 ps at SS, hold +13.2 ps at FF, 43,323 placed cells,
+1,775 hold buffers, 2 SLVT cells, a cell power of 14.92 mW at the workload
+(goal 15.94 mW), an idle cell power of 2.190 mW and a cell leakage of 117.0
+uW at SS. The mean arrival of ``clk`` at SS is 288.8 ps (target 316.1 ps),
+9.1 ps below the release's.
 
 The grade's views are listed in the following table. Its text views, scan
 chain list and spare list are committed under ``handoff/1ghz/``, and its
@@ -89,17 +95,17 @@ abstract is byte-identical to the 800 MHz block's.
 4 The four-lane derivative
 ==========================
 
-The derivative is built with ``make DERIVATIVE=4lane``.
-``make signoff-4lane SIGNOFF_FLAGS=--record THREADS=5`` from a clean checkout
-of commit 36912c1 ended SIGNOFF PASS with 29 passed, and its own checks
-passed except the chain rule, with setup +108.5 ps at SS (+105.9 ps in 1.6),
-hold +12.4 ps at FF, 50,964 placed cells and 299 spares, 2,620 hold buffers,
-192 inferred clock gates and four lane gates, no SLVT cell, a cell power of
-13.10 mW at the workload (13.03 mW in 1.6, goal 13.63 mW), an idle cell
-power of 1.951 mW (2.007 mW), a cell leakage of 104.8 uW at SS (106.3 uW)
-and a static drop of 1.85 % (estimate). The mean arrival of ``clk`` at SS is
-295.3 ps (292.0 ps in 1.6, target 348.9 ps). Its signal pins and height
-equal the release's.
+The derivative is built with ``make DERIVATIVE=4lane``. ``make signoff-4lane
+SIGNOFF_FLAGS=--record THREADS=5`` from a clean checkout of commit 974f69f
+laid it out, and ``signoff run signoff/fpc_4lane.toml -j 4 --record`` on the
+same build at commit 7e89c41 ended SIGNOFF PASS with 29 passed. Its own
+checks passed except idle power and the chain rule, with setup +125.1 ps at
+SS, hold +7.5 ps at FF, 51,702 placed cells and 299 spares, 2,982 hold
+buffers, 192 inferred clock gates and four lane gates, no SLVT cell, a cell
+power of 13.22 mW at the workload (goal 13.63 mW), an idle cell power of
+2.057 mW, a cell leakage of 107.7 uW at SS and a static drop of 1.85 %
+(estimate). The mean arrival of ``clk`` at SS is 333.3 ps (target 348.9
+ps). Its signal pins and height equal the release's.
 
 The derivative's views are listed in the following table. Its text views,
 scan chain list and spare list are committed under ``handoff/4lane/``, with
@@ -110,11 +116,12 @@ the design named ``fpc``.
 5 For the parent
 ================
 
-Release 1.7 changes the timing views, the insertion delays of both clocks,
+Release 1.8 changes the timing views, the insertion delays of both clocks,
 the scan chain lists and the spare lists, not the pins or the abstract. The
-parent must balance both clocks to the 1.7 mean arrivals
-(``doc/integration.rst``, section 17). Each 1.7 build holds its spare groups,
-and ``make REVISION=NAME`` with the functional ECO stage serves the next
+parent must balance both clocks to the 1.8 mean arrivals
+(``doc/integration.rst``, section 17). A requester may raise an access with
+the release of ``cfg_rst_n``. Each 1.8 build holds its spare groups, and
+``make REVISION=NAME`` with the functional ECO stage serves the next
 metal-only change (``eco/README.rst``).
 
 6 Tools
@@ -138,19 +145,17 @@ ASAP7 platform                      ``$FLOW_HOME/platforms/asap7``
 7 Known limits
 ==============
 
-* Targets of release 1.7 that are missed, each listed in
+* Targets of release 1.8 that are missed, each listed in
   ``signoff/pending`` under the project's own key: sign-off's clock skew of
-  ``clk`` (87.3, 110.5 and 109.9 ps against 59.0 ps), the hold buffers
-  between the gated banks of consecutive stages (1,001, 1,234 and 1,520
-  against half of 1.5's) and all hold buffers (1,945, 2,590 and 2,620), the
-  placed cells of all three builds, the tree cells of the release and the
-  grade (1,098 and 1,288 against 1,069 and 1,221), the idle power of the
-  release and the grade (1.800 and 2.230 mW against 1.74 and 2.201 mW), the
-  grade's cell leakage (194.4 uW against 123.2 uW, from the SLVT round) and
-  the own clock structure check's chain rule in all three. The trunk
-  designed from the floorplan was built in three forms and none beat the
-  tree builder's top, so the top stays with the builder below the fixed
-  root.
+  ``clk`` (86.6, 110.6 and 101.7 ps against 59.0 ps), the hold buffers
+  between the gated banks of consecutive stages (1,287, 969 and 1,943
+  against half of 1.5's) and the own clock structure check's chain rule in
+  all three; all hold buffers (2,557 and 2,982), placed cells (42,483 and
+  51,702), tree cells (1,079 and 1,744) and idle power (1.774 and 2.057 mW
+  against 1.74 and 1.99 mW) in the release and the derivative; the grade's
+  setup at SS (+87.6 ps against +88.6 ps). The own report ``make
+  tree-levels`` disagrees with sign-off's clock skew by up to 2.6 ps in the
+  three builds, over its tolerance of 0.2 ps.
 * The SRAM views of the kit are typical-only. Every slack at an SRAM, the
   SRAM power and the static IR drop are estimates, in every build.
 * The kit has no LVS deck with device extraction and no antenna rules.
@@ -175,8 +180,8 @@ ASAP7 platform                      ``$FLOW_HOME/platforms/asap7``
 8 Mutants
 =========
 
-Sign-off drew the mutants on the 1.5 RTL, which releases 1.6 and 1.7 keep,
-with the same result in every 1.7 build. The surviving mutants are listed with their
+Sign-off drew the mutants on the 1.8 RTL, with the same survivors as on
+release 1.5's to 1.7's. The surviving mutants are listed with their
 reasons in the following table.
 
 =====================  =========================================================

@@ -121,6 +121,9 @@ and the clock structure check's chain rule in all three (6, 4 and 12 bank
 pairs over 15 ps at FF, worst +22.9, +36.2 and +25.9 ps). The mutant draw
 gave the same survivors as on release 1.7's RTL (26 of 30, control 19 of 20,
 18 of 20 in the derivative).
+The release bars of the 800 MHz block then ran on the same build at commit
+89b3577, which holds the record (``signoff run signoff/fpc.toml -j 5
+--release``): SIGNOFF PASS, 30 passed, the record 20 of 20.
 
 The figures of release 1.8 against release 1.7 are given in the following
 table. Sign-off gives the timing, clock, power and placement figures; the
